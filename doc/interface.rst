@@ -1,0 +1,824 @@
+Interface
+=========
+
+This is what the block shows at its ports and in its registers. A testbench written from
+it, with the bit-accurate model for the soft values, can check every port. Cycle counts are
+in core_clk unless they are given in hclk.
+
+The block takes derotated samples of one paired burst at a time on its ingress port, gives
+each burst to one of four engines, and sends four soft values a word on its egress port in
+slot and carrier order. Software reaches the training and pairing tables, the commit of a
+new table version and the status counters through a 32-bit AHB-Lite slave on its own clock.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - core_clk
+     - in
+     -
+     - 140 MHz core clock. It must run while core_rst_n is asserted.
+   * - core_rst_n
+     - in
+     - none
+     - Core reset, active low, asynchronous. Both its edges are synchronized inside.
+   * - hclk
+     - in
+     -
+     - 70 MHz AHB-Lite clock, asynchronous to core_clk.
+   * - hresetn
+     - in
+     - hclk
+     - AHB-Lite reset, active low. It is asserted asynchronously and released on an hclk
+       rising edge.
+   * - ingress_valid
+     - in
+     - core_clk
+     - A word is offered.
+   * - ingress_ready
+     - out
+     - core_clk
+     - The block takes the offered word at this edge. Leaves a register.
+   * - ingress_data[47:0]
+     - in
+     - core_clk
+     - Sample word, see *Ingress words*.
+   * - ingress_tag[7:0]
+     - in
+     - core_clk
+     - First-word flag, slot parity and carrier.
+   * - egress_valid
+     - out
+     - core_clk
+     - A word is offered. Leaves a register.
+   * - egress_ready
+     - in
+     - core_clk
+     - The neighbor takes the offered word at this edge.
+   * - egress_data[31:0]
+     - out
+     - core_clk
+     - Tag and four soft values, see *Egress words*.
+   * - slot_strobe
+     - in
+     - core_clk
+     - Each rising edge begins a slot. High for at least one cycle and low for at least one
+       cycle between strobes.
+   * - hsel, haddr[11:0], htrans[1:0], hwrite, hsize[2:0], hwdata[31:0], hready
+     - in
+     - hclk
+     - AHB-Lite slave inputs. There is no hburst, hprot or hmastlock.
+   * - hreadyout, hrdata[31:0], hresp
+     - out
+     - hclk
+     - AHB-Lite slave outputs. Each leaves a register.
+   * - scan_en
+     - in
+     - none
+     - Scan shift. Tied to 0 in functional use.
+   * - scan_in[8:0], scan_out[8:0]
+     - in, out
+     - both
+     - Scan chains 0 to 7 on core_clk and chain 8 on hclk.
+
+A transfer on ingress or egress takes place at a core_clk rising edge where valid and ready
+are both 1. The sender holds its word and its valid while ready is 0. egress_valid and
+egress_data change only at core_clk edges and hold while egress_ready is 0.
+
+Ingress words
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Field
+   * - ingress_data[11:0]
+     - antenna 0 I (stream 0), 12-bit two's complement
+   * - ingress_data[23:12]
+     - antenna 0 Q (stream 1)
+   * - ingress_data[35:24]
+     - antenna 1 I (stream 2)
+   * - ingress_data[47:36]
+     - antenna 1 Q (stream 3)
+   * - ingress_tag[5:0]
+     - carrier, 0 to 47
+   * - ingress_tag[6]
+     - slot parity: the bursts of slot k carry k mod 2, so the neighbor toggles it every slot
+   * - ingress_tag[7]
+     - 1 on the first word of a burst
+
+The samples are already derotated. A burst is 156 consecutive words of one carrier, word 0
+being burst symbol 0. The bursts of a slot arrive after that slot's strobe in increasing
+carrier order. Only the first word's carrier and parity are used. The training sequences
+occupy burst symbols 61 to 86.
+
+Egress words
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Field
+   * - egress_data[5:0]
+     - soft value 4w (the oldest of the word)
+   * - egress_data[11:6]
+     - soft value 4w + 1
+   * - egress_data[17:12]
+     - soft value 4w + 2
+   * - egress_data[23:18]
+     - soft value 4w + 3
+   * - egress_data[29:24]
+     - carrier
+   * - egress_data[30]
+     - user: 0 for user 0 (training set 1), 1 for user 1 (training set 2)
+   * - egress_data[31]
+     - last: 1 on the burst's final egress word, user 1 word 28, and 0 on all others
+
+A paired burst gives 116 soft values per user, so 29 words for user 0 followed by 29 words
+for user 1, words w = 0 to 28 in order. Soft value q (0 to 115) belongs to burst symbol 3 + q
+for q below 58 and to symbol 87 + (q - 58) otherwise, so the tail and training symbols carry
+none. A soft value is 6-bit two's complement in -31 to +31. A positive value means bit 0
+(symbol +1) and its magnitude is the confidence. Bursts leave egress in the order in which
+they were given to engines, which is their ingress order with dropped bursts left out.
+
+Tables
+------
+
+The training table holds 16 sequences of 26 bits. Entries 0 to 7 are set 1 and entries 8 to
+15 set 2. Bit i of an entry is training symbol i in time order (bit 0 first), where 0 stands
+for +1 and 1 for -1. The pairing table holds one entry per carrier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Pairing bits
+     - Field
+   * - [3:0]
+     - user 1 sequence, an index into the training table
+   * - [7:4]
+     - user 0 sequence, an index into the training table
+   * - [8]
+     - valid. A burst on a carrier whose entry is not valid is dropped.
+
+The hardware does not check that user 0 points into set 1 and user 1 into set 2. The job
+carries training entry [7:4] as sequence_0 and entry [3:0] as sequence_1.
+
+The tables exist four times. Software writes the shadow copy in hclk. A commit copies the
+shadow into the spare one of two active banks in core_clk, and then into the committed image
+in hclk, which is what the core reloads after its own reset. Neither the shadow nor the
+committed image is cleared by either reset.
+
+Ingress rules
+-------------
+
+A word with ingress_tag[7] = 1 opens a burst on carrier ingress_tag[5:0]. The burst is
+complete after its 156th word. Words are never refused for their content. Every word
+offered is taken when ingress_ready is 1, and the cases below only decide where it goes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 45 20
+
+   * - Case
+     - Outcome
+     - Counted in
+   * - first word on a carrier above 47
+     - The whole burst is taken and dropped. It uses no engine, gives no egress and takes no
+       part in slot counting.
+     - BURSTS_BAD_CARRIER
+   * - first word on a carrier whose pairing entry is not valid in the burst's bank
+     - The whole burst is taken and dropped. It uses no engine and gives no egress, but it
+       counts in the slot rules.
+     - BURSTS_UNPAIRED
+   * - first word while fewer than 156 words of the open burst have arrived
+     - The open burst is padded with zero words to 156 (ingress_ready is 0 meanwhile) and
+       processed normally, with its 58 egress words. The new word then opens its burst.
+     - BURSTS_PADDED
+   * - word with tag[7] = 0 after the 156th word of a burst
+     - dropped
+     - WORDS_DROPPED
+   * - word with tag[7] = 0 while no burst is open (after reset)
+     - dropped
+     - WORDS_DROPPED
+   * - continuation word whose tag[5:0] differs from the burst's carrier
+     - taken into the burst as usual
+     - WORDS_MISMATCHED
+
+A short burst is closed only by the next first word, so the last burst before a pause stays
+open until then. Bursts accepted by an engine are counted in BURSTS_ACCEPTED, and a burst
+whose 58th egress word has left is counted in BURSTS_COMPLETED.
+
+ingress_ready is 0 while no engine has a free burst store, while no reorder reservation is
+free, while a short burst is being padded, while the tables are being reloaded after
+core_rst_n, and while a burst waits for a commit copy (see *Slots and commits*).
+
+Slots and commits
+-----------------
+
+Every burst of one slot is processed with one table version, however late it is scheduled.
+To do this the core keeps two slot numbers, both modulo 256:
+
+* The strobe count advances at every rising edge of slot_strobe, so strobe k begins slot k.
+* The stream slot is given to each burst at its first word. If the burst's parity differs
+  from the previous burst's, the stream slot advances by one. If the parity is the same and
+  the carrier is not above the previous burst's, it advances by two. Otherwise it stays.
+  The first burst after core_rst_n takes the strobe count at that time.
+
+Two cases cannot be seen in the stream, and in both the bursts are given a slot one or two
+too low: an empty slot followed by a slot whose first carrier is above the last carrier seen,
+and two or more empty slots in a row. Stream slot and strobe count must stay within 127 of
+each other.
+
+A commit proceeds as follows.
+
+1. Software writes CONTROL_COMMIT. commit_pending is set and a request crosses to core_clk.
+   From this write until the commit ends, shadow writes get ERROR.
+2. The core takes the request at the first slot_strobe rising edge at which the spare bank is
+   free, which is when no earlier commit is still waiting for its slot. The strobe count
+   after that edge, k, becomes the commit's target slot.
+3. The core copies the shadow into the spare bank, one entry a cycle: training entries 0 to
+   15, then pairing entries 0 to 47, 64 cycles in all. It then acknowledges.
+4. On the acknowledge the hclk side copies the whole shadow into the committed image, sets
+   committed_valid and clears commit_pending, all at one hclk edge.
+5. The first burst whose stream slot is k or later (modulo 256) switches the core to the new
+   bank, and every later burst uses it. The old bank becomes the spare. A burst of slot k or
+   later that arrives while the copy is still running waits for it, holding ingress_ready
+   at 0 once the ingress buffer is full.
+
+A CONTROL_COMMIT write whose data phase ends more than 40 ns before the strobe's rising
+edge at the slot_strobe pin is taken at that strobe, and one that ends more than 20 ns after
+it is taken at the next strobe. In between, either strobe may take it.
+
+Recovery after core_rst_n uses the same request and acknowledge. When the core leaves reset,
+tables_ready is 0 and the hclk side answers with a recovery request: the core copies the
+committed image into bank 0 in 64 cycles, or writes every entry to 0 (no valid pairing) if
+committed_valid is 0. tables_ready then rises, and ingress_ready may rise after it. A
+recovery never uses the shadow.
+
+The core abandons a copy if its request falls at any time before the copy ends, and an
+abandoned copy is never used, so a commit cut by either reset is dropped whole.
+
+AHB-Lite slave
+--------------
+
+Transfers
+~~~~~~~~~
+
+A transfer's address phase is taken at an hclk rising edge where hsel, htrans[1] and hready
+are all 1. htrans IDLE and BUSY are answered OKAY with no wait state. Only word transfers are
+served: hsize must be 2 and haddr[1:0] must be 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Transfer
+     - First data-phase cycle
+     - Second data-phase cycle
+   * - write, OKAY
+     - hreadyout 1, hresp 0. The register is written at the edge that ends this cycle.
+     - (none)
+   * - read, OKAY
+     - hreadyout 0, hresp 0
+     - hreadyout 1, hresp 0, hrdata valid
+   * - any, ERROR
+     - hreadyout 0, hresp 1
+     - hreadyout 1, hresp 1
+
+A transfer that gets ERROR has no effect. Its response is decided from the address phase and
+from the slave's state at that edge. A read issued right after a write, in the write's data
+phase, returns the written value. hrdata holds its last read value outside the data phase of
+a read.
+
+Register map
+~~~~~~~~~~~~
+
+Every register is 32 bits wide. Fields not listed read 0 and ignore writes. "hresetn"
+under reset means that the field takes that value while hresetn is asserted. Counters are
+core-side values read through a snapshot (see *Counters and snapshot*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 20 9 14 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5641_4D01
+     - Block identification and version 1.
+   * - 0x004
+     - CAPABILITY
+     - RO
+     - see fields
+     - [7:0] engines (4), [15:8] MAC lanes per engine (LANES, 7 to 10), [23:16] carriers
+       (48).
+   * - 0x008
+     - CONTROL_COMMIT
+     - WO
+     - reads 0
+     - A write of any value starts a commit.
+   * - 0x00C
+     - CONTROL_SNAPSHOT
+     - WO
+     - reads 0
+     - A write of any value requests a snapshot of the counters.
+   * - 0x010
+     - STATUS
+     - RO, W1C
+     - see below
+     - Commit, recovery and snapshot state.
+   * - 0x040
+     - BURSTS_ACCEPTED
+     - RO
+     - core_rst_n: 0
+     - [31:0] bursts given to an engine.
+   * - 0x044
+     - BURSTS_COMPLETED
+     - RO
+     - core_rst_n: 0
+     - [31:0] bursts whose last egress word has left.
+   * - 0x048
+     - BURSTS_PADDED
+     - RO
+     - core_rst_n: 0
+     - [15:0] short bursts padded with zero words.
+   * - 0x04C
+     - BURSTS_BAD_CARRIER
+     - RO
+     - core_rst_n: 0
+     - [15:0] bursts dropped for a carrier above 47.
+   * - 0x050
+     - BURSTS_UNPAIRED
+     - RO
+     - core_rst_n: 0
+     - [15:0] bursts dropped for a pairing entry that is not valid.
+   * - 0x054
+     - WORDS_DROPPED
+     - RO
+     - core_rst_n: 0
+     - [15:0] surplus words and words with no burst open.
+   * - 0x058
+     - WORDS_MISMATCHED
+     - RO
+     - core_rst_n: 0
+     - [15:0] continuation words whose carrier differs from the burst's.
+   * - 0x05C
+     - BURST_CYCLES_MAX
+     - RO
+     - core_rst_n: 0
+     - [15:0] longest run of status_busy of any engine, in core_clk cycles. Saturates at
+       65,535.
+   * - 0x100 + 4n
+     - TRAINING[n], n = 0 to 15
+     - RW
+     - not reset
+     - [25:0] training sequence n of the shadow.
+   * - 0x200 + 4n
+     - PAIRING[n], n = 0 to 47
+     - RW
+     - not reset
+     - [8:0] pairing entry of carrier n of the shadow.
+
+All counters wrap except BURST_CYCLES_MAX. Every address not in the table gets ERROR.
+
+.. list-table:: STATUS fields
+   :header-rows: 1
+   :widths: 8 20 10 18 44
+
+   * - Bit
+     - Field
+     - Access
+     - hresetn value
+     - Meaning
+   * - 0
+     - commit_pending
+     - RO
+     - 0
+     - A commit was written and its acknowledge has not been seen.
+   * - 1
+     - copy_busy
+     - RO
+     - 1
+     - The core is copying, or has copied and waits for its request to fall. Synchronized
+       from core_clk, so it reads 1 for two hclk cycles after hresetn and then follows the
+       core.
+   * - 2
+     - committed_valid
+     - RO
+     - 0
+     - The committed image holds a commit.
+   * - 3
+     - tables_ready
+     - RO
+     - 1
+     - The core is out of reset and its tables are loaded. Synchronized from core_clk.
+   * - 4
+     - core_reset
+     - W1C
+     - 0
+     - Set when tables_ready is seen to fall, that is when the core domain was reset. Writing
+       1 clears it. If it is set and cleared at one edge, it stays set.
+   * - 5
+     - snapshot_pending
+     - RO
+     - 0
+     - A snapshot was requested and has not arrived.
+   * - 6
+     - snapshot_valid
+     - RO
+     - 0
+     - The counter registers hold a snapshot.
+
+Note that core_reset reads 1 after power-up, because the core leaves its own reset with
+tables_ready at 0.
+
+ERROR cases
+~~~~~~~~~~~
+
+"Seen" means as synchronized into hclk at the address phase's edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Access
+     - ERROR when
+   * - any
+     - hsize is not 2, haddr[1:0] is not 0, or the address is not in the map
+   * - write to ID, CAPABILITY or a counter
+     - always
+   * - read of a counter
+     - snapshot_valid is 0
+   * - write to TRAINING or PAIRING
+     - commit_pending is 1, copy_busy is seen 1, or a CONTROL_COMMIT write is in its data
+       phase
+   * - write to CONTROL_COMMIT
+     - commit_pending is 1, a CONTROL_COMMIT write is in its data phase, copy_busy or the
+       acknowledge is seen 1, or tables_ready is seen 0
+   * - write to CONTROL_SNAPSHOT
+     - tables_ready is seen 0
+
+Reads of ID, CAPABILITY, CONTROL_COMMIT, CONTROL_SNAPSHOT, STATUS and the tables, and writes
+to STATUS, never get ERROR.
+
+Counters and snapshot
+---------------------
+
+The counters run in core_clk and are cleared by core_rst_n. Software reads them only through
+a snapshot. A CONTROL_SNAPSHOT write clears snapshot_valid and sets snapshot_pending. The
+request crosses to core_clk, the core copies every counter at one core_clk edge into the
+snapshot registers, and when the acknowledge is seen in hclk snapshot_valid is set and
+snapshot_pending cleared. The snapshot then stays still until the next request, so the
+counter registers always return the values of one instant. The snapshot registers are not
+reset by either reset. A CONTROL_SNAPSHOT write while a snapshot is pending is answered OKAY
+and adds no request. An event in the capture cycle is counted after it.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - shadow write and pending commit
+     - ERROR from the CONTROL_COMMIT write's data phase until commit_pending is 0 and
+       copy_busy is seen 0. A shadow write in the data phase just before a CONTROL_COMMIT
+       is in the commit.
+   * - AHB read of a shadow entry during a commit
+     - returns the shadow, which cannot change then
+   * - commit and slot strobe
+     - taken at that strobe or the next, as given in *Slots and commits*
+   * - commit and core_rst_n
+     - CONTROL_COMMIT gets ERROR while tables_ready is seen 0. A commit pending when the
+       core is reset is dropped: commit_pending clears, and the committed image and
+       committed_valid keep their values. If its acknowledge is seen at the same edge as
+       tables_ready falling, or earlier, the commit completes instead. Either way the
+       recovery that follows loads the committed image as it then stands, so the active
+       tables equal the committed image.
+   * - commit and hresetn
+     - The hclk side forgets the commit. In the core, a copy that has not ended is
+       abandoned, and a copy that has ended still switches banks at its target slot. The
+       active tables are therefore the old version or the new one, never a mix. After
+       hresetn committed_valid is 0, and software commits again.
+   * - recovery copy and commit
+     - They cannot overlap. CONTROL_COMMIT gets ERROR until tables_ready is seen 1, and a
+       commit outstanding at the core reset is dropped before the recovery request is
+       raised.
+   * - recovery copy and hresetn
+     - The recovery is abandoned and asked for again. Because hresetn cleared
+       committed_valid, the second answer is "nothing committed" and the tables come up
+       empty (every burst unpaired) until the next commit.
+   * - burst of the target slot and running copy
+     - The burst waits until the copy has ended, then uses the new bank.
+   * - two engines offering soft words in one cycle
+     - The lowest-numbered engine's word is written. The others keep soft_valid and their
+       word until they are taken. Egress order does not depend on it.
+   * - status or counter read while a counter moves
+     - Counters are read only from the snapshot, which does not move while snapshot_valid
+       is 1. A STATUS bit that changes at the edge that loads hrdata reads its old value.
+   * - snapshot and core_rst_n
+     - CONTROL_SNAPSHOT gets ERROR while tables_ready is seen 0. A snapshot already taken
+       stays readable. A pending snapshot is answered after the core leaves reset, with the
+       counts since the reset.
+   * - snapshot and hresetn
+     - snapshot_valid and snapshot_pending clear, and counter reads get ERROR until the next
+       snapshot arrives. A new request waits until the old acknowledge is seen low.
+   * - core_reset set and cleared at one edge
+     - It stays set.
+
+Resets
+------
+
+core_rst_n alone
+~~~~~~~~~~~~~~~~
+
+core_rst_n must be held low for at least four core_clk cycles. It is sampled by two
+core_clk flip-flops, and ingress_ready and egress_valid fall at the third edge at which it is
+low. From just after that edge the rest of the core is in reset. A transfer at that edge
+still takes place and is the last one, and its word is lost with the rest. On release the
+same path gives the same order, so ingress_ready and egress_valid change only at core_clk
+edges and never rise before the logic behind them is out of reset.
+
+Everything in the core domain is lost or cleared: bursts in the ingress buffer, the engines
+and the reorder buffer, all reservations, the counters, the strobe count and the stream slot.
+The active tables are reloaded by the recovery described in *Slots and commits*. The AHB
+slave keeps running. STATUS.tables_ready is seen 0 within three hclk cycles of the core's
+reset and STATUS.core_reset is set. Shadow writes are served normally except while the
+recovery copy runs (copy_busy).
+
+After the release ingress_ready stays 0 until tables_ready is 1, which takes the request's
+crossing both ways and 64 cycles of copy, so well under 200 core_clk cycles. egress_valid
+stays 0 until a new burst completes. A slot_strobe rising edge is counted from the fourth
+core_clk edge after core_rst_n rises, and one that is still high then counts as a rising
+edge. The first burst after the release is processed normally and takes the strobe count
+as its stream slot.
+
+hresetn alone
+~~~~~~~~~~~~~
+
+hresetn resets the bus state (hreadyout 1, hresp 0), STATUS, commit_pending, committed_valid,
+the snapshot state and the hclk side of both handshakes. It does not touch the shadow, the
+committed image or anything in the core, which keeps running on its active tables. A
+transfer cut by hresetn has no effect.
+
+The first transfer after hresetn ends is taken at the first hclk rising edge at which hresetn
+is 1. Reads, STATUS writes and CONTROL_SNAPSHOT writes are served normally from that edge.
+The hclk copies of copy_busy and the acknowledge start at 1, so shadow writes and
+CONTROL_COMMIT get ERROR in the first two address phases after the release, and after that
+until the core's copy_busy and acknowledge are seen low. This lets a copy that the reset cut
+drain before the shadow can change. Counter reads get ERROR until a new snapshot arrives.
+
+Both resets
+~~~~~~~~~~~
+
+After power-up both resets are asserted. When both end, the core asks for recovery, the hclk
+side answers "nothing committed", and the core comes up with every pairing entry invalid and
+STATUS.core_reset set. Software then writes the shadow and commits, and the new tables apply
+from the slot after the next strobe that takes the commit.
+
+Engine ports
+------------
+
+Each engine (u_engine_0 to u_engine_3) is a vamos_engine with parameter LANES. Every output
+leaves a register, and soft_ready also enables the soft output register directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 8 67
+
+   * - Port
+     - Dir
+     - Meaning
+   * - core_clk
+     - in
+     - core clock
+   * - rst_n
+     - in
+     - the top's synchronized core reset (rst_n_out), active low
+   * - job_valid
+     - in
+     - a job is offered
+   * - job_ready
+     - out
+     - a burst store is free, so the job is taken at this edge
+   * - job_carrier[5:0]
+     - in
+     - the burst's carrier
+   * - job_sequence_0[25:0], job_sequence_1[25:0]
+     - in
+     - training sequences of user 0 and user 1, bit 0 first in time
+   * - job_reservation[2:0]
+     - in
+     - the reorder reservation of the job
+   * - sample_valid
+     - in
+     - one of the job's 156 words, at most one a cycle with any gaps and no ready
+   * - sample_data[47:0]
+     - in
+     - the sample word, as on ingress
+   * - soft_valid
+     - out
+     - a soft word is offered
+   * - soft_ready
+     - in
+     - the word is taken at this edge
+   * - soft_data[31:0]
+     - out
+     - the egress word format, with last = 1 on the final word that the engine sends
+   * - soft_word[4:0]
+     - out
+     - the word's place in its user's burst, 0 to 28
+   * - soft_reservation[2:0]
+     - out
+     - the job's reservation
+   * - status_busy
+     - out
+     - 1 from the start of processing until the cycle after the job's last soft word is
+       taken, and 0 for at least one cycle between jobs
+   * - status_overflow
+     - out
+     - a sample word arrived with no job open, sticky until rst_n
+   * - scan_en, scan_in[3:0], scan_out[3:0]
+     - in, in, out
+     - scan. scan_out is 0 in RTL.
+
+An engine may send its 58 words in any order. The reorder buffer writes each at
+58 x reservation + 29 x user + soft_word and sends them in address order. Because the
+engine's last bit marks its final word sent, the reorder buffer sets egress bit 31 from the
+address (user 1, word 28) rather than passing it on.
+
+Integration
+-----------
+
+The AHB slave, the tables, the counters and the synchronizers are connected in the top as
+shown below. Signals that cross between hclk and core_clk are synchronized inside the module
+that receives them, so the top only wires them.
+
+.. list-table:: Instances
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Instance
+     - Module
+     - Clocks
+   * - u_reset_sync
+     - reset_sync
+     - core_clk
+   * - u_ahb_slave
+     - ahb_slave #(LANES)
+     - hclk
+   * - u_tables
+     - tables
+     - hclk (shadow, committed image), core_clk (banks, lookup)
+   * - u_counters
+     - counters
+     - core_clk
+
+reset_sync has ports clk, rst_n (the raw core_rst_n), scan_en, rst_early_n and rst_n_out.
+rst_early_n clears the ingress_ready and egress_valid registers synchronously, and rst_n_out
+resets the rest of the core, including u_tables and u_counters. synchronizer has ports clk,
+rst_n, d and q and a parameter RESET_VALUE (default 0).
+
+.. list-table:: ahb_slave ports beyond the AHB-Lite ones
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Port
+     - Dir
+     - Connects to and meaning
+   * - hclk, hresetn
+     - in
+     - top ports
+   * - shadow_write, shadow_write_index[5:0], shadow_write_data[25:0]
+     - out
+     - u_tables. Index 0 to 15 is a training entry and 16 to 63 pairing entry index - 16.
+       The data is hwdata[25:0].
+   * - shadow_read_index[5:0]
+     - out
+     - u_tables, same numbering
+   * - shadow_read_data[25:0]
+     - in
+     - u_tables
+   * - commit_image
+     - out
+     - u_tables. One hclk cycle: copy the shadow into the committed image.
+   * - copy_request, copy_recovery, copy_empty
+     - out
+     - u_tables. The handshake request, and what it asks for (held while the request is 1).
+   * - copy_acknowledge, copy_busy, tables_ready
+     - in
+     - u_tables (core_clk, synchronized here)
+   * - snapshot_request
+     - out
+     - u_counters
+   * - snapshot_acknowledge
+     - in
+     - u_counters (core_clk, synchronized here)
+   * - snapshot_accepted[31:0], snapshot_completed[31:0], snapshot_padded[15:0],
+       snapshot_bad_carrier[15:0], snapshot_unpaired[15:0], snapshot_dropped[15:0],
+       snapshot_mismatched[15:0], snapshot_burst_cycles[15:0]
+     - in
+     - u_counters (core_clk, held while snapshot_valid is 1)
+
+.. list-table:: tables ports
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Port
+     - Dir
+     - Connects to and meaning
+   * - hclk
+     - in
+     - top port
+   * - shadow_write, shadow_write_index, shadow_write_data, shadow_read_index, commit_image
+     - in
+     - u_ahb_slave
+   * - shadow_read_data[25:0]
+     - out
+     - u_ahb_slave
+   * - copy_request, copy_recovery, copy_empty
+     - in
+     - u_ahb_slave (hclk)
+   * - core_clk, rst_n
+     - in
+     - top port, u_reset_sync.rst_n_out
+   * - scan_en
+     - in
+     - top port, test enable of the clock gates
+   * - copy_acknowledge, copy_busy
+     - out
+     - u_ahb_slave
+   * - tables_ready
+     - out
+     - u_ahb_slave and the ingress port, which keeps ingress_ready at 0 while it is 0
+   * - strobe
+     - in
+     - slot_strobe after its pin register
+   * - lookup_request
+     - in
+     - scheduler. One cycle per burst, in arrival order, with no new request before
+       lookup_done. Bursts on carriers above 47 are not looked up.
+   * - lookup_carrier[5:0], lookup_parity
+     - in
+     - scheduler, with lookup_request: the first word's tag[5:0] and tag[6]
+   * - lookup_done
+     - out
+     - scheduler. One cycle, at least four cycles after lookup_request (later while the
+       burst waits for a commit copy).
+   * - lookup_valid, lookup_sequence_0[25:0], lookup_sequence_1[25:0]
+     - out
+     - scheduler. The pairing entry's valid bit and both training sequences from the
+       burst's bank, held from lookup_done until the next lookup_done.
+
+.. list-table:: counters ports
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Port
+     - Dir
+     - Connects to and meaning
+   * - core_clk, rst_n
+     - in
+     - top port, u_reset_sync.rst_n_out
+   * - burst_accepted
+     - in
+     - scheduler, one cycle per job taken by an engine
+   * - burst_completed
+     - in
+     - reorder buffer, one cycle when a burst's last word leaves egress
+   * - burst_padded, burst_bad_carrier, word_dropped, word_mismatched
+     - in
+     - ingress port, one cycle per event
+   * - burst_unpaired
+     - in
+     - scheduler, one cycle per burst dropped on an invalid pairing entry
+   * - status_busy[3:0]
+     - in
+     - engines 0 to 3
+   * - snapshot_request
+     - in
+     - u_ahb_slave (hclk, synchronized here)
+   * - snapshot_acknowledge and the eight snapshot values
+     - out
+     - u_ahb_slave
+
+Each event input is a single bit, so one source gives at most one event a cycle.
