@@ -9,8 +9,8 @@ set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set memory_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 # cell and memory Liberty names by corner
-array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
-array set memory_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set memory_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $results_dir/reports

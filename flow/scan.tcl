@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-read_stage 1_floorplan
+read_stage floorplan
 
 # flop swap
 # Each register becomes its scan twin, with the test enable on scan_en. Until the chains
@@ -51,4 +51,4 @@ puts "scan: $swapped registers swapped to scan twins"
 # Chain stitching by location needs a first global placement, so the place stage runs it
 # from the script named in SCAN_STITCH_TCL.
 
-save_stage 2_scan
+save_stage scan

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/../common.tcl
 
-read_stage 2_scan
+read_stage scan
 
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -57,4 +57,4 @@ if {$grid_faults > 0} {
   error "grid: $grid_faults supply faults"
 }
 
-save_stage 3_pdn
+save_stage grid

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/../common.tcl
 
-read_stage 3_pdn
+read_stage grid
 read_sdc $::env(SDC)
 set_wire_values
 set_routing_layers -signal Metal2-Metal5
@@ -31,4 +31,4 @@ report_worst_slack -max -digits 3 >> $reports_dir/place_timing.rpt
 report_design_area >> $reports_dir/place_timing.rpt
 report_worst_slack -max -digits 3
 
-save_stage 4_place
+save_stage placed
