@@ -470,8 +470,8 @@ ERROR cases
      - commit_pending is 1, copy_busy is seen 1, or a CONTROL_COMMIT write is in its data
        phase
    * - write to CONTROL_COMMIT
-     - commit_pending is 1, a CONTROL_COMMIT write is in its data phase, copy_busy or the
-       acknowledge is seen 1, or tables_ready is seen 0
+     - commit_pending is 1, a recovery request is outstanding, a CONTROL_COMMIT write is in
+       its data phase, copy_busy or the acknowledge is seen 1, or tables_ready is seen 0
    * - write to CONTROL_SNAPSHOT
      - tables_ready is seen 0
 
@@ -530,8 +530,9 @@ Where requests meet
    * - burst of the target slot and running copy
      - The burst waits until the copy has ended, then uses the new bank.
    * - two engines offering soft words in one cycle
-     - The lowest-numbered engine's word is written. The others keep soft_valid and their
-       word until they are taken. Egress order does not depend on it.
+     - The reorder buffer writes one word a cycle and chooses among the engines in
+       round-robin order. The others wait in their skid buffers and, once those are full,
+       on soft_ready. Egress order does not depend on it.
    * - status or counter read while a counter moves
      - Counters are read only from the snapshot, which does not move while snapshot_valid
        is 1. A STATUS bit that changes at the edge that loads hrdata reads its old value.
@@ -582,9 +583,11 @@ transfer cut by hresetn has no effect.
 
 The first transfer after hresetn ends is taken at the first hclk rising edge at which hresetn
 is 1. Reads, STATUS writes and CONTROL_SNAPSHOT writes are served normally from that edge.
-The hclk copies of copy_busy and the acknowledge start at 1, so shadow writes and
-CONTROL_COMMIT get ERROR in the first two address phases after the release, and after that
-until the core's copy_busy and acknowledge are seen low. This lets a copy that the reset cut
+The hclk copies of copy_busy and the acknowledge start at 1, so a shadow write or a
+CONTROL_COMMIT whose address phase falls on the first or the second edge at which hresetn is
+1 gets ERROR, and so does one that comes later while the core's copy_busy or acknowledge is
+still seen high. After an ERROR at the first edge the next address phase is the third edge,
+which is served normally when the core was idle. This lets a copy that the reset cut
 drain before the shadow can change. Counter reads get ERROR until a new snapshot arrives.
 
 Both resets
@@ -782,8 +785,8 @@ rst_n, d and q and a parameter RESET_VALUE (default 0).
      - scheduler, with lookup_request: the first word's tag[5:0] and tag[6]
    * - lookup_done
      - out
-     - scheduler. One cycle, at least four cycles after lookup_request (later while the
-       burst waits for a commit copy).
+     - scheduler. One cycle, five cycles after the cycle of lookup_request, or later while
+       the burst waits for a commit copy or meets a strobe.
    * - lookup_valid, lookup_sequence_0[25:0], lookup_sequence_1[25:0]
      - out
      - scheduler. The pairing entry's valid bit and both training sequences from the
@@ -799,6 +802,9 @@ rst_n, d and q and a parameter RESET_VALUE (default 0).
    * - core_clk, rst_n
      - in
      - top port, u_reset_sync.rst_n_out
+   * - scan_en
+     - in
+     - top port, test enable of the snapshot clock gate
    * - burst_accepted
      - in
      - scheduler, one cycle per job taken by an engine
