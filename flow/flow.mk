@@ -70,27 +70,30 @@ $(TOP_DIR)/placed.odb: flow/top/place.tcl $(TOP_DIR)/grid.odb
 
 # floorplan targets, held by a script of our own in the open OpenROAD
 CHECK_ENV = QT_QPA_PLATFORM=offscreen
+FLOORPLAN_CHECK = $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+FAULT_CASE := tests/cases/floorplan_faults/engine.def
 
 floorplan-check: $(ENGINE_DIR)/placed.odb $(TOP_DIR)/placed.odb
-	$(CHECK_ENV) LEVEL=engine START_DEF=$(ENGINE_DIR)/floorplan.def PLACED_DEF=$(ENGINE_DIR)/placed.def \
-		$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
-	$(CHECK_ENV) LEVEL=top START_DEF=$(TOP_DIR)/floorplan.def PLACED_DEF=$(TOP_DIR)/placed.def \
-		BLOCK_LEFS=$(ENGINE_DIR)/vamos_engine.lef \
-		$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+	$(CHECK_ENV) LEVEL=engine STAGE=start DEF=$(ENGINE_DIR)/floorplan.def $(FLOORPLAN_CHECK)
+	$(CHECK_ENV) LEVEL=engine STAGE=placed DEF=$(ENGINE_DIR)/placed.def $(FLOORPLAN_CHECK)
+	$(CHECK_ENV) LEVEL=top STAGE=placed DEF=$(TOP_DIR)/placed.def \
+		BLOCK_LEFS=$(ENGINE_DIR)/vamos_engine.lef $(FLOORPLAN_CHECK)
 
-# The check must fail on the engine case with its faults.
+# The engine case holds a turned burst store, a cell in a halo, a narrow macro channel,
+# a pin on the west edge and a core at 23% utilization. Each run must fail.
 floorplan-check-fails:
-	@if $(CHECK_ENV) LEVEL=engine START_DEF=tests/cases/floorplan_faults/engine.def \
-		PLACED_DEF=tests/cases/floorplan_faults/engine.def \
-		$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > build/floorplan_faults.log 2>&1; then \
-		echo "floorplan check passed a faulty engine"; exit 1; \
-	else \
-		grep -E "^(PASS|FAIL)" build/floorplan_faults.log; \
-	fi
+	@mkdir -p build/flow
+	@for stage in start placed; do \
+		if $(CHECK_ENV) LEVEL=engine STAGE=$$stage DEF=$(FAULT_CASE) $(FLOORPLAN_CHECK) \
+			> build/flow/floorplan_faults_$$stage.log 2>&1; then \
+			echo "floorplan check passed the faulty engine at $$stage"; exit 1; \
+		fi; \
+		grep -E "^FAIL" build/flow/floorplan_faults_$$stage.log || { echo "the check did not run"; exit 1; }; \
+	done
 
 layout-pictures: $(ENGINE_DIR)/placed.odb $(TOP_DIR)/placed.odb
-	$(CHECK_ENV) LEVEL=engine DEF=$(ENGINE_DIR)/placed.def PICTURE=$(ENGINE_DIR)/placed.png \
+	$(CHECK_ENV) DEF=$(ENGINE_DIR)/placed.def PICTURE=$(ENGINE_DIR)/placed.png \
 		$(OPENROAD) -exit -no_splash scripts/layout_picture.tcl
-	$(CHECK_ENV) LEVEL=top DEF=$(TOP_DIR)/placed.def PICTURE=$(TOP_DIR)/placed.png \
+	$(CHECK_ENV) DEF=$(TOP_DIR)/placed.def PICTURE=$(TOP_DIR)/placed.png \
 		BLOCK_LEFS=$(ENGINE_DIR)/vamos_engine.lef \
 		$(OPENROAD) -exit -no_splash scripts/layout_picture.tcl
