@@ -1,0 +1,221 @@
+// West-edge ingress. Words are taken at the pins into a two-entry skid buffer, so that
+// ingress_ready leaves a register and one word in flight always has a place. A framing state
+// machine behind it cuts the stream into bursts of exactly 156 samples: the first word of a
+// burst waits at the head until the scheduler issues its job or drops the burst, a short
+// burst is padded with zero words, and stray or surplus words and bursts on carriers above
+// 47 are dropped here.
+module ingress_port (
+  input  logic        clk,
+  input  logic        rst_early_n,
+  input  logic        rst_n,
+
+  input  logic        ingress_valid,
+  input  logic [47:0] ingress_data,
+  input  logic [7:0]  ingress_tag,
+  output logic        ingress_ready,
+
+  input  logic        accept_allowed,
+  input  logic        tables_ready,
+  output logic        start_valid,
+  output logic [5:0]  start_carrier,
+  output logic        start_parity,
+  input  logic        start_accept,
+  input  logic        start_drop,
+
+  output logic        sample_valid,
+  output logic [47:0] sample_data,
+
+  output logic        burst_padded,
+  output logic        burst_bad_carrier,
+  output logic        word_dropped,
+  output logic        word_mismatched
+);
+
+  localparam int BURST_WORDS = 156;
+  localparam int CARRIERS = 48;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    OPEN,
+    DISCARD,
+    PAD
+  } frame_state_t;
+
+  logic        take;
+  logic        head_valid;
+  logic [47:0] head_data;
+  logic [7:0]  head_tag;
+  logic        spare_valid;
+  logic [47:0] spare_data;
+  logic [7:0]  spare_tag;
+  logic        spare_next;
+  logic        head_pop;
+
+  frame_state_t state;
+  frame_state_t state_next;
+  logic [7:0]   word_count;
+  logic         count_step;
+  logic         count_last;
+  logic [5:0]   carrier;
+  logic         head_first;
+  logic         head_bad_carrier;
+  logic         emit;
+  logic         ready_next;
+
+  // skid buffer at the pins
+  assign take = ingress_valid & ingress_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (head_pop | ~head_valid) begin
+        head_valid <= spare_valid | take;
+      end
+      spare_valid <= spare_next;
+    end
+  end
+
+  assign spare_next = spare_valid ? ~head_pop : take & head_valid & ~head_pop;
+
+  always_ff @(posedge clk) begin
+    if (head_pop | ~head_valid) begin
+      head_data <= spare_valid ? spare_data : ingress_data;
+      head_tag <= spare_valid ? spare_tag : ingress_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~spare_valid) begin
+      spare_data <= ingress_data;
+      spare_tag <= ingress_tag;
+    end
+  end
+
+  // burst framing
+  assign head_first = head_tag[7];
+  assign count_last = word_count == 8'(BURST_WORDS - 1);
+
+  assign head_bad_carrier = head_tag[5:0] >= 6'(CARRIERS);
+  assign start_valid = head_valid & head_first & ~head_bad_carrier & (state == IDLE);
+  assign start_carrier = head_tag[5:0];
+  assign start_parity = head_tag[6];
+
+  always_comb begin
+    state_next = state;
+    head_pop = 1'b0;
+    emit = 1'b0;
+    count_step = 1'b0;
+    case (state)
+      IDLE: begin
+        if (head_valid & ~head_first) begin
+          head_pop = 1'b1;
+        end
+        if (start_valid & start_accept) begin
+          head_pop = 1'b1;
+          emit = 1'b1;
+          state_next = OPEN;
+        end
+        if ((start_valid & start_drop) | (head_valid & head_first & head_bad_carrier)) begin
+          head_pop = 1'b1;
+          state_next = DISCARD;
+        end
+      end
+      OPEN: begin
+        if (head_valid & head_first) begin
+          state_next = PAD;
+        end
+        if (head_valid & ~head_first) begin
+          head_pop = 1'b1;
+          emit = 1'b1;
+          count_step = 1'b1;
+          if (count_last) begin
+            state_next = IDLE;
+          end
+        end
+      end
+      DISCARD: begin
+        if (head_valid & head_first) begin
+          state_next = IDLE;
+        end
+        if (head_valid & ~head_first) begin
+          head_pop = 1'b1;
+          count_step = 1'b1;
+          if (count_last) begin
+            state_next = IDLE;
+          end
+        end
+      end
+      default: begin
+        emit = 1'b1;
+        count_step = 1'b1;
+        if (count_last) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      word_count <= 8'd0;
+    end else begin
+      state <= state_next;
+      if (head_pop & (state == IDLE)) begin
+        word_count <= 8'd1;
+      end else if (count_step) begin
+        word_count <= word_count + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_valid & start_accept) begin
+      carrier <= head_tag[5:0];
+    end
+  end
+
+  // sample stream, zero words while padding
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+    end else begin
+      sample_valid <= emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      sample_data <= (state == PAD) ? 48'd0 : head_data;
+    end
+  end
+
+  // counter events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_dropped <= 1'b0;
+      burst_padded <= 1'b0;
+      burst_bad_carrier <= 1'b0;
+      word_mismatched <= 1'b0;
+    end else begin
+      word_dropped <= (state == IDLE) & head_valid & ~head_first;
+      burst_padded <= (state == OPEN) & head_valid & head_first;
+      burst_bad_carrier <= (state == IDLE) & head_valid & head_first & head_bad_carrier;
+      word_mismatched <= (state == OPEN) & head_valid & ~head_first & (head_tag[5:0] != carrier);
+    end
+  end
+
+  // ready leaves a register
+  assign ready_next = rst_early_n
+                    & ~spare_next
+                    & (state_next != PAD)
+                    & accept_allowed
+                    & tables_ready;
+
+  always_ff @(posedge clk) begin
+    ingress_ready <= ready_next;
+  end
+
+endmodule
