@@ -1,0 +1,232 @@
+vamos_canceller plan
+====================
+
+The block separates the two users of a VAMOS pair on the GSM uplink. Each of 48 carriers
+delivers one paired burst per 577 us slot: two users on different training sequences in one
+slot, 156 symbols, two receive antennas. Four identical engines each take a paired burst,
+equalize the stronger user with a widely linear MMSE filter and a four-state Viterbi
+detector, subtract that user from the received samples, and then retrain and equalize the
+weaker user on the residual. The top level schedules bursts onto engines, keeps the training
+and pairing tables behind an AHB-Lite slave, and releases the soft decisions in slot and
+carrier order.
+
+The design is a port of a sky130 part that ran at 85 MHz for 32 carriers. This version
+closes at 140 MHz on IHP SG13G2 for 48 carriers. The same RTL with the sky130 memory and cell
+wrappers is synthesized for sky130 at 85 MHz as the reference netlist, and both netlists must
+give identical soft-decision streams on the sustained workload.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Cells (estimate)
+     - Macros
+   * - vamos_engine
+     - u_engine_0 to u_engine_3, hardened once and placed four times
+     - 18,000
+     - 4
+   * - vamos_canceller
+     - the top
+     - 11,000 of its own
+     - 2
+
+The MAC lane count LANES sizes the engine. Eight lanes are planned and seven to ten are
+accepted after the first synthesis. The choice and its cell count are kept in the run
+records.
+
+Engine
+------
+
+An engine takes a job (carrier, both training sequences, a reorder reservation) followed by
+the burst's 156 sample words, which go into the free one of its two burst stores. When the
+burst is complete and the previous job is done, the engine runs these phases on its MAC
+array:
+
+1. Stream energies, which fix the normalizing shifts, and the channel taps of both users
+   from the 16-symbol training core. The user with more tap energy is the stronger one.
+2. The 20 x 20 covariance of the stronger user's observation vectors (two antennas, I and Q,
+   five taps) over 48 samples centred on the training, and its cross-correlation with the
+   training sequence. Both go through the write-back chain into the coefficient store and
+   into the solver's row registers at the same time.
+3. The solver: right-looking Cholesky with forward substitution as a 21st column and one
+   reciprocal square root unit, then back substitution. It gives 20 weights.
+4. The equalizer: the 20-tap filter on the lanes, then the four-state Viterbi detector at
+   one add-compare-select step per cycle, traceback and 6-bit soft outputs.
+5. The canceller regenerates the stronger user's decisions through its channel taps and
+   writes the saturated difference into the residual store.
+6. Phases 1 to 4 again for the weaker user, on the residual.
+
+The arithmetic of each unit, its formats and its schedule are given in *Engine arithmetic*,
+*Solver* and *Equalizer*. The ports, word formats and registers that a user of the block
+sees are in *Interface*.
+
+Memories and wrappers
+---------------------
+
+Every memory sits behind one wrapper with one registered read cycle in both kits. A read
+issued in cycle n is in the wrapper's output register in cycle n+2. Nothing stands between a
+macro's data output and that register, because the IHP macros' clock-to-output at the slow
+corner takes about 5.3 ns of the 7.14 ns period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Wrapper
+     - IHP macro
+     - sky130 macros
+   * - burst store 0 and 1
+     - store_256x48
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - two sky130_sram_1kbyte_1rw1r_32x256_8
+   * - residual store
+     - store_256x48
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - two sky130_sram_1kbyte_1rw1r_32x256_8
+   * - coefficient store
+     - dual_256x32
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - one sky130_sram_1kbyte_1rw1r_32x256_8
+   * - reorder buffer (two, top)
+     - dual_256x32
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - one sky130_sram_1kbyte_1rw1r_32x256_8 each
+
+The BIST ports of the IHP macros are tied off and A_DLY and B_DLY are tied to 1. Clock gates
+go through the clock_gate wrapper, which maps to sg13g2_slgcp_1 on IHP and to
+sky130_fd_sc_hd__sdlclkp_1 on sky130. Synchronizers and the core reset synchronizer have
+wrappers of their own.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (func)
+     - Setup uncertainty
+     - Hold uncertainty
+     - Logic
+   * - core_clk
+     - 7.142 ns (140 MHz)
+     - 0.215 ns (3%)
+     - 0.05 ns
+     - engines, scheduler, active tables, reorder buffer, ports
+   * - hclk
+     - 14.285 ns (70 MHz)
+     - 0.429 ns (3%)
+     - 0.05 ns
+     - AHB-Lite slave, shadow tables and committed image
+
+The two clocks are asynchronous. There are two modes. In ``func`` both clocks run at their
+own rates. In ``shift`` scan_en is 1 and both clock ports carry a 25 MHz scan clock (40 ns,
+1.2 ns setup uncertainty). Setup is signed off at slow_1p08V_125C and hold at the slow and
+fast_1p32V_m40C corners, with 5% on-chip variation on cells and nets.
+
+The port budgets count from the mean clock arrival at the port registers, and every minimum
+delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Budget (func)
+     - Load
+   * - ingress
+     - west
+     - 3.2 ns
+     - 15 fF
+   * - egress
+     - east
+     - 2.9 ns
+     - 15 fF
+   * - slot strobe
+     - south
+     - 3.9 ns
+     - 15 fF
+   * - AHB-Lite, hresetn
+     - south
+     - 7.1 ns
+     - 30 fF
+   * - scan (shift)
+     - south
+     - 16 ns
+     - 30 fF
+
+Inputs are driven by sg13g2_buf_4 and the clock ports by sg13g2_buf_8. Every input is
+captured in a register at its pin and every output leaves a register, with two exceptions
+that the handshakes need. egress_ready also enables the egress output register directly,
+which leaves 4.0 ns from the pin to the enable after the 2.9 ns budget and the uncertainty.
+The AHB address phase is decoded from the pins into the response registers, so a read takes
+one wait state and an IDLE transfer none. The same holds at the engine's soft port.
+
+Resets
+------
+
+Each clock has its own active-low reset, and either can be asserted alone.
+
+core_rst_n is sampled as data by two flip-flops on core_clk, so both its edges are
+synchronous. The synchronized reset clears ingress_ready and egress_valid on the next edge,
+and a third flip-flop resets the rest of the core one edge later. On release the order is the
+same, so the handshake outputs can rise only after the logic behind them has left reset, and
+a neighbor never sees them change between edges. core_clk must run while core_rst_n is
+asserted. Bursts in flight are lost. After the release the core asks the hclk side for the
+committed table image and holds ingress_ready at 0 until that copy is done, or until the hclk
+side answers that nothing was committed. A sticky bit in hclk tells software that the core
+was reset, and AHB accesses to core-domain targets get ERROR while the core is in reset.
+
+hresetn is the fabric's reset, which AHB-Lite releases on an hclk edge, so the slave uses it
+directly and its recovery and removal are timed. It resets the bus state, the control
+registers and the commit handshake, but neither the shadow tables nor the committed image.
+The core keeps running on its active tables. After hresetn, shadow writes and commits get
+ERROR until any copy that the reset cut has drained on the core side.
+
+In shift mode scan_en holds the synchronized resets at the raw reset ports, which the tester
+keeps inactive.
+
+Tables and slots
+----------------
+
+The training table (16 sequences of 26 bits, sets 1 and 2) and the pairing table (48 entries
+of valid, user 0 sequence and user 1 sequence) exist four times: the shadow copy and the
+committed image in hclk, and two active banks in core_clk. A commit copies the shadow into
+the spare bank at a slot strobe, and only then updates the committed image. Each burst
+carries its slot's parity in ingress_tag[6], the core counts the stream's slots from it, and
+a commit taken at strobe k applies from the stream's slot k. Every burst of one slot
+therefore uses one table version however late it is scheduled. The full rules and the
+collision cases are in *Interface*.
+
+Floorplan
+---------
+
+The floorplan's derivation from the first synthesis is in *Floorplan*. In short, the top is
+a 1.5:1 rectangle with the engines in two rows around a 160 um band, the keep-out for the
+chip's process monitor in the north-east corner (a sixth of the width by a quarter of the
+height, with no cells and no routing below TopMetal1), ingress pins on the west edge, egress
+on the east edge and the AHB-Lite, strobe, clock, reset and scan pins on the south edge. The
+engine starts at 53% utilization, and the channels between engines are at most 25 um.
+
+Power
+-----
+
+The engine's grid is Metal1 rails, Metal5 straps and TopMetal1 straps, with its supply pins
+on TopMetal1. The top adds TopMetal2 straps, which also join the engines' TopMetal1 pins.
+The 2% static drop per rail is shared between the levels because their drops add: 1% inside
+the engine, fed at its pins, and 1% at the top, fed at the TopMetal2 strap ends on the die
+edge. Current density is held to the technology LEF's DC current limits by our own script.
+
+Scan
+----
+
+Each engine has four chains. The top has nine. Chains 0 to 7 carry core_clk flops and pass
+through two engine chains each, and chain 8 carries every hclk flop, so no chain changes
+clock domain. scan_en also enables every clock gate and holds the synchronized resets at the
+raw reset ports. No chain starts or ends on a synchronizer's first stage, and the memories
+are not scanned. Flops are swapped after the floorplan and the chains are stitched by
+location after global placement.
