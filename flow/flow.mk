@@ -11,13 +11,17 @@ ENGINE_SDC ?= constraints/vamos_engine.func.sdc
 TOP_NETLIST ?= $(TOP_DIR)/synth.v
 TOP_SDC ?= constraints/vamos_canceller.func.sdc
 
+# Chain stitching by location runs after global placement from these scripts, once written.
+ENGINE_SCAN_STITCH ?=
+TOP_SCAN_STITCH ?=
+
 FLOW_COMMON := flow/common.tcl
 ENGINE_VIEWS := $(ENGINE_DIR)/vamos_engine.lef $(ENGINE_DIR)/vamos_engine_slow.lib
 
 ENGINE_ENV = THREADS=$(FLOW_THREADS) RESULTS_DIR=$(ENGINE_DIR) \
-	NETLIST=$(ENGINE_NETLIST) SDC=$(ENGINE_SDC)
+	NETLIST=$(ENGINE_NETLIST) SDC=$(ENGINE_SDC) SCAN_STITCH_TCL=$(ENGINE_SCAN_STITCH)
 TOP_ENV = THREADS=$(FLOW_THREADS) RESULTS_DIR=$(TOP_DIR) \
-	NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
+	NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SCAN_STITCH_TCL=$(TOP_SCAN_STITCH) \
 	BLOCK_LEFS=$(ENGINE_DIR)/vamos_engine.lef BLOCK_LIBS=$(ENGINE_DIR)/vamos_engine_slow.lib
 
 # run_stage: environment, script, log

@@ -3,6 +3,16 @@ source [file dirname [info script]]/../common.tcl
 read_stage grid
 read_sdc $::env(SDC)
 set_wire_values
+
+# constraints
+# An unconstrained endpoint, an unclocked register or a loop stops the flow here.
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks \
+  > $reports_dir/constraints.rpt
+set constraint_report [read [open $reports_dir/constraints.rpt]]
+if {[regexp {Warning: There (?:is|are) \d+} $constraint_report]} {
+  error "constraints: gaps listed in $reports_dir/constraints.rpt"
+}
+
 set_routing_layers -signal Metal2-TopMetal1
 
 # global placement
