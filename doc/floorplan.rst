@@ -1,0 +1,302 @@
+Floorplan and power grid
+========================
+
+The engine is hardened once and placed four times. Its outline is sized from the synthesized
+netlist and shaped so that four copies, the band between them and the process monitor's
+keep-out fill a 1.5:1 die with nothing left over. The top's outline is then computed from
+the engine's real size. Both levels are built by the scripts in ``flow/``, one a stage, and
+each stage saves a database and a DEF under ``build/vamos_engine`` or
+``build/vamos_canceller``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Engine
+     - Top
+     - Saves
+   * - floorplan
+     - ``flow/engine/floorplan.tcl``
+     - ``flow/top/floorplan.tcl``
+     - ``floorplan.odb``, ``floorplan.def``
+   * - scan flop swap
+     - ``flow/scan.tcl``
+     - ``flow/scan.tcl``
+     - ``scan.odb``, ``scan.def``
+   * - power grid
+     - ``flow/engine/pdn.tcl``
+     - ``flow/top/pdn.tcl``
+     - ``grid.odb``, ``grid.def``
+   * - placement
+     - ``flow/engine/place.tcl``
+     - ``flow/top/place.tcl``
+     - ``placed.odb``, ``placed.def``, ``reports/place_timing.rpt``
+   * - engine views
+     - ``flow/engine/views.tcl``
+     -
+     - ``vamos_engine.lef``, ``vamos_engine_{slow,typ,fast}.lib``
+
+``make engine-place``, ``make top-place`` and ``make engine-views`` run them, and
+``make floorplan-check`` holds the results to the targets below.
+
+Engine outline
+--------------
+
+Utilization at start is the area of the cells and macros of the synthesized netlist over
+the core area, and the specification sets it at 53%. The core area is therefore the netlist
+area divided by 0.53. The floorplan script sums the netlist itself on every run, so the
+outline follows the netlist as the RTL changes.
+
+The shape comes from the top. With engines of width W and height H, the north row needs
+20 um of edge margin, two engines, the 25 um channel between them and another 25 um before
+the keep-out, which takes the east sixth of the die. That gives a die width of at least
+1.2 (2 W + 70). The west side needs two engines, two edge margins and a band of at least
+160 um, and at 1.5:1 that gives a die width of at least 1.5 (2 H + 200). Neither side wastes
+area when the two are equal, which is W = 1.25 H + 90. The script solves this with the core
+area for H, rounds the core to whole rows (3.78 um) and sites (0.48 um), and adds a margin of
+eight sites and one row around the core to keep the rails inside the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells (um2)
+     - Macros (um2)
+     - Core (um)
+     - Outline (um)
+     - Die (um)
+   * - 400,000 (the plan's estimate)
+     - 308,817
+     - 1,340.16 x 997.92
+     - 1,347.84 x 1,005.48
+     - 3,319.20 x 2,212.80
+   * - 530,000 (with the solver's row registers)
+     - 308,817
+     - 1,453.92 x 1,088.64
+     - 1,461.60 x 1,096.20
+     - 3,592.80 x 2,395.20
+
+The macros are three RM_IHPSG13_1P_256x48 (596.48 x 118.78 um) and one RM_IHPSG13_2P_256x32
+(702.83 x 136.97 um). They need at least 1,233 um of core width for the two burst stores and
+their channel, and 902 um of core height for a burst store, the coefficient store and two
+channels. The script stops with a message if the outline at 53% cannot hold them.
+
+Engine macros
+-------------
+
+The macros are found by name (``burst_store_0``, ``burst_store_1``, ``residual_store``,
+``coefficient_store``) and placed from the data flow. The memories' pins all lie on one long
+edge, so the orientation sets which way they face.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Place
+     - Orientation
+     - Pins face
+     - Reason
+   * - burst store 0 and 1
+     - south edge, side by side, 40 um apart
+     - MX
+     - north
+     - samples arrive from the north edge and are read by the estimator and canceller above
+   * - residual store
+     - west edge, 40 um above burst store 0
+     - R90
+     - east
+     - the canceller sits between it and the burst stores
+   * - coefficient store
+     - east edge, 40 um above the burst row
+     - R270
+     - west
+     - the MAC lanes stand in a row along its pins, and the write-back chain ends at its
+       write port
+
+Every macro has a 20 um halo. The rows are cut back 20 um from each macro, so no cell lands
+in a halo, and two halos make the 40 um channels. The channels carry wires only. The
+equalizer and the soft-decision output are left to the placer in the northern part, next to
+the pins.
+
+Engine pins
+-----------
+
+Every signal pin is on the north edge, which faces the top's band in all four placements
+(u_engine_1 and u_engine_2 are mirrored). Pins are on Metal4 with at least 2 um between them.
+The placer orders them by wire length. The supply pins are the TopMetal1 straps of the grid,
+which run the full height of the engine.
+
+Top outline
+-----------
+
+The die width is the larger of 1.2 (2 W + 70) and 1.5 (2 H + 200) for the engine's outline,
+rounded up to 1.44 um, and the height is two thirds of it. The engines stand 20 um from the
+die edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Lower left
+     - Orientation
+     - Interface edge
+   * - u_engine_0
+     - (20, 20)
+     - R0
+     - north
+   * - u_engine_1
+     - (20, H - 20 - engine height)
+     - MX
+     - south
+   * - u_engine_2
+     - (45 + engine width, H - 20 - engine height)
+     - MX
+     - south
+   * - u_engine_3
+     - (W - 20 - engine width, 20)
+     - R0
+     - north
+
+u_engine_1 and u_engine_2 are 25 um apart. The keep-out is the north-east corner from
+x = 5 W / 6 and y = 3 H / 4. It holds a hard placement blockage and routing blockages on
+Metal1 to Metal5, and its rows are removed so that no rail is drawn there. TopMetal1 and
+TopMetal2 may cross it. The south pocket between u_engine_0 and u_engine_3 holds both reorder
+macros at its north end, 40 um from the engines and the band. The west one is turned R90 and
+the east one R270, so both face the pocket's centre, where the reorder logic is placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Span
+   * - ingress_*
+     - west
+     - the band, less 20 um at each end
+   * - egress_*
+     - east
+     - between the band and the keep-out, less 20 um at each end
+   * - AHB-Lite, slot_strobe, clocks, resets, scan
+     - south
+     - the south pocket, less 20 um at each end
+
+Power grid
+----------
+
+The engine's grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps.
+Metal1 and Metal5 run the same way, so the rails reach TopMetal1 through via stacks. The
+Metal5 straps sit midway between two rails, since a strap over a rail of the other net
+blocks that rail's via stacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of each net (um)
+     - Role
+   * - Metal1
+     - 0.44
+     - 7.56
+     - rails
+   * - Metal5
+     - 2.2
+     - 37.8
+     - horizontal straps, and crossings over the upright memories' bars
+   * - TopMetal1
+     - 4.0
+     - 33.6
+     - vertical straps and supply pins
+   * - TopMetal2 (top only)
+     - 10.0
+     - 60.0
+     - horizontal straps across the die, joining the engines' TopMetal1 pins
+
+The memories' supply pins are vertical Metal4 bars when upright (R0, MX). The burst stores
+get a macro grid of horizontal Metal5 straps every 14 um of each net, which crosses every bar
+in both the supply half and the array half. Turned a quarter (the residual and coefficient
+stores, and both reorder macros at the top), the bars lie parallel to Metal5 and split into a
+supply half 38.8 um wide and an array half 73.3 um wide. There the TopMetal1 straps of the
+core grid cross them, and a macro grid adds via stacks from TopMetal1 down to each bar. The
+TopMetal1 pitch of 33.6 um is chosen so that at least one strap of each net lies over the
+narrower half whatever the memory's position. A macro grid with its own TopMetal1 straps was
+tried first, but the core's straps were then cut around the memory and its grid had no path
+to the rest. The power stage stops if check_power_grid finds any shape cut off or any supply
+pin without a net.
+
+At the top the same rails and TopMetal1 straps serve the top's cells and the turned reorder
+macros, but the TopMetal1 straps are kept off the engines, whose own TopMetal1 straps are
+their supply pins. The TopMetal2 straps cross everything, join the engines' pins with
+TopVia2 and end on the die edge as the top's supply pins.
+
+The specification allows 2% static drop per rail, shared as 1% inside the engine, fed at its
+TopMetal1 pins, and 1% at the top, fed at the TopMetal2 strap ends. The figures below are
+estimates from a placed engine before the clock tree, at 20% input activity. They stand in
+for the workload's activity until sign-off measures it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power (estimate)
+     - Worst drop (estimate)
+     - Current against the technology LEF's limit
+   * - engine
+     - 50 mW
+     - 1.2 mV (0.11%), from analyze_power_grid
+     - about 1.2 mA a TopMetal1 strap against 60 mA
+   * - top
+     - 220 mW (four engines and the top's own logic)
+     - 3.4 mV (0.32%) at the middle of a TopMetal2 strap fed from both ends
+     - about 2.9 mA at each strap end against 160 mA
+
+The top's figure is worked by hand: 204 mA over 36 straps of each net is 5.7 mA a strap,
+spread over 3,320 um at 1.45 mohm/um (TopMetal2 at 14.5 mohm a square, 10 um wide), and a
+uniformly loaded strap fed at both ends drops i L^2 r / 8 at its middle.
+
+Scan
+----
+
+After the floorplan, ``flow/scan.tcl`` swaps every register for its scan twin
+(sg13g2_dfrbp to sg13g2_sdfrbp, sg13g2_dfrbpq to sg13g2_sdfrbpq), ties the test enable to
+scan_en and feeds the scan data input from the register's own output, so that shift mode
+holds each register until the chains are stitched. It runs before the power grid is built.
+Utilization at start is measured before the swap, which adds about a third to each
+register's area. Chains are stitched by location after global placement, by the script that
+``ENGINE_SCAN_STITCH`` or ``TOP_SCAN_STITCH`` names, which the placement stage sources.
+
+Placement
+---------
+
+Global placement is timing-driven at a target density of 0.65, since the memory outputs, the
+lane accumulators and, at the top, the band buses have little slack to spend on wire. The
+placement stage first runs check_setup and stops on an unconstrained endpoint, an unclocked
+register, a loop or an unconnected generated clock. After detailed placement it reports
+setup and hold at slow_1p08V_125C with the committed functional SDC into
+``reports/place_timing.rpt``.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` reads a level's DEF in OpenROAD and prints PASS or FAIL for
+each item, and exits with 1 on any failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Items
+   * - engine, floorplan DEF
+     - utilization at start, 53% within 0.5 points
+   * - engine, placed DEF
+     - signal pins on the north edge, signal pins and the flow's routing layers up to Metal5,
+       supply pins on TopMetal1, grid no higher than TopMetal1, memory orientations, 40 um
+       channels between memories, no cell within 20 um of a memory
+   * - top, placed DEF
+     - 1.5:1 outline, engine orientations, at most 25 um between u_engine_1 and u_engine_2,
+       keep-out free of cells, rows and wires below TopMetal1 with its placement and routing
+       blockages present, reorder macros in the south pocket facing its centre, pin edges,
+       signal pins and the flow's routing layers up to TopMetal1, supply pins on TopMetal2
+
+``make floorplan-check-fails`` runs it on ``tests/cases/floorplan_faults/engine.def``, an
+engine with a burst store in R0, a cell inside a halo, a 17 um channel, a pin on the west
+edge and a core at 23% utilization, and passes only if the check fails on it.
