@@ -50,7 +50,6 @@ set coefficient [find_macro coefficient_store]
 
 set burst_width [microns [[$burst_0 getMaster] getWidth]]
 set burst_height [microns [[$burst_0 getMaster] getHeight]]
-set residual_length [microns [[$residual getMaster] getWidth]]
 set coefficient_depth [microns [[$coefficient getMaster] getHeight]]
 set coefficient_length [microns [[$coefficient getMaster] getWidth]]
 set turned_bottom [expr {$burst_height + $channel}]
