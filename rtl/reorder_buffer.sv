@@ -1,5 +1,5 @@
 // Soft-decision reorder buffer. Each engine's soft port ends in a two-entry skid buffer in
-// the band, a fixed-priority arbiter takes one word a cycle, the lowest engine first, and writes it to its reservation's
+// the band, a round-robin arbiter takes one word a cycle, and writes it to its reservation's
 // base + 29 x user + word in two 256x32 memories, and a counter per reservation tells when
 // all 58 words are in. The oldest reservation is then read out in address order through
 // register slices to a small FIFO at the east edge, with read credits returned from the FIFO.
@@ -39,6 +39,7 @@ module reorder_buffer (
 
   // write side
   logic [ENGINES-1:0]       grant;
+  logic [1:0]               priority_engine;
   logic [1:0]               grant_index;
   logic                     select_valid;
   logic [39:0]              select_word;
@@ -117,13 +118,13 @@ module reorder_buffer (
     end
   end
 
-  // lowest engine first
+  // round-robin arbitration, the engine after the last one granted first
   always_comb begin
     grant = '0;
-    grant_index = 2'd0;
-    for (int e = ENGINES - 1; e >= 0; e--) begin
-      if (skid_head_valid[e]) begin
-        grant_index = 2'(e);
+    grant_index = priority_engine;
+    for (int step = ENGINES - 1; step >= 0; step--) begin
+      if (skid_head_valid[2'(priority_engine + 2'(step))]) begin
+        grant_index = 2'(priority_engine + 2'(step));
       end
     end
     select_valid = |skid_head_valid;
@@ -134,6 +135,14 @@ module reorder_buffer (
   end
 
   assign skid_pop = grant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      priority_engine <= 2'd0;
+    end else if (select_valid) begin
+      priority_engine <= grant_index + 2'd1;
+    end
+  end
 
   // word address: base + 29 x user + word
   assign select_address = reservation_base(select_word[39:37])

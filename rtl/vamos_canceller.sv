@@ -380,6 +380,7 @@ module vamos_canceller #(
   counters u_counters (
     .core_clk              (core_clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .burst_accepted        (burst_accepted),
     .burst_completed       (burst_completed),
     .burst_padded          (burst_padded),
