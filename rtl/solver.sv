@@ -1,4 +1,9 @@
 // Cholesky solver for the widely linear MMSE weights.
+// The covariance and cross-correlation are taken from the write-back chain into
+// lane-local row registers. A right-looking Cholesky runs on the lanes with the right
+// side carried as a 21st row, one reciprocal square root per column. Back substitution
+// then takes partial sums on the lanes and finishes each weight here, and the block
+// normalized weights leave on the weight stream.
 module solver #(
   parameter int LANES = 8
 ) (
@@ -23,7 +28,6 @@ module solver #(
   output logic [LANES-1:0]       operand_valid,
   output logic [LANES-1:0]       accumulate_clear,
   input  logic [LANES-1:0][23:0] product,
-  input  logic [LANES-1:0][31:0] accumulator,
 
   // weight stream
   output logic                   weight_valid,
@@ -31,13 +35,725 @@ module solver #(
   output logic [11:0]            weight
 );
 
-  assign done = 1'b0;
-  assign operand_a = '0;
-  assign operand_b = '0;
-  assign operand_valid = '0;
-  assign accumulate_clear = '0;
-  assign weight_valid = 1'b0;
-  assign weight_index = '0;
-  assign weight = '0;
+  localparam int SIZE = 20;
+  localparam int RIGHT_ROW = 20;
+  localparam int SLOTS = (SIZE + LANES) / LANES;
+  localparam int PAIRS = (LANES + 1) / 2;
+  localparam int LEVELS = $clog2(LANES);
+  localparam int LEAVES = 1 << LEVELS;
+  localparam int DIAGONAL_LOAD = 16;
+  localparam int SCALE_GAP = 7;
+  localparam int CAPTURE_DELAY = 4;
+
+  localparam logic [2:0] OP_NONE = 3'd0;
+  localparam logic [2:0] OP_ROOT = 3'd1;
+  localparam logic [2:0] OP_SCALE_HIGH = 3'd2;
+  localparam logic [2:0] OP_SCALE_LOW = 3'd3;
+  localparam logic [2:0] OP_UPDATE = 3'd4;
+  localparam logic [2:0] OP_BACK_HIGH = 3'd5;
+  localparam logic [2:0] OP_BACK_LOW = 3'd6;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    FACTOR,
+    BACK,
+    OUTPUT
+  } phase_t;
+
+  typedef enum logic [2:0] {
+    WAIT_ROOT,
+    ROOT,
+    SCALE,
+    GAP,
+    GROUP
+  } column_t;
+
+  typedef enum logic [2:0] {
+    STEP_WAIT,
+    CRIT_HIGH,
+    CRIT_LOW,
+    CRIT_SUM,
+    RESIDUAL,
+    NORMALIZE,
+    MULTIPLY,
+    RESULT
+  } step_t;
+
+  function automatic logic [3:0] lane_of(input logic [4:0] row);
+    return 4'(row % 5'(LANES));
+  endfunction
+
+  function automatic logic [1:0] slot_of(input logic [4:0] row);
+    return 2'(row / 5'(LANES));
+  endfunction
+
+  phase_t  phase;
+  column_t column_state;
+  step_t   step_state;
+
+  // snoop pipeline
+  logic        snoop_valid_q;
+  logic [7:0]  snoop_index_q;
+  logic [31:0] snoop_data_q;
+  logic [4:0]  snoop_row;
+  logic [4:0]  snoop_column;
+  logic        decoded_valid;
+  logic [4:0]  decoded_row;
+  logic [4:0]  decoded_column;
+  logic        decoded_diagonal;
+  logic signed [31:0] decoded_value;
+  logic signed [32:0] loaded_value;
+
+  // lane control
+  logic [2:0]  next_op;
+  logic [1:0]  next_slot;
+  logic [4:0]  next_column;
+  logic [4:0]  next_limit;
+  logic        next_first;
+  logic        next_capture;
+  logic        next_last;
+  logic        next_gather_root;
+  logic        next_gather_sub;
+  logic        next_gather_right;
+  logic        next_factor_select;
+  logic [4:0]  next_factor_row;
+
+  logic [2:0]  op_q;
+  logic [1:0]  slot_q;
+  logic [4:0]  column_q;
+  logic [4:0]  limit_q;
+  logic        first_q;
+  logic        capture_q;
+
+  logic                load_valid_q;
+  logic [3:0]          load_lane_q;
+  logic [1:0]          load_slot_q;
+  logic [4:0]          load_column_q;
+  logic signed [15:0]  load_data_q;
+
+  // broadcasts
+  logic signed [11:0]  factor_q;
+  logic                weight_bus_valid_q;
+  logic [3:0]          weight_bus_lane_q;
+  logic [1:0]          weight_bus_slot_q;
+  logic signed [22:0]  weight_bus_q;
+  logic [PAIRS-1:0][11:0] pair_root;
+  logic [PAIRS-1:0][2:0]  pair_half_shift;
+  logic [PAIRS-1:0][11:0] pair_factor;
+  logic [PAIRS-1:0]       pair_weight_valid;
+  logic [PAIRS-1:0][3:0]  pair_weight_lane;
+  logic [PAIRS-1:0][1:0]  pair_weight_slot;
+  logic [PAIRS-1:0][22:0] pair_weight;
+
+  // lane results
+  logic [LANES-1:0][15:0]            lane_read;
+  logic [LANES-1:0][15:0]            lane_result;
+  logic [LANES-1:0][SLOTS-1:0][11:0] lane_factors;
+  logic [LANES-1:0][SLOTS-1:0][22:0] lane_weights;
+  logic [LANES-1:0][39:0]            lane_sum;
+
+  // factor control
+  logic [4:0]  pivot_column;
+  logic [4:0]  group;
+  logic [1:0]  slot_count;
+  logic        low_part;
+  logic [3:0]  column_cycles;
+  logic        root_ready;
+  logic [CAPTURE_DELAY-1:0] capture_delay;
+  logic [3:0]  capture_lane;
+  logic signed [15:0] pivot_q;
+  logic        pivot_pending;
+  logic        rsqrt_start;
+  logic        rsqrt_almost_done;
+  logic [11:0] rsqrt_root;
+  logic [2:0]  rsqrt_half_shift;
+  logic signed [11:0] multiply_a;
+  logic signed [11:0] multiply_b;
+  logic signed [23:0] multiply_product;
+
+  // back substitution control
+  logic        window_request;
+  logic        window_active;
+  logic [4:0]  window_column;
+  logic [4:0]  step_column;
+  logic [1:0]  gather_delay_root;
+  logic [1:0]  gather_delay_sub;
+  logic [1:0]  gather_delay_right;
+  logic [3:0]  gather_lane_root;
+  logic [3:0]  gather_lane_sub;
+  logic [3:0]  gather_lane_right;
+  logic [3:0]  gather_lane_root_q;
+  logic [3:0]  gather_lane_sub_q;
+  logic [3:0]  gather_lane_right_q;
+  logic [3:0]  last_delay;
+  logic [LEVELS:0] tree_valid;
+  logic signed [39:0] tree [LEVELS+1][LEAVES];
+  logic        sum_ready;
+  logic signed [39:0] sum_q;
+  logic [11:0] gathered_root;
+  logic [2:0]  gathered_half_shift;
+  logic signed [11:0] gathered_sub;
+  logic signed [11:0] gathered_right;
+  logic [11:0] step_root;
+  logic [2:0]  step_half_shift;
+  logic signed [11:0] step_sub;
+  logic signed [11:0] step_right;
+  logic signed [39:0] step_sum;
+  logic signed [22:0] current_weight;
+  logic signed [23:0] high_product;
+  logic signed [35:0] critical_q;
+  logic signed [39:0] residual_q;
+  logic [4:0]  residual_shift;
+  logic [28:0] residual_fits;
+  logic signed [11:0] mantissa_q;
+  logic [4:0]  mantissa_shift_q;
+  logic signed [6:0]  weight_shift;
+  logic signed [47:0] weight_wide;
+  logic signed [47:0] weight_bias;
+  logic signed [47:0] weight_rounded;
+  logic signed [22:0] weight_value;
+  logic [22:0] weight_magnitude;
+  logic [22:0] largest;
+
+  // output control
+  logic [4:0]  output_count;
+  logic        output_select_valid;
+  logic [4:0]  output_select_index;
+  logic signed [22:0] output_select;
+  logic signed [5:0]  output_shift;
+  logic [4:0]  largest_length;
+  logic        finished;
+
+  // snoop decode
+  always_comb begin
+    snoop_row = 5'd0;
+    for (int row = 1; row < SIZE; row++) begin
+      if (snoop_index_q >= 8'(row * (row + 1) / 2)) begin
+        snoop_row = 5'(row);
+      end
+    end
+    snoop_column = 5'(snoop_index_q - 8'((10'(snoop_row) * (10'(snoop_row) + 10'd1)) >> 1));
+    if (snoop_index_q >= 8'(SIZE * (SIZE + 1) / 2)) begin
+      snoop_row = 5'(RIGHT_ROW);
+      snoop_column = 5'(snoop_index_q - 8'(SIZE * (SIZE + 1) / 2));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snoop_valid_q <= 1'b0;
+      decoded_valid <= 1'b0;
+      load_valid_q <= 1'b0;
+    end else begin
+      snoop_valid_q <= snoop_valid;
+      decoded_valid <= snoop_valid_q && snoop_index_q < 8'(SIZE * (SIZE + 3) / 2);
+      load_valid_q <= decoded_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    snoop_index_q <= snoop_index;
+    snoop_data_q <= snoop_data;
+    decoded_row <= snoop_row;
+    decoded_column <= snoop_column;
+    decoded_diagonal <= snoop_row == snoop_column;
+    decoded_value <= $signed(snoop_data_q) >>> ((snoop_row == 5'(RIGHT_ROW)) ? shift_b : shift_a);
+  end
+
+  assign loaded_value = 33'(decoded_value) + (decoded_diagonal ? 33'sd16 : 33'sd0);
+
+  always_ff @(posedge clk) begin
+    load_lane_q <= lane_of(decoded_row);
+    load_slot_q <= slot_of(decoded_row);
+    load_column_q <= decoded_column;
+    load_data_q <= (loaded_value > 33'sd32767) ? 16'sd32767 :
+                   (loaded_value < -33'sd32768) ? -16'sd32768 :
+                   16'(loaded_value);
+  end
+
+  // sequencer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      column_state <= WAIT_ROOT;
+      pivot_column <= '0;
+      group <= '0;
+      slot_count <= '0;
+      low_part <= 1'b0;
+      column_cycles <= '0;
+      window_active <= 1'b0;
+      window_column <= '0;
+      output_count <= '0;
+    end else begin
+      case (phase)
+        IDLE: begin
+          if (start) begin
+            phase <= FACTOR;
+            column_state <= WAIT_ROOT;
+            pivot_column <= '0;
+          end
+        end
+
+        FACTOR: begin
+          column_cycles <= (column_cycles == 4'(SCALE_GAP)) ? column_cycles : column_cycles + 4'd1;
+          case (column_state)
+            WAIT_ROOT: begin
+              if (root_ready) begin
+                column_state <= ROOT;
+              end
+            end
+            ROOT: begin
+              column_state <= SCALE;
+              column_cycles <= 4'd1;
+              slot_count <= slot_of(pivot_column + 5'd1);
+              low_part <= 1'b0;
+            end
+            SCALE: begin
+              low_part <= !low_part;
+              if (low_part) begin
+                slot_count <= slot_count + 2'd1;
+              end
+              if (low_part && slot_count == 2'(SLOTS - 1)) begin
+                column_state <= GAP;
+              end
+            end
+            GAP: begin
+              if (column_cycles == 4'(SCALE_GAP) && pivot_column == 5'(SIZE - 1)) begin
+                phase <= BACK;
+                window_active <= 1'b1;
+                window_column <= 5'(SIZE - 1);
+                slot_count <= slot_of(5'(SIZE - 1));
+                low_part <= 1'b0;
+              end else if (column_cycles == 4'(SCALE_GAP)) begin
+                column_state <= GROUP;
+                group <= pivot_column + 5'd1;
+                slot_count <= slot_of(pivot_column + 5'd1);
+              end
+            end
+            default: begin
+              slot_count <= slot_count + 2'd1;
+              if (slot_count == 2'(SLOTS - 1)) begin
+                group <= group + 5'd1;
+                slot_count <= slot_of(group + 5'd1);
+              end
+              if (slot_count == 2'(SLOTS - 1) && group == 5'(SIZE - 1)) begin
+                column_state <= WAIT_ROOT;
+                pivot_column <= pivot_column + 5'd1;
+              end
+            end
+          endcase
+        end
+
+        BACK: begin
+          if (window_request) begin
+            window_active <= 1'b1;
+            window_column <= step_column - 5'd1;
+            slot_count <= slot_of(step_column - 5'd1);
+            low_part <= 1'b0;
+          end else if (window_active) begin
+            low_part <= !low_part;
+            if (low_part) begin
+              slot_count <= slot_count + 2'd1;
+            end
+            if (low_part && slot_count == 2'(SLOTS - 1)) begin
+              window_active <= 1'b0;
+            end
+          end
+          if (step_state == RESULT && step_column == 5'd0) begin
+            phase <= OUTPUT;
+            output_count <= '0;
+          end
+        end
+
+        default: begin
+          output_count <= output_count + 5'd1;
+          if (finished) begin
+            phase <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // reciprocal root hand-off
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      root_ready <= 1'b0;
+      pivot_pending <= 1'b0;
+      capture_delay <= '0;
+    end else begin
+      capture_delay <= {capture_delay[CAPTURE_DELAY-2:0], capture_q};
+      if (rsqrt_almost_done) begin
+        root_ready <= 1'b1;
+      end else if (phase == FACTOR && column_state == WAIT_ROOT) begin
+        root_ready <= 1'b0;
+      end
+      if ((phase == IDLE && start) || capture_delay[CAPTURE_DELAY-1]) begin
+        pivot_pending <= 1'b1;
+      end else if (rsqrt_start) begin
+        pivot_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_valid_q && load_lane_q == 4'd0 && load_slot_q == 2'd0 && load_column_q == 5'd0) begin
+      pivot_q <= load_data_q;
+    end else if (capture_delay[CAPTURE_DELAY-1]) begin
+      pivot_q <= $signed(lane_result[capture_lane]);
+    end
+    if (next_capture) begin
+      capture_lane <= lane_of(group);
+    end
+  end
+
+  assign rsqrt_start = pivot_pending && phase != IDLE && !snoop_valid_q && !decoded_valid && !load_valid_q;
+
+  always_comb begin
+    multiply_a = '0;
+    multiply_b = '0;
+    case (step_state)
+      CRIT_HIGH: begin
+        multiply_a = step_sub;
+        multiply_b = 12'(current_weight >>> 11);
+      end
+      CRIT_LOW: begin
+        multiply_a = step_sub;
+        multiply_b = $signed({1'b0, current_weight[10:0]});
+      end
+      MULTIPLY: begin
+        multiply_a = mantissa_q;
+        multiply_b = $signed(step_root);
+      end
+      default: begin
+        multiply_a = '0;
+      end
+    endcase
+  end
+
+  rsqrt_unit #(
+    .PIVOT_FLOOR (DIAGONAL_LOAD)
+  ) u_rsqrt (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (rsqrt_start),
+    .pivot       (pivot_q),
+    .almost_done (rsqrt_almost_done),
+    .root        (rsqrt_root),
+    .half_shift  (rsqrt_half_shift),
+    .multiply_a  (multiply_a),
+    .multiply_b  (multiply_b),
+    .product     (multiply_product)
+  );
+
+  // micro-op issue
+  always_comb begin
+    next_op = OP_NONE;
+    next_slot = slot_count;
+    next_column = pivot_column;
+    next_limit = pivot_column + 5'd1;
+    next_first = 1'b0;
+    next_capture = 1'b0;
+    next_last = 1'b0;
+    next_gather_root = 1'b0;
+    next_gather_sub = 1'b0;
+    next_gather_right = 1'b0;
+    next_factor_select = 1'b0;
+    next_factor_row = group;
+    if (phase == FACTOR && column_state == ROOT) begin
+      next_op = OP_ROOT;
+      next_slot = slot_of(pivot_column);
+    end else if (phase == FACTOR && column_state == SCALE) begin
+      next_op = low_part ? OP_SCALE_LOW : OP_SCALE_HIGH;
+    end else if (phase == FACTOR && column_state == GROUP) begin
+      next_op = OP_UPDATE;
+      next_column = group;
+      next_limit = group;
+      next_capture = group == pivot_column + 5'd1 && slot_count == slot_of(group);
+      next_factor_select = 1'b1;
+    end else if (phase == BACK && window_active) begin
+      next_op = low_part ? OP_BACK_LOW : OP_BACK_HIGH;
+      next_column = window_column;
+      next_limit = window_column + 5'd2;
+      next_first = !low_part && slot_count == slot_of(window_column);
+      next_last = low_part && slot_count == 2'(SLOTS - 1);
+      next_gather_root = !low_part && slot_count == slot_of(window_column);
+      next_gather_sub = !low_part && slot_count == slot_of(window_column + 5'd1) && window_column != 5'(SIZE - 1);
+      next_gather_right = !low_part && slot_count == 2'(SLOTS - 1);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_q <= OP_NONE;
+      capture_q <= 1'b0;
+      first_q <= 1'b0;
+      gather_delay_root <= '0;
+      gather_delay_sub <= '0;
+      gather_delay_right <= '0;
+      last_delay <= '0;
+    end else begin
+      op_q <= next_op;
+      capture_q <= next_capture;
+      first_q <= next_first;
+      gather_delay_root <= {gather_delay_root[0], next_gather_root};
+      gather_delay_sub <= {gather_delay_sub[0], next_gather_sub};
+      gather_delay_right <= {gather_delay_right[0], next_gather_right};
+      last_delay <= {last_delay[2:0], next_last};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_q <= next_slot;
+    column_q <= next_column;
+    limit_q <= next_limit;
+    if (next_factor_select) begin
+      factor_q <= $signed(lane_factors[lane_of(next_factor_row)][slot_of(next_factor_row)]);
+    end
+    gather_lane_root <= lane_of(window_column);
+    gather_lane_sub <= lane_of(window_column + 5'd1);
+    gather_lane_right <= lane_of(5'(RIGHT_ROW));
+    gather_lane_root_q <= gather_lane_root;
+    gather_lane_sub_q <= gather_lane_sub;
+    gather_lane_right_q <= gather_lane_right;
+  end
+
+  // broadcast registers beside each pair of lanes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_bus_valid_q <= 1'b0;
+      pair_weight_valid <= '0;
+    end else begin
+      weight_bus_valid_q <= step_state == RESULT;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_weight_valid[pair] <= weight_bus_valid_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    weight_bus_lane_q <= lane_of(step_column);
+    weight_bus_slot_q <= slot_of(step_column);
+    weight_bus_q <= weight_value;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      pair_root[pair] <= rsqrt_root;
+      pair_half_shift[pair] <= rsqrt_half_shift;
+      pair_factor[pair] <= factor_q;
+      pair_weight_lane[pair] <= weight_bus_lane_q;
+      pair_weight_slot[pair] <= weight_bus_slot_q;
+      pair_weight[pair] <= weight_bus_q;
+    end
+  end
+
+  // lanes
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    solver_lane #(
+      .LANES (LANES),
+      .LANE  (lane),
+      .SLOTS (SLOTS)
+    ) u_lane (
+      .clk              (clk),
+      .scan_en          (scan_en),
+      .op               (op_q),
+      .slot             (slot_q),
+      .column           (column_q),
+      .limit            (limit_q),
+      .first            (first_q),
+      .capture          (capture_q),
+      .load_valid       (load_valid_q),
+      .load_lane        (load_lane_q),
+      .load_slot        (load_slot_q),
+      .load_column      (load_column_q),
+      .load_data        (load_data_q),
+      .root             (pair_root[lane / 2]),
+      .half_shift       (pair_half_shift[lane / 2]),
+      .factor           (pair_factor[lane / 2]),
+      .weight_valid     (pair_weight_valid[lane / 2]),
+      .weight_lane      (pair_weight_lane[lane / 2]),
+      .weight_slot      (pair_weight_slot[lane / 2]),
+      .weight           (pair_weight[lane / 2]),
+      .operand_a        (operand_a[lane]),
+      .operand_b        (operand_b[lane]),
+      .operand_valid    (operand_valid[lane]),
+      .accumulate_clear (accumulate_clear[lane]),
+      .product          (product[lane]),
+      .read_data        (lane_read[lane]),
+      .result           (lane_result[lane]),
+      .factors          (lane_factors[lane]),
+      .weights          (lane_weights[lane]),
+      .sum              (lane_sum[lane])
+    );
+  end
+
+  // gathers for back substitution
+  always_ff @(posedge clk) begin
+    if (phase == FACTOR) begin
+      gathered_sub <= '0;
+    end else if (gather_delay_sub[1]) begin
+      gathered_sub <= 12'(lane_read[gather_lane_sub_q]);
+    end
+    if (gather_delay_root[1]) begin
+      gathered_root <= lane_read[gather_lane_root_q][11:0];
+      gathered_half_shift <= lane_read[gather_lane_root_q][14:12];
+    end
+    if (gather_delay_right[1]) begin
+      gathered_right <= 12'(lane_read[gather_lane_right_q]);
+    end
+  end
+
+  // lane sum reduction
+  always_comb begin
+    for (int leaf = 0; leaf < LEAVES; leaf++) begin
+      tree[0][leaf] = (leaf < LANES) ? $signed(lane_sum[leaf]) : 40'sd0;
+    end
+  end
+
+  assign tree_valid[0] = last_delay[3];
+
+  for (genvar level = 1; level <= LEVELS; level++) begin : g_level
+    always_ff @(posedge clk) begin
+      for (int node = 0; node < (LEAVES >> level); node++) begin
+        tree[level][node] <= tree[level-1][2*node] + tree[level-1][2*node+1];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tree_valid[level] <= 1'b0;
+      end else begin
+        tree_valid[level] <= tree_valid[level-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_ready <= 1'b0;
+    end else if (tree_valid[LEVELS]) begin
+      sum_ready <= 1'b1;
+    end else if (step_state == STEP_WAIT && phase == BACK) begin
+      sum_ready <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tree_valid[LEVELS]) begin
+      sum_q <= tree[LEVELS][0];
+    end
+  end
+
+  // weight of one step
+  assign window_request = phase == BACK && step_state == STEP_WAIT && sum_ready && step_column != 5'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_state <= STEP_WAIT;
+      step_column <= '0;
+    end else if (phase != BACK) begin
+      step_state <= STEP_WAIT;
+      step_column <= 5'(SIZE - 1);
+    end else begin
+      case (step_state)
+        STEP_WAIT: step_state <= sum_ready ? CRIT_HIGH : STEP_WAIT;
+        CRIT_HIGH: step_state <= CRIT_LOW;
+        CRIT_LOW: step_state <= CRIT_SUM;
+        CRIT_SUM: step_state <= RESIDUAL;
+        RESIDUAL: step_state <= NORMALIZE;
+        NORMALIZE: step_state <= MULTIPLY;
+        MULTIPLY: step_state <= RESULT;
+        default: begin
+          step_state <= STEP_WAIT;
+          step_column <= step_column - 5'd1;
+        end
+      endcase
+    end
+  end
+
+  for (genvar shift = 0; shift <= 28; shift++) begin : g_fit
+    assign residual_fits[shift] = (&residual_q[39:shift+11]) || !(|residual_q[39:shift+11]);
+  end
+
+  always_comb begin
+    residual_shift = 5'd28;
+    for (int shift = 27; shift >= 0; shift--) begin
+      if (residual_fits[shift]) begin
+        residual_shift = 5'(shift);
+      end
+    end
+  end
+
+  assign weight_shift = 7'sd22 - 7'($signed({1'b0, step_half_shift})) - 7'($signed({1'b0, mantissa_shift_q}));
+  assign weight_wide = 48'(multiply_product) <<< 11;
+  assign weight_bias = (weight_shift > 7'sd0) ? (48'sd1 <<< (weight_shift + 7'sd10)) : 48'sd0;
+  assign weight_rounded = (weight_wide + weight_bias) >>> (weight_shift + 7'sd11);
+  assign weight_value = (weight_rounded > 48'sd4194303) ? 23'sd4194303 :
+                        (weight_rounded < -48'sd4194304) ? -23'sd4194304 :
+                        23'(weight_rounded);
+  assign weight_magnitude = weight_value[22] ? 23'(-weight_value) : 23'(weight_value);
+
+  always_ff @(posedge clk) begin
+    if (phase == BACK && step_state == STEP_WAIT && sum_ready) begin
+      step_root <= gathered_root;
+      step_half_shift <= gathered_half_shift;
+      step_sub <= gathered_sub;
+      step_right <= gathered_right;
+      step_sum <= sum_q;
+    end
+    if (step_state == CRIT_LOW) begin
+      high_product <= multiply_product;
+    end
+    if (step_state == CRIT_SUM) begin
+      critical_q <= (36'(high_product) <<< 11) + 36'(multiply_product);
+    end
+    if (step_state == RESIDUAL) begin
+      residual_q <= (40'(step_right) <<< 16) - step_sum - 40'(critical_q);
+    end
+    if (step_state == NORMALIZE) begin
+      mantissa_q <= 12'(residual_q >>> residual_shift);
+      mantissa_shift_q <= residual_shift;
+    end
+    if (phase != BACK) begin
+      current_weight <= '0;
+    end else if (step_state == RESULT) begin
+      current_weight <= weight_value;
+    end
+    if (phase == FACTOR) begin
+      largest <= '0;
+    end else if (step_state == RESULT && weight_magnitude > largest) begin
+      largest <= weight_magnitude;
+    end
+  end
+
+  // weight stream
+  always_comb begin
+    largest_length = '0;
+    for (int bit_index = 0; bit_index < 23; bit_index++) begin
+      if (largest[bit_index]) begin
+        largest_length = 5'(bit_index + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    output_shift <= 6'(largest_length) - 6'sd11;
+    output_select_index <= output_count - 5'd2;
+    output_select <= $signed(lane_weights[lane_of(output_count - 5'd2)][slot_of(output_count - 5'd2)]);
+    weight_index <= output_select_index;
+    weight <= (output_shift >= 6'sd0) ? 12'(output_select >>> output_shift) : 12'(output_select <<< (-output_shift));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_select_valid <= 1'b0;
+      weight_valid <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      output_select_valid <= phase == OUTPUT && output_count >= 5'd2 && output_count < 5'(SIZE + 2);
+      weight_valid <= output_select_valid;
+      done <= weight_valid && weight_index == 5'(SIZE - 1);
+    end
+  end
+
+  assign finished = done;
 
 endmodule

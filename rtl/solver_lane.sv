@@ -1,0 +1,313 @@
+// One lane of the solver: the rows it owns and its share of every step.
+// Row r of the augmented matrix (row 20 is the right side) belongs to lane r mod LANES
+// in slot r / LANES. Each micro-op from the controller reads one entry of the row in the
+// given slot, multiplies on this lane's MAC, and writes the entry back three cycles later.
+module solver_lane #(
+  parameter int LANES = 8,
+  parameter int LANE = 0,
+  parameter int SLOTS = 3
+) (
+  input  logic                          clk,
+  input  logic                          scan_en,
+
+  // micro-op
+  input  logic [2:0]                    op,
+  input  logic [1:0]                    slot,
+  input  logic [4:0]                    column,
+  input  logic [4:0]                    limit,
+  input  logic                          first,
+  input  logic                          capture,
+
+  // covariance load
+  input  logic                          load_valid,
+  input  logic [3:0]                    load_lane,
+  input  logic [1:0]                    load_slot,
+  input  logic [4:0]                    load_column,
+  input  logic [15:0]                   load_data,
+
+  // broadcasts
+  input  logic [11:0]                   root,
+  input  logic [2:0]                    half_shift,
+  input  logic signed [11:0]            factor,
+  input  logic                          weight_valid,
+  input  logic [3:0]                    weight_lane,
+  input  logic [1:0]                    weight_slot,
+  input  logic signed [22:0]            weight,
+
+  // MAC lane
+  output logic signed [11:0]            operand_a,
+  output logic signed [11:0]            operand_b,
+  output logic                          operand_valid,
+  output logic                          accumulate_clear,
+  input  logic signed [23:0]            product,
+
+  // to the controller
+  output logic signed [15:0]            read_data,
+  output logic signed [15:0]            result,
+  output logic [SLOTS-1:0][11:0]        factors,
+  output logic [SLOTS-1:0][22:0]        weights,
+  output logic signed [39:0]            sum
+);
+
+  localparam logic [2:0] OP_NONE = 3'd0;
+  localparam logic [2:0] OP_ROOT = 3'd1;
+  localparam logic [2:0] OP_SCALE_HIGH = 3'd2;
+  localparam logic [2:0] OP_SCALE_LOW = 3'd3;
+  localparam logic [2:0] OP_UPDATE = 3'd4;
+  localparam logic [2:0] OP_BACK_HIGH = 3'd5;
+  localparam logic [2:0] OP_BACK_LOW = 3'd6;
+
+  localparam int LAST_ROW = 20;
+
+  function automatic int row_of(input int slot_number);
+    return LANE + slot_number * LANES;
+  endfunction
+
+  function automatic int length_of(input int slot_number);
+    int row;
+    row = row_of(slot_number);
+    if (row < LAST_ROW) begin
+      return row + 1;
+    end
+    if (row == LAST_ROW) begin
+      return LAST_ROW;
+    end
+    return 0;
+  endfunction
+
+  function automatic int base_of(input int slot_number);
+    int base;
+    base = 0;
+    for (int s = 0; s < slot_number; s++) begin
+      base += length_of(s);
+    end
+    return base;
+  endfunction
+
+  localparam int ENTRIES = base_of(SLOTS);
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+
+  logic [ENTRIES-1:0][15:0] entry;
+  logic [ENTRIES-1:0] entry_clock;
+
+  logic [5:0] slot_base;
+  logic [4:0] slot_row;
+  logic       slot_used;
+  logic [5:0] read_index;
+  logic       issue;
+  logic       root_write;
+
+  logic [2:0]  op_1;
+  logic [1:0]  slot_1;
+  logic [5:0]  index_1;
+  logic        issue_1;
+  logic        first_1;
+  logic        capture_1;
+
+  logic [2:0]  op_2;
+  logic [5:0]  index_2;
+  logic        issue_2;
+  logic        first_2;
+  logic        capture_2;
+  logic signed [15:0] old_2;
+  logic signed [22:0] weight_operand;
+
+  logic [2:0]  op_3;
+  logic [1:0]  slot_3;
+  logic [5:0]  index_3;
+  logic        issue_3;
+  logic        capture_3;
+  logic signed [15:0] old_3;
+  logic signed [15:0] delta_3;
+  logic signed [23:0] high_3;
+  logic signed [28:0] scaled_3;
+  logic [1:0]  slot_2;
+  logic signed [39:0] sum_base;
+  logic signed [39:0] sum_term;
+
+  logic        write_valid;
+  logic [5:0]  write_index;
+  logic signed [15:0] write_data;
+  logic signed [16:0] difference;
+  logic signed [28:0] shifted;
+  logic signed [11:0] factor_value;
+  logic [4:0]  scale_shift;
+
+  // slot decode
+  always_comb begin
+    slot_base = '0;
+    slot_row = '0;
+    slot_used = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot == 2'(s)) begin
+        slot_base = 6'(base_of(s));
+        slot_row = 5'(row_of(s));
+        slot_used = length_of(s) > 0;
+      end
+    end
+  end
+
+  assign read_index = slot_base + 6'(column);
+  assign issue = slot_used && (slot_row >= limit) && !(op >= OP_BACK_HIGH && slot_row == 5'(LAST_ROW))
+                 && op != OP_NONE && op != OP_ROOT;
+  assign root_write = (op == OP_ROOT) && slot_used && (slot_row == column);
+
+  // read
+  always_ff @(posedge clk) begin
+    read_data <= $signed(entry[read_index[INDEX_BITS-1:0]]);
+    op_1 <= op;
+    slot_1 <= slot;
+    index_1 <= read_index;
+    issue_1 <= issue || root_write;
+    first_1 <= first;
+    capture_1 <= capture;
+  end
+
+  // issue
+  assign weight_operand = $signed(weights[slot_1]);
+
+  always_comb begin
+    operand_a = '0;
+    operand_b = '0;
+    operand_valid = 1'b0;
+    if (issue_1 && op_1 != OP_ROOT) begin
+      operand_valid = 1'b1;
+      case (op_1)
+        OP_SCALE_HIGH: begin
+          operand_a = 12'(read_data >>> 4);
+          operand_b = $signed(root);
+        end
+        OP_SCALE_LOW: begin
+          operand_a = $signed({8'd0, read_data[3:0]});
+          operand_b = $signed(root);
+        end
+        OP_UPDATE: begin
+          operand_a = $signed(factors[slot_1]);
+          operand_b = factor;
+        end
+        OP_BACK_HIGH: begin
+          operand_a = 12'(read_data);
+          operand_b = 12'(weight_operand >>> 11);
+        end
+        default: begin
+          operand_a = 12'(read_data);
+          operand_b = $signed({1'b0, weight_operand[10:0]});
+        end
+      endcase
+    end
+  end
+
+  assign accumulate_clear = operand_valid;
+
+  always_ff @(posedge clk) begin
+    op_2 <= op_1;
+    slot_2 <= slot_1;
+    index_2 <= index_1;
+    issue_2 <= issue_1;
+    first_2 <= first_1;
+    capture_2 <= capture_1;
+    old_2 <= read_data;
+  end
+
+  // product
+  assign scale_shift = 5'd14 - 5'(half_shift);
+
+  always_ff @(posedge clk) begin
+    op_3 <= op_2;
+    slot_3 <= slot_2;
+    index_3 <= index_2;
+    issue_3 <= issue_2;
+    capture_3 <= capture_2;
+    old_3 <= old_2;
+    delta_3 <= 16'((product + 24'sd128) >>> 8);
+    if (op_2 == OP_SCALE_HIGH) begin
+      high_3 <= product;
+    end
+    scaled_3 <= (29'(high_3) <<< 4) + 29'(product) + (29'sd1 <<< (scale_shift - 5'd1));
+  end
+
+  assign sum_base = first_2 ? 40'sd0 : sum;
+  assign sum_term = !issue_2 ? 40'sd0 :
+                    (op_2 == OP_BACK_HIGH) ? (40'(product) <<< 11) :
+                    40'(product);
+
+  always_ff @(posedge clk) begin
+    if (op_2 == OP_BACK_HIGH || op_2 == OP_BACK_LOW) begin
+      sum <= sum_base + sum_term;
+    end
+  end
+
+  // write back
+  assign difference = 17'(old_3) - 17'(delta_3);
+  assign shifted = scaled_3 >>> scale_shift;
+  assign factor_value = (shifted > 29'sd2047) ? 12'sd2047 :
+                        (shifted < -29'sd2048) ? -12'sd2048 :
+                        12'(shifted);
+
+  always_comb begin
+    write_valid = 1'b0;
+    write_index = index_3;
+    write_data = '0;
+    if (load_valid && load_lane == 4'(LANE)) begin
+      write_valid = 1'b1;
+      write_index = 6'(base_of(0)) + 6'(load_column);
+      for (int s = 0; s < SLOTS; s++) begin
+        if (load_slot == 2'(s)) begin
+          write_index = 6'(base_of(s)) + 6'(load_column);
+        end
+      end
+      write_data = load_data;
+    end else if (issue_3) begin
+      case (op_3)
+        OP_ROOT: begin
+          write_valid = 1'b1;
+          write_data = $signed({1'b0, half_shift, root});
+        end
+        OP_SCALE_LOW: begin
+          write_valid = 1'b1;
+          write_data = 16'(factor_value);
+        end
+        OP_UPDATE: begin
+          write_valid = 1'b1;
+          write_data = (difference > 17'sd32767) ? 16'sd32767 :
+                       (difference < -17'sd32768) ? -16'sd32768 :
+                       16'(difference);
+        end
+        default: begin
+          write_valid = 1'b0;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_3 && op_3 == OP_SCALE_LOW) begin
+      factors[slot_3] <= factor_value;
+    end
+    if (capture_3) begin
+      result <= write_data;
+    end
+    if (weight_valid && weight_lane == 4'(LANE)) begin
+      weights[weight_slot] <= weight;
+    end
+  end
+
+  // row registers
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_valid && write_index == 6'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock[e])
+    );
+
+    logic [15:0] value;
+
+    always_ff @(posedge entry_clock[e]) begin
+      value <= write_data;
+    end
+
+    assign entry[e] = value;
+  end
+
+endmodule
