@@ -60,6 +60,8 @@ module ingress_port (
   logic         head_first;
   logic         head_bad_carrier;
   logic         emit;
+  logic         accept_seen;
+  logic         drop_seen;
   logic         ready_next;
 
   // skid buffer at the pins
@@ -93,6 +95,18 @@ module ingress_port (
     end
   end
 
+  // The scheduler's answer comes across the band and is registered here before it moves the
+  // 56-bit head, so the scheduler keeps clear of start_valid for one more cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_seen <= 1'b0;
+      drop_seen <= 1'b0;
+    end else begin
+      accept_seen <= start_accept;
+      drop_seen <= start_drop;
+    end
+  end
+
   // burst framing
   assign head_first = head_tag[7];
   assign count_last = word_count == 8'(BURST_WORDS - 1);
@@ -112,12 +126,12 @@ module ingress_port (
         if (head_valid & ~head_first) begin
           head_pop = 1'b1;
         end
-        if (start_valid & start_accept) begin
+        if (start_valid & accept_seen) begin
           head_pop = 1'b1;
           emit = 1'b1;
           state_next = OPEN;
         end
-        if ((start_valid & start_drop) | (head_valid & head_first & head_bad_carrier)) begin
+        if ((start_valid & drop_seen) | (head_valid & head_first & head_bad_carrier)) begin
           head_pop = 1'b1;
           state_next = DISCARD;
         end
@@ -172,7 +186,7 @@ module ingress_port (
   end
 
   always_ff @(posedge clk) begin
-    if (start_valid & start_accept) begin
+    if (start_valid & accept_seen) begin
       carrier <= head_tag[5:0];
     end
   end

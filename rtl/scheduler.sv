@@ -46,11 +46,12 @@ module scheduler (
   // register, so the engine just given a job is not trusted for this many cycles.
   localparam int SETTLE_CYCLES = 7;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     WAIT,
     LOOKUP,
     ASSIGN,
-    DONE
+    DONE,
+    CLEAR
   } schedule_state_t;
 
   schedule_state_t state;
@@ -141,6 +142,10 @@ module scheduler (
             burst_accepted <= 1'b1;
             state <= DONE;
           end
+        end
+        // the ingress port takes the answer one cycle late
+        DONE: begin
+          state <= CLEAR;
         end
         default: begin
           state <= WAIT;
