@@ -1,0 +1,98 @@
+# vamos_canceller, functional mode of the flat sky130 reference netlist at 85 MHz
+
+source /opt/signoff/sdc.tcl
+
+# core_clk
+create_clock -name core_clk -period 11.765 [get_ports core_clk]
+set_clock_uncertainty -setup 0.353 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# hclk
+create_clock -name hclk -period 14.285 [get_ports hclk]
+set_clock_uncertainty -setup 0.429 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+# Functional mode runs with scan_en low: the clock gates follow their enables and the
+# internal resets come from the synchronizer.
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+# The memory has a typical view only, so its delays take 10% beside the 5% of the rest.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_8 -pin X [get_ports {core_clk hclk}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
+set_load 0.015 [get_ports {ingress_* egress_*}]
+set_load 0.030 [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hrdata* hresp}]
+set_load 0.030 [get_ports {core_clk hclk core_rst_n slot_strobe scan_en scan_in* scan_out*}]
+
+# electrical limits
+# No layout repairs this netlist, so synthesis buffers to the library's transition limit
+# and to a fanout of 16.
+set_max_transition 1.5 [current_design]
+set_max_fanout 16 [current_design]
+
+set core_outside [at_mean_arrival core_clk]
+set hclk_outside [at_mean_arrival hclk]
+
+# port budgets
+# The neighbours keep the share of the cycle that they take at 140 MHz: ingress 45%,
+# egress 41%, slot strobe 55% and AHB-Lite 50%.
+set ingress_inputs [get_ports {ingress_valid ingress_data* ingress_tag*}]
+set_input_delay {*}$core_outside -max 5.271 $ingress_inputs
+set_input_delay {*}$core_outside -min 0.0 $ingress_inputs
+set_output_delay {*}$core_outside -max 5.271 [get_ports ingress_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports ingress_ready]
+
+set egress_outputs [get_ports {egress_valid egress_data*}]
+set_input_delay {*}$core_outside -max 4.777 [get_ports egress_ready]
+set_input_delay {*}$core_outside -min 0.0 [get_ports egress_ready]
+set_output_delay {*}$core_outside -max 4.777 $egress_outputs
+set_output_delay {*}$core_outside -min 0.0 $egress_outputs
+
+set_input_delay {*}$core_outside -max 6.424 [get_ports slot_strobe]
+set_input_delay {*}$core_outside -min 0.0 [get_ports slot_strobe]
+
+set ahb_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+set ahb_outputs [get_ports {hreadyout hrdata* hresp}]
+set_input_delay {*}$hclk_outside -max 7.1 $ahb_inputs
+set_input_delay {*}$hclk_outside -min 0.0 $ahb_inputs
+set_output_delay {*}$hclk_outside -max 7.1 $ahb_outputs
+set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
+
+# scan ports
+# The chains rest in functional mode. Their ports get half a period of their clock so
+# that no path through them goes untimed.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_outside -max 5.882 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 5.882 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+set_input_delay {*}$hclk_outside -max 7.142 [get_ports {scan_in[8]}]
+set_input_delay {*}$hclk_outside -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$hclk_outside -max 7.142 [get_ports {scan_out[8]}]
+set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[8]}]
+
+# core reset
+# core_rst_n is asynchronous and only the reset synchronizer's first stage samples it, so
+# its wire to that stage is bounded to one period and has no hold check. The input delay
+# of 0 only gives the bound a start.
+set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
+set_max_delay 11.765 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# hclk and core_clk crossings
+# The two clocks are asynchronous. Every control bit crosses through a synchronizer, and
+# the table and snapshot words stay still while their handshake crosses, so each crossing
+# is bounded to one core_clk period and has no hold check.
+set_max_delay 11.765 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay 11.765 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
