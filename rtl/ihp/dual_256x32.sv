@@ -56,7 +56,9 @@ module dual_256x32 (
   // The macro has no collision handling, so a read of the word being written returns
   // undefined data.
   always_ff @(posedge clk) begin
-    assert (!(write_enable && read_enable && write_address == read_address));
+    if (write_enable & read_enable) begin
+      assert (write_address != read_address);
+    end
   end
 
 endmodule

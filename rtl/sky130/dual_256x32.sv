@@ -40,7 +40,9 @@ module dual_256x32 (
 
   // Both ports act on the falling edge, so a read of the word being written is undefined.
   always_ff @(posedge clk) begin
-    assert (!(write_enable && read_enable && write_address == read_address));
+    if (write_enable & read_enable) begin
+      assert (write_address != read_address);
+    end
   end
 
 endmodule
