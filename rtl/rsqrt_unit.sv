@@ -10,7 +10,8 @@ module rsqrt_unit #(
 
   input  logic               start,
   input  logic signed [15:0] pivot,
-  output logic               almost_done,
+  output logic               root_soon,
+  output logic               root_valid,
   output logic [11:0]        root,
   output logic [2:0]         half_shift,
 
@@ -106,14 +107,13 @@ module rsqrt_unit #(
     if (state == ERROR) begin
       error_q <= error_value;
     end
-
-    if (state == RESULT) begin
-      root <= (corrected > 13'sd2047) ? 12'd2047 : (corrected < 13'sd1024) ? 12'd1024 : 12'(corrected);
-      half_shift <= half_q;
-    end
   end
 
-  assign almost_done = (state == CORRECT);
+  // The root leaves unregistered, and the broadcast registers beside the lanes take it.
+  assign root = (corrected > 13'sd2047) ? 12'd2047 : (corrected < 13'sd1024) ? 12'd1024 : 12'(corrected);
+  assign half_shift = half_q;
+  assign root_valid = state == RESULT;
+  assign root_soon = state == SQUARE;
 
   // shared multiplier
   always_comb begin

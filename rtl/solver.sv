@@ -42,16 +42,15 @@ module solver #(
   localparam int LEVELS = $clog2(LANES);
   localparam int LEAVES = 1 << LEVELS;
   localparam int DIAGONAL_LOAD = 16;
-  localparam int SCALE_GAP = 7;
+  localparam int FIRST_GROUP = 6;
   localparam int CAPTURE_DELAY = 4;
 
   localparam logic [2:0] OP_NONE = 3'd0;
-  localparam logic [2:0] OP_ROOT = 3'd1;
-  localparam logic [2:0] OP_SCALE_HIGH = 3'd2;
-  localparam logic [2:0] OP_SCALE_LOW = 3'd3;
-  localparam logic [2:0] OP_UPDATE = 3'd4;
-  localparam logic [2:0] OP_BACK_HIGH = 3'd5;
-  localparam logic [2:0] OP_BACK_LOW = 3'd6;
+  localparam logic [2:0] OP_SCALE_HIGH = 3'd1;
+  localparam logic [2:0] OP_SCALE_LOW = 3'd2;
+  localparam logic [2:0] OP_UPDATE = 3'd3;
+  localparam logic [2:0] OP_BACK_HIGH = 3'd4;
+  localparam logic [2:0] OP_BACK_LOW = 3'd5;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -60,9 +59,8 @@ module solver #(
     OUTPUT
   } phase_t;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     WAIT_ROOT,
-    ROOT,
     SCALE,
     GAP,
     GROUP
@@ -87,6 +85,11 @@ module solver #(
     return 2'(row / 5'(LANES));
   endfunction
 
+  // the n-th own row at or below the first row is each lane's last when this holds
+  function automatic logic last_row(input logic [1:0] count, input logic [4:0] first_row);
+    return (7'(count) + 7'd1) * 7'(LANES) + 7'(first_row) >= 7'(SIZE + 1);
+  endfunction
+
   phase_t  phase;
   column_t column_state;
   step_t   step_state;
@@ -106,7 +109,8 @@ module solver #(
 
   // lane control
   logic [2:0]  next_op;
-  logic [1:0]  next_slot;
+  logic [1:0]  next_index;
+  logic        next_root_write;
   logic [4:0]  next_column;
   logic [4:0]  next_limit;
   logic        next_first;
@@ -119,7 +123,8 @@ module solver #(
   logic [4:0]  next_factor_row;
 
   logic [2:0]  op_q;
-  logic [1:0]  slot_q;
+  logic [1:0]  index_q;
+  logic        root_write_q;
   logic [4:0]  column_q;
   logic [4:0]  limit_q;
   logic        first_q;
@@ -157,14 +162,19 @@ module solver #(
   logic [4:0]  group;
   logic [1:0]  slot_count;
   logic        low_part;
-  logic [3:0]  column_cycles;
+  logic [2:0]  column_cycles;
   logic        root_ready;
+  logic        next_column_start;
+  logic        scale_done;
+  logic        gap_over;
   logic [CAPTURE_DELAY-1:0] capture_delay;
   logic [3:0]  capture_lane;
   logic signed [15:0] pivot_q;
+  logic signed [15:0] pivot;
   logic        pivot_pending;
   logic        rsqrt_start;
-  logic        rsqrt_almost_done;
+  logic        rsqrt_root_soon;
+  logic        rsqrt_root_valid;
   logic [11:0] rsqrt_root;
   logic [2:0]  rsqrt_half_shift;
   logic signed [11:0] multiply_a;
@@ -291,57 +301,56 @@ module solver #(
             phase <= FACTOR;
             column_state <= WAIT_ROOT;
             pivot_column <= '0;
+            slot_count <= '0;
+            low_part <= 1'b0;
           end
         end
 
         FACTOR: begin
-          column_cycles <= (column_cycles == 4'(SCALE_GAP)) ? column_cycles : column_cycles + 4'd1;
+          column_cycles <= (column_cycles == 3'(FIRST_GROUP)) ? column_cycles : column_cycles + 3'd1;
           case (column_state)
             WAIT_ROOT: begin
               if (root_ready) begin
-                column_state <= ROOT;
+                column_state <= SCALE;
+                column_cycles <= '0;
               end
-            end
-            ROOT: begin
-              column_state <= SCALE;
-              column_cycles <= 4'd1;
-              slot_count <= slot_of(pivot_column + 5'd1);
-              low_part <= 1'b0;
             end
             SCALE: begin
               low_part <= !low_part;
               if (low_part) begin
                 slot_count <= slot_count + 2'd1;
               end
-              if (low_part && slot_count == 2'(SLOTS - 1)) begin
+              if (scale_done && !gap_over) begin
                 column_state <= GAP;
               end
             end
             GAP: begin
-              if (column_cycles == 4'(SCALE_GAP) && pivot_column == 5'(SIZE - 1)) begin
-                phase <= BACK;
-                window_active <= 1'b1;
-                window_column <= 5'(SIZE - 1);
-                slot_count <= slot_of(5'(SIZE - 1));
-                low_part <= 1'b0;
-              end else if (column_cycles == 4'(SCALE_GAP)) begin
-                column_state <= GROUP;
-                group <= pivot_column + 5'd1;
-                slot_count <= slot_of(pivot_column + 5'd1);
-              end
             end
             default: begin
               slot_count <= slot_count + 2'd1;
-              if (slot_count == 2'(SLOTS - 1)) begin
+              if (last_row(slot_count, group)) begin
                 group <= group + 5'd1;
-                slot_count <= slot_of(group + 5'd1);
+                slot_count <= '0;
               end
-              if (slot_count == 2'(SLOTS - 1) && group == 5'(SIZE - 1)) begin
-                column_state <= WAIT_ROOT;
+              if (next_column_start) begin
+                column_state <= root_ready ? SCALE : WAIT_ROOT;
+                column_cycles <= '0;
                 pivot_column <= pivot_column + 5'd1;
               end
             end
           endcase
+          if (scale_done && gap_over && pivot_column == 5'(SIZE - 1)) begin
+            phase <= BACK;
+            window_active <= 1'b1;
+            window_column <= 5'(SIZE - 1);
+            slot_count <= slot_of(5'(SIZE - 1));
+            low_part <= 1'b0;
+          end else if (scale_done && gap_over) begin
+            column_state <= GROUP;
+            group <= pivot_column + 5'd1;
+            slot_count <= '0;
+            low_part <= 1'b0;
+          end
         end
 
         BACK: begin
@@ -383,12 +392,12 @@ module solver #(
       capture_delay <= '0;
     end else begin
       capture_delay <= {capture_delay[CAPTURE_DELAY-2:0], capture_q};
-      if (rsqrt_almost_done) begin
+      if (rsqrt_root_soon) begin
         root_ready <= 1'b1;
-      end else if (phase == FACTOR && column_state == WAIT_ROOT) begin
+      end else if (phase == FACTOR && (column_state == WAIT_ROOT || next_column_start)) begin
         root_ready <= 1'b0;
       end
-      if ((phase == IDLE && start) || capture_delay[CAPTURE_DELAY-1]) begin
+      if (phase == IDLE && start) begin
         pivot_pending <= 1'b1;
       end else if (rsqrt_start) begin
         pivot_pending <= 1'b0;
@@ -396,18 +405,24 @@ module solver #(
     end
   end
 
+  assign next_column_start = column_state == GROUP && last_row(slot_count, group) && group == 5'(SIZE - 1);
+  assign scale_done = (column_state == SCALE && low_part && last_row(slot_count, pivot_column + 5'd1)) || column_state == GAP;
+  assign gap_over = column_cycles >= 3'(FIRST_GROUP - 1);
+
   always_ff @(posedge clk) begin
     if (load_valid_q && load_lane_q == 4'd0 && load_slot_q == 2'd0 && load_column_q == 5'd0) begin
       pivot_q <= load_data_q;
-    end else if (capture_delay[CAPTURE_DELAY-1]) begin
-      pivot_q <= $signed(lane_result[capture_lane]);
     end
     if (next_capture) begin
       capture_lane <= lane_of(group);
     end
   end
 
-  assign rsqrt_start = pivot_pending && phase != IDLE && !snoop_valid_q && !decoded_valid && !load_valid_q;
+  // The first pivot comes from the load, and each later one from its lane three cycles
+  // after its update is written.
+  assign rsqrt_start = capture_delay[CAPTURE_DELAY-1] ||
+                       (pivot_pending && phase != IDLE && !snoop_valid_q && !decoded_valid && !load_valid_q);
+  assign pivot = capture_delay[CAPTURE_DELAY-1] ? $signed(lane_result[capture_lane]) : pivot_q;
 
   always_comb begin
     multiply_a = '0;
@@ -437,8 +452,9 @@ module solver #(
     .clk         (clk),
     .rst_n       (rst_n),
     .start       (rsqrt_start),
-    .pivot       (pivot_q),
-    .almost_done (rsqrt_almost_done),
+    .pivot       (pivot),
+    .root_soon   (rsqrt_root_soon),
+    .root_valid  (rsqrt_root_valid),
     .root        (rsqrt_root),
     .half_shift  (rsqrt_half_shift),
     .multiply_a  (multiply_a),
@@ -449,7 +465,8 @@ module solver #(
   // micro-op issue
   always_comb begin
     next_op = OP_NONE;
-    next_slot = slot_count;
+    next_index = slot_count;
+    next_root_write = 1'b0;
     next_column = pivot_column;
     next_limit = pivot_column + 5'd1;
     next_first = 1'b0;
@@ -460,16 +477,14 @@ module solver #(
     next_gather_right = 1'b0;
     next_factor_select = 1'b0;
     next_factor_row = group;
-    if (phase == FACTOR && column_state == ROOT) begin
-      next_op = OP_ROOT;
-      next_slot = slot_of(pivot_column);
-    end else if (phase == FACTOR && column_state == SCALE) begin
+    if (phase == FACTOR && column_state == SCALE) begin
       next_op = low_part ? OP_SCALE_LOW : OP_SCALE_HIGH;
+      next_root_write = !low_part && slot_count == 2'd0;
     end else if (phase == FACTOR && column_state == GROUP) begin
       next_op = OP_UPDATE;
       next_column = group;
       next_limit = group;
-      next_capture = group == pivot_column + 5'd1 && slot_count == slot_of(group);
+      next_capture = group == pivot_column + 5'd1 && slot_count == 2'd0;
       next_factor_select = 1'b1;
     end else if (phase == BACK && window_active) begin
       next_op = low_part ? OP_BACK_LOW : OP_BACK_HIGH;
@@ -504,7 +519,8 @@ module solver #(
   end
 
   always_ff @(posedge clk) begin
-    slot_q <= next_slot;
+    index_q <= next_index;
+    root_write_q <= next_root_write;
     column_q <= next_column;
     limit_q <= next_limit;
     if (next_factor_select) begin
@@ -536,8 +552,10 @@ module solver #(
     weight_bus_slot_q <= slot_of(step_column);
     weight_bus_q <= weight_value;
     for (int pair = 0; pair < PAIRS; pair++) begin
-      pair_root[pair] <= rsqrt_root;
-      pair_half_shift[pair] <= rsqrt_half_shift;
+      if (rsqrt_root_valid) begin
+        pair_root[pair] <= rsqrt_root;
+        pair_half_shift[pair] <= rsqrt_half_shift;
+      end
       pair_factor[pair] <= factor_q;
       pair_weight_lane[pair] <= weight_bus_lane_q;
       pair_weight_slot[pair] <= weight_bus_slot_q;
@@ -555,11 +573,12 @@ module solver #(
       .clk              (clk),
       .scan_en          (scan_en),
       .op               (op_q),
-      .slot             (slot_q),
+      .index            (index_q),
       .column           (column_q),
       .limit            (limit_q),
       .first            (first_q),
       .capture          (capture_q),
+      .root_write       (root_write_q),
       .load_valid       (load_valid_q),
       .load_lane        (load_lane_q),
       .load_slot        (load_slot_q),

@@ -12,11 +12,12 @@ module solver_lane #(
 
   // micro-op
   input  logic [2:0]                    op,
-  input  logic [1:0]                    slot,
+  input  logic [1:0]                    index,
   input  logic [4:0]                    column,
   input  logic [4:0]                    limit,
   input  logic                          first,
   input  logic                          capture,
+  input  logic                          root_write,
 
   // covariance load
   input  logic                          load_valid,
@@ -50,12 +51,11 @@ module solver_lane #(
 );
 
   localparam logic [2:0] OP_NONE = 3'd0;
-  localparam logic [2:0] OP_ROOT = 3'd1;
-  localparam logic [2:0] OP_SCALE_HIGH = 3'd2;
-  localparam logic [2:0] OP_SCALE_LOW = 3'd3;
-  localparam logic [2:0] OP_UPDATE = 3'd4;
-  localparam logic [2:0] OP_BACK_HIGH = 3'd5;
-  localparam logic [2:0] OP_BACK_LOW = 3'd6;
+  localparam logic [2:0] OP_SCALE_HIGH = 3'd1;
+  localparam logic [2:0] OP_SCALE_LOW = 3'd2;
+  localparam logic [2:0] OP_UPDATE = 3'd3;
+  localparam logic [2:0] OP_BACK_HIGH = 3'd4;
+  localparam logic [2:0] OP_BACK_LOW = 3'd5;
 
   localparam int LAST_ROW = 20;
 
@@ -90,23 +90,31 @@ module solver_lane #(
   logic [ENTRIES-1:0][15:0] entry;
   logic [ENTRIES-1:0] entry_clock;
 
+  logic       back_op;
+  logic [1:0] rows_below;
+  logic [2:0] chosen_slot;
   logic [5:0] slot_base;
   logic [4:0] slot_row;
   logic       slot_used;
   logic [5:0] read_index;
+  logic [5:0] root_index;
+  logic       root_owned;
   logic       issue;
-  logic       root_write;
+  logic       writes;
 
   logic [2:0]  op_1;
   logic [1:0]  slot_1;
   logic [5:0]  index_1;
   logic        issue_1;
+  logic        writes_1;
   logic        first_1;
   logic        capture_1;
 
   logic [2:0]  op_2;
+  logic [1:0]  slot_2;
   logic [5:0]  index_2;
   logic        issue_2;
+  logic        writes_2;
   logic        first_2;
   logic        capture_2;
   logic signed [15:0] old_2;
@@ -116,12 +124,12 @@ module solver_lane #(
   logic [1:0]  slot_3;
   logic [5:0]  index_3;
   logic        issue_3;
+  logic        writes_3;
   logic        capture_3;
   logic signed [15:0] old_3;
   logic signed [15:0] delta_3;
   logic signed [23:0] high_3;
   logic signed [28:0] scaled_3;
-  logic [1:0]  slot_2;
   logic signed [39:0] sum_base;
   logic signed [39:0] sum_term;
 
@@ -133,32 +141,54 @@ module solver_lane #(
   logic signed [11:0] factor_value;
   logic [4:0]  scale_shift;
 
-  // slot decode
+  // row choice
+  // Scale and update micro-ops name the lane's n-th own row at or below the limit, so
+  // each lane skips the rows that have left the trailing matrix. Back substitution
+  // micro-ops name the slot itself.
+  assign back_op = op == OP_BACK_HIGH || op == OP_BACK_LOW;
+
+  always_comb begin
+    rows_below = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (row_of(s) < int'(limit)) begin
+        rows_below = rows_below + 2'd1;
+      end
+    end
+  end
+
+  assign chosen_slot = back_op ? 3'(index) : 3'(rows_below) + 3'(index);
+
   always_comb begin
     slot_base = '0;
     slot_row = '0;
     slot_used = 1'b0;
+    root_index = '0;
+    root_owned = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (slot == 2'(s)) begin
+      if (chosen_slot == 3'(s)) begin
         slot_base = 6'(base_of(s));
         slot_row = 5'(row_of(s));
         slot_used = length_of(s) > 0;
+      end
+      if (row_of(s) == int'(column)) begin
+        root_index = 6'(base_of(s)) + 6'(column);
+        root_owned = 1'b1;
       end
     end
   end
 
   assign read_index = slot_base + 6'(column);
-  assign issue = slot_used && (slot_row >= limit) && !(op >= OP_BACK_HIGH && slot_row == 5'(LAST_ROW))
-                 && op != OP_NONE && op != OP_ROOT;
-  assign root_write = (op == OP_ROOT) && slot_used && (slot_row == column);
+  assign issue = slot_used && op != OP_NONE && !(back_op && (slot_row < limit || slot_row == 5'(LAST_ROW)));
+  assign writes = (issue && (op == OP_SCALE_LOW || op == OP_UPDATE)) || (op == OP_SCALE_HIGH && root_write && root_owned);
 
   // read
   always_ff @(posedge clk) begin
     read_data <= $signed(entry[read_index[INDEX_BITS-1:0]]);
     op_1 <= op;
-    slot_1 <= slot;
-    index_1 <= read_index;
-    issue_1 <= issue || root_write;
+    slot_1 <= 2'(chosen_slot);
+    index_1 <= (op == OP_SCALE_HIGH) ? root_index : read_index;
+    issue_1 <= issue;
+    writes_1 <= writes;
     first_1 <= first;
     capture_1 <= capture;
   end
@@ -170,7 +200,7 @@ module solver_lane #(
     operand_a = '0;
     operand_b = '0;
     operand_valid = 1'b0;
-    if (issue_1 && op_1 != OP_ROOT) begin
+    if (issue_1) begin
       operand_valid = 1'b1;
       case (op_1)
         OP_SCALE_HIGH: begin
@@ -204,6 +234,7 @@ module solver_lane #(
     slot_2 <= slot_1;
     index_2 <= index_1;
     issue_2 <= issue_1;
+    writes_2 <= writes_1;
     first_2 <= first_1;
     capture_2 <= capture_1;
     old_2 <= read_data;
@@ -217,6 +248,7 @@ module solver_lane #(
     slot_3 <= slot_2;
     index_3 <= index_2;
     issue_3 <= issue_2;
+    writes_3 <= writes_2;
     capture_3 <= capture_2;
     old_3 <= old_2;
     delta_3 <= 16'((product + 24'sd128) >>> 8);
@@ -257,24 +289,19 @@ module solver_lane #(
         end
       end
       write_data = load_data;
-    end else if (issue_3) begin
+    end else if (writes_3) begin
+      write_valid = 1'b1;
       case (op_3)
-        OP_ROOT: begin
-          write_valid = 1'b1;
+        OP_SCALE_HIGH: begin
           write_data = $signed({1'b0, half_shift, root});
         end
         OP_SCALE_LOW: begin
-          write_valid = 1'b1;
           write_data = 16'(factor_value);
         end
-        OP_UPDATE: begin
-          write_valid = 1'b1;
+        default: begin
           write_data = (difference > 17'sd32767) ? 16'sd32767 :
                        (difference < -17'sd32768) ? -16'sd32768 :
                        16'(difference);
-        end
-        default: begin
-          write_valid = 1'b0;
         end
       endcase
     end
