@@ -1,8 +1,9 @@
 // Soft-decision reorder buffer. Each engine's soft port ends in a two-entry skid buffer in
-// the band, a round-robin arbiter takes one word a cycle, and writes it to its reservation's
-// base + 29 x user + word in two 256x32 memories, and a counter per reservation tells when
-// all 58 words are in. The oldest reservation is then read out in address order through
-// register slices to a small FIFO at the east edge, with read credits returned from the FIFO.
+// the band, and a round-robin arbiter writes one word a cycle to its reservation's
+// base + 29 x user + word in two 256x32 memories, while a counter per reservation tells when
+// all 58 words are in. The oldest complete reservation is then read out in address order
+// through register slices to a small FIFO at the east edge, which returns a read credit for
+// every word it sends.
 module reorder_buffer (
   input  logic             clk,
   input  logic             rst_early_n,
