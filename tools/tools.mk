@@ -59,7 +59,7 @@ $(SYNTH_TOP_DIR)/synth.v: tools/synth.tcl constraints/vamos_canceller.func.sdc $
 # the sky130 reference netlist, flat, at 85 MHz
 $(SYNTH_SKY130_DIR)/synth.v: tools/synth.tcl constraints/vamos_canceller.sky130.sdc $(SKY130_FILES)
 	$(call synthesize,sky130,vamos_canceller,$(SKY130_FILES),constraints/vamos_canceller.sky130.sdc,$(SYNTH_SKY130_DIR)/synth,$@,,)
-	@grep -A3 "^Worst\|slack" $(SYNTH_SKY130_DIR)/synth/reports/results.txt | head -n 8
+	@grep slack $(SYNTH_SKY130_DIR)/synth/reports/results.txt
 
 # Equivalence of a netlist with the RTL. NETLIST names the last netlist of the flow (the
 # synthesized one by default). Scan is held off, and scan_out, which the stitched chains
@@ -70,7 +70,8 @@ TOP_NETLIST_TO_PROVE ?= $(SYNTH_TOP_DIR)/synth.v
 
 # prove: top, netlist, stages, folder, clocks, reset, black boxes, further job lines
 # Where the reference holds an unknown value (findings x, undriven, full_case or
-# parallel_case), that value may take either level in the netlist.
+# parallel_case), that value may take either level in the netlist. Four cycles of reset
+# pass the core reset through its synchronizer.
 define prove
 	@rm -rf $(4)
 	@mkdir -p $(4)/in
@@ -114,6 +115,5 @@ equiv-engine: $(ENGINE_NETLIST_TO_PROVE)
 	$(call prove,vamos_engine,$(ENGINE_NETLIST_TO_PROVE),$(SYNTH_ENGINE_DIR)/synth/stages,$(EQUIV_DIR)/vamos_engine,'core_clk',rst_n: 0,,)
 
 # Two asynchronous clocks: the pulse guard is off, and the crossings are left to sign-off.
-# Four cycles of reset pass the core reset through its synchronizer.
 equiv-top: $(TOP_NETLIST_TO_PROVE)
 	$(call prove,vamos_canceller,$(TOP_NETLIST_TO_PROVE),$(SYNTH_TOP_DIR)/synth/stages,$(EQUIV_DIR)/vamos_canceller,'core_clk'$(comma) 'hclk',core_rst_n: 0$(comma) hresetn: 0,vamos_engine,echo "control_rule: off";)
