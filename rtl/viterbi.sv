@@ -1,6 +1,7 @@
 // Forward pass of the four-state Viterbi detector, one add-compare-select step per sample.
-// Branch metrics are formed two stages ahead of the loop, so the loop itself is one add, one
-// compare and one select per state. Path metrics wrap at 16 bits and are compared modulo 2^16.
+// Branch metrics are registered a stage ahead of the loop. The compare forms the difference of
+// the two candidates as one four-operand sum beside the two adds, so the loop is one carry chain
+// and a select per state. Path metrics wrap at 16 bits and are compared modulo 2^16.
 // Each step writes one trellis word holding every state's decision and saturated margin.
 module viterbi (
   input  logic                    clk,
@@ -25,9 +26,8 @@ module viterbi (
   localparam int LAST_STEP = 155;
   localparam int MARGIN_LIMIT = 1023;
 
-  logic                          difference_valid;
-  logic [7:0]                    difference_index;
-  logic signed [7:0][13:0]       difference;
+  logic [7:0][13:0]              difference;
+  logic [7:0][13:0]              reverse;
   logic                          metric_valid;
   logic [7:0]                    metric_index;
   logic [7:0][12:0]              branch;
@@ -45,38 +45,32 @@ module viterbi (
   logic [15:0]                   high_difference;
   logic [15:0]                   final_difference;
 
-  // branch levels: index 4x+2y+z, new symbol x, older symbols y and z
-  always_ff @(posedge clk) begin
-    for (int branch_index = 0; branch_index < 4; branch_index++) begin
-      difference[branch_index] <= 14'(sample) - 14'(signed'(level[branch_index]));
-      difference[4 + branch_index] <= 14'(sample) + 14'(signed'(level[3 - branch_index]));
+  // branch metrics: index 4x+2y+z, new symbol x, older symbols y and z
+  always_comb begin
+    for (int branch_index = 0; branch_index < 8; branch_index++) begin
+      logic signed [13:0] expected;
+      expected = (branch_index < 4) ? 14'(signed'(level[branch_index])) : -14'(signed'(level[7 - branch_index]));
+      difference[branch_index] = 14'(sample) - expected;
+      reverse[branch_index] = expected - 14'(sample);
     end
   end
 
-  // branch metrics
   always_ff @(posedge clk) begin
     for (int branch_index = 0; branch_index < 8; branch_index++) begin
-      if (difference[branch_index][13]) begin
-        branch[branch_index] <= 13'(-difference[branch_index]);
-      end else begin
-        branch[branch_index] <= difference[branch_index][12:0];
-      end
+      branch[branch_index] <= difference[branch_index][13] ? reverse[branch_index][12:0] : difference[branch_index][12:0];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      difference_valid <= 1'b0;
       metric_valid <= 1'b0;
     end else begin
-      difference_valid <= sample_valid;
-      metric_valid <= difference_valid;
+      metric_valid <= sample_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    difference_index <= sample_index;
-    metric_index <= difference_index;
+    metric_index <= sample_index;
   end
 
   // add-compare-select
@@ -89,8 +83,8 @@ module viterbi (
       logic [15:0] magnitude;
       candidate_0 = path[2 * (state & 1)] + 16'(branch[2 * state]);
       candidate_1 = path[2 * (state & 1) + 1] + 16'(branch[2 * state + 1]);
-      forward_difference = candidate_0 - candidate_1;
-      backward_difference = candidate_1 - candidate_0;
+      forward_difference = path[2 * (state & 1)] + 16'(branch[2 * state]) - path[2 * (state & 1) + 1] - 16'(branch[2 * state + 1]);
+      backward_difference = path[2 * (state & 1) + 1] + 16'(branch[2 * state + 1]) - path[2 * (state & 1)] - 16'(branch[2 * state]);
       choose[state] = !forward_difference[15] && (forward_difference != 16'd0);
       survivor[state] = choose[state] ? candidate_1 : candidate_0;
       magnitude = choose[state] ? forward_difference : backward_difference;
