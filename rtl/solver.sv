@@ -39,11 +39,10 @@ module solver #(
   localparam int RIGHT_ROW = 20;
   localparam int SLOTS = (SIZE + LANES) / LANES;
   localparam int PAIRS = (LANES + 1) / 2;
-  localparam int LEVELS = $clog2(LANES);
-  localparam int LEAVES = 1 << LEVELS;
   localparam int DIAGONAL_LOAD = 16;
   localparam int FIRST_GROUP = 6;
   localparam int CAPTURE_DELAY = 4;
+  localparam int FIRST_WINDOW = SIZE + 2;
 
   localparam logic [2:0] OP_NONE = 3'd0;
   localparam logic [2:0] OP_SCALE_HIGH = 3'd1;
@@ -52,7 +51,7 @@ module solver #(
   localparam logic [2:0] OP_BACK_HIGH = 3'd4;
   localparam logic [2:0] OP_BACK_LOW = 3'd5;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
     FACTOR,
     BACK,
@@ -67,10 +66,8 @@ module solver #(
   } column_t;
 
   typedef enum logic [2:0] {
-    STEP_WAIT,
     CRIT_HIGH,
     CRIT_LOW,
-    CRIT_SUM,
     RESIDUAL,
     NORMALIZE,
     MULTIPLY,
@@ -86,9 +83,30 @@ module solver #(
   endfunction
 
   // the n-th own row at or below the first row is each lane's last when this holds
-  function automatic logic last_row(input logic [1:0] count, input logic [4:0] first_row);
-    return (7'(count) + 7'd1) * 7'(LANES) + 7'(first_row) >= 7'(SIZE + 1);
+  function automatic logic last_row(input logic [1:0] count, input logic [4:0] first_row, input logic [4:0] end_row);
+    return (7'(count) + 7'd1) * 7'(LANES) + 7'(first_row) > 7'(end_row);
   endfunction
+
+  // carry-save reduction of the lane sums, three values to two per level
+  function automatic int reduce_count(input int level);
+    int count;
+    count = LANES;
+    for (int l = 0; l < level; l++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int reduce_levels();
+    int levels;
+    levels = 0;
+    while (reduce_count(levels) > 2) begin
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  localparam int REDUCE_LEVELS = reduce_levels();
 
   phase_t  phase;
   column_t column_state;
@@ -113,22 +131,23 @@ module solver #(
   logic        next_root_write;
   logic [4:0]  next_column;
   logic [4:0]  next_limit;
-  logic        next_first;
   logic        next_capture;
-  logic        next_last;
-  logic        next_gather_root;
-  logic        next_gather_sub;
-  logic        next_gather_right;
+  logic        next_parity;
+  logic        next_single;
+  logic        next_inject;
+  logic        next_reduce;
+  logic        next_gather;
   logic        next_factor_select;
-  logic [4:0]  next_factor_row;
 
   logic [2:0]  op_q;
   logic [1:0]  index_q;
   logic        root_write_q;
   logic [4:0]  column_q;
   logic [4:0]  limit_q;
-  logic        first_q;
   logic        capture_q;
+  logic        parity_q;
+  logic        single_q;
+  logic        inject_q;
 
   logic                load_valid_q;
   logic [3:0]          load_lane_q;
@@ -182,36 +201,33 @@ module solver #(
   logic signed [23:0] multiply_product;
 
   // back substitution control
-  logic        window_request;
+  logic [4:0]  window;
   logic        window_active;
-  logic [4:0]  window_column;
+  logic        window_precharge;
+  logic        window_allowed;
+  logic        window_end;
+  logic        precharge_needed;
   logic [4:0]  step_column;
-  logic [1:0]  gather_delay_root;
-  logic [1:0]  gather_delay_sub;
-  logic [1:0]  gather_delay_right;
+  logic [1:0]  gather_delay;
   logic [3:0]  gather_lane_root;
   logic [3:0]  gather_lane_sub;
-  logic [3:0]  gather_lane_right;
+  logic        gather_sub_used;
   logic [3:0]  gather_lane_root_q;
   logic [3:0]  gather_lane_sub_q;
-  logic [3:0]  gather_lane_right_q;
-  logic [3:0]  last_delay;
-  logic [LEVELS:0] tree_valid;
-  logic signed [39:0] tree [LEVELS+1][LEAVES];
-  logic        sum_ready;
-  logic signed [39:0] sum_q;
+  logic        gather_sub_used_q;
+  logic [3:0]  reduce_delay;
+  logic signed [39:0] reduce_level [REDUCE_LEVELS+1][LANES];
+  logic        sum_valid;
+  logic signed [39:0] sum_save;
+  logic signed [39:0] sum_carry;
   logic [11:0] gathered_root;
   logic [2:0]  gathered_half_shift;
   logic signed [11:0] gathered_sub;
-  logic signed [11:0] gathered_right;
   logic [11:0] step_root;
   logic [2:0]  step_half_shift;
   logic signed [11:0] step_sub;
-  logic signed [11:0] step_right;
-  logic signed [39:0] step_sum;
   logic signed [22:0] current_weight;
-  logic signed [23:0] high_product;
-  logic signed [35:0] critical_q;
+  logic signed [39:0] partial_q;
   logic signed [39:0] residual_q;
   logic [4:0]  residual_shift;
   logic [28:0] residual_fits;
@@ -232,7 +248,6 @@ module solver #(
   logic signed [22:0] output_select;
   logic signed [5:0]  output_shift;
   logic [4:0]  largest_length;
-  logic        finished;
 
   // snoop decode
   always_comb begin
@@ -270,7 +285,7 @@ module solver #(
     decoded_value <= $signed(snoop_data_q) >>> ((snoop_row == 5'(RIGHT_ROW)) ? shift_b : shift_a);
   end
 
-  assign loaded_value = 33'(decoded_value) + (decoded_diagonal ? 33'sd16 : 33'sd0);
+  assign loaded_value = 33'(decoded_value) + (decoded_diagonal ? 33'(DIAGONAL_LOAD) : 33'sd0);
 
   always_ff @(posedge clk) begin
     load_lane_q <= lane_of(decoded_row);
@@ -282,6 +297,11 @@ module solver #(
   end
 
   // sequencer
+  assign next_column_start = column_state == GROUP && last_row(slot_count, group, 5'(SIZE)) && group == 5'(SIZE - 1);
+  assign scale_done = (column_state == SCALE && low_part && last_row(slot_count, pivot_column + 5'd1, 5'(SIZE))) ||
+                      column_state == GAP;
+  assign gap_over = column_cycles >= 3'(FIRST_GROUP - 1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
@@ -291,8 +311,9 @@ module solver #(
       slot_count <= '0;
       low_part <= 1'b0;
       column_cycles <= '0;
+      window <= '0;
       window_active <= 1'b0;
-      window_column <= '0;
+      window_precharge <= 1'b0;
       output_count <= '0;
     end else begin
       case (phase)
@@ -328,7 +349,7 @@ module solver #(
             end
             default: begin
               slot_count <= slot_count + 2'd1;
-              if (last_row(slot_count, group)) begin
+              if (last_row(slot_count, group, 5'(SIZE))) begin
                 group <= group + 5'd1;
                 slot_count <= '0;
               end
@@ -341,9 +362,10 @@ module solver #(
           endcase
           if (scale_done && gap_over && pivot_column == 5'(SIZE - 1)) begin
             phase <= BACK;
+            window <= 5'(FIRST_WINDOW);
             window_active <= 1'b1;
-            window_column <= 5'(SIZE - 1);
-            slot_count <= slot_of(5'(SIZE - 1));
+            window_precharge <= 1'b0;
+            slot_count <= '0;
             low_part <= 1'b0;
           end else if (scale_done && gap_over) begin
             column_state <= GROUP;
@@ -354,19 +376,25 @@ module solver #(
         end
 
         BACK: begin
-          if (window_request) begin
-            window_active <= 1'b1;
-            window_column <= step_column - 5'd1;
-            slot_count <= slot_of(step_column - 5'd1);
-            low_part <= 1'b0;
-          end else if (window_active) begin
+          if (window_active) begin
             low_part <= !low_part;
-            if (low_part) begin
-              slot_count <= slot_count + 2'd1;
-            end
-            if (low_part && slot_count == 2'(SLOTS - 1)) begin
-              window_active <= 1'b0;
-            end
+          end
+          if (window_active && low_part && window_precharge) begin
+            slot_count <= slot_count + 2'd1;
+          end
+          if (window_active && low_part && !window_precharge && precharge_needed) begin
+            window_precharge <= 1'b1;
+            slot_count <= '0;
+          end
+          if (window_end) begin
+            window_active <= 1'b0;
+            window <= window - 5'd1;
+          end
+          if (!window_active && window_allowed) begin
+            window_active <= 1'b1;
+            window_precharge <= 1'b0;
+            slot_count <= '0;
+            low_part <= 1'b0;
           end
           if (step_state == RESULT && step_column == 5'd0) begin
             phase <= OUTPUT;
@@ -376,7 +404,7 @@ module solver #(
 
         default: begin
           output_count <= output_count + 5'd1;
-          if (finished) begin
+          if (done) begin
             phase <= IDLE;
           end
         end
@@ -405,10 +433,6 @@ module solver #(
     end
   end
 
-  assign next_column_start = column_state == GROUP && last_row(slot_count, group) && group == 5'(SIZE - 1);
-  assign scale_done = (column_state == SCALE && low_part && last_row(slot_count, pivot_column + 5'd1)) || column_state == GAP;
-  assign gap_over = column_cycles >= 3'(FIRST_GROUP - 1);
-
   always_ff @(posedge clk) begin
     if (load_valid_q && load_lane_q == 4'd0 && load_slot_q == 2'd0 && load_column_q == 5'd0) begin
       pivot_q <= load_data_q;
@@ -418,8 +442,8 @@ module solver #(
     end
   end
 
-  // The first pivot comes from the load, and each later one from its lane three cycles
-  // after its update is written.
+  // The first pivot comes from the load, and each later one from its lane four cycles
+  // after its update micro-op.
   assign rsqrt_start = capture_delay[CAPTURE_DELAY-1] ||
                        (pivot_pending && phase != IDLE && !snoop_valid_q && !decoded_valid && !load_valid_q);
   assign pivot = capture_delay[CAPTURE_DELAY-1] ? $signed(lane_result[capture_lane]) : pivot_q;
@@ -429,7 +453,7 @@ module solver #(
     multiply_b = '0;
     case (step_state)
       CRIT_HIGH: begin
-        multiply_a = step_sub;
+        multiply_a = gathered_sub;
         multiply_b = 12'(current_weight >>> 11);
       end
       CRIT_LOW: begin
@@ -462,6 +486,20 @@ module solver #(
     .product     (multiply_product)
   );
 
+  // back substitution windows
+  // Window m runs once the weight of row m is known. Its first pair of micro-ops adds
+  // row m's term to the sum for column m - 2, which is then complete, reads that column's
+  // root and subdiagonal entry, and starts the sum for column m - 3 from its right side.
+  // The pairs after it add every known row's term to the sum for column m - 3.
+  assign precharge_needed = window >= 5'd3 && window < 5'(SIZE) &&
+                            !(window_precharge && last_row(slot_count, window, 5'(SIZE - 1)));
+  assign window_end = window_active && low_part && !precharge_needed;
+  assign window_allowed = phase == BACK && window >= 5'd2 &&
+                          (window > 5'(SIZE) ||
+                           (window == 5'(SIZE) && (step_column < 5'(SIZE - 1) || step_state != CRIT_HIGH)) ||
+                           (window < 5'(SIZE) && step_column < window) ||
+                           (window < 5'(SIZE) && step_column == window && step_state == RESULT));
+
   // micro-op issue
   always_comb begin
     next_op = OP_NONE;
@@ -469,14 +507,13 @@ module solver #(
     next_root_write = 1'b0;
     next_column = pivot_column;
     next_limit = pivot_column + 5'd1;
-    next_first = 1'b0;
     next_capture = 1'b0;
-    next_last = 1'b0;
-    next_gather_root = 1'b0;
-    next_gather_sub = 1'b0;
-    next_gather_right = 1'b0;
+    next_parity = 1'b0;
+    next_single = 1'b0;
+    next_inject = 1'b0;
+    next_reduce = 1'b0;
+    next_gather = 1'b0;
     next_factor_select = 1'b0;
-    next_factor_row = group;
     if (phase == FACTOR && column_state == SCALE) begin
       next_op = low_part ? OP_SCALE_LOW : OP_SCALE_HIGH;
       next_root_write = !low_part && slot_count == 2'd0;
@@ -486,15 +523,20 @@ module solver #(
       next_limit = group;
       next_capture = group == pivot_column + 5'd1 && slot_count == 2'd0;
       next_factor_select = 1'b1;
+    end else if (phase == BACK && window_active && !window_precharge) begin
+      next_op = low_part ? OP_BACK_LOW : OP_BACK_HIGH;
+      next_column = low_part ? window - 5'd3 : window - 5'd2;
+      next_limit = window;
+      next_parity = window[0];
+      next_single = 1'b1;
+      next_inject = low_part && window >= 5'd3;
+      next_reduce = low_part && window <= 5'(SIZE + 1);
+      next_gather = !low_part && window <= 5'(SIZE + 1);
     end else if (phase == BACK && window_active) begin
       next_op = low_part ? OP_BACK_LOW : OP_BACK_HIGH;
-      next_column = window_column;
-      next_limit = window_column + 5'd2;
-      next_first = !low_part && slot_count == slot_of(window_column);
-      next_last = low_part && slot_count == 2'(SLOTS - 1);
-      next_gather_root = !low_part && slot_count == slot_of(window_column);
-      next_gather_sub = !low_part && slot_count == slot_of(window_column + 5'd1) && window_column != 5'(SIZE - 1);
-      next_gather_right = !low_part && slot_count == 2'(SLOTS - 1);
+      next_column = window - 5'd3;
+      next_limit = window;
+      next_parity = !window[0];
     end
   end
 
@@ -502,19 +544,15 @@ module solver #(
     if (!rst_n) begin
       op_q <= OP_NONE;
       capture_q <= 1'b0;
-      first_q <= 1'b0;
-      gather_delay_root <= '0;
-      gather_delay_sub <= '0;
-      gather_delay_right <= '0;
-      last_delay <= '0;
+      inject_q <= 1'b0;
+      gather_delay <= '0;
+      reduce_delay <= '0;
     end else begin
       op_q <= next_op;
       capture_q <= next_capture;
-      first_q <= next_first;
-      gather_delay_root <= {gather_delay_root[0], next_gather_root};
-      gather_delay_sub <= {gather_delay_sub[0], next_gather_sub};
-      gather_delay_right <= {gather_delay_right[0], next_gather_right};
-      last_delay <= {last_delay[2:0], next_last};
+      inject_q <= next_inject;
+      gather_delay <= {gather_delay[0], next_gather};
+      reduce_delay <= {reduce_delay[2:0], next_reduce};
     end
   end
 
@@ -523,15 +561,17 @@ module solver #(
     root_write_q <= next_root_write;
     column_q <= next_column;
     limit_q <= next_limit;
+    parity_q <= next_parity;
+    single_q <= next_single;
     if (next_factor_select) begin
-      factor_q <= $signed(lane_factors[lane_of(next_factor_row)][slot_of(next_factor_row)]);
+      factor_q <= $signed(lane_factors[lane_of(group)][slot_of(group)]);
     end
-    gather_lane_root <= lane_of(window_column);
-    gather_lane_sub <= lane_of(window_column + 5'd1);
-    gather_lane_right <= lane_of(5'(RIGHT_ROW));
+    gather_lane_root <= lane_of(window - 5'd2);
+    gather_lane_sub <= lane_of(window - 5'd1);
+    gather_sub_used <= window <= 5'(SIZE);
     gather_lane_root_q <= gather_lane_root;
     gather_lane_sub_q <= gather_lane_sub;
-    gather_lane_right_q <= gather_lane_right;
+    gather_sub_used_q <= gather_sub_used;
   end
 
   // broadcast registers beside each pair of lanes
@@ -576,9 +616,11 @@ module solver #(
       .index            (index_q),
       .column           (column_q),
       .limit            (limit_q),
-      .first            (first_q),
       .capture          (capture_q),
       .root_write       (root_write_q),
+      .parity           (parity_q),
+      .single           (single_q),
+      .inject           (inject_q),
       .load_valid       (load_valid_q),
       .load_lane        (load_lane_q),
       .load_slot        (load_slot_q),
@@ -604,84 +646,71 @@ module solver #(
     );
   end
 
-  // gathers for back substitution
+  // root and subdiagonal entry of the next column
   always_ff @(posedge clk) begin
-    if (phase == FACTOR) begin
-      gathered_sub <= '0;
-    end else if (gather_delay_sub[1]) begin
-      gathered_sub <= 12'(lane_read[gather_lane_sub_q]);
-    end
-    if (gather_delay_root[1]) begin
+    if (gather_delay[1]) begin
       gathered_root <= lane_read[gather_lane_root_q][11:0];
       gathered_half_shift <= lane_read[gather_lane_root_q][14:12];
-    end
-    if (gather_delay_right[1]) begin
-      gathered_right <= 12'(lane_read[gather_lane_right_q]);
+      gathered_sub <= gather_sub_used_q ? 12'(lane_read[gather_lane_sub_q]) : 12'sd0;
     end
   end
 
   // lane sum reduction
   always_comb begin
-    for (int leaf = 0; leaf < LEAVES; leaf++) begin
-      tree[0][leaf] = (leaf < LANES) ? $signed(lane_sum[leaf]) : 40'sd0;
-    end
-  end
-
-  assign tree_valid[0] = last_delay[3];
-
-  for (genvar level = 1; level <= LEVELS; level++) begin : g_level
-    always_ff @(posedge clk) begin
-      for (int node = 0; node < (LEAVES >> level); node++) begin
-        tree[level][node] <= tree[level-1][2*node] + tree[level-1][2*node+1];
+    for (int level = 0; level <= REDUCE_LEVELS; level++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        reduce_level[level][lane] = (level == 0) ? $signed(lane_sum[lane]) : 40'sd0;
       end
     end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        tree_valid[level] <= 1'b0;
-      end else begin
-        tree_valid[level] <= tree_valid[level-1];
+    for (int level = 1; level <= REDUCE_LEVELS; level++) begin
+      for (int triple = 0; triple < reduce_count(level - 1) / 3; triple++) begin
+        reduce_level[level][2*triple] = reduce_level[level-1][3*triple] ^
+                                        reduce_level[level-1][3*triple+1] ^
+                                        reduce_level[level-1][3*triple+2];
+        reduce_level[level][2*triple+1] = ((reduce_level[level-1][3*triple] & reduce_level[level-1][3*triple+1]) |
+                                           (reduce_level[level-1][3*triple] & reduce_level[level-1][3*triple+2]) |
+                                           (reduce_level[level-1][3*triple+1] & reduce_level[level-1][3*triple+2])) <<< 1;
       end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_ready <= 1'b0;
-    end else if (tree_valid[LEVELS]) begin
-      sum_ready <= 1'b1;
-    end else if (step_state == STEP_WAIT && phase == BACK) begin
-      sum_ready <= 1'b0;
+      for (int rest = 0; rest < reduce_count(level - 1) % 3; rest++) begin
+        reduce_level[level][2*(reduce_count(level-1)/3)+rest] = reduce_level[level-1][3*(reduce_count(level-1)/3)+rest];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tree_valid[LEVELS]) begin
-      sum_q <= tree[LEVELS][0];
+    if (reduce_delay[3]) begin
+      sum_save <= reduce_level[REDUCE_LEVELS][0];
+      sum_carry <= reduce_level[REDUCE_LEVELS][1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else if (reduce_delay[3]) begin
+      sum_valid <= 1'b1;
+    end else if (step_state == CRIT_LOW) begin
+      sum_valid <= 1'b0;
     end
   end
 
   // weight of one step
-  assign window_request = phase == BACK && step_state == STEP_WAIT && sum_ready && step_column != 5'd0;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_state <= STEP_WAIT;
+      step_state <= CRIT_HIGH;
       step_column <= '0;
     end else if (phase != BACK) begin
-      step_state <= STEP_WAIT;
+      step_state <= CRIT_HIGH;
       step_column <= 5'(SIZE - 1);
     end else begin
       case (step_state)
-        STEP_WAIT: step_state <= sum_ready ? CRIT_HIGH : STEP_WAIT;
-        CRIT_HIGH: step_state <= CRIT_LOW;
-        CRIT_LOW: step_state <= CRIT_SUM;
-        CRIT_SUM: step_state <= RESIDUAL;
+        CRIT_HIGH: step_state <= sum_valid ? CRIT_LOW : CRIT_HIGH;
+        CRIT_LOW: step_state <= RESIDUAL;
         RESIDUAL: step_state <= NORMALIZE;
         NORMALIZE: step_state <= MULTIPLY;
         MULTIPLY: step_state <= RESULT;
         default: begin
-          step_state <= STEP_WAIT;
+          step_state <= CRIT_HIGH;
           step_column <= step_column - 5'd1;
         end
       endcase
@@ -711,21 +740,16 @@ module solver #(
   assign weight_magnitude = weight_value[22] ? 23'(-weight_value) : 23'(weight_value);
 
   always_ff @(posedge clk) begin
-    if (phase == BACK && step_state == STEP_WAIT && sum_ready) begin
+    if (step_state == CRIT_HIGH && sum_valid) begin
       step_root <= gathered_root;
       step_half_shift <= gathered_half_shift;
       step_sub <= gathered_sub;
-      step_right <= gathered_right;
-      step_sum <= sum_q;
     end
     if (step_state == CRIT_LOW) begin
-      high_product <= multiply_product;
-    end
-    if (step_state == CRIT_SUM) begin
-      critical_q <= (36'(high_product) <<< 11) + 36'(multiply_product);
+      partial_q <= sum_save + sum_carry - (40'(multiply_product) <<< 11);
     end
     if (step_state == RESIDUAL) begin
-      residual_q <= (40'(step_right) <<< 16) - step_sum - 40'(critical_q);
+      residual_q <= partial_q - 40'(multiply_product);
     end
     if (step_state == NORMALIZE) begin
       mantissa_q <= 12'(residual_q >>> residual_shift);
@@ -772,7 +796,5 @@ module solver #(
       done <= weight_valid && weight_index == 5'(SIZE - 1);
     end
   end
-
-  assign finished = done;
 
 endmodule

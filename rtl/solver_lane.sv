@@ -15,9 +15,11 @@ module solver_lane #(
   input  logic [1:0]                    index,
   input  logic [4:0]                    column,
   input  logic [4:0]                    limit,
-  input  logic                          first,
   input  logic                          capture,
   input  logic                          root_write,
+  input  logic                          parity,
+  input  logic                          single,
+  input  logic                          inject,
 
   // covariance load
   input  logic                          load_valid,
@@ -85,6 +87,8 @@ module solver_lane #(
   endfunction
 
   localparam int ENTRIES = base_of(SLOTS);
+  localparam int RIGHT_SLOT = LAST_ROW / LANES;
+  localparam bit RIGHT_OWNED = LAST_ROW % LANES == LANE;
   localparam int INDEX_BITS = $clog2(ENTRIES);
 
   logic [ENTRIES-1:0][15:0] entry;
@@ -107,16 +111,18 @@ module solver_lane #(
   logic [5:0]  index_1;
   logic        issue_1;
   logic        writes_1;
-  logic        first_1;
   logic        capture_1;
+  logic        parity_1;
+  logic        inject_1;
 
   logic [2:0]  op_2;
   logic [1:0]  slot_2;
   logic [5:0]  index_2;
   logic        issue_2;
   logic        writes_2;
-  logic        first_2;
   logic        capture_2;
+  logic        parity_2;
+  logic        inject_2;
   logic signed [15:0] old_2;
   logic signed [22:0] weight_operand;
 
@@ -126,12 +132,19 @@ module solver_lane #(
   logic        issue_3;
   logic        writes_3;
   logic        capture_3;
+  logic        parity_3;
   logic signed [15:0] old_3;
   logic signed [15:0] delta_3;
   logic signed [23:0] high_3;
   logic signed [28:0] scaled_3;
-  logic signed [39:0] sum_base;
-  logic signed [39:0] sum_term;
+  logic signed [39:0] term;
+  logic signed [39:0] injected;
+  logic signed [39:0] even_sum;
+  logic signed [39:0] odd_sum;
+  logic [1:0]  single_slot;
+  logic        single_owned;
+  logic [5:0]  right_index;
+  logic        back_op_2;
 
   logic        write_valid;
   logic [5:0]  write_index;
@@ -142,21 +155,28 @@ module solver_lane #(
   logic [4:0]  scale_shift;
 
   // row choice
-  // Scale and update micro-ops name the lane's n-th own row at or below the limit, so
-  // each lane skips the rows that have left the trailing matrix. Back substitution
-  // micro-ops name the slot itself.
+  // Scale, update and back substitution micro-ops name the lane's n-th own row at or
+  // below the limit, so each lane skips the rows that have left the trailing matrix.
+  // A single micro-op names the rows limit, limit - 1 and limit - 2 (three lanes), one
+  // to multiply and two to read for the controller.
   assign back_op = op == OP_BACK_HIGH || op == OP_BACK_LOW;
 
   always_comb begin
     rows_below = '0;
+    single_slot = '0;
+    single_owned = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
       if (row_of(s) < int'(limit)) begin
         rows_below = rows_below + 2'd1;
       end
+      if (row_of(s) <= int'(limit) && row_of(s) + 2 >= int'(limit)) begin
+        single_slot = 2'(s);
+        single_owned = 1'b1;
+      end
     end
   end
 
-  assign chosen_slot = back_op ? 3'(index) : 3'(rows_below) + 3'(index);
+  assign chosen_slot = single ? 3'(single_slot) : 3'(rows_below) + 3'(index);
 
   always_comb begin
     slot_base = '0;
@@ -177,8 +197,12 @@ module solver_lane #(
     end
   end
 
-  assign read_index = slot_base + 6'(column);
-  assign issue = slot_used && op != OP_NONE && !(back_op && (slot_row < limit || slot_row == 5'(LAST_ROW)));
+  // A low back substitution micro-op multiplies the entry read by its high half, so its
+  // read port fetches the right side for the next accumulator instead.
+  assign right_index = 6'(base_of(RIGHT_SLOT)) + 6'(column);
+  assign read_index = (op == OP_BACK_LOW && RIGHT_OWNED) ? right_index : slot_base + 6'(column);
+  assign issue = slot_used && op != OP_NONE &&
+                 !(back_op && (slot_row == 5'(LAST_ROW) || (single && (!single_owned || slot_row != limit))));
   assign writes = (issue && (op == OP_SCALE_LOW || op == OP_UPDATE)) || (op == OP_SCALE_HIGH && root_write && root_owned);
 
   // read
@@ -189,8 +213,9 @@ module solver_lane #(
     index_1 <= (op == OP_SCALE_HIGH) ? root_index : read_index;
     issue_1 <= issue;
     writes_1 <= writes;
-    first_1 <= first;
     capture_1 <= capture;
+    parity_1 <= parity;
+    inject_1 <= inject;
   end
 
   // issue
@@ -220,7 +245,7 @@ module solver_lane #(
           operand_b = 12'(weight_operand >>> 11);
         end
         default: begin
-          operand_a = 12'(read_data);
+          operand_a = 12'(old_2);
           operand_b = $signed({1'b0, weight_operand[10:0]});
         end
       endcase
@@ -235,10 +260,13 @@ module solver_lane #(
     index_2 <= index_1;
     issue_2 <= issue_1;
     writes_2 <= writes_1;
-    first_2 <= first_1;
     capture_2 <= capture_1;
+    parity_2 <= parity_1;
+    inject_2 <= inject_1;
     old_2 <= read_data;
   end
+
+  assign back_op_2 = op_2 == OP_BACK_HIGH || op_2 == OP_BACK_LOW;
 
   // product
   assign scale_shift = 5'd14 - 5'(half_shift);
@@ -250,6 +278,7 @@ module solver_lane #(
     issue_3 <= issue_2;
     writes_3 <= writes_2;
     capture_3 <= capture_2;
+    parity_3 <= parity_2;
     old_3 <= old_2;
     delta_3 <= 16'((product + 24'sd128) >>> 8);
     if (op_2 == OP_SCALE_HIGH) begin
@@ -258,16 +287,24 @@ module solver_lane #(
     scaled_3 <= (29'(high_3) <<< 4) + 29'(product) + (29'sd1 <<< (scale_shift - 5'd1));
   end
 
-  assign sum_base = first_2 ? 40'sd0 : sum;
-  assign sum_term = !issue_2 ? 40'sd0 :
-                    (op_2 == OP_BACK_HIGH) ? (40'(product) <<< 11) :
-                    40'(product);
+  // back substitution accumulators, one for each column parity
+  assign term = (op_2 == OP_BACK_HIGH) ? (40'(product) <<< 11) : 40'(product);
+  assign injected = RIGHT_OWNED ? (40'(old_2) <<< 16) : 40'sd0;
 
   always_ff @(posedge clk) begin
-    if (op_2 == OP_BACK_HIGH || op_2 == OP_BACK_LOW) begin
-      sum <= sum_base + sum_term;
+    if (issue_2 && back_op_2 && !parity_2) begin
+      even_sum <= even_sum - term;
+    end else if (inject_2 && parity_2) begin
+      even_sum <= injected;
+    end
+    if (issue_2 && back_op_2 && parity_2) begin
+      odd_sum <= odd_sum - term;
+    end else if (inject_2 && !parity_2) begin
+      odd_sum <= injected;
     end
   end
+
+  assign sum = parity_3 ? odd_sum : even_sum;
 
   // write back
   assign difference = 17'(old_3) - 17'(delta_3);
