@@ -214,9 +214,6 @@ module equalizer #(
             mode <= IDLE;
           end
         end
-        default: begin
-          mode <= IDLE;
-        end
       endcase
     end
   end

@@ -169,6 +169,13 @@ module traceback (
     end
   end
 
+  // the read credit keeps the FIFO from overflowing
+  always_ff @(posedge clk) begin
+    if (rst_n && fifo_push && !fifo_pop) begin
+      assert (fifo_count != 4'(FIFO_DEPTH));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_write <= '0;
