@@ -2,7 +2,8 @@
 // Every trellis word read gives the decision on the symbol two steps back and its margin, which
 // is scaled by the reciprocal of the first training level into a soft value. Soft values pass a
 // small FIFO into words of four, and reads of soft symbols are issued only against free FIFO
-// space, so a stalled soft port stops the traceback without losing the reads in flight.
+// space, so a stalled soft port stops the traceback without losing the reads in flight. A
+// finished word waits in a pending register, so soft_ready only enables the output register.
 module traceback (
   input  logic        clk,
   input  logic        rst_n,
@@ -58,7 +59,9 @@ module traceback (
   logic [5:0]        fifo_head;
   logic [6:0]        soft_index;
   logic [3:1][5:0]   collector;
-  logic              output_free;
+  logic              pending_valid;
+  logic [23:0]       pending_data;
+  logic [4:0]        pending_word;
   logic              word_load;
   logic              steps_finished;
   logic              soft_finished;
@@ -159,9 +162,8 @@ module traceback (
   // soft value FIFO
   assign fifo_push = product_valid;
   assign fifo_head = fifo[fifo_read];
-  assign output_free = !soft_valid || soft_ready;
-  assign word_load = (fifo_count != 4'd0) && (soft_index[1:0] == 2'd0) && output_free;
-  assign fifo_pop = (fifo_count != 4'd0) && ((soft_index[1:0] != 2'd0) || output_free);
+  assign word_load = (fifo_count != 4'd0) && (soft_index[1:0] == 2'd0) && !pending_valid;
+  assign fifo_pop = (fifo_count != 4'd0) && ((soft_index[1:0] != 2'd0) || !pending_valid);
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
@@ -202,27 +204,45 @@ module traceback (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       soft_index <= '0;
-      soft_valid <= 1'b0;
-      soft_data <= '0;
-      soft_word <= '0;
-      soft_finished <= 1'b0;
+      pending_valid <= 1'b0;
+      pending_data <= '0;
+      pending_word <= '0;
     end else begin
       if (start) begin
         soft_index <= 7'd115;
-        soft_finished <= 1'b0;
       end else if (fifo_pop) begin
         soft_index <= soft_index - 7'd1;
       end
       if (word_load) begin
-        soft_valid <= 1'b1;
-        soft_data <= {collector[3], collector[2], collector[1], fifo_head};
-        soft_word <= soft_index[6:2];
-      end else if (soft_ready) begin
-        soft_valid <= 1'b0;
+        pending_valid <= 1'b1;
+        pending_data <= {collector[3], collector[2], collector[1], fifo_head};
+        pending_word <= soft_index[6:2];
+      end else if (!soft_valid || soft_ready) begin
+        pending_valid <= 1'b0;
       end
-      if (soft_valid && soft_ready && (soft_word == 5'd0)) begin
-        soft_finished <= 1'b1;
-      end
+    end
+  end
+
+  // output register: soft_ready is its load enable and nothing more
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      soft_valid <= 1'b0;
+      soft_data <= '0;
+      soft_word <= '0;
+    end else if (!soft_valid || soft_ready) begin
+      soft_valid <= pending_valid;
+      soft_data <= pending_data;
+      soft_word <= pending_word;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      soft_finished <= 1'b0;
+    end else if (start) begin
+      soft_finished <= 1'b0;
+    end else if (soft_valid && soft_ready && (soft_word == 5'd0)) begin
+      soft_finished <= 1'b1;
     end
   end
 
