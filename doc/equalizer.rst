@@ -214,8 +214,8 @@ Traceback
 Reads go out newest first, one a cycle, and return three cycles after the cycle that issues
 them. The state recursion and the decision output act on the word as it returns. The margin
 is multiplied by R in the same cycle, and the soft value enters an eight-entry FIFO in the
-next. From the FIFO, four values make a word, which goes to the output register when that is
-empty or being accepted. A read whose symbol has a soft value is issued only while the FIFO's
+next. From the FIFO, four values make a word in a pending register, which moves to the output
+register when that is empty or being accepted. A read whose symbol has a soft value is issued only while the FIFO's
 count plus such reads in flight is below eight, so a held soft_ready stops the traceback
 and loses nothing. Reads for the tail and training symbols go ahead regardless.
 
@@ -236,32 +236,33 @@ From start to done with soft_ready held at 1, measured in simulation:
      - 3 + 23
      - 531
      - 541
-     - 699
+     - 700
    * - 8
      - 2 + 20
      - 452
      - 464
-     - 622
+     - 623
    * - 9
      - 2 + 18
      - 413
      - 424
-     - 582
+     - 583
    * - 10
      - 2 + 16
      - 374
      - 388
-     - 546
+     - 547
 
 The filter takes LANES + 4 cycles of prologue and 20 cycles a block. The traceback and the
-soft words take 158 cycles. The plan counts 3,120 / LANES + 160 cycles, and the equalizer
+soft words take 159 cycles. The plan counts 3,120 / LANES + 160 cycles, and the equalizer
 takes about 70 more at 8 lanes. The training blocks account for 40 of them, and the
 prologue and the pipeline for the rest.
 
 Timing
 ------
 
-The add-compare-select loop was the longest path in the first synthesis (a two-chain loop,
-6.68 ns of the 6.93 ns after uncertainty). With the four-operand compare it is no longer the
-longest. soft_ready is used without a register, in the FIFO pop and in the output register's
-load enable, about six gate levels. The engine must drive it from a register.
+The add-compare-select loop was the longest path in the first synthesis, when the compare
+followed the two adds (6.68 ns of the 6.93 ns left after uncertainty). With the four-operand
+compare it is no longer the longest. soft_ready enables the soft output register and clears
+the pending word's valid bit, and drives nothing else, so the engine can take it from its
+own port as the plan does with egress_ready.
