@@ -258,11 +258,36 @@ soft words take 159 cycles. The plan counts 3,120 / LANES + 160 cycles, and the 
 takes about 70 more at 8 lanes. The training blocks account for 40 of them, and the
 prologue and the pipeline for the rest.
 
-Timing
-------
+Timing and size
+---------------
 
-The add-compare-select loop was the longest path in the first synthesis, when the compare
-followed the two adds (6.68 ns of the 6.93 ns left after uncertainty). With the four-operand
-compare it is no longer the longest. soft_ready enables the soft output register and clears
-the pending word's valid bit, and drives nothing else, so the engine can take it from its
-own port as the plan does with egress_ready.
+Synthesis for the slow corner meets the 7.142 ns clock at 7, 8 and 10 lanes by its layout
+estimate, and reports that a build for speed would leave about 2.2 ns. The longest paths are
+the add-compare-select loop and the training sums. The loop's compare is a four-operand sum
+beside the two candidate adds, so the loop holds one 16-bit carry chain and a select.
+soft_ready enables the soft output register and clears the pending word's valid bit, and
+drives nothing else, so the engine can take it from its own port as the plan does with
+egress_ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Cells
+     - Registers
+     - Area (um2)
+   * - 7
+     - 11,211
+     - 1,797
+     - 175,334
+   * - 8
+     - 11,767
+     - 1,933
+     - 185,928
+   * - 10
+     - 12,713
+     - 2,205
+     - 206,455
+
+The sample window, the preload buffer and the capture chain hold about half of the registers
+(LANES x 124 bits).
