@@ -127,6 +127,7 @@ module equalizer #(
   logic [2:0][10:0]           expected;
   logic [3:0][12:0]           branch_level;
 
+  logic [9:0]                 first_level_magnitude;
   logic [9:0]                 divisor;
   logic [10:0]                trial;
   logic [9:0]                 remainder;
@@ -442,8 +443,8 @@ module equalizer #(
   end
 
   // soft scale: 2^20 over the first level, restoring division
-  assign divisor = expected[0][10] ? ((10'(-expected[0]) < 10'(RECIPROCAL_FLOOR)) ? 10'(RECIPROCAL_FLOOR) : 10'(-expected[0])) :
-                   ((expected[0][9:0] < 10'(RECIPROCAL_FLOOR)) ? 10'(RECIPROCAL_FLOOR) : expected[0][9:0]);
+  assign first_level_magnitude = expected[0][10] ? 10'(-expected[0]) : expected[0][9:0];
+  assign divisor = (first_level_magnitude < 10'(RECIPROCAL_FLOOR)) ? 10'(RECIPROCAL_FLOOR) : first_level_magnitude;
   assign trial = {remainder, 1'b0};
 
   always_ff @(posedge clk or negedge rst_n) begin
