@@ -128,7 +128,8 @@ class Scenario:
             self.op(OP_WAIT, 40)
         else:
             self.op(OP_WAIT_UNTIL, at)
-        assert self.strobe()
+        taken = self.strobe()
+        assert taken
         self.op(OP_WAIT_COMMIT)
 
     def status(self, mask, value):
@@ -364,7 +365,8 @@ def core_reset():
     # the edits are still in the shadow and commit normally
     scenario.commit()
     scenario.op(OP_WAIT, 40)
-    assert scenario.strobe()
+    taken = scenario.strobe()
+    assert taken
     scenario.op(OP_WAIT_COMMIT)
     scenario.slot_mark()
     for carrier in (5, 6):
@@ -426,7 +428,8 @@ def hreset():
     scenario.status(COMMIT_PENDING | COMMITTED_VALID, COMMIT_PENDING)
     scenario.hreset(610, 4, sweep=8, okay_from=2)
     scenario.status(COMMIT_PENDING | COMMITTED_VALID, 0)
-    assert not scenario.strobe()
+    taken = scenario.strobe()
+    assert not taken
     scenario.slot_mark()
     for carrier in (8, 20, 40):
         scenario.burst(carrier, version_0)
@@ -435,7 +438,8 @@ def hreset():
     scenario.tables(version_2)
     scenario.commit()
     scenario.op(OP_WAIT, 40)
-    assert scenario.strobe()
+    taken = scenario.strobe()
+    assert taken
     scenario.op(OP_WAIT, 8)
     scenario.hreset(900, 2, sweep=24)
     scenario.slot_mark()
@@ -447,7 +451,8 @@ def hreset():
     scenario.tables(version_3)
     scenario.commit()
     scenario.op(OP_WAIT, 40)
-    assert scenario.strobe()
+    taken = scenario.strobe()
+    assert taken
     scenario.op(OP_WAIT_COMMIT)
     scenario.hreset(50, 2, sweep=4, copy_ended=True)
     scenario.slot_mark()
@@ -503,14 +508,16 @@ def commit_strobe():
     scenario.tables(version_1)
     scenario.commit()
     scenario.op(OP_WAIT, 40)
-    assert scenario.strobe()
+    taken = scenario.strobe()
+    assert taken
     scenario.op(OP_WAIT_COMMIT)
 
     # strobe 3 finds the spare bank still waiting for slot 2, so version 2 waits too
     scenario.tables(version_2)
     scenario.commit()
     scenario.op(OP_WAIT, 40)
-    assert not scenario.strobe()
+    taken = scenario.strobe()
+    assert not taken
     scenario.op(OP_WAIT, 200)
     scenario.status(COMMIT_PENDING, COMMIT_PENDING)
     scenario.op(OP_WAIT, 12000)
@@ -530,7 +537,8 @@ def commit_strobe():
     scenario.op(OP_WAIT, 300)
 
     # strobe 4 takes version 2
-    assert scenario.strobe()
+    taken = scenario.strobe()
+    assert taken
     scenario.op(OP_WAIT_COMMIT)
     scenario.slot_mark()
     for carrier in (10, 30):
@@ -540,11 +548,13 @@ def commit_strobe():
 
     # slot 5 is empty; version 3 is taken at strobe 6, and slot 6 starts below slot 4's
     # last carrier with slot 4's parity, so the stream counts two slots
-    assert not scenario.strobe()
+    taken = scenario.strobe()
+    assert not taken
     scenario.tables(version_3)
     scenario.commit()
     scenario.op(OP_WAIT, 40)
-    assert scenario.strobe()
+    taken = scenario.strobe()
+    assert taken
     scenario.op(OP_WAIT_COMMIT)
     scenario.slot_mark()
     for carrier in (7, 44):
@@ -693,7 +703,8 @@ def ahb_protocol():
     scenario.model.write_shadow(edited)
     scenario.model.commit()
     scenario.op(OP_WAIT, 40)
-    assert scenario.strobe()
+    taken = scenario.strobe()
+    assert taken
     scenario.op(OP_WAIT_COMMIT)
     scenario.slot_mark()
     scenario.burst(5, tables)

@@ -1,0 +1,172 @@
+Verification plan
+=================
+
+The top-level testbench checks vamos_canceller at its ports against a bit-accurate model.
+It is written from the specification (*Interface* and the plan) and not from the RTL. The
+design stands once, as ``dut``, with its four engines where they are placed, so every run
+sends bursts through the real engines, reorder buffer, tables and AHB-Lite slave. The bench
+never looks inside ``dut``. Everything it knows comes from the ports and the registers.
+
+How the bench works
+-------------------
+
+The Python model comes first. ``model/top.py`` models what the top shows at its ports:
+burst framing, padding and drop rules, the two slot numbers, the table banks and the commit
+and recovery rules, reservation and egress order. It calls the engine model
+(``model/engine.py``) for the soft values of each burst, and ``model/bursts.py`` makes the
+bursts. ``model/scenarios.py`` describes every run once, feeds the same events to the model
+and writes four vector files per run into ``tests/cases``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Contents
+   * - ``NAME.program.hex``
+     - the sequencer's operations: waits, strobes, table loads and commits, resets, AHB
+       checks, counter and status checks, egress backpressure settings
+   * - ``NAME.ingress.hex``
+     - every ingress word with its tag, with marks for slot starts and core resets
+   * - ``NAME.egress.hex``
+     - every expected egress word in order, split into epochs at each core reset
+   * - ``NAME.tables.hex``
+     - the table versions that the run writes into the shadow, 64 registers each
+
+The files are regenerated with ``python3 model/scenarios.py`` from the project's root. They
+are hex text, under 1 MB in all.
+
+In the bench (``tb/``) one sequencer runs the program, while independent neighbors run
+beside it:
+
+* ``ingress_driver`` sends the word stream. It holds each word until it is taken, starts
+  slot k only after strobe k, and can leave random gaps.
+* ``egress_checker`` applies random or long backpressure and compares every egress word
+  exactly with the expected word: all four soft values in their places, carrier, user and
+  last bit. A word beyond the expected stream fails, and so does an expected word that
+  never leaves.
+* ``handshake_monitor`` is the neighbor's view of the handshakes. ingress_ready,
+  egress_valid and egress_data may change only at a core_clk edge, and egress_valid and
+  egress_data must hold while egress_ready is 0. After a core_rst_n assertion both outputs
+  must be 0 from the third edge on. After its release ingress_ready must stay 0 for at
+  least 67 edges when a committed image is reloaded, and rise within 200.
+* ``ahb_lite_master`` runs transfers back to back and shares the bus with a second slave
+  that inserts two wait states. Its monitor checks the shape of every data phase of the
+  block: no wait state on a write or IDLE, exactly one on a read, the two-cycle ERROR
+  response, hreadyout 1 outside data phases and during hresetn, and hrdata held outside
+  the data phase of a read.
+
+A core reset closes an epoch. Words of the old epoch that leave before the reset takes
+effect must still match in order, and none may leave after it. Both neighbors then go on
+with the next epoch.
+
+Every run starts with both resets asserted. hresetn is released first and an ID read is
+taken in its first cycle. core_rst_n is released later, mid-cycle, and a shadow write and
+its read-back are taken at the first hclk edge after it.
+
+Running
+-------
+
+The bench builds in Verilator 5 with ``--binary --timing`` from the RTL files, the kit's SRAM
+and cell models and the five files in ``tb/``. The core_clk period comes from the
+``+period_ns`` argument, hclk runs at 14.285 ns with an offset, and inputs change 1 ns after
+the clock edge that launches them. A run is chosen with ``+test=NAME`` and, for the random
+runs, ``+seed=N``. It prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` after the
+first error messages. Each message gives the core_clk cycle and the signal or word that
+failed. Each run has its own cycle limit as a watchdog, and a run stops after 20 errors.
+
+Runs
+----
+
+The numbers in the last column are those of the design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 12 8
+
+   * - Run
+     - What it does and checks
+     - Cycles
+     - Review
+   * - ``workload``
+     - Two slots of all 48 carriers, paired, with slot strobes 80,769 cycles apart and no
+       backpressure. Each slot must leave egress before the next strobe (or, for the last,
+       within its slot). From the port timing alone the run checks the scheduling: bursts
+       0 and 1 share engine 0, so burst 1 leaves at least half a burst time after burst 0,
+       bursts 2 to 7 run beside them on engines 1 to 3 and leave right after burst 1, and
+       the third word of burst k + 8 is taken only after burst k has left (eight
+       reservations). BURST_CYCLES_MAX, read through a snapshot, must lie between burst 1's
+       time on engine 0 and the longest burst seen at the ports. Prints ``FIGURE
+       burst_cycles`` and ``FIGURE mac_lanes`` (from CAPABILITY), and checks every counter.
+     - 133,000
+     - 1, 2
+   * - ``backpressure``
+     - Twelve bursts under random egress backpressure of 50, 10, 90 and 30% ready, with a
+       hold of 14,000 cycles that fills every reservation, and random ingress gaps. Run
+       with two seeds.
+     - 29,000
+     - 9
+   * - ``core_reset``
+     - core_rst_n alone, three times in mid-traffic: in the ninth burst's ingress, asserted
+       at 0.1 of a cycle and released at 0.3; in mid-egress with uncommitted edits in the
+       shadow, at 0.5 and 0.9; and with a commit pending, at 0.9 and 0.05. No commit
+       follows a reset. During the long resets CONTROL_COMMIT and CONTROL_SNAPSHOT must get
+       ERROR and STATUS must show the reset. After each release the next slot is compared
+       with the model, which reloads the committed image and never the shadow or the
+       dropped commit. Finally the shadow edits are committed and used.
+     - 45,000
+     - 4, 8, 11, 14
+   * - ``first_access``
+     - An access in the first cycle after each reset ends. After core_rst_n, the neighbor
+       offers the next burst all through the reset and it must be taken only once the
+       tables are back, and a shadow write is read back at the first hclk edge. After
+       hresetn alone, a CONTROL_SNAPSHOT write is taken at the first edge and a STATUS
+       read in its data phase must show the snapshot. A commit and a burst follow.
+     - 25,000
+     - 5
+   * - ``hreset``
+     - hresetn alone four times while traffic runs: in mid-traffic, against a pending
+       commit (dropped, the slot keeps the old tables), against the core's copy 8 cycles
+       after the strobe (abandoned, the slot keeps the old tables) and after the copy has
+       ended (the bank still switches at its slot). Each reset is followed by a sweep of
+       shadow writes from the first address phase on. The first must get ERROR, an OKAY is
+       never followed by an ERROR, and with nothing to drain the third and later must be
+       taken. A read-back shows that each write landed exactly when it got OKAY. Then a
+       core reset finds committed_valid cleared and comes up with no pairing, so its
+       bursts are dropped and counted, and a new commit brings the tables back.
+     - 31,000
+     - 6, 15
+   * - ``commit_strobe``
+     - A commit across strobes under an egress hold of 12,000 cycles. Slot 1 is held back
+       at ingress while strobe 2 takes version 1 and strobe 3 finds the spare bank still
+       waiting, so version 2 stays pending. Slots 1 to 3 must use versions 0, 1 and 1
+       however late they are scheduled. Strobe 4 takes version 2. Slot 5 is empty, and
+       slot 6 starts below slot 4's last carrier with the same parity, so the stream must
+       count two slots and use version 3.
+     - 32,000
+     - 7, 13
+   * - ``malformed``
+     - Orphan words and bursts before any commit (all unpaired), then a short burst padded
+       to 156, a burst with five surplus words, unpaired carriers, carriers 50 and 63,
+       continuation words with another carrier, a one-word burst, and a short burst at the
+       end of a slot that the next slot's first word closes. Every counter is checked
+       through the snapshot.
+     - 19,000
+     - 12
+   * - ``saturation``
+     - Four bursts near full scale in which stream 0 is driven to the opposite rail on data
+       symbols of the stronger user. The scenario checks in the model that at least three
+       residuals would exceed 12 bits, so the weaker user's soft values depend on the
+       saturation.
+     - 9,000
+     - 3
+   * - ``ahb_protocol``
+     - Reads back to back, IDLE and BUSY between them, a read in a write's data phase,
+       transfers behind the second slave's wait states, sizes other than a word,
+       misaligned and unmapped addresses, writes to read-only registers, counter reads
+       before a snapshot, a second snapshot request while one is pending, unlisted bits,
+       and STATUS writes. Then a shadow write right before CONTROL_COMMIT (in the commit),
+       writes in the commit's data phase and while it is pending (ERROR), and two bursts
+       that show which pairing the commit took.
+     - 10,000
+     - 9
