@@ -67,7 +67,10 @@ module ahb_slave #(
   logic        acknowledge_seen;
   logic        copy_busy_seen;
   logic        tables_ready_seen;
-  logic        tables_ready_previous;
+  logic        core_ready;
+  logic        core_ready_now;
+  logic        recovery_start;
+  logic        handshake_busy;
   logic        snapshot_acknowledge_seen;
 
   logic        transfer;
@@ -105,8 +108,8 @@ module ahb_slave #(
   logic        snapshot_valid;
 
   // core_clk levels
-  // These start at 1 after hresetn, so shadow writes and commits wait until the core's
-  // acknowledge and copy_busy are really seen low, and no core reset is read into them.
+  // acknowledge and copy_busy start at 1 after hresetn, and tables_ready at 0, so nothing
+  // that touches the core's copy is taken until the core's real state has come through.
   synchronizer #(.RESET_VALUE(1'b1)) u_acknowledge_sync (
     .clk   (hclk),
     .rst_n (hresetn),
@@ -121,7 +124,7 @@ module ahb_slave #(
     .q     (copy_busy_seen)
   );
 
-  synchronizer #(.RESET_VALUE(1'b1)) u_tables_ready_sync (
+  synchronizer u_tables_ready_sync (
     .clk   (hclk),
     .rst_n (hresetn),
     .d     (tables_ready),
@@ -145,8 +148,8 @@ module ahb_slave #(
   assign address_pairing = (haddr[11:8] == 4'h2) & (haddr[7:6] != 2'b11);
   assign address_mapped = address_control | address_counter | address_training | address_pairing;
 
-  assign shadow_locked = commit_pending | copy_busy_seen | commit_write;
-  assign commit_locked = (copy_state != COPY_IDLE) | commit_write | copy_busy_seen | acknowledge_seen | ~tables_ready_seen;
+  assign shadow_locked = commit_pending | handshake_busy | commit_write;
+  assign commit_locked = (copy_state != COPY_IDLE) | commit_write | handshake_busy | ~core_ready_now;
 
   assign read_error = address_counter & ~snapshot_valid;
 
@@ -164,7 +167,7 @@ module ahb_slave #(
     if ((address_index == INDEX_COMMIT) & commit_locked) begin
       write_error = 1'b1;
     end
-    if ((address_index == INDEX_SNAPSHOT) & ~tables_ready_seen) begin
+    if ((address_index == INDEX_SNAPSHOT) & ~core_ready_now) begin
       write_error = 1'b1;
     end
   end
@@ -232,6 +235,8 @@ module ahb_slave #(
   assign shadow_write_data = hwdata[25:0];
 
   // copy handshake
+  assign recovery_start = (copy_state == COPY_IDLE) & ~commit_write & ~tables_ready_seen & ~acknowledge_seen & ~copy_busy_seen;
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       copy_state <= COPY_IDLE;
@@ -247,7 +252,7 @@ module ahb_slave #(
             copy_request <= 1'b1;
             copy_recovery <= 1'b0;
             copy_empty <= 1'b0;
-          end else if (~tables_ready_seen & ~acknowledge_seen & ~copy_busy_seen) begin
+          end else if (recovery_start) begin
             copy_state <= COPY_RECOVERY;
             copy_request <= 1'b1;
             copy_recovery <= 1'b1;
@@ -271,7 +276,7 @@ module ahb_slave #(
           end
         end
         default: begin
-          if (~acknowledge_seen) begin
+          if (~acknowledge_seen & ~copy_busy_seen) begin
             copy_state <= COPY_IDLE;
           end
         end
@@ -281,18 +286,28 @@ module ahb_slave #(
 
   assign commit_pending = (copy_state == COPY_COMMIT);
   assign commit_image = commit_pending & acknowledge_seen;
+  assign handshake_busy = copy_busy_seen | acknowledge_seen | (copy_state == COPY_RELEASE);
+
+  // core ready once its recovery handshake has ended
+  assign core_ready_now = tables_ready_seen & (core_ready | (~acknowledge_seen & ~copy_busy_seen & ((copy_state == COPY_IDLE) | (copy_state == COPY_RELEASE))));
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= core_ready_now;
+    end
+  end
 
   // core reset record
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      tables_ready_previous <= 1'b1;
       core_reset <= 1'b0;
     end else begin
-      tables_ready_previous <= tables_ready_seen;
       if (status_write & hwdata[4]) begin
         core_reset <= 1'b0;
       end
-      if (tables_ready_previous & ~tables_ready_seen) begin
+      if (recovery_start) begin
         core_reset <= 1'b1;
       end
     end
@@ -339,7 +354,7 @@ module ahb_slave #(
     end
   end
 
-  assign status_value = {25'd0, snapshot_valid, snapshot_pending, core_reset, tables_ready_seen, committed_valid, copy_busy_seen, commit_pending};
+  assign status_value = {25'd0, snapshot_valid, snapshot_pending, core_reset, core_ready_now, committed_valid, handshake_busy, commit_pending};
 
   always_comb begin
     read_value = 32'd0;
