@@ -236,8 +236,8 @@ To do this the core keeps two slot numbers, both modulo 256:
   the carrier is not above the previous burst's, it advances by two. Otherwise it stays.
   The first burst after core_rst_n takes the strobe count at that time.
 
-Two cases cannot be seen in the stream, and in both the bursts are given a slot one or two
-too low: an empty slot followed by a slot whose first carrier is above the last carrier seen,
+Two cases cannot be seen in the stream, and in both the bursts are given a slot number that
+is too low: an empty slot followed by a slot whose first carrier is above the last carrier seen,
 and two or more empty slots in a row. Stream slot and strobe count must stay within 127 of
 each other.
 
@@ -416,9 +416,9 @@ All counters wrap except BURST_CYCLES_MAX. Every address not in the table gets E
      - copy_busy
      - RO
      - 1
-     - The core is copying, or has copied and waits for its request to fall. Synchronized
-       from core_clk, so it reads 1 for two hclk cycles after hresetn and then follows the
-       core.
+     - A copy is running in the core, or the handshake of the last copy has not yet
+       returned to idle. It is built from the core's copy_busy and acknowledge as seen in
+       hclk, so it reads 1 for two hclk cycles after hresetn and then follows the core.
    * - 2
      - committed_valid
      - RO
@@ -427,14 +427,16 @@ All counters wrap except BURST_CYCLES_MAX. Every address not in the table gets E
    * - 3
      - tables_ready
      - RO
-     - 1
-     - The core is out of reset and its tables are loaded. Synchronized from core_clk.
+     - 0
+     - The core is out of reset, its tables are loaded and the recovery handshake has ended.
+       It reads 0 for two hclk cycles after hresetn and then follows the core.
    * - 4
      - core_reset
      - W1C
      - 0
-     - Set when tables_ready is seen to fall, that is when the core domain was reset. Writing
-       1 clears it. If it is set and cleared at one edge, it stays set.
+     - Set when the hclk side starts a recovery, which it does after every reset of the
+       core domain. Writing 1 clears it. If it is set and cleared at one edge, it stays
+       set.
    * - 5
      - snapshot_pending
      - RO
@@ -447,12 +449,13 @@ All counters wrap except BURST_CYCLES_MAX. Every address not in the table gets E
      - The counter registers hold a snapshot.
 
 Note that core_reset reads 1 after power-up, because the core leaves its own reset with
-tables_ready at 0.
+tables_ready at 0. Before it writes the shadow or commits again, software waits for
+commit_pending and copy_busy both 0, and before a commit also for tables_ready 1.
 
 ERROR cases
 ~~~~~~~~~~~
 
-"Seen" means as synchronized into hclk at the address phase's edge.
+The STATUS fields named here are taken as they stand at the address phase's edge.
 
 .. list-table::
    :header-rows: 1
@@ -467,13 +470,13 @@ ERROR cases
    * - read of a counter
      - snapshot_valid is 0
    * - write to TRAINING or PAIRING
-     - commit_pending is 1, copy_busy is seen 1, or a CONTROL_COMMIT write is in its data
+     - commit_pending is 1, copy_busy is 1, or a CONTROL_COMMIT write is in its data
        phase
    * - write to CONTROL_COMMIT
      - commit_pending is 1, a recovery request is outstanding, a CONTROL_COMMIT write is in
-       its data phase, copy_busy or the acknowledge is seen 1, or tables_ready is seen 0
+       its data phase, copy_busy is 1, or tables_ready is 0
    * - write to CONTROL_SNAPSHOT
-     - tables_ready is seen 0
+     - tables_ready is 0
 
 Reads of ID, CAPABILITY, CONTROL_COMMIT, CONTROL_SNAPSHOT, STATUS and the tables, and writes
 to STATUS, never get ERROR.
@@ -500,15 +503,15 @@ Where requests meet
    * - Case
      - Outcome
    * - shadow write and pending commit
-     - ERROR from the CONTROL_COMMIT write's data phase until commit_pending is 0 and
-       copy_busy is seen 0. A shadow write in the data phase just before a CONTROL_COMMIT
+     - ERROR from the CONTROL_COMMIT write's data phase until commit_pending and copy_busy
+       are both 0. A shadow write in the data phase just before a CONTROL_COMMIT
        is in the commit.
    * - AHB read of a shadow entry during a commit
      - returns the shadow, which cannot change then
    * - commit and slot strobe
      - taken at that strobe or the next, as given in *Slots and commits*
    * - commit and core_rst_n
-     - CONTROL_COMMIT gets ERROR while tables_ready is seen 0. A commit pending when the
+     - CONTROL_COMMIT gets ERROR while tables_ready is 0. A commit pending when the
        core is reset is dropped: commit_pending clears, and the committed image and
        committed_valid keep their values. If its acknowledge is seen at the same edge as
        tables_ready falling, or earlier, the commit completes instead. Either way the
@@ -520,7 +523,7 @@ Where requests meet
        active tables are therefore the old version or the new one, never a mix. After
        hresetn committed_valid is 0, and software commits again.
    * - recovery copy and commit
-     - They cannot overlap. CONTROL_COMMIT gets ERROR until tables_ready is seen 1, and a
+     - They cannot overlap. CONTROL_COMMIT gets ERROR until tables_ready is 1, and a
        commit outstanding at the core reset is dropped before the recovery request is
        raised.
    * - recovery copy and hresetn
@@ -529,6 +532,9 @@ Where requests meet
        empty (every burst unpaired) until the next commit.
    * - burst of the target slot and running copy
      - The burst waits until the copy has ended, then uses the new bank.
+   * - burst and slot strobe in one cycle
+     - The burst's bank is never chosen in a cycle in which a strobe is counted. It waits
+       one cycle, so a commit taken at that strobe for the burst's own slot is seen.
    * - two engines offering soft words in one cycle
      - The reorder buffer writes one word a cycle and chooses among the engines in
        round-robin order. The others wait in their skid buffers and, once those are full,
@@ -537,7 +543,7 @@ Where requests meet
      - Counters are read only from the snapshot, which does not move while snapshot_valid
        is 1. A STATUS bit that changes at the edge that loads hrdata reads its old value.
    * - snapshot and core_rst_n
-     - CONTROL_SNAPSHOT gets ERROR while tables_ready is seen 0. A snapshot already taken
+     - CONTROL_SNAPSHOT gets ERROR while tables_ready is 0. A snapshot already taken
        stays readable. A pending snapshot is answered after the core leaves reset, with the
        counts since the reset.
    * - snapshot and hresetn
@@ -562,9 +568,11 @@ edges and never rise before the logic behind them is out of reset.
 Everything in the core domain is lost or cleared: bursts in the ingress buffer, the engines
 and the reorder buffer, all reservations, the counters, the strobe count and the stream slot.
 The active tables are reloaded by the recovery described in *Slots and commits*. The AHB
-slave keeps running. STATUS.tables_ready is seen 0 within three hclk cycles of the core's
-reset and STATUS.core_reset is set. Shadow writes are served normally except while the
-recovery copy runs (copy_busy).
+slave keeps running. STATUS.tables_ready is 0 within three hclk cycles of the core's reset,
+and STATUS.core_reset is set when the recovery request goes out. Shadow writes are served
+normally except while the recovery copy runs (copy_busy). CONTROL_COMMIT and
+CONTROL_SNAPSHOT get ERROR until tables_ready is 1 again, so in the first cycle after the
+release they get ERROR.
 
 After the release ingress_ready stays 0 until tables_ready is 1, which takes the request's
 crossing both ways and 64 cycles of copy, so well under 200 core_clk cycles. egress_valid
@@ -582,13 +590,13 @@ committed image or anything in the core, which keeps running on its active table
 transfer cut by hresetn has no effect.
 
 The first transfer after hresetn ends is taken at the first hclk rising edge at which hresetn
-is 1. Reads, STATUS writes and CONTROL_SNAPSHOT writes are served normally from that edge.
-The hclk copies of copy_busy and the acknowledge start at 1, so a shadow write or a
-CONTROL_COMMIT whose address phase falls on the first or the second edge at which hresetn is
-1 gets ERROR, and so does one that comes later while the core's copy_busy or acknowledge is
-still seen high. After an ERROR at the first edge the next address phase is the third edge,
-which is served normally when the core was idle. This lets a copy that the reset cut
-drain before the shadow can change. Counter reads get ERROR until a new snapshot arrives.
+is 1. Reads and STATUS writes are served normally from that edge. The slave learns the
+core's state through two-stage synchronizers, which start with copy_busy at 1 and
+tables_ready at 0. A shadow write, CONTROL_COMMIT or CONTROL_SNAPSHOT whose address phase
+falls on the first or the second edge at which hresetn is 1 therefore gets ERROR. From the
+third edge they follow the normal rules, so shadow writes and commits wait while a copy that
+the reset cut drains in the core. After an ERROR at the first edge the next address phase
+is the third edge. Counter reads get ERROR until a new snapshot arrives.
 
 Both resets
 ~~~~~~~~~~~
