@@ -491,8 +491,8 @@ snapshot registers, and when the acknowledge is seen in hclk snapshot_valid is s
 snapshot_pending cleared. The snapshot then stays still until the next request, so the
 counter registers always return the values of one instant. The snapshot registers are not
 reset by either reset. A CONTROL_SNAPSHOT write while a snapshot is pending is answered OKAY
-and adds no request. The event inputs are registered once before they count, so an event within a cycle of the
-capture may fall on either side of it.
+and adds no request. The event inputs are registered once before they count, so an event
+within a cycle of the capture may fall on either side of it.
 
 Where requests meet
 -------------------
