@@ -28,6 +28,7 @@ module solver #(
   output logic [LANES-1:0]       operand_valid,
   output logic [LANES-1:0]       accumulate_clear,
   input  logic [LANES-1:0][23:0] product,
+  input  logic [LANES-1:0][31:0] accumulator,
 
   // weight stream
   output logic                   weight_valid,
@@ -41,7 +42,7 @@ module solver #(
   localparam int PAIRS = (LANES + 1) / 2;
   localparam int DIAGONAL_LOAD = 16;
   localparam int FIRST_GROUP = 6;
-  localparam int CAPTURE_DELAY = 4;
+  localparam int CAPTURE_DELAY = 3;
   localparam int FIRST_WINDOW = SIZE + 2;
 
   localparam logic [2:0] OP_NONE = 3'd0;
@@ -90,7 +91,7 @@ module solver #(
   // carry-save reduction of the lane sums, three values to two per level
   function automatic int reduce_count(input int level);
     int count;
-    count = LANES;
+    count = LANES + 2;
     for (int l = 0; l < level; l++) begin
       count = 2 * (count / 3) + count % 3;
     end
@@ -132,11 +133,12 @@ module solver #(
   logic [4:0]  next_column;
   logic [4:0]  next_limit;
   logic        next_capture;
-  logic        next_parity;
   logic        next_single;
-  logic        next_inject;
-  logic        next_reduce;
-  logic        next_gather;
+  logic        next_first;
+  logic        next_term_high;
+  logic        next_term_low;
+  logic        next_capture_high;
+  logic        next_capture_low;
   logic        next_factor_select;
 
   logic [2:0]  op_q;
@@ -145,9 +147,8 @@ module solver #(
   logic [4:0]  column_q;
   logic [4:0]  limit_q;
   logic        capture_q;
-  logic        parity_q;
   logic        single_q;
-  logic        inject_q;
+  logic        first_q;
 
   logic                load_valid_q;
   logic [3:0]          load_lane_q;
@@ -171,10 +172,8 @@ module solver #(
 
   // lane results
   logic [LANES-1:0][15:0]            lane_read;
-  logic [LANES-1:0][15:0]            lane_result;
   logic [LANES-1:0][SLOTS-1:0][11:0] lane_factors;
   logic [LANES-1:0][SLOTS-1:0][22:0] lane_weights;
-  logic [LANES-1:0][39:0]            lane_sum;
 
   // factor control
   logic [4:0]  pivot_column;
@@ -189,7 +188,9 @@ module solver #(
   logic [CAPTURE_DELAY-1:0] capture_delay;
   logic [3:0]  capture_lane;
   logic signed [15:0] pivot_q;
-  logic signed [15:0] pivot;
+  logic signed [15:0] pivot_old;
+  logic signed [15:0] pivot_delta;
+  logic signed [16:0] pivot_difference;
   logic        pivot_pending;
   logic        rsqrt_start;
   logic        rsqrt_root_soon;
@@ -201,25 +202,44 @@ module solver #(
   logic signed [23:0] multiply_product;
 
   // back substitution control
+  typedef enum logic [1:0] {
+    TERM,
+    PRECHARGE_HIGH,
+    PRECHARGE_LOW
+  } window_t;
+
   logic [4:0]  window;
   logic        window_active;
-  logic        window_precharge;
+  window_t     window_part;
   logic        window_allowed;
   logic        window_end;
-  logic        precharge_needed;
+  logic        precharge;
   logic [4:0]  step_column;
-  logic [1:0]  gather_delay;
-  logic [3:0]  gather_lane_root;
-  logic [3:0]  gather_lane_sub;
-  logic        gather_sub_used;
-  logic [3:0]  gather_lane_root_q;
-  logic [3:0]  gather_lane_sub_q;
-  logic        gather_sub_used_q;
-  logic [3:0]  reduce_delay;
-  logic signed [39:0] reduce_level [REDUCE_LEVELS+1][LANES];
+  logic [2:0]  term_high_delay;
+  logic [2:0]  term_low_delay;
+  logic [3:0]  capture_high_delay;
+  logic [3:0]  capture_low_delay;
+  logic [3:0]  window_parity_delay;
+  logic [2:0]  result_used_delay;
+  logic [3:0]  gather_lane_q;
+  logic [3:0]  gather_lane_qq;
+  logic [3:0]  term_lane_q;
+  logic [3:0]  term_lane_qq;
+  logic [3:0]  term_lane_qqq;
+  logic [3:0]  sub_lane_q;
+  logic [3:0]  sub_lane_qq;
+  logic [2:0]  term_used_delay;
+  logic [1:0]  inject_delay;
+  logic [1:0]  sub_used_delay;
+  logic signed [15:0] gathered;
+  logic        accumulate;
+  logic        accumulate_parity;
+  logic        accumulate_high;
+  logic [LANES-1:0][39:0] addend;
+  logic signed [39:0] reduce_level [REDUCE_LEVELS+1][LANES+2];
+  logic [1:0][39:0] sum_save;
+  logic [1:0][39:0] sum_carry;
   logic        sum_valid;
-  logic signed [39:0] sum_save;
-  logic signed [39:0] sum_carry;
   logic [11:0] gathered_root;
   logic [2:0]  gathered_half_shift;
   logic signed [11:0] gathered_sub;
@@ -313,7 +333,7 @@ module solver #(
       column_cycles <= '0;
       window <= '0;
       window_active <= 1'b0;
-      window_precharge <= 1'b0;
+      window_part <= TERM;
       output_count <= '0;
     end else begin
       case (phase)
@@ -364,7 +384,7 @@ module solver #(
             phase <= BACK;
             window <= 5'(FIRST_WINDOW);
             window_active <= 1'b1;
-            window_precharge <= 1'b0;
+            window_part <= TERM;
             slot_count <= '0;
             low_part <= 1'b0;
           end else if (scale_done && gap_over) begin
@@ -376,14 +396,18 @@ module solver #(
         end
 
         BACK: begin
-          if (window_active) begin
+          if (window_active && window_part == TERM) begin
             low_part <= !low_part;
           end
-          if (window_active && low_part && window_precharge) begin
+          if (window_active && window_part != TERM) begin
             slot_count <= slot_count + 2'd1;
           end
-          if (window_active && low_part && !window_precharge && precharge_needed) begin
-            window_precharge <= 1'b1;
+          if (window_active && window_part == TERM && low_part && precharge) begin
+            window_part <= PRECHARGE_HIGH;
+            slot_count <= '0;
+          end
+          if (window_active && window_part == PRECHARGE_HIGH && last_row(slot_count, window, 5'(SIZE - 1))) begin
+            window_part <= PRECHARGE_LOW;
             slot_count <= '0;
           end
           if (window_end) begin
@@ -392,7 +416,7 @@ module solver #(
           end
           if (!window_active && window_allowed) begin
             window_active <= 1'b1;
-            window_precharge <= 1'b0;
+            window_part <= TERM;
             slot_count <= '0;
             low_part <= 1'b0;
           end
@@ -433,41 +457,46 @@ module solver #(
     end
   end
 
+  // The pivot of the next column is its old diagonal entry, read by the first update
+  // micro-op, less the square of the entry beside it, which is on the factor bus.
+  assign pivot_difference = 17'(pivot_old) - 17'(pivot_delta);
+
   always_ff @(posedge clk) begin
-    if (load_valid_q && load_lane_q == 4'd0 && load_slot_q == 2'd0 && load_column_q == 5'd0) begin
-      pivot_q <= load_data_q;
-    end
     if (next_capture) begin
       capture_lane <= lane_of(group);
     end
+    if (capture_delay[0]) begin
+      pivot_old <= $signed(lane_read[capture_lane]);
+      pivot_delta <= 16'((multiply_product + 24'sd128) >>> 8);
+    end
+    if (load_valid_q && load_lane_q == 4'd0 && load_slot_q == 2'd0 && load_column_q == 5'd0) begin
+      pivot_q <= load_data_q;
+    end else if (capture_delay[1]) begin
+      pivot_q <= (pivot_difference > 17'sd32767) ? 16'sd32767 :
+                 (pivot_difference < -17'sd32768) ? -16'sd32768 :
+                 16'(pivot_difference);
+    end
   end
 
-  // The first pivot comes from the load, and each later one from its lane four cycles
-  // after its update micro-op.
-  assign rsqrt_start = capture_delay[CAPTURE_DELAY-1] ||
+  assign rsqrt_start = capture_delay[2] ||
                        (pivot_pending && phase != IDLE && !snoop_valid_q && !decoded_valid && !load_valid_q);
-  assign pivot = capture_delay[CAPTURE_DELAY-1] ? $signed(lane_result[capture_lane]) : pivot_q;
 
   always_comb begin
     multiply_a = '0;
     multiply_b = '0;
-    case (step_state)
-      CRIT_HIGH: begin
-        multiply_a = gathered_sub;
-        multiply_b = 12'(current_weight >>> 11);
-      end
-      CRIT_LOW: begin
-        multiply_a = step_sub;
-        multiply_b = $signed({1'b0, current_weight[10:0]});
-      end
-      MULTIPLY: begin
-        multiply_a = mantissa_q;
-        multiply_b = $signed(step_root);
-      end
-      default: begin
-        multiply_a = '0;
-      end
-    endcase
+    if (phase == BACK && step_state == CRIT_HIGH) begin
+      multiply_a = gathered_sub;
+      multiply_b = 12'(current_weight >>> 11);
+    end else if (phase == BACK && step_state == CRIT_LOW) begin
+      multiply_a = step_sub;
+      multiply_b = $signed({1'b0, current_weight[10:0]});
+    end else if (phase == BACK && step_state == MULTIPLY) begin
+      multiply_a = mantissa_q;
+      multiply_b = $signed(step_root);
+    end else if (capture_q) begin
+      multiply_a = factor_q;
+      multiply_b = factor_q;
+    end
   end
 
   rsqrt_unit #(
@@ -476,7 +505,7 @@ module solver #(
     .clk         (clk),
     .rst_n       (rst_n),
     .start       (rsqrt_start),
-    .pivot       (pivot),
+    .pivot       (pivot_q),
     .root_soon   (rsqrt_root_soon),
     .root_valid  (rsqrt_root_valid),
     .root        (rsqrt_root),
@@ -487,13 +516,15 @@ module solver #(
   );
 
   // back substitution windows
-  // Window m runs once the weight of row m is known. Its first pair of micro-ops adds
-  // row m's term to the sum for column m - 2, which is then complete, reads that column's
+  // Window m runs once the weight of row m is known. Its first pair of micro-ops takes
+  // row m's term of the sum for column m - 2, which is then complete, reads that column's
   // root and subdiagonal entry, and starts the sum for column m - 3 from its right side.
-  // The pairs after it add every known row's term to the sum for column m - 3.
-  assign precharge_needed = window >= 5'd3 && window < 5'(SIZE) &&
-                            !(window_precharge && last_row(slot_count, window, 5'(SIZE - 1)));
-  assign window_end = window_active && low_part && !precharge_needed;
+  // The passes after it add every other known row's term to the sum for column m - 3,
+  // high halves first, each pass summed in the MAC accumulators.
+  assign precharge = window >= 5'd3 && window < 5'(SIZE);
+  assign window_end = window_active &&
+                      ((window_part == TERM && low_part && !precharge) ||
+                       (window_part == PRECHARGE_LOW && last_row(slot_count, window, 5'(SIZE - 1))));
   assign window_allowed = phase == BACK && window >= 5'd2 &&
                           (window > 5'(SIZE) ||
                            (window == 5'(SIZE) && (step_column < 5'(SIZE - 1) || step_state != CRIT_HIGH)) ||
@@ -508,11 +539,12 @@ module solver #(
     next_column = pivot_column;
     next_limit = pivot_column + 5'd1;
     next_capture = 1'b0;
-    next_parity = 1'b0;
     next_single = 1'b0;
-    next_inject = 1'b0;
-    next_reduce = 1'b0;
-    next_gather = 1'b0;
+    next_first = 1'b0;
+    next_term_high = 1'b0;
+    next_term_low = 1'b0;
+    next_capture_high = 1'b0;
+    next_capture_low = 1'b0;
     next_factor_select = 1'b0;
     if (phase == FACTOR && column_state == SCALE) begin
       next_op = low_part ? OP_SCALE_LOW : OP_SCALE_HIGH;
@@ -523,20 +555,20 @@ module solver #(
       next_limit = group;
       next_capture = group == pivot_column + 5'd1 && slot_count == 2'd0;
       next_factor_select = 1'b1;
-    end else if (phase == BACK && window_active && !window_precharge) begin
+    end else if (phase == BACK && window_active && window_part == TERM) begin
       next_op = low_part ? OP_BACK_LOW : OP_BACK_HIGH;
       next_column = low_part ? window - 5'd3 : window - 5'd2;
       next_limit = window;
-      next_parity = window[0];
       next_single = 1'b1;
-      next_inject = low_part && window >= 5'd3;
-      next_reduce = low_part && window <= 5'(SIZE + 1);
-      next_gather = !low_part && window <= 5'(SIZE + 1);
+      next_term_high = !low_part;
+      next_term_low = low_part;
     end else if (phase == BACK && window_active) begin
-      next_op = low_part ? OP_BACK_LOW : OP_BACK_HIGH;
+      next_op = (window_part == PRECHARGE_LOW) ? OP_BACK_LOW : OP_BACK_HIGH;
       next_column = window - 5'd3;
       next_limit = window;
-      next_parity = !window[0];
+      next_first = slot_count == 2'd0;
+      next_capture_high = window_part == PRECHARGE_HIGH && last_row(slot_count, window, 5'(SIZE - 1));
+      next_capture_low = window_part == PRECHARGE_LOW && last_row(slot_count, window, 5'(SIZE - 1));
     end
   end
 
@@ -544,15 +576,19 @@ module solver #(
     if (!rst_n) begin
       op_q <= OP_NONE;
       capture_q <= 1'b0;
-      inject_q <= 1'b0;
-      gather_delay <= '0;
-      reduce_delay <= '0;
+      first_q <= 1'b0;
+      term_high_delay <= '0;
+      term_low_delay <= '0;
+      capture_high_delay <= '0;
+      capture_low_delay <= '0;
     end else begin
       op_q <= next_op;
       capture_q <= next_capture;
-      inject_q <= next_inject;
-      gather_delay <= {gather_delay[0], next_gather};
-      reduce_delay <= {reduce_delay[2:0], next_reduce};
+      first_q <= next_first;
+      term_high_delay <= {term_high_delay[1:0], next_term_high};
+      term_low_delay <= {term_low_delay[1:0], next_term_low};
+      capture_high_delay <= {capture_high_delay[2:0], next_capture_high};
+      capture_low_delay <= {capture_low_delay[2:0], next_capture_low};
     end
   end
 
@@ -561,17 +597,22 @@ module solver #(
     root_write_q <= next_root_write;
     column_q <= next_column;
     limit_q <= next_limit;
-    parity_q <= next_parity;
     single_q <= next_single;
     if (next_factor_select) begin
       factor_q <= $signed(lane_factors[lane_of(group)][slot_of(group)]);
     end
-    gather_lane_root <= lane_of(window - 5'd2);
-    gather_lane_sub <= lane_of(window - 5'd1);
-    gather_sub_used <= window <= 5'(SIZE);
-    gather_lane_root_q <= gather_lane_root;
-    gather_lane_sub_q <= gather_lane_sub;
-    gather_sub_used_q <= gather_sub_used;
+    window_parity_delay <= {window_parity_delay[2:0], window[0]};
+    result_used_delay <= {result_used_delay[1:0], window <= 5'(SIZE + 1)};
+    term_used_delay <= {term_used_delay[1:0], window < 5'(SIZE)};
+    inject_delay <= {inject_delay[0], window >= 5'd3};
+    sub_used_delay <= {sub_used_delay[0], window <= 5'(SIZE)};
+    gather_lane_q <= next_term_high ? lane_of(window - 5'd2) : lane_of(5'(RIGHT_ROW));
+    gather_lane_qq <= gather_lane_q;
+    sub_lane_q <= lane_of(window - 5'd1);
+    sub_lane_qq <= sub_lane_q;
+    term_lane_q <= lane_of(window);
+    term_lane_qq <= term_lane_q;
+    term_lane_qqq <= term_lane_qq;
   end
 
   // broadcast registers beside each pair of lanes
@@ -616,11 +657,9 @@ module solver #(
       .index            (index_q),
       .column           (column_q),
       .limit            (limit_q),
-      .capture          (capture_q),
       .root_write       (root_write_q),
-      .parity           (parity_q),
       .single           (single_q),
-      .inject           (inject_q),
+      .first            (first_q),
       .load_valid       (load_valid_q),
       .load_lane        (load_lane_q),
       .load_slot        (load_slot_q),
@@ -639,29 +678,56 @@ module solver #(
       .accumulate_clear (accumulate_clear[lane]),
       .product          (product[lane]),
       .read_data        (lane_read[lane]),
-      .result           (lane_result[lane]),
       .factors          (lane_factors[lane]),
-      .weights          (lane_weights[lane]),
-      .sum              (lane_sum[lane])
+      .weights          (lane_weights[lane])
     );
   end
 
-  // root and subdiagonal entry of the next column
+  // root, subdiagonal entry and right side of the next columns
+  assign gathered = $signed(lane_read[gather_lane_qq]);
+
   always_ff @(posedge clk) begin
-    if (gather_delay[1]) begin
-      gathered_root <= lane_read[gather_lane_root_q][11:0];
-      gathered_half_shift <= lane_read[gather_lane_root_q][14:12];
-      gathered_sub <= gather_sub_used_q ? 12'(lane_read[gather_lane_sub_q]) : 12'sd0;
+    if (term_high_delay[1]) begin
+      gathered_root <= gathered[11:0];
+      gathered_half_shift <= gathered[14:12];
+      gathered_sub <= sub_used_delay[1] ? 12'(lane_read[sub_lane_qq]) : 12'sd0;
     end
   end
 
-  // lane sum reduction
+  // Back substitution sums, one for each column parity, kept in carry-save form. They
+  // start from the negated right side and take the term products and the lanes' pass
+  // sums as they come.
+  assign accumulate = ((term_high_delay[2] || term_low_delay[2]) && term_used_delay[2]) ||
+                      capture_high_delay[3] || capture_low_delay[3];
+  assign accumulate_parity = (capture_high_delay[3] || capture_low_delay[3]) ? !window_parity_delay[3] :
+                             window_parity_delay[2];
+  assign accumulate_high = term_high_delay[2] || capture_high_delay[3];
+
   always_comb begin
-    for (int level = 0; level <= REDUCE_LEVELS; level++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        reduce_level[level][lane] = (level == 0) ? $signed(lane_sum[lane]) : 40'sd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      addend[lane] = '0;
+      if (capture_high_delay[3] || capture_low_delay[3]) begin
+        addend[lane] = 40'($signed(accumulator[lane]));
+      end else if (lane == 0) begin
+        addend[lane] = 40'($signed(product[term_lane_qqq]));
+      end
+      if (accumulate_high) begin
+        addend[lane] = addend[lane] << 11;
       end
     end
+  end
+
+  always_comb begin
+    for (int level = 0; level <= REDUCE_LEVELS; level++) begin
+      for (int input_index = 0; input_index < LANES + 2; input_index++) begin
+        reduce_level[level][input_index] = 40'sd0;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      reduce_level[0][lane] = $signed(addend[lane]);
+    end
+    reduce_level[0][LANES] = $signed(sum_save[accumulate_parity]);
+    reduce_level[0][LANES+1] = $signed(sum_carry[accumulate_parity]);
     for (int level = 1; level <= REDUCE_LEVELS; level++) begin
       for (int triple = 0; triple < reduce_count(level - 1) / 3; triple++) begin
         reduce_level[level][2*triple] = reduce_level[level-1][3*triple] ^
@@ -678,16 +744,20 @@ module solver #(
   end
 
   always_ff @(posedge clk) begin
-    if (reduce_delay[3]) begin
-      sum_save <= reduce_level[REDUCE_LEVELS][0];
-      sum_carry <= reduce_level[REDUCE_LEVELS][1];
+    if (accumulate) begin
+      sum_save[accumulate_parity] <= reduce_level[REDUCE_LEVELS][0];
+      sum_carry[accumulate_parity] <= reduce_level[REDUCE_LEVELS][1];
+    end
+    if (term_low_delay[1] && inject_delay[1]) begin
+      sum_save[!window_parity_delay[1]] <= -(40'(gathered) <<< 16);
+      sum_carry[!window_parity_delay[1]] <= '0;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
-    end else if (reduce_delay[3]) begin
+    end else if (term_low_delay[2] && result_used_delay[2]) begin
       sum_valid <= 1'b1;
     end else if (step_state == CRIT_LOW) begin
       sum_valid <= 1'b0;
@@ -746,7 +816,7 @@ module solver #(
       step_sub <= gathered_sub;
     end
     if (step_state == CRIT_LOW) begin
-      partial_q <= sum_save + sum_carry - (40'(multiply_product) <<< 11);
+      partial_q <= -($signed(sum_save[step_column[0]]) + $signed(sum_carry[step_column[0]])) - (40'(multiply_product) <<< 11);
     end
     if (step_state == RESIDUAL) begin
       residual_q <= partial_q - 40'(multiply_product);

@@ -1,7 +1,8 @@
 // One lane of the solver: the rows it owns and its share of every step.
 // Row r of the augmented matrix (row 20 is the right side) belongs to lane r mod LANES
-// in slot r / LANES. Each micro-op from the controller reads one entry of the row in the
-// given slot, multiplies on this lane's MAC, and writes the entry back three cycles later.
+// in slot r / LANES. Each micro-op from the controller reads one entry of a row of this
+// lane, multiplies on this lane's MAC, and a factor micro-op writes the entry back three
+// cycles later. Back substitution sums stay in the MAC accumulator for the controller.
 module solver_lane #(
   parameter int LANES = 8,
   parameter int LANE = 0,
@@ -15,11 +16,9 @@ module solver_lane #(
   input  logic [1:0]                    index,
   input  logic [4:0]                    column,
   input  logic [4:0]                    limit,
-  input  logic                          capture,
   input  logic                          root_write,
-  input  logic                          parity,
   input  logic                          single,
-  input  logic                          inject,
+  input  logic                          first,
 
   // covariance load
   input  logic                          load_valid,
@@ -46,10 +45,8 @@ module solver_lane #(
 
   // to the controller
   output logic signed [15:0]            read_data,
-  output logic signed [15:0]            result,
   output logic [SLOTS-1:0][11:0]        factors,
-  output logic [SLOTS-1:0][22:0]        weights,
-  output logic signed [39:0]            sum
+  output logic [SLOTS-1:0][22:0]        weights
 );
 
   localparam logic [2:0] OP_NONE = 3'd0;
@@ -87,12 +84,11 @@ module solver_lane #(
   endfunction
 
   localparam int ENTRIES = base_of(SLOTS);
+  localparam int INDEX_BITS = $clog2(ENTRIES);
   localparam int RIGHT_SLOT = LAST_ROW / LANES;
   localparam bit RIGHT_OWNED = LAST_ROW % LANES == LANE;
-  localparam int INDEX_BITS = $clog2(ENTRIES);
 
   logic [ENTRIES-1:0][15:0] entry;
-  logic [ENTRIES-1:0] entry_clock;
 
   logic       back_op;
   logic [1:0] rows_below;
@@ -100,7 +96,10 @@ module solver_lane #(
   logic [5:0] slot_base;
   logic [4:0] slot_row;
   logic       slot_used;
+  logic [1:0] single_slot;
+  logic       single_owned;
   logic [5:0] read_index;
+  logic [5:0] right_index;
   logic [5:0] root_index;
   logic       root_owned;
   logic       issue;
@@ -111,18 +110,14 @@ module solver_lane #(
   logic [5:0]  index_1;
   logic        issue_1;
   logic        writes_1;
-  logic        capture_1;
-  logic        parity_1;
-  logic        inject_1;
+  logic        first_1;
+  logic        single_1;
 
   logic [2:0]  op_2;
   logic [1:0]  slot_2;
   logic [5:0]  index_2;
   logic        issue_2;
   logic        writes_2;
-  logic        capture_2;
-  logic        parity_2;
-  logic        inject_2;
   logic signed [15:0] old_2;
   logic signed [22:0] weight_operand;
 
@@ -131,34 +126,21 @@ module solver_lane #(
   logic [5:0]  index_3;
   logic        issue_3;
   logic        writes_3;
-  logic        capture_3;
-  logic        parity_3;
-  logic signed [15:0] old_3;
-  logic signed [15:0] delta_3;
+  logic signed [16:0] difference_3;
   logic signed [23:0] high_3;
   logic signed [28:0] scaled_3;
-  logic signed [39:0] term;
-  logic signed [39:0] injected;
-  logic signed [39:0] even_sum;
-  logic signed [39:0] odd_sum;
-  logic [1:0]  single_slot;
-  logic        single_owned;
-  logic [5:0]  right_index;
-  logic        back_op_2;
 
   logic        write_valid;
   logic [5:0]  write_index;
   logic signed [15:0] write_data;
-  logic signed [16:0] difference;
   logic signed [28:0] shifted;
   logic signed [11:0] factor_value;
   logic [4:0]  scale_shift;
 
   // row choice
-  // Scale, update and back substitution micro-ops name the lane's n-th own row at or
-  // below the limit, so each lane skips the rows that have left the trailing matrix.
-  // A single micro-op names the rows limit, limit - 1 and limit - 2 (three lanes), one
-  // to multiply and two to read for the controller.
+  // Micro-ops name the lane's n-th own row at or below the limit, so each lane skips the
+  // rows that have left the trailing matrix. A single micro-op names the rows limit,
+  // limit - 1 and limit - 2 (three lanes), one to multiply and two to read.
   assign back_op = op == OP_BACK_HIGH || op == OP_BACK_LOW;
 
   always_comb begin
@@ -197,10 +179,10 @@ module solver_lane #(
     end
   end
 
-  // A low back substitution micro-op multiplies the entry read by its high half, so its
-  // read port fetches the right side for the next accumulator instead.
+  // A single low micro-op multiplies the entry read by its high half, so its read port
+  // fetches the right side for the controller instead.
   assign right_index = 6'(base_of(RIGHT_SLOT)) + 6'(column);
-  assign read_index = (op == OP_BACK_LOW && RIGHT_OWNED) ? right_index : slot_base + 6'(column);
+  assign read_index = (op == OP_BACK_LOW && single && RIGHT_OWNED) ? right_index : slot_base + 6'(column);
   assign issue = slot_used && op != OP_NONE &&
                  !(back_op && (slot_row == 5'(LAST_ROW) || (single && (!single_owned || slot_row != limit))));
   assign writes = (issue && (op == OP_SCALE_LOW || op == OP_UPDATE)) || (op == OP_SCALE_HIGH && root_write && root_owned);
@@ -213,20 +195,20 @@ module solver_lane #(
     index_1 <= (op == OP_SCALE_HIGH) ? root_index : read_index;
     issue_1 <= issue;
     writes_1 <= writes;
-    capture_1 <= capture;
-    parity_1 <= parity;
-    inject_1 <= inject;
+    first_1 <= first;
+    single_1 <= single;
   end
 
   // issue
+  // The first micro-op of a back substitution pass clears every accumulator, with zero
+  // operands in the lanes that have no row in it.
   assign weight_operand = $signed(weights[slot_1]);
 
   always_comb begin
     operand_a = '0;
     operand_b = '0;
-    operand_valid = 1'b0;
+    operand_valid = issue_1 || first_1;
     if (issue_1) begin
-      operand_valid = 1'b1;
       case (op_1)
         OP_SCALE_HIGH: begin
           operand_a = 12'(read_data >>> 4);
@@ -245,14 +227,14 @@ module solver_lane #(
           operand_b = 12'(weight_operand >>> 11);
         end
         default: begin
-          operand_a = 12'(old_2);
+          operand_a = single_1 ? 12'(old_2) : 12'(read_data);
           operand_b = $signed({1'b0, weight_operand[10:0]});
         end
       endcase
     end
   end
 
-  assign accumulate_clear = operand_valid;
+  assign accumulate_clear = operand_valid && (first_1 || single_1 || !(op_1 == OP_BACK_HIGH || op_1 == OP_BACK_LOW));
 
   always_ff @(posedge clk) begin
     op_2 <= op_1;
@@ -260,13 +242,8 @@ module solver_lane #(
     index_2 <= index_1;
     issue_2 <= issue_1;
     writes_2 <= writes_1;
-    capture_2 <= capture_1;
-    parity_2 <= parity_1;
-    inject_2 <= inject_1;
     old_2 <= read_data;
   end
-
-  assign back_op_2 = op_2 == OP_BACK_HIGH || op_2 == OP_BACK_LOW;
 
   // product
   assign scale_shift = 5'd14 - 5'(half_shift);
@@ -277,37 +254,12 @@ module solver_lane #(
     index_3 <= index_2;
     issue_3 <= issue_2;
     writes_3 <= writes_2;
-    capture_3 <= capture_2;
-    parity_3 <= parity_2;
-    old_3 <= old_2;
-    delta_3 <= 16'((product + 24'sd128) >>> 8);
-    if (op_2 == OP_SCALE_HIGH) begin
-      high_3 <= product;
-    end
+    difference_3 <= 17'(old_2) - 17'((product + 24'sd128) >>> 8);
+    high_3 <= product;
     scaled_3 <= (29'(high_3) <<< 4) + 29'(product) + (29'sd1 <<< (scale_shift - 5'd1));
   end
 
-  // back substitution accumulators, one for each column parity
-  assign term = (op_2 == OP_BACK_HIGH) ? (40'(product) <<< 11) : 40'(product);
-  assign injected = RIGHT_OWNED ? (40'(old_2) <<< 16) : 40'sd0;
-
-  always_ff @(posedge clk) begin
-    if (issue_2 && back_op_2 && !parity_2) begin
-      even_sum <= even_sum - term;
-    end else if (inject_2 && parity_2) begin
-      even_sum <= injected;
-    end
-    if (issue_2 && back_op_2 && parity_2) begin
-      odd_sum <= odd_sum - term;
-    end else if (inject_2 && !parity_2) begin
-      odd_sum <= injected;
-    end
-  end
-
-  assign sum = parity_3 ? odd_sum : even_sum;
-
   // write back
-  assign difference = 17'(old_3) - 17'(delta_3);
   assign shifted = scaled_3 >>> scale_shift;
   assign factor_value = (shifted > 29'sd2047) ? 12'sd2047 :
                         (shifted < -29'sd2048) ? -12'sd2048 :
@@ -336,38 +288,70 @@ module solver_lane #(
           write_data = 16'(factor_value);
         end
         default: begin
-          write_data = (difference > 17'sd32767) ? 16'sd32767 :
-                       (difference < -17'sd32768) ? -16'sd32768 :
-                       16'(difference);
+          write_data = (difference_3 > 17'sd32767) ? 16'sd32767 :
+                       (difference_3 < -17'sd32768) ? -16'sd32768 :
+                       16'(difference_3);
         end
       endcase
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_3 && op_3 == OP_SCALE_LOW) begin
-      factors[slot_3] <= factor_value;
+  // factor and weight of each own row, gated by row
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    if (row_of(s) >= 1 && row_of(s) <= LAST_ROW) begin : g_factor
+      logic factor_clock;
+      logic [11:0] stored;
+
+      clock_gate u_factor_gate (
+        .clk         (clk),
+        .enable      (issue_3 && op_3 == OP_SCALE_LOW && slot_3 == 2'(s)),
+        .test_enable (scan_en),
+        .gated_clk   (factor_clock)
+      );
+
+      always_ff @(posedge factor_clock) begin
+        stored <= factor_value;
+      end
+
+      assign factors[s] = stored;
+    end else begin : g_no_factor
+      assign factors[s] = '0;
     end
-    if (capture_3) begin
-      result <= write_data;
-    end
-    if (weight_valid && weight_lane == 4'(LANE)) begin
-      weights[weight_slot] <= weight;
+
+    if (row_of(s) < LAST_ROW) begin : g_weight
+      logic weight_clock;
+      logic [22:0] stored;
+
+      clock_gate u_weight_gate (
+        .clk         (clk),
+        .enable      (weight_valid && weight_lane == 4'(LANE) && weight_slot == 2'(s)),
+        .test_enable (scan_en),
+        .gated_clk   (weight_clock)
+      );
+
+      always_ff @(posedge weight_clock) begin
+        stored <= weight;
+      end
+
+      assign weights[s] = stored;
+    end else begin : g_no_weight
+      assign weights[s] = '0;
     end
   end
 
   // row registers
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic       entry_clock;
+    logic [15:0] value;
+
     clock_gate u_gate (
       .clk         (clk),
       .enable      (write_valid && write_index == 6'(e)),
       .test_enable (scan_en),
-      .gated_clk   (entry_clock[e])
+      .gated_clk   (entry_clock)
     );
 
-    logic [15:0] value;
-
-    always_ff @(posedge entry_clock[e]) begin
+    always_ff @(posedge entry_clock) begin
       value <= write_data;
     end
 
