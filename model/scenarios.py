@@ -260,7 +260,7 @@ def workload():
     scenario = Scenario("workload", 1)
     scenario.op(OP_LIMIT, 220000)
     tables = base_tables(scenario.rng)
-    first_strobe = 400
+    first_strobe = 600
     bring_up(scenario, tables, at=first_strobe)
     for slot in range(2):
         scenario.slot_mark()
