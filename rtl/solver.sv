@@ -91,7 +91,7 @@ module solver #(
   // carry-save reduction of the lane sums, three values to two per level
   function automatic int reduce_count(input int level);
     int count;
-    count = LANES + 2;
+    count = LANES;
     for (int l = 0; l < level; l++) begin
       count = 2 * (count / 3) + count % 3;
     end
@@ -215,28 +215,31 @@ module solver #(
   logic        window_end;
   logic        precharge;
   logic [4:0]  step_column;
-  logic [2:0]  term_high_delay;
-  logic [2:0]  term_low_delay;
+  logic [3:0]  term_high_delay;
+  logic [3:0]  term_low_delay;
   logic [3:0]  capture_high_delay;
   logic [3:0]  capture_low_delay;
   logic [3:0]  window_parity_delay;
-  logic [2:0]  result_used_delay;
+  logic [3:0]  result_used_delay;
   logic [3:0]  gather_lane_q;
   logic [3:0]  gather_lane_qq;
-  logic [3:0]  term_lane_q;
-  logic [3:0]  term_lane_qq;
-  logic [3:0]  term_lane_qqq;
   logic [3:0]  sub_lane_q;
   logic [3:0]  sub_lane_qq;
-  logic [2:0]  term_used_delay;
   logic [1:0]  inject_delay;
   logic [1:0]  sub_used_delay;
   logic signed [15:0] gathered;
   logic        accumulate;
   logic        accumulate_parity;
   logic        accumulate_high;
-  logic [LANES-1:0][39:0] addend;
-  logic signed [39:0] reduce_level [REDUCE_LEVELS+1][LANES+2];
+  logic signed [39:0] reduce_level [REDUCE_LEVELS+1][LANES];
+  logic signed [39:0] pass_save;
+  logic signed [39:0] pass_carry;
+  logic signed [39:0] held_save;
+  logic signed [39:0] held_carry;
+  logic signed [39:0] first_save;
+  logic signed [39:0] first_carry;
+  logic signed [39:0] merge_save;
+  logic signed [39:0] merge_carry;
   logic [1:0][39:0] sum_save;
   logic [1:0][39:0] sum_carry;
   logic        sum_valid;
@@ -250,13 +253,12 @@ module solver #(
   logic signed [39:0] partial_q;
   logic signed [39:0] residual_q;
   logic [4:0]  residual_shift;
-  logic [28:0] residual_fits;
   logic signed [11:0] mantissa_q;
   logic [4:0]  mantissa_shift_q;
   logic signed [6:0]  weight_shift;
-  logic signed [47:0] weight_wide;
-  logic signed [47:0] weight_bias;
-  logic signed [47:0] weight_rounded;
+  logic signed [24:0] weight_sum;
+  logic signed [22:0] weight_right;
+  logic signed [35:0] weight_left;
   logic signed [22:0] weight_value;
   logic [22:0] weight_magnitude;
   logic [22:0] largest;
@@ -560,6 +562,7 @@ module solver #(
       next_column = low_part ? window - 5'd3 : window - 5'd2;
       next_limit = window;
       next_single = 1'b1;
+      next_first = 1'b1;
       next_term_high = !low_part;
       next_term_low = low_part;
     end else if (phase == BACK && window_active) begin
@@ -585,8 +588,8 @@ module solver #(
       op_q <= next_op;
       capture_q <= next_capture;
       first_q <= next_first;
-      term_high_delay <= {term_high_delay[1:0], next_term_high};
-      term_low_delay <= {term_low_delay[1:0], next_term_low};
+      term_high_delay <= {term_high_delay[2:0], next_term_high};
+      term_low_delay <= {term_low_delay[2:0], next_term_low};
       capture_high_delay <= {capture_high_delay[2:0], next_capture_high};
       capture_low_delay <= {capture_low_delay[2:0], next_capture_low};
     end
@@ -602,17 +605,13 @@ module solver #(
       factor_q <= $signed(lane_factors[lane_of(group)][slot_of(group)]);
     end
     window_parity_delay <= {window_parity_delay[2:0], window[0]};
-    result_used_delay <= {result_used_delay[1:0], window <= 5'(SIZE + 1)};
-    term_used_delay <= {term_used_delay[1:0], window < 5'(SIZE)};
+    result_used_delay <= {result_used_delay[2:0], window <= 5'(SIZE + 1)};
     inject_delay <= {inject_delay[0], window >= 5'd3};
     sub_used_delay <= {sub_used_delay[0], window <= 5'(SIZE)};
     gather_lane_q <= next_term_high ? lane_of(window - 5'd2) : lane_of(5'(RIGHT_ROW));
     gather_lane_qq <= gather_lane_q;
     sub_lane_q <= lane_of(window - 5'd1);
     sub_lane_qq <= sub_lane_q;
-    term_lane_q <= lane_of(window);
-    term_lane_qq <= term_lane_q;
-    term_lane_qqq <= term_lane_qq;
   end
 
   // broadcast registers beside each pair of lanes
@@ -695,39 +694,19 @@ module solver #(
   end
 
   // Back substitution sums, one for each column parity, kept in carry-save form. They
-  // start from the negated right side and take the term products and the lanes' pass
-  // sums as they come.
-  assign accumulate = ((term_high_delay[2] || term_low_delay[2]) && term_used_delay[2]) ||
-                      capture_high_delay[3] || capture_low_delay[3];
+  // start from the negated right side and take the lanes' accumulators after every pass,
+  // the term of window m as two passes of one lane.
+  assign accumulate = term_high_delay[3] || term_low_delay[3] || capture_high_delay[3] || capture_low_delay[3];
   assign accumulate_parity = (capture_high_delay[3] || capture_low_delay[3]) ? !window_parity_delay[3] :
-                             window_parity_delay[2];
-  assign accumulate_high = term_high_delay[2] || capture_high_delay[3];
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      addend[lane] = '0;
-      if (capture_high_delay[3] || capture_low_delay[3]) begin
-        addend[lane] = 40'($signed(accumulator[lane]));
-      end else if (lane == 0) begin
-        addend[lane] = 40'($signed(product[term_lane_qqq]));
-      end
-      if (accumulate_high) begin
-        addend[lane] = addend[lane] << 11;
-      end
-    end
-  end
+                             window_parity_delay[3];
+  assign accumulate_high = term_high_delay[3] || capture_high_delay[3];
 
   always_comb begin
     for (int level = 0; level <= REDUCE_LEVELS; level++) begin
-      for (int input_index = 0; input_index < LANES + 2; input_index++) begin
-        reduce_level[level][input_index] = 40'sd0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        reduce_level[level][lane] = (level == 0) ? 40'($signed(accumulator[lane])) : 40'sd0;
       end
     end
-    for (int lane = 0; lane < LANES; lane++) begin
-      reduce_level[0][lane] = $signed(addend[lane]);
-    end
-    reduce_level[0][LANES] = $signed(sum_save[accumulate_parity]);
-    reduce_level[0][LANES+1] = $signed(sum_carry[accumulate_parity]);
     for (int level = 1; level <= REDUCE_LEVELS; level++) begin
       for (int triple = 0; triple < reduce_count(level - 1) / 3; triple++) begin
         reduce_level[level][2*triple] = reduce_level[level-1][3*triple] ^
@@ -743,10 +722,21 @@ module solver #(
     end
   end
 
+  assign pass_save = accumulate_high ? (reduce_level[REDUCE_LEVELS][0] <<< 11) : reduce_level[REDUCE_LEVELS][0];
+  assign pass_carry = accumulate_high ? (reduce_level[REDUCE_LEVELS][1] <<< 11) : reduce_level[REDUCE_LEVELS][1];
+
+  // four to two
+  assign held_save = $signed(sum_save[accumulate_parity]);
+  assign held_carry = $signed(sum_carry[accumulate_parity]);
+  assign first_save = held_save ^ held_carry ^ pass_save;
+  assign first_carry = ((held_save & held_carry) | (held_save & pass_save) | (held_carry & pass_save)) <<< 1;
+  assign merge_save = first_save ^ first_carry ^ pass_carry;
+  assign merge_carry = ((first_save & first_carry) | (first_save & pass_carry) | (first_carry & pass_carry)) <<< 1;
+
   always_ff @(posedge clk) begin
     if (accumulate) begin
-      sum_save[accumulate_parity] <= reduce_level[REDUCE_LEVELS][0];
-      sum_carry[accumulate_parity] <= reduce_level[REDUCE_LEVELS][1];
+      sum_save[accumulate_parity] <= merge_save;
+      sum_carry[accumulate_parity] <= merge_carry;
     end
     if (term_low_delay[1] && inject_delay[1]) begin
       sum_save[!window_parity_delay[1]] <= -(40'(gathered) <<< 16);
@@ -757,7 +747,7 @@ module solver #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
-    end else if (term_low_delay[2] && result_used_delay[2]) begin
+    end else if (term_low_delay[3] && result_used_delay[3]) begin
       sum_valid <= 1'b1;
     end else if (step_state == CRIT_LOW) begin
       sum_valid <= 1'b0;
@@ -787,26 +777,25 @@ module solver #(
     end
   end
 
-  for (genvar shift = 0; shift <= 28; shift++) begin : g_fit
-    assign residual_fits[shift] = (&residual_q[39:shift+11]) || !(|residual_q[39:shift+11]);
-  end
-
+  // smallest shift that leaves the residual in 12 bits
   always_comb begin
-    residual_shift = 5'd28;
-    for (int shift = 27; shift >= 0; shift--) begin
-      if (residual_fits[shift]) begin
-        residual_shift = 5'(shift);
+    residual_shift = '0;
+    for (int position = 0; position < 28; position++) begin
+      if (residual_q[position+11] != residual_q[39]) begin
+        residual_shift = 5'(position + 1);
       end
     end
   end
 
+  // weight = product / 2^shift, rounded, where the shift may be negative
   assign weight_shift = 7'sd22 - 7'($signed({1'b0, step_half_shift})) - 7'($signed({1'b0, mantissa_shift_q}));
-  assign weight_wide = 48'(multiply_product) <<< 11;
-  assign weight_bias = (weight_shift > 7'sd0) ? (48'sd1 <<< (weight_shift + 7'sd10)) : 48'sd0;
-  assign weight_rounded = (weight_wide + weight_bias) >>> (weight_shift + 7'sd11);
-  assign weight_value = (weight_rounded > 48'sd4194303) ? 23'sd4194303 :
-                        (weight_rounded < -48'sd4194304) ? -23'sd4194304 :
-                        23'(weight_rounded);
+  assign weight_sum = 25'(multiply_product) + (25'sd1 <<< (weight_shift - 7'sd1));
+  assign weight_right = 23'(weight_sum >>> weight_shift);
+  assign weight_left = 36'(multiply_product) <<< (-weight_shift);
+  assign weight_value = (weight_shift > 7'sd0) ? 23'(weight_right) :
+                        (weight_left > 36'sd4194303) ? 23'sd4194303 :
+                        (weight_left < -36'sd4194304) ? -23'sd4194304 :
+                        23'(weight_left);
   assign weight_magnitude = weight_value[22] ? 23'(-weight_value) : 23'(weight_value);
 
   always_ff @(posedge clk) begin
