@@ -6,6 +6,9 @@ SYNTH = SYNTH_THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl
 SYNTH_REF = gatesyn ref
 PNR = laypnr -threads $(TOOL_THREADS) -no_splash -exit
 SIM = poppy sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
+# Gate-level shift runs leave the cells' timing blocks out, and the bench that
+# scripts/scan_shift_sim writes is the top.
+SIM_SHIFT = $(SIM) -nospecify --top scan_shift_tb
 EQUIV = eqcheck
 
 LANES ?= 8
