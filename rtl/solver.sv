@@ -44,6 +44,9 @@ module solver #(
   localparam int FIRST_GROUP = 6;
   localparam int CAPTURE_DELAY = 3;
   localparam int FIRST_WINDOW = SIZE + 2;
+  localparam int LANE_SPAN = 16;
+  localparam int SLOT_SPAN = 4;
+  localparam int PASS_BITS = 29;
 
   localparam logic [2:0] OP_NONE = 3'd0;
   localparam logic [2:0] OP_SCALE_HIGH = 3'd1;
@@ -174,6 +177,9 @@ module solver #(
   logic [LANES-1:0][15:0]            lane_read;
   logic [LANES-1:0][SLOTS-1:0][11:0] lane_factors;
   logic [LANES-1:0][SLOTS-1:0][22:0] lane_weights;
+  logic [LANE_SPAN-1:0][15:0]                read_span;
+  logic [LANE_SPAN-1:0][SLOT_SPAN-1:0][11:0] factor_span;
+  logic [LANE_SPAN-1:0][SLOT_SPAN-1:0][22:0] weight_span;
 
   // factor control
   logic [4:0]  pivot_column;
@@ -231,13 +237,11 @@ module solver #(
   logic        accumulate;
   logic        accumulate_parity;
   logic        accumulate_high;
-  logic signed [39:0] reduce_level [REDUCE_LEVELS+1][LANES];
-  logic signed [39:0] pass_save;
-  logic signed [39:0] pass_carry;
+  logic signed [PASS_BITS-1:0] reduce_level [REDUCE_LEVELS+1][LANES];
+  logic signed [PASS_BITS-1:0] pass_total;
+  logic signed [39:0] pass_value;
   logic signed [39:0] held_save;
   logic signed [39:0] held_carry;
-  logic signed [39:0] first_save;
-  logic signed [39:0] first_carry;
   logic signed [39:0] merge_save;
   logic signed [39:0] merge_carry;
   logic [1:0][39:0] sum_save;
@@ -468,7 +472,7 @@ module solver #(
       capture_lane <= lane_of(group);
     end
     if (capture_delay[0]) begin
-      pivot_old <= $signed(lane_read[capture_lane]);
+      pivot_old <= $signed(read_span[capture_lane]);
       pivot_delta <= 16'((multiply_product + 24'sd128) >>> 8);
     end
     if (load_valid_q && load_lane_q == 4'd0 && load_slot_q == 2'd0 && load_column_q == 5'd0) begin
@@ -602,7 +606,7 @@ module solver #(
     limit_q <= next_limit;
     single_q <= next_single;
     if (next_factor_select) begin
-      factor_q <= $signed(lane_factors[lane_of(group)][slot_of(group)]);
+      factor_q <= $signed(factor_span[lane_of(group)][slot_of(group)]);
     end
     window_parity_delay <= {window_parity_delay[2:0], window[0]};
     result_used_delay <= {result_used_delay[2:0], window <= 5'(SIZE + 1)};
@@ -682,14 +686,28 @@ module solver #(
     );
   end
 
+  // lane outputs, with zero beyond the last lane and slot
+  always_comb begin
+    read_span = '0;
+    factor_span = '0;
+    weight_span = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_span[lane] = lane_read[lane];
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        factor_span[lane][slot] = lane_factors[lane][slot];
+        weight_span[lane][slot] = lane_weights[lane][slot];
+      end
+    end
+  end
+
   // root, subdiagonal entry and right side of the next columns
-  assign gathered = $signed(lane_read[gather_lane_qq]);
+  assign gathered = $signed(read_span[gather_lane_qq]);
 
   always_ff @(posedge clk) begin
     if (term_high_delay[1]) begin
       gathered_root <= gathered[11:0];
       gathered_half_shift <= gathered[14:12];
-      gathered_sub <= sub_used_delay[1] ? 12'(lane_read[sub_lane_qq]) : 12'sd0;
+      gathered_sub <= sub_used_delay[1] ? 12'(read_span[sub_lane_qq]) : 12'sd0;
     end
   end
 
@@ -704,7 +722,7 @@ module solver #(
   always_comb begin
     for (int level = 0; level <= REDUCE_LEVELS; level++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        reduce_level[level][lane] = (level == 0) ? 40'($signed(accumulator[lane])) : 40'sd0;
+        reduce_level[level][lane] = (level == 0) ? PASS_BITS'($signed(accumulator[lane])) : '0;
       end
     end
     for (int level = 1; level <= REDUCE_LEVELS; level++) begin
@@ -722,16 +740,13 @@ module solver #(
     end
   end
 
-  assign pass_save = accumulate_high ? (reduce_level[REDUCE_LEVELS][0] <<< 11) : reduce_level[REDUCE_LEVELS][0];
-  assign pass_carry = accumulate_high ? (reduce_level[REDUCE_LEVELS][1] <<< 11) : reduce_level[REDUCE_LEVELS][1];
-
-  // four to two
+  // A pass sums at most three products of 2^22 in each lane, so it fits PASS_BITS.
+  assign pass_total = reduce_level[REDUCE_LEVELS][0] + reduce_level[REDUCE_LEVELS][1];
+  assign pass_value = accumulate_high ? (40'(pass_total) <<< 11) : 40'(pass_total);
   assign held_save = $signed(sum_save[accumulate_parity]);
   assign held_carry = $signed(sum_carry[accumulate_parity]);
-  assign first_save = held_save ^ held_carry ^ pass_save;
-  assign first_carry = ((held_save & held_carry) | (held_save & pass_save) | (held_carry & pass_save)) <<< 1;
-  assign merge_save = first_save ^ first_carry ^ pass_carry;
-  assign merge_carry = ((first_save & first_carry) | (first_save & pass_carry) | (first_carry & pass_carry)) <<< 1;
+  assign merge_save = held_save ^ held_carry ^ pass_value;
+  assign merge_carry = ((held_save & held_carry) | (held_save & pass_value) | (held_carry & pass_value)) <<< 1;
 
   always_ff @(posedge clk) begin
     if (accumulate) begin
@@ -839,7 +854,7 @@ module solver #(
   always_ff @(posedge clk) begin
     output_shift <= 6'(largest_length) - 6'sd11;
     output_select_index <= output_count - 5'd2;
-    output_select <= $signed(lane_weights[lane_of(output_count - 5'd2)][slot_of(output_count - 5'd2)]);
+    output_select <= $signed(weight_span[lane_of(output_count - 5'd2)][slot_of(output_count - 5'd2)]);
     weight_index <= output_select_index;
     weight <= (output_shift >= 6'sd0) ? 12'(output_select >>> output_shift) : 12'(output_select <<< (-output_shift));
   end

@@ -89,6 +89,7 @@ module solver_lane #(
   localparam bit RIGHT_OWNED = LAST_ROW % LANES == LANE;
 
   logic [ENTRIES-1:0][15:0] entry;
+  logic [(1<<INDEX_BITS)-1:0][15:0] entry_span;
 
   logic       back_op;
   logic [1:0] rows_below;
@@ -136,6 +137,9 @@ module solver_lane #(
   logic signed [28:0] shifted;
   logic signed [11:0] factor_value;
   logic [4:0]  scale_shift;
+
+  // reads past the last entry give zero
+  assign entry_span = ((1 << INDEX_BITS) * 16)'(entry);
 
   // row choice
   // Micro-ops name the lane's n-th own row at or below the limit, so each lane skips the
@@ -189,7 +193,7 @@ module solver_lane #(
 
   // read
   always_ff @(posedge clk) begin
-    read_data <= $signed(entry[read_index[INDEX_BITS-1:0]]);
+    read_data <= $signed(entry_span[read_index[INDEX_BITS-1:0]]);
     op_1 <= op;
     slot_1 <= 2'(chosen_slot);
     index_1 <= (op == OP_SCALE_HIGH) ? root_index : read_index;
