@@ -120,8 +120,9 @@ The numbers in the last column are those of the design review.
      - An access in the first cycle after each reset ends. After core_rst_n, the neighbor
        offers the next burst all through the reset and it must be taken only once the
        tables are back, and a shadow write is read back at the first hclk edge. After
-       hresetn alone, a CONTROL_SNAPSHOT write is taken at the first edge and a STATUS
-       read in its data phase must show the snapshot. A commit and a burst follow.
+       hresetn alone, a shadow write at the first edge must get ERROR and leave the entry
+       as it was, a STATUS write and read that follow must be served, and a snapshot
+       request after them must be taken. A commit and a burst follow.
      - 25,000
      - 5
    * - ``hreset``
@@ -130,7 +131,7 @@ The numbers in the last column are those of the design review.
        after the strobe (abandoned, the slot keeps the old tables) and after the copy has
        ended (the bank still switches at its slot). Each reset is followed by a sweep of
        shadow writes from the first address phase on. The first must get ERROR, an OKAY is
-       never followed by an ERROR, and with nothing to drain the third and later must be
+       never followed by an ERROR, and with no copy to drain the second and later must be
        taken. A read-back shows that each write landed exactly when it got OKAY. Then a
        core reset finds committed_valid cleared and comes up with no pairing, so its
        bursts are dropped and counted, and a new commit brings the tables back.

@@ -166,11 +166,10 @@ class Scenario:
         self.ingress_entries.append(ENTRY_EPOCH << 60)
 
     def hreset(self, assert_permille, cycles, sweep=0, okay_from=0, copy_ended=False):
-        """hresetn alone, then either the first-cycle access or a sweep of shadow writes.
+        """hresetn alone, then either the first-cycle accesses or a sweep of shadow writes.
 
-        A sweep writes from the first address phase after the release. The first two
-        writes must get ERROR, and from okay_from on (when not 0) every write must be
-        taken.
+        A sweep writes from the first address phase after the release. The first write
+        must get ERROR, and from okay_from on (when not 0) every write must be taken.
         """
         self.op(OP_HRESET, (okay_from << 40) | (sweep << 32) | (assert_permille << 16)
                 | cycles)
@@ -418,7 +417,7 @@ def hreset():
     for carrier in range(8):
         scenario.burst(carrier, version_0)
     scenario.op(OP_WAIT_INGRESS, 3 * BURST_WORDS + 40)
-    scenario.hreset(330, 2, sweep=4, okay_from=2)
+    scenario.hreset(330, 2, sweep=4, okay_from=1)
     scenario.op(OP_WAIT_EGRESS, BURST_EGRESS_WORDS + 5)
 
     # against a pending commit: the commit is dropped and the slot keeps version 0
@@ -426,7 +425,7 @@ def hreset():
     scenario.commit()
     scenario.op(OP_WAIT, 40)
     scenario.status(COMMIT_PENDING | COMMITTED_VALID, COMMIT_PENDING)
-    scenario.hreset(610, 4, sweep=8, okay_from=2)
+    scenario.hreset(610, 4, sweep=8, okay_from=1)
     scenario.status(COMMIT_PENDING | COMMITTED_VALID, 0)
     taken = scenario.strobe()
     assert not taken
@@ -454,7 +453,7 @@ def hreset():
     taken = scenario.strobe()
     assert taken
     scenario.op(OP_WAIT_COMMIT)
-    scenario.hreset(50, 2, sweep=4, copy_ended=True)
+    scenario.hreset(50, 2, sweep=4, okay_from=1, copy_ended=True)
     scenario.slot_mark()
     for carrier in (9, 22, 42):
         scenario.burst(carrier, version_0)
