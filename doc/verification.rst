@@ -171,3 +171,14 @@ The numbers in the last column are those of the design review.
        that show which pairing the commit took.
      - 10,000
      - 9
+
+Checks seen to fail
+-------------------
+
+Each kind of check was seen to fail once on a bad input. With a wrapper around the top that
+corrupts one port behaviour at a time, ``core_reset`` failed on ingress_ready cleared at once
+by core_rst_n (a change between edges), on one soft value off by one, on a read answered
+with no wait state and on one lost egress word, and ``backpressure`` failed on egress_data
+that moved while egress_ready was 0. With vectors written from a model that counts one slot
+where the specification counts two, or that switches banks at the strobe instead of at the
+stream's slot, ``commit_strobe`` failed on the first burst that took the wrong tables.
