@@ -1,0 +1,4 @@
+source [file dirname [info script]]/common.tcl
+
+read_stage placed
+write_verilog $results_dir/placed.v
