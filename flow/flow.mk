@@ -11,9 +11,9 @@ ENGINE_SDC ?= constraints/vamos_engine.func.sdc
 TOP_NETLIST ?= $(TOP_DIR)/synth.v
 TOP_SDC ?= constraints/vamos_canceller.func.sdc
 
-# Chain stitching by location runs after global placement from these scripts, once written.
-ENGINE_SCAN_STITCH ?=
-TOP_SCAN_STITCH ?=
+# Chain stitching by location runs after global placement from these scripts.
+ENGINE_SCAN_STITCH ?= flow/scan_stitch.tcl
+TOP_SCAN_STITCH ?= flow/scan_stitch.tcl
 
 FLOW_COMMON := flow/common.tcl
 ENGINE_VIEWS := $(ENGINE_DIR)/vamos_engine.lef $(ENGINE_DIR)/vamos_engine_slow.lib
@@ -101,3 +101,48 @@ layout-pictures: $(ENGINE_DIR)/placed.odb $(TOP_DIR)/placed.odb
 	$(CHECK_ENV) DEF=$(TOP_DIR)/placed.def PICTURE=$(TOP_DIR)/placed.png \
 		BLOCK_LEFS=$(ENGINE_DIR)/vamos_engine.lef \
 		$(OPENROAD) -exit -no_splash scripts/layout_picture.tcl
+
+# scan
+# Placement stitches the chains and lists them in scan_chains.txt beside placed.odb. The
+# shift simulation runs on the netlist written from each placed database, the top's with
+# the engine's netlist and chain list.
+SCAN_SHIFT = scripts/scan_shift_sim --simulator "$(SIM_SHIFT)"
+ENGINE_SHIFT_ARGS = --top vamos_engine --netlist $(ENGINE_DIR)/placed.v \
+	--chains $(ENGINE_DIR)/scan_chains.txt --clock core_clk --high scan_en --high rst_n
+TOP_SHIFT_ARGS = --top vamos_canceller --netlist $(TOP_DIR)/placed.v --netlist $(ENGINE_DIR)/placed.v \
+	--chains $(TOP_DIR)/scan_chains.txt --partition-chains vamos_engine=$(ENGINE_DIR)/scan_chains.txt \
+	--clock core_clk --clock hclk --high scan_en --high core_rst_n --high hresetn
+
+.PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-fails
+
+$(ENGINE_DIR)/placed.odb: $(ENGINE_SCAN_STITCH)
+$(TOP_DIR)/placed.odb: $(TOP_SCAN_STITCH)
+
+$(ENGINE_DIR)/placed.v: flow/placed_netlist.tcl $(ENGINE_DIR)/placed.odb
+	$(call run_stage,$(ENGINE_ENV),$<,$(ENGINE_DIR)/logs/netlist.log)
+
+$(TOP_DIR)/placed.v: flow/placed_netlist.tcl $(TOP_DIR)/placed.odb
+	$(call run_stage,$(TOP_ENV),$<,$(TOP_DIR)/logs/netlist.log)
+
+scan-shift: scan-shift-engine scan-shift-top
+
+scan-shift-engine: $(ENGINE_DIR)/placed.v
+	$(SCAN_SHIFT) $(ENGINE_SHIFT_ARGS) --out $(ENGINE_DIR)/scan_shift
+
+scan-shift-top: $(TOP_DIR)/placed.v $(ENGINE_DIR)/placed.v
+	$(SCAN_SHIFT) $(TOP_SHIFT_ARGS) --out $(TOP_DIR)/scan_shift
+
+# Chain 1 of the engine is broken in a copy of its netlist, once with one scan input left
+# open and once with one flop bypassed. Each run must fail on that chain alone.
+scan-shift-fails: $(ENGINE_DIR)/placed.v
+	@for kind in cut skip; do \
+		log=$(ENGINE_DIR)/scan_shift_$$kind/check.log; mkdir -p $(ENGINE_DIR)/scan_shift_$$kind; \
+		if $(SCAN_SHIFT) $(ENGINE_SHIFT_ARGS) --out $(ENGINE_DIR)/scan_shift_$$kind \
+			--break-chain 1 --break-kind $$kind > $$log 2>&1; then \
+			echo "shift check passed a broken chain ($$kind)"; exit 1; \
+		fi; \
+		grep -E "^FAIL chain 1 .* bits wrong" $$log || { echo "the check did not run ($$kind)"; tail -n 20 $$log; exit 1; }; \
+		if [ "$$(grep -c '^PASS chain' $$log)" -ne 3 ]; then \
+			echo "other chains did not pass ($$kind)"; tail -n 20 $$log; exit 1; \
+		fi; \
+	done
