@@ -117,12 +117,18 @@ foreach inst [$block getInsts] {
 }
 
 # clock domains
-# Every scan flop and partition must be triggered by the rising edge of exactly one clock.
+# Every scan flop and partition must be triggered by the rising edge of exactly one clock,
+# and every other register must be a memory.
 array set domain {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   foreach register [all_registers -rise_clock $clock -edge_triggered] {
-    lappend domain([[sta::sta_to_db_inst $register] getName]) $clock_name
+    set inst [sta::sta_to_db_inst $register]
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master findMTerm SCD] eq "NULL"} {
+      error "scan: register [$inst getName] ([$master getName]) has no scan twin"
+    }
+    lappend domain([$inst getName]) $clock_name
   }
   foreach register [all_registers -fall_clock $clock -edge_triggered] {
     set name [[sta::sta_to_db_inst $register] getName]
