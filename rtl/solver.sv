@@ -217,6 +217,7 @@ module solver #(
   logic [4:0]  window;
   logic        window_active;
   window_t     window_part;
+  logic [4:0]  candidate;
   logic        window_allowed;
   logic        window_end;
   logic        precharge;
@@ -420,7 +421,7 @@ module solver #(
             window_active <= 1'b0;
             window <= window - 5'd1;
           end
-          if (!window_active && window_allowed) begin
+          if ((!window_active || window_end) && window_allowed) begin
             window_active <= 1'b1;
             window_part <= TERM;
             slot_count <= '0;
@@ -531,11 +532,12 @@ module solver #(
   assign window_end = window_active &&
                       ((window_part == TERM && low_part && !precharge) ||
                        (window_part == PRECHARGE_LOW && last_row(slot_count, window, 5'(SIZE - 1))));
-  assign window_allowed = phase == BACK && window >= 5'd2 &&
-                          (window > 5'(SIZE) ||
-                           (window == 5'(SIZE) && (step_column < 5'(SIZE - 1) || step_state != CRIT_HIGH)) ||
-                           (window < 5'(SIZE) && step_column < window) ||
-                           (window < 5'(SIZE) && step_column == window && step_state == RESULT));
+  assign candidate = window_active ? window - 5'd1 : window;
+  assign window_allowed = phase == BACK && candidate >= 5'd2 &&
+                          (candidate > 5'(SIZE) ||
+                           (candidate == 5'(SIZE) && (step_column < 5'(SIZE - 1) || step_state != CRIT_HIGH)) ||
+                           (candidate < 5'(SIZE) && step_column < candidate) ||
+                           (candidate < 5'(SIZE) && step_column == candidate && step_state == RESULT));
 
   // micro-op issue
   always_comb begin
