@@ -44,7 +44,7 @@ own registers through one operand multiplexer.
    * - shift_a[4:0], shift_b[4:0]
      - in
      - The estimator's shifts for R and p. They are applied as each snoop word arrives, so
-       they must hold from the first snoop word of a solve until done.
+       they must hold from the first snoop word of a solve to the cycle after the last.
    * - snoop_valid, snoop_index[7:0], snoop_data[31:0]
      - in
      - One word of the write-back chain. Index 0 to 209 is R[i][j] at i(i+1)/2 + j with
@@ -257,8 +257,8 @@ cycles from the start of column k.
        uses the root two cycles after it is issued.
 
 A column so takes max(2n, 6) plus the larger of its update micro-ops and 8 cycles. At 8
-lanes, columns 0 to 9 are bound by their updates and columns 10 to 19 by the 14-cycle
-pivot loop.
+lanes, columns 0 to 11 are bound by their updates and columns 12 to 18 by the 14-cycle
+pivot loop. Column 19 has no updates, and the back substitution starts six cycles into it.
 
 Back substitution
 ~~~~~~~~~~~~~~~~~
