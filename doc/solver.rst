@@ -148,7 +148,11 @@ M, and
 
    W_k = \mathrm{sat}_{23}\big(\mathrm{round}(M\,r_k,\ 22 - h_k - t)\big)
 
-Each weight therefore has the root's 11-bit precision, whatever its size. Since b^T A^-1 b is
+Each weight therefore has the root's 11-bit precision, whatever its size. The controller's
+own multiplier, the one in the reciprocal root unit, forms L[k+1][k] W_(k+1), the product
+M r_k and, in the factor, the square of L[k+1][k] for the next pivot, because each of these
+sits on a loop from one column or step to the next, where a round trip through a lane would
+cost three cycles. Since b^T A^-1 b is
 at most 2^14 and the loading keeps the smallest eigenvalue at 16 or more, \|w\| stays below 32
 and W never saturates on a covariance. The lanes multiply a 12-bit L by the two halves of W,
 W >> 11 and W & 2047, so each term takes two multiplies.
