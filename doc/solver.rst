@@ -50,7 +50,7 @@ own registers through one operand multiplexer.
      - One word of the write-back chain. Index 0 to 209 is R[i][j] at i(i+1)/2 + j with
        j <= i, index 210 + i is p[i], and any other index is ignored. Words may come in any
        order, with any gaps, and a repeated index overwrites. All 230 must arrive before
-       start, the last one as late as the cycle before it.
+       start, the last one as late as the cycle before it, and none while the solver runs.
    * - operand_a, operand_b [LANES-1:0][11:0], operand_valid, accumulate_clear [LANES-1:0]
      - out
      - MAC lane operands. All zero while the solver is idle.

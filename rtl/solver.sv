@@ -241,6 +241,8 @@ module solver #(
   logic signed [PASS_BITS-1:0] reduce_level [REDUCE_LEVELS+1][LANES];
   logic signed [PASS_BITS-1:0] pass_total;
   logic signed [39:0] pass_value;
+  logic signed [39:0] step_save;
+  logic signed [39:0] step_carry;
   logic signed [39:0] held_save;
   logic signed [39:0] held_carry;
   logic signed [39:0] merge_save;
@@ -732,9 +734,12 @@ module solver #(
         reduce_level[level][2*triple] = reduce_level[level-1][3*triple] ^
                                         reduce_level[level-1][3*triple+1] ^
                                         reduce_level[level-1][3*triple+2];
-        reduce_level[level][2*triple+1] = ((reduce_level[level-1][3*triple] & reduce_level[level-1][3*triple+1]) |
-                                           (reduce_level[level-1][3*triple] & reduce_level[level-1][3*triple+2]) |
-                                           (reduce_level[level-1][3*triple+1] & reduce_level[level-1][3*triple+2])) <<< 1;
+        reduce_level[level][2*triple+1] = ((reduce_level[level-1][3*triple] &
+                                            reduce_level[level-1][3*triple+1]) |
+                                           (reduce_level[level-1][3*triple] &
+                                            reduce_level[level-1][3*triple+2]) |
+                                           (reduce_level[level-1][3*triple+1] &
+                                            reduce_level[level-1][3*triple+2])) <<< 1;
       end
       for (int rest = 0; rest < reduce_count(level - 1) % 3; rest++) begin
         reduce_level[level][2*(reduce_count(level-1)/3)+rest] = reduce_level[level-1][3*(reduce_count(level-1)/3)+rest];
@@ -745,6 +750,8 @@ module solver #(
   // A pass sums at most three products of 2^22 in each lane, so it fits PASS_BITS.
   assign pass_total = reduce_level[REDUCE_LEVELS][0] + reduce_level[REDUCE_LEVELS][1];
   assign pass_value = accumulate_high ? (40'(pass_total) <<< 11) : 40'(pass_total);
+  assign step_save = $signed(sum_save[step_column[0]]);
+  assign step_carry = $signed(sum_carry[step_column[0]]);
   assign held_save = $signed(sum_save[accumulate_parity]);
   assign held_carry = $signed(sum_carry[accumulate_parity]);
   assign merge_save = held_save ^ held_carry ^ pass_value;
@@ -822,7 +829,7 @@ module solver #(
       step_sub <= gathered_sub;
     end
     if (step_state == CRIT_LOW) begin
-      partial_q <= -($signed(sum_save[step_column[0]]) + $signed(sum_carry[step_column[0]])) - (40'(multiply_product) <<< 11);
+      partial_q <= -(step_save + step_carry) - (40'(multiply_product) <<< 11);
     end
     if (step_state == RESIDUAL) begin
       residual_q <= partial_q - 40'(multiply_product);

@@ -189,7 +189,8 @@ module solver_lane #(
   assign read_index = (op == OP_BACK_LOW && single && RIGHT_OWNED) ? right_index : slot_base + 6'(column);
   assign issue = slot_used && op != OP_NONE &&
                  !(back_op && (slot_row == 5'(LAST_ROW) || (single && (!single_owned || slot_row != limit))));
-  assign writes = (issue && (op == OP_SCALE_LOW || op == OP_UPDATE)) || (op == OP_SCALE_HIGH && root_write && root_owned);
+  assign writes = (issue && (op == OP_SCALE_LOW || op == OP_UPDATE)) ||
+                  (op == OP_SCALE_HIGH && root_write && root_owned);
 
   // read
   always_ff @(posedge clk) begin
