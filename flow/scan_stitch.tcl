@@ -386,6 +386,33 @@ proc fix_ends {order} {
   return [linsert [lreplace $order $pick $pick] end [lindex $order $pick]]
 }
 
+# Takes from the named list the unit nearest to a place that may start (or end) a chain.
+proc take_nearest {pool_variable place end} {
+  global unit_x unit_y unit_sync unit_flops
+  upvar $pool_variable pool
+  set block [ord::get_db_block]
+  set best -1
+  set best_distance inf
+  set position 0
+  foreach unit $pool {
+    set distance [manhattan $place [list $unit_x($unit) $unit_y($unit)]]
+    if {$distance < $best_distance && !$unit_sync($unit)} {
+      set output [[[$block findInst [lindex $unit_flops($unit) end]] findITerm Q] getNet]
+      if {!$end || $output eq "NULL" || [llength [$output getBTerms]] == 0} {
+        set best $position
+        set best_distance $distance
+      }
+    }
+    incr position
+  }
+  if {$best < 0} {
+    error "scan: no flop can [expr {$end ? "end" : "start"}] a chain"
+  }
+  set unit [lindex $pool $best]
+  set pool [lreplace $pool $best $best]
+  return $unit
+}
+
 # spliced chains
 # Each flop goes to the partition whose segments' path from the last partition pin to the
 # chain's scan_out takes the smallest detour to pass it, within an equal share per chain.
@@ -399,12 +426,19 @@ foreach clock $spliced_domains {
     if {$chain_domain($index) ne $clock} continue
     set index
   }]
+
+  # The flop nearest to each scan_out ends its chain, so that the port's path is short.
+  foreach index $spliced {
+    set tail_place($index) [iterm_place $chain_tail($index)]
+    set port_place($index) [center [$chain_out($index) getBBox]]
+    if {[llength $units] > 0} {
+      set last_unit($index) [take_nearest units $port_place($index) 1]
+    }
+  }
   set share [expr {int(ceil(double([unit_count $units]) / [llength $spliced]))}]
 
   set groups {}
   foreach index $spliced {
-    set tail_place($index) [iterm_place $chain_tail($index)]
-    set port_place($index) [center [$chain_out($index) getBBox]]
     set partition [[$chain_tail($index) getInst] getName]
     if {$partition ni $groups} {
       lappend groups $partition
@@ -467,7 +501,13 @@ foreach clock $spliced_domains {
     set parts [split_units $group_units($group) "\$unit_y(\$unit) * $dx - \$unit_x(\$unit) * $dy" [llength $members]]
     foreach member $members part $parts {
       set index [lindex $member 0]
-      set chain_order($index) [fix_ends [best_path $part $tail_place($index) $port_place($index)]]
+      if {![info exists last_unit($index)]} {
+        set chain_order($index) {}
+        continue
+      }
+      set last $last_unit($index)
+      set last_place [list $unit_x($last) $unit_y($last)]
+      set chain_order($index) [fix_ends [concat [best_path $part $tail_place($index) $last_place] [list $last]]]
     }
   }
 }
@@ -500,10 +540,21 @@ if {[llength $free_chains] > 0} {
     set out_place [center [$chain_out($index) getBBox]]
     list $index [expr {([lindex $in_place $axis] + [lindex $out_place $axis]) / 2.0}] $in_place $out_place
   }]]
+
+  # Each chain starts and ends next to its ports, so that the long hops to and from its
+  # strip run between flops and not on the ports' budgets.
+  foreach chain $ordered_chains {
+    lassign $chain index middle in_place out_place
+    set first_unit($index) [take_nearest units $in_place 0]
+    set last_unit($index) [take_nearest units $out_place 1]
+  }
   set strips [split_units $units "\$unit_${along}(\$unit)" [llength $ordered_chains]]
   foreach chain $ordered_chains strip $strips {
     lassign $chain index middle in_place out_place
-    set chain_order($index) [fix_ends [best_path $strip $in_place $out_place]]
+    set first $first_unit($index)
+    set last $last_unit($index)
+    set path [best_path $strip [list $unit_x($first) $unit_y($first)] [list $unit_x($last) $unit_y($last)]]
+    set chain_order($index) [fix_ends [concat [list $first] $path [list $last]]]
   }
 }
 
