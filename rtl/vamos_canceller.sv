@@ -2,9 +2,7 @@
 // one to an engine with both training sequences from the tables, and the reorder buffer sends
 // the engines' soft decisions out at the east edge in the order the bursts were accepted.
 // Software reaches the tables and counters through the AHB-Lite slave on hclk.
-module vamos_canceller #(
-  parameter int LANES = 8
-) (
+module vamos_canceller (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        hclk,
@@ -195,7 +193,7 @@ module vamos_canceller #(
 
   assign scan_out[8] = 1'b0;
 
-  vamos_engine #(.LANES(LANES)) u_engine_0 (
+  vamos_engine u_engine_0 (
     .core_clk         (core_clk),
     .rst_n            (rst_n),
     .job_valid        (job_valid[0]),
@@ -218,7 +216,7 @@ module vamos_canceller #(
     .scan_out         (engine_scan_out[0])
   );
 
-  vamos_engine #(.LANES(LANES)) u_engine_1 (
+  vamos_engine u_engine_1 (
     .core_clk         (core_clk),
     .rst_n            (rst_n),
     .job_valid        (job_valid[1]),
@@ -241,7 +239,7 @@ module vamos_canceller #(
     .scan_out         (engine_scan_out[1])
   );
 
-  vamos_engine #(.LANES(LANES)) u_engine_2 (
+  vamos_engine u_engine_2 (
     .core_clk         (core_clk),
     .rst_n            (rst_n),
     .job_valid        (job_valid[2]),
@@ -264,7 +262,7 @@ module vamos_canceller #(
     .scan_out         (engine_scan_out[2])
   );
 
-  vamos_engine #(.LANES(LANES)) u_engine_3 (
+  vamos_engine u_engine_3 (
     .core_clk         (core_clk),
     .rst_n            (rst_n),
     .job_valid        (job_valid[3]),
@@ -340,7 +338,7 @@ module vamos_canceller #(
     .lookup_sequence_1  (lookup_sequence_1)
   );
 
-  ahb_slave #(.LANES(LANES)) u_ahb_slave (
+  ahb_slave #(.LANES(vamos_pkg::LANES)) u_ahb_slave (
     .hclk                  (hclk),
     .hresetn               (hresetn),
     .hsel                  (hsel),
