@@ -11,7 +11,8 @@ SIM = poppy sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
 SIM_SHIFT = $(SIM) -nospecify --top scan_shift_tb
 EQUIV = eqcheck
 
-LANES ?= 8
+# Parameters of the top, as NAME=VALUE words; the lane count lives in the RTL's package.
+TOP_PARAMETERS ?=
 
 empty :=
 space := $(empty) $(empty)
@@ -39,9 +40,9 @@ TOP_BLOCK_LIBS ?=
 # synthesize: kit, top, sources, SDC, folder, netlist, black boxes, block views
 define synthesize
 	@mkdir -p $(5)
-	@echo "synthesis: $(2) ($(1), LANES=$(LANES))"
+	@echo "synthesis: $(2) ($(1))"
 	@SYNTH_KIT=$(1) SYNTH_TOP=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_OUT=$(5) \
-		SYNTH_NETLIST=$(6) SYNTH_PARAMETERS="LANES=$(LANES)" SYNTH_BLACKBOXES="$(7)" \
+		SYNTH_NETLIST=$(6) SYNTH_PARAMETERS="$(TOP_PARAMETERS)" SYNTH_BLACKBOXES="$(7)" \
 		SYNTH_BLOCK_LIBS="$(8)" $(SYNTH) > $(5)/synth.log 2>&1 || { tail -n 30 $(5)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(5)/synth.log
 endef
@@ -80,7 +81,7 @@ define prove
 	@mkdir -p $(4)/in
 	@echo "equivalence: $(2) against the RTL of $(1)"
 	@$(SYNTH_REF) --top $(1) $(foreach lib,$(IHP_SLOW_LIBS),--lib $(lib)) $(foreach box,$(7),--blackbox $(box)) \
-		-G LANES=$(LANES) --remove-port scan_out --findings $(4)/in/ref.found \
+		$(foreach parameter,$(TOP_PARAMETERS),-G $(parameter)) --remove-port scan_out --findings $(4)/in/ref.found \
 		-o $(4)/in/ref.v $(IHP_FILES) > $(4)/ref.log 2>&1 || { tail -n 30 $(4)/ref.log; exit 1; }
 	@python3 tools/drop_ports.py $(2) $(1) scan_out > $(4)/in/net.v
 	@cp -r $(3) $(4)/in/stages
