@@ -1,0 +1,239 @@
+// Regenerates the stronger user through its channel taps and writes the saturated difference
+// into the residual store. Decisions arrive newest first from the traceback and shift into a
+// register that the cancellation then walks from symbol 155 down to 0, so the five decisions
+// a[n] to a[n-4] are always its top five bits. Each residual is written four cycles after the
+// burst-store read that it cancels.
+module canceller (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // channel taps of the stronger user
+  input  logic        tap_load,
+  input  logic        strong_user,
+  output logic        coefficient_read,
+  output logic [7:0]  coefficient_read_address,
+  input  logic [31:0] coefficient_read_data,
+
+  // decisions, newest first
+  input  logic        decision_valid,
+  input  logic        decision,
+
+  // cancellation
+  input  logic        start,
+  output logic        done,
+  output logic        sample_read,
+  output logic [7:0]  sample_address,
+  input  logic [47:0] sample_data,
+  output logic        residual_write,
+  output logic [7:0]  residual_address,
+  output logic [47:0] residual_data
+);
+
+  localparam logic [7:0] TAP_BASE = 8'd230;
+
+  // tap read-back
+  logic [4:0] tap_count;
+  logic       tap_reading;
+  logic [1:0] tap_arrival;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_count <= '0;
+      tap_reading <= 1'b0;
+      coefficient_read <= 1'b0;
+      coefficient_read_address <= '0;
+      tap_arrival <= '0;
+    end else begin
+      coefficient_read <= 1'b0;
+      coefficient_read_address <= '0;
+      tap_arrival <= {tap_arrival[0], coefficient_read};
+      if (tap_load) begin
+        tap_reading <= 1'b1;
+        tap_count <= '0;
+      end else if (tap_reading) begin
+        coefficient_read <= 1'b1;
+        coefficient_read_address <= TAP_BASE + 8'(tap_count);
+        tap_count <= tap_count + 5'd1;
+        if (tap_count == 5'd19) begin
+          tap_reading <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // tap registers, loaded once a burst
+  logic              tap_clock;
+  logic [19:0][11:0] taps;
+
+  clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (tap_arrival[1]),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clock)
+  );
+
+  always_ff @(posedge tap_clock) begin
+    taps[19] <= strong_user ? coefficient_read_data[27:16] : coefficient_read_data[11:0];
+    for (int index = 0; index < 19; index++) begin
+      taps[index] <= taps[index + 1];
+    end
+  end
+
+  // decision register
+  logic         decision_clock;
+  logic         decision_shift;
+  logic [155:0] decisions;
+
+  clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (decision_shift),
+    .test_enable (scan_en),
+    .gated_clk   (decision_clock)
+  );
+
+  always_ff @(posedge decision_clock) begin
+    decisions <= {decisions[154:0], decision_valid && decision};
+  end
+
+  // read sequencer
+  logic       running;
+  logic [7:0] symbol;
+  logic [7:0] issue_symbol;
+  logic       issue_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      symbol <= '0;
+      issue_read <= 1'b0;
+      issue_symbol <= '0;
+    end else begin
+      issue_read <= 1'b0;
+      issue_symbol <= '0;
+      if (start) begin
+        running <= 1'b1;
+        symbol <= 8'd155;
+      end else if (running) begin
+        issue_read <= 1'b1;
+        issue_symbol <= symbol;
+        symbol <= symbol - 8'd1;
+        if (symbol == 8'd0) begin
+          running <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign decision_shift = decision_valid || issue_read;
+  assign sample_read = issue_read;
+  assign sample_address = issue_symbol;
+
+  // decision window, delayed to meet the read data
+  logic [1:0][4:0] window_bits;
+  logic [1:0][4:0] window_present;
+  logic [1:0]      window_valid;
+  logic [1:0][7:0] window_symbol;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_bits <= '0;
+      window_present <= '0;
+      window_valid <= '0;
+      window_symbol <= '0;
+    end else begin
+      for (int tap = 0; tap < 5; tap++) begin
+        window_bits[0][tap] <= decisions[155 - tap];
+        window_present[0][tap] <= issue_read && (issue_symbol >= 8'(tap));
+      end
+      window_valid[0] <= issue_read;
+      window_symbol[0] <= issue_symbol;
+      window_bits[1] <= window_bits[0];
+      window_present[1] <= window_present[0];
+      window_valid[1] <= window_valid[0];
+      window_symbol[1] <= window_symbol[0];
+    end
+  end
+
+  // regeneration and sample
+  logic [3:0][14:0] regenerated;
+  logic             sample_valid;
+  logic [7:0]       sample_symbol;
+  logic [47:0]      sample_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      regenerated <= '0;
+      sample_valid <= 1'b0;
+      sample_symbol <= '0;
+      sample_word <= '0;
+    end else begin
+      for (int stream = 0; stream < 4; stream++) begin
+        logic signed [14:0] sum;
+        sum = '0;
+        for (int tap = 0; tap < 5; tap++) begin
+          if (window_present[1][tap]) begin
+            if (window_bits[1][tap]) begin
+              sum = sum - 15'($signed(taps[5 * stream + tap]));
+            end else begin
+              sum = sum + 15'($signed(taps[5 * stream + tap]));
+            end
+          end
+        end
+        regenerated[stream] <= sum;
+      end
+      sample_valid <= window_valid[1];
+      sample_symbol <= window_symbol[1];
+      sample_word <= sample_data;
+    end
+  end
+
+  function automatic logic [11:0] saturate(input logic signed [15:0] value);
+    if (value > 16'sd2047) begin
+      return 12'h7ff;
+    end else if (value < -16'sd2048) begin
+      return 12'h800;
+    end
+    return value[11:0];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      residual_write <= 1'b0;
+      residual_address <= '0;
+      residual_data <= '0;
+      done <= 1'b0;
+    end else begin
+      residual_write <= sample_valid;
+      residual_address <= sample_valid ? sample_symbol : 8'd0;
+      for (int stream = 0; stream < 4; stream++) begin
+        logic signed [15:0] difference;
+        difference = 16'($signed(sample_word[12 * stream +: 12])) - 16'($signed(regenerated[stream]));
+        residual_data[12 * stream +: 12] <= sample_valid ? saturate(difference) : 12'd0;
+      end
+      done <= sample_valid && (sample_symbol == 8'd0);
+    end
+  end
+
+  // residual latency, four cycles against the six allowed
+  logic [3:0]      read_history;
+  logic [3:0][7:0] address_history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_history <= '0;
+      address_history <= '0;
+    end else begin
+      read_history <= {read_history[2:0], issue_read};
+      address_history <= {address_history[2:0], issue_symbol};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (residual_write == read_history[3]);
+      assert (!residual_write || residual_address == address_history[3]);
+    end
+  end
+
+endmodule

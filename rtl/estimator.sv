@@ -1,0 +1,757 @@
+// Stream energies, channel taps of both users, covariance and training cross-correlation.
+// Sample words stream into a five-word window that holds the observation vector x_n, and each
+// lane multiplies two of its elements (or one element and a training symbol) for its entry of
+// the current batch. Batches of LANES entries run back and forth over the window positions,
+// so a new batch starts on the window where the last one ended, and each batch drains through
+// the write-back chain while the next one accumulates.
+module estimator #(
+  parameter int LANES = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // job control
+  input  logic                   start,
+  input  logic                   weak_pass,
+  input  logic [25:0]            sequence_0,
+  input  logic [25:0]            sequence_1,
+  output logic                   strong_valid,
+  output logic                   strong_user,
+  output logic                   done,
+  output logic [4:0]             shift_a,
+  output logic [4:0]             shift_b,
+
+  // sample store read
+  output logic                   sample_read,
+  output logic [7:0]             sample_address,
+  input  logic [47:0]            sample_data,
+
+  // coefficient store
+  output logic                   coefficient_write,
+  output logic [7:0]             coefficient_write_address,
+  output logic [31:0]            coefficient_write_data,
+  output logic                   snoop_valid,
+  output logic                   coefficient_read,
+  output logic [7:0]             coefficient_read_address,
+  input  logic [31:0]            coefficient_read_data,
+
+  // mac_array lanes
+  output logic [LANES-1:0][11:0] operand_a,
+  output logic [LANES-1:0][11:0] operand_b,
+  output logic [LANES-1:0]       operand_valid,
+  output logic [LANES-1:0]       accumulate_clear,
+  input  logic [LANES-1:0][31:0] accumulator,
+  output logic                   capture,
+  output logic                   shift,
+  input  logic [31:0]            chain_out
+);
+
+  localparam int TAP_BATCHES = (44 + LANES - 1) / LANES - 1;
+  localparam int COVARIANCE_BATCHES = (230 + LANES - 1) / LANES;
+  localparam logic [7:0] TAP_BASE = 8'd230;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    SCAN_START,
+    SCAN_FILL,
+    SCAN_RUN,
+    SCAN_DRAIN,
+    POWER_READ,
+    POWER_DRAIN,
+    SHIFT_WAIT
+  } state_t;
+
+  typedef enum logic [1:0] {
+    SCAN_ENERGY_TAPS,
+    SCAN_TAPS,
+    SCAN_COVARIANCE
+  } scan_t;
+
+  typedef enum logic [2:0] {
+    ENTRY_ENERGY,
+    ENTRY_TAP,
+    ENTRY_COVARIANCE,
+    ENTRY_CROSS,
+    ENTRY_NONE
+  } entry_t;
+
+  localparam logic [1:0] RANGE_FULL = 2'd0;
+  localparam logic [1:0] RANGE_TAPS = 2'd1;
+  localparam logic [1:0] RANGE_TRAINING = 2'd2;
+  localparam logic [4:0] SELECT_TRAINING = 5'd20;
+
+  typedef struct packed {
+    logic       active;
+    logic [4:0] select_a;
+    logic [4:0] select_b;
+    logic       user;
+    logic [1:0] range;
+  } lane_config_t;
+
+  state_t state;
+  scan_t  scan;
+  logic   pass_weak;
+  logic   cross_user;
+
+  // scan limits
+  logic [6:0] scan_low;
+  logic [6:0] scan_high;
+  logic [5:0] scan_batches;
+
+  always_comb begin
+    case (scan)
+      SCAN_TAPS: begin
+        scan_low = 7'd66;
+        scan_high = 7'd81;
+        scan_batches = 6'(TAP_BATCHES);
+      end
+      SCAN_COVARIANCE: begin
+        scan_low = 7'd50;
+        scan_high = 7'd97;
+        scan_batches = 6'(COVARIANCE_BATCHES);
+      end
+      default: begin
+        scan_low = 7'd46;
+        scan_high = 7'd97;
+        scan_batches = 6'd1;
+      end
+    endcase
+  end
+
+  // entry walker
+  entry_t       walk_entry;
+  logic [1:0]   walk_stream;
+  logic [5:0]   walk_tap;
+  logic [4:0]   walk_row;
+  logic [4:0]   walk_column;
+  logic [4:0]   walk_count;
+  logic         walk_restart;
+  lane_config_t walk_config;
+
+  always_comb begin
+    walk_config = '0;
+    case (walk_entry)
+      ENTRY_ENERGY: begin
+        walk_config.active = 1'b1;
+        walk_config.select_a = 5'(5 * walk_stream + 4);
+        walk_config.select_b = 5'(5 * walk_stream + 4);
+        walk_config.range = RANGE_FULL;
+      end
+      ENTRY_TAP: begin
+        walk_config.active = 1'b1;
+        walk_config.select_a = walk_tap[5:1];
+        walk_config.select_b = SELECT_TRAINING;
+        walk_config.user = walk_tap[0];
+        walk_config.range = RANGE_TAPS;
+      end
+      ENTRY_COVARIANCE: begin
+        walk_config.active = 1'b1;
+        walk_config.select_a = walk_row;
+        walk_config.select_b = walk_column;
+        walk_config.range = RANGE_FULL;
+      end
+      ENTRY_CROSS: begin
+        walk_config.active = 1'b1;
+        walk_config.select_a = walk_row;
+        walk_config.select_b = SELECT_TRAINING;
+        walk_config.user = cross_user;
+        walk_config.range = RANGE_TRAINING;
+      end
+      default: begin
+        walk_config = '0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_entry <= ENTRY_NONE;
+      walk_stream <= '0;
+      walk_tap <= '0;
+      walk_row <= '0;
+      walk_column <= '0;
+    end else if (walk_restart) begin
+      walk_entry <= (scan == SCAN_COVARIANCE) ? ENTRY_COVARIANCE : ENTRY_ENERGY;
+      walk_stream <= '0;
+      walk_tap <= '0;
+      walk_row <= '0;
+      walk_column <= '0;
+    end else if (walk_count != 0) begin
+      case (walk_entry)
+        ENTRY_ENERGY: begin
+          walk_stream <= walk_stream + 2'd1;
+          if (walk_stream == 2'd3) begin
+            walk_entry <= pass_weak ? ENTRY_NONE : ENTRY_TAP;
+          end
+        end
+        ENTRY_TAP: begin
+          walk_tap <= walk_tap + 6'd1;
+          if (walk_tap == 6'd39) begin
+            walk_entry <= ENTRY_NONE;
+          end
+        end
+        ENTRY_COVARIANCE: begin
+          if (walk_column == walk_row) begin
+            walk_column <= '0;
+            walk_row <= walk_row + 5'd1;
+            if (walk_row == 5'd19) begin
+              walk_entry <= ENTRY_CROSS;
+              walk_row <= '0;
+            end
+          end else begin
+            walk_column <= walk_column + 5'd1;
+          end
+        end
+        ENTRY_CROSS: begin
+          walk_row <= walk_row + 5'd1;
+          if (walk_row == 5'd19) begin
+            walk_entry <= ENTRY_NONE;
+          end
+        end
+        default: begin
+          walk_entry <= ENTRY_NONE;
+        end
+      endcase
+    end
+  end
+
+  // lane configurations
+  lane_config_t [LANES-1:0] next_config;
+  lane_config_t [LANES-1:0] batch_config;
+  logic                     config_load;
+
+  always_ff @(posedge clk) begin
+    if (walk_count != 0) begin
+      next_config[0] <= walk_config;
+      for (int lane = 1; lane < LANES; lane++) begin
+        next_config[lane] <= next_config[lane - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      batch_config <= '0;
+    end else if (config_load) begin
+      batch_config <= next_config;
+    end
+  end
+
+  // issue stage
+  logic [2:0] fill_count;
+  logic [5:0] batch_count;
+  logic [5:0] walks_left;
+  logic       direction_down;
+  logic [6:0] position;
+  logic       issue_read;
+  logic [6:0] issue_address;
+  logic       issue_shift_up;
+  logic       issue_shift_down;
+  logic       issue_mac;
+  logic       issue_clear;
+  logic       issue_last;
+  logic       drain_busy;
+  logic       power_done;
+  logic [4:0] power_count;
+  logic       shift_settled;
+
+  logic at_end;
+
+  assign at_end = direction_down ? (position == scan_low) : (position == scan_high);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      scan <= SCAN_ENERGY_TAPS;
+      pass_weak <= 1'b0;
+      fill_count <= '0;
+      batch_count <= '0;
+      walks_left <= '0;
+      direction_down <= 1'b0;
+      position <= '0;
+      walk_count <= '0;
+      walk_restart <= 1'b0;
+      issue_read <= 1'b0;
+      issue_address <= '0;
+      issue_shift_up <= 1'b0;
+      issue_shift_down <= 1'b0;
+      issue_mac <= 1'b0;
+      issue_clear <= 1'b0;
+      issue_last <= 1'b0;
+      power_count <= '0;
+      coefficient_read <= 1'b0;
+      coefficient_read_address <= '0;
+      done <= 1'b0;
+    end else begin
+      issue_read <= 1'b0;
+      issue_address <= '0;
+      issue_shift_up <= 1'b0;
+      issue_shift_down <= 1'b0;
+      issue_mac <= 1'b0;
+      issue_clear <= 1'b0;
+      issue_last <= 1'b0;
+      coefficient_read <= 1'b0;
+      coefficient_read_address <= '0;
+      walk_restart <= 1'b0;
+      done <= 1'b0;
+
+      if (config_load && walks_left != 0) begin
+        walk_count <= 5'(LANES);
+        walks_left <= walks_left - 6'd1;
+      end else if (walk_count != 0) begin
+        walk_count <= walk_count - 5'd1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (start) begin
+            pass_weak <= weak_pass;
+            scan <= SCAN_ENERGY_TAPS;
+            walk_restart <= 1'b1;
+            state <= SCAN_START;
+          end
+        end
+
+        SCAN_START: begin
+          walk_count <= 5'(LANES);
+          walks_left <= scan_batches - 6'd1;
+          fill_count <= '0;
+          batch_count <= scan_batches;
+          direction_down <= 1'b0;
+          state <= SCAN_FILL;
+        end
+
+        // The first batch's configuration is shifted in while the window fills.
+        SCAN_FILL: begin
+          if (fill_count < 3'd4) begin
+            issue_read <= 1'b1;
+            issue_address <= scan_low + 7'(fill_count);
+            issue_shift_up <= 1'b1;
+            fill_count <= fill_count + 3'd1;
+          end else if (walk_count < 5'd4) begin
+            issue_read <= 1'b1;
+            issue_address <= scan_low + 7'd4;
+            issue_shift_up <= 1'b1;
+            issue_mac <= 1'b1;
+            issue_clear <= 1'b1;
+            position <= scan_low;
+            state <= SCAN_RUN;
+          end
+        end
+
+        SCAN_RUN: begin
+          issue_mac <= 1'b1;
+          if (at_end) begin
+            batch_count <= batch_count - 6'd1;
+            direction_down <= !direction_down;
+            if (batch_count == 6'd1) begin
+              issue_mac <= 1'b0;
+              state <= SCAN_DRAIN;
+            end else begin
+              issue_clear <= 1'b1;
+            end
+          end else if (direction_down) begin
+            issue_read <= 1'b1;
+            issue_address <= position - 7'd1;
+            issue_shift_down <= 1'b1;
+            position <= position - 7'd1;
+            issue_last <= (position == scan_low + 7'd1);
+          end else begin
+            issue_read <= 1'b1;
+            issue_address <= position + 7'd5;
+            issue_shift_up <= 1'b1;
+            position <= position + 7'd1;
+            issue_last <= (position == scan_high - 7'd1);
+          end
+        end
+
+        SCAN_DRAIN: begin
+          if (!drain_busy) begin
+            case (scan)
+              SCAN_ENERGY_TAPS: begin
+                if (pass_weak) begin
+                  state <= SHIFT_WAIT;
+                end else begin
+                  scan <= SCAN_TAPS;
+                  state <= SCAN_START;
+                end
+              end
+              SCAN_TAPS: begin
+                power_count <= '0;
+                state <= POWER_READ;
+              end
+              default: begin
+                done <= 1'b1;
+                state <= IDLE;
+              end
+            endcase
+          end
+        end
+
+        // tap energy of both users from the packed tap words
+        POWER_READ: begin
+          coefficient_read <= 1'b1;
+          coefficient_read_address <= TAP_BASE + 8'(power_count);
+          power_count <= power_count + 5'd1;
+          if (power_count == 5'd19) begin
+            state <= POWER_DRAIN;
+          end
+        end
+
+        POWER_DRAIN: begin
+          if (power_done) begin
+            state <= SHIFT_WAIT;
+          end
+        end
+
+        SHIFT_WAIT: begin
+          if (shift_settled) begin
+            scan <= SCAN_COVARIANCE;
+            walk_restart <= 1'b1;
+            state <= SCAN_START;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign sample_read = issue_read;
+  assign sample_address = {1'b0, issue_address};
+
+  // read latency
+  logic       delay_shift_up [2];
+  logic       delay_shift_down [2];
+  logic       delay_mac [3];
+  logic       delay_clear [3];
+  logic       delay_last [3];
+  logic [6:0] delay_position [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < 2; stage++) begin
+        delay_shift_up[stage] <= 1'b0;
+        delay_shift_down[stage] <= 1'b0;
+      end
+      for (int stage = 0; stage < 3; stage++) begin
+        delay_mac[stage] <= 1'b0;
+        delay_clear[stage] <= 1'b0;
+        delay_last[stage] <= 1'b0;
+        delay_position[stage] <= '0;
+      end
+    end else begin
+      delay_shift_up[0] <= issue_shift_up;
+      delay_shift_up[1] <= delay_shift_up[0];
+      delay_shift_down[0] <= issue_shift_down;
+      delay_shift_down[1] <= delay_shift_down[0];
+      delay_mac[0] <= issue_mac;
+      delay_clear[0] <= issue_clear;
+      delay_last[0] <= issue_last;
+      delay_position[0] <= position;
+      for (int stage = 1; stage < 3; stage++) begin
+        delay_mac[stage] <= delay_mac[stage - 1];
+        delay_clear[stage] <= delay_clear[stage - 1];
+        delay_last[stage] <= delay_last[stage - 1];
+        delay_position[stage] <= delay_position[stage - 1];
+      end
+    end
+  end
+
+  assign config_load = delay_mac[1] && delay_clear[1];
+
+  // window of five sample words
+  logic [4:0][47:0] window;
+
+  always_ff @(posedge clk) begin
+    if (delay_shift_up[1]) begin
+      for (int word = 0; word < 4; word++) begin
+        window[word] <= window[word + 1];
+      end
+      window[4] <= sample_data;
+    end else if (delay_shift_down[1]) begin
+      for (int word = 1; word < 5; word++) begin
+        window[word] <= window[word - 1];
+      end
+      window[0] <= sample_data;
+    end
+  end
+
+  // position flags
+  logic [6:0] flag_position;
+  logic [4:0] training_index;
+  logic       in_taps;
+  logic       in_training;
+  logic [1:0] training_bit;
+
+  assign flag_position = delay_position[1];
+  assign training_index = 5'(flag_position - 7'd61);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_taps <= 1'b0;
+      in_training <= 1'b0;
+      training_bit <= '0;
+    end else begin
+      in_taps <= (flag_position >= 7'd66) && (flag_position <= 7'd81);
+      in_training <= (flag_position >= 7'd61) && (flag_position <= 7'd86);
+      training_bit[0] <= sequence_0[training_index];
+      training_bit[1] <= sequence_1[training_index];
+    end
+  end
+
+  // operand select
+  logic [19:0][11:0] observation;
+
+  always_comb begin
+    for (int stream = 0; stream < 4; stream++) begin
+      for (int tap = 0; tap < 5; tap++) begin
+        observation[5 * stream + tap] = window[tap][12 * stream +: 12];
+      end
+    end
+  end
+
+  logic [15:0]       power_word_0;
+  logic [15:0]       power_word_1;
+  logic              power_valid [3];
+  logic              power_first [3];
+  logic [LANES-1:0]  lane_enabled;
+  logic [LANES-1:0][11:0] select_a_value;
+  logic [LANES-1:0][11:0] select_b_value;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      case (batch_config[lane].range)
+        RANGE_TAPS: lane_enabled[lane] = delay_mac[2] && batch_config[lane].active && in_taps;
+        RANGE_TRAINING: lane_enabled[lane] = delay_mac[2] && batch_config[lane].active && in_training;
+        default: lane_enabled[lane] = delay_mac[2] && batch_config[lane].active;
+      endcase
+      select_a_value[lane] = observation[batch_config[lane].select_a];
+      if (batch_config[lane].select_b == SELECT_TRAINING) begin
+        select_b_value[lane] = training_bit[batch_config[lane].user] ? 12'hfff : 12'h001;
+      end else begin
+        select_b_value[lane] = observation[batch_config[lane].select_b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_a <= '0;
+      operand_b <= '0;
+      operand_valid <= '0;
+      accumulate_clear <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        operand_a[lane] <= lane_enabled[lane] ? select_a_value[lane] : '0;
+        operand_b[lane] <= lane_enabled[lane] ? select_b_value[lane] : '0;
+        operand_valid[lane] <= delay_mac[2] && batch_config[lane].active;
+        accumulate_clear[lane] <= delay_mac[2] && delay_clear[2] && batch_config[lane].active;
+      end
+      if (power_valid[2]) begin
+        operand_a[0] <= power_word_0[11:0];
+        operand_b[0] <= power_word_0[11:0];
+        operand_a[1] <= power_word_1[11:0];
+        operand_b[1] <= power_word_1[11:0];
+        operand_valid[1:0] <= 2'b11;
+        accumulate_clear[1:0] <= {2{power_first[2]}};
+      end
+    end
+  end
+
+  // power read-back
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < 3; stage++) begin
+        power_valid[stage] <= 1'b0;
+        power_first[stage] <= 1'b0;
+      end
+      power_word_0 <= '0;
+      power_word_1 <= '0;
+    end else begin
+      power_valid[0] <= coefficient_read;
+      power_first[0] <= coefficient_read && (coefficient_read_address == TAP_BASE);
+      for (int stage = 1; stage < 3; stage++) begin
+        power_valid[stage] <= power_valid[stage - 1];
+        power_first[stage] <= power_first[stage - 1];
+      end
+      power_word_0 <= coefficient_read_data[15:0];
+      power_word_1 <= coefficient_read_data[31:16];
+    end
+  end
+
+  logic [3:0] power_tail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_tail <= '0;
+      strong_user <= 1'b0;
+      strong_valid <= 1'b0;
+    end else begin
+      strong_valid <= 1'b0;
+      power_tail <= {power_tail[2:0], power_valid[2]};
+      if (power_tail[3:2] == 2'b10) begin
+        strong_user <= $signed(accumulator[1]) > $signed(accumulator[0]);
+        strong_valid <= 1'b1;
+      end
+    end
+  end
+
+  assign power_done = strong_valid;
+  assign cross_user = pass_weak ? !strong_user : strong_user;
+
+  // write-back chain
+  logic [1:0]       capture_delay;
+  logic [LANES-1:0] batch_active;
+  logic [LANES-1:0] drain_valid;
+  logic [4:0]       drain_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_delay <= '0;
+      batch_active <= '0;
+    end else begin
+      capture_delay <= {capture_delay[0], delay_mac[2] && delay_last[2]};
+      if (delay_mac[2] && delay_last[2]) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          batch_active[lane] <= batch_config[lane].active;
+        end
+      end
+    end
+  end
+
+  // The last operand of a batch is in the operand register one cycle after this stage and its
+  // sum in the accumulator two cycles after that, in the one cycle before the next batch's
+  // first product replaces it.
+  logic capture_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_pending <= 1'b0;
+    end else begin
+      capture_pending <= capture_delay[1];
+    end
+  end
+
+  assign capture = capture_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_valid <= '0;
+      drain_count <= '0;
+    end else if (capture) begin
+      drain_valid <= batch_active;
+      drain_count <= 5'(LANES);
+    end else if (drain_count != 0) begin
+      drain_valid <= {drain_valid[LANES-2:0], 1'b0};
+      drain_count <= drain_count - 5'd1;
+    end
+  end
+
+  assign shift = (drain_count != 0) && !capture;
+  assign drain_busy = (drain_count != 0) || capture || capture_pending || (capture_delay != 0)
+                      || delay_mac[0] || delay_mac[1] || delay_mac[2] || issue_mac;
+
+  // chain words
+  logic        word_valid;
+  logic [7:0]  word_count;
+  logic [31:0] energy_largest;
+  logic [11:0] tap_low;
+  logic [31:0] tap_shifted;
+  logic [11:0] tap_value;
+
+  assign word_valid = (drain_count != 0) && drain_valid[LANES-1];
+  assign tap_shifted = $signed(chain_out) >>> 4;
+
+  always_comb begin
+    if ($signed(tap_shifted) > 32'sd2047) begin
+      tap_value = 12'h7ff;
+    end else if ($signed(tap_shifted) < -32'sd2048) begin
+      tap_value = 12'h800;
+    end else begin
+      tap_value = tap_shifted[11:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_count <= '0;
+      energy_largest <= '0;
+      tap_low <= '0;
+      coefficient_write <= 1'b0;
+      coefficient_write_address <= '0;
+      coefficient_write_data <= '0;
+      snoop_valid <= 1'b0;
+    end else begin
+      coefficient_write <= 1'b0;
+      coefficient_write_address <= '0;
+      coefficient_write_data <= '0;
+      snoop_valid <= 1'b0;
+      if (walk_restart) begin
+        word_count <= '0;
+        if (scan != SCAN_COVARIANCE) begin
+          energy_largest <= '0;
+        end
+      end else if (word_valid) begin
+        word_count <= word_count + 8'd1;
+        if (scan == SCAN_COVARIANCE) begin
+          coefficient_write <= 1'b1;
+          coefficient_write_address <= word_count;
+          coefficient_write_data <= chain_out;
+          snoop_valid <= 1'b1;
+        end else if (word_count < 8'd4) begin
+          if ($signed(chain_out) > $signed(energy_largest)) begin
+            energy_largest <= chain_out;
+          end
+        end else if (!word_count[0]) begin
+          tap_low <= tap_value;
+        end else begin
+          coefficient_write <= 1'b1;
+          coefficient_write_address <= TAP_BASE + 8'((word_count - 8'd4) >> 1);
+          coefficient_write_data <= {{4{tap_value[11]}}, tap_value, {4{tap_low[11]}}, tap_low};
+        end
+      end
+    end
+  end
+
+  // normalizing shifts
+  logic [32:0] energy_scaled;
+  logic [5:0]  energy_length;
+  logic [5:0]  scaled_length;
+  logic [1:0]  shift_stage;
+
+  function automatic logic [5:0] bit_length(input logic [32:0] value);
+    logic [5:0] length;
+    length = '0;
+    for (int bit_index = 0; bit_index < 33; bit_index++) begin
+      if (value[bit_index]) begin
+        length = 6'(bit_index + 1);
+      end
+    end
+    return length;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_scaled <= '0;
+      energy_length <= '0;
+      scaled_length <= '0;
+      shift_a <= '0;
+      shift_b <= '0;
+      shift_stage <= '0;
+    end else begin
+      energy_scaled <= {1'b0, energy_largest} * 33'd26;
+      energy_length <= bit_length({1'b0, energy_largest});
+      scaled_length <= bit_length(energy_scaled);
+      shift_a <= (energy_length > 6'd14) ? 5'(energy_length - 6'd14) : 5'd0;
+      shift_b <= (scaled_length > 6'd26) ? 5'(((scaled_length + 6'd1) >> 1) - 6'd13) : 5'd0;
+      shift_stage <= (state == SHIFT_WAIT) ? {shift_stage[0], 1'b1} : 2'b00;
+    end
+  end
+
+  assign shift_settled = shift_stage[1];
+
+endmodule
