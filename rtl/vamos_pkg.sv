@@ -2,6 +2,6 @@
 package vamos_pkg;
 
   // MAC lanes per engine, chosen after the first synthesis
-  localparam int LANES = 8;
+  localparam int LANES = 7;
 
 endpackage
