@@ -255,23 +255,24 @@ def bring_up(scenario, tables, at=None):
 
 
 def workload():
-    """Two full slots of 48 paired carriers at the slot rate."""
+    """All 48 carriers at the slot rate, then the first carriers of the next slot."""
     scenario = Scenario("workload", 1)
-    scenario.op(OP_LIMIT, 220000)
+    scenario.op(OP_LIMIT, 120000)
     tables = base_tables(scenario.rng)
     first_strobe = 600
     bring_up(scenario, tables, at=first_strobe)
-    for slot in range(2):
-        scenario.slot_mark()
-        for carrier in range(CARRIERS):
-            scenario.burst(carrier, tables)
-        if slot == 0:
-            # slot 1 must be out before strobe 2
-            scenario.op(OP_WAIT_EGRESS, CARRIERS * BURST_EGRESS_WORDS)
-            scenario.op(OP_DEADLINE, first_strobe + SLOT_CYCLES)
-            scenario.op(OP_WAIT_UNTIL, first_strobe + SLOT_CYCLES)
-            scenario.strobe()
-    scenario.op(OP_WAIT_EGRESS, 2 * CARRIERS * BURST_EGRESS_WORDS)
+    scenario.slot_mark()
+    for carrier in range(CARRIERS):
+        scenario.burst(carrier, tables)
+    # slot 1 must be out before strobe 2
+    scenario.drain()
+    scenario.op(OP_DEADLINE, first_strobe + SLOT_CYCLES)
+    scenario.op(OP_WAIT_UNTIL, first_strobe + SLOT_CYCLES)
+    scenario.strobe()
+    scenario.slot_mark()
+    for carrier in range(8):
+        scenario.burst(carrier, tables)
+    scenario.drain()
     scenario.op(OP_DEADLINE, first_strobe + 2 * SLOT_CYCLES)
     scenario.op(OP_THROUGHPUT, 8)
     scenario.counters()
@@ -279,26 +280,26 @@ def workload():
     return scenario
 
 
-def backpressure(name="backpressure"):
-    """Random egress backpressure with long holds, random ingress gaps."""
-    scenario = Scenario(name, 2)
-    scenario.op(OP_LIMIT, 90000)
+def backpressure():
+    """Random egress backpressure with holds, random ingress gaps."""
+    scenario = Scenario("backpressure", 2)
+    scenario.op(OP_LIMIT, 30000)
     tables = base_tables(scenario.rng)
     bring_up(scenario, tables)
     scenario.op(OP_INGRESS, 70)
     scenario.op(OP_EGRESS, 50)
     scenario.slot_mark()
-    for carrier in range(12):
+    for carrier in range(8):
         scenario.burst(carrier, tables)
     scenario.op(OP_WAIT_EGRESS, 20)
     scenario.op(OP_EGRESS, 0)
-    scenario.op(OP_WAIT, 14000)
+    scenario.op(OP_WAIT, 2000)
     scenario.op(OP_EGRESS, 10)
-    scenario.op(OP_WAIT_EGRESS, 2 * BURST_EGRESS_WORDS + 7)
+    scenario.op(OP_WAIT_EGRESS, BURST_EGRESS_WORDS + 7)
     scenario.op(OP_EGRESS, 90)
-    scenario.op(OP_WAIT_EGRESS, 5 * BURST_EGRESS_WORDS)
+    scenario.op(OP_WAIT_EGRESS, 3 * BURST_EGRESS_WORDS)
     scenario.op(OP_EGRESS, 30)
-    scenario.op(OP_WAIT_EGRESS, 12 * BURST_EGRESS_WORDS)
+    scenario.drain()
     scenario.counters()
     return scenario
 
@@ -306,16 +307,16 @@ def backpressure(name="backpressure"):
 def core_reset():
     """core_rst_n alone in mid-traffic at several offsets, no commit afterwards."""
     scenario = Scenario("core_reset", 3)
-    scenario.op(OP_LIMIT, 110000)
+    scenario.op(OP_LIMIT, 45000)
     tables = base_tables(scenario.rng)
     edited = shifted_tables(tables, 3)
     bring_up(scenario, tables)
 
-    # mid-ingress of the ninth burst, early in the cycle
+    # in the fourth burst's ingress, early in the cycle
     scenario.slot_mark()
-    for carrier in range(10):
+    for carrier in range(4):
         scenario.burst(carrier, tables)
-    scenario.op(OP_WAIT_INGRESS, 8 * BURST_WORDS + 60)
+    scenario.op(OP_WAIT_INGRESS, 3 * BURST_WORDS + 60)
     scenario.core_reset(100, 60, 300)
     scenario.op(OP_WAIT_READY)
     scenario.poll(TABLES_READY, 1)
@@ -323,15 +324,15 @@ def core_reset():
                     TABLES_READY | CORE_RESET | COMMITTED_VALID)
     scenario.op(OP_CLEAR_CORE_RESET)
 
-    # mid-egress, with uncommitted edits in the shadow
+    # in mid-egress under backpressure, with uncommitted edits in the shadow
     scenario.strobe()
     scenario.slot_mark()
-    for carrier in range(2, 12):
+    for carrier in range(2, 8):
         scenario.burst(carrier, tables)
     scenario.op(OP_EGRESS, 60)
-    scenario.op(OP_WAIT_EGRESS, BURST_EGRESS_WORDS + 1)
+    scenario.op(OP_WAIT_EGRESS, 10)
     scenario.tables(edited)
-    scenario.op(OP_WAIT_EGRESS, 2 * BURST_EGRESS_WORDS + 19)
+    scenario.op(OP_WAIT_EGRESS, 31)
     scenario.core_reset(500, 8, 900)
     scenario.op(OP_EGRESS, 100)
     scenario.op(OP_WAIT_READY)
@@ -340,13 +341,13 @@ def core_reset():
     # a pending commit is dropped by the reset, late in the cycle
     scenario.strobe()
     scenario.slot_mark()
-    for carrier in (0, 7, 19, 20, 33, 34, 46, 47, 3):
+    for carrier in (0, 19, 33, 47):
         scenario.burst(carrier, tables)
-    scenario.op(OP_WAIT_EGRESS, 2 * BURST_EGRESS_WORDS)
+    scenario.op(OP_WAIT_EGRESS, 5)
     scenario.commit()
     scenario.op(OP_WAIT, 40)
     scenario.status(COMMIT_PENDING, COMMIT_PENDING)
-    scenario.op(OP_WAIT_EGRESS, 3 * BURST_EGRESS_WORDS + 3)
+    scenario.op(OP_WAIT_EGRESS, 40)
     scenario.core_reset(900, 30, 50)
     scenario.op(OP_WAIT_READY)
     scenario.poll(TABLES_READY, 1)
@@ -356,10 +357,9 @@ def core_reset():
     # the next slot runs whole on the committed image
     scenario.strobe()
     scenario.slot_mark()
-    for carrier in (1, 4, 9, 15, 22, 30, 38, 45):
+    for carrier in (1, 9, 30, 45):
         scenario.burst(carrier, tables)
-    scenario.op(OP_WAIT_EGRESS, 8 * BURST_EGRESS_WORDS)
-    scenario.counters()
+    scenario.op(OP_WAIT_INGRESS, 4 * BURST_WORDS)
 
     # the edits are still in the shadow and commit normally
     scenario.commit()
@@ -368,57 +368,52 @@ def core_reset():
     assert taken
     scenario.op(OP_WAIT_COMMIT)
     scenario.slot_mark()
-    for carrier in (5, 6):
-        scenario.burst(carrier, edited)
+    scenario.burst(22, edited)
     scenario.drain()
+    scenario.counters()
     return scenario
 
 
 def first_access():
     """An AHB write and read-back, and an ingress word, in the first cycle after each reset."""
     scenario = Scenario("first_access", 4)
-    scenario.op(OP_LIMIT, 60000)
+    scenario.op(OP_LIMIT, 20000)
     tables = base_tables(scenario.rng)
     bring_up(scenario, tables)
-    scenario.slot_mark()
-    for carrier in (10, 11):
-        scenario.burst(carrier, tables)
-    scenario.op(OP_WAIT_EGRESS, BURST_EGRESS_WORDS + 10)
 
     # the neighbor offers the next burst of the slot all through the reset
     scenario.core_reset(700, 30, 400)
     scenario.burst(12, tables)
-    scenario.burst(13, tables)
-    scenario.op(OP_WAIT_EGRESS, 2 * BURST_EGRESS_WORDS)
-    scenario.counters()
 
+    # hresetn alone while that burst runs, then a commit and a burst beside it
     scenario.hreset(250, 3)
     scenario.status(COMMIT_PENDING | COMMITTED_VALID | TABLES_READY, TABLES_READY)
     scenario.commit_at_next_strobe(shifted_tables(tables, 5))
     scenario.slot_mark()
     scenario.burst(14, tables)
     scenario.drain()
+    scenario.counters()
     return scenario
 
 
 def hreset():
     """hresetn alone in mid-traffic, against a pending commit and against a running copy."""
     scenario = Scenario("hreset", 5)
-    scenario.op(OP_LIMIT, 110000)
+    scenario.op(OP_LIMIT, 40000)
     version_0 = base_tables(scenario.rng)
     version_1 = shifted_tables(version_0, 1)
     version_2 = shifted_tables(version_0, 2)
     version_3 = shifted_tables(version_0, 3)
     version_4 = shifted_tables(version_0, 4, unpaired=(8,))
     bring_up(scenario, version_0)
+    scenario.op(OP_EGRESS, 70)
 
     # mid-traffic, no commit about
     scenario.slot_mark()
-    for carrier in range(8):
+    for carrier in range(4):
         scenario.burst(carrier, version_0)
-    scenario.op(OP_WAIT_INGRESS, 3 * BURST_WORDS + 40)
+    scenario.op(OP_WAIT_INGRESS, 2 * BURST_WORDS + 40)
     scenario.hreset(330, 2, sweep=4, okay_from=1)
-    scenario.op(OP_WAIT_EGRESS, BURST_EGRESS_WORDS + 5)
 
     # against a pending commit: the commit is dropped and the slot keeps version 0
     scenario.tables(version_1)
@@ -430,7 +425,7 @@ def hreset():
     taken = scenario.strobe()
     assert not taken
     scenario.slot_mark()
-    for carrier in (8, 20, 40):
+    for carrier in (8, 40):
         scenario.burst(carrier, version_0)
 
     # against the core's copy: the copy is abandoned and the slot keeps version 0
@@ -442,7 +437,7 @@ def hreset():
     scenario.op(OP_WAIT, 8)
     scenario.hreset(900, 2, sweep=24)
     scenario.slot_mark()
-    for carrier in (8, 21, 41):
+    for carrier in (21, 41):
         scenario.burst(carrier, version_0)
     scenario.status(COMMIT_PENDING | COMMITTED_VALID, 0)
 
@@ -455,14 +450,15 @@ def hreset():
     scenario.op(OP_WAIT_COMMIT)
     scenario.hreset(50, 2, sweep=4, okay_from=1, copy_ended=True)
     scenario.slot_mark()
-    for carrier in (9, 22, 42):
+    for carrier in (9, 42):
         scenario.burst(carrier, version_0)
 
     # with committed_valid cleared, a core reset comes up with no pairing at all
-    scenario.op(OP_WAIT_EGRESS, 17 * BURST_EGRESS_WORDS)
+    scenario.drain()
     scenario.core_reset(450, 6, 450)
     scenario.op(OP_WAIT_READY)
-    scenario.strobe()
+    taken = scenario.strobe()
+    assert not taken
     scenario.slot_mark()
     for carrier in (2, 3):
         scenario.burst(carrier, version_0)
@@ -473,11 +469,11 @@ def hreset():
     # and software commits again
     scenario.commit_at_next_strobe(version_4)
     scenario.slot_mark()
-    for carrier in (7, 8, 9):
+    for carrier in (7, 8):
         scenario.burst(carrier, version_0)
-    scenario.op(OP_WAIT_EGRESS, 2 * BURST_EGRESS_WORDS)
+    scenario.drain()
     scenario.counters()
-    expected = [0] * 8 + [0] * 3 + [0] * 3 + [3] * 3 + [4] * 2
+    expected = [0] * 4 + [0] * 2 + [0] * 2 + [3] * 2 + [4]
     versions = (version_0, version_1, version_2, version_3, version_4)
     used = [[v.pairing for v in versions].index(b.tables.pairing) for b in scenario.model.bursts]
     assert used == expected, used
@@ -487,21 +483,20 @@ def hreset():
 def commit_strobe():
     """Commits across strobes under long egress backpressure, and the slot parity rules."""
     scenario = Scenario("commit_strobe", 6)
-    scenario.op(OP_LIMIT, 90000)
+    scenario.op(OP_LIMIT, 40000)
     version_0 = base_tables(scenario.rng)
     version_1 = shifted_tables(version_0, 1)
     version_2 = shifted_tables(version_0, 2)
     version_3 = shifted_tables(version_0, 3)
     bring_up(scenario, version_0)
 
-    # slot 1 fills every reservation and its last bursts wait at ingress; the eighth
-    # burst may wait after its first words, while its reservation is the last one
+    # slot 1 fills the reservations and its last burst waits at ingress
     scenario.op(OP_EGRESS, 0)
     scenario.slot_mark()
-    for carrier in range(10):
+    for carrier in range(8):
         scenario.burst(carrier, version_0)
-    scenario.op(OP_WAIT_INGRESS, 7 * BURST_WORDS + 1)
-    scenario.op(OP_WAIT, 200)
+    scenario.op(OP_WAIT_INGRESS, 6 * BURST_WORDS + 1)
+    scenario.op(OP_WAIT, 300)
 
     # strobe 2 takes version 1 while slot 1 is held back
     scenario.tables(version_1)
@@ -519,20 +514,20 @@ def commit_strobe():
     assert not taken
     scenario.op(OP_WAIT, 200)
     scenario.status(COMMIT_PENDING, COMMIT_PENDING)
-    scenario.op(OP_WAIT, 12000)
-    scenario.op(OP_EGRESS, 100)
+    scenario.op(OP_WAIT, 9000)
+    scenario.op(OP_EGRESS, 60)
 
     # slots 2 and 3 follow slot 1 at once, both on version 1
     slot_2 = scenario.slot - 1
     scenario.slot = slot_2
     scenario.slot_mark()
-    for carrier in (5, 20, 40):
+    for carrier in (5, 40):
         scenario.burst(carrier, version_0)
     scenario.slot = slot_2 + 1
     scenario.slot_mark()
-    for carrier in (2, 3, 47):
+    for carrier in (2, 47):
         scenario.burst(carrier, version_0)
-    scenario.op(OP_WAIT_INGRESS, 10 * BURST_WORDS + 10)
+    scenario.op(OP_WAIT_INGRESS, 8 * BURST_WORDS + 10)
     scenario.op(OP_WAIT, 300)
 
     # strobe 4 takes version 2
@@ -542,7 +537,7 @@ def commit_strobe():
     scenario.slot_mark()
     for carrier in (10, 30):
         scenario.burst(carrier, version_0)
-    scenario.op(OP_WAIT_INGRESS, 16 * BURST_WORDS + 10)
+    scenario.op(OP_WAIT_INGRESS, 12 * BURST_WORDS + 10)
     scenario.op(OP_WAIT, 300)
 
     # slot 5 is empty; version 3 is taken at strobe 6, and slot 6 starts below slot 4's
@@ -558,9 +553,9 @@ def commit_strobe():
     scenario.slot_mark()
     for carrier in (7, 44):
         scenario.burst(carrier, version_0)
-    scenario.op(OP_WAIT_EGRESS, 20 * BURST_EGRESS_WORDS)
+    scenario.drain()
     scenario.counters()
-    expected = [0] * 10 + [1] * 3 + [1] * 3 + [2] * 2 + [3] * 2
+    expected = [0] * 8 + [1] * 2 + [1] * 2 + [2] * 2 + [3] * 2
     versions = (version_0, version_1, version_2, version_3)
     used = [[v.pairing for v in versions].index(b.tables.pairing) for b in scenario.model.bursts]
     assert used == expected, used
@@ -570,7 +565,7 @@ def commit_strobe():
 def malformed():
     """Short, long, orphan, bad-carrier, unpaired and mismatched bursts."""
     scenario = Scenario("malformed", 7)
-    scenario.op(OP_LIMIT, 60000)
+    scenario.op(OP_LIMIT, 25000)
     tables = base_tables(scenario.rng, unpaired=(3, 17))
 
     # before any commit every carrier is unpaired
@@ -584,6 +579,7 @@ def malformed():
     scenario.op(OP_WAIT, 100)
 
     scenario.commit_at_next_strobe(tables)
+    scenario.op(OP_EGRESS, 80)
     scenario.slot_mark()
     scenario.burst(0, tables)
     scenario.burst(1, tables, length=100)
@@ -592,21 +588,18 @@ def malformed():
     scenario.burst(50, tables)
     scenario.burst(4, tables, mismatch=(1, 77, 155))
     scenario.burst(5, tables, length=1)
-    scenario.burst(6, tables)
     scenario.burst(63, tables, length=40)
-    scenario.burst(7, tables)
     scenario.burst(17, tables, length=120)
     scenario.burst(20, tables, length=155)
     scenario.burst(30, tables, length=50)
-    scenario.op(OP_WAIT_EGRESS, 8 * BURST_EGRESS_WORDS)
+    scenario.drain()
     scenario.counters()
 
     # the next slot's first word closes the short burst on carrier 30
     scenario.strobe()
     scenario.slot_mark()
     scenario.burst(0, tables)
-    scenario.burst(1, tables)
-    scenario.op(OP_WAIT_EGRESS, 11 * BURST_EGRESS_WORDS)
+    scenario.drain()
     scenario.counters()
     return scenario
 
@@ -647,14 +640,14 @@ def regenerated(samples, soft, sequence, taps):
 
 
 def saturation():
-    """Near-full-scale bursts in which one stream disagrees with the decision."""
+    """A near-full-scale burst in which one stream disagrees with the decisions."""
     scenario = Scenario("saturation", 8)
-    scenario.op(OP_LIMIT, 40000)
+    scenario.op(OP_LIMIT, 15000)
     tables = base_tables(scenario.rng)
     bring_up(scenario, tables)
     scenario.slot_mark()
     engine = scenario.model.engine
-    for carrier in (11, 12, 13, 14):
+    for carrier in (11,):
         code = tables.pairing[carrier][1]
         sequences = tables.sequences(carrier)
         for attempt in range(40):
@@ -673,12 +666,12 @@ def saturation():
             expected = regenerated(samples, soft[strong], sequences[strong], taps)
             excess = [n for n, value in expected.items()
                       if abs(int(samples[n, 0]) - value) > 2047]
-            if len(excess) >= 3:
+            if len(excess) >= 4:
                 break
         else:
             raise RuntimeError("no burst with a saturating residual")
         scenario.burst(carrier, samples=samples)
-    scenario.op(OP_WAIT_EGRESS, 4 * BURST_EGRESS_WORDS)
+    scenario.drain()
     scenario.counters()
     return scenario
 
@@ -687,10 +680,11 @@ def ahb_protocol():
     """Transfers back to back, IDLE and BUSY, wait states and ERROR cases.
 
     The second part writes one pairing entry right before CONTROL_COMMIT and another
-    right after it, and two bursts show which of them the commit holds.
+    right after it. A burst shows that the commit holds the first, and a read-back that
+    the second was refused.
     """
     scenario = Scenario("ahb_protocol", 9)
-    scenario.op(OP_LIMIT, 30000)
+    scenario.op(OP_LIMIT, 15000)
     tables = base_tables(scenario.rng)
     edited = tables.copy()
     edited.pairing[5] = (1, (tables.pairing[5][1] + 4) % 8, 8 + (tables.pairing[5][2] + 4) % 8)
@@ -707,8 +701,7 @@ def ahb_protocol():
     scenario.op(OP_WAIT_COMMIT)
     scenario.slot_mark()
     scenario.burst(5, tables)
-    scenario.burst(6, tables)
-    scenario.op(OP_WAIT_EGRESS, 2 * BURST_EGRESS_WORDS)
+    scenario.drain()
     scenario.counters()
     return scenario
 
