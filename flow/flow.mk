@@ -146,3 +146,69 @@ scan-shift-fails: $(ENGINE_DIR)/placed.v
 			echo "other chains did not pass ($$kind)"; tail -n 20 $$log; exit 1; \
 		fi; \
 	done
+
+# Clock tree, routing and finish of both levels, and an ECO round on a routed database.
+# Each stage reads the database of the one before and saves its own database and DEF.
+FLOW_STAGES := flow/stages.tcl $(FLOW_COMMON)
+PYTHON_EXE ?= python3
+KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+MEMORY_MASTERS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+GDS_MERGE = $(PYTHON_EXE) scripts/merge_gds.py --map $(KIT_LAYER_MAP) \
+	--lef $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach master,$(MEMORY_MASTERS),--lef $(KIT_DIR)/sg13g2_sram/lef/$(master).lef) \
+	--gds $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach master,$(MEMORY_MASTERS),--gds $(KIT_DIR)/sg13g2_sram/gds/$(master).gds)
+
+# The engine's views for sign-off and for the top come from its routed database, one
+# corner a session. With ENGINE_VIEW_SOURCE=placed they come from the placed engine
+# instead, so that the top can be floorplanned and placed before the engine is routed.
+ENGINE_VIEW_SOURCE ?= final
+ENGINE_VIEW_LIBS := $(ENGINE_DIR)/vamos_engine_slow.lib $(ENGINE_DIR)/vamos_engine_typ.lib \
+	$(ENGINE_DIR)/vamos_engine_fast.lib
+TOP_STAGE_ENV = $(TOP_ENV) BLOCK_VIEWS=$(ENGINE_DIR)/vamos_engine
+
+# ECO rounds start from the routed database of a level and write into a folder of their
+# own, with sign-off's parasitics where ECO_SPEF_DIR holds them.
+ENGINE_ECO_DIR ?= $(ENGINE_DIR)/eco
+TOP_ECO_DIR ?= $(TOP_DIR)/eco
+ENGINE_ECO_SPEF_DIR ?= build/signoff/vamos_engine/parasitics
+TOP_ECO_SPEF_DIR ?= build/signoff/vamos_canceller/parasitics
+
+.PHONY: engine-cts engine-route engine-final engine-gds engine-eco engine-eco-gds \
+	top-cts top-route top-final top-gds top-eco top-eco-gds
+
+# engine
+engine-cts: $(ENGINE_DIR)/cts.odb
+engine-route: $(ENGINE_DIR)/routed.odb
+engine-final: $(ENGINE_DIR)/final.odb $(ENGINE_VIEWS) $(ENGINE_VIEW_LIBS)
+engine-gds: $(ENGINE_DIR)/final.gds
+
+$(ENGINE_DIR)/cts.odb: flow/engine/cts.tcl $(FLOW_STAGES) $(ENGINE_DIR)/placed.odb
+	$(call run_stage,$(ENGINE_ENV),$<,$(ENGINE_DIR)/logs/cts.log)
+
+$(ENGINE_DIR)/routed.odb: flow/engine/route.tcl $(FLOW_STAGES) $(ENGINE_DIR)/cts.odb
+	$(call run_stage,$(ENGINE_ENV),$<,$(ENGINE_DIR)/logs/route.log)
+
+$(ENGINE_DIR)/final.odb: flow/engine/finish.tcl $(FLOW_STAGES) $(ENGINE_DIR)/routed.odb
+	$(call run_stage,$(ENGINE_ENV),$<,$(ENGINE_DIR)/logs/finish.log)
+
+$(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.v: $(ENGINE_DIR)/final.odb
+
+$(ENGINE_DIR)/final.gds: scripts/merge_gds.py $(ENGINE_DIR)/final.odb
+	$(GDS_MERGE) --def $(ENGINE_DIR)/final.def --top vamos_engine --out $@
+
+ifeq ($(ENGINE_VIEW_SOURCE),final)
+$(ENGINE_VIEW_LIBS): $(ENGINE_DIR)/vamos_engine_%.lib: flow/engine/final_views.tcl $(FLOW_COMMON) $(ENGINE_DIR)/final.odb
+	$(call run_stage,$(ENGINE_ENV) VIEW_CORNER=$*,$<,$(ENGINE_DIR)/logs/final_views_$*.log)
+endif
+
+engine-eco: $(ENGINE_ECO_DIR)/final.odb
+engine-eco-gds: $(ENGINE_ECO_DIR)/final.gds
+
+$(ENGINE_ECO_DIR)/final.odb: flow/engine/eco.tcl $(FLOW_STAGES) $(ENGINE_DIR)/final.odb
+	$(call run_stage,$(ENGINE_ENV) RESULTS_DIR=$(ENGINE_ECO_DIR) ECO_DB=$(ENGINE_DIR)/final.odb \
+		ECO_SPEF_DIR=$(ENGINE_ECO_SPEF_DIR),$<,$(ENGINE_ECO_DIR)/logs/eco.log)
+
+$(ENGINE_ECO_DIR)/final.gds: scripts/merge_gds.py $(ENGINE_ECO_DIR)/final.odb
+	$(GDS_MERGE) --def $(ENGINE_ECO_DIR)/final.def --top vamos_engine --out $@

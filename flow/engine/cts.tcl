@@ -1,0 +1,34 @@
+source [file dirname [info script]]/../stages.tcl
+
+read_corner_stage $results_dir/placed.odb
+read_flow_sdc
+set_wire_values
+
+# clock tree
+# Leaves drive eight sinks at most, Liberty's fanout limit, which binds clock nets too.
+# The tree builder places its own repeaters on the way from the north pin: a set distance
+# between buffers of 151 um (40 rows, its least) deepened the tree from 5 to 15 levels and
+# its latency from 0.9 to 2.0 ns. The memories' clock pins are sinks of the register
+# tree, each on a leaf of its own. The skew bound keeps the tree from spending skew on
+# timing, so that the port registers stay near the mean arrival.
+set tree_skew 0.15
+clock_tree_synthesis -sink_clustering_size 8 -max_skew $tree_skew
+estimate_parasitics -placement
+
+# port budgets follow the tree
+read_built_sdc
+estimate_parasitics -placement
+check_macro_clocks core_clk $tree_skew
+
+# timing repair
+# The memories want about 0.1 ns of hold margin at the fast corner, and their slow
+# corner's hold time of up to 0.95 ns on the inputs comes first.
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage cts
+save_stage cts
