@@ -350,22 +350,31 @@ module vamos_engine #(
   end
 
   // burst stores
-  for (genvar index = 0; index < 2; index++) begin : g_burst_store
-    logic        selected;
-    logic        ingress_selected;
+  logic [1:0] store_selected;
+  logic [1:0] store_ingress;
 
-    assign selected = (process_store == 1'(index));
-    assign ingress_selected = ingress_write && (ingress_store == 1'(index));
+  assign store_selected[0] = (process_store == 1'b0);
+  assign store_selected[1] = (process_store == 1'b1);
+  assign store_ingress[0] = ingress_write && (ingress_store == 1'b0);
+  assign store_ingress[1] = ingress_write && (ingress_store == 1'b1);
 
-    store_256x48 u_store (
-      .clk          (core_clk),
-      .enable       (ingress_selected || (selected && job_enable)),
-      .write_enable (ingress_selected || (selected && job_write_enable)),
-      .address      (ingress_selected ? ingress_address : (selected ? job_address : 8'd0)),
-      .write_data   (ingress_selected ? ingress_data : (selected ? job_write_data : 48'd0)),
-      .read_data    (burst_read_data[index])
-    );
-  end
+  store_256x48 u_burst_store_0 (
+    .clk          (core_clk),
+    .enable       (store_ingress[0] || (store_selected[0] && job_enable)),
+    .write_enable (store_ingress[0] || (store_selected[0] && job_write_enable)),
+    .address      (store_ingress[0] ? ingress_address : (store_selected[0] ? job_address : 8'd0)),
+    .write_data   (store_ingress[0] ? ingress_data : (store_selected[0] ? job_write_data : 48'd0)),
+    .read_data    (burst_read_data[0])
+  );
+
+  store_256x48 u_burst_store_1 (
+    .clk          (core_clk),
+    .enable       (store_ingress[1] || (store_selected[1] && job_enable)),
+    .write_enable (store_ingress[1] || (store_selected[1] && job_write_enable)),
+    .address      (store_ingress[1] ? ingress_address : (store_selected[1] ? job_address : 8'd0)),
+    .write_data   (store_ingress[1] ? ingress_data : (store_selected[1] ? job_write_data : 48'd0)),
+    .read_data    (burst_read_data[1])
+  );
 
   // residual store
   logic        residual_enable;
