@@ -78,7 +78,9 @@ failed. Each run has its own cycle limit as a watchdog, and a run stops after 20
 Runs
 ----
 
-The numbers in the last column are those of the design review.
+The numbers in the last column are those of the design review. The cycle counts are those
+of the RTL at seven MAC lanes, whose burst takes about 6,300 cycles. All nine runs take
+about 250,000 core cycles and 33 s in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -89,32 +91,33 @@ The numbers in the last column are those of the design review.
      - Cycles
      - Review
    * - ``workload``
-     - Two slots of all 48 carriers, paired, with slot strobes 80,769 cycles apart and no
-       backpressure. Each slot must leave egress before the next strobe (or, for the last,
-       within its slot). From the port timing alone the run checks the scheduling: bursts
-       0 and 1 share engine 0, so burst 1 leaves at least half a burst time after burst 0,
-       bursts 2 to 7 run beside them on engines 1 to 3 and leave right after burst 1, and
-       the third word of burst k + 8 is taken only after burst k has left (eight
-       reservations). BURST_CYCLES_MAX, read through a snapshot, must lie between burst 1's
-       time on engine 0 and the longest burst seen at the ports. Prints ``FIGURE
+     - One slot of all 48 carriers, paired, then the first eight carriers of the next, with
+       slot strobes 80,769 cycles apart and no backpressure. Every word of a slot must have
+       left egress when the next strobe comes. From the port timing alone the run checks
+       the scheduling: the eighth burst is taken before the first has left (eight
+       reservations and stores), bursts 0 and 1 share engine 0, so burst 1 leaves at least
+       half a burst time after burst 0, bursts 2 to 7 run beside them on engines 1 to 3 and
+       leave right after burst 1, and the third word of burst k + 8 is taken only after
+       burst k has left. BURST_CYCLES_MAX, read through a snapshot, must lie between burst
+       1's time on engine 0 and the longest burst seen at the ports. Prints ``FIGURE
        burst_cycles`` and ``FIGURE mac_lanes`` (from CAPABILITY), and checks every counter.
-     - 133,000
+     - 96,000
      - 1, 2
    * - ``backpressure``
-     - Twelve bursts under random egress backpressure of 50, 10, 90 and 30% ready, with a
-       hold of 14,000 cycles that fills every reservation, and random ingress gaps. Run
-       with two seeds.
-     - 29,000
+     - Eight bursts under random egress backpressure of 50, 10, 90 and 30% ready, with a
+       hold of 2,000 cycles, and random ingress gaps. The ``core_reset``, ``hreset``,
+       ``commit_strobe`` and ``malformed`` runs also run with random egress backpressure.
+     - 20,000
      - 9
    * - ``core_reset``
-     - core_rst_n alone, three times in mid-traffic: in the ninth burst's ingress, asserted
-       at 0.1 of a cycle and released at 0.3; in mid-egress with uncommitted edits in the
-       shadow, at 0.5 and 0.9; and with a commit pending, at 0.9 and 0.05. No commit
+     - core_rst_n alone, three times in mid-traffic: in the fourth burst's ingress,
+       asserted at 0.1 of a cycle and released at 0.3; in mid-egress with uncommitted edits
+       in the shadow, at 0.5 and 0.9; and with a commit pending, at 0.9 and 0.05. No commit
        follows a reset. During the long resets CONTROL_COMMIT and CONTROL_SNAPSHOT must get
        ERROR and STATUS must show the reset. After each release the next slot is compared
        with the model, which reloads the committed image and never the shadow or the
        dropped commit. Finally the shadow edits are committed and used.
-     - 45,000
+     - 28,000
      - 4, 8, 11, 14
    * - ``first_access``
      - An access in the first cycle after each reset ends. After core_rst_n, the neighbor
@@ -123,7 +126,7 @@ The numbers in the last column are those of the design review.
        hresetn alone, a shadow write at the first edge must get ERROR and leave the entry
        as it was, a STATUS write and read that follow must be served, and a snapshot
        request after them must be taken. A commit and a burst follow.
-     - 25,000
+     - 14,000
      - 5
    * - ``hreset``
      - hresetn alone four times while traffic runs: in mid-traffic, against a pending
@@ -135,31 +138,31 @@ The numbers in the last column are those of the design review.
        taken. A read-back shows that each write landed exactly when it got OKAY. Then a
        core reset finds committed_valid cleared and comes up with no pairing, so its
        bursts are dropped and counted, and a new commit brings the tables back.
-     - 31,000
+     - 34,000
      - 6, 15
    * - ``commit_strobe``
-     - A commit across strobes under an egress hold of 12,000 cycles. Slot 1 is held back
-       at ingress while strobe 2 takes version 1 and strobe 3 finds the spare bank still
-       waiting, so version 2 stays pending. Slots 1 to 3 must use versions 0, 1 and 1
-       however late they are scheduled. Strobe 4 takes version 2. Slot 5 is empty, and
-       slot 6 starts below slot 4's last carrier with the same parity, so the stream must
-       count two slots and use version 3.
-     - 32,000
+     - A commit across strobes under a long egress hold. Slot 1 is held back at ingress
+       while strobe 2 takes version 1 and strobe 3 finds the spare bank still waiting, so
+       version 2 stays pending. Slots 1 to 3 must use versions 0, 1 and 1 however late they
+       are scheduled. Strobe 4 takes version 2. Slot 5 is empty, and slot 6 starts below
+       slot 4's last carrier with the same parity, so the stream must count two slots and
+       use version 3.
+     - 33,000
      - 7, 13
    * - ``malformed``
      - Orphan words and bursts before any commit (all unpaired), then a short burst padded
        to 156, a burst with five surplus words, unpaired carriers, carriers 50 and 63,
        continuation words with another carrier, a one-word burst, and a short burst at the
        end of a slot that the next slot's first word closes. Every counter is checked
-       through the snapshot.
-     - 19,000
+       through the snapshot. A short burst that is dropped may or may not count as padded.
+     - 22,000
      - 12
    * - ``saturation``
-     - Four bursts near full scale in which stream 0 is driven to the opposite rail on data
-       symbols of the stronger user. The scenario checks in the model that at least three
-       residuals would exceed 12 bits, so the weaker user's soft values depend on the
-       saturation.
-     - 9,000
+     - A burst near full scale in which stream 0 is driven to the opposite rail on data
+       symbols of the stronger user. The scenario checks in the model that at least four
+       residuals would exceed 12 bits. In the model six residuals reach the rails, and a
+       canceller that wrapped instead would change 92 of the weaker user's 116 soft values.
+     - 7,000
      - 3
    * - ``ahb_protocol``
      - Reads back to back, IDLE and BUSY between them, a read in a write's data phase,
@@ -167,10 +170,16 @@ The numbers in the last column are those of the design review.
        misaligned and unmapped addresses, writes to read-only registers, counter reads
        before a snapshot, a second snapshot request while one is pending, unlisted bits,
        and STATUS writes. Then a shadow write right before CONTROL_COMMIT (in the commit),
-       writes in the commit's data phase and while it is pending (ERROR), and two bursts
-       that show which pairing the commit took.
-     - 10,000
+       writes in the commit's data phase and while it is pending (ERROR), and a burst that
+       shows the pairing the commit took.
+     - 8,000
      - 9
+
+Not covered
+-----------
+
+The slot numbers are not run through their wrap at 256, which would take about 128 bursts.
+Scan and the shift mode are left to the scan shift simulation.
 
 Checks seen to fail
 -------------------

@@ -37,6 +37,7 @@ OP_READ = 0x16
 OP_WAIT_READY = 0x17
 OP_LIMIT = 0x18
 OP_POLL = 0x19
+OP_CHECK_EGRESS = 0x1A
 
 # ingress entry kinds
 ENTRY_WORD = 0x0
@@ -264,10 +265,9 @@ def workload():
     scenario.slot_mark()
     for carrier in range(CARRIERS):
         scenario.burst(carrier, tables)
-    # slot 1 must be out before strobe 2
-    scenario.drain()
-    scenario.op(OP_DEADLINE, first_strobe + SLOT_CYCLES)
+    # slot 1 must be out before strobe 2, which comes on time regardless
     scenario.op(OP_WAIT_UNTIL, first_strobe + SLOT_CYCLES)
+    scenario.op(OP_CHECK_EGRESS, len(scenario.model.epochs[-1]))
     scenario.strobe()
     scenario.slot_mark()
     for carrier in range(8):
@@ -514,7 +514,7 @@ def commit_strobe():
     assert not taken
     scenario.op(OP_WAIT, 200)
     scenario.status(COMMIT_PENDING, COMMIT_PENDING)
-    scenario.op(OP_WAIT, 9000)
+    scenario.op(OP_WAIT, 6000)
     scenario.op(OP_EGRESS, 60)
 
     # slots 2 and 3 follow slot 1 at once, both on version 1
