@@ -212,3 +212,35 @@ $(ENGINE_ECO_DIR)/final.odb: flow/engine/eco.tcl $(FLOW_STAGES) $(ENGINE_DIR)/fi
 
 $(ENGINE_ECO_DIR)/final.gds: scripts/merge_gds.py $(ENGINE_ECO_DIR)/final.odb
 	$(GDS_MERGE) --def $(ENGINE_ECO_DIR)/final.def --top vamos_engine --out $@
+
+# top
+top-cts: $(TOP_DIR)/cts.odb
+top-route: $(TOP_DIR)/routed.odb
+top-final: $(TOP_DIR)/final.odb
+top-gds: $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/cts.odb: flow/top/cts.tcl $(FLOW_STAGES) $(TOP_DIR)/placed.odb $(ENGINE_VIEW_LIBS)
+	$(call run_stage,$(TOP_STAGE_ENV),$<,$(TOP_DIR)/logs/cts.log)
+
+$(TOP_DIR)/routed.odb: flow/top/route.tcl $(FLOW_STAGES) $(TOP_DIR)/cts.odb
+	$(call run_stage,$(TOP_STAGE_ENV),$<,$(TOP_DIR)/logs/route.log)
+
+$(TOP_DIR)/final.odb: flow/top/finish.tcl $(FLOW_STAGES) $(TOP_DIR)/routed.odb
+	$(call run_stage,$(TOP_STAGE_ENV),$<,$(TOP_DIR)/logs/finish.log)
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
+
+$(TOP_DIR)/final.gds: scripts/merge_gds.py $(TOP_DIR)/final.odb $(ENGINE_DIR)/final.gds
+	$(GDS_MERGE) --lef $(ENGINE_DIR)/vamos_engine.lef --gds $(ENGINE_DIR)/final.gds \
+		--def $(TOP_DIR)/final.def --top vamos_canceller --out $@
+
+top-eco: $(TOP_ECO_DIR)/final.odb
+top-eco-gds: $(TOP_ECO_DIR)/final.gds
+
+$(TOP_ECO_DIR)/final.odb: flow/top/eco.tcl $(FLOW_STAGES) $(TOP_DIR)/final.odb
+	$(call run_stage,$(TOP_STAGE_ENV) RESULTS_DIR=$(TOP_ECO_DIR) ECO_DB=$(TOP_DIR)/final.odb \
+		ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR),$<,$(TOP_ECO_DIR)/logs/eco.log)
+
+$(TOP_ECO_DIR)/final.gds: scripts/merge_gds.py $(TOP_ECO_DIR)/final.odb $(ENGINE_DIR)/final.gds
+	$(GDS_MERGE) --lef $(ENGINE_DIR)/vamos_engine.lef --gds $(ENGINE_DIR)/final.gds \
+		--def $(TOP_ECO_DIR)/final.def --top vamos_canceller --out $@

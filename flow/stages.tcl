@@ -64,11 +64,6 @@ proc read_built_sdc {} {
   read_flow_sdc
 }
 
-# Liberty's fanout limit of 8 holds on every net, clocks too.
-proc set_kit_limits {} {
-  set_max_fanout 8 [current_design]
-}
-
 proc ui_time {seconds} {
   return [format %.3f [sta::time_sta_ui $seconds]]
 }
@@ -124,10 +119,39 @@ proc clock_arrival {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# The clock tree latency inside a hardened block, as its timing view states it: the
+# midpoint of the early and late rise tables at the given slew on its clock pin.
+proc block_tree_latency {lib_file slew} {
+  set in [open $lib_file]
+  set text [read $in]
+  close $in
+  if {![regexp {min_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template early]
+      || ![regexp {max_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([^"]*)"\)} $text -> late]
+      || ![regexp "lu_table_template\\($template\\)\[^\}\]*index_1\\(\"(\[^\"\]*)\"\\)" $text -> index]} {
+    error "no clock tree latency in $lib_file"
+  }
+  set slews [split $index ,]
+  set latency {}
+  foreach table [list [split $early ,] [split $late ,]] {
+    set value [lindex $table end]
+    for {set i 1} {$i < [llength $slews]} {incr i} {
+      set low [lindex $slews [expr {$i - 1}]]
+      set high [lindex $slews $i]
+      if {$slew <= $high} {
+        set share [expr {max(0.0, ($slew - $low) / ($high - $low))}]
+        set value [expr {[lindex $table [expr {$i - 1}]] + $share * ([lindex $table $i] - [lindex $table [expr {$i - 1}]])}]
+        break
+      }
+    }
+    lappend latency $value
+  }
+  return [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}]
+}
+
 # Macro clock pins against the mean arrival at the registers, at each corner. A pin whose
-# offset lies outside the window fails the stage. For a hardened block, shift gives the
-# latency inside it, which its timing view states.
-proc check_macro_clocks {clock window {shifts {}}} {
+# offset lies outside the window fails the stage. A hardened block's pin counts with the
+# latency inside it, from its timing view of that corner.
+proc check_macro_clocks {clock window} {
   global corners reports_dir
   set out [open $reports_dir/macro_clocks.rpt w]
   set faults 0
@@ -140,14 +164,19 @@ proc check_macro_clocks {clock window {shifts {}}} {
         if {![sta::is_clock $pin]} {
           continue
         }
-        set shift [expr {[dict exists $shifts $master $corner] ? [dict get $shifts $master $corner] : 0.0}]
-        set offset [expr {[clock_arrival $pin $corner] + $shift - $mean}]
+        set inside 0.0
+        foreach stem [split_env BLOCK_VIEWS] {
+          if {[file tail $stem] eq $master} {
+            set inside [block_tree_latency ${stem}_$corner.lib [get_property $pin slew_max]]
+          }
+        }
+        set offset [expr {[clock_arrival $pin $corner] + $inside - $mean}]
         set verdict ok
         if {abs($offset) > $window} {
           set verdict FAIL
           incr faults
         }
-        puts $out [format "%s %s %+.3f ns %s" $corner [get_full_name $pin] $offset $verdict]
+        puts $out [format "%s %s %+.3f ns (%.3f inside) %s" $corner [get_full_name $pin] $offset $inside $verdict]
       }
     }
   }

@@ -1,6 +1,7 @@
 """Stream a routed DEF to GDS with the layouts of its cells, memories and blocks."""
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -11,7 +12,8 @@ def read_def(def_path, lef_paths, layer_map):
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.map_file = layer_map
-    config.lef_files = lef_paths
+    # The reader takes relative LEF paths from the DEF's folder.
+    config.lef_files = [os.path.abspath(path) for path in lef_paths]
     config.read_lef_with_def = False
     # Every macro comes in as an empty cell of its name, to be filled from its GDS.
     config.macro_resolution_mode = 2

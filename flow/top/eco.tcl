@@ -1,0 +1,26 @@
+source [file dirname [info script]]/../stages.tcl
+
+read_corner_stage $::env(ECO_DB)
+read_built_sdc
+set_wire_values
+
+set_routing_layers -signal Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+read_eco_parasitics
+report_stage eco_start
+
+repair_routed 0.05 0.1
+set drc_count [count_markers $reports_dir/repair_drc.rpt]
+set antenna_count [check_antennas -report_file $reports_dir/antenna.rpt]
+check_placement
+
+save_stage final
+write_verilog $results_dir/final.v
+write_parasitics final
+foreach corner $corners {
+  read_spef -corner $corner $results_dir/parasitics/final_$corner.spef
+}
+report_stage eco [dict create drc $drc_count antennas $antenna_count]
