@@ -1,0 +1,47 @@
+# Checks of our own beside sign-off, each printing PASS or FAIL with its figure. Each
+# *-fails target passes only when its check fails on the small faulty input in tests/cases.
+
+CHECKS_DIR := build/checks
+STA ?= sta -threads $(TOOL_THREADS)
+XSTATE_AFTER ?= 8000
+BENCH_FILES := $(sort $(wildcard tb/*.sv))
+
+.PHONY: checks checks-fail-cases xstate-check xstate-check-fails sky130-slack sky130-slack-fails
+
+checks: xstate-check sky130-slack
+checks-fail-cases: xstate-check-fails sky130-slack-fails
+
+# four-state run of the RTL from power-up through the workload's first bursts
+XSTATE = scripts/xstate_check --simulator "$(SIM)" --rtl $(IHP_FILES) --bench $(BENCH_FILES) \
+	--monitor tests/checks/xstate_monitor.sv --test workload \
+	--from-edge 8 --after-release $(XSTATE_AFTER)
+
+xstate-check:
+	$(XSTATE) --out $(CHECKS_DIR)/xstate
+
+# The egress output register loses its reset in a copy of the RTL.
+xstate-check-fails:
+	@mkdir -p $(CHECKS_DIR)/xstate_unreset
+	@if $(XSTATE) --patch tests/cases/xstate_unreset/reorder_buffer.patch \
+		--out $(CHECKS_DIR)/xstate_unreset > $(CHECKS_DIR)/xstate_unreset/check.log 2>&1; then \
+		echo "xstate check passed an output register without reset"; exit 1; \
+	fi
+	@grep -E "^xstate: egress_valid .* unknown (to the end|at [1-9])" $(CHECKS_DIR)/xstate_unreset/check.log \
+		|| { echo "the check did not fail on egress_valid"; tail -n 20 $(CHECKS_DIR)/xstate_unreset/check.log; exit 1; }
+	@grep "^FAIL xstate" $(CHECKS_DIR)/xstate_unreset/check.log
+
+# setup slack of the sky130 reference netlist at 85 MHz, timed in sta
+SKY130_SLACK = scripts/sky130_slack --sta "$(STA)" --sdc constraints/vamos_canceller.sky130.sdc
+
+sky130-slack: $(SYNTH_SKY130_DIR)/synth.v
+	$(SKY130_SLACK) --netlist $< --reports $(SYNTH_SKY130_DIR)/synth/reports --out $(CHECKS_DIR)/sky130_slack
+
+# A stand-in netlist with the top's ports and one path of 16 delay cells between registers.
+sky130-slack-fails:
+	@mkdir -p $(CHECKS_DIR)/sky130_slow_path
+	@if $(SKY130_SLACK) --netlist tests/cases/sky130_slow_path/synth.v \
+		--out $(CHECKS_DIR)/sky130_slow_path > $(CHECKS_DIR)/sky130_slow_path/check.log 2>&1; then \
+		echo "slack check passed a path too slow for 85 MHz"; exit 1; \
+	fi
+	@grep -E "^FAIL sky130_slack: negative setup slack .*core_clk -[0-9]" $(CHECKS_DIR)/sky130_slow_path/check.log \
+		|| { echo "the check did not fail on the slow path"; tail -n 20 $(CHECKS_DIR)/sky130_slow_path/check.log; exit 1; }
