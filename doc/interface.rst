@@ -220,9 +220,11 @@ A short burst is closed only by the next first word, so the last burst before a 
 open until then. Bursts accepted by an engine are counted in BURSTS_ACCEPTED, and a burst
 whose 58th egress word has left is counted in BURSTS_COMPLETED.
 
-ingress_ready is 0 while no engine has a free burst store, while no reorder reservation is
-free, while a short burst is being padded, while the tables are being reloaded after
-core_rst_n, and while a burst waits for a commit copy (see *Slots and commits*).
+ingress_ready is 0 while the port holds the first word of a burst and no engine has a free
+burst store or no reorder reservation is free, while a short burst is being padded, while the
+tables are being reloaded after core_rst_n, and while a burst waits for a commit copy (see
+*Slots and commits*). The words of a burst that an engine has taken, or that is being
+dropped, are taken whatever the stores and reservations, so eight bursts can be in flight.
 
 Slots and commits
 -----------------

@@ -222,10 +222,13 @@ module ingress_port (
   end
 
   // ready leaves a register
+  // The engine and reservation check holds only words that can open a burst. The words of a
+  // burst already given to an engine, or being dropped, keep flowing, so the burst that took
+  // the last reservation fills its store while the other seven are in flight.
   assign ready_next = rst_early_n
                     & ~spare_next
                     & (state_next != PAD)
-                    & accept_allowed
+                    & (accept_allowed | (state_next == OPEN) | (state_next == DISCARD))
                     & tables_ready;
 
   always_ff @(posedge clk) begin
