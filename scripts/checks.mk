@@ -8,8 +8,8 @@ BENCH_FILES := $(sort $(wildcard tb/*.sv))
 
 .PHONY: checks checks-fail-cases xstate-check xstate-check-fails sky130-slack sky130-slack-fails
 
-checks: xstate-check sky130-slack
-checks-fail-cases: xstate-check-fails sky130-slack-fails
+checks: xstate-check sky130-slack netlist-identity
+checks-fail-cases: xstate-check-fails sky130-slack-fails netlist-identity-fails
 
 # four-state run of the RTL from power-up through the workload's first bursts
 XSTATE = scripts/xstate_check --simulator "$(SIM)" --rtl $(IHP_FILES) --bench $(BENCH_FILES) \
@@ -45,3 +45,34 @@ sky130-slack-fails:
 	fi
 	@grep -E "^FAIL sky130_slack: negative setup slack .*core_clk -[0-9]" $(CHECKS_DIR)/sky130_slow_path/check.log \
 		|| { echo "the check did not fail on the slow path"; tail -n 20 $(CHECKS_DIR)/sky130_slow_path/check.log; exit 1; }
+
+# soft-decision streams of both netlists over the workload, word for word
+IDENTITY = scripts/netlist_identity
+IDENTITY_RUN = $(IDENTITY) run --simulator "$(SIM)" --bench $(BENCH_FILES) \
+	--monitor tests/checks/egress_capture.sv --test workload
+IDENTITY_DIR := $(CHECKS_DIR)/identity
+
+.PHONY: netlist-identity netlist-identity-fails
+
+$(IDENTITY_DIR)/ihp/egress_stream.txt: $(SYNTH_TOP_DIR)/synth.v $(SYNTH_ENGINE_DIR)/synth.v \
+		tests/checks/egress_capture.sv $(BENCH_FILES) tests/cases/workload.program.hex
+	$(IDENTITY_RUN) --kit ihp --netlist $(SYNTH_TOP_DIR)/synth.v $(SYNTH_ENGINE_DIR)/synth.v --out $(dir $@)
+
+$(IDENTITY_DIR)/sky130/egress_stream.txt: $(SYNTH_SKY130_DIR)/synth.v \
+		tests/checks/egress_capture.sv $(BENCH_FILES) tests/cases/workload.program.hex
+	$(IDENTITY_RUN) --kit sky130 --netlist $(SYNTH_SKY130_DIR)/synth.v --out $(dir $@)
+
+netlist-identity: $(IDENTITY_DIR)/ihp/egress_stream.txt $(IDENTITY_DIR)/sky130/egress_stream.txt
+	$(IDENTITY) compare --ihp $(IDENTITY_DIR)/ihp/egress_stream.txt --sky130 $(IDENTITY_DIR)/sky130/egress_stream.txt \
+		--expected tests/cases/workload.egress.hex
+
+# Eight words of a burst, where the sky130 stream has one soft value a step off.
+netlist-identity-fails:
+	@mkdir -p $(CHECKS_DIR)/identity_mismatch
+	@if $(IDENTITY) compare --ihp tests/cases/identity_mismatch/ihp.txt --sky130 tests/cases/identity_mismatch/sky130.txt \
+		--expected tests/cases/identity_mismatch/expected.hex > $(CHECKS_DIR)/identity_mismatch/check.log 2>&1; then \
+		echo "identity check passed streams that differ"; exit 1; \
+	fi
+	@grep -E "^FAIL netlist_identity: ihp and sky130 differ in 1 words; sky130 and expected differ in 1 words$$" \
+		$(CHECKS_DIR)/identity_mismatch/check.log \
+		|| { echo "the check did not fail on the changed word"; cat $(CHECKS_DIR)/identity_mismatch/check.log; exit 1; }
