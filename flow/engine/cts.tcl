@@ -4,6 +4,12 @@ read_corner_stage $results_dir/placed.odb
 read_flow_sdc
 set_wire_values
 
+# port buffers
+# Sign-off wants a buffer between every switching port and the logic, and the registers
+# at the pins leave none, so every input and output gets one here, ahead of the tree.
+buffer_ports -inputs -outputs
+detailed_placement
+
 # clock tree
 # Leaves drive eight sinks at most, Liberty's fanout limit, which binds clock nets too.
 # The tree builder places its own repeaters on the way from the north pin: a set distance
