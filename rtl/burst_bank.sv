@@ -100,7 +100,27 @@ module burst_bank (
   end
 
   // store states
-  logic process_pointer;
+  logic       process_pointer;
+  logic [1:0] free_next;
+  logic       open_next;
+  logic       last_word;
+
+  assign last_word = sample_held && open_job && (fill_count == 8'd155);
+
+  always_comb begin
+    free_next = store_free;
+    open_next = open_job;
+    if (job_take) begin
+      free_next[fill_store] = 1'b0;
+      open_next = 1'b1;
+    end
+    if (last_word) begin
+      open_next = 1'b0;
+    end
+    if (process_finish) begin
+      free_next[process_pointer] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,18 +138,11 @@ module burst_bank (
       ingress_address <= '0;
       ingress_data <= '0;
     end else begin
-      logic [1:0] free_next;
-      logic       open_next;
-
-      free_next = store_free;
-      open_next = open_job;
       ingress_write <= 1'b0;
       ingress_address <= '0;
       ingress_data <= '0;
 
       if (job_take) begin
-        free_next[fill_store] = 1'b0;
-        open_next = 1'b1;
         open_store <= fill_store;
         fill_store <= !fill_store;
         fill_count <= '0;
@@ -141,16 +154,15 @@ module burst_bank (
         ingress_address <= fill_count;
         ingress_data <= sample_word;
         fill_count <= fill_count + 8'd1;
-        if (fill_count == 8'd155) begin
-          open_next = 1'b0;
-          store_full[open_store] <= 1'b1;
-        end
       end else if (sample_held) begin
         status_overflow <= 1'b1;
       end
 
+      if (last_word) begin
+        store_full[open_store] <= 1'b1;
+      end
+
       if (process_finish) begin
-        free_next[process_pointer] = 1'b1;
         store_full[process_pointer] <= 1'b0;
         process_pointer <= !process_pointer;
       end

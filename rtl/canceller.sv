@@ -156,10 +156,24 @@ module canceller (
   end
 
   // regeneration and sample
+  logic [3:0][14:0] regenerated_next;
   logic [3:0][14:0] regenerated;
   logic             sample_valid;
   logic [7:0]       sample_symbol;
   logic [47:0]      sample_word;
+
+  always_comb begin
+    for (int stream = 0; stream < 4; stream++) begin
+      regenerated_next[stream] = '0;
+      for (int tap = 0; tap < 5; tap++) begin
+        if (window_present[1][tap] && window_bits[1][tap]) begin
+          regenerated_next[stream] = regenerated_next[stream] - 15'($signed(taps[5 * stream + tap]));
+        end else if (window_present[1][tap]) begin
+          regenerated_next[stream] = regenerated_next[stream] + 15'($signed(taps[5 * stream + tap]));
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,34 +182,29 @@ module canceller (
       sample_symbol <= '0;
       sample_word <= '0;
     end else begin
-      for (int stream = 0; stream < 4; stream++) begin
-        logic signed [14:0] sum;
-        sum = '0;
-        for (int tap = 0; tap < 5; tap++) begin
-          if (window_present[1][tap]) begin
-            if (window_bits[1][tap]) begin
-              sum = sum - 15'($signed(taps[5 * stream + tap]));
-            end else begin
-              sum = sum + 15'($signed(taps[5 * stream + tap]));
-            end
-          end
-        end
-        regenerated[stream] <= sum;
-      end
+      regenerated <= regenerated_next;
       sample_valid <= window_valid[1];
       sample_symbol <= window_symbol[1];
       sample_word <= sample_data;
     end
   end
 
-  function automatic logic [11:0] saturate(input logic signed [15:0] value);
-    if (value > 16'sd2047) begin
-      return 12'h7ff;
-    end else if (value < -16'sd2048) begin
-      return 12'h800;
+  // subtraction and saturation
+  logic [3:0][15:0] difference;
+  logic [3:0][11:0] residual_next;
+
+  always_comb begin
+    for (int stream = 0; stream < 4; stream++) begin
+      difference[stream] = 16'($signed(sample_word[12 * stream +: 12])) - 16'($signed(regenerated[stream]));
+      if ($signed(difference[stream]) > 16'sd2047) begin
+        residual_next[stream] = 12'h7ff;
+      end else if ($signed(difference[stream]) < -16'sd2048) begin
+        residual_next[stream] = 12'h800;
+      end else begin
+        residual_next[stream] = difference[stream][11:0];
+      end
     end
-    return value[11:0];
-  endfunction
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -206,11 +215,7 @@ module canceller (
     end else begin
       residual_write <= sample_valid;
       residual_address <= sample_valid ? sample_symbol : 8'd0;
-      for (int stream = 0; stream < 4; stream++) begin
-        logic signed [15:0] difference;
-        difference = 16'($signed(sample_word[12 * stream +: 12])) - 16'($signed(regenerated[stream]));
-        residual_data[12 * stream +: 12] <= sample_valid ? saturate(difference) : 12'd0;
-      end
+      residual_data <= sample_valid ? residual_next : 48'd0;
       done <= sample_valid && (sample_symbol == 8'd0);
     end
   end

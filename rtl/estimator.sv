@@ -3,7 +3,10 @@
 // lane multiplies two of its elements (or one element and a training symbol) for its entry of
 // the current batch. Batches of LANES entries run back and forth over the window positions,
 // so a new batch starts on the window where the last one ended, and each batch drains through
-// the write-back chain while the next one accumulates.
+// the write-back chain while the next one accumulates. Only the 74 covariance entries with
+// k = 0 or k' = 0 are summed over the whole window. Every other entry is its base entry plus
+// the products that enter and leave the window when it moves, taken from the windows at both
+// ends of the range and added to the stored base entry on the way to the store.
 module estimator #(
   parameter int LANES = 8
 ) (
@@ -47,7 +50,9 @@ module estimator #(
 );
 
   localparam int TAP_BATCHES = (44 + LANES - 1) / LANES - 1;
-  localparam int COVARIANCE_BATCHES = (230 + LANES - 1) / LANES;
+  localparam int BASE_BATCHES = (94 + LANES - 1) / LANES;
+  localparam int DERIVED_BATCHES = (136 + LANES - 1) / LANES;
+  localparam bit ENDS_HIGH = (BASE_BATCHES % 2) == 1;
   localparam logic [7:0] TAP_BASE = 8'd230;
 
   typedef enum logic [3:0] {
@@ -55,6 +60,8 @@ module estimator #(
     SCAN_START,
     SCAN_FILL,
     SCAN_RUN,
+    DERIVED_WAIT,
+    DERIVED_RUN,
     SCAN_DRAIN,
     POWER_READ,
     POWER_DRAIN,
@@ -64,21 +71,26 @@ module estimator #(
   typedef enum logic [1:0] {
     SCAN_ENERGY_TAPS,
     SCAN_TAPS,
-    SCAN_COVARIANCE
+    SCAN_BASE,
+    SCAN_DERIVED
   } scan_t;
 
-  typedef enum logic [2:0] {
-    ENTRY_ENERGY,
-    ENTRY_TAP,
-    ENTRY_COVARIANCE,
-    ENTRY_CROSS,
-    ENTRY_NONE
-  } entry_t;
+  localparam logic [2:0] KIND_ENERGY = 3'd0;
+  localparam logic [2:0] KIND_TAP = 3'd1;
+  localparam logic [2:0] KIND_BASE = 3'd2;
+  localparam logic [2:0] KIND_CROSS = 3'd3;
+  localparam logic [2:0] KIND_DERIVED = 3'd4;
 
   localparam logic [1:0] RANGE_FULL = 2'd0;
   localparam logic [1:0] RANGE_TAPS = 2'd1;
   localparam logic [1:0] RANGE_TRAINING = 2'd2;
   localparam logic [4:0] SELECT_TRAINING = 5'd20;
+
+  // step modes: plain product, entering product, leaving product as (~a) b + b
+  localparam logic [1:0] MODE_PLAIN = 2'd0;
+  localparam logic [1:0] MODE_ENTER = 2'd1;
+  localparam logic [1:0] MODE_LEAVE = 2'd2;
+  localparam logic [1:0] MODE_LEAVE_FIX = 2'd3;
 
   typedef struct packed {
     logic       active;
@@ -86,6 +98,7 @@ module estimator #(
     logic [4:0] select_b;
     logic       user;
     logic [1:0] range;
+    logic [2:0] level;
   } lane_config_t;
 
   state_t state;
@@ -105,10 +118,15 @@ module estimator #(
         scan_high = 7'd81;
         scan_batches = 6'(TAP_BATCHES);
       end
-      SCAN_COVARIANCE: begin
+      SCAN_BASE: begin
         scan_low = 7'd50;
         scan_high = 7'd97;
-        scan_batches = 6'(COVARIANCE_BATCHES);
+        scan_batches = 6'(BASE_BATCHES);
+      end
+      SCAN_DERIVED: begin
+        scan_low = 7'd50;
+        scan_high = 7'd97;
+        scan_batches = 6'(DERIVED_BATCHES);
       end
       default: begin
         scan_low = 7'd46;
@@ -118,44 +136,69 @@ module estimator #(
     endcase
   end
 
-  // entry walker
-  entry_t       walk_entry;
-  logic [1:0]   walk_stream;
-  logic [5:0]   walk_tap;
-  logic [4:0]   walk_row;
-  logic [4:0]   walk_column;
-  logic [4:0]   walk_count;
-  logic         walk_restart;
+  // entry walkers
+  logic       walk_restart;
+  logic [1:0] walk_first;
+  logic [4:0] walk_count;
+  logic [2:0] walk_kind;
+  logic [4:0] walk_row;
+  logic [4:0] walk_column;
+  logic [2:0] walk_level;
+  logic [5:0] walk_tap;
+
+  entry_walker u_config_walker (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .restart     (walk_restart),
+    .first       (walk_first),
+    .energy_only (pass_weak),
+    .step        (walk_count != 0),
+    .kind        (walk_kind),
+    .row         (walk_row),
+    .column      (walk_column),
+    .level       (walk_level),
+    .tap         (walk_tap),
+    .index       (),
+    .base_index  ()
+  );
+
   lane_config_t walk_config;
 
   always_comb begin
     walk_config = '0;
-    case (walk_entry)
-      ENTRY_ENERGY: begin
+    case (walk_kind)
+      KIND_ENERGY: begin
         walk_config.active = 1'b1;
-        walk_config.select_a = 5'(5 * walk_stream + 4);
-        walk_config.select_b = 5'(5 * walk_stream + 4);
+        walk_config.select_a = walk_row;
+        walk_config.select_b = walk_column;
         walk_config.range = RANGE_FULL;
       end
-      ENTRY_TAP: begin
+      KIND_TAP: begin
         walk_config.active = 1'b1;
         walk_config.select_a = walk_tap[5:1];
         walk_config.select_b = SELECT_TRAINING;
         walk_config.user = walk_tap[0];
         walk_config.range = RANGE_TAPS;
       end
-      ENTRY_COVARIANCE: begin
+      KIND_BASE: begin
         walk_config.active = 1'b1;
         walk_config.select_a = walk_row;
         walk_config.select_b = walk_column;
         walk_config.range = RANGE_FULL;
       end
-      ENTRY_CROSS: begin
+      KIND_CROSS: begin
         walk_config.active = 1'b1;
         walk_config.select_a = walk_row;
         walk_config.select_b = SELECT_TRAINING;
         walk_config.user = cross_user;
         walk_config.range = RANGE_TRAINING;
+      end
+      KIND_DERIVED: begin
+        walk_config.active = 1'b1;
+        walk_config.select_a = walk_row - 5'(walk_level);
+        walk_config.select_b = walk_column - 5'(walk_level);
+        walk_config.range = RANGE_FULL;
+        walk_config.level = walk_level;
       end
       default: begin
         walk_config = '0;
@@ -163,62 +206,11 @@ module estimator #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      walk_entry <= ENTRY_NONE;
-      walk_stream <= '0;
-      walk_tap <= '0;
-      walk_row <= '0;
-      walk_column <= '0;
-    end else if (walk_restart) begin
-      walk_entry <= (scan == SCAN_COVARIANCE) ? ENTRY_COVARIANCE : ENTRY_ENERGY;
-      walk_stream <= '0;
-      walk_tap <= '0;
-      walk_row <= '0;
-      walk_column <= '0;
-    end else if (walk_count != 0) begin
-      case (walk_entry)
-        ENTRY_ENERGY: begin
-          walk_stream <= walk_stream + 2'd1;
-          if (walk_stream == 2'd3) begin
-            walk_entry <= pass_weak ? ENTRY_NONE : ENTRY_TAP;
-          end
-        end
-        ENTRY_TAP: begin
-          walk_tap <= walk_tap + 6'd1;
-          if (walk_tap == 6'd39) begin
-            walk_entry <= ENTRY_NONE;
-          end
-        end
-        ENTRY_COVARIANCE: begin
-          if (walk_column == walk_row) begin
-            walk_column <= '0;
-            walk_row <= walk_row + 5'd1;
-            if (walk_row == 5'd19) begin
-              walk_entry <= ENTRY_CROSS;
-              walk_row <= '0;
-            end
-          end else begin
-            walk_column <= walk_column + 5'd1;
-          end
-        end
-        ENTRY_CROSS: begin
-          walk_row <= walk_row + 5'd1;
-          if (walk_row == 5'd19) begin
-            walk_entry <= ENTRY_NONE;
-          end
-        end
-        default: begin
-          walk_entry <= ENTRY_NONE;
-        end
-      endcase
-    end
-  end
-
   // lane configurations
   lane_config_t [LANES-1:0] next_config;
   lane_config_t [LANES-1:0] batch_config;
   logic                     config_load;
+  logic [2:0]               next_level;
 
   always_ff @(posedge clk) begin
     if (walk_count != 0) begin
@@ -232,8 +224,16 @@ module estimator #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       batch_config <= '0;
-    end else if (config_load) begin
-      batch_config <= next_config;
+      next_level <= '0;
+    end else begin
+      if (config_load) begin
+        batch_config <= next_config;
+      end
+      if (walk_restart) begin
+        next_level <= '0;
+      end else if (walk_count != 0 && walk_kind == KIND_DERIVED) begin
+        next_level <= walk_level;
+      end
     end
   end
 
@@ -247,13 +247,57 @@ module estimator #(
   logic [6:0] issue_address;
   logic       issue_shift_up;
   logic       issue_shift_down;
+  logic       issue_swap;
   logic       issue_mac;
   logic       issue_clear;
   logic       issue_last;
+  logic       issue_edge;
+  logic [1:0] issue_mode;
+  logic [2:0] issue_offset;
+  logic [2:0] issue_step;
   logic       drain_busy;
   logic       power_done;
   logic [4:0] power_count;
   logic       shift_settled;
+  logic       first_derived;
+
+  // pipeline from issue to operands
+  logic [1:0]       delay_shift_up;
+  logic [1:0]       delay_shift_down;
+  logic [1:0]       delay_swap;
+  logic [2:0]       delay_mac;
+  logic [2:0]       delay_clear;
+  logic [2:0]       delay_last;
+  logic [2:0]       delay_edge;
+  logic [2:0][1:0]  delay_mode;
+  logic [2:0][2:0]  delay_offset;
+  logic [2:0][2:0]  delay_step;
+  logic [1:0][6:0]  delay_position;
+
+  // derived batch program
+  logic [2:0] program_level;
+  logic       program_phase;
+  logic [3:0] program_count;
+  logic [3:0] phase_length;
+  logic       phase_enter;
+  logic [1:0] step_mode;
+  logic [2:0] step_number;
+
+  assign phase_enter = (program_phase == 1'b0) ? ENDS_HIGH : !ENDS_HIGH;
+  assign phase_length = phase_enter ? 4'(program_level) : 4'(2 * program_level);
+
+  always_comb begin
+    if (phase_enter) begin
+      step_mode = MODE_ENTER;
+      step_number = 3'(program_count) + 3'd1;
+    end else if (program_count < 4'(program_level)) begin
+      step_mode = MODE_LEAVE;
+      step_number = 3'(program_count) + 3'd1;
+    end else begin
+      step_mode = MODE_LEAVE_FIX;
+      step_number = 3'(program_count - 4'(program_level)) + 3'd1;
+    end
+  end
 
   logic at_end;
 
@@ -271,27 +315,38 @@ module estimator #(
       position <= '0;
       walk_count <= '0;
       walk_restart <= 1'b0;
+      walk_first <= '0;
       issue_read <= 1'b0;
       issue_address <= '0;
       issue_shift_up <= 1'b0;
       issue_shift_down <= 1'b0;
+      issue_swap <= 1'b0;
       issue_mac <= 1'b0;
       issue_clear <= 1'b0;
       issue_last <= 1'b0;
+      issue_edge <= 1'b0;
+      issue_mode <= MODE_PLAIN;
+      issue_offset <= '0;
+      issue_step <= '0;
+      program_level <= '0;
+      program_phase <= 1'b0;
+      program_count <= '0;
+      first_derived <= 1'b0;
       power_count <= '0;
-      coefficient_read <= 1'b0;
-      coefficient_read_address <= '0;
       done <= 1'b0;
     end else begin
       issue_read <= 1'b0;
       issue_address <= '0;
       issue_shift_up <= 1'b0;
       issue_shift_down <= 1'b0;
+      issue_swap <= 1'b0;
       issue_mac <= 1'b0;
       issue_clear <= 1'b0;
       issue_last <= 1'b0;
-      coefficient_read <= 1'b0;
-      coefficient_read_address <= '0;
+      issue_edge <= 1'b0;
+      issue_mode <= MODE_PLAIN;
+      issue_offset <= '0;
+      issue_step <= '0;
       walk_restart <= 1'b0;
       done <= 1'b0;
 
@@ -307,6 +362,7 @@ module estimator #(
           if (start) begin
             pass_weak <= weak_pass;
             scan <= SCAN_ENERGY_TAPS;
+            walk_first <= 2'd0;
             walk_restart <= 1'b1;
             state <= SCAN_START;
           end
@@ -318,7 +374,8 @@ module estimator #(
           fill_count <= '0;
           batch_count <= scan_batches;
           direction_down <= 1'b0;
-          state <= SCAN_FILL;
+          first_derived <= 1'b1;
+          state <= (scan == SCAN_DERIVED) ? DERIVED_WAIT : SCAN_FILL;
         end
 
         // The first batch's configuration is shifted in while the window fills.
@@ -334,6 +391,7 @@ module estimator #(
             issue_shift_up <= 1'b1;
             issue_mac <= 1'b1;
             issue_clear <= 1'b1;
+            issue_edge <= (batch_count == 6'd1);
             position <= scan_low;
             state <= SCAN_RUN;
           end
@@ -349,6 +407,7 @@ module estimator #(
               state <= SCAN_DRAIN;
             end else begin
               issue_clear <= 1'b1;
+              issue_edge <= (batch_count == 6'd2);
             end
           end else if (direction_down) begin
             issue_read <= 1'b1;
@@ -362,6 +421,38 @@ module estimator #(
             issue_shift_up <= 1'b1;
             position <= position + 7'd1;
             issue_last <= (position == scan_high - 7'd1);
+          end
+        end
+
+        // a derived batch waits for its configuration, since its length is its highest level
+        DERIVED_WAIT: begin
+          if (walk_count == 0 && !issue_clear && delay_clear[1:0] == 2'b00) begin
+            program_level <= next_level;
+            program_phase <= 1'b0;
+            program_count <= '0;
+            state <= DERIVED_RUN;
+          end
+        end
+
+        // The window holds one end of the range and the edge register the other, so the two
+        // swap once in the middle of every batch and once again before the next batch.
+        DERIVED_RUN: begin
+          issue_mac <= 1'b1;
+          issue_mode <= step_mode;
+          issue_step <= step_number;
+          issue_offset <= (step_mode == MODE_ENTER) ? step_number : step_number - 3'd1;
+          issue_clear <= (program_phase == 1'b0) && (program_count == 4'd0);
+          issue_swap <= (program_count == 4'd0) && (program_phase || !first_derived);
+          program_count <= program_count + 4'd1;
+          if (program_count == phase_length - 4'd1) begin
+            program_count <= '0;
+            program_phase <= 1'b1;
+            if (program_phase) begin
+              issue_last <= 1'b1;
+              first_derived <= 1'b0;
+              batch_count <= batch_count - 6'd1;
+              state <= (batch_count == 6'd1) ? SCAN_DRAIN : DERIVED_WAIT;
+            end
           end
         end
 
@@ -380,6 +471,12 @@ module estimator #(
                 power_count <= '0;
                 state <= POWER_READ;
               end
+              SCAN_BASE: begin
+                scan <= SCAN_DERIVED;
+                walk_first <= 2'd2;
+                walk_restart <= 1'b1;
+                state <= SCAN_START;
+              end
               default: begin
                 done <= 1'b1;
                 state <= IDLE;
@@ -390,8 +487,6 @@ module estimator #(
 
         // tap energy of both users from the packed tap words
         POWER_READ: begin
-          coefficient_read <= 1'b1;
-          coefficient_read_address <= TAP_BASE + 8'(power_count);
           power_count <= power_count + 5'd1;
           if (power_count == 5'd19) begin
             state <= POWER_DRAIN;
@@ -406,7 +501,8 @@ module estimator #(
 
         SHIFT_WAIT: begin
           if (shift_settled) begin
-            scan <= SCAN_COVARIANCE;
+            scan <= SCAN_BASE;
+            walk_first <= 2'd1;
             walk_restart <= 1'b1;
             state <= SCAN_START;
           end
@@ -423,47 +519,39 @@ module estimator #(
   assign sample_address = {1'b0, issue_address};
 
   // read latency
-  logic       delay_shift_up [2];
-  logic       delay_shift_down [2];
-  logic       delay_mac [3];
-  logic       delay_clear [3];
-  logic       delay_last [3];
-  logic [6:0] delay_position [3];
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < 2; stage++) begin
-        delay_shift_up[stage] <= 1'b0;
-        delay_shift_down[stage] <= 1'b0;
-      end
-      for (int stage = 0; stage < 3; stage++) begin
-        delay_mac[stage] <= 1'b0;
-        delay_clear[stage] <= 1'b0;
-        delay_last[stage] <= 1'b0;
-        delay_position[stage] <= '0;
-      end
+      delay_shift_up <= '0;
+      delay_shift_down <= '0;
+      delay_swap <= '0;
+      delay_mac <= '0;
+      delay_clear <= '0;
+      delay_last <= '0;
+      delay_edge <= '0;
+      delay_mode <= '0;
+      delay_offset <= '0;
+      delay_step <= '0;
+      delay_position <= '0;
     end else begin
-      delay_shift_up[0] <= issue_shift_up;
-      delay_shift_up[1] <= delay_shift_up[0];
-      delay_shift_down[0] <= issue_shift_down;
-      delay_shift_down[1] <= delay_shift_down[0];
-      delay_mac[0] <= issue_mac;
-      delay_clear[0] <= issue_clear;
-      delay_last[0] <= issue_last;
-      delay_position[0] <= position;
-      for (int stage = 1; stage < 3; stage++) begin
-        delay_mac[stage] <= delay_mac[stage - 1];
-        delay_clear[stage] <= delay_clear[stage - 1];
-        delay_last[stage] <= delay_last[stage - 1];
-        delay_position[stage] <= delay_position[stage - 1];
-      end
+      delay_shift_up <= {delay_shift_up[0], issue_shift_up};
+      delay_shift_down <= {delay_shift_down[0], issue_shift_down};
+      delay_swap <= {delay_swap[0], issue_swap};
+      delay_mac <= {delay_mac[1:0], issue_mac};
+      delay_clear <= {delay_clear[1:0], issue_clear};
+      delay_last <= {delay_last[1:0], issue_last};
+      delay_edge <= {delay_edge[1:0], issue_edge};
+      delay_mode <= {delay_mode[1:0], issue_mode};
+      delay_offset <= {delay_offset[1:0], issue_offset};
+      delay_step <= {delay_step[1:0], issue_step};
+      delay_position <= {delay_position[0], position};
     end
   end
 
   assign config_load = delay_mac[1] && delay_clear[1];
 
-  // window of five sample words
+  // window of five sample words and the edge window
   logic [4:0][47:0] window;
+  logic [4:0][47:0] edge_window;
 
   always_ff @(posedge clk) begin
     if (delay_shift_up[1]) begin
@@ -476,6 +564,16 @@ module estimator #(
         window[word] <= window[word - 1];
       end
       window[0] <= sample_data;
+    end else if (delay_swap[1]) begin
+      window <= edge_window;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (delay_mac[2] && delay_edge[2]) begin
+      edge_window <= window;
+    end else if (delay_swap[1]) begin
+      edge_window <= window;
     end
   end
 
@@ -497,8 +595,10 @@ module estimator #(
     end else begin
       in_taps <= (flag_position >= 7'd66) && (flag_position <= 7'd81);
       in_training <= (flag_position >= 7'd61) && (flag_position <= 7'd86);
-      training_bit[0] <= sequence_0[training_index];
-      training_bit[1] <= sequence_1[training_index];
+      if (training_index < 5'd26) begin
+        training_bit[0] <= sequence_0[training_index];
+        training_bit[1] <= sequence_1[training_index];
+      end
     end
   end
 
@@ -513,26 +613,35 @@ module estimator #(
     end
   end
 
-  logic [15:0]       power_word_0;
-  logic [15:0]       power_word_1;
-  logic              power_valid [3];
-  logic              power_first [3];
-  logic [LANES-1:0]  lane_enabled;
+  logic [11:0]            power_word_0;
+  logic [11:0]            power_word_1;
+  logic [2:0]             power_valid;
+  logic [2:0]             power_first;
+  logic [LANES-1:0]       lane_enabled;
   logic [LANES-1:0][11:0] select_a_value;
   logic [LANES-1:0][11:0] select_b_value;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      logic [4:0] element_a;
+      logic [4:0] element_b;
+      element_a = batch_config[lane].select_a + 5'(delay_offset[2]);
+      element_b = batch_config[lane].select_b + 5'(delay_offset[2]);
       case (batch_config[lane].range)
         RANGE_TAPS: lane_enabled[lane] = delay_mac[2] && batch_config[lane].active && in_taps;
         RANGE_TRAINING: lane_enabled[lane] = delay_mac[2] && batch_config[lane].active && in_training;
-        default: lane_enabled[lane] = delay_mac[2] && batch_config[lane].active;
+        default: lane_enabled[lane] = delay_mac[2] && batch_config[lane].active
+                                      && (delay_step[2] <= batch_config[lane].level);
       endcase
-      select_a_value[lane] = observation[batch_config[lane].select_a];
+      case (delay_mode[2])
+        MODE_LEAVE: select_a_value[lane] = ~observation[element_a];
+        MODE_LEAVE_FIX: select_a_value[lane] = 12'd1;
+        default: select_a_value[lane] = observation[element_a];
+      endcase
       if (batch_config[lane].select_b == SELECT_TRAINING) begin
         select_b_value[lane] = training_bit[batch_config[lane].user] ? 12'hfff : 12'h001;
       end else begin
-        select_b_value[lane] = observation[batch_config[lane].select_b];
+        select_b_value[lane] = observation[element_b];
       end
     end
   end
@@ -551,10 +660,10 @@ module estimator #(
         accumulate_clear[lane] <= delay_mac[2] && delay_clear[2] && batch_config[lane].active;
       end
       if (power_valid[2]) begin
-        operand_a[0] <= power_word_0[11:0];
-        operand_b[0] <= power_word_0[11:0];
-        operand_a[1] <= power_word_1[11:0];
-        operand_b[1] <= power_word_1[11:0];
+        operand_a[0] <= power_word_0;
+        operand_b[0] <= power_word_0;
+        operand_a[1] <= power_word_1;
+        operand_b[1] <= power_word_1;
         operand_valid[1:0] <= 2'b11;
         accumulate_clear[1:0] <= {2{power_first[2]}};
       end
@@ -562,24 +671,23 @@ module estimator #(
   end
 
   // power read-back
+  logic       power_read;
+  logic [7:0] power_address;
+
+  assign power_read = (state == POWER_READ);
+  assign power_address = TAP_BASE + 8'(power_count);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < 3; stage++) begin
-        power_valid[stage] <= 1'b0;
-        power_first[stage] <= 1'b0;
-      end
+      power_valid <= '0;
+      power_first <= '0;
       power_word_0 <= '0;
       power_word_1 <= '0;
     end else begin
-      power_valid[0] <= coefficient_read;
-      power_first[0] <= coefficient_read && (coefficient_read_address == TAP_BASE);
-      for (int stage = 1; stage < 3; stage++) begin
-        power_valid[stage] <= power_valid[stage - 1];
-        power_first[stage] <= power_first[stage - 1];
-      end
-      power_word_0 <= coefficient_read_data[15:0];
-      power_word_1 <= coefficient_read_data[31:16];
+      power_valid <= {power_valid[1:0], power_read};
+      power_first <= {power_first[1:0], power_read && (power_count == 5'd0)};
+      power_word_0 <= coefficient_read_data[11:0];
+      power_word_1 <= coefficient_read_data[27:16];
     end
   end
 
@@ -626,17 +734,13 @@ module estimator #(
   // The last operand of a batch is in the operand register one cycle after this stage and its
   // sum in the accumulator two cycles after that, in the one cycle before the next batch's
   // first product replaces it.
-  logic capture_pending;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture_pending <= 1'b0;
+      capture <= 1'b0;
     end else begin
-      capture_pending <= capture_delay[1];
+      capture <= capture_delay[1];
     end
   end
-
-  assign capture = capture_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -651,19 +755,65 @@ module estimator #(
     end
   end
 
-  assign shift = (drain_count != 0) && !capture;
-  assign drain_busy = (drain_count != 0) || capture || capture_pending || (capture_delay != 0)
-                      || delay_mac[0] || delay_mac[1] || delay_mac[2] || issue_mac;
-
   // chain words
   logic        word_valid;
-  logic [7:0]  word_count;
+  logic [2:0]  word_kind;
+  logic [7:0]  word_index;
+  logic [7:0]  word_base_index;
+  logic [5:0]  word_tap;
+  logic [2:0]  derived_valid;
+  logic [2:0][7:0]  derived_index;
+  logic [2:0][31:0] derived_word;
+  logic        derived_read;
+  logic [7:0]  derived_address;
+
+  assign shift = (drain_count != 0) && !capture;
+  assign word_valid = (drain_count != 0) && drain_valid[LANES-1];
+  assign drain_busy = (drain_count != 0) || capture || (capture_delay != 0) || (delay_mac != 0) || issue_mac
+                      || (derived_valid != 0);
+
+  entry_walker u_write_walker (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .restart     (walk_restart),
+    .first       (walk_first),
+    .energy_only (pass_weak),
+    .step        (word_valid),
+    .kind        (word_kind),
+    .row         (),
+    .column      (),
+    .level       (),
+    .tap         (word_tap),
+    .index       (word_index),
+    .base_index  (word_base_index)
+  );
+
+  // A derived word waits for its base entry, read from the store three cycles before the sum.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      derived_valid <= '0;
+      derived_index <= '0;
+      derived_word <= '0;
+      derived_read <= 1'b0;
+      derived_address <= '0;
+    end else begin
+      derived_valid <= {derived_valid[1:0], word_valid && (word_kind == KIND_DERIVED)};
+      derived_index <= {derived_index[1:0], word_index};
+      derived_word <= {derived_word[1:0], chain_out};
+      derived_read <= word_valid && (word_kind == KIND_DERIVED);
+      derived_address <= word_base_index;
+    end
+  end
+
+  assign coefficient_read = power_read || derived_read;
+  assign coefficient_read_address = (power_read ? power_address : 8'd0) | (derived_read ? derived_address : 8'd0);
+
+  // stored words
   logic [31:0] energy_largest;
   logic [11:0] tap_low;
   logic [31:0] tap_shifted;
   logic [11:0] tap_value;
 
-  assign word_valid = (drain_count != 0) && drain_valid[LANES-1];
   assign tap_shifted = $signed(chain_out) >>> 4;
 
   always_comb begin
@@ -678,7 +828,6 @@ module estimator #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_count <= '0;
       energy_largest <= '0;
       tap_low <= '0;
       coefficient_write <= 1'b0;
@@ -690,29 +839,40 @@ module estimator #(
       coefficient_write_address <= '0;
       coefficient_write_data <= '0;
       snoop_valid <= 1'b0;
-      if (walk_restart) begin
-        word_count <= '0;
-        if (scan != SCAN_COVARIANCE) begin
-          energy_largest <= '0;
-        end
+      if (walk_restart && walk_first == 2'd0) begin
+        energy_largest <= '0;
+      end
+      if (derived_valid[2]) begin
+        coefficient_write <= 1'b1;
+        coefficient_write_address <= derived_index[2];
+        coefficient_write_data <= derived_word[2] + coefficient_read_data;
+        snoop_valid <= 1'b1;
       end else if (word_valid) begin
-        word_count <= word_count + 8'd1;
-        if (scan == SCAN_COVARIANCE) begin
-          coefficient_write <= 1'b1;
-          coefficient_write_address <= word_count;
-          coefficient_write_data <= chain_out;
-          snoop_valid <= 1'b1;
-        end else if (word_count < 8'd4) begin
-          if ($signed(chain_out) > $signed(energy_largest)) begin
-            energy_largest <= chain_out;
+        case (word_kind)
+          KIND_ENERGY: begin
+            if ($signed(chain_out) > $signed(energy_largest)) begin
+              energy_largest <= chain_out;
+            end
           end
-        end else if (!word_count[0]) begin
-          tap_low <= tap_value;
-        end else begin
-          coefficient_write <= 1'b1;
-          coefficient_write_address <= TAP_BASE + 8'((word_count - 8'd4) >> 1);
-          coefficient_write_data <= {{4{tap_value[11]}}, tap_value, {4{tap_low[11]}}, tap_low};
-        end
+          KIND_TAP: begin
+            if (!word_tap[0]) begin
+              tap_low <= tap_value;
+            end else begin
+              coefficient_write <= 1'b1;
+              coefficient_write_address <= TAP_BASE + 8'(word_tap[5:1]);
+              coefficient_write_data <= {{4{tap_value[11]}}, tap_value, {4{tap_low[11]}}, tap_low};
+            end
+          end
+          KIND_BASE, KIND_CROSS: begin
+            coefficient_write <= 1'b1;
+            coefficient_write_address <= word_index;
+            coefficient_write_data <= chain_out;
+            snoop_valid <= 1'b1;
+          end
+          default: begin
+            coefficient_write <= 1'b0;
+          end
+        endcase
       end
     end
   end
