@@ -8,8 +8,8 @@ BENCH_FILES := $(sort $(wildcard tb/*.sv))
 
 .PHONY: checks checks-fail-cases xstate-check xstate-check-fails sky130-slack sky130-slack-fails
 
-checks: xstate-check sky130-slack netlist-identity
-checks-fail-cases: xstate-check-fails sky130-slack-fails netlist-identity-fails
+checks: xstate-check sky130-slack netlist-identity check-power
+checks-fail-cases: xstate-check-fails sky130-slack-fails netlist-identity-fails check-power-fails
 
 # four-state run of the RTL from power-up through the workload's first bursts
 XSTATE = scripts/xstate_check --simulator "$(SIM)" --rtl $(IHP_FILES) --bench $(BENCH_FILES) \
@@ -76,3 +76,41 @@ netlist-identity-fails:
 	@grep -E "^FAIL netlist_identity: ihp and sky130 differ in 1 words; sky130 and expected differ in 1 words$$" \
 		$(CHECKS_DIR)/identity_mismatch/check.log \
 		|| { echo "the check did not fail on the changed word"; cat $(CHECKS_DIR)/identity_mismatch/check.log; exit 1; }
+
+# Grid currents against the technology LEF's DC limits, and the engines' drop added to the
+# top's, from the drop analysis files of each level's sign-off run. Sign-off analyses the
+# supply at its typical corner, 1.20 V.
+POWER_RUNS ?= build/signoff
+KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+POWER_LEFS := $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+	$(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+CHECK_POWER = $(PYTHON) scripts/check_power.py --supply 1.20 --share 1.0 --total 2.0
+
+.PHONY: check-power check-power-fails
+
+check-power:
+	$(CHECK_POWER) --level vamos_engine $(POWER_RUNS)/vamos_engine $(ENGINE_DIR)/final.def \
+		--level vamos_canceller $(POWER_RUNS)/vamos_canceller $(TOP_DIR)/final.def \
+		--macro-lef $(POWER_LEFS) $(ENGINE_DIR)/vamos_engine.lef \
+		--stack vamos_canceller vamos_engine 'u_engine_*'
+
+# A block and a top with one via stack each. The good files pass; in the other set a block
+# rail carries 0.6 mA on 0.44 um and the top drops 25 mV at the block.
+POWER_CASE := tests/cases/power_grid
+check-power-fails:
+	@mkdir -p $(CHECKS_DIR)/power_grid
+	@for set in good over; do \
+		$(CHECK_POWER) --level block $(POWER_CASE)/$$set/block $(POWER_CASE)/block.def \
+			--level top $(POWER_CASE)/$$set/top $(POWER_CASE)/top.def --macro-lef $(POWER_CASE)/tiny_block.lef \
+			--stack top block 'u_engine_*' > $(CHECKS_DIR)/power_grid/$$set.log 2>&1; \
+		echo $$? > $(CHECKS_DIR)/power_grid/$$set.status; \
+	done
+	@grep -q "^PASS check_power" $(CHECKS_DIR)/power_grid/good.log \
+		|| { echo "the power check failed on the good grid"; tail -n 5 $(CHECKS_DIR)/power_grid/good.log; exit 1; }
+	@if [ "$$(cat $(CHECKS_DIR)/power_grid/over.status)" = 0 ]; then \
+		echo "power check passed a rail over its limit"; exit 1; \
+	fi
+	@grep -E "^FAIL check_power: block VDD Metal1 at 136% of its limit; VDD drops 2.29% through top and block" \
+		$(CHECKS_DIR)/power_grid/over.log \
+		|| { echo "the check did not fail on the rail and the drop"; tail -n 5 $(CHECKS_DIR)/power_grid/over.log; exit 1; }
