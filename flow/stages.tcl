@@ -239,11 +239,14 @@ proc place_fill {} {
 
 # Parasitics come from extraction with the platform's rules, which hold one model, so
 # every corner reads the same SPEF.
-proc read_extracted {name} {
+proc read_extracted {name {for_corners {}}} {
   global results_dir rc_rules corners
+  if {$for_corners eq {}} {
+    set for_corners $corners
+  }
   extract_parasitics -ext_model_file $rc_rules
   write_spef $results_dir/$name.spef
-  foreach corner $corners {
+  foreach corner $for_corners {
     read_spef -corner $corner $results_dir/$name.spef
   }
 }
@@ -352,18 +355,18 @@ proc write_parasitics {name} {
 proc read_eco_parasitics {} {
   global corners cell_corner
   set folder [split_env ECO_SPEF_DIR]
-  set missing 0
+  set missing {}
   foreach corner $corners {
     set spef $folder/$cell_corner($corner).spef
     if {$folder ne "" && [file exists $spef]} {
       read_spef -corner $corner $spef
       puts "eco: $corner parasitics from $spef"
     } else {
-      incr missing
+      lappend missing $corner
     }
   }
-  if {$missing > 0} {
-    puts "eco: no sign-off parasitics for $missing corners, extracting our own"
-    read_extracted eco_start
+  if {$missing ne {}} {
+    puts "eco: no sign-off parasitics at $missing, extracting our own"
+    read_extracted eco_start $missing
   }
 }
