@@ -8,8 +8,8 @@ BENCH_FILES := $(sort $(wildcard tb/*.sv))
 
 .PHONY: checks checks-fail-cases xstate-check xstate-check-fails sky130-slack sky130-slack-fails
 
-checks: xstate-check sky130-slack netlist-identity check-power
-checks-fail-cases: xstate-check-fails sky130-slack-fails netlist-identity-fails check-power-fails
+checks: xstate-check flat-timing sky130-slack netlist-identity check-power
+checks-fail-cases: xstate-check-fails flat-timing-fails sky130-slack-fails netlist-identity-fails check-power-fails
 
 # four-state run of the RTL from power-up through the workload's first bursts
 XSTATE = scripts/xstate_check --simulator "$(SIM)" --rtl $(IHP_FILES) --bench $(BENCH_FILES) \
@@ -114,3 +114,53 @@ check-power-fails:
 	@grep -E "^FAIL check_power: block VDD Metal1 at 136% of its limit; VDD drops 2.29% through top and block" \
 		$(CHECKS_DIR)/power_grid/over.log \
 		|| { echo "the check did not fail on the rail and the drop"; tail -n 5 $(CHECKS_DIR)/power_grid/over.log; exit 1; }
+
+# Flat timing of the top and its four engines in both modes at slow and fast, beside each
+# level timed alone. It reads the sign-off runs where they hold parasitics, else the flow's
+# finish stage, else the placed databases with estimated wires, and the report says which.
+FLAT_DIR := $(CHECKS_DIR)/flat_timing
+FLAT_STAGE ?= $(if $(wildcard build/signoff/vamos_canceller/parasitics/*.spef),signoff,$(if $(wildcard $(TOP_DIR)/final.v),final,placed))
+FLAT_RUN = FLAT_STAGE=$(FLAT_STAGE) FLAT_OUT=$(FLAT_DIR) ENGINE_DIR=$(ENGINE_DIR) TOP_DIR=$(TOP_DIR) \
+	$(PNR) scripts/flat_timing.tcl
+
+# flat_sessions: runner, folder, scopes
+define flat_sessions
+	@rm -rf $(2)/results $(2)/logs
+	@mkdir -p $(2)/logs
+	@missing=0; \
+	for corner in slow fast; do for mode in func shift; do for scope in $(3); do \
+		log=$(2)/logs/$${scope}_$${mode}_$${corner}.log; \
+		if ! FLAT_SCOPE=$$scope FLAT_CORNER=$$corner FLAT_MODE=$$mode $(1) > $$log 2>&1; then \
+			echo "flat timing: $$scope in $$mode at $$corner did not run"; tail -n 3 $$log; missing=1; \
+		fi; \
+	done; done; done; \
+	FLAT_SCOPE=report $(1) 2>&1 | grep -v "^generated-by"; status=$${PIPESTATUS[0]}; \
+	if [ $$missing -ne 0 ]; then echo "FAIL flat_timing: some sessions did not run"; exit 1; fi; \
+	exit $$status
+endef
+
+.PHONY: flat-timing flat-timing-fails
+
+flat-timing:
+	$(call flat_sessions,$(FLAT_RUN),$(FLAT_DIR),vamos_engine vamos_canceller flat)
+
+# A top register drives an engine input whose register is clocked through six buffers,
+# while the engine's constraints count on 0.8 ns of hold from the top. The engine alone
+# meets hold and the flat run must not.
+FLAT_CASE := tests/cases/flat_timing_skew
+FLAT_CASE_DIR := $(CHECKS_DIR)/flat_timing_skew
+FLAT_CASE_RUN = FLAT_STAGE=final FLAT_OUT=$(FLAT_CASE_DIR) ENGINE_DIR=$(FLAT_CASE)/engine TOP_DIR=$(FLAT_CASE)/top \
+	FLAT_SDC_DIR=$(FLAT_CASE)/constraints $(PNR) scripts/flat_timing.tcl
+
+flat-timing-fails:
+	@mkdir -p $(FLAT_CASE_DIR)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-case > $(FLAT_CASE_DIR)/check.log 2>&1; then \
+		echo "flat timing passed a hold miss across the engine's edge"; exit 1; \
+	fi
+	@grep -E "^func +fast +hold +-0\.[0-9]+ +0\.[0-9]+ " $(FLAT_CASE_DIR)/check.log \
+		|| { echo "the engine alone did not pass, or flat did not fail, on hold"; tail -n 20 $(FLAT_CASE_DIR)/check.log; exit 1; }
+	@grep "^FAIL flat_timing: flat hold" $(FLAT_CASE_DIR)/check.log
+
+.PHONY: flat-timing-case
+flat-timing-case:
+	$(call flat_sessions,$(FLAT_CASE_RUN),$(FLAT_CASE_DIR),vamos_engine flat)
