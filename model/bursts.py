@@ -22,14 +22,14 @@ TRAINING_SET_1 = [
 # Set 2 holds test sequences, not the standard's: generate_set_2(SET_2_SEED) gives them.
 SET_2_SEED = 45002
 TRAINING_SET_2 = [
-    "11000000101000001100000010",
-    "00011010100000100001101010",
-    "00001001001010110000100100",
-    "00010011010100100001001101",
-    "11110011101000101111001110",
-    "01111001111110010111100111",
-    "01000001010001110100000101",
-    "10100100111010001010010011",
+    "10101100111111001010110011",
+    "11100110101001111110011010",
+    "01100111111001010110011111",
+    "00000011001010110000001100",
+    "10001110110111101000111011",
+    "01010000011011100101000001",
+    "00011001010110000001100101",
+    "11001101010011111100110101",
 ]
 
 
@@ -45,24 +45,38 @@ def periodic_sidelobe(core):
     return max(abs(int(np.dot(core, np.roll(core, lag)))) for lag in range(1, 6))
 
 
+def partner_correlation(symbols, partner):
+    # Largest correlation against the partner at lags up to 5, over the whole sequence as the
+    # cross-correlation sees it and over the core as the channel estimate sees it.
+    worst = 0
+    for lag in range(-5, 6):
+        whole = sum(int(partner[q]) * int(symbols[q + lag]) for q in range(26) if 0 <= q + lag < 26)
+        core = sum(int(partner[i]) * int(symbols[i + lag]) for i in range(5, 21))
+        worst = max(worst, abs(whole), abs(core))
+    return worst
+
+
 def generate_set_2(seed):
-    # Draw 16-symbol cores with periodic autocorrelation of at most 4 at lags 1 to 5, periodic
-    # cross-correlation of at most 8 against every set 1 core and no shifted copy of an earlier
-    # choice, then add the 5 + 16 + 5 cyclic extension.
+    # For each set 1 sequence, every 16-symbol core with zero periodic autocorrelation at lags
+    # 1 to 5, as set 1 has, is extended to 5 + 16 + 5 symbols, and one of those with the lowest
+    # partner correlation is drawn with a generator of the given seed.
     generator = np.random.default_rng(seed)
-    set_1_cores = [sequence_symbols(bits)[5:21] for bits in TRAINING_SET_1]
+    cores = 1 - 2 * ((np.arange(1 << 16)[:, None] >> np.arange(16)) & 1)
+    sidelobes = np.zeros(len(cores), dtype=np.int64)
+    for lag in range(1, 6):
+        sidelobes = np.maximum(sidelobes, np.abs(np.sum(cores * np.roll(cores, lag, axis=1), axis=1)))
+    candidates = np.concatenate([cores[:, 11:16], cores, cores[:, 0:5]], axis=1)[sidelobes == 0]
     chosen = []
-    while len(chosen) < 8:
-        core = 1 - 2 * generator.integers(0, 2, 16)
-        if periodic_sidelobe(core) > 4:
-            continue
-        against_set_1 = max(abs(int(np.dot(core, np.roll(other, lag))))
-                            for other in set_1_cores for lag in range(16))
-        against_chosen = [abs(int(np.dot(core, np.roll(sequence_symbols(bits)[5:21], lag))))
-                          for bits in chosen for lag in range(16)]
-        if against_set_1 > 8 or 16 in against_chosen:
-            continue
-        symbols = np.concatenate([core[11:16], core, core[0:5]])
+    for bits in TRAINING_SET_1:
+        partner = sequence_symbols(bits)
+        worst = np.zeros(len(candidates), dtype=np.int64)
+        for lag in range(-5, 6):
+            q = np.array([q for q in range(26) if 0 <= q + lag < 26])
+            worst = np.maximum(worst, np.abs(candidates[:, q + lag] @ partner[q]))
+            i = np.arange(5, 21)
+            worst = np.maximum(worst, np.abs(candidates[:, i + lag] @ partner[i]))
+        best = np.nonzero(worst == worst.min())[0]
+        symbols = candidates[generator.choice(best)]
         chosen.append("".join("1" if value < 0 else "0" for value in symbols))
     return chosen
 
@@ -76,7 +90,10 @@ def burst_symbols(generator, training_bits):
     return symbols
 
 
-def paired_burst(seed, snr_db=25.0, ratio_db=4.0, tsc=None, scale=360.0):
+DEFAULT_PROFILE = (1.0, 0.75, 0.5, 0.3, 0.15)
+
+
+def paired_burst(seed, snr_db=25.0, ratio_db=4.0, tsc=None, scale=360.0, profile=DEFAULT_PROFILE):
     """One paired burst: samples[156][4] as 12-bit integers, both sequence words, both users'
     symbols (+1 or -1) and the real channels used."""
     generator = np.random.default_rng(seed)
@@ -86,7 +103,7 @@ def paired_burst(seed, snr_db=25.0, ratio_db=4.0, tsc=None, scale=360.0):
     training_1 = TRAINING_SET_2[tsc]
     symbols = [burst_symbols(generator, training_0), burst_symbols(generator, training_1)]
 
-    profile = np.array([1.0, 0.75, 0.5, 0.3, 0.15])
+    profile = np.array(profile, dtype=float)
     profile = profile / np.sqrt(np.sum(profile ** 2))
     gains = [1.0, 10.0 ** (-ratio_db / 20.0)]
     channels = []
