@@ -17,6 +17,7 @@ TECH_LEF = (Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.
 BIN_UM = 50.0
 # a node may sit this far outside the shape that carries it
 TOLERANCE_UM = 0.01
+REACH_UM = 5.0
 
 
 def fail(message):
@@ -296,10 +297,13 @@ class Grid:
                             count, area = len(rects), min(rects)
                         elif cut != cut_layer:
                             continue
+                        # The analysis puts a via's nodes on the wires' centre lines, which can lie
+                        # outside a large via array's own landing.
+                        reach = REACH_UM + max((math.dist(rect[:2], rect[2:]) / 2 for _, rect in shapes), default=0.0)
                         distance = math.dist((vx, vy), (x, y))
-                        if best is None or distance < best[0]:
+                        if distance <= reach and (best is None or distance < best[0]):
                             best = (distance, count, area)
-        if best is None or best[0] > 5.0:
+        if best is None:
             return None
         return best[1], best[2]
 

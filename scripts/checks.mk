@@ -2,6 +2,7 @@
 # *-fails target passes only when its check fails on the small faulty input in tests/cases.
 
 CHECKS_DIR := build/checks
+SIGNOFF_RUNS ?= build/signoff
 STA ?= sta -threads $(TOOL_THREADS)
 XSTATE_AFTER ?= 8000
 BENCH_FILES := $(sort $(wildcard tb/*.sv))
@@ -80,7 +81,6 @@ netlist-identity-fails:
 # Grid currents against the technology LEF's DC limits, and the engines' drop added to the
 # top's, from the drop analysis files of each level's sign-off run. Sign-off analyses the
 # supply at its typical corner, 1.20 V.
-POWER_RUNS ?= build/signoff
 KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_LEFS := $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
@@ -90,8 +90,8 @@ CHECK_POWER = $(PYTHON) scripts/check_power.py --supply 1.20 --share 1.0 --total
 .PHONY: check-power check-power-fails
 
 check-power:
-	$(CHECK_POWER) --level vamos_engine $(POWER_RUNS)/vamos_engine $(ENGINE_DIR)/final.def \
-		--level vamos_canceller $(POWER_RUNS)/vamos_canceller $(TOP_DIR)/final.def \
+	$(CHECK_POWER) --level vamos_engine $(SIGNOFF_RUNS)/vamos_engine $(ENGINE_DIR)/final.def \
+		--level vamos_canceller $(SIGNOFF_RUNS)/vamos_canceller $(TOP_DIR)/final.def \
 		--macro-lef $(POWER_LEFS) $(ENGINE_DIR)/vamos_engine.lef \
 		--stack vamos_canceller vamos_engine 'u_engine_*'
 
@@ -119,8 +119,8 @@ check-power-fails:
 # level timed alone. It reads the sign-off runs where they hold parasitics, else the flow's
 # finish stage, else the placed databases with estimated wires, and the report says which.
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
-FLAT_STAGE ?= $(if $(wildcard build/signoff/vamos_canceller/parasitics/*.spef),signoff,$(if $(wildcard $(TOP_DIR)/final.v),final,placed))
-FLAT_RUN = FLAT_STAGE=$(FLAT_STAGE) FLAT_OUT=$(FLAT_DIR) ENGINE_DIR=$(ENGINE_DIR) TOP_DIR=$(TOP_DIR) \
+FLAT_STAGE ?= $(if $(wildcard $(SIGNOFF_RUNS)/vamos_canceller/parasitics/*.spef),signoff,$(if $(wildcard $(TOP_DIR)/final.v),final,placed))
+FLAT_RUN = FLAT_STAGE=$(FLAT_STAGE) FLAT_OUT=$(FLAT_DIR) ENGINE_DIR=$(ENGINE_DIR) TOP_DIR=$(TOP_DIR) SIGNOFF_DIR=$(SIGNOFF_RUNS) \
 	$(PNR) scripts/flat_timing.tcl
 
 # flat_sessions: runner, folder, scopes
