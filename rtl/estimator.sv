@@ -137,30 +137,189 @@ module estimator #(
   end
 
   // entry walkers
+  //
+  // Both walkers step through the entries in batch order: stream energies and channel taps,
+  // then the covariance base entries and the cross-correlation, then the derived covariance
+  // entries by level. A base entry has k = 0 or k' = 0 in its 5x5 block, and a derived entry
+  // of level a = min(k, k') is its base entry at (k - a, k' - a) plus a edge corrections.
+  // One walker configures the lanes and the other names the words leaving the chain.
+  localparam logic [2:0] KIND_NONE = 3'd7;
+
+  typedef struct packed {
+    logic [2:0] kind;
+    logic [1:0] stream;
+    logic [1:0] stream_2;
+    logic [2:0] tap_k;
+    logic [2:0] tap_k2;
+    logic [2:0] level;
+    logic [5:0] tap;
+  } walker_t;
+
+  localparam walker_t WALKER_IDLE = '{kind: KIND_NONE, default: '0};
+
+  function automatic walker_t walker_start(input logic [1:0] first);
+    walker_t walker;
+    walker = '0;
+    case (first)
+      2'd0: walker.kind = KIND_ENERGY;
+      2'd1: walker.kind = KIND_BASE;
+      default: begin
+        walker.kind = KIND_DERIVED;
+        walker.tap_k = 3'd1;
+        walker.tap_k2 = 3'd1;
+        walker.level = 3'd1;
+      end
+    endcase
+    return walker;
+  endfunction
+
+  function automatic walker_t walker_step(input walker_t walker, input logic energy_only);
+    walker_t next;
+    logic    diagonal_block;
+    logic    last_block;
+    next = walker;
+    diagonal_block = (walker.stream == walker.stream_2);
+    last_block = (walker.stream == 2'd3) && diagonal_block;
+    case (walker.kind)
+      KIND_ENERGY: begin
+        next.stream = walker.stream + 2'd1;
+        if (walker.stream == 2'd3) begin
+          next.kind = energy_only ? KIND_NONE : KIND_TAP;
+          next.stream = '0;
+        end
+      end
+
+      KIND_TAP: begin
+        next.tap = walker.tap + 6'd1;
+        if (walker.tap == 6'd39) begin
+          next.kind = KIND_NONE;
+        end
+      end
+
+      // (k, 0) for k = 0 to 4, then (0, k2) for k2 = 1 to 4 off the diagonal blocks
+      KIND_BASE: begin
+        if (walker.tap_k2 == 3'd0 && walker.tap_k != 3'd4) begin
+          next.tap_k = walker.tap_k + 3'd1;
+        end else if (walker.tap_k2 == 3'd0 && !diagonal_block) begin
+          next.tap_k = 3'd0;
+          next.tap_k2 = 3'd1;
+        end else if (walker.tap_k2 != 3'd0 && walker.tap_k2 != 3'd4) begin
+          next.tap_k2 = walker.tap_k2 + 3'd1;
+        end else begin
+          next.tap_k = '0;
+          next.tap_k2 = '0;
+          if (last_block) begin
+            next.kind = KIND_CROSS;
+            next.stream = '0;
+            next.stream_2 = '0;
+            next.tap = '0;
+          end else if (diagonal_block) begin
+            next.stream = walker.stream + 2'd1;
+            next.stream_2 = '0;
+          end else begin
+            next.stream_2 = walker.stream_2 + 2'd1;
+          end
+        end
+      end
+
+      KIND_CROSS: begin
+        next.tap = walker.tap + 6'd1;
+        if (walker.tap == 6'd19) begin
+          next.kind = KIND_NONE;
+        end
+      end
+
+      // (k, a) for k = a to 4, then (a, k2) for k2 = a + 1 to 4 off the diagonal blocks
+      KIND_DERIVED: begin
+        if (walker.tap_k2 == walker.level && walker.tap_k != 3'd4) begin
+          next.tap_k = walker.tap_k + 3'd1;
+        end else if (walker.tap_k2 == walker.level && !diagonal_block && walker.level != 3'd4) begin
+          next.tap_k = walker.level;
+          next.tap_k2 = walker.level + 3'd1;
+        end else if (walker.tap_k2 != walker.level && walker.tap_k2 != 3'd4) begin
+          next.tap_k2 = walker.tap_k2 + 3'd1;
+        end else if (last_block) begin
+          next.stream = '0;
+          next.stream_2 = '0;
+          next.tap_k = walker.level + 3'd1;
+          next.tap_k2 = walker.level + 3'd1;
+          next.level = walker.level + 3'd1;
+          if (walker.level == 3'd4) begin
+            next.kind = KIND_NONE;
+          end
+        end else if (diagonal_block) begin
+          next.stream = walker.stream + 2'd1;
+          next.stream_2 = '0;
+          next.tap_k = walker.level;
+          next.tap_k2 = walker.level;
+        end else begin
+          next.stream_2 = walker.stream_2 + 2'd1;
+          next.tap_k = walker.level;
+          next.tap_k2 = walker.level;
+        end
+      end
+
+      default: begin
+        next.kind = KIND_NONE;
+      end
+    endcase
+    return next;
+  endfunction
+
+  function automatic logic [4:0] walker_row(input walker_t walker);
+    if (walker.kind == KIND_ENERGY) begin
+      return 5'(5 * walker.stream) + 5'd4;
+    end else if (walker.kind == KIND_CROSS) begin
+      return 5'(walker.tap);
+    end
+    return 5'(5 * walker.stream) + 5'(walker.tap_k);
+  endfunction
+
+  function automatic logic [4:0] walker_column(input walker_t walker);
+    if (walker.kind == KIND_ENERGY) begin
+      return 5'(5 * walker.stream) + 5'd4;
+    end
+    return 5'(5 * walker.stream_2) + 5'(walker.tap_k2);
+  endfunction
+
+  function automatic logic [7:0] triangle(input logic [4:0] value);
+    return 8'((9'(value) * (9'(value) + 9'd1)) >> 1);
+  endfunction
+
   logic       walk_restart;
   logic [1:0] walk_first;
   logic [4:0] walk_count;
+  walker_t    config_walker;
   logic [2:0] walk_kind;
   logic [4:0] walk_row;
   logic [4:0] walk_column;
   logic [2:0] walk_level;
   logic [5:0] walk_tap;
+  logic       word_valid;
+  walker_t    write_walker;
 
-  entry_walker u_config_walker (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .restart     (walk_restart),
-    .first       (walk_first),
-    .energy_only (pass_weak),
-    .step        (walk_count != 0),
-    .kind        (walk_kind),
-    .row         (walk_row),
-    .column      (walk_column),
-    .level       (walk_level),
-    .tap         (walk_tap),
-    .index       (),
-    .base_index  ()
-  );
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_walker <= WALKER_IDLE;
+      write_walker <= WALKER_IDLE;
+    end else if (walk_restart) begin
+      config_walker <= walker_start(walk_first);
+      write_walker <= walker_start(walk_first);
+    end else begin
+      if (walk_count != 0) begin
+        config_walker <= walker_step(config_walker, pass_weak);
+      end
+      if (word_valid) begin
+        write_walker <= walker_step(write_walker, pass_weak);
+      end
+    end
+  end
+
+  assign walk_kind = config_walker.kind;
+  assign walk_row = walker_row(config_walker);
+  assign walk_column = walker_column(config_walker);
+  assign walk_level = config_walker.level;
+  assign walk_tap = config_walker.tap;
 
   lane_config_t walk_config;
 
@@ -756,7 +915,6 @@ module estimator #(
   end
 
   // chain words
-  logic        word_valid;
   logic [2:0]  word_kind;
   logic [7:0]  word_index;
   logic [7:0]  word_base_index;
@@ -772,21 +930,12 @@ module estimator #(
   assign drain_busy = (drain_count != 0) || capture || (capture_delay != 0) || (delay_mac != 0) || issue_mac
                       || (derived_valid != 0);
 
-  entry_walker u_write_walker (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .restart     (walk_restart),
-    .first       (walk_first),
-    .energy_only (pass_weak),
-    .step        (word_valid),
-    .kind        (word_kind),
-    .row         (),
-    .column      (),
-    .level       (),
-    .tap         (word_tap),
-    .index       (word_index),
-    .base_index  (word_base_index)
-  );
+  assign word_kind = write_walker.kind;
+  assign word_tap = write_walker.tap;
+  assign word_index = (write_walker.kind == KIND_CROSS) ? 8'd210 + 8'(write_walker.tap)
+                      : triangle(walker_row(write_walker)) + 8'(walker_column(write_walker));
+  assign word_base_index = triangle(walker_row(write_walker) - 5'(write_walker.level))
+                           + 8'(walker_column(write_walker) - 5'(write_walker.level));
 
   // A derived word waits for its base entry, read from the store three cycles before the sum.
   always_ff @(posedge clk or negedge rst_n) begin
