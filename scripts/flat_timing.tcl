@@ -250,8 +250,21 @@ proc write_report {} {
   foreach mode {func shift} {
     foreach corner {slow fast} {
       set key [list flat $mode $corner]
-      if {[dict exists $found $key]} {
-        lappend lines "$mode $corner: [dict get $found $key engines] engines linked, [dict get $found $key unannotated] drivers without parasitics; worst paths in $out/paths/flat_${mode}_$corner.rpt"
+      if {![dict exists $found $key]} {
+        continue
+      }
+      set engines [dict get $found $key engines]
+      set bare [dict get $found $key unannotated]
+      lappend lines "$mode $corner: $engines engines linked, $bare drivers without parasitics; worst paths in $out/paths/flat_${mode}_$corner.rpt"
+
+      # A net that has parasitics in its own level must keep them in the flat run.
+      set engine_key [list vamos_engine $mode $corner]
+      set top_key [list vamos_canceller $mode $corner]
+      if {[dict exists $found $engine_key] && [dict exists $found $top_key]} {
+        set alone [expr {[dict get $found $top_key unannotated] + $engines * [dict get $found $engine_key unannotated]}]
+        if {$bare > $alone} {
+          lappend failures "[expr {$bare - $alone}] drivers lost their parasitics in the flat run ($mode, $corner)"
+        }
       }
     }
   }
