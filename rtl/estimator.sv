@@ -12,6 +12,7 @@ module estimator #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // job control
   input  logic                   start,
@@ -365,34 +366,50 @@ module estimator #(
     endcase
   end
 
-  // lane configurations
+  // lane configurations, each group clocked only when it loads
   lane_config_t [LANES-1:0] next_config;
   lane_config_t [LANES-1:0] batch_config;
   logic                     config_load;
   logic [2:0]               next_level;
+  logic                     next_config_clock;
+  logic                     batch_config_clock;
 
-  always_ff @(posedge clk) begin
-    if (walk_count != 0) begin
-      next_config[0] <= walk_config;
-      for (int lane = 1; lane < LANES; lane++) begin
-        next_config[lane] <= next_config[lane - 1];
-      end
+  clock_gate u_next_config_gate (
+    .clk         (clk),
+    .enable      (walk_count != 0),
+    .test_enable (scan_en),
+    .gated_clk   (next_config_clock)
+  );
+
+  clock_gate u_batch_config_gate (
+    .clk         (clk),
+    .enable      (config_load),
+    .test_enable (scan_en),
+    .gated_clk   (batch_config_clock)
+  );
+
+  always_ff @(posedge next_config_clock) begin
+    next_config[0] <= walk_config;
+    for (int lane = 1; lane < LANES; lane++) begin
+      next_config[lane] <= next_config[lane - 1];
+    end
+  end
+
+  always_ff @(posedge batch_config_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      batch_config <= '0;
+    end else begin
+      batch_config <= next_config;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      batch_config <= '0;
       next_level <= '0;
-    end else begin
-      if (config_load) begin
-        batch_config <= next_config;
-      end
-      if (walk_restart) begin
-        next_level <= '0;
-      end else if (walk_count != 0 && walk_kind == KIND_DERIVED) begin
-        next_level <= walk_level;
-      end
+    end else if (walk_restart) begin
+      next_level <= '0;
+    end else if (walk_count != 0 && walk_kind == KIND_DERIVED) begin
+      next_level <= walk_level;
     end
   end
 
@@ -711,8 +728,27 @@ module estimator #(
   // window of five sample words and the edge window
   logic [4:0][47:0] window;
   logic [4:0][47:0] edge_window;
+  logic             edge_load;
+  logic             window_clock;
+  logic             edge_clock;
 
-  always_ff @(posedge clk) begin
+  assign edge_load = delay_mac[2] && delay_edge[2];
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (delay_shift_up[1] || delay_shift_down[1] || delay_swap[1]),
+    .test_enable (scan_en),
+    .gated_clk   (window_clock)
+  );
+
+  clock_gate u_edge_gate (
+    .clk         (clk),
+    .enable      (edge_load || delay_swap[1]),
+    .test_enable (scan_en),
+    .gated_clk   (edge_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
     if (delay_shift_up[1]) begin
       for (int word = 0; word < 4; word++) begin
         window[word] <= window[word + 1];
@@ -723,17 +759,13 @@ module estimator #(
         window[word] <= window[word - 1];
       end
       window[0] <= sample_data;
-    end else if (delay_swap[1]) begin
+    end else begin
       window <= edge_window;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (delay_mac[2] && delay_edge[2]) begin
-      edge_window <= window;
-    end else if (delay_swap[1]) begin
-      edge_window <= window;
-    end
+  always_ff @(posedge edge_clock) begin
+    edge_window <= window;
   end
 
   // position flags

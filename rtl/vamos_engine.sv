@@ -183,6 +183,7 @@ module vamos_engine #(
   ) u_estimator (
     .clk                       (core_clk),
     .rst_n                     (rst_n),
+    .scan_en                   (scan_en),
     .start                     (estimator_start),
     .weak_pass                 (estimator_weak),
     .sequence_0                (process_sequence_0),
