@@ -7,6 +7,7 @@ SIGNOFF_THREADS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: all model-test lock bench-engine bench-top early-engine early-top \
 	ci ci-flow signoff signoff-engine signoff-top clean

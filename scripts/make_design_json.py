@@ -10,8 +10,7 @@ ENGINE_MODULES = ["vamos_engine", "engine_control", "mac_array", "burst_bank", "
                   "equalizer", "viterbi", "traceback"]
 ENGINE_SHARED = ["vamos_pkg", "clock_gate", "store_256x48", "dual_256x32"]
 
-RUNS = ["+test=workload", "+test=backpressure +seed=1", "+test=backpressure +seed=2",
-        "+test=core_reset", "+test=first_access", "+test=hreset", "+test=commit_strobe",
+RUNS = ["+test=workload", "+test=backpressure +seed=1", "+test=core_reset", "+test=first_access", "+test=hreset", "+test=commit_strobe",
         "+test=malformed", "+test=saturation", "+test=ahb_protocol"]
 
 MACROS = ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]

@@ -16,6 +16,13 @@ sdc = ["constraints/vamos_canceller.func.sdc"]
 name = "shift"
 sdc = ["constraints/vamos_canceller.shift.sdc"]
 
+# Scan ports rest in functional mode; shift mode carries the tester's budgets
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

@@ -15,6 +15,39 @@ sdc = ["constraints/vamos_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/vamos_engine.shift.sdc"]
 
+# Port budgets derived from the top's band (see the plan, section Engine budgets)
+[[timing.port]]
+name = ["soft_ready"]
+modes = ["func"]
+input_ns = [0.0, 2.9]              # also enables the soft output register, as egress_ready does
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 3.0]              # from the top's reset synchronizer in the south pocket
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["core_clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 2.0]              # one hop across the band to a register slice
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]             # the tester's 16 ns at the top's pins and 2 ns to the engine
+output_ns = [0.0, 18.0]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
