@@ -249,7 +249,9 @@ read that it cancels, against the six that the specification allows.
 Control and status
 ------------------
 
-engine_control starts a job when its burst store is full and the previous job has finished.
+burst_bank holds job_ready at 0 while a job's samples are still arriving, as well as while no
+store is free. engine_control starts a job when its burst store is full and the previous job
+has finished.
 status_busy rises with the start and falls in the cycle after the weaker user's equalizer
 reports done, which follows the acceptance of the job's last soft word, and it stays low for
 at least one cycle between jobs. The soft port is the equalizer's soft output register with

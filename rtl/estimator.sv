@@ -957,6 +957,13 @@ module estimator #(
   logic        derived_read;
   logic [7:0]  derived_address;
 
+  // a capture during a drain would drop the words still in the chain
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(capture && drain_count > 5'd1));
+    end
+  end
+
   assign shift = (drain_count != 0) && !capture;
   assign word_valid = (drain_count != 0) && drain_valid[LANES-1];
   assign drain_busy = (drain_count != 0) || capture || (capture_delay != 0) || (delay_mac != 0) || issue_mac
