@@ -137,22 +137,21 @@ module canceller (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_bits <= '0;
-      window_present <= '0;
       window_valid <= '0;
-      window_symbol <= '0;
     end else begin
-      for (int tap = 0; tap < 5; tap++) begin
-        window_bits[0][tap] <= decisions[155 - tap];
-        window_present[0][tap] <= issue_read && (issue_symbol >= 8'(tap));
-      end
-      window_valid[0] <= issue_read;
-      window_symbol[0] <= issue_symbol;
-      window_bits[1] <= window_bits[0];
-      window_present[1] <= window_present[0];
-      window_valid[1] <= window_valid[0];
-      window_symbol[1] <= window_symbol[0];
+      window_valid <= {window_valid[0], issue_read};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int tap = 0; tap < 5; tap++) begin
+      window_bits[0][tap] <= decisions[155 - tap];
+      window_present[0][tap] <= issue_symbol >= 8'(tap);
+    end
+    window_symbol[0] <= issue_symbol;
+    window_bits[1] <= window_bits[0];
+    window_present[1] <= window_present[0];
+    window_symbol[1] <= window_symbol[0];
   end
 
   // regeneration and sample
@@ -177,16 +176,16 @@ module canceller (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      regenerated <= '0;
       sample_valid <= 1'b0;
-      sample_symbol <= '0;
-      sample_word <= '0;
     end else begin
-      regenerated <= regenerated_next;
       sample_valid <= window_valid[1];
-      sample_symbol <= window_symbol[1];
-      sample_word <= sample_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    regenerated <= regenerated_next;
+    sample_symbol <= window_symbol[1];
+    sample_word <= sample_data;
   end
 
   // subtraction and saturation

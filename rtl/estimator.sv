@@ -1,12 +1,9 @@
-// Stream energies, channel taps of both users, covariance and training cross-correlation.
-// Sample words stream into a five-word window that holds the observation vector x_n, and each
-// lane multiplies two of its elements (or one element and a training symbol) for its entry of
-// the current batch. Batches of LANES entries run back and forth over the window positions,
-// so a new batch starts on the window where the last one ended, and each batch drains through
-// the write-back chain while the next one accumulates. Only the 74 covariance entries with
-// k = 0 or k' = 0 are summed over the whole window. Every other entry is its base entry plus
-// the products that enter and leave the window when it moves, taken from the windows at both
-// ends of the range and added to the stored base entry on the way to the store.
+// Stream energies, channel taps, covariance and training cross-correlation on the MAC lanes.
+// Sample words stream into a five-word window that holds the observation x_n, and batches of
+// LANES entries, one a lane, run back and forth over the window positions while the previous
+// batch drains through the write-back chain. Only the 74 covariance entries with k = 0 or
+// k' = 0 are summed over the window, and every other one is its base entry plus the products
+// that enter and leave the window at the ends of the range, added on the way to the store.
 module estimator #(
   parameter int LANES = 8
 ) (
@@ -703,11 +700,6 @@ module estimator #(
       delay_mac <= '0;
       delay_clear <= '0;
       delay_last <= '0;
-      delay_edge <= '0;
-      delay_mode <= '0;
-      delay_offset <= '0;
-      delay_step <= '0;
-      delay_position <= '0;
     end else begin
       delay_shift_up <= {delay_shift_up[0], issue_shift_up};
       delay_shift_down <= {delay_shift_down[0], issue_shift_down};
@@ -715,12 +707,16 @@ module estimator #(
       delay_mac <= {delay_mac[1:0], issue_mac};
       delay_clear <= {delay_clear[1:0], issue_clear};
       delay_last <= {delay_last[1:0], issue_last};
-      delay_edge <= {delay_edge[1:0], issue_edge};
-      delay_mode <= {delay_mode[1:0], issue_mode};
-      delay_offset <= {delay_offset[1:0], issue_offset};
-      delay_step <= {delay_step[1:0], issue_step};
-      delay_position <= {delay_position[0], position};
     end
+  end
+
+  // step fields, used only with delay_mac
+  always_ff @(posedge clk) begin
+    delay_edge <= {delay_edge[1:0], issue_edge};
+    delay_mode <= {delay_mode[1:0], issue_mode};
+    delay_offset <= {delay_offset[1:0], issue_offset};
+    delay_step <= {delay_step[1:0], issue_step};
+    delay_position <= {delay_position[0], position};
   end
 
   assign config_load = delay_mac[1] && delay_clear[1];
