@@ -64,6 +64,82 @@ The arithmetic of each unit, its formats and its schedule are given in *Engine a
 *Solver* and *Equalizer*. The ports, word formats and registers that a user of the block
 sees are in *Interface*.
 
+Cycle budget
+------------
+
+The specification allows 1,400 + 33,600 / LANES cycles for one paired burst, and at least
+4,800. The cycle-level schedule in the model follows the RTL's state machines phase by phase
+(``python3 model/schedule.py``), and the top-level workload measures the same figure at the
+ports as the longest busy run of any engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - 7 lanes
+     - 8 lanes
+     - 10 lanes
+   * - stronger user: energies, taps of both users, strength, shifts
+     - 220
+     - 208
+     - 200
+   * - stronger user: covariance base entries and cross-correlation
+     - 692
+     - 598
+     - 506
+   * - stronger user: covariance edge corrections and hand-over
+     - 266
+     - 250
+     - 238
+   * - stronger user: solver
+     - 615
+     - 589
+     - 553
+   * - stronger user: equalizer and soft output
+     - 702
+     - 625
+     - 549
+   * - cancellation
+     - 162
+     - 162
+     - 162
+   * - weaker user: energies and shifts
+     - 76
+     - 78
+     - 82
+   * - weaker user: covariance, solver, equalizer (as above)
+     - 2,275
+     - 2,062
+     - 1,846
+   * - burst
+     - 5,008
+     - 4,572
+     - 4,136
+   * - budget
+     - 6,200
+     - 5,600
+     - 4,800
+
+The covariance is built from 74 lag correlations over the window with edge corrections for
+the other 136 entries, the reserve that the plan held back, because the direct form at one
+entry per lane and sample left the burst over budget. The engine uses seven lanes (see
+*Run records*, first synthesis), where the workload measures 5,008 cycles against 6,200.
+
+Engine budgets
+--------------
+
+Every engine port faces the 160 um band between the engine rows, and the top puts a
+register slice in the band at each engine's pins. A port path is therefore one hop of at
+most 400 um (across the band and along it to the slice), about 70 fF. From a slice register
+to an engine input the outside time is 0.59 ns of clock-to-output, 0.42 ns of buffer and
+wire, 0.05 ns of derate and 0.30 ns of skew between the top's slices and the engine's mean
+clock arrival, 1.36 ns in all. Each engine input and output therefore gets 2.0 ns outside
+and leaves 4.93 ns inside. soft_ready also enables the soft output register and takes the
+top's egress figures, 2.9 ns outside. rst_n comes from the reset synchronizer in the south
+pocket over up to 1,800 um of buffered wire and gets 3.0 ns. In shift mode every engine port
+gets 18 ns, the tester's 16 ns at the top's pins and 2 ns to the farthest engine. Inputs are
+driven by sg13g2_buf_4 and every port sees 30 fF.
+
 Memories and wrappers
 ---------------------
 

@@ -4,8 +4,11 @@ set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set flow_dir [file normalize [file dirname [info script]]]
 
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Physical views are the open flow platform's where it has them, the ones that sign-off
+# reads. The kit's own technology LEF names a TopVia1 generate rule that the platform's
+# lacks, so a grid built on it cannot be read back at sign-off.
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set memory_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
 # cell and memory Liberty names by corner
@@ -18,13 +21,21 @@ file mkdir $results_dir $reports_dir
 
 set_thread_count $::env(THREADS)
 
+proc memory_lef {master} {
+  global kit_dir platform_dir
+  if {[file exists $platform_dir/lef/$master.lef]} {
+    return $platform_dir/lef/$master.lef
+  }
+  return $kit_dir/sg13g2_sram/lef/$master.lef
+}
+
 # Hardened blocks come in through BLOCK_LEFS and BLOCK_LIBS, their slow views.
 proc read_views {corner} {
   global kit_dir tech_lef cell_lef memory_masters cell_corner memory_corner
   read_lef $tech_lef
   read_lef $cell_lef
   foreach master $memory_masters {
-    read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+    read_lef [memory_lef $master]
   }
   foreach lef [split_env BLOCK_LEFS] {
     read_lef $lef

@@ -154,9 +154,11 @@ PYTHON_EXE ?= python3
 KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 MEMORY_MASTERS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+memory_lef = $(firstword $(wildcard $(PLATFORM_LEF_DIR)/$(1).lef) $(KIT_DIR)/sg13g2_sram/lef/$(1).lef)
 GDS_MERGE = $(PYTHON_EXE) scripts/merge_gds.py --map $(KIT_LAYER_MAP) \
-	--lef $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	$(foreach master,$(MEMORY_MASTERS),--lef $(KIT_DIR)/sg13g2_sram/lef/$(master).lef) \
+	--lef $(PLATFORM_LEF_DIR)/sg13g2_tech.lef --lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef \
+	$(foreach master,$(MEMORY_MASTERS),--lef $(call memory_lef,$(master))) \
 	--gds $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach master,$(MEMORY_MASTERS),--gds $(KIT_DIR)/sg13g2_sram/gds/$(master).gds)
 

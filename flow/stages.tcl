@@ -13,7 +13,7 @@ proc read_corner_views {} {
   read_lef $tech_lef
   read_lef $cell_lef
   foreach master $memory_masters {
-    read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+    read_lef [memory_lef $master]
   }
   foreach lef [split_env BLOCK_LEFS] {
     read_lef $lef

@@ -127,7 +127,10 @@ foreach bterm [$block getBTerms] {
     lappend south_pins $name
   }
 }
-set_io_pin_constraint -pin_names $west_pins -region left:[expr {$band_south + $halo}]-[expr {$band_north - $halo}]
+# The 58 ingress pins need 116 um at two tracks apiece, so they take the whole band but
+# for a few microns at each engine corner.
+set pin_margin 5.0
+set_io_pin_constraint -pin_names $west_pins -region left:[expr {$band_south + $pin_margin}]-[expr {$band_north - $pin_margin}]
 set_io_pin_constraint -pin_names $east_pins \
   -region right:[expr {$band_north + $halo}]-[expr {[lindex $keepout 1] - $halo}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$pocket_west + $halo}]-[expr {$pocket_east - $halo}]
