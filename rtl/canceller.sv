@@ -129,11 +129,15 @@ module canceller (
   assign sample_read = issue_read;
   assign sample_address = issue_symbol;
 
-  // decision window, delayed to meet the read data
-  logic [1:0][4:0] window_bits;
-  logic [1:0][4:0] window_present;
-  logic [1:0]      window_valid;
-  logic [1:0][7:0] window_symbol;
+  // decision window and regeneration, two adds deep to meet the read data
+  logic [4:0]       window_bits;
+  logic [4:0]       window_present;
+  logic [1:0]       window_valid;
+  logic [1:0][7:0]  window_symbol;
+  logic [3:0][13:0] early_sum_next;
+  logic [3:0][13:0] late_sum_next;
+  logic [3:0][13:0] early_sum;
+  logic [3:0][13:0] late_sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,34 +149,37 @@ module canceller (
 
   always_ff @(posedge clk) begin
     for (int tap = 0; tap < 5; tap++) begin
-      window_bits[0][tap] <= decisions[155 - tap];
-      window_present[0][tap] <= issue_symbol >= 8'(tap);
+      window_bits[tap] <= decisions[155 - tap];
+      window_present[tap] <= issue_symbol >= 8'(tap);
     end
     window_symbol[0] <= issue_symbol;
-    window_bits[1] <= window_bits[0];
-    window_present[1] <= window_present[0];
     window_symbol[1] <= window_symbol[0];
   end
 
+  // taps 0 to 2 and taps 3 and 4, each negated as its complement plus a carry
+  always_comb begin
+    for (int stream = 0; stream < 4; stream++) begin
+      logic [4:0][13:0] term;
+      logic [4:0]       carry;
+      for (int tap = 0; tap < 5; tap++) begin
+        term[tap] = window_present[tap] ? (14'($signed(taps[5 * stream + tap])) ^ {14{window_bits[tap]}}) : 14'd0;
+        carry[tap] = window_present[tap] && window_bits[tap];
+      end
+      early_sum_next[stream] = term[0] + term[1] + term[2] + 14'(carry[0]) + 14'(carry[1]) + 14'(carry[2]);
+      late_sum_next[stream] = term[3] + term[4] + 14'(carry[3]) + 14'(carry[4]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_sum <= early_sum_next;
+    late_sum <= late_sum_next;
+  end
+
   // regeneration and sample
-  logic [3:0][14:0] regenerated_next;
   logic [3:0][14:0] regenerated;
   logic             sample_valid;
   logic [7:0]       sample_symbol;
   logic [47:0]      sample_word;
-
-  always_comb begin
-    for (int stream = 0; stream < 4; stream++) begin
-      regenerated_next[stream] = '0;
-      for (int tap = 0; tap < 5; tap++) begin
-        if (window_present[1][tap] && window_bits[1][tap]) begin
-          regenerated_next[stream] = regenerated_next[stream] - 15'($signed(taps[5 * stream + tap]));
-        end else if (window_present[1][tap]) begin
-          regenerated_next[stream] = regenerated_next[stream] + 15'($signed(taps[5 * stream + tap]));
-        end
-      end
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,7 +190,9 @@ module canceller (
   end
 
   always_ff @(posedge clk) begin
-    regenerated <= regenerated_next;
+    for (int stream = 0; stream < 4; stream++) begin
+      regenerated[stream] <= 15'($signed(early_sum[stream])) + 15'($signed(late_sum[stream]));
+    end
     sample_symbol <= window_symbol[1];
     sample_word <= sample_data;
   end
