@@ -233,11 +233,12 @@ bits.
    * - Cycle
      - Step
    * - c
-     - burst-store read of s[n] issued, decision bits taken
-   * - c + 1, c + 2
-     - decision bits delayed, read data arrives in c + 2
+     - burst-store read of s[n] issued, decision bits a[n] to a[n-4] registered
+   * - c + 1
+     - signed sums of taps 0 to 2 and of taps 3 and 4 registered, each negative tap as its
+       complement plus a carry
    * - c + 2
-     - regenerated sums of the five signed taps and the sample word registered
+     - read data arrives, regenerated sum and sample word registered
    * - c + 3
      - difference and saturation registered
    * - c + 4
