@@ -10,7 +10,7 @@ include flow/flow.mk
 include scripts/checks.mk
 
 .PHONY: all model-test lock bench-engine bench-top early-engine early-top \
-	ci ci-flow signoff signoff-engine signoff-top clean
+	floorplan-check-engine equiv-engine-placed ci clean
 
 all: engine-place top-place
 
@@ -23,10 +23,10 @@ lock:
 	$(SIGNOFF) lock
 
 bench-engine:
-	$(SIGNOFF) run signoff/vamos_engine.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/bench_engine
+	$(SIGNOFF) run signoff/vamos_engine.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/bench_engine
 
 bench-top:
-	$(SIGNOFF) run signoff/vamos_canceller.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/bench_top
+	$(SIGNOFF) run signoff/vamos_canceller.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/bench_top
 
 # constraints and taps before routing
 early-engine: $(ENGINE_DIR)/placed.def
@@ -35,9 +35,19 @@ early-engine: $(ENGINE_DIR)/placed.def
 early-top: $(TOP_DIR)/synth.v
 	$(SIGNOFF) run signoff/vamos_canceller.toml -j $(SIGNOFF_THREADS) --early $(TOP_DIR)/synth.v --out build/signoff/early_top
 
+# the placed engine held to the floorplan targets, at the floorplan and after placement
+floorplan-check-engine: $(ENGINE_DIR)/placed.odb
+	$(CHECK_ENV) LEVEL=engine STAGE=start DEF=$(ENGINE_DIR)/floorplan.def $(FLOORPLAN_CHECK)
+	$(CHECK_ENV) LEVEL=engine STAGE=placed DEF=$(ENGINE_DIR)/placed.def $(FLOORPLAN_CHECK)
+
+# the last netlist of the CI flow, the placed engine with its chains, against the RTL
+equiv-engine-placed: $(ENGINE_DIR)/placed.v
+	$(MAKE) --no-print-directory equiv-engine ENGINE_NETLIST_TO_PROVE=$(ENGINE_DIR)/placed.v
+
 # CI: each step is a make target, counted by the step runner
-CI_STEPS ?= model-test lock bench-engine bench-top engine-place equiv-engine \
-	early-engine early-top floorplan-check-engine floorplan-check-fails
+CI_STEPS ?= model-test lock bench-top bench-engine engine-place floorplan-check-engine \
+	floorplan-check-fails scan-shift-engine scan-shift-fails equiv-engine-placed \
+	early-engine early-top checks-fail-cases
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
