@@ -1,0 +1,82 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at slow_1p08V_125C in func unless
+stated; hold before the clock tree is with ideal clocks. Each run has a record beside this
+file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2, cells and macros)
+   * - First synthesis, 7 lanes
+     - vamos_engine
+     - synthesis
+     - +0.10 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 1,289,035
+   * - First synthesis, 8 lanes
+     - vamos_engine
+     - synthesis
+     - +0.04 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 1,338,143
+   * - First synthesis, 10 lanes
+     - vamos_engine
+     - synthesis
+     - +0.10 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 1,438,811
+   * - First placement
+     - vamos_engine
+     - placement
+     - -0.222
+     - 
+     - 
+     - 0.098
+     - 
+     - 1,289,380
+   * - First placement
+     - vamos_canceller
+     - placement
+     - -0.594
+     - 
+     - -0.534
+     - 
+     - 
+     - 
+   * - Trial netlist, both levels placed
+     - vamos_engine
+     - placement
+     - +0.018
+     - 0
+     - -0.465
+     - 0.0996
+     - 
+     - 1,341,112
+   * - Trial netlist, both levels placed
+     - vamos_canceller
+     - placement
+     - +0.962
+     - 0
+     - -0.550
+     - 0.0986
+     - 
+     - 6,800,336 (engines at their outline)
