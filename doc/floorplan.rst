@@ -74,7 +74,15 @@ eight sites and one row around the core to keep the rails inside the outline.
      - 1,453.92 x 1,088.64
      - 1,461.60 x 1,096.20
      - 3,592.80 x 2,395.20
+   * - 1,032,295 (first synthesis at seven lanes, commit 8e09f01)
+     - 308,817
+     - 1,824.00 x 1,387.26
+     - 1,831.68 x 1,394.82
+     - 4,485.60 x 2,990.40
 
+The first synthesis of the full RTL gave about twice the plan's cell area (see *Run
+records*, first synthesis), so the engine and the die are larger than the first outline.
+The last row is the floorplan in use.
 The macros are three RM_IHPSG13_1P_256x48 (596.48 x 118.78 um) and one RM_IHPSG13_2P_256x32
 (702.83 x 136.97 um). They need at least 1,233 um of core width for the two burst stores and
 their channel, and 902 um of core height for a burst store, the coefficient store and two
@@ -171,7 +179,7 @@ the east one R270, so both face the pocket's centre, where the reorder logic is 
      - Span
    * - ingress_*
      - west
-     - the band, less 20 um at each end
+     - the band, less 5 um at each end (58 pins at two tracks each)
    * - egress_*
      - east
      - between the band and the keep-out, less 20 um at each end
