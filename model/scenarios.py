@@ -67,6 +67,7 @@ OKAY = 0
 ERROR = 1
 
 SLOT_CYCLES = 80769
+QUIET_WORDS = 16
 SEQUENCE_WORDS = ([bursts.sequence_word(bits) for bits in bursts.TRAINING_SET_1]
                   + [bursts.sequence_word(bits) for bits in bursts.TRAINING_SET_2])
 
@@ -151,12 +152,20 @@ class Scenario:
         self.op(OP_READ, (address << 32) | data)
 
     def counters(self, exact=True):
-        """Snapshot, then each counter against the model."""
+        """Snapshot, then each counter against the model.
+
+        BURST_CYCLES_MAX is 0 while no engine has had a job since the core reset. Once a
+        burst has completed it is at least 58, since an engine stays busy while it sends
+        its 58 soft words, one a cycle at most.
+        """
         self.op(OP_SNAPSHOT)
+        counts = self.model.counters
         for index, name in enumerate(COUNTERS):
             if name == "burst_cycles":
-                continue
-            low = high = self.model.counters[name]
+                low = BURST_EGRESS_WORDS if counts["completed"] else 0
+                high = 0xFFFF if counts["accepted"] else 0
+            else:
+                low = high = counts[name]
             if name == "padded":
                 high += self.model.padded_unsure
             self.op(OP_COUNTER, (index << 48) | (low << 24) | high)
@@ -354,12 +363,17 @@ def core_reset():
     scenario.status(COMMIT_PENDING | COMMITTED_VALID | TABLES_READY,
                     COMMITTED_VALID | TABLES_READY)
 
-    # the next slot runs whole on the committed image
+    # The next slot runs whole on the committed image. Its fifth burst gives engine 2 its
+    # first job since it was reset in the middle of one. That burst begins with silence, so
+    # the detector's first steps rest on its own levels and not on leftovers.
     scenario.strobe()
     scenario.slot_mark()
     for carrier in (1, 9, 30, 45):
         scenario.burst(carrier, tables)
-    scenario.op(OP_WAIT_INGRESS, 4 * BURST_WORDS)
+    faded = scenario.burst_samples(46, tables).copy()
+    faded[:QUIET_WORDS] = 0
+    scenario.burst(46, samples=faded)
+    scenario.op(OP_WAIT_INGRESS, 5 * BURST_WORDS)
 
     # the edits are still in the shadow and commit normally
     scenario.commit()
