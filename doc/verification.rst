@@ -34,7 +34,13 @@ and writes four vector files per run into ``tests/cases``:
      - the table versions that the run writes into the shadow, 64 registers each
 
 The files are regenerated with ``python3 model/scenarios.py`` from the project's root. They
-are hex text, under 1 MB in all.
+are hex text, under 1 MB in all. The bench loads them before the clocks start, and each
+neighbor clears its table inside its load task, so the result does not depend on the order
+in which the simulator starts initial blocks.
+
+Every snapshot checks each counter against the model. BURST_CYCLES_MAX cannot be predicted
+exactly, so it must read 0 while no engine has had a job since the core reset, and at least
+58 once a burst has completed, because an engine is busy while it sends its 58 soft words.
 
 In the bench (``tb/``) one sequencer runs the program, while independent neighbors run
 beside it:
@@ -116,7 +122,10 @@ about 250,000 core cycles and 33 s in Verilator.
        follows a reset. During the long resets CONTROL_COMMIT and CONTROL_SNAPSHOT must get
        ERROR and STATUS must show the reset. After each release the next slot is compared
        with the model, which reloads the committed image and never the shadow or the
-       dropped commit. Finally the shadow edits are committed and used.
+       dropped commit. After the third reset, engine 2 takes its first job since a reset
+       cut one, on a burst that begins with 16 silent words, so its detector's first steps
+       would show anything left of the cut job. Finally the shadow edits are committed and
+       used.
      - 28,000
      - 4, 8, 11, 14
    * - ``first_access``
@@ -181,6 +190,26 @@ Not covered
 The slot numbers are not run through their wrap at 256, which would take about 128 bursts.
 Scan and the shift mode are left to the scan shift simulation.
 
+Mutants
+-------
+
+Two mutants of the sign-off draw change no soft value, port timing or register, so no
+port-level test can catch them and none is added.
+
+* The constant of ``row_of(s) + 2 >= limit`` in lane 2 of the solver, made 3. It changes
+  which row lane 2 reads in the back substitution micro-ops of windows 12 and 19 (window
+  5 reads the same row either way). Nothing in lane 2 issues on those micro-ops, and the
+  solver takes read data there only from lanes 3, 4 and 6 (root, subdiagonal entry and
+  right side). The schedule does not depend on the data, so no input reaches a difference.
+  All nine runs pass with this mutant, every egress word compared.
+* ``job_take`` stuck at 0 in the store-free update of engine 3's burst bank. Engine 3 then
+  shows job_ready while both of its stores are taken. The scheduler would act on that only
+  when a burst waits with a free reservation and no other engine is free. There are eight
+  reservations for eight stores, and a burst frees its reservation only after its last
+  egress word. In the six runs with more than two bursts that word left at least 82 cycles
+  after the engine had freed its store, while a freed store reaches the scheduler in 3
+  cycles, and the scheduler never waited with a free reservation and no engine free.
+
 Checks seen to fail
 -------------------
 
@@ -191,3 +220,7 @@ with no wait state and on one lost egress word, and ``backpressure`` failed on e
 that moved while egress_ready was 0. With vectors written from a model that counts one slot
 where the specification counts two, or that switches banks at the strobe instead of at the
 stream's slot, ``commit_strobe`` failed on the first burst that took the wrong tables.
+With the sign-off mutants, the snapshot runs ``first_access``, ``hreset``, ``saturation``
+and ``ahb_protocol`` read BURST_CYCLES_MAX as 0 when engine 0's busy runs were left out of
+it, and ``core_reset`` failed on the first soft values of engine 2's silent burst when its
+equalizer's first capture after the reset took a block that was not valid.
