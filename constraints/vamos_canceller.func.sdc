@@ -63,17 +63,17 @@ set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
 # scan ports
 # The tester holds scan_in still and ignores scan_out in functional mode, and shift mode
 # carries its budgets. The kit's scan-data arcs ignore scan_en, so these paths are still
-# timed here; their delays start at the port and give the band's hop to the engines the
-# whole period.
+# timed here; a nominal 0.5 ns outside leaves the band's hop to the engines most of the
+# period.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_outside -max 0.0 $core_scan_inputs
+set_input_delay {*}$core_outside -max 0.5 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 0.0 $core_scan_outputs
+set_output_delay {*}$core_outside -max 0.5 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
-set_input_delay {*}$hclk_outside -max 0.0 [get_ports {scan_in[8]}]
+set_input_delay {*}$hclk_outside -max 0.5 [get_ports {scan_in[8]}]
 set_input_delay {*}$hclk_outside -min 0.0 [get_ports {scan_in[8]}]
-set_output_delay {*}$hclk_outside -max 0.0 [get_ports {scan_out[8]}]
+set_output_delay {*}$hclk_outside -max 0.5 [get_ports {scan_out[8]}]
 set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[8]}]
 
 # core reset

@@ -20,8 +20,8 @@ sdc = ["constraints/vamos_canceller.shift.sdc"]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
