@@ -286,9 +286,10 @@ module vamos_canceller (
   );
 
   // The scheduler offers a job only to an engine whose job_ready it has seen settle at 1,
-  // so a job is always taken in the cycle it arrives.
+  // so a job is always taken in the cycle it arrives. The raw reset guards the check too,
+  // because the synchronized reset is unknown at power-up until the raw one has reached it.
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (core_rst_n && rst_n) begin
       for (int e = 0; e < ENGINES; e++) begin
         assert (!(job_valid[e] && !job_ready[e]));
       end

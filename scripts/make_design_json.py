@@ -44,7 +44,7 @@ def design(top, files, bench, spec, model, flow_sdc):
                   + ([{"port": "hclk", "period_ns": 14.285, "target_ns": 14.285}]
                      if top == "vamos_canceller" else []),
         "reset": {"port": "core_rst_n" if top == "vamos_canceller" else "rst_n",
-                  "active": "low", "sync": top != "vamos_canceller"},
+                  "active": "low", "sync": False},
         "bench": bench,
         "spec": spec,
         "model": model,
