@@ -40,3 +40,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "NONSEQ and SEQ are served alike, and no register is wider than 26 bits"
+
+# Clock-domain crossings between hclk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.copy_request", "u_ahb_slave.snapshot_request", "u_counters.snapshot_acknowledge", "u_tables.copy_acknowledge", "u_tables.copy_busy", "u_tables.tables_ready"]
+reason = "four-phase request and acknowledge levels of the commit, recovery and snapshot handshakes, and the core's copy-busy and tables-ready levels"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.stage_1"]
+reason = "the raw core reset is sampled as data by the reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.copy_empty", "u_ahb_slave.copy_recovery", "u_tables.g_pairing[*].committed_value", "u_tables.g_pairing[*].shadow_value", "u_tables.g_training[*].committed_value", "u_tables.g_training[*].shadow_value"]
+reason = "table words and the request's kind hold still while the copy request is high; the core samples them only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot_*"]
+to = ["u_ahb_slave.hrdata"]
+reason = "snapshot words hold still from the core's capture until the next request; hclk reads them only behind the synchronized acknowledge"
