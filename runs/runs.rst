@@ -80,3 +80,21 @@ file.
      - 0.0986
      - 
      - 6,800,336 (engines at their outline)
+   * - First route and sign-off
+     - vamos_engine
+     - routed, GDS, whole sign-off
+     - +0.468
+     - 0
+     - +0.173 / +0.076
+     - 0
+     - 0
+     - 1,294,000 cells, 2,555,000 die
+   * - First route and sign-off
+     - vamos_canceller
+     - routed, GDS, sign-off without DRC
+     - +0.401
+     - 0
+     - +0.204 / +0.067
+     - 0
+     - 0
+     - 

@@ -11,18 +11,23 @@ same sources with the sky130 wrappers give the sky130 reference netlist.
 
 ![Placed top: four engines, the band between the rows, the reorder SRAMs in the south pocket and the keep-out in the north-east corner](doc/images/vamos_canceller_placed.png)
 
-**Not signed off.** Both levels are synthesized and placed from the full RTL. Clock tree,
-routing, GDS and the whole sign-off run are the next step (see Status).
+**Not signed off.** Both levels are routed to GDS with clean routing and positive setup
+and hold slack, and a first whole sign-off run of each level is recorded. The engine's size,
+gate simulation from the all-ones start and the items that follow from them stay open in
+signoff/pending (see Status).
 
 ## Targets and results
 
-Figures from the run at commit 8e09f01 (RTL and flow as at 3b415f8), record *Trial
-netlist, both levels placed* in runs/, unless the row names another run.
+Figures are from the runs recorded in runs/ (*Trial netlist, both levels placed* and *First
+route and whole sign-off*, RTL as at commit 8e09f01, flow as at 735be38) unless a row names
+another run.
+
 
 | Target | Specification | Measured | |
 |---|---|---|---|
-| core_clk at slow_1p08V_125C | 7.142 ns | placed setup slack +0.018 ns (engine), +0.962 ns (top), ideal clocks | met at placement |
-| Hold (50 ps, slow and fast) | no negative slack | -0.465 ns engine, -0.550 ns top into SRAMs, ideal clocks, before hold repair | open |
+| core_clk at slow_1p08V_125C | 7.142 ns | sign-off setup slack +0.516 ns (engine, record *First route and whole sign-off*); routed +0.401 ns (top) | met |
+| Hold (50 ps, slow and fast) | no negative slack | sign-off +0.075 ns (engine); routed +0.067 ns at fast (top) | met |
+| Routing, antennas (router's checker) | clean | 0 and 0 at both levels; engine DRC and LVS pass in sign-off | met at the engine; top DRC not run to its end |
 | Burst time at 7 lanes | at most 6,200 cycles | 5,008 (bench workload, sign-off's bench check) | met |
 | MAC lanes | 7 to 10 | 7 | chosen |
 | Engine cells | 18,000 estimated, at most 54,000 in sign-off's size check | 60,899 synthesized, 58,397 without buffers and ties | missed, listed |
@@ -34,27 +39,29 @@ netlist, both levels placed* in runs/, unless the row names another run.
 | Bench runs | all pass | 9 of 9 at both levels, mutants pass | met |
 | sky130 reference at 85 MHz, ss_100C_1v60 | no negative setup slack | +1.415 ns core_clk, +3.672 ns hclk; recovery -458.7 ns | setup met, recovery listed |
 | Identical soft-decision streams | sky130 and IHP netlists | 3,248 words equal (synthesized netlists) | met |
-| Static IR drop | 1% per level, 2% in all | not run yet | open |
-| DRC, LVS, routing, antennas | clean | not run yet | open |
+| Static IR drop | 1% per level, 2% in all | sign-off's ir check passes at both levels; the project's combined check not yet run | open |
 
 The engine is 1,831.68 x 1,394.82 um and holds 4 SRAMs; the die holds 18.
 
 ## Status
 
-Closed at 3b415f8: the specification (doc/plan.rst and doc/interface.rst), the model, the
+Closed at this commit: the specification (doc/plan.rst and doc/interface.rst), the model, the
 full RTL of both levels, the top-level testbench, constraints by level and mode, synthesis of
-both kits, and floorplan, power grid, scan swap and stitching and placement of both levels.
+both kits, floorplan, power grid, scan swap and stitching, placement, clock tree, routing
+and GDS of both levels, and a first whole sign-off run of each.
 The review cases in doc/design_review.rst are all built and covered by bench runs.
 
 Open:
 
-- clock trees, routing, GDS and a whole sign-off run at each level, then the RTL freeze;
+- sign-off's gatesim from the all-ones start (the memory wrapper's collision assertion), the
+  top's DRC run to its end, the record of figures, then the RTL freeze;
+- the project's flat timing and power-grid checks on the routed levels;
 - the engine's size, over sign-off's bar by 8% (signoff/pending);
 - the sky130 reference's reset recovery, which needs a buffered reset net in synthesis;
 - the weaker user's bit error rate at the specified covariance window (see *Engine
   arithmetic*, recovery), which a training-length window would improve at the cost of a
   plan change;
-- four mutants that survive the bench (listed in the verification plan) still need tests.
+- two mutants survive that no port-level test can reach (reasons in the verification plan).
 
 ## Using it
 
