@@ -132,17 +132,6 @@ module xstate_monitor;
     return found;
   endfunction
 
-  // The bench's drivers clear their tables in initial blocks of their own, which the
-  // simulator may run after the bench has loaded them, so the vectors are loaded again once
-  // time 0 is over. The drivers wait for the power-up resets, so nothing is lost.
-  initial begin
-    string test = "workload";
-    void'($value$plusargs("test=%s", test));
-    #1;
-    vamos_canceller_tb.u_ingress.load($sformatf("tests/cases/%s.ingress.hex", test));
-    vamos_canceller_tb.u_egress.load($sformatf("tests/cases/%s.egress.hex", test));
-  end
-
   function automatic void note(input int index, input logic value);
     if ($isunknown(value)) begin
       ever_unknown[index] = 1'b1;
