@@ -242,8 +242,18 @@ module canceller (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  // Checks count only once reset has been seen low, because the state before it is
+  // undefined. Only the assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (residual_write == read_history[3]);
       assert (!residual_write || residual_address == address_history[3]);
     end

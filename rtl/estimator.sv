@@ -953,9 +953,19 @@ module estimator #(
   logic        derived_read;
   logic [7:0]  derived_address;
 
+  // Checks count only once reset has been seen low, because the state before it is
+  // undefined. Only the assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a capture during a drain would drop the words still in the chain
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(capture && drain_count > 5'd1));
     end
   end

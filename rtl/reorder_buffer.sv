@@ -251,6 +251,7 @@ module reorder_buffer (
   for (genvar m = 0; m < 2; m++) begin : g_memory
     dual_256x32 u_memory (
       .clk           (clk),
+      .rst_n         (rst_n),
       .write_enable  (write_enable[m]),
       .write_address (memory_write_address),
       .write_data    (memory_write_data),

@@ -171,9 +171,19 @@ module traceback (
     end
   end
 
+  // Checks count only once reset has been seen low, because the state before it is
+  // undefined. Only the assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the read credit keeps the FIFO from overflowing
-  always_ff @(posedge clk) begin
-    if (rst_n && fifo_push && !fifo_pop) begin
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && fifo_push && !fifo_pop) begin
       assert (fifo_count != 4'(FIFO_DEPTH));
     end
   end

@@ -422,6 +422,7 @@ module vamos_engine #(
 
   dual_256x32 u_coefficient_store (
     .clk           (core_clk),
+    .rst_n         (rst_n),
     .write_enable  (coefficient_write),
     .write_address (coefficient_write_address),
     .write_data    (coefficient_write_data),

@@ -1,6 +1,7 @@
 // Two-port 256x32 memory on the IHP dual-port macro, port A writes and port B reads
 module dual_256x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        write_enable,
   input  logic [7:0]  write_address,
   input  logic [31:0] write_data,
@@ -54,9 +55,16 @@ module dual_256x32 (
   end
 
   // The macro has no collision handling, so a read of the word being written returns
-  // undefined data.
-  always_ff @(posedge clk) begin
-    if (write_enable & read_enable) begin
+  // undefined data. Collisions count only once the user's reset has been seen low, because
+  // the state before it is undefined. Only the assertion reads the flag, so synthesis
+  // drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && write_enable && read_enable) begin
       assert (write_address != read_address);
     end
   end

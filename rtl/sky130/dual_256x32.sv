@@ -1,6 +1,7 @@
 // Two-port 256x32 memory on one sky130 1RW+1R macro, port 0 writes and port 1 reads
 module dual_256x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        write_enable,
   input  logic [7:0]  write_address,
   input  logic [31:0] write_data,
@@ -39,8 +40,15 @@ module dual_256x32 (
   end
 
   // Both ports act on the falling edge, so a read of the word being written is undefined.
-  always_ff @(posedge clk) begin
-    if (write_enable & read_enable) begin
+  // Collisions count only once the user's reset has been seen low, because the state before
+  // it is undefined. Only the assertion reads the flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && write_enable && read_enable) begin
       assert (write_address != read_address);
     end
   end
