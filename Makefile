@@ -5,6 +5,21 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_THREADS ?= 8
 
+# Content stamps
+# Stages depend on the stamps of their sources, and a stamp is rewritten only when the
+# source's content changes. A fresh checkout or a branch switch then redoes only what an
+# edit touched, however the files' dates fall.
+STAMP_DIR := build/.content
+content = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+source_of = $(patsubst $(STAMP_DIR)/%.sha256,%,$(1))
+
+$(STAMP_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk

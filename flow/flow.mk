@@ -39,20 +39,20 @@ engine-floorplan: $(ENGINE_DIR)/grid.odb
 engine-place: $(ENGINE_DIR)/placed.odb
 engine-views: $(ENGINE_VIEWS) $(ENGINE_DIR)/vamos_engine_typ.lib $(ENGINE_DIR)/vamos_engine_fast.lib
 
-$(ENGINE_DIR)/floorplan.odb: flow/engine/floorplan.tcl $(FLOW_COMMON) $(ENGINE_NETLIST) $(ENGINE_SDC)
-	$(call run_stage,$(ENGINE_ENV),$<,$(ENGINE_DIR)/logs/floorplan.log)
+$(ENGINE_DIR)/floorplan.odb: $(call content,flow/engine/floorplan.tcl $(FLOW_COMMON) $(ENGINE_NETLIST) $(ENGINE_SDC))
+	$(call run_stage,$(ENGINE_ENV),$(call source_of,$<),$(ENGINE_DIR)/logs/floorplan.log)
 
-$(ENGINE_DIR)/scan.odb: flow/scan.tcl $(ENGINE_DIR)/floorplan.odb
-	$(call run_stage,$(ENGINE_ENV),$<,$(ENGINE_DIR)/logs/scan.log)
+$(ENGINE_DIR)/scan.odb: $(call content,flow/scan.tcl) $(ENGINE_DIR)/floorplan.odb
+	$(call run_stage,$(ENGINE_ENV),$(call source_of,$<),$(ENGINE_DIR)/logs/scan.log)
 
-$(ENGINE_DIR)/grid.odb: flow/engine/pdn.tcl $(ENGINE_DIR)/scan.odb
-	$(call run_stage,$(ENGINE_ENV),$<,$(ENGINE_DIR)/logs/pdn.log)
+$(ENGINE_DIR)/grid.odb: $(call content,flow/engine/pdn.tcl) $(ENGINE_DIR)/scan.odb
+	$(call run_stage,$(ENGINE_ENV),$(call source_of,$<),$(ENGINE_DIR)/logs/pdn.log)
 
-$(ENGINE_DIR)/placed.odb: flow/engine/place.tcl $(ENGINE_DIR)/grid.odb
-	$(call run_stage,$(ENGINE_ENV),$<,$(ENGINE_DIR)/logs/place.log)
+$(ENGINE_DIR)/placed.odb: $(call content,flow/engine/place.tcl) $(ENGINE_DIR)/grid.odb
+	$(call run_stage,$(ENGINE_ENV),$(call source_of,$<),$(ENGINE_DIR)/logs/place.log)
 
-$(ENGINE_DIR)/vamos_engine_%.lib: flow/engine/views.tcl $(ENGINE_DIR)/placed.odb
-	$(call run_stage,$(ENGINE_ENV) VIEW_CORNER=$* VIEW_STAGE=placed,$<,$(ENGINE_DIR)/logs/views_$*.log)
+$(ENGINE_DIR)/vamos_engine_%.lib: $(call content,flow/engine/views.tcl) $(ENGINE_DIR)/placed.odb
+	$(call run_stage,$(ENGINE_ENV) VIEW_CORNER=$* VIEW_STAGE=placed,$(call source_of,$<),$(ENGINE_DIR)/logs/views_$*.log)
 
 $(ENGINE_DIR)/vamos_engine.lef: $(ENGINE_DIR)/vamos_engine_slow.lib
 
@@ -60,17 +60,17 @@ $(ENGINE_DIR)/vamos_engine.lef: $(ENGINE_DIR)/vamos_engine_slow.lib
 top-floorplan: $(TOP_DIR)/grid.odb
 top-place: $(TOP_DIR)/placed.odb
 
-$(TOP_DIR)/floorplan.odb: flow/top/floorplan.tcl $(FLOW_COMMON) $(TOP_NETLIST) $(TOP_SDC) $(ENGINE_VIEWS)
-	$(call run_stage,$(TOP_ENV),$<,$(TOP_DIR)/logs/floorplan.log)
+$(TOP_DIR)/floorplan.odb: $(call content,flow/top/floorplan.tcl $(FLOW_COMMON) $(TOP_NETLIST) $(TOP_SDC)) $(ENGINE_VIEWS)
+	$(call run_stage,$(TOP_ENV),$(call source_of,$<),$(TOP_DIR)/logs/floorplan.log)
 
-$(TOP_DIR)/scan.odb: flow/scan.tcl $(TOP_DIR)/floorplan.odb
-	$(call run_stage,$(TOP_ENV),$<,$(TOP_DIR)/logs/scan.log)
+$(TOP_DIR)/scan.odb: $(call content,flow/scan.tcl) $(TOP_DIR)/floorplan.odb
+	$(call run_stage,$(TOP_ENV),$(call source_of,$<),$(TOP_DIR)/logs/scan.log)
 
-$(TOP_DIR)/grid.odb: flow/top/pdn.tcl $(TOP_DIR)/scan.odb
-	$(call run_stage,$(TOP_ENV),$<,$(TOP_DIR)/logs/pdn.log)
+$(TOP_DIR)/grid.odb: $(call content,flow/top/pdn.tcl) $(TOP_DIR)/scan.odb
+	$(call run_stage,$(TOP_ENV),$(call source_of,$<),$(TOP_DIR)/logs/pdn.log)
 
-$(TOP_DIR)/placed.odb: flow/top/place.tcl $(TOP_DIR)/grid.odb
-	$(call run_stage,$(TOP_ENV),$<,$(TOP_DIR)/logs/place.log)
+$(TOP_DIR)/placed.odb: $(call content,flow/top/place.tcl) $(TOP_DIR)/grid.odb
+	$(call run_stage,$(TOP_ENV),$(call source_of,$<),$(TOP_DIR)/logs/place.log)
 
 # floorplan targets, held by a script of our own in the open OpenROAD
 CHECK_ENV = QT_QPA_PLATFORM=offscreen
@@ -115,14 +115,14 @@ TOP_SHIFT_ARGS = --top vamos_canceller --netlist $(TOP_DIR)/placed.v --netlist $
 
 .PHONY: scan-shift scan-shift-engine scan-shift-top scan-shift-fails
 
-$(ENGINE_DIR)/placed.odb: $(ENGINE_SCAN_STITCH)
-$(TOP_DIR)/placed.odb: $(TOP_SCAN_STITCH)
+$(ENGINE_DIR)/placed.odb: $(call content,$(ENGINE_SCAN_STITCH))
+$(TOP_DIR)/placed.odb: $(call content,$(TOP_SCAN_STITCH))
 
-$(ENGINE_DIR)/placed.v: flow/placed_netlist.tcl $(ENGINE_DIR)/placed.odb
-	$(call run_stage,$(ENGINE_ENV),$<,$(ENGINE_DIR)/logs/netlist.log)
+$(ENGINE_DIR)/placed.v: $(call content,flow/placed_netlist.tcl) $(ENGINE_DIR)/placed.odb
+	$(call run_stage,$(ENGINE_ENV),$(call source_of,$<),$(ENGINE_DIR)/logs/netlist.log)
 
-$(TOP_DIR)/placed.v: flow/placed_netlist.tcl $(TOP_DIR)/placed.odb
-	$(call run_stage,$(TOP_ENV),$<,$(TOP_DIR)/logs/netlist.log)
+$(TOP_DIR)/placed.v: $(call content,flow/placed_netlist.tcl) $(TOP_DIR)/placed.odb
+	$(call run_stage,$(TOP_ENV),$(call source_of,$<),$(TOP_DIR)/logs/netlist.log)
 
 scan-shift: scan-shift-engine scan-shift-top
 
@@ -186,33 +186,33 @@ engine-route: $(ENGINE_DIR)/routed.odb
 engine-final: $(ENGINE_DIR)/final.odb $(ENGINE_VIEWS) $(ENGINE_VIEW_LIBS)
 engine-gds: $(ENGINE_DIR)/final.gds
 
-$(ENGINE_DIR)/cts.odb: flow/engine/cts.tcl $(FLOW_STAGES) $(ENGINE_DIR)/placed.odb
-	$(call run_stage,$(ENGINE_ENV),$<,$(ENGINE_DIR)/logs/cts.log)
+$(ENGINE_DIR)/cts.odb: $(call content,flow/engine/cts.tcl $(FLOW_STAGES)) $(ENGINE_DIR)/placed.odb
+	$(call run_stage,$(ENGINE_ENV),$(call source_of,$<),$(ENGINE_DIR)/logs/cts.log)
 
-$(ENGINE_DIR)/routed.odb: flow/engine/route.tcl $(FLOW_STAGES) $(ENGINE_DIR)/cts.odb
-	$(call run_stage,$(ENGINE_ENV),$<,$(ENGINE_DIR)/logs/route.log)
+$(ENGINE_DIR)/routed.odb: $(call content,flow/engine/route.tcl $(FLOW_STAGES)) $(ENGINE_DIR)/cts.odb
+	$(call run_stage,$(ENGINE_ENV),$(call source_of,$<),$(ENGINE_DIR)/logs/route.log)
 
-$(ENGINE_DIR)/final.odb: flow/engine/finish.tcl $(FLOW_STAGES) $(ENGINE_DIR)/routed.odb
-	$(call run_stage,$(ENGINE_ENV),$<,$(ENGINE_DIR)/logs/finish.log)
+$(ENGINE_DIR)/final.odb: $(call content,flow/engine/finish.tcl $(FLOW_STAGES)) $(ENGINE_DIR)/routed.odb
+	$(call run_stage,$(ENGINE_ENV),$(call source_of,$<),$(ENGINE_DIR)/logs/finish.log)
 
 $(ENGINE_DIR)/final.def $(ENGINE_DIR)/final.v: $(ENGINE_DIR)/final.odb
 
-$(ENGINE_DIR)/final.gds: scripts/merge_gds.py $(ENGINE_DIR)/final.odb
+$(ENGINE_DIR)/final.gds: $(call content,scripts/merge_gds.py) $(ENGINE_DIR)/final.odb
 	$(GDS_MERGE) --def $(ENGINE_DIR)/final.def --top vamos_engine --out $@
 
 ifeq ($(ENGINE_VIEW_SOURCE),final)
-$(ENGINE_VIEW_LIBS): $(ENGINE_DIR)/vamos_engine_%.lib: flow/engine/final_views.tcl $(FLOW_COMMON) $(ENGINE_DIR)/final.odb
-	$(call run_stage,$(ENGINE_ENV) VIEW_CORNER=$*,$<,$(ENGINE_DIR)/logs/final_views_$*.log)
+$(ENGINE_VIEW_LIBS): $(ENGINE_DIR)/vamos_engine_%.lib: $(call content,flow/engine/final_views.tcl $(FLOW_COMMON)) $(ENGINE_DIR)/final.odb
+	$(call run_stage,$(ENGINE_ENV) VIEW_CORNER=$*,$(call source_of,$<),$(ENGINE_DIR)/logs/final_views_$*.log)
 endif
 
 engine-eco: $(ENGINE_ECO_DIR)/final.odb
 engine-eco-gds: $(ENGINE_ECO_DIR)/final.gds
 
-$(ENGINE_ECO_DIR)/final.odb: flow/engine/eco.tcl $(FLOW_STAGES) $(ENGINE_DIR)/final.odb
+$(ENGINE_ECO_DIR)/final.odb: $(call content,flow/engine/eco.tcl $(FLOW_STAGES)) $(ENGINE_DIR)/final.odb
 	$(call run_stage,$(ENGINE_ENV) RESULTS_DIR=$(ENGINE_ECO_DIR) ECO_DB=$(ENGINE_DIR)/final.odb \
-		ECO_SPEF_DIR=$(ENGINE_ECO_SPEF_DIR),$<,$(ENGINE_ECO_DIR)/logs/eco.log)
+		ECO_SPEF_DIR=$(ENGINE_ECO_SPEF_DIR),$(call source_of,$<),$(ENGINE_ECO_DIR)/logs/eco.log)
 
-$(ENGINE_ECO_DIR)/final.gds: scripts/merge_gds.py $(ENGINE_ECO_DIR)/final.odb
+$(ENGINE_ECO_DIR)/final.gds: $(call content,scripts/merge_gds.py) $(ENGINE_ECO_DIR)/final.odb
 	$(GDS_MERGE) --def $(ENGINE_ECO_DIR)/final.def --top vamos_engine --out $@
 
 # top
@@ -221,28 +221,28 @@ top-route: $(TOP_DIR)/routed.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/cts.odb: flow/top/cts.tcl $(FLOW_STAGES) $(TOP_DIR)/placed.odb $(ENGINE_VIEW_LIBS)
-	$(call run_stage,$(TOP_STAGE_ENV),$<,$(TOP_DIR)/logs/cts.log)
+$(TOP_DIR)/cts.odb: $(call content,flow/top/cts.tcl $(FLOW_STAGES)) $(TOP_DIR)/placed.odb $(ENGINE_VIEW_LIBS)
+	$(call run_stage,$(TOP_STAGE_ENV),$(call source_of,$<),$(TOP_DIR)/logs/cts.log)
 
-$(TOP_DIR)/routed.odb: flow/top/route.tcl $(FLOW_STAGES) $(TOP_DIR)/cts.odb
-	$(call run_stage,$(TOP_STAGE_ENV),$<,$(TOP_DIR)/logs/route.log)
+$(TOP_DIR)/routed.odb: $(call content,flow/top/route.tcl $(FLOW_STAGES)) $(TOP_DIR)/cts.odb
+	$(call run_stage,$(TOP_STAGE_ENV),$(call source_of,$<),$(TOP_DIR)/logs/route.log)
 
-$(TOP_DIR)/final.odb: flow/top/finish.tcl $(FLOW_STAGES) $(TOP_DIR)/routed.odb
-	$(call run_stage,$(TOP_STAGE_ENV),$<,$(TOP_DIR)/logs/finish.log)
+$(TOP_DIR)/final.odb: $(call content,flow/top/finish.tcl $(FLOW_STAGES)) $(TOP_DIR)/routed.odb
+	$(call run_stage,$(TOP_STAGE_ENV),$(call source_of,$<),$(TOP_DIR)/logs/finish.log)
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
 
-$(TOP_DIR)/final.gds: scripts/merge_gds.py $(TOP_DIR)/final.odb $(ENGINE_DIR)/final.gds
+$(TOP_DIR)/final.gds: $(call content,scripts/merge_gds.py) $(TOP_DIR)/final.odb $(ENGINE_DIR)/final.gds
 	$(GDS_MERGE) --lef $(ENGINE_DIR)/vamos_engine.lef --gds $(ENGINE_DIR)/final.gds \
 		--def $(TOP_DIR)/final.def --top vamos_canceller --out $@
 
 top-eco: $(TOP_ECO_DIR)/final.odb
 top-eco-gds: $(TOP_ECO_DIR)/final.gds
 
-$(TOP_ECO_DIR)/final.odb: flow/top/eco.tcl $(FLOW_STAGES) $(TOP_DIR)/final.odb
+$(TOP_ECO_DIR)/final.odb: $(call content,flow/top/eco.tcl $(FLOW_STAGES)) $(TOP_DIR)/final.odb
 	$(call run_stage,$(TOP_STAGE_ENV) RESULTS_DIR=$(TOP_ECO_DIR) ECO_DB=$(TOP_DIR)/final.odb \
-		ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR),$<,$(TOP_ECO_DIR)/logs/eco.log)
+		ECO_SPEF_DIR=$(TOP_ECO_SPEF_DIR),$(call source_of,$<),$(TOP_ECO_DIR)/logs/eco.log)
 
-$(TOP_ECO_DIR)/final.gds: scripts/merge_gds.py $(TOP_ECO_DIR)/final.odb $(ENGINE_DIR)/final.gds
+$(TOP_ECO_DIR)/final.gds: $(call content,scripts/merge_gds.py) $(TOP_ECO_DIR)/final.odb $(ENGINE_DIR)/final.gds
 	$(GDS_MERGE) --lef $(ENGINE_DIR)/vamos_engine.lef --gds $(ENGINE_DIR)/final.gds \
 		--def $(TOP_ECO_DIR)/final.def --top vamos_canceller --out $@

@@ -55,12 +55,12 @@ IDENTITY_DIR := $(CHECKS_DIR)/identity
 
 .PHONY: netlist-identity netlist-identity-fails
 
-$(IDENTITY_DIR)/ihp/egress_stream.txt: $(SYNTH_TOP_DIR)/synth.v $(SYNTH_ENGINE_DIR)/synth.v \
-		tests/checks/egress_capture.sv $(BENCH_FILES) tests/cases/workload.program.hex
+$(IDENTITY_DIR)/ihp/egress_stream.txt: $(call content,$(SYNTH_TOP_DIR)/synth.v $(SYNTH_ENGINE_DIR)/synth.v \
+		tests/checks/egress_capture.sv $(BENCH_FILES) tests/cases/workload.program.hex)
 	$(IDENTITY_RUN) --kit ihp --netlist $(SYNTH_TOP_DIR)/synth.v $(SYNTH_ENGINE_DIR)/synth.v --out $(dir $@)
 
-$(IDENTITY_DIR)/sky130/egress_stream.txt: $(SYNTH_SKY130_DIR)/synth.v \
-		tests/checks/egress_capture.sv $(BENCH_FILES) tests/cases/workload.program.hex
+$(IDENTITY_DIR)/sky130/egress_stream.txt: $(call content,$(SYNTH_SKY130_DIR)/synth.v \
+		tests/checks/egress_capture.sv $(BENCH_FILES) tests/cases/workload.program.hex)
 	$(IDENTITY_RUN) --kit sky130 --netlist $(SYNTH_SKY130_DIR)/synth.v --out $(dir $@)
 
 netlist-identity: $(IDENTITY_DIR)/ihp/egress_stream.txt $(IDENTITY_DIR)/sky130/egress_stream.txt
