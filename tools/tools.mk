@@ -54,14 +54,14 @@ synth-engine: $(SYNTH_ENGINE_DIR)/synth.v
 synth-top: $(SYNTH_TOP_DIR)/synth.v
 synth-sky130: $(SYNTH_SKY130_DIR)/synth.v
 
-$(SYNTH_ENGINE_DIR)/synth.v: tools/synth.tcl constraints/vamos_engine.func.sdc $(IHP_FILES)
+$(SYNTH_ENGINE_DIR)/synth.v: $(call content,tools/synth.tcl constraints/vamos_engine.func.sdc $(IHP_FILES))
 	$(call synthesize,ihp,vamos_engine,$(IHP_FILES),constraints/vamos_engine.func.sdc,$(SYNTH_ENGINE_DIR)/synth,$@,,)
 
-$(SYNTH_TOP_DIR)/synth.v: tools/synth.tcl constraints/vamos_canceller.func.sdc $(IHP_FILES) $(TOP_BLOCK_LIBS)
+$(SYNTH_TOP_DIR)/synth.v: $(call content,tools/synth.tcl constraints/vamos_canceller.func.sdc $(IHP_FILES)) $(TOP_BLOCK_LIBS)
 	$(call synthesize,ihp,vamos_canceller,$(IHP_FILES),constraints/vamos_canceller.func.sdc,$(SYNTH_TOP_DIR)/synth,$@,vamos_engine,$(TOP_BLOCK_LIBS))
 
 # the sky130 reference netlist, flat, at 85 MHz
-$(SYNTH_SKY130_DIR)/synth.v: tools/synth.tcl constraints/vamos_canceller.sky130.sdc $(SKY130_FILES)
+$(SYNTH_SKY130_DIR)/synth.v: $(call content,tools/synth.tcl constraints/vamos_canceller.sky130.sdc $(SKY130_FILES))
 	$(call synthesize,sky130,vamos_canceller,$(SKY130_FILES),constraints/vamos_canceller.sky130.sdc,$(SYNTH_SKY130_DIR)/synth,$@,,)
 	@grep slack $(SYNTH_SKY130_DIR)/synth/reports/results.txt
 
