@@ -25,7 +25,7 @@ include flow/flow.mk
 include scripts/checks.mk
 
 .PHONY: all model-test lock bench-engine bench-top early-engine early-top \
-	floorplan-check-engine equiv-engine-placed ci clean
+	floorplan-check-engine equiv-engine-placed ci signoff signoff-engine signoff-top clean
 
 all: engine-place top-place
 
@@ -38,10 +38,10 @@ lock:
 	$(SIGNOFF) lock
 
 bench-engine:
-	$(SIGNOFF) run signoff/vamos_engine.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/bench_engine
+	$(SIGNOFF) run signoff/vamos_engine.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench_engine
 
 bench-top:
-	$(SIGNOFF) run signoff/vamos_canceller.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/bench_top
+	$(SIGNOFF) run signoff/vamos_canceller.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench_top
 
 # constraints and taps before routing
 early-engine: $(ENGINE_DIR)/placed.def
@@ -66,6 +66,32 @@ CI_STEPS ?= model-test lock bench-top bench-engine engine-place floorplan-check-
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
+
+# Sign-off of every level
+# Both levels are built to GDS, the engine's whole sign-off run comes before the top's, which
+# needs its verdict, and the project's own checks follow. Every step runs whatever the one
+# before gave, and the verdicts go to runs/verdicts.txt. SIGNOFF_RECORD=--record renews
+# runs/signoff.csv.
+SIGNOFF_STEPS ?= engine-final engine-gds top-final top-gds signoff-engine signoff-top \
+	floorplan-check scan-shift xstate-check flat-timing check-power sky130-slack netlist-identity
+SIGNOFF_RECORD ?=
+
+signoff:
+	scripts/ci_steps.sh --record runs/verdicts.txt $(SIGNOFF_STEPS)
+
+# whole_signoff: level
+define whole_signoff
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > build/signoff/$(1).log 2>&1; \
+		grep -E "^(PASS|FAIL|SIGNOFF) " build/signoff/$(1).log
+	@tail -n 1 build/signoff/$(1).log | grep -q "^SIGNOFF PASS"
+endef
+
+signoff-engine: engine-final engine-gds
+	$(call whole_signoff,vamos_engine)
+
+signoff-top: top-final top-gds
+	$(call whole_signoff,vamos_canceller)
 
 clean:
 	rm -rf build/*
