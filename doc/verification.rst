@@ -171,7 +171,9 @@ about 250,000 core cycles and 33 s in Verilator.
        symbols of the stronger user. The scenario checks in the model that at least four
        residuals would exceed 12 bits. In the model six residuals reach the rails, and a
        canceller that wrapped instead would change 92 of the weaker user's 116 soft values.
-     - 7,000
+       A faint burst follows (samples within about 20 of zero), whose energies stay
+       under 2^14, so neither normalizing shift is taken.
+     - 11,000
      - 3
    * - ``ahb_protocol``
      - Reads back to back, IDLE and BUSY between them, a read in a write's data phase,

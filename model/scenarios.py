@@ -654,7 +654,7 @@ def regenerated(samples, soft, sequence, taps):
 
 
 def saturation():
-    """A near-full-scale burst in which one stream disagrees with the decisions."""
+    """A near-full-scale burst in which one stream disagrees with the decisions, then a faint one."""
     scenario = Scenario("saturation", 8)
     scenario.op(OP_LIMIT, 15000)
     tables = base_tables(scenario.rng)
@@ -685,6 +685,9 @@ def saturation():
         else:
             raise RuntimeError("no burst with a saturating residual")
         scenario.burst(carrier, samples=samples)
+
+    # A faint burst at the other end of the range, whose energies need no normalizing shift.
+    scenario.burst(12, tables, scale=6.0)
     scenario.drain()
     scenario.counters()
     return scenario
