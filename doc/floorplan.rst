@@ -44,8 +44,9 @@ Engine outline
 
 Utilization at start is the area of the cells and macros of the synthesized netlist over
 the core area, and the specification sets it at 53%. The core area is therefore the netlist
-area divided by 0.53. The floorplan script sums the netlist itself on every run, so the
-outline follows the netlist as the RTL changes.
+area divided by 0.53. Until the RTL freeze the floorplan script summed the netlist on every
+run, so the outline followed the netlist. Since the freeze the outline is fixed in the
+script, and the script still prints the utilization that the netlist gives.
 
 The shape comes from the top. With engines of width W and height H, the north row needs
 20 um of edge margin, two engines, the 25 um channel between them and another 25 um before
@@ -82,7 +83,8 @@ eight sites and one row around the core to keep the rails inside the outline.
 
 The first synthesis of the full RTL gave about twice the plan's cell area (see *Run
 records*, first synthesis), so the engine and the die are larger than the first outline.
-The last row is the floorplan in use.
+The last row is the frozen floorplan. Its engine core runs from (3.84, 3.78) to
+(1,827.84, 1,391.04) um.
 The macros are three RM_IHPSG13_1P_256x48 (596.48 x 118.78 um) and one RM_IHPSG13_2P_256x32
 (702.83 x 136.97 um). They need at least 1,233 um of core width for the two burst stores and
 their channel, and 902 um of core height for a burst store, the coefficient store and two
@@ -137,8 +139,9 @@ Top outline
 -----------
 
 The die width is the larger of 1.2 (2 W + 70) and 1.5 (2 H + 200) for the engine's outline,
-rounded up to 1.44 um, and the height is two thirds of it. The engines stand 20 um from the
-die edges.
+rounded up to 1.44 um, and the height is two thirds of it. For the frozen engine that is a
+die of 4,485.60 x 2,990.40 um with its core from (3.84, 3.78) to (4,481.76, 2,986.62) um,
+and the script now holds these numbers. The engines stand 20 um from the die edges.
 
 .. list-table::
    :header-rows: 1

@@ -288,6 +288,28 @@ height, with no cells and no routing below TopMetal1), ingress pins on the west 
 on the east edge and the AHB-Lite, strobe, clock, reset and scan pins on the south edge. The
 engine starts at 53% utilization, and the channels between engines are at most 25 um.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit dc880e7, after the first whole sign-off runs of both levels.
+The frozen floorplan uses these outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+   * - vamos_engine
+     - 0 0 1,831.68 1,394.82
+     - 3.84 3.78 1,827.84 1,391.04
+   * - vamos_canceller
+     - 0 0 4,485.60 2,990.40
+     - 3.84 3.78 4,481.76 2,986.62
+
+From here on an RTL change needs a reason from a sign-off report, a review finding or a
+failing test, and the run record that gives it.
+
 Power
 -----
 

@@ -6,28 +6,22 @@ link_design vamos_engine
 read_sdc $::env(SDC)
 
 # outline
-# Utilization at start counts the cells and macros of the synthesized netlist over the
-# core area. The shape follows the top's die: engines of width W and height H give a
-# 1.5:1 die when 2.4 W + 84 = 3 H + 300, which is W = 1.25 H + 90. A margin of eight
-# sites and one row keeps the rails inside the outline.
-set target_utilization 0.53
-set site_width 0.48
-set row_height 3.78
+# The outline is frozen with the RTL. It was sized for 53% utilization at start, in the
+# shape that gives the top a 1.5:1 die (floorplan document, Engine outline). A margin of
+# eight sites and one row keeps the rails inside it.
+set width 1831.68
+set height 1394.82
 set margin_x 3.84
 set margin_y 3.78
+set site_width 0.48
+set core_width [expr {$width - 2 * $margin_x}]
+set core_height [expr {$height - 2 * $margin_y}]
 
 set netlist_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set netlist_area [expr {$netlist_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set core_area [expr {$netlist_area / $target_utilization}]
-set shape_offset [expr {90.0 + 2.5 * $margin_y - 2.0 * $margin_x}]
-set core_height [expr {(-$shape_offset + sqrt($shape_offset * $shape_offset + 5.0 * $core_area)) / 2.5}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round(($core_area / $core_height) / $site_width) * $site_width}]
-set width [expr {$core_width + 2 * $margin_x}]
-set height [expr {$core_height + 2 * $margin_y}]
 
 initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] \
   -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]

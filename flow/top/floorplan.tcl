@@ -6,21 +6,18 @@ link_design vamos_canceller
 read_sdc $::env(SDC)
 
 # outline
-# The die is 1.5:1. Across the north row it holds an edge margin, two engines, the
-# 25 um channel between them and another 25 um short of the keep-out, which takes the
-# east sixth: W >= 1.2 (2 Ew + 70). Down the west side it holds two engines, two edge
-# margins and the band of at least 160 um between the rows: W >= 1.5 (2 Eh + 200).
+# The outline is frozen with the RTL. The die is 1.5:1. Across the north row it holds an edge
+# margin, two engines, the 25 um channel between them and another 25 um short of the
+# keep-out, which takes the east sixth: W >= 1.2 (2 Ew + 70). Down the west side it holds two
+# engines, two edge margins and the band of at least 160 um between the rows:
+# W >= 1.5 (2 Eh + 200). The engine's frozen outline gives the width.
 set engine_master [[ord::get_db] findMaster vamos_engine]
 set engine_width [microns [$engine_master getWidth]]
 set engine_height [microns [$engine_master getHeight]]
 set edge 20.0
 set channel 25.0
-set minimum_band 160.0
-
-set width [expr {max(1.2 * (2 * $engine_width + 2 * $channel + $edge),
-                     1.5 * (2 * $engine_height + $minimum_band + 2 * $edge))}]
-set width [expr {ceil($width / 1.44) * 1.44}]
-set height [expr {$width / 1.5}]
+set width 4485.60
+set height 2990.40
 set margin_x 3.84
 set margin_y 3.78
 
