@@ -95,12 +95,21 @@ floorplan-check-fails:
 		grep -E "^FAIL" build/flow/floorplan_faults_$$stage.log || { echo "the check did not run"; exit 1; }; \
 	done
 
-layout-pictures: $(ENGINE_DIR)/placed.odb $(TOP_DIR)/placed.odb
+# pictures of both levels, placed and routed, kept in doc/images in 64 colours
+layout-pictures: $(ENGINE_DIR)/placed.odb $(TOP_DIR)/placed.odb $(ENGINE_DIR)/final.odb $(TOP_DIR)/final.odb
 	$(CHECK_ENV) DEF=$(ENGINE_DIR)/placed.def PICTURE=$(ENGINE_DIR)/placed.png \
 		$(OPENROAD) -exit -no_splash scripts/layout_picture.tcl
 	$(CHECK_ENV) DEF=$(TOP_DIR)/placed.def PICTURE=$(TOP_DIR)/placed.png \
 		BLOCK_LEFS=$(ENGINE_DIR)/vamos_engine.lef \
 		$(OPENROAD) -exit -no_splash scripts/layout_picture.tcl
+	$(CHECK_ENV) DEF=$(ENGINE_DIR)/final.def PICTURE=$(ENGINE_DIR)/final.png \
+		$(OPENROAD) -exit -no_splash scripts/layout_picture.tcl
+	$(CHECK_ENV) DEF=$(TOP_DIR)/final.def PICTURE=$(TOP_DIR)/final.png \
+		BLOCK_LEFS=$(ENGINE_DIR)/vamos_engine.lef \
+		$(OPENROAD) -exit -no_splash scripts/layout_picture.tcl
+	@for level in vamos_engine vamos_canceller; do for stage in placed final; do \
+		convert build/$$level/$$stage.png -colors 64 PNG8:doc/images/$${level}_$$stage.png; \
+	done; done
 
 # scan
 # Placement stitches the chains and lists them in scan_chains.txt beside placed.odb. The
