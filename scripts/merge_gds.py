@@ -55,7 +55,10 @@ def main():
         if cell.cell_index() != top.cell_index():
             layout.prune_cell(cell.cell_index(), -1)
 
-    layout.write(args.out)
+    # Without timestamps the same layout streams to the same bytes.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"merge: {args.out}, top cell {args.top}, {layout.cells()} cells")
 
 
