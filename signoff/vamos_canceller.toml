@@ -35,6 +35,12 @@ lef = "build/vamos_engine/vamos_engine.lef"
 gds = "build/vamos_engine/final.gds"
 lib = { slow = "build/vamos_engine/vamos_engine_slow.lib", typical = "build/vamos_engine/vamos_engine_typ.lib", fast = "build/vamos_engine/vamos_engine_fast.lib" }
 
+# The kit's extra rules run on one core each and take hours on the 13.4 mm2 die with four
+# engines flattened in, so the top runs the rule set of a release. The engine's own run
+# keeps them.
+[decks]
+extra_rules = false
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
