@@ -195,22 +195,26 @@ Scan and the shift mode are left to the scan shift simulation.
 Mutants
 -------
 
-Two mutants of the sign-off draw change no soft value, port timing or register, so no
-port-level test can catch them and none is added.
+The mutants change with the RTL's text, so each draw is read again after an RTL change.
 
-* The constant of ``row_of(s) + 2 >= limit`` in lane 2 of the solver, made 3. It changes
-  which row lane 2 reads in the back substitution micro-ops of windows 12 and 19 (window
-  5 reads the same row either way). Nothing in lane 2 issues on those micro-ops, and the
-  solver takes read data there only from lanes 3, 4 and 6 (root, subdiagonal entry and
-  right side). The schedule does not depend on the data, so no input reaches a difference.
-  All nine runs pass with this mutant, every egress word compared.
-* ``job_take`` stuck at 0 in the store-free update of engine 3's burst bank. Engine 3 then
-  shows job_ready while both of its stores are taken. The scheduler would act on that only
-  when a burst waits with a free reservation and no other engine is free. There are eight
-  reservations for eight stores, and a burst frees its reservation only after its last
-  egress word. In the six runs with more than two bursts that word left at least 82 cycles
-  after the engine had freed its store, while a freed store reaches the scheduler in 3
-  cycles, and the scheduler never waited with a free reservation and no engine free.
+The engine's draw after the freeze left three survivors. One was a gap in the tests: the
+estimator's compare ``energy_length > 14`` stuck at 1 matters only for a burst faint enough
+to need no normalizing shift, and every burst was louder. The saturation run now ends with
+such a burst, and the mutant fails it on the weaker user's first soft values. The other two
+are still survivors.
+
+* The coefficient store's read enable stuck at 1 (``estimator_coefficient_read ||
+  canceller_coefficient_read`` in vamos_engine). The store then reads on every cycle. The
+  estimator's tap powers and derived entries and the canceller's taps take the read data
+  only in the cycle their own read returns, so extra reads change nothing there. The
+  equalizer's weight read was not traced. All nine runs pass with the mutant and the
+  assertions left out, as sign-off runs them. With the assertions in, the wrapper's
+  collision check fails every run on the first write, since the idle read address is 0.
+* The single-port store's read enable stuck at 1 (``~write_enable`` in store_256x48). A write
+  then also reads, and the macro's output changes after every write. All nine runs pass
+  with this mutant. Whether some reader registers the output later than the cycle its own
+  read returns, with a write between, is not proved, so this one is listed as a weakness of
+  the tests, not as unreachable.
 
 Checks seen to fail
 -------------------
