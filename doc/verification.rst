@@ -216,6 +216,24 @@ are still survivors.
   read returns, with a write between, is not proved, so this one is listed as a weakness of
   the tests, not as unreachable.
 
+The top's draw leaves two survivors in the CI run at commit ca834ca. Both
+change no soft value, port timing or register, so no port-level test can catch them and
+none is added.
+
+* The constant of ``row_of(s) + 2 >= limit`` in lane 2 of the solver, made 3. It changes
+  which row lane 2 reads in the back substitution micro-ops of windows 12 and 19 (window
+  5 reads the same row either way). Nothing in lane 2 issues on those micro-ops, and the
+  solver takes read data there only from lanes 3, 4 and 6 (root, subdiagonal entry and
+  right side). The schedule does not depend on the data, so no input reaches a difference.
+  All nine runs pass with this mutant, every egress word compared.
+* ``job_take`` stuck at 0 in the store-free update of engine 3's burst bank. Engine 3 then
+  shows job_ready while both of its stores are taken. The scheduler would act on that only
+  when a burst waits with a free reservation and no other engine is free. There are eight
+  reservations for eight stores, and a burst frees its reservation only after its last
+  egress word. In the six runs with more than two bursts that word left at least 82 cycles
+  after the engine had freed its store, while a freed store reaches the scheduler in 3
+  cycles, and the scheduler never waited with a free reservation and no engine free.
+
 Checks seen to fail
 -------------------
 
