@@ -7,22 +7,14 @@ module egress_capture;
   int unsigned words = 0;
   int unsigned edges = 0;
   string path = "egress_stream.txt";
-  string test = "workload";
 
-  // The bench's drivers clear their tables in initial blocks of their own, which the
-  // simulator may run after the bench has loaded them, so the vectors are loaded again once
-  // time 0 is over. The drivers wait for the power-up resets, so nothing is lost.
   initial begin
     void'($value$plusargs("egress_capture=%s", path));
-    void'($value$plusargs("test=%s", test));
     file = $fopen(path, "w");
     if (file == 0) begin
       $display("CAPTURE FAIL cannot write %s", path);
       $finish;
     end
-    #1;
-    vamos_canceller_tb.u_ingress.load($sformatf("tests/cases/%s.ingress.hex", test));
-    vamos_canceller_tb.u_egress.load($sformatf("tests/cases/%s.egress.hex", test));
   end
 
   always @(posedge vamos_canceller_tb.core_clk) begin
