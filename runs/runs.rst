@@ -98,3 +98,30 @@ file.
      - 0
      - 0
      - 
+   * - All-ones start and freeze
+     - vamos_engine
+     - routed, GDS, whole sign-off (open on size)
+     - +0.516 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - 0
+     - 1,294,000 cells, 2,555,000 die
+   * - make signoff at e79ea4d
+     - vamos_engine
+     - routed, GDS, whole sign-off (open on size)
+     - +0.516 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 0
+     - 0
+     - 1,294,000 cells, 2,555,000 die
+   * - make signoff at e79ea4d
+     - vamos_canceller
+     - routed, GDS, whole sign-off (open on levels)
+     - +0.771 (sign-off)
+     - 0
+     - +0.043 (sign-off)
+     - 0
+     - 0
+     - 530,000 cells, 13,414,000 die
