@@ -143,3 +143,61 @@ Second review
      - The core sends a copy-busy level to hclk. After hresetn, shadow writes and new
        commits get ERROR until copy-busy and the acknowledge are both seen low.
      - ``hreset`` against a copy in progress
+
+Review of the covariance-window change
+--------------------------------------
+
+The covariance moved from the 48 positions 50 to 97 to the 26 training positions 61 to 86
+after the model showed an error floor from the mismatch with the cross-correlation's window
+(see *Engine arithmetic*, measured recovery). Before the RTL changed, one reader who had no
+part in the change got the requirements and the changed sections of the specification. It
+worked the fixed-point formats, the conditioning of the loaded matrix (600 generated bursts
+and an adversarial search), the edge-correction identity (200 random bursts, all 136 derived
+entries), every read address and the cycle budget. It found the faults below, all in the
+text. The RTL already did what the corrected text says, and none needed a change to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The write-back section said every batch is at least LANES cycles long, but a
+       derived batch of level 1 runs 3 steps. At 8 lanes its drain would end at X + 10
+       while the next capture came at X + 5.
+     - high (text)
+     - The RTL holds the next derived batch in DERIVED_WAIT until the chain has drained,
+       and the schedule counts at least LANES + 5 cycles a derived batch. The text now
+       says so.
+     - every bench run compares each soft value with the model; ``workload`` measures
+       the schedule's 4,392 cycles
+   * - 17
+     - The reason given for the lag-correlation form, that the direct form leaves the
+       burst over budget, no longer holds over 26 positions (about 4,850 cycles at 7
+       lanes).
+     - medium (text)
+     - The reason is restated with the current figures. The lag form stays, since it is
+       about 230 cycles a user shorter.
+     - cycle budget in the plan
+   * - 18
+     - The shifted diagonal was said to lie below 2^13. A stream at 2,047 on positions 61
+       to 86 and 0 elsewhere gives 13,299.
+     - low (text)
+     - The bound is 2^14, as before, with 2^12 to 2^13 typical. Nothing saturates.
+     - ``test_shifts_scale_out`` and ``test_too_small_shift_saturates`` in the model
+   * - 19
+     - The two phase tables at 8 lanes disagreed by one cycle in three rows.
+     - low (text)
+     - Both tables now come from ``model/schedule.py``.
+     - ``test_schedule_within_budget``
+   * - 20
+     - The text put the window swap in the middle of every derived batch and left open
+       which end the base scan stops at, which depends on the parity of ceil(94 / LANES).
+     - low (text)
+     - The text now describes the RTL's ENDS_HIGH: a derived batch starts with the end
+       the window holds and swaps after that end's steps.
+     - bench runs at 7 lanes; other lane counts were not run after the change

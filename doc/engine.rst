@@ -86,22 +86,27 @@ The observation is x_n[5m + k] = s_m[n + k], with samples past symbol 155 taken 
 
 .. math::
 
-   R[i][j] = \sum_{n=50}^{97} x_n[i]\, x_n[j] \quad (j \le i), \qquad
+   R[i][j] = \sum_{n=61}^{86} x_n[i]\, x_n[j] \quad (j \le i), \qquad
    p[i] = \sum_{q=0}^{25} x_{61+q}[i]\, t[q]
 
-R is at most 48 x 2^22 and fits in 32 bits. The weaker user's pass uses the residual for s
+Both sums run over the 26 training positions. R is at most 26 x 2^22 and fits in 32 bits.
+The normalizing shifts still come from the energies over positions 50 to 101. A diagonal
+entry R[i][i] is at most the energy of its stream, so after the shift it stays below 2^14 as
+before. On ordinary bursts it now lies between 2^12 and 2^13, since the training covers about
+half of the energy window, and the solver's diagonal loading of 16 is 2^-8 to 2^-10 of the
+largest diagonal entry. The weaker user's pass uses the residual for s
 and recomputes E and the shifts from it.
 
 The 20 x 20 matrix falls into 5 x 5 blocks, one for each pair of streams, and inside a block
 every diagonal is one lag correlation over a window that moves by one symbol from entry to
-entry. We therefore sum only the 74 base entries, those with k = 0 or k' = 0, over all 48
+entry. We therefore sum only the 74 base entries, those with k = 0 or k' = 0, over all 26
 positions. An entry at (k, k') with a = min(k, k') > 0 is its base entry plus the products
 that enter and leave the window:
 
 .. math::
 
-   R(k, k') = R(k-a, k'-a) + \sum_{t=1}^{a} \Big( s_m[97 + p_t]\, s_{m'}[97 + q_t]
-              - s_m[49 + p_t]\, s_{m'}[49 + q_t] \Big), \qquad p_t = k - a + t, \ q_t = k' - a + t
+   R(k, k') = R(k-a, k'-a) + \sum_{t=1}^{a} \Big( s_m[86 + p_t]\, s_{m'}[86 + q_t]
+              - s_m[60 + p_t]\, s_{m'}[60 + q_t] \Big), \qquad p_t = k - a + t, \ q_t = k' - a + t
 
 The identity is exact, so the result equals the direct sum bit for bit. A lane cannot take the
 negative of a 12-bit sample when that sample is -2,048, so each leaving product is formed as
@@ -183,9 +188,9 @@ first to leave on the write-back chain.
      - ceil(44 / LANES) - 1
      - the remaining taps, user 0 and 1 of one element in turn
    * - covariance base
-     - 50 to 97
+     - 61 to 86
      - ceil(94 / LANES)
-     - 74 base entries, then p over positions 61 to 86
+     - 74 base entries, then p
    * - edge corrections
      - none
      - ceil(136 / LANES)
@@ -201,10 +206,12 @@ Edge corrections
 When the last base batch starts, the window is at one end of the range and is copied into an
 edge register. When the base scan ends, the window is at the other end. A derived batch of
 highest level A then runs 3A steps without reading the store: A entering products from the
-window at position 97, A leaving products and A correction products (1 x s') from the window
-at position 50, where slot p - 1 holds s[49 + p]. The window and the edge register swap in
-the middle of every batch and again before the next. A lane of level a is enabled on steps
-t <= a only.
+window at position 86, A leaving products and A correction products (1 x s') from the window
+at position 61, where slot p - 1 holds s[60 + p]. The base scan ends at 86 when the number of
+base batches, ceil(94 / LANES), is odd and at 61 when it is even (ENDS_HIGH), so a derived
+batch first runs the steps of the end that the window holds, then swaps the window and the
+edge register, runs the steps of the other end, and swaps again before the next batch. A lane
+of level a is enabled on steps t <= a only.
 
 Write-back
 ~~~~~~~~~~
@@ -215,7 +222,10 @@ cycle from lane LANES-1, and a second walker, stepped by each valid word, names 
 update the running maximum, taps are shifted, saturated and paired into tap words, and base
 and cross-correlation words are written at their index. A derived word issues a read of its
 base entry and is added to it three cycles later, on the way to the store and the solver.
-Every batch is at least LANES cycles long, so a drain always ends before the next capture.
+Every energy, tap and base batch is at least LANES cycles long (52, 16 and 26 positions), so
+its drain ends before the next capture. A derived batch runs only 3A steps, so the next one
+waits in DERIVED_WAIT until the chain has drained, and a derived batch takes at least
+LANES + 5 cycles.
 
 Canceller
 ---------
@@ -264,8 +274,10 @@ Phase schedule
 --------------
 
 ``model/schedule.py`` counts a burst phase by phase from the state machines above, with the
-solver's and equalizer's cycle counts as measured in the engine. It agrees with the RTL's
-status_busy to the cycle at 7, 8, 9 and 10 lanes with soft_ready held at 1. At 8 lanes:
+solver's and equalizer's cycle counts as measured in the engine. Before the covariance
+window moved to the training positions it agreed with the RTL's status_busy to the cycle at
+7, 8, 9 and 10 lanes with soft_ready held at 1. Since then it has been compared at 7 lanes
+only, where the workload's longest burst equals it (4,392 cycles). At 8 lanes:
 
 .. list-table::
    :header-rows: 1
@@ -274,11 +286,11 @@ status_busy to the cycle at 7, 8, 9 and 10 lanes with soft_ready held at 1. At 8
    * - Phase
      - Cycles
    * - stronger user: energies, taps, tap power and shifts
-     - 209
+     - 208
    * - stronger user: covariance base and cross-correlation
-     - 598
-   * - stronger user: edge corrections
-     - 249
+     - 334
+   * - stronger user: edge corrections and hand-over
+     - 250
    * - stronger user: solver
      - 589
    * - stronger user: equalizer
@@ -286,13 +298,13 @@ status_busy to the cycle at 7, 8, 9 and 10 lanes with soft_ready held at 1. At 8
    * - cancellation
      - 162
    * - weaker user: energies and shifts
-     - 79
+     - 78
    * - weaker user: covariance
-     - 847
+     - 584
    * - weaker user: solver and equalizer
      - 1,214
    * - burst
-     - 4,572
+     - 4,044
 
 .. list-table::
    :header-rows: 1
@@ -301,16 +313,16 @@ status_busy to the cycle at 7, 8, 9 and 10 lanes with soft_ready held at 1. At 8
      - Burst cycles
      - Budget
    * - 7
-     - 5,008
+     - 4,392
      - 6,200
    * - 8
-     - 4,572
+     - 4,044
      - 5,600
    * - 9
-     - 4,348
+     - 3,864
      - 5,133
    * - 10
-     - 4,136
+     - 3,696
      - 4,800
 
 Verification
@@ -327,29 +339,51 @@ Measured recovery
 ~~~~~~~~~~~~~~~~~
 
 The model's bit error rate on generated bursts (five-tap real channels with a decaying
-profile on each stream, 40 bursts a point) is:
+profile on each stream, 40 bursts a point, data symbols only) is given below for the
+covariance over the training positions and, for comparison, over the first plan's 48
+positions (50 to 97). ``python3 model/recovery.py`` prints the table.
 
 .. list-table::
    :header-rows: 1
 
    * - SNR
      - User 1 below user 0
-     - Stronger user
-     - Weaker user
+     - Stronger user, 61 to 86
+     - Weaker user, 61 to 86
+     - Stronger user, 50 to 97
+     - Weaker user, 50 to 97
+   * - 20 dB
+     - 4 dB
+     - 0.00%
+     - 2.63%
+     - 6.25%
+     - 14.72%
    * - 25 dB
      - 4 dB
-     - 4.9%
-     - 12%
+     - 0.00%
+     - 0.99%
+     - 4.25%
+     - 13.06%
+   * - 25 dB
+     - 2 dB
+     - 0.00%
+     - 0.60%
+     - 3.79%
+     - 11.47%
    * - 35 dB
      - 4 dB
-     - 3.3%
-     - 8.5%
+     - 0.00%
+     - 0.28%
+     - 2.93%
+     - 8.45%
 
-Both figures stop falling above about 35 dB. The covariance spans 48 positions while the
-cross-correlation spans the 26 training symbols, so the other user's training sequence, which
-correlates with this one's by up to 7 of 26 at small lags, biases the weights. With the
-covariance taken over positions 61 to 86 instead, the same model gives 0.02% and 0.7% at
-25 dB and 4 dB.
+Over 48 positions the covariance spans more than the cross-correlation, so the partner's
+training sequence, which correlates with this user's by up to 7 of 26 at small lags, biases
+the weights and leaves an error floor. Over the training positions both sums see the same
+partner symbols and the floor goes. The recovery bounds are 0.5% for the stronger user and
+2% for the weaker at 25 dB SNR with user 1 4 dB below user 0, and 0.5% and 5% at 20 dB with
+the same ratio. ``test_recovery_bounds`` holds the model to them, and fails at the old
+window.
 
 Test sequences
 ~~~~~~~~~~~~~~

@@ -27,15 +27,58 @@ Levels
      - Macros
    * - vamos_engine
      - u_engine_0 to u_engine_3, hardened once and placed four times
-     - 18,000
+     - 60,000 (18,000 in the first plan)
      - 4
    * - vamos_canceller
      - the top
      - 11,000 of its own
      - 2
 
-The MAC lane count LANES sizes the engine. Eight lanes are planned and seven to ten are
-accepted after the first synthesis. The choice and its cell count are kept in the run
+The MAC lane count LANES sizes the engine. Eight lanes were planned and seven to ten are
+accepted after the first synthesis. The engine uses seven, the setting nearest the planned
+size. The first plan counted 18,000 cells an engine and 83,000 for the whole design. The
+first synthesis at seven lanes gave about 60,000 an engine, so the engine's estimate is
+corrected to 60,000 and its sign-off ceiling to twice that, 120,000. The whole design is then
+about 256,000 cells. Nothing was padded or cut to reach the new figure.
+
+Most of the difference is the solver's row registers and its controller, which the first plan
+did not count (see *Design review*, finding 1). A synthesis of the engine that keeps the
+hierarchy, at the RTL of the covariance-window change, gives these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Contents
+   * - solver
+     - 25,228
+     - 15,769 in the seven lanes' row registers and read multiplexers, 8,174 in the
+       controller and 1,285 in the reciprocal square root
+   * - estimator
+     - 11,316
+     - lane configuration walkers, sample window, edge register, write-back
+   * - equalizer
+     - 11,206
+     - 6,746 in the filter control and soft output, 3,121 in the Viterbi detector and
+       1,339 in the traceback
+   * - mac_array
+     - 8,137
+     - seven 12 x 12 multipliers with 32-bit accumulators and the write-back chain
+   * - canceller
+     - 2,865
+     - tap registers, decision register and the cancellation pipeline
+   * - burst_bank, engine_control, memory wrappers
+     - 1,047
+     -
+   * - vamos_engine itself
+     - 2,990
+     - port registers and the logic between the units
+   * - total
+     - 60,989
+     - 58,333 without buffers and tie cells
+
+The flat synthesis that the flow uses gives a similar total, listed with each run in the run
 records.
 
 Engine
@@ -49,8 +92,8 @@ array:
 1. Stream energies, which fix the normalizing shifts, and the channel taps of both users
    from the 16-symbol training core. The user with more tap energy is the stronger one.
 2. The 20 x 20 covariance of the stronger user's observation vectors (two antennas, I and Q,
-   five taps) over 48 samples centred on the training, and its cross-correlation with the
-   training sequence. Both go through the write-back chain into the coefficient store and
+   five taps) over the 26 training positions 61 to 86, and its cross-correlation with the
+   training sequence over the same positions. Both go through the write-back chain into the coefficient store and
    into the solver's row registers at the same time.
 3. The solver: right-looking Cholesky with forward substitution as a 21st column and one
    reciprocal square root unit, then back substitution. It gives 20 weights.
@@ -84,9 +127,9 @@ ports as the longest busy run of any engine.
      - 208
      - 200
    * - stronger user: covariance base entries and cross-correlation
-     - 692
-     - 598
-     - 506
+     - 384
+     - 334
+     - 286
    * - stronger user: covariance edge corrections and hand-over
      - 266
      - 250
@@ -108,22 +151,24 @@ ports as the longest busy run of any engine.
      - 78
      - 82
    * - weaker user: covariance, solver, equalizer (as above)
-     - 2,275
-     - 2,062
-     - 1,846
+     - 1,967
+     - 1,798
+     - 1,626
    * - burst
-     - 5,008
-     - 4,572
-     - 4,136
+     - 4,392
+     - 4,044
+     - 3,696
    * - budget
      - 6,200
      - 5,600
      - 4,800
 
 The covariance is built from 74 lag correlations over the window with edge corrections for
-the other 136 entries, the reserve that the plan held back, because the direct form at one
-entry per lane and sample left the burst over budget. The engine uses seven lanes (see
-*Run records*, first synthesis), where the workload measures 5,008 cycles against 6,200.
+the other 136 entries. That form was the plan's reserve, taken when the covariance still ran
+over 48 positions and the direct form left the burst over budget. Over the 26 training
+positions the direct form would fit too (about 4,850 cycles at 7 lanes), but the lag form is
+still about 230 cycles a user shorter and is kept. The engine uses seven lanes (see *Run
+records*, first synthesis), where the workload measures 4,392 cycles against 6,200.
 
 Engine budgets
 --------------

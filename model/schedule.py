@@ -7,6 +7,7 @@ DERIVED_LEVELS = [58, 42, 26, 10]
 TAP_ENTRIES = 40
 ENERGY_ENTRIES = 4
 SYMBOLS = 156
+COVARIANCE_POSITIONS = 26
 
 # Solver and equalizer from start to done, measured in the engine with soft_ready held at 1
 SOLVER_CYCLES = {7: 615, 8: 589, 9: 567, 10: 553}
@@ -67,7 +68,7 @@ def estimate_strong(lanes):
         ("channel taps", scan(lanes, 16, tap_batches)),
         ("tap power and stronger user", 20 + 8),
         ("normalizing shifts", 3),
-        ("covariance base and cross-correlation", scan(lanes, 48, base_batches)),
+        ("covariance base and cross-correlation", scan(lanes, COVARIANCE_POSITIONS, base_batches)),
         ("covariance edge corrections", derived(lanes)),
         ("hand-over", 1),
     ]
@@ -79,7 +80,7 @@ def estimate_weak(lanes):
         ("estimator start", 1),
         ("energies", scan(lanes, 52, 1)),
         ("normalizing shifts", 3),
-        ("covariance base and cross-correlation", scan(lanes, 48, base_batches)),
+        ("covariance base and cross-correlation", scan(lanes, COVARIANCE_POSITIONS, base_batches)),
         ("covariance edge corrections", derived(lanes)),
         ("hand-over", 1),
     ]

@@ -3,6 +3,7 @@ import pytest
 
 import bursts
 import engine
+import recovery
 import schedule
 
 DATA_SYMBOLS = list(range(3, 61)) + list(range(87, 145))
@@ -123,3 +124,21 @@ def test_schedule_budgets():
     assert [schedule.budget(lanes) for lanes in (7, 8, 10)] == [6200, 5600, 4800]
     cycles = [schedule.burst_cycles(lanes) for lanes in (7, 8, 9, 10)]
     assert cycles == sorted(cycles, reverse=True)
+
+
+def within_bounds(window):
+    for snr_db, ratio_db, strong_bound, weak_bound in recovery.BOUNDS:
+        strong, weak = recovery.error_rates(snr_db, ratio_db, window)
+        if strong > strong_bound or weak > weak_bound:
+            return False
+    return True
+
+
+def test_recovery_bounds():
+    assert (engine.COVARIANCE_FIRST, engine.COVARIANCE_LAST) == recovery.TRAINING_WINDOW
+    assert within_bounds(recovery.TRAINING_WINDOW)
+
+
+def test_first_plan_window_misses_recovery_bounds():
+    # The bounds must reject the 48-position window that biased the weights.
+    assert not within_bounds(recovery.FIRST_PLAN_WINDOW)
