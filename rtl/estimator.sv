@@ -117,13 +117,13 @@ module estimator #(
         scan_batches = 6'(TAP_BATCHES);
       end
       SCAN_BASE: begin
-        scan_low = 7'd50;
-        scan_high = 7'd97;
+        scan_low = 7'd61;
+        scan_high = 7'd86;
         scan_batches = 6'(BASE_BATCHES);
       end
       SCAN_DERIVED: begin
-        scan_low = 7'd50;
-        scan_high = 7'd97;
+        scan_low = 7'd61;
+        scan_high = 7'd86;
         scan_batches = 6'(DERIVED_BATCHES);
       end
       default: begin
