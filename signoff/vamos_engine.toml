@@ -1,6 +1,8 @@
 # vamos_engine: the hardened engine, placed four times in vamos_canceller
 include = "signoff/vamos_engine.limits.toml"
 design = "designs/vamos_engine.json"
+# DRC with the kit's extra rules takes about 70 minutes here, so a slower machine gets room.
+patience = 3
 
 [files]
 synth = "build/vamos_engine/synth.v"
