@@ -353,7 +353,10 @@ The frozen floorplan uses these outlines.
      - 3.84 3.78 4,481.76 2,986.62
 
 From here on an RTL change needs a reason from a sign-off report, a review finding or a
-failing test, and the run record that gives it.
+failing test, and the run record that gives it. One such change has been made since: the
+covariance window moved to the training positions at commit 5c1acb9 (see *Design review*,
+review of the covariance-window change, and the run record of that change). It changed two
+constants in the estimator and kept both outlines.
 
 Power
 -----

@@ -137,6 +137,24 @@ Flat timing read the sign-off runs' netlists and extraction.
      - +4.880 (+19.409, +4.880)
      - +0.025 (+0.065, +0.025)
 
+Each cell gives the worst slack in ns, and the figures in parentheses are the two levels
+timed alone. *Flat* is the top's netlist with the four engines linked in as netlists, the
+top's SPEF on its own nets and the engine's SPEF read under each engine instance, timed
+with the top's SDC and propagated clocks. *Engine* is the engine's netlist alone with its
+own SDC, so its ports sit at their budgets. *Top alone* is the top's netlist with the
+engine's Liberty view in place of each engine. All three read the sign-off runs' netlists and
+extraction.
+
+The flat table gives the engine +0.385 ns at func, slow, where the engine's own sign-off run
+gives +0.516 ns. The netlist, the extraction and the SDC are the same. The difference is the
+Liberty. The flat check reads the kit's cell library from libs.ref, which the flow also
+uses, and sign-off reads the copy in the flow's platform folder, whose slow-corner tables
+differ. Timing the same engine netlist and SPEF alone with each library gave +0.386 ns with
+the kit's and +0.501 ns with the platform's (worst reg-to-reg path, u_solver lane 1
+read_data). With the platform's library the worst path is the recovery path from rst_n at
++0.501 ns, which sign-off reports at +0.516 ns. The 15 ps left between those two were not
+traced. The flat check keeps the kit's library, since it is the more pessimistic of the two.
+
 The flat run is never worse than the worse level alone, but for setup at the fast corner,
 which is not judged there. The power check found every grid segment within 11.3% of the
 technology LEF's DC limit and a stacked drop of 0.029% (VDD) and 0.026% (VSS). Both levels
