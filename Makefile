@@ -72,7 +72,8 @@ ci:
 # needs its verdict, and the project's own checks follow. Every step runs whatever the one
 # before gave, and the verdicts go to runs/verdicts.txt. SIGNOFF_RECORD=--record renews
 # runs/signoff.csv.
-SIGNOFF_STEPS ?= engine-final engine-gds top-final top-gds signoff-engine signoff-top \
+SIGNOFF_STEPS ?= engine-final engine-gds top-final top-gds power-sources-check power-sources-fails \
+	signoff-engine signoff-top \
 	floorplan-check scan-shift xstate-check flat-timing check-power sky130-slack netlist-identity
 SIGNOFF_RECORD ?=
 

@@ -164,3 +164,33 @@ flat-timing-fails:
 .PHONY: flat-timing-case
 flat-timing-case:
 	$(call flat_sessions,$(FLAT_CASE_RUN),$(FLAT_CASE_DIR),vamos_engine flat)
+
+# The top's feed points in its sign-off configuration must be those of the routed top.
+POWER_SOURCES = $(PYTHON) scripts/power_sources.py
+POWER_SOURCES_FILE := signoff/vamos_canceller.sources.toml
+.PHONY: power-sources power-sources-check power-sources-fails
+
+power-sources: $(TOP_DIR)/final.odb
+	$(POWER_SOURCES) --def $(TOP_DIR)/final.def --out $(POWER_SOURCES_FILE)
+
+power-sources-check: $(TOP_DIR)/final.odb
+	@mkdir -p $(CHECKS_DIR)/power_sources
+	@$(POWER_SOURCES) --def $(TOP_DIR)/final.def --out $(CHECKS_DIR)/power_sources/sources.toml
+	@if cmp -s $(CHECKS_DIR)/power_sources/sources.toml $(POWER_SOURCES_FILE); then \
+		echo "PASS power_sources: $(POWER_SOURCES_FILE) matches the routed top"; \
+	else \
+		echo "FAIL power_sources: $(POWER_SOURCES_FILE) differs from the routed top (make power-sources)"; exit 1; \
+	fi
+
+# The top's straps moved up by one pitch in a copy of its DEF.
+power-sources-fails: $(TOP_DIR)/final.odb
+	@mkdir -p $(CHECKS_DIR)/power_sources_moved
+	@$(PYTHON) -c 'import re, sys; shift = lambda m: "%s%d%s%d )" % (m.group(1), int(m.group(2)) + 60000, m.group(3), int(m.group(4)) + 60000); \
+		sys.stdout.write(re.sub(r"(TopMetal2 \d+ \+ SHAPE STRIPE \( -?\d+ )(-?\d+)( \) \( -?\d+ )(-?\d+) \)", shift, sys.stdin.read()))' \
+		< $(TOP_DIR)/final.def > $(CHECKS_DIR)/power_sources_moved/final.def
+	@$(POWER_SOURCES) --def $(CHECKS_DIR)/power_sources_moved/final.def --out $(CHECKS_DIR)/power_sources_moved/sources.toml \
+		|| { echo "the feed-point script did not run on the moved grid"; exit 1; }
+	@if cmp -s $(CHECKS_DIR)/power_sources_moved/sources.toml $(POWER_SOURCES_FILE); then \
+		echo "the feed-point check passed a moved grid"; exit 1; \
+	fi
+	@echo "feed points of the moved grid differ from the committed ones, as they must"

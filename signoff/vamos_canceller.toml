@@ -1,5 +1,5 @@
 # vamos_canceller: the top, with four hardened vamos_engine instances
-include = "signoff/vamos_canceller.limits.toml"
+include = ["signoff/vamos_canceller.limits.toml", "signoff/vamos_canceller.sources.toml"]
 design = "design.json"
 patience = 3
 
