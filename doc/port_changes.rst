@@ -1,0 +1,236 @@
+Port changes
+============
+
+vamos_canceller is built from one RTL in both kits. Only the memory and clock-gate wrappers
+(``rtl/sky130`` and ``rtl/ihp``) and the constraints differ. The sky130 side is the reference
+netlist, which is synthesized flat at 85 MHz (ss, 1.60 V, 100 C) and gets no scan, no
+hierarchy and no layout. The IHP SG13G2 part is hardened at two levels, the engine and the
+top, each with a functional and a scan shift mode, and closes at 140 MHz.
+
+The table gives every macro, clock-cell and constraint change from the sky130 part to IHP
+SG13G2 with its reason. The sky130 column shows what this repository builds for the
+reference. The constraint rows compare ``constraints/vamos_canceller.sky130.sdc`` command by
+command with the top's ``func`` and ``shift`` files, and then list the engine's files, which
+exist only on IHP. Comments and blank lines are left out, and one row covers the commands
+that are the same in both files. Macro and clock-gate counts are from the synthesized
+netlists of the ``make signoff`` run at commit e79ea4d (run record *All-ones start, second
+whole engine run and the RTL freeze*, section *make signoff*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Change
+     - sky130 reference
+     - IHP SG13G2
+     - Reason
+   * - 48-bit stores (store_256x48): burst stores 0 and 1 and the residual store of each
+       engine
+     - Two sky130_sram_1kbyte_1rw1r_32x256_8 on their read-write port, bits 31:0 in one and
+       47:32 in the other, whose upper two bytes are never written. 24 macros.
+     - One RM_IHPSG13_1P_256x48_c2_bm_bist. 12 macros.
+     - The IHP kit has a single-port macro of exactly 256 x 48, so one macro holds a whole
+       word and no bit is left unused. The stores need one port in both kits, and the sky130
+       macros' read-only ports are tied off.
+   * - Two-port 256x32 (dual_256x32): the coefficient store of each engine and the two
+       reorder memories at the top
+     - One sky130_sram_1kbyte_1rw1r_32x256_8, writing on the read-write port and reading on
+       the read-only port. 6 macros.
+     - One RM_IHPSG13_2P_256x32_c2_bm_bist, writing on port A and reading on port B.
+       6 macros.
+     - A write and a read can fall in one cycle, so each kit's two-port macro of this size is
+       used, with one port for each. In all the sky130 netlist holds 30 macros and the IHP
+       part 18.
+   * - Wrapper read register
+     - Loads only in the cycle after a read, from a registered read flag.
+     - Loads every cycle, straight from the macro's outputs.
+     - Both wrappers have one registered read cycle, so a read issued in cycle n is in the
+       wrapper's register in cycle n+2 in either kit. The sky130 macro drives its read data
+       only after the falling edge of the read's second cycle and leaves it undefined
+       otherwise. The IHP macro holds its outputs between reads, and its clock-to-output
+       takes about 5.3 ns of the 7.142 ns period at the slow corner, so nothing may sit
+       between it and the register.
+   * - Macro control inputs
+     - Write mask all ones (the low two bytes only in the upper half of a 48-bit store).
+       Unused ports have their clock at 0 and are deselected.
+     - Bit mask all ones on the writing port and 0 on the reading port. BIST inputs at 0,
+       A_DLY and B_DLY at 1.
+     - The block writes whole words and has no memory test, so BIST stays off. The kit's
+       data sheet recommends tying the delay select to 1.
+   * - Clock gate (clock_gate)
+     - sky130_fd_sc_hd__sdlclkp_1
+     - sg13g2_slgcp_1
+     - Each is its kit's latch-based clock gate with a test enable, and both have the pins
+       CLK, GATE, SCE and GCLK, so only the cell name changes. scan_en drives the test
+       enable, which opens every gate in shift. Synthesis keeps the wrapper's gates and
+       infers none, so both netlists hold 1,306 gates (278 in each engine and 194 at the top
+       on IHP).
+   * - Scan flops
+     - None.
+     - Every register is swapped for its scan twin after the floorplan, and the chains are
+       stitched after global placement (*Floorplan and power grid*, Scan).
+     - The specification has sky130 synthesized only, so its netlist gets neither scan nor
+       layout.
+   * - Hierarchy
+     - Flat, with one constraint file.
+     - The engine is hardened once with its own constraints and placed four times. The top
+       times the engines from their Liberty views.
+     - Without layout the reference needs no engine boundary.
+   * - Corners
+     - Cells at ss_100C_1v60. The memory has one view, TT_1p8V_25C.
+     - Setup at slow_1p08V_125C, hold at slow and fast_1p32V_m40C. The memories have slow,
+       typical and fast views.
+     - The specification's corners for each kit. The sky130 memory's typical view is the
+       reason for its derate below.
+   * - func: core_clk period
+     - ``create_clock -period 11.765``
+     - ``create_clock -period 7.142``
+     - The reference runs at the sky130 part's 85 MHz and the port at 140 MHz.
+   * - func: core_clk setup uncertainty
+     - ``-setup 0.353``
+     - ``-setup 0.215``
+     - 3% of each period.
+   * - func: hclk
+     - ``-period 14.285``, setup uncertainty 0.429 ns
+     - The same.
+     - The AHB-Lite fabric clock stays at 70 MHz in both.
+   * - func: memory derate
+     - ``set_timing_derate -early 0.90`` and ``-late 1.10`` on
+       sky130_sram_1kbyte_1rw1r_32x256_8
+     - Removed.
+     - The sky130 memory has a typical view only, so its delays take 10% beside the 5% of
+       the rest. The IHP memories have slow and fast views and take the common 5%.
+   * - func: drivers
+     - ``set_driving_cell`` sky130_fd_sc_hd__buf_8 on core_clk and hclk, sky130_fd_sc_hd__buf_4
+       on the other inputs
+     - sg13g2_buf_8 and sg13g2_buf_4
+     - The same drive strengths from each kit's library.
+   * - func: electrical limits
+     - ``set_max_transition 1.5`` and ``set_max_fanout 16`` on the design
+     - Removed.
+     - No layout repairs the reference, so synthesis buffers to the library's transition
+       limit and a fanout of 16. On IHP the layout repairs slew, capacitance and fanout, and
+       sign-off checks them against the kit's limits.
+   * - func: ingress
+     - ``set_input_delay`` and ``set_output_delay -max 5.271``
+     - ``-max 3.2``
+     - The specification gives 3.2 ns for the adjacent neighbor at 140 MHz. The reference
+       keeps the neighbor's share of the cycle, 45%, at 85 MHz.
+   * - func: egress
+     - ``set_input_delay`` and ``set_output_delay -max 4.777``
+     - ``-max 2.9``
+     - As for ingress, with a share of 41%.
+   * - func: slot_strobe
+     - ``set_input_delay -max 6.424``
+     - ``-max 3.9``
+     - As for ingress, with a share of 55%.
+   * - func: AHB-Lite and hresetn
+     - ``set_input_delay`` and ``set_output_delay -max 7.1`` on hclk
+     - The same.
+     - hclk does not change.
+   * - func: scan_in[7:0] and scan_out[7:0]
+     - ``-max 5.882``, half of core_clk
+     - ``-max 0.5``
+     - The tester holds scan_in still and ignores scan_out in functional mode, but the kit's
+       scan-data arcs ignore scan_en, so these paths are timed. With half a period (3.571 ns)
+       the placed top had -0.594 ns on scan_in, because the band's hop to the engines' scan
+       inputs needs most of the period. A budget of 0 ns cleared it, and sign-off's port check
+       wants a budget above zero, so the ports take a nominal 0.5 ns.
+   * - func: scan_in[8] and scan_out[8]
+     - ``-max 7.142``, half of hclk
+     - ``-max 0.5``
+     - As for the core_clk chains.
+   * - func: core_rst_n
+     - ``set_max_delay 11.765 -ignore_clock_latency -from core_rst_n``
+     - ``set_max_delay 7.142``
+     - Only the reset synchronizer's first stage samples core_rst_n, so its wire is bounded to
+       one core_clk period, without a hold check, in both kits.
+   * - func: hclk and core_clk crossings
+     - ``set_max_delay 11.765 -ignore_clock_latency`` in both directions
+     - ``set_max_delay 7.142``
+     - One core_clk period. Control bits cross through synchronizers, and the table and
+       snapshot words hold still while their handshake crosses.
+   * - func: the same in both
+     - Loads (15 fF on ingress and egress, 30 fF on the rest), 5% cell and net derates,
+       ``set_case_analysis 0`` on scan_en, minimum delays of 0, the hold false paths from
+       core_rst_n and across the crossings, the core_rst_n input delay of 0.
+     - The same.
+     - The specification's loads and on-chip variation apply to both. The exceptions have
+       the same reasons in both kits.
+   * - shift: the mode
+     - None.
+     - ``constraints/vamos_canceller.shift.sdc``
+     - The reference has no scan chains.
+   * - shift: clocks
+     - core_clk at 11.765 ns and hclk at 14.285 ns
+     - Both at ``-period 40.0``, setup uncertainty 1.2 ns, hold 0.05 ns.
+     - The tester drives both clock ports at 25 MHz, and 1.2 ns is 3% of 40 ns. They stay
+       two clocks because no chain passes from one to the other.
+   * - shift: scan_en
+     - ``set_case_analysis 0``
+     - ``set_case_analysis 1``
+     - Every clock gate is open, and the internal resets follow the reset ports, which the
+       tester keeps inactive.
+   * - shift: loads
+     - 15 fF on ingress and egress, 30 fF on the rest
+     - 30 fF on every input and output.
+     - The tester's load on every pin.
+   * - shift: port budgets
+     - One budget for each interface and for the chains, as in func
+     - ``-max 16.0`` on every input and output, on core_clk for the core_clk interfaces and
+       chains 0 to 7, and on hclk for AHB-Lite, hresetn and chain 8.
+     - The tester's budget at 25 MHz replaces every functional budget.
+   * - shift: core_rst_n
+     - ``set_max_delay`` and ``set_false_path -hold`` from core_rst_n
+     - Removed. core_rst_n is one of the 16 ns core_clk inputs.
+     - scan_en bypasses the reset synchronizer, so core_rst_n drives the reset pins directly
+       and is timed as an input.
+   * - shift: hclk and core_clk crossings
+     - ``set_max_delay 11.765``
+     - ``set_max_delay 7.142`` and the hold false paths in both directions
+     - The functional crossings stay in the netlist, and they keep the functional bound of
+       one core_clk period.
+   * - shift: drivers, derates and electrical limits
+     - As in the sky130 rows for func above.
+     - As in func: sg13g2 drivers, 5% cell and net derates, no memory derate and no
+       transition or fanout limit in the constraints.
+     - As in func.
+   * - Engine: clocks and modes
+     - None (flat).
+     - ``constraints/vamos_engine.func.sdc``: core_clk at 7.142 ns, uncertainty 0.215 and
+       0.05 ns, scan_en at 0. ``constraints/vamos_engine.shift.sdc``: 40.0 ns, 1.2 and
+       0.05 ns, scan_en at 1.
+     - As at the top. The engine has only core_clk.
+   * - Engine: drivers, loads and derates
+     - None.
+     - sg13g2_buf_8 on core_clk and sg13g2_buf_4 on the other inputs, 30 fF on every port,
+       5% derates, in both modes.
+     - The top drives every engine input from a buffer or register slice in the band, and
+       each port sees up to 160 um of band wire and one slice register.
+   * - Engine: job and sample inputs, job_ready, soft and status outputs
+     - None.
+     - ``-max 2.0``
+     - One hop across the band to a register slice takes 1.36 ns outside the engine
+       (clock-to-output, buffer and wire, derate, and skew between the top's slices and the
+       engine's clock), so each port gets 2.0 ns and keeps 4.93 ns inside (plan, *Engine
+       budgets*).
+   * - Engine: soft_ready
+     - None.
+     - ``set_input_delay -max 2.9``
+     - soft_ready also enables the soft output register, so it takes the top's egress budget
+       and the top may put a gate or two after its slice register.
+   * - Engine: rst_n
+     - None.
+     - ``set_input_delay -max 3.0``
+     - rst_n comes from the top's reset synchronizer in the south pocket over up to 1,800 um
+       of buffered wire. It is timed as a synchronous input, through recovery and removal at
+       the engine's flops.
+   * - Engine: scan ports in func
+     - None.
+     - ``-max 2.0`` on scan_en, scan_in and scan_out
+     - The chains rest in functional mode, and the ports keep the band's budget so that no
+       path through them goes untimed.
+   * - Engine: shift budgets
+     - None.
+     - ``-max 18.0`` on every input and output
+     - The tester's 16 ns at the top's pins and 2 ns from there to the farthest engine.
