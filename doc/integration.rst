@@ -1,0 +1,364 @@
+Integration notes
+=================
+
+vamos_canceller is a hard block of 4,485.60 x 2,990.40 um in IHP SG13G2. It separates the
+two users of VAMOS pairs for 48 carriers, with four copies of the hardened engine and 18
+SRAM macros inside. Its core runs at 140 MHz, its AHB-Lite slave at 70 MHz, and it is fed on
+TopMetal2. It is not signed off yet (see *Known misses and weaknesses*).
+
+Figures below come from the ``make signoff`` run at commit e79ea4d, whose record is *All-ones
+start, second whole engine run and the RTL freeze* (section *make signoff*), or from the
+outputs of that run: its final DEF, its scan chain list and its sign-off reports. A figure
+from anywhere else names its source.
+
+.. image:: images/vamos_canceller_final.png
+   :alt: Routed block with the four engines, the band between the rows, the south pocket
+         and the keep-out in the north-east corner
+
+Outline and pins
+----------------
+
+The outline is a 1.5:1 rectangle with its origin at the lower-left corner and its core from
+(3.84, 3.78) to (4,481.76, 2,986.62) um. The engines stand in two rows around a band about
+160 um tall. Ingress enters the band from the west, egress leaves from the east, and
+everything else comes up from the south into the pocket between u_engine_0 and u_engine_3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 12 28
+
+   * - Edge
+     - Pins
+     - Layer
+     - Pin centres (um)
+   * - west
+     - ingress_valid, ingress_ready, ingress_tag[7:0], ingress_data[47:0]
+     - Metal3
+     - y 1,421.28 to 1,540.98
+   * - east
+     - egress_valid, egress_ready, egress_data[31:0]
+     - Metal3
+     - y 1,595.58 to 1,664.88
+   * - south
+     - core_clk, core_rst_n, hclk, hresetn, hsel, haddr[11:0], htrans[1:0], hwrite,
+       hsize[2:0], hwdata[31:0], hready, hreadyout, hrdata[31:0], hresp, slot_strobe,
+       scan_en, scan_in[8:0], scan_out[8:0]
+     - Metal4
+     - x 1,873.92 to 2,613.12
+   * - west and east
+     - VDD (49 straps) and VSS (50 straps)
+     - TopMetal2
+     - the full width, see *Power*
+
+Signal pins are at least 2 um apart. The layout chooses their order inside each span, so
+the abstract is the reference for exact positions. Ports, word formats and registers are
+specified in *Interface*.
+
+Keep-out for the process monitor
+--------------------------------
+
+The north-east corner from x = 3,738.0 um and y = 2,242.8 um to the outline (747.6 um
+square, a sixth of the width by a quarter of the height) is left for the chip's process
+monitor. It holds a placement blockage and routing blockages on Metal1 to Metal5, and its
+rows are removed, so the block puts no cell, rail or wire below TopMetal1 there. The
+project's floorplan check confirmed this on the placed top in that run, and the routed DEF
+of that run has no cell and no wire below TopMetal1 in the corner. Above the corner
+the block runs only its TopMetal1 and TopMetal2 supply straps, with TopVia2 between them.
+The monitor can use Metal1 to Metal5 and is reached from the block's north and east edges.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at 1.20 V nominal (1.08 V at the slow corner,
+1.32 V at the fast one). The memories' array supply is tied to VDD inside the block. VDD and
+VSS come in on horizontal TopMetal2 straps, 10 um wide with a pitch of 60 um for each net,
+which cross the whole block and end on its west and east edges. The straps join the
+engines' TopMetal1 supply pins and the top's TopMetal1 grid through TopVia2. TopMetal2 is
+the kit's top metal, so the chip's grid meets the straps at their ends.
+
+The specification allows a static drop of 2% per rail. Because the drops of the two levels
+add, the block shares it out: 1% inside each engine, fed at its TopMetal1 pins, and 1% in
+the top's grid, fed at its TopMetal2 pins. Sign-off holds each level's pins at an ideal
+supply, so the drop in the chip's grid up to the strap ends is not in these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Worst drop, VDD
+     - Worst drop, VSS
+   * - engine
+     - 1% (12 mV)
+     - 0.0213% (0.256 mV)
+     - 0.0205% (0.246 mV)
+   * - top
+     - 1% (12 mV)
+     - 0.0236% (0.283 mV)
+     - 0.0221% (0.265 mV)
+   * - both added, project's power check
+     - 2% (24 mV)
+     - 0.029%
+     - 0.026%
+
+The project's power check also found every grid segment within 11.3% of its DC current
+limit in the technology LEF.
+
+Sign-off's power check ran the sustained workload (one slot of all 48 carriers, then eight
+carriers of the next, 664,952 ns) in functional mode at the typical corner (typ_1p20V_25C),
+with activity from a simulation without cell delays. The currents are P / V at 1.20 V. The
+same current enters on VDD and leaves on VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Current per rail (mA)
+   * - each engine
+     - 63.12
+     - 52.6
+   * - four engines
+     - 252.47
+     - 210.4
+   * - top's own cells and reorder memories (the difference)
+     - 19.93
+     - 16.6
+   * - whole block
+     - 272.40
+     - 227.0
+
+These are averages over the workload. Peak current, and power at the slow and fast corners,
+were not computed.
+
+Both ends of every strap must be fed. The 227.0 mA spread over the 49 VDD straps is 4.6 mA
+a strap. A strap of 4,485.6 um at 1.45 mohm/um (TopMetal2 at 14.5 mohm a square, 10 um
+wide), loaded evenly and fed at both ends, drops I L r / 8, about 3.8 mV (0.31%), at its
+middle. Fed at one end it drops I L r / 2, about 15.1 mV (1.26%), which is over the top's
+1%. These two figures are worked by hand and are estimates (see *Known misses and
+weaknesses*).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - core_clk
+     - 7.142 ns (140 MHz)
+     - 40 ns (25 MHz)
+     - 0.215 ns, 1.2 ns in shift
+     - 0.05 ns
+   * - hclk
+     - 14.285 ns (70 MHz)
+     - 40 ns (25 MHz)
+     - 0.429 ns, 1.2 ns in shift
+     - 0.05 ns
+
+hclk is asynchronous to core_clk. Every control bit that crosses goes through a
+synchronizer, and the table and snapshot words hold still while their handshake crosses,
+so the block assumes no phase or ratio between the two. Both clock ports are timed as
+driven by sg13g2_buf_8. In shift the tester drives both ports at 25 MHz, and since no chain
+passes from one clock to the other they can come from one source or two.
+
+Port budgets count from the mean clock arrival at the block's port registers, not from the
+clock pin. The chip's clock tree must therefore balance the block's clock insertion delay,
+which the timing model carries, against the neighbors'. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Outside budget (func)
+     - Load
+   * - ingress
+     - core_clk
+     - 3.2 ns
+     - 15 fF
+   * - egress
+     - core_clk
+     - 2.9 ns
+     - 15 fF
+   * - slot_strobe
+     - core_clk
+     - 3.9 ns
+     - 30 fF
+   * - AHB-Lite and hresetn
+     - hclk
+     - 7.1 ns
+     - 30 fF
+   * - core_rst_n
+     - none
+     - bounded to 7.142 ns to the reset synchronizer, no hold check
+     - 30 fF
+   * - scan_in, scan_out
+     - core_clk (chains 0 to 7), hclk (chain 8)
+     - 0.5 ns, nominal, since the tester holds them still
+     - 30 fF
+   * - scan_en
+     - none
+     - tied to 0, a constant in functional timing
+     - 30 fF
+
+Data inputs are timed as driven by sg13g2_buf_4. In shift every port has 16 ns outside.
+
+Resets
+------
+
+Each clock has its own active-low reset, and either can be asserted alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Reset
+     - Asserted alone
+     - What the block needs
+   * - core_rst_n
+     - Sampled as data by the reset synchronizer. ingress_ready and egress_valid fall at
+       the third core_clk edge at which it is low, and the rest of the core follows one edge
+       later. Bursts in the ingress buffer, the engines and the reorder buffer are lost, and
+       the counters and slot numbers clear. The AHB-Lite slave keeps running, and
+       CONTROL_COMMIT and CONTROL_SNAPSHOT get ERROR until the tables are back. After the
+       release the core reloads the last committed tables over the hclk handshake, and
+       ingress_ready stays 0 until that copy is done, well under 200 core_clk cycles.
+     - core_clk running throughout. Low for at least four core_clk cycles. hclk running and
+       hresetn high, since the hclk side answers the reload request.
+   * - hresetn
+     - Resets the bus state, STATUS, commit_pending, committed_valid, the snapshot state
+       and the hclk side of both handshakes. It leaves the shadow tables, the committed
+       image and the core alone, so traffic goes on. The first transfer is taken at the first
+       hclk edge with hresetn high. A shadow write, commit or snapshot request in the first
+       two edges gets ERROR.
+     - hclk running. Release on an hclk edge within the AHB-Lite budget, since the slave
+       uses hresetn directly with its recovery and removal timed.
+
+After power-up both resets are asserted. When both have ended, the core comes up with every
+pairing entry invalid, so every burst is dropped until software writes the tables and
+commits. The full rules, with every collision case, are in *Interface* (Resets, and Slots
+and commits). In functional use scan_en is tied to 0.
+
+Scan
+----
+
+Scan shift runs with scan_en at 1, both clock ports at 25 MHz, and core_rst_n and hresetn
+held high. scan_en opens every clock gate and holds the internal resets at the reset ports.
+Chains 0 to 7 are on core_clk and each passes through two engine chains. Chain 8 holds every
+hclk flop, so no chain changes clock domain. The memories are not scanned. The longest
+chain takes 6,210 shifts, 248.4 us at 25 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Top flops
+     - Engine chains
+     - Length
+   * - 0
+     - core_clk
+     - 502
+     - u_engine_0 chains 0 and 1
+     - 6,209
+   * - 1
+     - core_clk
+     - 501
+     - u_engine_0 chains 2 and 3
+     - 6,207
+   * - 2
+     - core_clk
+     - 503
+     - u_engine_1 chains 0 and 1
+     - 6,210
+   * - 3
+     - core_clk
+     - 503
+     - u_engine_1 chains 2 and 3
+     - 6,209
+   * - 4
+     - core_clk
+     - 503
+     - u_engine_2 chains 0 and 1
+     - 6,210
+   * - 5
+     - core_clk
+     - 503
+     - u_engine_2 chains 2 and 3
+     - 6,209
+   * - 6
+     - core_clk
+     - 503
+     - u_engine_3 chains 0 and 1
+     - 6,210
+   * - 7
+     - core_clk
+     - 503
+     - u_engine_3 chains 2 and 3
+     - 6,209
+   * - 8
+     - hclk
+     - 1,762
+     -
+     - 1,762
+
+Each chain enters on scan_in[n] and leaves on scan_out[n]. An engine's chains hold 2,853,
+2,854, 2,853 and 2,853 flops. The project's shift simulation passed all nine chains on the
+placed netlists in that run.
+
+Views
+-----
+
+The hand-off views, with the corner and mode of each, are described in *Hand-off views*.
+
+Known misses and weaknesses
+---------------------------
+
+* The block is not signed off. The engine's whole sign-off run is open on its size, 58,397
+  cells without buffers and ties against the specification's 54,000, and synthesis
+  settings do not close it, so the engine needs a smaller architecture. The top's run passed
+  28 checks and stays open on its levels check, which waits for the engine's PASS.
+* The whole design synthesizes to about 260,000 cells (four engines of 60,895 and a top of
+  15,947), three times the 83,000 placed cells of the requirements.
+* The engine's covariance spans 48 sample positions around the training sequence. In the
+  model this gives bit error rates of 4.9% for the stronger user and 12% for the weaker at
+  25 dB SNR with the partner 4 dB below, and a window over the training symbols would give
+  0.02% and 0.7% (*Engine arithmetic*, Measured recovery). The plan keeps the 48 positions.
+* Sign-off's drop figure at the top holds every TopMetal2 strap at an ideal supply over its
+  whole length, because the level's supply pins are the whole straps. The drop along a
+  strap from its fed ends is therefore in neither sign-off's figure nor the project's power
+  check. Only the hand estimate under *Power* covers it.
+* Power was computed at the typical corner only, and its activity comes from a simulation
+  without cell delays, so glitch power is left out.
+* The kit's extraction rules are nominal only. Sign-off takes the maximum and minimum RC as
+  1.12 and 0.88 times the nominal capacitance.
+* The top's DRC ran the kit's rule set of a release without its extra rules, which take hours
+  on this die, and density was not checked. The engine's run included the extra rules. The
+  top's DRC and LVS take each engine as checked in its own run and the kit's memories as
+  black boxes.
+* Hold margins are thin: +0.043 ns at the top in sign-off, and +0.025 ns at the fast corner
+  in the project's flat timing of the top with its four engines.
+* The sky130 reference meets setup at 85 MHz (+1.515 ns on core_clk, +3.212 ns on hclk at
+  ss_100C_1v60) but misses recovery by 415.2 ns. Synthesis leaves asynchronous reset nets to
+  layout, and the reference gets none, so its synchronized core reset drives 7,572 reset
+  pins from one cell. Its slack rests on a typical-only memory model with a 10% derate, so
+  it is an estimate.
+* The identity check of the soft-decision streams failed to compile in that run. After the
+  fix (commit 32f8d09) it gave the same 3,248 words from the IHP and sky130 synthesized
+  netlists of that run. It has not yet passed inside a whole ``make signoff``, and it does
+  not compare the routed netlist with the reference.
+* Four mutants survive the testbench, two at each level. One of them, the single-port
+  store's read enable stuck at 1, is not shown to be unreachable (see the verification
+  plan, Mutants).
+* Sign-off's crossing check is structural. Data stability and pulse widths across the
+  crossings are left to the testbench, and shift mode was not searched for crossings.
+* Equivalence compares the netlists with the RTL with scan_en at 0 only. The chains are
+  covered by the project's shift simulation, which runs on the placed netlists and not on
+  the routed ones. There are no capture-mode constraints and no test patterns, and the
+  memories have no test.
+* The testbench does not run the slot numbers through their wrap at 256.
