@@ -28,6 +28,10 @@ IHP_SLOW_LIBS = $(IHP_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C
 	$(IHP_LIB_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
 	$(IHP_LIB_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
+SKY130_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref
+SKY130_SLOW_LIBS = $(SKY130_LIB_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(SKY130_LIB_DIR)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
 # outputs
 SYNTH_ENGINE_DIR ?= build/vamos_engine
 SYNTH_TOP_DIR ?= build/vamos_canceller
@@ -121,3 +125,19 @@ equiv-engine: $(ENGINE_NETLIST_TO_PROVE)
 # Two asynchronous clocks: the pulse guard is off, and the crossings are left to sign-off.
 equiv-top: $(TOP_NETLIST_TO_PROVE)
 	$(call prove,vamos_canceller,$(TOP_NETLIST_TO_PROVE),$(SYNTH_TOP_DIR)/synth/stages,$(EQUIV_DIR)/vamos_canceller,'core_clk'$(comma) 'hclk',core_rst_n: 0$(comma) hresetn: 0,vamos_engine,echo "control_rule: off";)
+
+# prove_netlists: top, golden netlist, candidate netlist, folder, clocks, libraries
+# Two netlists of one kit, such as a netlist before and after its buffer trees, compared
+# register by register, so that every register must keep its name.
+define prove_netlists
+	@rm -rf $(4)
+	@mkdir -p $(4)/in
+	@echo "equivalence: $(3) against $(2)"
+	@cp $(2) $(4)/in/golden.v
+	@cp $(3) $(4)/in/candidate.v
+	@cd $$(realpath $(4)) && $(EQUIV) in/golden.v in/candidate.v --top $(1) $(foreach lib,$(6),--lib $(lib)) \
+		--paired $(foreach clock,$(5),--clock $(clock)) --threads $(TOOL_THREADS) --wall 1800 \
+		--report report.json --log eqcheck.log > run.log 2>&1; \
+		status=$$?; tail -n 5 run.log; \
+		if [ $$status -ne 0 ]; then echo "equivalence: $(3) not proved (exit $$status)"; exit 1; fi
+endef
