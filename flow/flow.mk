@@ -255,3 +255,43 @@ $(TOP_ECO_DIR)/final.odb: $(call content,flow/top/eco.tcl $(FLOW_STAGES)) $(TOP_
 $(TOP_ECO_DIR)/final.gds: $(call content,scripts/merge_gds.py) $(TOP_ECO_DIR)/final.odb $(ENGINE_DIR)/final.gds
 	$(GDS_MERGE) --lef $(ENGINE_DIR)/vamos_engine.lef --gds $(ENGINE_DIR)/final.gds \
 		--def $(TOP_ECO_DIR)/final.def --top vamos_canceller --out $@
+
+# sky130 reference
+# The synthesized netlist gets buffer trees on the nets over a fanout, load or slew limit,
+# padding where removal is short, and a tie cell for each tied pin, and nothing else; it
+# gets no layout here. The buffered netlist is proved equal to the synthesized one.
+SKY130_DIR := build/sky130
+SKY130_SDC := constraints/vamos_canceller.sky130.sdc
+SKY130_REFERENCE := $(SKY130_DIR)/reference.v
+HANDOFF_SKY130 := build/handoff/sky130
+
+.PHONY: sky130-buffer equiv-sky130 sky130-reference
+
+sky130-buffer: $(SKY130_REFERENCE)
+
+$(SKY130_REFERENCE): $(call content,flow/sky130/buffer.tcl $(SKY130_SDC) $(SYNTH_SKY130_DIR)/synth.v)
+	$(call run_stage,THREADS=$(FLOW_THREADS) NETLIST=$(SYNTH_SKY130_DIR)/synth.v SDC=$(SKY130_SDC) \
+		REPORTS_DIR=$(SKY130_DIR)/reference BUFFERED=$@,flow/sky130/buffer.tcl,$(SKY130_DIR)/reference/buffer.log)
+
+equiv-sky130: $(SYNTH_SKY130_DIR)/synth.v $(SKY130_REFERENCE)
+	$(call prove_netlists,vamos_canceller,$(SYNTH_SKY130_DIR)/synth.v,$(SKY130_REFERENCE),$(EQUIV_DIR)/sky130,core_clk hclk,$(SKY130_SLOW_LIBS))
+
+# Issue of the reference: the buffered netlist, once proved equal to the synthesized one
+# and once both kits' netlists give the same soft-decision streams, with its timing at
+# 85 MHz, ss_100C_1v60. Nothing is written unless every step passes.
+sky130-reference: $(SKY130_REFERENCE) equiv-sky130 netlist-identity
+	@rm -rf $(HANDOFF_SKY130) $(CHECKS_DIR)/sky130_reference
+	@mkdir -p $(HANDOFF_SKY130) $(CHECKS_DIR)/sky130_reference
+	@set -o pipefail; $(SKY130_SLACK) --netlist $(SKY130_REFERENCE) --out $(CHECKS_DIR)/sky130_reference \
+		| tee $(CHECKS_DIR)/sky130_reference/summary.txt
+	@{ \
+		echo "vamos_canceller.sky130.v, the sky130 reference netlist at 85 MHz, ss_100C_1v60"; \
+		echo "sha256 $$(sha256sum < $(SKY130_REFERENCE) | cut -d' ' -f1)"; \
+		echo "source $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ' with local changes')"; \
+		echo; \
+		cat $(CHECKS_DIR)/sky130_reference/summary.txt; \
+		echo; \
+		cat $(CHECKS_DIR)/sky130_reference/paths_max.txt $(CHECKS_DIR)/sky130_reference/paths_min.txt; \
+	} > $(HANDOFF_SKY130)/vamos_canceller.sky130.timing.txt
+	@cp $(SKY130_REFERENCE) $(HANDOFF_SKY130)/vamos_canceller.sky130.v
+	@echo "sky130 reference: $(HANDOFF_SKY130)/vamos_canceller.sky130.v and vamos_canceller.sky130.timing.txt"

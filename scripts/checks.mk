@@ -31,23 +31,28 @@ xstate-check-fails:
 		|| { echo "the check did not fail on egress_valid"; tail -n 20 $(CHECKS_DIR)/xstate_unreset/check.log; exit 1; }
 	@grep "^FAIL xstate" $(CHECKS_DIR)/xstate_unreset/check.log
 
-# setup slack of the sky130 reference netlist at 85 MHz, timed in sta
-SKY130_SLACK = scripts/sky130_slack --sta "$(STA)" --sdc constraints/vamos_canceller.sky130.sdc
+# setup, recovery, removal and hold of the buffered sky130 reference at 85 MHz, timed in sta
+SKY130_SLACK = scripts/sky130_slack --sta "$(STA)" --sdc $(SKY130_SDC)
 
-sky130-slack: $(SYNTH_SKY130_DIR)/synth.v
+sky130-slack: $(SKY130_REFERENCE)
 	$(SKY130_SLACK) --netlist $< --reports $(SYNTH_SKY130_DIR)/synth/reports --out $(CHECKS_DIR)/sky130_slack
 
-# A stand-in netlist with the top's ports and one path of 16 delay cells between registers.
+# Stand-in netlists with the top's ports, a reset synchronizer and registers on both clocks.
+# In sky130_slow_path one register-to-register path runs through 16 delay cells, and in
+# sky130_slow_reset the core reset does. Each must fail on its own check alone.
 sky130-slack-fails:
-	@mkdir -p $(CHECKS_DIR)/sky130_slow_path
-	@if $(SKY130_SLACK) --netlist tests/cases/sky130_slow_path/synth.v \
-		--out $(CHECKS_DIR)/sky130_slow_path > $(CHECKS_DIR)/sky130_slow_path/check.log 2>&1; then \
-		echo "slack check passed a path too slow for 85 MHz"; exit 1; \
-	fi
-	@grep -E "^FAIL sky130_slack: negative setup slack .*core_clk -[0-9]" $(CHECKS_DIR)/sky130_slow_path/check.log \
-		|| { echo "the check did not fail on the slow path"; tail -n 20 $(CHECKS_DIR)/sky130_slow_path/check.log; exit 1; }
+	@for entry in sky130_slow_path:setup sky130_slow_reset:recovery; do \
+		name=$${entry%%:*}; check=$${entry##*:}; log=$(CHECKS_DIR)/$$name/check.log; \
+		mkdir -p $(CHECKS_DIR)/$$name; \
+		if $(SKY130_SLACK) --netlist tests/cases/$$name/synth.v --out $(CHECKS_DIR)/$$name > $$log 2>&1; then \
+			echo "slack check passed $$name"; exit 1; \
+		fi; \
+		grep -E "^FAIL sky130_slack: negative slack at 85 MHz, ss_100C_1v60: $$check core_clk -[0-9.]+ ns$$" $$log \
+			|| { echo "the check did not fail on $$check alone in $$name"; tail -n 20 $$log; exit 1; }; \
+	done
 
-# soft-decision streams of both netlists over the workload, word for word
+# soft-decision streams of the IHP netlists and the buffered sky130 reference over the
+# workload, word for word
 IDENTITY = scripts/netlist_identity
 IDENTITY_RUN = $(IDENTITY) run --simulator "$(SIM)" --bench $(BENCH_FILES) \
 	--monitor tests/checks/egress_capture.sv --test workload
@@ -59,9 +64,9 @@ $(IDENTITY_DIR)/ihp/egress_stream.txt: $(call content,$(SYNTH_TOP_DIR)/synth.v $
 		tests/checks/egress_capture.sv $(BENCH_FILES) tests/cases/workload.program.hex)
 	$(IDENTITY_RUN) --kit ihp --netlist $(SYNTH_TOP_DIR)/synth.v $(SYNTH_ENGINE_DIR)/synth.v --out $(dir $@)
 
-$(IDENTITY_DIR)/sky130/egress_stream.txt: $(call content,$(SYNTH_SKY130_DIR)/synth.v \
+$(IDENTITY_DIR)/sky130/egress_stream.txt: $(call content,$(SKY130_REFERENCE) \
 		tests/checks/egress_capture.sv $(BENCH_FILES) tests/cases/workload.program.hex)
-	$(IDENTITY_RUN) --kit sky130 --netlist $(SYNTH_SKY130_DIR)/synth.v --out $(dir $@)
+	$(IDENTITY_RUN) --kit sky130 --netlist $(SKY130_REFERENCE) --out $(dir $@)
 
 netlist-identity: $(IDENTITY_DIR)/ihp/egress_stream.txt $(IDENTITY_DIR)/sky130/egress_stream.txt
 	$(IDENTITY) compare --ihp $(IDENTITY_DIR)/ihp/egress_stream.txt --sky130 $(IDENTITY_DIR)/sky130/egress_stream.txt \

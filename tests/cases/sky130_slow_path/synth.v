@@ -27,9 +27,21 @@ module vamos_canceller (
   output [8:0] scan_out
 );
 
+  wire one;
+  wire [1:0] sync;
+  wire core_reset_n;
+  wire ahb_reset_n;
   wire [16:0] chain;
 
-  sky130_fd_sc_hd__dfxtp_1 launch (.CLK(core_clk), .D(ingress_valid), .Q(chain[0]));
+  sky130_fd_sc_hd__conb_1 tie (.HI(one));
+
+  // core reset synchronizer
+  sky130_fd_sc_hd__dfrtp_1 sync_0 (.CLK(core_clk), .D(one), .RESET_B(core_rst_n), .Q(sync[0]));
+  sky130_fd_sc_hd__dfrtp_1 sync_1 (.CLK(core_clk), .D(sync[0]), .RESET_B(core_rst_n), .Q(sync[1]));
+  sky130_fd_sc_hd__buf_4 core_reset_buffer (.A(sync[1]), .X(core_reset_n));
+
+  // slow path
+  sky130_fd_sc_hd__dfrtp_1 launch (.CLK(core_clk), .D(ingress_valid), .RESET_B(core_reset_n), .Q(chain[0]));
   sky130_fd_sc_hd__dlygate4sd3_1 stage_0 (.A(chain[0]), .X(chain[1]));
   sky130_fd_sc_hd__dlygate4sd3_1 stage_1 (.A(chain[1]), .X(chain[2]));
   sky130_fd_sc_hd__dlygate4sd3_1 stage_2 (.A(chain[2]), .X(chain[3]));
@@ -46,6 +58,11 @@ module vamos_canceller (
   sky130_fd_sc_hd__dlygate4sd3_1 stage_13 (.A(chain[13]), .X(chain[14]));
   sky130_fd_sc_hd__dlygate4sd3_1 stage_14 (.A(chain[14]), .X(chain[15]));
   sky130_fd_sc_hd__dlygate4sd3_1 stage_15 (.A(chain[15]), .X(chain[16]));
-  sky130_fd_sc_hd__dfxtp_1 capture (.CLK(core_clk), .D(chain[16]), .Q(egress_valid));
+  sky130_fd_sc_hd__dfrtp_1 capture (.CLK(core_clk), .D(chain[16]), .RESET_B(core_reset_n), .Q(egress_valid));
+
+  // AHB side
+  // The port gives no minimum delay, so one delay cell holds removal.
+  sky130_fd_sc_hd__dlygate4sd3_1 ahb_reset_delay (.A(hresetn), .X(ahb_reset_n));
+  sky130_fd_sc_hd__dfrtp_1 response (.CLK(hclk), .D(hsel), .RESET_B(ahb_reset_n), .Q(hreadyout));
 
 endmodule
