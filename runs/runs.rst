@@ -125,3 +125,21 @@ file.
      - 0
      - 0
      - 530,000 cells, 13,414,000 die
+   * - sky130 reference as synthesized (ss_100C_1v60, 85 MHz)
+     - vamos_canceller, sky130
+     - synthesis
+     - +1.515 (recovery -415.199)
+     - -2,797,238.5 (recovery)
+     - +0.162 (removal -0.323)
+     - 
+     - 
+     - 
+   * - sky130 reference with buffer trees (ss_100C_1v60, 85 MHz)
+     - vamos_canceller, sky130
+     - synthesis, buffer trees unplaced
+     - +1.515 (recovery +5.971)
+     - 0
+     - +0.162 (removal +0.096)
+     - 
+     - 
+     - 7,899,000 cells and macros
