@@ -22,6 +22,7 @@ FORCE:
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 .PHONY: all model-test lock bench-engine bench-top early-engine early-top \

@@ -178,6 +178,8 @@ ENGINE_VIEW_SOURCE ?= final
 ENGINE_VIEW_LIBS := $(ENGINE_DIR)/vamos_engine_slow.lib $(ENGINE_DIR)/vamos_engine_typ.lib \
 	$(ENGINE_DIR)/vamos_engine_fast.lib
 TOP_STAGE_ENV = $(TOP_ENV) BLOCK_VIEWS=$(ENGINE_DIR)/vamos_engine
+TOP_VIEW_LIBS := $(TOP_DIR)/vamos_canceller_slow.lib $(TOP_DIR)/vamos_canceller_typ.lib \
+	$(TOP_DIR)/vamos_canceller_fast.lib
 
 # ECO rounds start from the routed database of a level and write into a folder of their
 # own, with sign-off's parasitics where ECO_SPEF_DIR holds them.
@@ -187,7 +189,7 @@ ENGINE_ECO_SPEF_DIR ?= build/signoff/vamos_engine/parasitics
 TOP_ECO_SPEF_DIR ?= build/signoff/vamos_canceller/parasitics
 
 .PHONY: engine-cts engine-route engine-final engine-gds engine-eco engine-eco-gds \
-	top-cts top-route top-final top-gds top-eco top-eco-gds
+	top-cts top-route top-final top-gds top-views top-eco top-eco-gds
 
 # engine
 engine-cts: $(ENGINE_DIR)/cts.odb
@@ -229,6 +231,7 @@ top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/routed.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
+top-views: $(TOP_VIEW_LIBS) $(TOP_DIR)/vamos_canceller.lef
 
 $(TOP_DIR)/cts.odb: $(call content,flow/top/cts.tcl $(FLOW_STAGES)) $(TOP_DIR)/placed.odb $(ENGINE_VIEW_LIBS)
 	$(call run_stage,$(TOP_STAGE_ENV),$(call source_of,$<),$(TOP_DIR)/logs/cts.log)
@@ -244,6 +247,14 @@ $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
 $(TOP_DIR)/final.gds: $(call content,scripts/merge_gds.py) $(TOP_DIR)/final.odb $(ENGINE_DIR)/final.gds
 	$(GDS_MERGE) --lef $(ENGINE_DIR)/vamos_engine.lef --gds $(ENGINE_DIR)/final.gds \
 		--def $(TOP_DIR)/final.def --top vamos_canceller --out $@
+
+# The top's views for the chip, from its routed database, one corner a session, each
+# with the engines' views of the same corner.
+$(TOP_VIEW_LIBS): $(TOP_DIR)/vamos_canceller_%.lib: $(call content,flow/top/final_views.tcl $(FLOW_COMMON)) \
+		$(TOP_DIR)/final.odb $(ENGINE_DIR)/vamos_engine_%.lib
+	$(call run_stage,$(TOP_ENV) BLOCK_LIBS=$(ENGINE_DIR)/vamos_engine_$*.lib VIEW_CORNER=$*,$(call source_of,$<),$(TOP_DIR)/logs/final_views_$*.log)
+
+$(TOP_DIR)/vamos_canceller.lef: $(TOP_DIR)/vamos_canceller_slow.lib
 
 top-eco: $(TOP_ECO_DIR)/final.odb
 top-eco-gds: $(TOP_ECO_DIR)/final.gds
