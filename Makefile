@@ -24,6 +24,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include scripts/handoff_checks.mk
 
 .PHONY: all model-test lock bench-engine bench-top early-engine early-top \
 	floorplan-check-engine equiv-engine-placed ci signoff signoff-engine signoff-top clean
@@ -70,11 +71,12 @@ ci:
 
 # Sign-off of every level
 # Both levels are built to GDS, the engine's whole sign-off run comes before the top's, which
-# needs its verdict, and the project's own checks follow. Every step runs whatever the one
-# before gave, and the verdicts go to runs/verdicts.txt. SIGNOFF_RECORD=--record renews
-# runs/signoff.csv.
+# needs its verdict, and the project's own checks follow, with the hand-off views and their
+# checks last. Every step runs whatever the one before gave, and the verdicts go to
+# runs/verdicts.txt. SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SIGNOFF_STEPS ?= engine-final engine-gds top-final top-gds signoff-engine signoff-top \
-	floorplan-check scan-shift xstate-check flat-timing check-power sky130-slack netlist-identity
+	floorplan-check scan-shift xstate-check flat-timing check-power sky130-slack netlist-identity \
+	handoff handoff-check
 SIGNOFF_RECORD ?=
 
 signoff:
