@@ -77,7 +77,7 @@ ci:
 SIGNOFF_STEPS ?= engine-final engine-gds top-final top-gds power-sources-check power-sources-fails \
 	signoff-engine signoff-top \
 	floorplan-check scan-shift xstate-check flat-timing check-power sky130-slack netlist-identity \
-	handoff handoff-check
+	handoff handoff-check sky130-reference
 SIGNOFF_RECORD ?=
 
 signoff:
