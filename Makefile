@@ -91,6 +91,23 @@ define whole_signoff
 	@tail -n 1 build/signoff/$(1).log | grep -q "^SIGNOFF PASS"
 endef
 
+# Release: the release bars at both levels, the engine first, on the same build as make
+# signoff, then the hand-off views.
+.PHONY: release release-engine release-top
+
+release: release-top handoff
+
+release-engine: engine-final engine-gds
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/vamos_engine.toml --release -j $(SIGNOFF_THREADS) > build/signoff/release_vamos_engine.log 2>&1; \
+		grep -E "^(PASS|FAIL|OPEN|SIGNOFF) " build/signoff/release_vamos_engine.log
+	@tail -n 1 build/signoff/release_vamos_engine.log | grep -q "^SIGNOFF PASS"
+
+release-top: release-engine top-final top-gds
+	$(SIGNOFF) run signoff/vamos_canceller.toml --release -j $(SIGNOFF_THREADS) > build/signoff/release_vamos_canceller.log 2>&1; \
+		grep -E "^(PASS|FAIL|OPEN|SIGNOFF) " build/signoff/release_vamos_canceller.log
+	@tail -n 1 build/signoff/release_vamos_canceller.log | grep -q "^SIGNOFF PASS"
+
 signoff-engine: engine-final engine-gds
 	$(call whole_signoff,vamos_engine)
 
