@@ -368,8 +368,10 @@ engine's views, ``scan_en`` is left free there, so the models also hold the shif
    * - constraints
      - ``vamos_canceller.func.sdc``, ``vamos_canceller.shift.sdc``
      - func, shift
-     - read with the netlist and the slow SPEF. Every object they name must be found, and
-       every endpoint constrained (``handoff-sdc-LEVEL-MODE``)
+     - written back from the routed level by the timing tool, so that every port budget
+       names the register clock pin at the mean clock arrival and no procedure of ours is
+       needed to read them. Read with the netlist and the slow SPEF, every object they name
+       must be found and every endpoint constrained (``handoff-sdc-LEVEL-MODE``)
 
 The engine's folder has the same files under its own name, and the same checks run on
 them. Its pins all face the band on its north edge, and its supply pins are its TopMetal1
