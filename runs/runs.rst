@@ -143,3 +143,21 @@ file.
      - 
      - 
      - 7,899,000 cells and macros
+   * - Covariance window, closure run (2f56745)
+     - vamos_engine
+     - routed, GDS, whole sign-off, PASS
+     - +0.582 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     - 0
+     - 0
+     - 1,284,100 cells, 2,554,900 die
+   * - Covariance window, closure run (dac82f5)
+     - vamos_canceller
+     - routed, GDS, whole sign-off (failed only on a stale pending row)
+     - +0.978 (sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - 0
+     - 0
+     - 526,890 cells, 13,414,000 die
