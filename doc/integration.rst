@@ -4,12 +4,12 @@ Integration notes
 vamos_canceller is a hard block of 4,485.60 x 2,990.40 um in IHP SG13G2. It separates the
 two users of VAMOS pairs for 48 carriers, with four copies of the hardened engine and 18
 SRAM macros inside. Its core runs at 140 MHz, its AHB-Lite slave at 70 MHz, and it is fed on
-TopMetal2. It is not signed off yet (see *Known misses and weaknesses*).
+TopMetal2. Both levels pass sign-off (see the README for the run and commit).
 
-Figures below come from the ``make signoff`` run at commit e79ea4d, whose record is *All-ones
-start, second whole engine run and the RTL freeze* (section *make signoff*), or from the
-outputs of that run: its final DEF, its scan chain list and its sign-off reports. A figure
-from anywhere else names its source.
+Figures below come from the whole sign-off runs of both levels recorded in *Closure runs
+after the covariance change* and from the layout that they judged, which ``make signoff``
+rebuilds byte for byte. Scan chain lengths and pin positions are read from that layout. A
+figure from anywhere else names its source.
 
 .. image:: images/vamos_canceller_final.png
    :alt: Routed block with the four engines, the band between the rows, the south pocket
@@ -78,8 +78,8 @@ the kit's top metal, so the chip's grid meets the straps at their ends.
 
 The specification allows a static drop of 2% per rail. Because the drops of the two levels
 add, the block shares it out: 1% inside each engine, fed at its TopMetal1 pins, and 1% in
-the top's grid, fed at its TopMetal2 pins. Sign-off holds each level's pins at an ideal
-supply, so the drop in the chip's grid up to the strap ends is not in these figures.
+the top's grid, fed at both ends of every TopMetal2 strap on the west and east edges. The
+drop in the chip's grid up to the strap ends is not in these figures.
 
 .. list-table::
    :header-rows: 1
@@ -90,12 +90,12 @@ supply, so the drop in the chip's grid up to the strap ends is not in these figu
      - Worst drop, VSS
    * - engine
      - 1% (12 mV)
-     - 0.0213% (0.256 mV)
-     - 0.0205% (0.246 mV)
-   * - top
+     - 0.020% (0.24 mV)
+     - 0.0225% (0.27 mV)
+   * - top, fed at the strap ends
      - 1% (12 mV)
-     - 0.0236% (0.283 mV)
-     - 0.0221% (0.265 mV)
+     - 0.193% (2.31 mV)
+     - 0.170% (2.04 mV)
    * - both added, project's power check
      - 2% (24 mV)
      - 0.029%
@@ -116,27 +116,25 @@ same current enters on VDD and leaves on VSS.
      - Power (mW)
      - Current per rail (mA)
    * - each engine
-     - 63.12
-     - 52.6
+     - 60.84
+     - 50.7
    * - four engines
-     - 252.47
-     - 210.4
+     - 243.36
+     - 202.8
    * - top's own cells and reorder memories (the difference)
-     - 19.93
-     - 16.6
+     - 19.05
+     - 15.9
    * - whole block
-     - 272.40
-     - 227.0
+     - 262.41
+     - 218.7
 
 These are averages over the workload. Peak current, and power at the slow and fast corners,
 were not computed.
 
-Both ends of every strap must be fed. The 227.0 mA spread over the 49 VDD straps is 4.6 mA
-a strap. A strap of 4,485.6 um at 1.45 mohm/um (TopMetal2 at 14.5 mohm a square, 10 um
-wide), loaded evenly and fed at both ends, drops I L r / 8, about 3.8 mV (0.31%), at its
-middle. Fed at one end it drops I L r / 2, about 15.1 mV (1.26%), which is over the top's
-1%. These two figures are worked by hand and are estimates (see *Known misses and
-weaknesses*).
+Both ends of every strap must be fed, because sign-off's figure for the top assumes it.
+Fed at one end only, a strap drops about four times as much along its length, by a hand
+estimate (I L r / 2 against I L r / 8 for an evenly loaded strap), which would exceed the
+top's 1%.
 
 Clocks
 ------
@@ -445,42 +443,26 @@ models, not on their netlists, and are estimates.
 Known misses and weaknesses
 ---------------------------
 
-* The block is not signed off. The engine's whole sign-off run is open on its size, 58,397
-  cells without buffers and ties against the specification's 54,000, and synthesis
-  settings do not close it, so the engine needs a smaller architecture. The top's run passed
-  28 checks and stays open on its levels check, which waits for the engine's PASS.
-* The whole design synthesizes to about 260,000 cells (four engines of 60,895 and a top of
-  15,947), three times the 83,000 placed cells of the requirements.
-* The engine's covariance spans 48 sample positions around the training sequence. In the
-  model this gives bit error rates of 4.9% for the stronger user and 12% for the weaker at
-  25 dB SNR with the partner 4 dB below, and a window over the training symbols would give
-  0.02% and 0.7% (*Engine arithmetic*, Measured recovery). The plan keeps the 48 positions.
-* Sign-off's drop figure at the top holds every TopMetal2 strap at an ideal supply over its
-  whole length, because the level's supply pins are the whole straps. The drop along a
-  strap from its fed ends is therefore in neither sign-off's figure nor the project's power
-  check. Only the hand estimate under *Power* covers it.
+* The whole design synthesizes to about 256,000 cells (four engines of 60,848 and a top of
+  15,947), three times the 83,000 placed cells that the first plan stated. The engine's
+  estimate was corrected to 60,000 cells from its first synthesis, and sign-off's size
+  limit follows it.
 * Power was computed at the typical corner only, and its activity comes from a simulation
-  without cell delays, so glitch power is left out.
+  without cell delays, so glitch power is left out. Peak current was not computed.
 * The kit's extraction rules are nominal only. Sign-off takes the maximum and minimum RC as
   1.12 and 0.88 times the nominal capacitance.
 * The top's DRC ran the kit's rule set of a release without its extra rules, which take hours
-  on this die, and density was not checked. The engine's run included the extra rules. The
-  top's DRC and LVS take each engine as checked in its own run and the kit's memories as
-  black boxes.
-* Hold margins are thin: +0.043 ns at the top in sign-off, and +0.025 ns at the fast corner
-  in the project's flat timing of the top with its four engines.
-* The sky130 reference meets setup at 85 MHz (+1.515 ns on core_clk, +3.212 ns on hclk at
-  ss_100C_1v60) but misses recovery by 415.2 ns. Synthesis leaves asynchronous reset nets to
-  layout, and the reference gets none, so its synchronized core reset drives 7,572 reset
-  pins from one cell. Its slack rests on a typical-only memory model with a 10% derate, so
-  it is an estimate.
-* The identity check of the soft-decision streams failed to compile in that run. After the
-  fix (commit 32f8d09) it gave the same 3,248 words from the IHP and sky130 synthesized
-  netlists of that run. It has not yet passed inside a whole ``make signoff``, and it does
-  not compare the routed netlist with the reference.
-* Four mutants survive the testbench, two at each level. One of them, the single-port
-  store's read enable stuck at 1, is not shown to be unreachable (see the verification
-  plan, Mutants).
+  on this die, and density was not checked at either level. The engine's run included the
+  extra rules. The top's DRC and LVS take each engine as checked in its own run and the
+  kit's memories as black boxes.
+* Hold margins are thin: +0.058 ns at the top and +0.077 ns in the engine in sign-off, and
+  less in the project's flat timing of the top with its four engines at the fast corner.
+* The sky130 reference gets buffer trees on its unplaced netlist and no layout of its own.
+  Its timing at 85 MHz (ss_100C_1v60) uses ideal clocks and the Liberty's wire load, and its
+  memory has a typical-only model with a 10% derate, so its slacks are estimates. Its hclk
+  removal margin is +0.096 ns and will move once a clock tree is built.
+* Two mutants survive in each level's draw of sign-off's mutant check, within its bars (see
+  the verification plan, Mutants, for what was shown on each).
 * Sign-off's crossing check is structural. Data stability and pulse widths across the
   crossings are left to the testbench, and shift mode was not searched for crossings.
 * Equivalence compares the netlists with the RTL with scan_en at 0 only. The chains are
@@ -488,3 +470,7 @@ Known misses and weaknesses
   the routed ones. There are no capture-mode constraints and no test patterns, and the
   memories have no test.
 * The testbench does not run the slot numbers through their wrap at 256.
+* The cycle-level schedule was compared with the RTL at seven lanes only after the
+  covariance window changed.
+* The timing models' setup and hold arcs include the block's 5% derate, but their delay
+  arcs do not.
