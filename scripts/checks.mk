@@ -154,7 +154,7 @@ flat-timing:
 # meets hold and the flat run must not.
 FLAT_CASE := tests/cases/flat_timing_skew
 FLAT_CASE_DIR := $(CHECKS_DIR)/flat_timing_skew
-FLAT_CASE_RUN = FLAT_STAGE=final FLAT_OUT=$(FLAT_CASE_DIR) ENGINE_DIR=$(FLAT_CASE)/engine TOP_DIR=$(FLAT_CASE)/top \
+FLAT_CASE_RUN = FLAT_STAGE=final FLAT_PORT_REFERENCE=flat FLAT_OUT=$(FLAT_CASE_DIR) ENGINE_DIR=$(FLAT_CASE)/engine TOP_DIR=$(FLAT_CASE)/top \
 	FLAT_SDC_DIR=$(FLAT_CASE)/constraints $(PNR) scripts/flat_timing.tcl
 
 flat-timing-fails:

@@ -17,11 +17,12 @@ set level_dirs [dict create \
   vamos_canceller [env_or TOP_DIR build/vamos_canceller]]
 set sdc_dir [env_or FLAT_SDC_DIR constraints]
 set signoff_dir [env_or SIGNOFF_DIR build/signoff]
+set port_reference [env_or FLAT_PORT_REFERENCE top]
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set memory_masters [env_or FLAT_MEMORIES {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}]
 array set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
 array set memory_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
-file mkdir $out/results $out/paths $out/netlists $out/parasitics
+file mkdir $out/results $out/paths $out/netlists $out/parasitics $out/sdc
 
 # Setup is judged at the slow corner, hold at both.
 set judged {{slow setup} {slow hold} {fast hold}}
@@ -155,6 +156,9 @@ proc time_level {level} {
     read_mode_sdc $level
     read_spef [parasitics_of $level $corner]
   }
+  if {$level eq "vamos_canceller"} {
+    write_sdc -no_timestamp $out/sdc/vamos_canceller_${::mode}_$corner.sdc
+  }
   record ""
 }
 
@@ -175,7 +179,21 @@ proc time_flat {} {
   if {[llength $engines] == 0} {
     error "flat timing: no vamos_engine instance in the top"
   }
-  read_mode_sdc vamos_canceller
+  # The top's port budgets count from the mean clock arrival at the top's own registers,
+  # as in its sign-off run and its timing model. Read flat, the SDC would take the mean
+  # over the engines' registers too, whose deeper trees move every port's reference late,
+  # so the flat run reads the SDC as the top's own session resolved it.
+  if {$::port_reference eq "top"} {
+    if {$::stage ne "placed"} {
+      set ::clock_tree_built 1
+    }
+    read_sdc [need $::out/sdc/vamos_canceller_${::mode}_$corner.sdc]
+    if {$::stage ne "placed"} {
+      set_propagated_clock [all_clocks]
+    }
+  } else {
+    read_mode_sdc vamos_canceller
+  }
   read_spef [parasitics_of vamos_canceller $corner]
   foreach engine $engines {
     read_spef -path $engine [parasitics_of vamos_engine $corner]
