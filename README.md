@@ -11,12 +11,14 @@ same sources with the sky130 wrappers give the sky130 reference netlist.
 
 ![Routed top: four engines, the band between the rows, the reorder SRAMs in the south pocket and the keep-out in the north-east corner](doc/images/vamos_canceller_final.png)
 
-**Release 1.0, signed off.** Both levels pass the machine's sign-off: the whole runs of
-`make signoff` from a clean checkout at commit cef1011, and the release runs of `make
-release` at commit aa0da36, which builds the same layout. The RTL was last changed at commit
-5c1acb9 (the covariance window). In that `make signoff` run one project check, flat timing,
-failed on its own port reference. It was fixed at commit 55a9acb and passed when run again on
-that build, but no second whole `make signoff` run was made (see Status).
+**Release 1.0, at commit aa0da36. Not yet signed off as a whole.** Both levels pass the
+machine's sign-off: the whole runs of `make signoff` from a clean checkout at commit cef1011,
+and the release runs of `make release` at commit aa0da36, which builds the same layout. The
+RTL was last changed at commit 5c1acb9 (the covariance window). In that one `make signoff`
+run the project's flat-timing script failed on its own port reference (-0.003 ns of hold). It
+was fixed at commit 55a9acb and passed when run again on that build (+0.040 ns), but no
+second whole `make signoff` run has been made, so the rule that one run passes every level
+and every script is not yet met (see Status).
 
 ## Targets and results
 
