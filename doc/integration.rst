@@ -98,11 +98,11 @@ drop in the chip's grid up to the strap ends is not in these figures.
      - 0.170% (2.04 mV)
    * - both added, project's power check
      - 2% (24 mV)
-     - 0.029%
-     - 0.026%
+     - 0.213%
+     - 0.193%
 
-The project's power check also found every grid segment within 11.3% of its DC current
-limit in the technology LEF.
+The project's power check also found every grid segment within 16.1% of its DC current
+limit in the technology LEF, in the ``make signoff`` run at commit cef1011.
 
 Sign-off's power check ran the sustained workload (one slot of all 48 carriers, then eight
 carriers of the next, 664,952 ns) in functional mode at the typical corner (typ_1p20V_25C),
@@ -456,7 +456,8 @@ Known misses and weaknesses
   extra rules. The top's DRC and LVS take each engine as checked in its own run and the
   kit's memories as black boxes.
 * Hold margins are thin: +0.058 ns at the top and +0.077 ns in the engine in sign-off, and
-  less in the project's flat timing of the top with its four engines at the fast corner.
+  +0.040 ns in the project's flat timing of the top with its four engines at the fast
+  corner.
 * The sky130 reference gets buffer trees on its unplaced netlist and no layout of its own.
   Its timing at 85 MHz (ss_100C_1v60) uses ideal clocks and the Liberty's wire load, and its
   memory has a typical-only model with a 10% derate, so its slacks are estimates. Its hclk
