@@ -161,3 +161,30 @@ file.
      - 0
      - 0
      - 526,890 cells, 13,414,000 die
+   * - make signoff at cef1011
+     - vamos_engine
+     - routed, GDS, whole sign-off, PASS
+     - +0.582 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     - 0
+     - 0
+     - 1,284,100 cells, 2,554,900 die
+   * - make signoff at cef1011
+     - vamos_canceller
+     - routed, GDS, whole sign-off, PASS (flat-timing script failed before its fix)
+     - +0.978 (sign-off), +0.368 flat
+     - 0
+     - +0.058 (sign-off), +0.040 flat at fast after the fix
+     - 0
+     - 0
+     - 526,890 cells, 13,414,000 die
+   * - Release 1.0 at aa0da36
+     - both levels
+     - sign-off --release, PASS at both
+     - +0.582 and +0.978
+     - 0
+     - +0.077 and +0.058
+     - 0
+     - 0
+     - as above
