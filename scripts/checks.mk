@@ -9,8 +9,9 @@ BENCH_FILES := $(sort $(wildcard tb/*.sv))
 
 .PHONY: checks checks-fail-cases xstate-check xstate-check-fails sky130-slack sky130-slack-fails
 
-checks: xstate-check flat-timing sky130-slack netlist-identity check-power
-checks-fail-cases: xstate-check-fails flat-timing-fails sky130-slack-fails netlist-identity-fails check-power-fails
+checks: xstate-check flat-timing sky130-slack netlist-identity check-power mutant-proofs
+checks-fail-cases: xstate-check-fails flat-timing-fails sky130-slack-fails netlist-identity-fails check-power-fails \
+	mutant-proofs-fails
 
 # four-state run of the RTL from power-up through the workload's first bursts
 XSTATE = scripts/xstate_check --simulator "$(SIM)" --rtl $(IHP_FILES) --bench $(BENCH_FILES) \
@@ -169,6 +170,31 @@ flat-timing-fails:
 .PHONY: flat-timing-case
 flat-timing-case:
 	$(call flat_sessions,$(FLAT_CASE_RUN),$(FLAT_CASE_DIR),vamos_engine flat)
+
+# Sequential equivalence of the RTL with each surviving mutant that changes nothing at the
+# ports (see the verification plan, Mutants). Each case holds the mutation as a patch, the
+# module at whose ports it is proved and the signals left free to differ.
+MUTANT_PROOF = scripts/mutant_proof
+MUTANT_PROOFS := coefficient_read_always lane2_slot0_plus3 lane2_slot2_plus3
+MUTANT_DIR := $(CHECKS_DIR)/mutants
+
+.PHONY: mutant-proofs mutant-proofs-fails
+
+mutant-proofs:
+	@status=0; for case in $(MUTANT_PROOFS); do \
+		$(MUTANT_PROOF) --case tests/cases/mutants/$$case --out $(MUTANT_DIR)/$$case || status=1; \
+	done; exit $$status
+
+# Lane 2 reads the entry after the one it addresses, so the solver's operands change.
+mutant-proofs-fails:
+	@mkdir -p $(MUTANT_DIR)
+	@if $(MUTANT_PROOF) --case tests/cases/mutants/lane2_read_next --out $(MUTANT_DIR)/lane2_read_next \
+		> $(MUTANT_DIR)/lane2_read_next.log 2>&1; then \
+		echo "mutant proof passed a fault that changes the solver's operands"; exit 1; \
+	fi
+	@grep -E "^FAIL mutant_proof lane2_read_next: [0-9]+ of [0-9]+ paired bits not proved equal; at the ports: .*operand_a" \
+		$(MUTANT_DIR)/lane2_read_next.log \
+		|| { echo "the proof did not fail on the solver's operands"; tail -n 5 $(MUTANT_DIR)/lane2_read_next.log; exit 1; }
 
 # The top's feed points in its sign-off configuration must be those of the routed top.
 POWER_SOURCES = $(PYTHON) scripts/power_sources.py

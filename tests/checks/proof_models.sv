@@ -1,0 +1,102 @@
+// Memories and the gating cell as the mutant proofs see them. A read returns a free value
+// (proof_read_value), which the proof gives both designs alike, so no memory contents are
+// modelled. A read in a write cycle passes the written word through, as the kit's model does.
+module RM_IHPSG13_1P_256x48_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [7:0]  A_ADDR,
+  input  logic [47:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [47:0] A_DOUT,
+  input  logic [47:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [7:0]  A_BIST_ADDR,
+  input  logic [47:0] A_BIST_DIN,
+  input  logic [47:0] A_BIST_BM
+);
+
+  (* keep *) logic [47:0] proof_read_value;
+
+  always_ff @(posedge A_CLK) begin
+    if (A_MEN && A_WEN && A_REN) begin
+      A_DOUT <= (proof_read_value & ~A_BM) | (A_DIN & A_BM);
+    end else if (A_MEN && !A_WEN && A_REN) begin
+      A_DOUT <= proof_read_value;
+    end
+  end
+
+endmodule
+
+module RM_IHPSG13_2P_256x32_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [7:0]  A_ADDR,
+  input  logic [31:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [31:0] A_DOUT,
+  input  logic [31:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [7:0]  A_BIST_ADDR,
+  input  logic [31:0] A_BIST_DIN,
+  input  logic [31:0] A_BIST_BM,
+  input  logic        B_CLK,
+  input  logic        B_MEN,
+  input  logic        B_WEN,
+  input  logic        B_REN,
+  input  logic [7:0]  B_ADDR,
+  input  logic [31:0] B_DIN,
+  input  logic        B_DLY,
+  output logic [31:0] B_DOUT,
+  input  logic [31:0] B_BM,
+  input  logic        B_BIST_CLK,
+  input  logic        B_BIST_EN,
+  input  logic        B_BIST_MEN,
+  input  logic        B_BIST_WEN,
+  input  logic        B_BIST_REN,
+  input  logic [7:0]  B_BIST_ADDR,
+  input  logic [31:0] B_BIST_DIN,
+  input  logic [31:0] B_BIST_BM
+);
+
+  (* keep *) logic [31:0] proof_read_value_a;
+  (* keep *) logic [31:0] proof_read_value_b;
+
+  always_ff @(posedge A_CLK) begin
+    if (A_MEN && A_WEN && A_REN) begin
+      A_DOUT <= (proof_read_value_a & ~A_BM) | (A_DIN & A_BM);
+    end else if (A_MEN && !A_WEN && A_REN) begin
+      A_DOUT <= proof_read_value_a;
+    end
+  end
+
+  always_ff @(posedge B_CLK) begin
+    if (B_MEN && B_WEN && B_REN) begin
+      B_DOUT <= (proof_read_value_b & ~B_BM) | (B_DIN & B_BM);
+    end else if (B_MEN && !B_WEN && B_REN) begin
+      B_DOUT <= proof_read_value_b;
+    end
+  end
+
+endmodule
+
+// kept as a box, and its flops become enable flops in the proof
+(* blackbox *)
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input  GATE,
+  input  CLK,
+  input  SCE
+);
+endmodule
