@@ -64,7 +64,7 @@ equiv-engine-placed: $(ENGINE_DIR)/placed.v
 # CI: each step is a make target, counted by the step runner
 CI_STEPS ?= model-test lock bench-top bench-engine engine-place floorplan-check-engine \
 	floorplan-check-fails scan-shift-engine scan-shift-fails equiv-engine-placed \
-	early-engine early-top checks-fail-cases
+	early-engine early-top unit-benches checks-fail-cases
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)

@@ -189,9 +189,10 @@ Memories and wrappers
 ---------------------
 
 Every memory sits behind one wrapper with one registered read cycle in both kits. A read
-issued in cycle n is in the wrapper's output register in cycle n+2. Nothing stands between a
-macro's data output and that register, because the IHP macros' clock-to-output at the slow
-corner takes about 5.3 ns of the 7.14 ns period.
+issued in cycle n is in the wrapper's output register in cycle n+2, and the register holds
+that word until the next read returns, whatever is written in between. Nothing stands
+between a macro's data output and that register, because the IHP macros' clock-to-output at
+the slow corner takes about 5.3 ns of the 7.14 ns period.
 
 .. list-table::
    :header-rows: 1

@@ -9,9 +9,9 @@ BENCH_FILES := $(sort $(wildcard tb/*.sv))
 
 .PHONY: checks checks-fail-cases xstate-check xstate-check-fails sky130-slack sky130-slack-fails
 
-checks: xstate-check flat-timing sky130-slack netlist-identity check-power mutant-proofs
+checks: xstate-check flat-timing sky130-slack netlist-identity check-power mutant-proofs unit-benches
 checks-fail-cases: xstate-check-fails flat-timing-fails sky130-slack-fails netlist-identity-fails check-power-fails \
-	mutant-proofs-fails
+	mutant-proofs-fails unit-benches-fails
 
 # four-state run of the RTL from power-up through the workload's first bursts
 XSTATE = scripts/xstate_check --simulator "$(SIM)" --rtl $(IHP_FILES) --bench $(BENCH_FILES) \
@@ -178,12 +178,18 @@ MUTANT_PROOF = scripts/mutant_proof
 MUTANT_PROOFS := coefficient_read_always lane2_slot0_plus3 lane2_slot2_plus3
 MUTANT_DIR := $(CHECKS_DIR)/mutants
 
-.PHONY: mutant-proofs mutant-proofs-fails
+.PHONY: mutant-proofs mutant-proofs-fails mutant-proofs-open
 
 mutant-proofs:
 	@status=0; for case in $(MUTANT_PROOFS); do \
 		$(MUTANT_PROOF) --case tests/cases/mutants/$$case --out $(MUTANT_DIR)/$$case || status=1; \
 	done; exit $$status
+
+# The same proof for the single-port store's read enable stuck at 1 in burst store 0, at the
+# engine's ports. It does not close (see the verification plan, Mutants), so it stands apart
+# from the checks and is kept to be run again.
+mutant-proofs-open:
+	$(MUTANT_PROOF) --case tests/cases/mutants/burst_store_0_read_always --out $(MUTANT_DIR)/burst_store_0_read_always
 
 # Lane 2 reads the entry after the one it addresses, so the solver's operands change.
 mutant-proofs-fails:
@@ -225,3 +231,33 @@ power-sources-fails: $(TOP_DIR)/final.odb
 		echo "the feed-point check passed a moved grid"; exit 1; \
 	fi
 	@echo "feed points of the moved grid differ from the committed ones, as they must"
+
+# Unit benches at a module's own ports: the one-port store wrapper with each kit's macro model,
+# and the burst bank (see the verification plan, Mutants). Each runs three seeds.
+UNIT_BENCH = scripts/unit_bench --simulator "$(SIM)"
+UNIT_BENCHES := store_ihp store_sky130 burst_bank
+UNIT_DIR := $(CHECKS_DIR)/units
+
+.PHONY: unit-benches unit-benches-fails
+
+unit-benches:
+	@status=0; for bench in $(UNIT_BENCHES); do \
+		$(UNIT_BENCH) --bench $$bench --out $(UNIT_DIR)/$$bench || status=1; \
+	done; exit $$status
+
+# unit_fails: bench, mutation case, the first failure expected
+define unit_fails
+	@mkdir -p $(UNIT_DIR)
+	@if $(UNIT_BENCH) --bench $(1) --seeds 1 --patch tests/cases/mutants/$(2)/mutation.patch \
+		--out $(UNIT_DIR)/$(2) > $(UNIT_DIR)/$(2).log 2>&1; then \
+		echo "unit bench $(1) passed the mutant $(2)"; exit 1; \
+	fi
+	@grep -E "^FAIL unit_bench $(1): seed 1: exit 1, .*first: $(3)" $(UNIT_DIR)/$(2).log \
+		|| { echo "unit bench $(1) did not fail on $(2) as expected"; tail -n 5 $(UNIT_DIR)/$(2).log; exit 1; }
+endef
+
+# The store's read enable stuck at 1, and the burst bank's take that no longer marks its store
+# taken: the two mutants that the top's bench does not catch.
+unit-benches-fails:
+	$(call unit_fails,store_ihp,store_read_always,read_data [0-9a-f]+. expected [0-9a-f]+)
+	$(call unit_fails,burst_bank,bank_take_keeps_free,job_ready while no store is free)
