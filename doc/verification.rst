@@ -197,58 +197,157 @@ Mutants
 
 The mutants change with the RTL's text, so each draw is read again after an RTL change.
 
-The engine's draw after the freeze left three survivors. One was a gap in the tests: the
-estimator's compare ``energy_length > 14`` stuck at 1 matters only for a burst faint enough
-to need no normalizing shift, and every burst was louder. The saturation run now ends with
-such a burst, and the mutant fails it on the weaker user's first soft values. The other two
-are still survivors.
-
-* The coefficient store's read enable stuck at 1 (``estimator_coefficient_read ||
-  canceller_coefficient_read`` in vamos_engine). The store then reads on every cycle. The
-  estimator's tap powers and derived entries and the canceller's taps take the read data
-  only in the cycle their own read returns, so extra reads change nothing there. The
-  equalizer's weight read was not traced. All nine runs pass with the mutant and the
-  assertions left out, as sign-off runs them. With the assertions in, the wrapper's
-  collision check fails every run on the first write, since the idle read address is 0.
-* The single-port store's read enable stuck at 1 (``~write_enable`` in store_256x48). A write
-  then also reads, and the macro's output changes after every write. All nine runs pass
-  with this mutant. Whether some reader registers the output later than the cycle its own
-  read returns, with a write between, is not proved, so this one is listed as a weakness of
-  the tests, not as unreachable.
+The engine's draw after the freeze first left three survivors. One was a gap in the tests:
+the estimator's compare ``energy_length > 14`` stuck at 1 matters only for a burst faint
+enough to need no normalizing shift, and every burst was louder. The saturation run now ends
+with such a burst, and the mutant fails it on the weaker user's first soft values.
 
 After the covariance change the draws were made again in the whole runs of ``make
-signoff`` at commit cef1011. The engine's caught 28 of 30 and the top's 29 of 30, and the
-survivors are the same four as below.
+signoff`` at commit cef1011. The engine's caught 28 of 30 and the top's 29 of 30, both
+above the bar of 26, and four mutants survive, two in each draw. Sign-off draws them
+against the top's bench alone, so a survivor stays a survivor there whatever else is done.
 
-The top's draw leaves two survivors in the CI run at commit ca834ca. Both
-change no soft value, port timing or register, so no port-level test can catch them and
-none is added.
+A survivor gets a better test where some input shows it at a module's ports. Where no input
+can, we prove that the mutant changes no port in any cycle. The table gives the outcome of
+each.
 
-* The constant of ``row_of(s) + 2 >= limit`` in lane 2 of the solver, made 3. It changes
-  which row lane 2 reads in the back substitution micro-ops of windows 12 and 19 (window
-  5 reads the same row either way). Nothing in lane 2 issues on those micro-ops, and the
-  solver takes read data there only from lanes 3, 4 and 6 (root, subdiagonal entry and
-  right side). The schedule does not depend on the data, so no input reaches a difference.
-  All nine runs pass with this mutant, every egress word compared.
-* ``job_take`` stuck at 0 in the store-free update of engine 3's burst bank. Engine 3 then
-  shows job_ready while both of its stores are taken. The scheduler would act on that only
-  when a burst waits with a free reservation and no other engine is free. There are eight
-  reservations for eight stores, and a burst frees its reservation only after its last
-  egress word. In the six runs with more than two bursts that word left at least 82 cycles
-  after the engine had freed its store, while a freed store reaches the scheduler in 3
-  cycles, and the scheduler never waited with a free reservation and no engine free.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 20 38
+
+   * - Survivor
+     - Draw
+     - Outcome
+     - What was run
+   * - The coefficient store's read enable stuck at 1 (``estimator_coefficient_read ||
+       canceller_coefficient_read`` in vamos_engine)
+     - engine
+     - proved to change no port of the engine
+     - ``coefficient_read_always`` in ``make mutant-proofs``: 38,070 paired bits equal at
+       the engine's ports and inside, 14 signals left free, 175 s
+   * - The single-port store's read enable stuck at 1 (``~write_enable`` in store_256x48, in
+       burst store 0)
+     - engine
+     - better test at the store's ports; at the engine's ports neither shown
+     - ``store_ihp`` in ``make unit-benches`` fails on it (``make unit-benches-fails``); the
+       proof at the engine's ports does not close (``make mutant-proofs-open``)
+   * - The constant of ``row_of(s) + 2 >= limit`` made 3 in lane 2 of the solver (engine 0)
+     - top
+     - proved to change no port of the solver
+     - ``lane2_slot0_plus3`` and ``lane2_slot2_plus3`` in ``make mutant-proofs``: 25,579 and
+       25,071 paired bits equal at the solver's ports and inside, 86 and 107 s
+   * - ``job_take`` stuck at 0 in the store-free update of engine 3's burst bank
+     - top
+     - better test at the burst bank's ports; at the top's ports not proved either way
+     - ``burst_bank`` in ``make unit-benches`` fails on it (``make unit-benches-fails``)
+
+The figures of the proofs are from runs at commit 55b6b30, whose RTL is that of cef1011.
+
+Proofs
+~~~~~~
+
+``make mutant-proofs`` runs ``scripts/mutant_proof`` on each case in
+``tests/cases/mutants``, which holds the mutation as a patch, the module at whose ports it
+is proved and the signals that may differ. The script reads the RTL and a patched copy with
+Yosys (read_slang), flattens both and pairs every signal of the same name. Every pair that
+the case does not leave free, the module's outputs among them, must be proved equal, and the
+script refuses a case that leaves an output free. Each pair is proved from the last six
+cycles of both designs with all other pairs taken as equal (equiv_simple), and the first
+eight cycles from a start of zeros are unrolled in ABC, where every pair must come out
+equal. Since the proof needs every pair, each assumption is itself proved, and the two parts
+together are an induction over the cycles under any inputs from a start of zeros, the start
+that sign-off's own proofs of mutants take.
+
+The proof sees the design as follows. Each memory is replaced by a model
+(``tests/checks/proof_models.sv``) whose read returns a free value that both designs share.
+It keeps the hold of the output register between reads and the write-through of a read in a
+write cycle, and nothing of the contents, so the result holds for any contents. A flop
+behind a clock gate becomes an enable flop with the gate's enable, which is what the
+latch-based gating cell does for it. An asynchronous reset loads at the clock edge and holds
+the register's output at its reset value while asserted. scan_en is held at 0, as sign-off
+holds it. A fault that makes lane 2 read the entry after the one it addresses fails the
+proof at the solver's operand outputs (``make mutant-proofs-fails``), which CI runs with the
+other faulty cases. The three proofs take about 6 minutes in all, one thread each. The
+flow's equivalence check compares each memory at its pins, which a read-enable mutant
+changes by its nature, so these proofs use the open tools with the memory model.
+
+The coefficient store then reads on every cycle, and its output changes when nobody reads.
+Every user takes the read data only in the cycle its own read returns: the estimator's tap
+powers and derived entries, the canceller's taps and the equalizer's weights, which it reads
+on every cycle of its filter mode and takes only once a block is running. The estimator's
+two tap-power registers load on every cycle and are the only registers left free besides the
+read path. The proof confirms this at the engine's ports.
+
+For the solver constant, sign-off names one of the three comparisons, so both that make the
+constant one larger (rows 2 and 16 of lane 2) were proved, with lane 2's row choice, read
+pipeline and the lanes' read buses left free. With row 16 the lane reads another row in the
+single back substitution micro-ops of limit 19, where it issues nothing and the solver takes
+read data only from the lanes of rows 17, 18 and 20. With row 2 it reads the same row either
+way and only the flag that blocks its issue changes.
+
+Unit benches
+~~~~~~~~~~~~
+
+``make unit-benches`` runs two benches of single modules, written from the plan and the
+engine document, three seeds each, in a few seconds. Neither is part of sign-off's draw,
+which takes only benches of the level's top.
+
+* ``store_contract_tb`` drives the one-port store wrapper with the kit's macro model, once
+  with the IHP wrapper and once with the sky130 one. It writes every address, then makes
+  6,000 cycles of random reads, writes and idle cycles, and compares ``read_data`` in every
+  cycle after the first read has returned against the plan's rule (*Memories and wrappers*):
+  a read's word is in the register two cycles after the read and held until the next read
+  returns, whatever is written in between. With the read enable stuck at 1, the IHP macro
+  passes each written word through, and the bench fails at the first write after a read.
+* ``burst_bank_tb`` gives the burst bank 48 jobs with their 156 sample words, some with the
+  first word in the cycle of the take, and finishes each job after a random time, often long
+  enough for the other store to fill behind it. It checks the engine document's rule that
+  job_ready stays at 0 while a job's samples are still arriving and while no store is free,
+  that job_ready rises within three cycles of a free store, every ingress write (store,
+  address and word), that stores go to processing in fill order with their own job's
+  fields, and that a sample word without a job sets status_overflow. With the mutant, a take
+  no longer marks its store taken, and the bench fails on job_ready while no store is free.
+
+What is still open:
+
+* The single-port store's mutant at the engine's ports. It makes every write also a read, so
+  the macro's output shows the written word until the next read. By reading the RTL we find
+  no reader that needs the held value: burst store 0 is written by ingress while it is not
+  being processed, or while the engine is idle and waits for it to fill, and by the weaker
+  user's forward pass, whose last write comes before the traceback's first read, and the
+  estimator, the equalizer's window and preload, the canceller and the traceback each take
+  the data only in the cycle that their own read returns. The proof at the engine's ports
+  (``burst_store_0_read_always``) does not close. With the read path and its muxes left
+  free, the estimator's window, the equalizer's window and preload and the traceback's state
+  stay unproved in the six-cycle step, because six cycles do not show that ingress never
+  writes the store being processed or that the store and phase selects hold while a read is
+  in flight. Both facts hold over a whole burst, and the step would need them as proved
+  invariants.
+* The burst bank's mutant at the top's ports. Engine 3 then shows job_ready while both of
+  its stores hold a job, which its own port shows and the unit bench catches. The scheduler
+  acts on it only if a reservation is free, engines 0 to 2 all look busy and engine 3 is
+  full. A reservation is freed two cycles after its burst's last egress word, which the
+  reorder buffer sends only after all 58 words of the burst are in, so at least 58 cycles
+  after the engine freed the store, while a freed store reaches the scheduler in 3 cycles.
+  Engine 3 is given its second job only while the lower engines are all full, and every
+  burst takes the same number of cycles, so its jobs finish after those of the other
+  engines. We found no sequence that reaches that state, but this is an argument, not a
+  proof that was run: a proof would have to cover the top over several bursts of about
+  5,000 cycles.
 
 Checks seen to fail
 -------------------
 
 Each kind of check was seen to fail once on a bad input. With a wrapper around the top that
-corrupts one port behaviour at a time, ``core_reset`` failed on ingress_ready cleared at once
-by core_rst_n (a change between edges), on one soft value off by one, on a read answered
-with no wait state and on one lost egress word, and ``backpressure`` failed on egress_data
-that moved while egress_ready was 0. With vectors written from a model that counts one slot
-where the specification counts two, or that switches banks at the strobe instead of at the
-stream's slot, ``commit_strobe`` failed on the first burst that took the wrong tables.
-With the sign-off mutants, the snapshot runs ``first_access``, ``hreset``, ``saturation``
-and ``ahb_protocol`` read BURST_CYCLES_MAX as 0 when engine 0's busy runs were left out of
-it, and ``core_reset`` failed on the first soft values of engine 2's silent burst when its
-equalizer's first capture after the reset took a block that was not valid.
+corrupts one port behaviour at a time, ``core_reset`` failed on ingress_ready cleared at
+once by core_rst_n (a change between edges), on one soft value off by one, on a read
+answered with no wait state and on one lost egress word, and ``backpressure`` failed on
+egress_data that moved while egress_ready was 0. With vectors written from a model that
+counts one slot where the specification counts two, or that switches banks at the strobe
+instead of at the stream's slot, ``commit_strobe`` failed on the first burst that took the
+wrong tables. The unit benches failed on the two mutants that the top's bench misses, as
+above, and the mutant proof failed on a lane that reads the next entry. With the sign-off
+mutants, the snapshot runs ``first_access``, ``hreset``, ``saturation`` and ``ahb_protocol``
+read BURST_CYCLES_MAX as 0 when engine 0's busy runs were left out of it, and ``core_reset``
+failed on the first soft values of engine 2's silent burst when its equalizer's first
+capture after the reset took a block that was not valid.
