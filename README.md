@@ -67,9 +67,11 @@ Open:
 
 - the one clean `make signoff` run failed flat timing, which was a fault of the check and
   passed after its fix on the same build; a whole run at the fixed commit was not made;
-- two mutants survive in each level's draw, within sign-off's bars (see the verification
-  plan, Mutants); the single-port store's read enable stuck at 1 is still not shown either
-  way;
+- two mutants survive in each level's draw, within sign-off's bars, since sign-off draws
+  against the top's bench alone. Two of the four are proved to change no port
+  (`make mutant-proofs`), and the other two are caught by unit benches at their module's
+  ports (`make unit-benches`); at the engine's and the top's ports those two are still not
+  shown either way (see the verification plan, Mutants);
 - the known weaknesses listed in the integration notes, among them typical-only power, thin
   hold margins (+0.040 ns flat at fast) and an estimated sky130 timing without layout.
 
@@ -79,7 +81,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it us
 the model's tests, sign-off's lock, design, bench, coverage and mutants checks at both levels,
 the engine from synthesis to placement with its floorplan and scan checks, equivalence of the
 placed engine with the RTL, sign-off's early checks of both levels, and the faulty-input
-cases of the project's own checks.
+cases of the project's own checks, and the unit benches.
 
 | Command | What it does |
 |---|---|
@@ -90,7 +92,8 @@ cases of the project's own checks.
 | `make sky130-reference` | the buffered sky130 netlist with its timing report and the identity run, into build/handoff/sky130 |
 | `make engine-final engine-gds top-final top-gds` | both levels through clock tree, routing, finish and GDS |
 | `make floorplan-check scan-shift` | floorplan targets and the shift simulation through every chain |
-| `make checks` | the project's own checks (four-state, flat timing, power grid, sky130 slack, netlist identity) |
+| `make checks` | the project's own checks (four-state, flat timing, power grid, sky130 slack, netlist identity, mutant proofs, unit benches) |
+| `make unit-benches mutant-proofs` | the unit benches of the store wrapper and the burst bank, and the proofs that two surviving mutants change no port |
 | `make layout-pictures` | pictures of both levels, placed and routed, into doc/images |
 | `python3 model/scenarios.py` | regenerates the bench vectors in tests/cases |
 | `python3 model/recovery.py` | the bit error rates of both users for both covariance windows |
