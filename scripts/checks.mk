@@ -9,9 +9,9 @@ BENCH_FILES := $(sort $(wildcard tb/*.sv))
 
 .PHONY: checks checks-fail-cases xstate-check xstate-check-fails sky130-slack sky130-slack-fails
 
-checks: xstate-check flat-timing sky130-slack netlist-identity check-power mutant-proofs unit-benches
+checks: xstate-check flat-timing sky130-slack netlist-identity check-power mutant-proofs unit-benches antenna-strict
 checks-fail-cases: xstate-check-fails flat-timing-fails sky130-slack-fails netlist-identity-fails check-power-fails \
-	mutant-proofs-fails unit-benches-fails
+	mutant-proofs-fails unit-benches-fails antenna-strict-fails
 
 # four-state run of the RTL from power-up through the workload's first bursts
 XSTATE = scripts/xstate_check --simulator "$(SIM)" --rtl $(IHP_FILES) --bench $(BENCH_FILES) \
@@ -261,3 +261,29 @@ endef
 unit-benches-fails:
 	$(call unit_fails,store_ihp,store_read_always,read_data [0-9a-f]+. expected [0-9a-f]+)
 	$(call unit_fails,burst_bank,bank_take_keeps_free,job_ready while no store is free)
+
+# Antenna rules on the top's merged GDS, with a diode counted only from the layer that joins
+# it to the gate, so that a net across an engine's edge whose diode stands on the other side
+# is judged as it is etched. The kit's rules judge such a net with the diode (see the
+# integration notes, Antennas). About half an hour on one core.
+ANTENNA_STRICT = scripts/antenna_strict --threads $(TOOL_THREADS)
+ANTENNA_CASE_DIR := $(CHECKS_DIR)/antenna_late_diode
+
+.PHONY: antenna-strict antenna-strict-fails
+
+antenna-strict: $(TOP_DIR)/final.gds
+	$(ANTENNA_STRICT) --gds $< --top vamos_canceller --out $(CHECKS_DIR)/antenna_strict
+
+# An inverter on a 200 um Metal2 wire whose diode only Metal3 joins: the kit's rules pass
+# it, and this check must fail it from Metal2 up.
+antenna-strict-fails:
+	@mkdir -p $(ANTENNA_CASE_DIR)
+	@$(PYTHON) tests/cases/antenna_late_diode/make_case.py $(ANTENNA_CASE_DIR)
+	@$(ANTENNA_STRICT) --as-kit --gds $(ANTENNA_CASE_DIR)/antenna_late_diode.gds --top antenna_late_diode \
+		--out $(ANTENNA_CASE_DIR)/kit || { echo "the kit's rules were expected to pass the case"; exit 1; }
+	@if $(ANTENNA_STRICT) --gds $(ANTENNA_CASE_DIR)/antenna_late_diode.gds --top antenna_late_diode \
+		--out $(ANTENNA_CASE_DIR)/strict > $(ANTENNA_CASE_DIR)/strict.log 2>&1; then \
+		echo "the strict antenna check passed a diode that only Metal3 joins"; exit 1; \
+	fi
+	@grep -E "^FAIL antenna_strict: [0-9]+ markers: Ant.b_Metal2 [0-9]+," $(ANTENNA_CASE_DIR)/strict.log \
+		|| { echo "the strict antenna check did not fail on Metal2"; tail -n 5 $(ANTENNA_CASE_DIR)/strict.log; exit 1; }
