@@ -188,3 +188,21 @@ file.
      - 0
      - 0
      - as above
+   * - make signoff at 98c9b6d
+     - both levels
+     - routed, GDS, whole sign-off, PASS at both, every project check passed
+     - +0.582 and +0.978 (sign-off), +0.368 flat
+     - 0
+     - +0.077 and +0.058 (sign-off), +0.040 flat at fast
+     - 0
+     - 0
+     - as above
+   * - Release 1.0 at 98c9b6d
+     - both levels
+     - sign-off --release, PASS at both
+     - +0.582 and +0.978
+     - 0
+     - +0.077 and +0.058
+     - 0
+     - 0
+     - as above
