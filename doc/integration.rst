@@ -102,7 +102,7 @@ drop in the chip's grid up to the strap ends is not in these figures.
      - 0.193%
 
 The project's power check also found every grid segment within 16.1% of its DC current
-limit in the technology LEF, in the ``make signoff`` run at commit cef1011.
+limit in the technology LEF, in the ``make signoff`` runs at commits cef1011 and 98c9b6d.
 
 Sign-off's power check ran the sustained workload (one slot of all 48 carriers, then eight
 carriers of the next, 664,952 ns) in functional mode at the typical corner (typ_1p20V_25C),
@@ -135,6 +135,20 @@ Both ends of every strap must be fed, because sign-off's figure for the top assu
 Fed at one end only, a strap drops about four times as much along its length, by a hand
 estimate (I L r / 2 against I L r / 8 for an evenly loaded strap), which would exceed the
 top's 1%.
+
+Antennas
+--------
+
+The engine's abstract gives no gate area on its inputs and no diffusion on its outputs, so
+neither the router's antenna repair nor sign-off's antenna check can judge a wire that
+crosses an engine's edge, and the kit's antenna rules count a diode on such a net even where
+only a higher metal joins it to the gate. The top therefore puts an sg13g2_antennanp beside
+each engine input pin and beside each gate that an engine output drives, before detailed
+routing. ``make antenna-strict`` runs the kit's antenna rules on the top's merged GDS with a
+diode counted only from the layer that joins it to the gate, and every net held to the limit
+without a diode. On the layout of the ``make signoff`` run at commit 98c9b6d it found no
+marker in any of the 31 rules, in 35 minutes on two threads. A chip that routes its own
+wires to the block's pins can run the same check on its merged GDS.
 
 Clocks
 ------
@@ -462,8 +476,10 @@ Known misses and weaknesses
   Its timing at 85 MHz (ss_100C_1v60) uses ideal clocks and the Liberty's wire load, and its
   memory has a typical-only model with a 10% derate, so its slacks are estimates. Its hclk
   removal margin is +0.096 ns and will move once a clock tree is built.
-* Two mutants survive in each level's draw of sign-off's mutant check, within its bars (see
-  the verification plan, Mutants, for what was shown on each).
+* Two mutants survive in each level's draw of sign-off's mutant check, within its bars. Two
+  of the four are proved to change no port, and the other two are caught by unit benches at
+  their own module's ports, but at the engine's and the top's ports those two are not shown
+  either way (see the verification plan, Mutants).
 * Sign-off's crossing check is structural. Data stability and pulse widths across the
   crossings are left to the testbench, and shift mode was not searched for crossings.
 * Equivalence compares the netlists with the RTL with scan_en at 0 only. The chains are

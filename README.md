@@ -11,20 +11,19 @@ same sources with the sky130 wrappers give the sky130 reference netlist.
 
 ![Routed top: four engines, the band between the rows, the reorder SRAMs in the south pocket and the keep-out in the north-east corner](doc/images/vamos_canceller_final.png)
 
-**Release 1.0, at commit aa0da36. Not yet signed off as a whole.** Both levels pass the
-machine's sign-off: the whole runs of `make signoff` from a clean checkout at commit cef1011,
-and the release runs of `make release` at commit aa0da36, which builds the same layout. The
-RTL was last changed at commit 5c1acb9 (the covariance window). In that one `make signoff`
-run the project's flat-timing script failed on its own port reference (-0.003 ns of hold). It
-was fixed at commit 55a9acb and passed when run again on that build (+0.040 ns), but no
-second whole `make signoff` run has been made, so the rule that one run passes every level
-and every script is not yet met (see Status).
+**Release 1.0, at commit 98c9b6d. Signed off.** One `make signoff` run from a clean
+checkout at commit 98c9b6d built both levels from the RTL to GDS, gave SIGNOFF PASS at
+vamos_engine and vamos_canceller and passed every project check, 18 steps of 18
+(runs/verdicts.txt). `make release` then passed sign-off's release bars at both levels on
+that build and wrote the hand-off views. The commits after 98c9b6d add tests, checks and
+documents and change no RTL, constraint, flow or sign-off file.
 
 ## Targets and results
 
-Figures are from the `make signoff` run at commit cef1011 (runs/verdicts.txt and
-runs/signoff.csv, record *make signoff from a clean checkout, and release 1.0*) unless a row
-names another run.
+Figures are from the `make signoff` run at commit 98c9b6d (runs/verdicts.txt and
+runs/signoff.csv, record *make signoff at 98c9b6d and release 1.0*) unless a row names
+another run. runs/signoff.csv came out of that run unchanged from the earlier run at commit
+cef1011, which built the same layout.
 
 | Target | Specification | Measured | |
 |---|---|---|---|
@@ -41,7 +40,7 @@ names another run.
 | Keep-out | no cells, no routing below TopMetal1 | clean | met |
 | Bench runs, coverage, mutants | all pass, 90% lines and branches, mutant bars | 9 of 9; lines 99.4% (engine), 99.6% (top); mutants 28 of 30 (engine), 29 of 30 (top) | met |
 | Gate simulation | every run from random and all-ones starts | passes at both levels | met |
-| Flat timing, top with four engines | no negative slack | setup +0.368 ns, hold +0.040 ns at fast, after the check's fix (commit 55a9acb, same build) | met |
+| Flat timing, top with four engines | no negative slack | setup +0.368 ns, hold +0.040 ns at fast (project's flat check) | met |
 | Static IR drop, sign-off | 1% per level | engine 0.020% (VDD), 0.022% (VSS) fed at its pins; top 0.193% (VDD), 0.170% (VSS) fed at the strap ends | met |
 | Static IR drop, stacked, and current density | 2% in all; the LEF's DC limits | 0.213% (VDD), 0.193% (VSS); worst grid segment at 16.1% of its limit (project's power check) | met |
 | sky130 reference at 85 MHz, ss_100C_1v60 | no negative setup slack | setup +1.359 ns (core_clk), +3.453 ns (hclk); recovery +5.971 ns, removal +0.096 ns, with buffer trees | met |
@@ -57,16 +56,16 @@ corner is 262.4 mW for the whole block and 60.8 mW an engine.
 
 Closed at this commit: the specification (doc/plan.rst and doc/interface.rst), the model,
 the RTL of both levels with the covariance over the training positions, the top-level
-testbench, constraints by level and mode, synthesis of both kits, floorplan, power grid,
-scan, placement, clock tree, routing and GDS of both levels, whole sign-off runs of both
-levels, the project's own checks, the buffered sky130 reference, the hand-off views and
-their checks, the port change table (doc/port_changes.rst) and the integration notes
-(doc/integration.rst). signoff/pending is empty.
+testbench, the unit benches and the mutant proofs, constraints by level and mode, synthesis
+of both kits, floorplan, power grid, scan, placement, clock tree, routing and GDS of both
+levels, whole sign-off runs of both levels and the release runs, the project's own checks,
+the buffered sky130 reference, the hand-off views and their checks, the port change table
+(doc/port_changes.rst) and the integration notes (doc/integration.rst). signoff/pending is
+empty. A stricter antenna check of the top's merged GDS, which counts a diode only from the
+layer that joins it (`make antenna-strict`), found no marker on the signed-off layout.
 
 Open:
 
-- the one clean `make signoff` run failed flat timing, which was a fault of the check and
-  passed after its fix on the same build; a whole run at the fixed commit was not made;
 - two mutants survive in each level's draw, within sign-off's bars, since sign-off draws
   against the top's bench alone. Two of the four are proved to change no port
   (`make mutant-proofs`), and the other two are caught by unit benches at their module's
@@ -92,7 +91,7 @@ cases of the project's own checks, and the unit benches.
 | `make sky130-reference` | the buffered sky130 netlist with its timing report and the identity run, into build/handoff/sky130 |
 | `make engine-final engine-gds top-final top-gds` | both levels through clock tree, routing, finish and GDS |
 | `make floorplan-check scan-shift` | floorplan targets and the shift simulation through every chain |
-| `make checks` | the project's own checks (four-state, flat timing, power grid, sky130 slack, netlist identity, mutant proofs, unit benches) |
+| `make checks` | the project's own checks (four-state, flat timing, power grid, sky130 slack, netlist identity, mutant proofs, unit benches, strict antennas) |
 | `make unit-benches mutant-proofs` | the unit benches of the store wrapper and the burst bank, and the proofs that two surviving mutants change no port |
 | `make layout-pictures` | pictures of both levels, placed and routed, into doc/images |
 | `python3 model/scenarios.py` | regenerates the bench vectors in tests/cases |
