@@ -203,8 +203,9 @@ enough to need no normalizing shift, and every burst was louder. The saturation 
 with such a burst, and the mutant fails it on the weaker user's first soft values.
 
 After the covariance change the draws were made again in the whole runs of ``make
-signoff`` at commit cef1011. The engine's caught 28 of 30 and the top's 29 of 30, both
-above the bar of 26, and four mutants survive, two in each draw. Sign-off draws them
+signoff`` at commits cef1011 and 98c9b6d, with the same result. The engine's caught 28 of 30
+and the top's 29 of 30, both above the bar of 26, and four mutants survive, two in each
+draw. Sign-off draws them
 against the top's bench alone, so a survivor stays a survivor there whatever else is done.
 
 A survivor gets a better test where some input shows it at a module's ports. Where no input

@@ -23,7 +23,8 @@ documents and change no RTL, constraint, flow or sign-off file.
 Figures are from the `make signoff` run at commit 98c9b6d (runs/verdicts.txt and
 runs/signoff.csv, record *make signoff at 98c9b6d and release 1.0*) unless a row names
 another run. runs/signoff.csv came out of that run unchanged from the earlier run at commit
-cef1011, which built the same layout.
+cef1011, which built the same layout, and the release runs on the same build at 98c9b6d
+gave the same figures (sign-off's record check compares them with runs/signoff.csv).
 
 | Target | Specification | Measured | |
 |---|---|---|---|
