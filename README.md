@@ -48,6 +48,23 @@ gave the same figures (sign-off's record check compares them with runs/signoff.c
 | Identical soft-decision streams | sky130 and IHP netlists | 3,248 words equal | met |
 | Recovery at 25 dB SNR, partner 4 dB below | bounds of the specification: 0.5% and 2% | 0.00% (stronger), 0.99% (weaker), model | met |
 
+The engine's planned size was corrected from the first synthesis at seven lanes: 18,000
+cells were planned and about 60,000 came out, so the estimate is 60,000 and sign-off's
+ceiling twice that. With four engines and the top the whole design is about 256,000 cells,
+against the 83,000 of the first plan. Nothing was padded or cut. A synthesis that keeps the
+hierarchy gives the count by unit (the specification, section *Levels*):
+
+| Unit | Cells | Contents |
+|---|---|---|
+| solver | 25,228 | lanes' row registers and read multiplexers 15,769, controller 8,174, reciprocal square root 1,285 |
+| estimator | 11,316 | lane configuration walkers, sample window, edge register, write-back |
+| equalizer | 11,206 | filter control and soft output 6,746, Viterbi detector 3,121, traceback 1,339 |
+| mac_array | 8,137 | seven 12 x 12 multipliers with 32-bit accumulators |
+| canceller | 2,865 | taps, decisions, cancellation pipeline |
+| burst_bank, engine_control, memory wrappers | 1,047 | |
+| vamos_engine itself | 2,990 | port registers and glue |
+| total | 60,989 | 58,333 without buffers and tie cells |
+
 The engine holds 4 SRAMs and the die 18. Power on the sustained workload at the typical
 corner is 262.4 mW for the whole block and 60.8 mW an engine.
 
