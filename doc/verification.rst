@@ -229,9 +229,11 @@ each.
    * - The single-port store's read enable stuck at 1 (``~write_enable`` in store_256x48, in
        burst store 0)
      - engine
-     - better test at the store's ports; at the engine's ports neither shown
-     - ``store_ihp`` in ``make unit-benches`` fails on it (``make unit-benches-fails``); the
-       proof at the engine's ports does not close (``make mutant-proofs-open``)
+     - better test at the store's ports; proved to change no port of the engine
+     - ``store_ihp`` in ``make unit-benches`` fails on it (``make unit-benches-fails``);
+       ``burst_store_0_read_always`` in ``make mutant-proofs``: 37,719 paired bits equal at
+       the engine's ports and inside, 21 signals left free, 38 invariants and a guard proved
+       in both designs, 1,533 s
    * - The constant of ``row_of(s) + 2 >= limit`` made 3 in lane 2 of the solver (engine 0)
      - top
      - proved to change no port of the solver
@@ -239,10 +241,13 @@ each.
        25,071 paired bits equal at the solver's ports and inside, 86 and 107 s
    * - ``job_take`` stuck at 0 in the store-free update of engine 3's burst bank
      - top
-     - better test at the burst bank's ports; at the top's ports not proved either way
-     - ``burst_bank`` in ``make unit-benches`` fails on it (``make unit-benches-fails``)
+     - better test at the burst bank's ports; at the top's ports argued to change nothing,
+       not proved
+     - ``burst_bank`` in ``make unit-benches`` fails on it (``make unit-benches-fails``); the
+       argument and the simulations under *What is still open*
 
-The figures of the proofs are from runs at commit 55b6b30, whose RTL is that of cef1011.
+The figures of the proofs are from runs at commit 55b6b30, whose RTL is that of cef1011, and
+those of ``burst_store_0_read_always`` from a run at commit 04e0280.
 
 Proofs
 ~~~~~~
@@ -268,9 +273,10 @@ latch-based gating cell does for it. An asynchronous reset loads at the clock ed
 the register's output at its reset value while asserted. scan_en is held at 0, as sign-off
 holds it. A fault that makes lane 2 read the entry after the one it addresses fails the
 proof at the solver's operand outputs (``make mutant-proofs-fails``), which CI runs with the
-other faulty cases. The three proofs take about 6 minutes in all, one thread each. The
-flow's equivalence check compares each memory at its pins, which a read-enable mutant
-changes by its nature, so these proofs use the open tools with the memory model.
+other faulty cases. The four proofs take about 34 minutes in all, one thread each, 26 of
+them for burst store 0. The flow's equivalence check compares each memory at its pins, which
+a read-enable mutant changes by its nature, so these proofs use the open tools with the
+memory model.
 
 The coefficient store then reads on every cycle, and its output changes when nobody reads.
 Every user takes the read data only in the cycle its own read returns: the estimator's tap
@@ -278,6 +284,34 @@ powers and derived entries, the canceller's taps and the equalizer's weights, wh
 on every cycle of its filter mode and takes only once a block is running. The estimator's
 two tap-power registers load on every cycle and are the only registers left free besides the
 read path. The proof confirms this at the engine's ports.
+
+Burst store 0's read enable stuck at 1 needs more than the six-cycle step. The store then
+shows each written word until its next read, and only the cycles in which a unit takes its
+data matter: the estimator's window shifts, the equalizer's preload and window shifts, the
+canceller's sample and the traceback's arrivals, each two cycles after the unit's own read.
+A guard (``tests/checks/store_read_guard.sv``) in both proof designs blanks the store's read
+data in any cycle where a unit takes them from burst store 0 and the store did not read two
+cycles before. Its term is control logic, the same in both designs.
+
+Before the step, ABC's pdr proves in each design alone, from a start of zeros, that the
+guard's term is never 1. That rests on 38 control facts that hold over a whole burst, proved
+first in four groups. Ingress writes the store in process only while the engine is idle or
+finishing, the estimator and the canceller read only in their own phases, and the equalizer
+reads and writes the store only while the engine equalizes, with its last block, its forward
+pass and every traceback read over before it reports done. Each group leaves free the done
+flags of the units it does not concern, and the guard's proof counts only the runs that keep
+all 38 facts. A proof that finds a counterexample, or ends undecided after ten minutes, fails
+the case.
+
+The parts add up as follows. The facts and the guard's term are proved for every reachable
+state of the RTL and of the mutant, with nothing assumed beyond the start of zeros, scan_en
+at 0 and the shared read values, since a signal left free stands for any behaviour of it. So
+each guarded design runs exactly as its original, and the step and the base, which prove the
+two guarded designs equal at every pair, prove the RTL and the mutant equal at the engine's
+ports in every cycle. A guard that claims ingress never writes the store in process, even
+while the engine waits for it to fill, fails its invariant in cycle 4 (``make
+mutant-proofs-fails``, in CI), and burst store 0 that never reads fails the step with the
+true guard (``make mutant-proofs-visible-fails``, about 12 minutes, with ``make checks``).
 
 For the solver constant, sign-off names one of the three comparisons, so both that make the
 constant one larger (rows 2 and 16 of lane 2) were proved, with lane 2's row choice, read
@@ -311,30 +345,35 @@ which takes only benches of the level's top.
 
 What is still open:
 
-* The single-port store's mutant at the engine's ports. It makes every write also a read, so
-  the macro's output shows the written word until the next read. By reading the RTL we find
-  no reader that needs the held value: burst store 0 is written by ingress while it is not
-  being processed, or while the engine is idle and waits for it to fill, and by the weaker
-  user's forward pass, whose last write comes before the traceback's first read, and the
-  estimator, the equalizer's window and preload, the canceller and the traceback each take
-  the data only in the cycle that their own read returns. The proof at the engine's ports
-  (``burst_store_0_read_always``) does not close. With the read path and its muxes left
-  free, the estimator's window, the equalizer's window and preload and the traceback's state
-  stay unproved in the six-cycle step, because six cycles do not show that ingress never
-  writes the store being processed or that the store and phase selects hold while a read is
-  in flight. Both facts hold over a whole burst, and the step would need them as proved
-  invariants.
 * The burst bank's mutant at the top's ports. Engine 3 then shows job_ready while both of
-  its stores hold a job, which its own port shows and the unit bench catches. The scheduler
-  acts on it only if a reservation is free, engines 0 to 2 all look busy and engine 3 is
-  full. A reservation is freed two cycles after its burst's last egress word, which the
-  reorder buffer sends only after all 58 words of the burst are in, so at least 58 cycles
-  after the engine freed the store, while a freed store reaches the scheduler in 3 cycles.
-  Engine 3 is given its second job only while the lower engines are all full, and every
-  burst takes the same number of cycles, so its jobs finish after those of the other
-  engines. We found no sequence that reaches that state, but this is an argument, not a
-  proof that was run: a proof would have to cover the top over several bursts of about
-  5,000 cycles.
+  its stores hold a job, which its own port shows and the unit bench catches. At the top only
+  the scheduler reads engine 3's job_ready, for the engine chosen at ASSIGN and for
+  accept_allowed, which sets ingress_ready while the ingress port waits between bursts. Either
+  can differ only while engine 3 holds two jobs, fewer than eight reservations are held and
+  none of engines 0 to 2 is seen free. We find that no input leads there.
+
+  Every job in a store holds a reservation, and a finished burst keeps its own until two
+  cycles after its last egress word, which is more than 58 cycles after process_finish. A
+  lower engine that is not seen free at ASSIGN holds two reservations. It cannot be ending
+  the fill of the burst before, whose last word reaches the engine at least 4 cycles ahead of
+  the next ASSIGN and whose job_ready is seen 3 cycles after that word. So both of its stores
+  were taken 3 cycles earlier, and a job that has finished since still holds its
+  reservation. With engine 3's two jobs that makes eight, so the choice at ASSIGN never
+  differs, whatever the processing times are.
+
+  accept_allowed looks one cycle ahead and also counts as busy an engine that has just been
+  given a job, so a lower engine whose single reservation is that new job could make the
+  difference. When engine 3 took its second job, that engine held two reservations, and the
+  later of its jobs could start only then or after, while engine 3's first job had already
+  started. Every burst takes 4,392 cycles from its start to process_finish, so engine 3's
+  first job finishes before that later job, whose reservation is freed more than 58 cycles
+  after its own finish. By then engine 3 holds one job at most.
+
+  This part of the argument needs processing times that differ by less than 58 cycles. It was
+  checked by simulation, not proved by a tool. A copy of the RTL with the mutation in engine 3
+  alone gave the same value on every top port in every cycle of the bench's nine runs and of
+  31 further runs with arrivals timed by strobes, egress holds and slow ingress, and all 781
+  bursts of these runs took 4,392 cycles (run record *Mutant survivors at the level ports*).
 
 Checks seen to fail
 -------------------
@@ -347,7 +386,8 @@ egress_data that moved while egress_ready was 0. With vectors written from a mod
 counts one slot where the specification counts two, or that switches banks at the strobe
 instead of at the stream's slot, ``commit_strobe`` failed on the first burst that took the
 wrong tables. The unit benches failed on the two mutants that the top's bench misses, as
-above, and the mutant proof failed on a lane that reads the next entry. With the sign-off
+above. The mutant proof failed on a lane that reads the next entry, on a guard whose ingress
+fact leaves out the idle engine and on burst store 0 that never reads. With the sign-off
 mutants, the snapshot runs ``first_access``, ``hreset``, ``saturation`` and ``ahb_protocol``
 read BURST_CYCLES_MAX as 0 when engine 0's busy runs were left out of it, and ``core_reset``
 failed on the first soft values of engine 2's silent burst when its equalizer's first

@@ -9,7 +9,8 @@ BENCH_FILES := $(sort $(wildcard tb/*.sv))
 
 .PHONY: checks checks-fail-cases xstate-check xstate-check-fails sky130-slack sky130-slack-fails
 
-checks: xstate-check flat-timing sky130-slack netlist-identity check-power mutant-proofs unit-benches antenna-strict
+checks: xstate-check flat-timing sky130-slack netlist-identity check-power mutant-proofs \
+	mutant-proofs-visible-fails unit-benches antenna-strict
 checks-fail-cases: xstate-check-fails flat-timing-fails sky130-slack-fails netlist-identity-fails check-power-fails \
 	mutant-proofs-fails unit-benches-fails antenna-strict-fails
 
@@ -175,23 +176,28 @@ flat-timing-case:
 # ports (see the verification plan, Mutants). Each case holds the mutation as a patch, the
 # module at whose ports it is proved and the signals left free to differ.
 MUTANT_PROOF = scripts/mutant_proof
-MUTANT_PROOFS := coefficient_read_always lane2_slot0_plus3 lane2_slot2_plus3
+MUTANT_PROOFS := coefficient_read_always burst_store_0_read_always lane2_slot0_plus3 lane2_slot2_plus3
 MUTANT_DIR := $(CHECKS_DIR)/mutants
 
-.PHONY: mutant-proofs mutant-proofs-fails mutant-proofs-open
+.PHONY: mutant-proofs mutant-proofs-fails mutant-proofs-visible-fails
 
 mutant-proofs:
 	@status=0; for case in $(MUTANT_PROOFS); do \
 		$(MUTANT_PROOF) --case tests/cases/mutants/$$case --out $(MUTANT_DIR)/$$case || status=1; \
 	done; exit $$status
 
-# The same proof for the single-port store's read enable stuck at 1 in burst store 0, at the
-# engine's ports. It does not close (see the verification plan, Mutants), so it stands apart
-# from the checks and is kept to be run again.
-mutant-proofs-open:
-	$(MUTANT_PROOF) --case tests/cases/mutants/burst_store_0_read_always --out $(MUTANT_DIR)/burst_store_0_read_always
+# mutant_fails: case, the failure expected
+define mutant_fails
+	@if $(MUTANT_PROOF) --case tests/cases/mutants/$(1) --out $(MUTANT_DIR)/$(1) > $(MUTANT_DIR)/$(1).log 2>&1; then \
+		echo "mutant proof passed the faulty case $(1)"; exit 1; \
+	fi
+	@grep -E "^FAIL mutant_proof $(1): $(2)" $(MUTANT_DIR)/$(1).log \
+		|| { echo "mutant proof did not fail on $(1) as expected"; tail -n 5 $(MUTANT_DIR)/$(1).log; exit 1; }
+endef
 
-# Lane 2 reads the entry after the one it addresses, so the solver's operands change.
+# Lane 2 reads the entry after the one it addresses, so the solver's operands change. A guard
+# that claims ingress never writes the store in process, even while the engine waits for it to
+# fill, must fail its invariant.
 mutant-proofs-fails:
 	@mkdir -p $(MUTANT_DIR)
 	@if $(MUTANT_PROOF) --case tests/cases/mutants/lane2_read_next --out $(MUTANT_DIR)/lane2_read_next \
@@ -201,6 +207,13 @@ mutant-proofs-fails:
 	@grep -E "^FAIL mutant_proof lane2_read_next: [0-9]+ of [0-9]+ paired bits not proved equal; at the ports: .*operand_a" \
 		$(MUTANT_DIR)/lane2_read_next.log \
 		|| { echo "the proof did not fail on the solver's operands"; tail -n 5 $(MUTANT_DIR)/lane2_read_next.log; exit 1; }
+	$(call mutant_fails,burst_store_0_ingress_never,invariant ingress of the RTL fails in cycle [0-9]+ from zeros)
+
+# Burst store 0 that never reads must fail the step through the true guard. Its step takes
+# about 12 minutes, so it runs with the checks and not in CI.
+mutant-proofs-visible-fails:
+	@mkdir -p $(MUTANT_DIR)
+	$(call mutant_fails,burst_store_0_read_never,[0-9]+ of [0-9]+ paired bits not proved equal)
 
 # The top's feed points in its sign-off configuration must be those of the routed top.
 POWER_SOURCES = $(PYTHON) scripts/power_sources.py

@@ -84,6 +84,34 @@ def bit_names(module):
     return lambda signal: find(key(signal.bits()[0]))
 
 
+def detach(module, name):
+    """The net of a wire loses its drivers, which now drive a fresh wire that is returned."""
+    net = bit_names(module)
+    wire = module.wire(port(name))
+    if wire is None:
+        fail(f"no signal {name} for the guard")
+    place = {net(ys.SigSpec(wire, offset, 1)): offset for offset in range(wire.width)}
+    driver = module.addWire(ys.IdString("$" + name + "_driver"), wire.width)
+    found = 0
+    for cell in list(module.selected_cells()):
+        for pin, signal in list(cell.connections().items()):
+            if not cell.output(pin):
+                continue
+            bits = [ys.SigSpec(bit.wire, bit.offset, 1) if bit.wire is not None else ys.SigSpec(bit.data, 1)
+                    for bit in signal.bits()]
+            offsets = [place.get(net(bit)) for bit in bits]
+            if all(offset is None for offset in offsets):
+                continue
+            rebuilt = ys.SigSpec()
+            for bit, offset in zip(bits, offsets):
+                rebuilt.append(bit if offset is None else ys.SigSpec(driver, offset, 1))
+            found += sum(offset is not None for offset in offsets)
+            cell.setPort(pin, rebuilt)
+    if found != wire.width:
+        fail(f"{name} has {found} of {wire.width} bits driven by cells")
+    return wire, ys.SigSpec(driver)
+
+
 def open_clock_gates(module, clock):
     """A flop behind a latch-based gate loads on the edge exactly when the gate's enable
     (GATE or SCE) was high before it, so it becomes an enable flop on the clock itself."""
@@ -161,6 +189,69 @@ def build(files, name):
 
 build(job["gold"], "gold")
 build(job["gate"], "gate")
+
+
+def add_guard(name):
+    """The guard reads flattened signals by name. Its take term blanks the store data that a
+    unit takes without a read two cycles before, which its invariants show never happens."""
+    guard = job["guard"]
+    run("design -reset")
+    run("design -copy-from " + name + " -as " + name + " " + name)
+    run("read_slang --top " + guard["module"] + " " + guard["file"])
+    module = design.module(port(name))
+    monitor = design.module(port(guard["module"]))
+    cell = module.addCell(port("u_" + guard["module"]), port(guard["module"]))
+    outputs = []
+    for wire in monitor.selected_wires():
+        pin = wire.name.str()[1:]
+        if wire.port_input:
+            signal = module.wire(port(pin.replace("__", ".")))
+            if signal is None or signal.width != wire.width:
+                fail(f"the guard reads {pin.replace('__', '.')}, which the design lacks or has at another width")
+            cell.setPort(port(pin), ys.SigSpec(signal))
+        elif wire.port_output:
+            signal = module.addWire(port(guard["module"] + "." + pin), wire.width)
+            cell.setPort(port(pin), ys.SigSpec(signal))
+            outputs.append(pin)
+    for needed in [guard["term"]] + [invariant["output"] for invariant in guard["invariants"]]:
+        if needed not in outputs:
+            fail(f"the guard has no output {needed}")
+    run("hierarchy -top " + name)
+    run("proc")
+    run("flatten")
+    module = design.module(port(name))
+    gated, driven = detach(module, guard["gates"])
+    term = ys.SigSpec(module.wire(port(guard["module"] + "." + guard["term"])))
+    module.addMux(ys.IdString("$guard_blank"), driven, ys.SigSpec(ys.Const(0, gated.width)), term, ys.SigSpec(gated))
+    run("check -assert")
+    run("design -stash " + name)
+
+    # one AIGER file a group of invariants, with the signals that it leaves free
+    for invariant in guard["invariants"]:
+        run("design -reset")
+        run("design -copy-from " + name + " -as " + name + " " + name)
+        module = design.module(port(name))
+        for free in invariant["free"]:
+            wire, _ = detach(module, free)
+            wire.port_input = True
+            module.fixup_ports()
+        for wire in module.selected_wires():
+            wire.port_output = False
+        module.wire(port(guard["module"] + "." + invariant["output"])).port_output = True
+        module.fixup_ports()
+        run("opt_clean")
+        run("dffunmap")
+        run("techmap")
+        run("aigmap")
+        run("opt_clean")
+        run("setundef -zero -init")
+        run("write_aiger -zinit " + os.path.join(job["out"], f"invariant_{name}_{invariant['name']}.aig"))
+
+
+if "guard" in job:
+    add_guard("gold")
+    add_guard("gate")
+    open(os.path.join(job["out"], "invariants.ready"), "w").close()
 
 # the signals the case lets differ must exist, or the list is stale
 run("design -reset")
