@@ -476,10 +476,11 @@ Known misses and weaknesses
   Its timing at 85 MHz (ss_100C_1v60) uses ideal clocks and the Liberty's wire load, and its
   memory has a typical-only model with a 10% derate, so its slacks are estimates. Its hclk
   removal margin is +0.096 ns and will move once a clock tree is built.
-* Two mutants survive in each level's draw of sign-off's mutant check, within its bars. Two
-  of the four are proved to change no port, and the other two are caught by unit benches at
-  their own module's ports, but at the engine's and the top's ports those two are not shown
-  either way (see the verification plan, Mutants).
+* Two mutants survive in each level's draw of sign-off's mutant check, within its bars.
+  Three of the four are proved to change no port of their level. The fourth, in engine 3's
+  burst bank, is caught by a unit bench at the burst bank's ports, and at the top's ports
+  only an argument and simulations say that no input shows it (see the verification plan,
+  Mutants).
 * Sign-off's crossing check is structural. Data stability and pulse widths across the
   crossings are left to the testbench, and shift mode was not searched for crossings.
 * Equivalence compares the netlists with the RTL with scan_en at 0 only. The chains are

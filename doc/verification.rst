@@ -225,7 +225,7 @@ each.
      - engine
      - proved to change no port of the engine
      - ``coefficient_read_always`` in ``make mutant-proofs``: 38,070 paired bits equal at
-       the engine's ports and inside, 14 signals left free, 175 s
+       the engine's ports and inside, 14 signals left free, 237 s
    * - The single-port store's read enable stuck at 1 (``~write_enable`` in store_256x48, in
        burst store 0)
      - engine
@@ -233,12 +233,12 @@ each.
      - ``store_ihp`` in ``make unit-benches`` fails on it (``make unit-benches-fails``);
        ``burst_store_0_read_always`` in ``make mutant-proofs``: 37,719 paired bits equal at
        the engine's ports and inside, 21 signals left free, 38 invariants and a guard proved
-       in both designs, 1,533 s
+       in both designs, 1,563 s
    * - The constant of ``row_of(s) + 2 >= limit`` made 3 in lane 2 of the solver (engine 0)
      - top
      - proved to change no port of the solver
      - ``lane2_slot0_plus3`` and ``lane2_slot2_plus3`` in ``make mutant-proofs``: 25,579 and
-       25,071 paired bits equal at the solver's ports and inside, 86 and 107 s
+       25,071 paired bits equal at the solver's ports and inside, 121 and 139 s
    * - ``job_take`` stuck at 0 in the store-free update of engine 3's burst bank
      - top
      - better test at the burst bank's ports; at the top's ports argued to change nothing,
@@ -246,8 +246,8 @@ each.
      - ``burst_bank`` in ``make unit-benches`` fails on it (``make unit-benches-fails``); the
        argument and the simulations under *What is still open*
 
-The figures of the proofs are from runs at commit 55b6b30, whose RTL is that of cef1011, and
-those of ``burst_store_0_read_always`` from a run at commit 04e0280.
+The figures of the proofs are from a run at commit 81a162a, whose RTL is that of cef1011
+(run record *Mutant survivors at the level ports*).
 
 Proofs
 ~~~~~~

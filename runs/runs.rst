@@ -206,3 +206,12 @@ file.
      - 0
      - 0
      - as above
+   * - Mutant proofs at 81a162a
+     - vamos_engine
+     - burst store 0's survivor proved at the engine's ports, no layout run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

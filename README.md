@@ -84,11 +84,13 @@ layer that joins it (`make antenna-strict`), found no marker on the signed-off l
 
 Open:
 
-- two mutants survive in each level's draw, within sign-off's bars, since sign-off draws
-  against the top's bench alone. Two of the four are proved to change no port
-  (`make mutant-proofs`), and the other two are caught by unit benches at their module's
-  ports (`make unit-benches`); at the engine's and the top's ports those two are still not
-  shown either way (see the verification plan, Mutants);
+- one mutant of the top's draw, `job_take` stuck at 0 in engine 3's burst bank, is caught
+  by a unit bench at the burst bank's ports but not shown either way at the top's ports. An
+  argument from the scheduler's reservations and the fixed burst time says that no input
+  reaches it there, and simulations of the top with the mutation agree, but no tool proved
+  it. Sign-off counts it as a survivor within its bar. The other three survivors are proved
+  to change no port of their level (`make mutant-proofs`); see the verification plan,
+  Mutants;
 - the known weaknesses listed in the integration notes, among them typical-only power, thin
   hold margins (+0.040 ns flat at fast) and an estimated sky130 timing without layout.
 
@@ -110,7 +112,7 @@ cases of the project's own checks, and the unit benches.
 | `make engine-final engine-gds top-final top-gds` | both levels through clock tree, routing, finish and GDS |
 | `make floorplan-check scan-shift` | floorplan targets and the shift simulation through every chain |
 | `make checks` | the project's own checks (four-state, flat timing, power grid, sky130 slack, netlist identity, mutant proofs, unit benches, strict antennas) |
-| `make unit-benches mutant-proofs` | the unit benches of the store wrapper and the burst bank, and the proofs that two surviving mutants change no port |
+| `make unit-benches mutant-proofs` | the unit benches of the store wrapper and the burst bank, and the proofs that three surviving mutants change no port of their level |
 | `make layout-pictures` | pictures of both levels, placed and routed, into doc/images |
 | `python3 model/scenarios.py` | regenerates the bench vectors in tests/cases |
 | `python3 model/recovery.py` | the bit error rates of both users for both covariance windows |
