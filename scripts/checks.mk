@@ -10,9 +10,9 @@ BENCH_FILES := $(sort $(wildcard tb/*.sv))
 .PHONY: checks checks-fail-cases xstate-check xstate-check-fails sky130-slack sky130-slack-fails
 
 checks: xstate-check flat-timing sky130-slack netlist-identity check-power mutant-proofs \
-	mutant-proofs-visible-fails unit-benches antenna-strict
+	mutant-proofs-visible-fails unit-benches mutant-trace antenna-strict
 checks-fail-cases: xstate-check-fails flat-timing-fails sky130-slack-fails netlist-identity-fails check-power-fails \
-	mutant-proofs-fails unit-benches-fails antenna-strict-fails
+	mutant-proofs-fails unit-benches-fails mutant-trace-fails antenna-strict-fails
 
 # four-state run of the RTL from power-up through the workload's first bursts
 XSTATE = scripts/xstate_check --simulator "$(SIM)" --rtl $(IHP_FILES) --bench $(BENCH_FILES) \
@@ -274,6 +274,30 @@ endef
 unit-benches-fails:
 	$(call unit_fails,store_ihp,store_read_always,read_data [0-9a-f]+. expected [0-9a-f]+)
 	$(call unit_fails,burst_bank,bank_take_keeps_free,job_ready while no store is free)
+
+# The burst bank's take that no longer marks its store taken, in engine 3 alone, against the
+# RTL: every top output at every clock edge of the bench's runs, eight seeds each (see the
+# verification plan, Mutants). About 5 minutes.
+MUTANT_TRACE = scripts/mutant_trace --simulator "$(SIM)" --rtl $(IHP_FILES) \
+	--bench $(BENCH_FILES) tests/checks/port_trace.sv --jobs 3 \
+	--patch tests/cases/mutants/bank_take_keeps_free/mutation.patch
+TRACE_RUNS := workload backpressure commit_strobe core_reset first_access hreset malformed saturation ahb_protocol
+
+.PHONY: mutant-trace mutant-trace-fails
+
+mutant-trace:
+	$(MUTANT_TRACE) --engine 3 --runs $(TRACE_RUNS) --seeds 1 2 3 4 5 6 7 8 --out $(CHECKS_DIR)/mutant_trace
+
+# The same mutation in engine 0, which the scheduler prefers, must change the outputs.
+mutant-trace-fails:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(MUTANT_TRACE) --engine 0 --runs workload --out $(CHECKS_DIR)/mutant_trace_engine_0 \
+		> $(CHECKS_DIR)/mutant_trace_engine_0.log 2>&1; then \
+		echo "the trace comparison passed the mutation in engine 0"; exit 1; \
+	fi
+	@grep -E "^FAIL mutant_trace bank_take_keeps_free in engine 0: workload seed 1: first difference at line [0-9]+" \
+		$(CHECKS_DIR)/mutant_trace_engine_0.log \
+		|| { echo "the trace comparison did not fail on engine 0"; tail -n 5 $(CHECKS_DIR)/mutant_trace_engine_0.log; exit 1; }
 
 # Antenna rules on the top's merged GDS, with a diode counted only from the layer that joins
 # it to the gate, so that a net across an engine's edge whose diode stands on the other side

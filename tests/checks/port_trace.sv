@@ -1,0 +1,47 @@
+`timescale 1ns/1ps
+
+// The top's outputs at both edges of both clocks in a bench run, a line each time they differ
+// from the last line, and the engines' job_ready in lines of their own
+module port_trace;
+
+  int file = 0;
+  int unsigned samples = 0;
+  int unsigned changes = 0;
+  string path = "port_trace.txt";
+  string line;
+  string last_line = "";
+  logic [3:0] last_ready = 4'bxxxx;
+
+  initial begin
+    void'($value$plusargs("port_trace=%s", path));
+    file = $fopen(path, "w");
+    if (file == 0) begin
+      $display("TRACE FAIL cannot write %s", path);
+      $finish;
+    end
+  end
+
+  always @(posedge vamos_canceller_tb.core_clk or negedge vamos_canceller_tb.core_clk
+           or posedge vamos_canceller_tb.hclk or negedge vamos_canceller_tb.hclk) begin
+    samples++;
+    line = $sformatf("%b %b %h %b %h %b %h", vamos_canceller_tb.ingress_ready,
+                     vamos_canceller_tb.egress_valid, vamos_canceller_tb.egress_data,
+                     vamos_canceller_tb.hreadyout, vamos_canceller_tb.hrdata,
+                     vamos_canceller_tb.hresp, vamos_canceller_tb.scan_out);
+    if (line != last_line) begin
+      $fdisplay(file, "P %0t %s", $time, line);
+      last_line = line;
+      changes++;
+    end
+    if (vamos_canceller_tb.dut.job_ready !== last_ready) begin
+      $fdisplay(file, "I %0t %b", $time, vamos_canceller_tb.dut.job_ready);
+      last_ready = vamos_canceller_tb.dut.job_ready;
+    end
+  end
+
+  final begin
+    $fdisplay(file, "end %0d samples %0d changes", samples, changes);
+    $fclose(file);
+  end
+
+endmodule
