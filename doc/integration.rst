@@ -479,8 +479,8 @@ Known misses and weaknesses
 * Two mutants survive in each level's draw of sign-off's mutant check, within its bars.
   Three of the four are proved to change no port of their level. The fourth, in engine 3's
   burst bank, is caught by a unit bench at the burst bank's ports, and at the top's ports
-  only an argument and simulations say that no input shows it (see the verification plan,
-  Mutants).
+  only an argument and simulations say that no input shows it (``make mutant-trace``, see
+  the verification plan, Mutants).
 * Sign-off's crossing check is structural. Data stability and pulse widths across the
   crossings are left to the testbench, and shift mode was not searched for crossings.
 * Equivalence compares the netlists with the RTL with scan_en at 0 only. The chains are

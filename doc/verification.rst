@@ -244,7 +244,8 @@ each.
      - better test at the burst bank's ports; at the top's ports argued to change nothing,
        not proved
      - ``burst_bank`` in ``make unit-benches`` fails on it (``make unit-benches-fails``); the
-       argument and the simulations under *What is still open*
+       argument under *What is still open*, and ``make mutant-trace``: every top output equal
+       to the RTL's at every clock edge of 72 runs
 
 The figures of the proofs are from a run at commit 81a162a, whose RTL is that of cef1011
 (run record *Mutant survivors at the level ports*).
@@ -370,10 +371,17 @@ What is still open:
   after its own finish. By then engine 3 holds one job at most.
 
   This part of the argument needs processing times that differ by less than 58 cycles. It was
-  checked by simulation, not proved by a tool. A copy of the RTL with the mutation in engine 3
-  alone gave the same value on every top port in every cycle of the bench's nine runs and of
-  31 further runs with arrivals timed by strobes, egress holds and slow ingress, and all 781
-  bursts of these runs took 4,392 cycles (run record *Mutant survivors at the level ports*).
+  checked by simulation, not proved by a tool. ``make mutant-trace`` applies the mutation to
+  renamed copies of burst_bank and vamos_engine that only engine 3 of a copy of the top
+  instantiates, runs the bench's nine runs at eight seeds on the RTL and on that copy, and
+  compares every top output at both edges of both clocks. The engines' job_ready is traced
+  as well, to show where the mutation is excited. At commit f264573 all 72 runs (44 distinct,
+  since the runs without random stalls repeat across seeds) gave equal outputs at 5,042,454
+  clock edges, and engine 3's job_ready differed in 32 of them, in the workload for 210 us of
+  its 654 us. An earlier scratch run of 31 further runs, with arrivals timed by strobes,
+  egress holds and slow ingress, also gave equal outputs, and all 781 bursts of those runs
+  took 4,392 cycles. That copy was not kept (run records *Mutant survivors at the level
+  ports* and *Burst bank mutant traced at the top's ports*).
 
 Checks seen to fail
 -------------------
@@ -387,7 +395,9 @@ counts one slot where the specification counts two, or that switches banks at th
 instead of at the stream's slot, ``commit_strobe`` failed on the first burst that took the
 wrong tables. The unit benches failed on the two mutants that the top's bench misses, as
 above. The mutant proof failed on a lane that reads the next entry, on a guard whose ingress
-fact leaves out the idle engine and on burst store 0 that never reads. With the sign-off
+fact leaves out the idle engine and on burst store 0 that never reads. The trace comparison
+failed on the burst bank's mutant placed in engine 0, which the scheduler prefers, at the
+first ingress_ready that differs in the workload (``make mutant-trace-fails``). With the sign-off
 mutants, the snapshot runs ``first_access``, ``hreset``, ``saturation`` and ``ahb_protocol``
 read BURST_CYCLES_MAX as 0 when engine 0's busy runs were left out of it, and ``core_reset``
 failed on the first soft values of engine 2's silent burst when its equalizer's first

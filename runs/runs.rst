@@ -215,3 +215,12 @@ file.
      - 
      - 
      - 
+   * - Mutant trace at f264573
+     - vamos_canceller
+     - engine 3's burst bank survivor traced at the top's ports in 72 RTL runs, no layout run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -87,7 +87,9 @@ Open:
 - one mutant of the top's draw, `job_take` stuck at 0 in engine 3's burst bank, is caught
   by a unit bench at the burst bank's ports but not shown either way at the top's ports. An
   argument from the scheduler's reservations and the fixed burst time says that no input
-  reaches it there, and simulations of the top with the mutation agree, but no tool proved
+  reaches it there, and simulations of the top with the mutation agree (`make mutant-trace`:
+  every top output equal to the RTL's at every clock edge of 72 bench runs at commit
+  f264573, run record *Burst bank mutant traced at the top's ports*), but no tool proved
   it. Sign-off counts it as a survivor within its bar. The other three survivors are proved
   to change no port of their level (`make mutant-proofs`); see the verification plan,
   Mutants;
@@ -111,8 +113,8 @@ cases of the project's own checks, and the unit benches.
 | `make sky130-reference` | the buffered sky130 netlist with its timing report and the identity run, into build/handoff/sky130 |
 | `make engine-final engine-gds top-final top-gds` | both levels through clock tree, routing, finish and GDS |
 | `make floorplan-check scan-shift` | floorplan targets and the shift simulation through every chain |
-| `make checks` | the project's own checks (four-state, flat timing, power grid, sky130 slack, netlist identity, mutant proofs, unit benches, strict antennas) |
-| `make unit-benches mutant-proofs` | the unit benches of the store wrapper and the burst bank, and the proofs that three surviving mutants change no port of their level |
+| `make checks` | the project's own checks (four-state, flat timing, power grid, sky130 slack, netlist identity, mutant proofs, unit benches, mutant trace, strict antennas) |
+| `make unit-benches mutant-proofs mutant-trace` | the unit benches of the store wrapper and the burst bank, the proofs that three surviving mutants change no port of their level, and the fourth compared with the RTL at the top's ports |
 | `make layout-pictures` | pictures of both levels, placed and routed, into doc/images |
 | `python3 model/scenarios.py` | regenerates the bench vectors in tests/cases |
 | `python3 model/recovery.py` | the bit error rates of both users for both covariance windows |
