@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 // The top's outputs at both edges of both clocks in a bench run, a line each time they differ
-// from the last line, and the engines' job_ready in lines of their own
+// from the last line, the engines' job_ready, and each burst's cycles from start to finish
 module port_trace;
 
   int file = 0;
@@ -11,6 +11,10 @@ module port_trace;
   string line;
   string last_line = "";
   logic [3:0] last_ready = 4'bxxxx;
+  logic [3:0] last_busy = 4'b0000;
+  logic [3:0] finish;
+  int unsigned cycle = 0;
+  int unsigned started [4];
 
   initial begin
     void'($value$plusargs("port_trace=%s", path));
@@ -37,6 +41,25 @@ module port_trace;
       $fdisplay(file, "I %0t %b", $time, vamos_canceller_tb.dut.job_ready);
       last_ready = vamos_canceller_tb.dut.job_ready;
     end
+  end
+
+  // processing time of each burst, in core_clk cycles
+  assign finish = {vamos_canceller_tb.dut.u_engine_3.process_finish,
+                   vamos_canceller_tb.dut.u_engine_2.process_finish,
+                   vamos_canceller_tb.dut.u_engine_1.process_finish,
+                   vamos_canceller_tb.dut.u_engine_0.process_finish};
+
+  always @(posedge vamos_canceller_tb.core_clk) begin
+    cycle++;
+    for (int e = 0; e < 4; e++) begin
+      if (vamos_canceller_tb.dut.status_busy[e] === 1'b1 && last_busy[e] !== 1'b1) begin
+        started[e] = cycle;
+      end
+      if (finish[e] === 1'b1) begin
+        $fdisplay(file, "F %0d %0d %0d", cycle, e, cycle - started[e]);
+      end
+    end
+    last_busy = vamos_canceller_tb.dut.status_busy;
   end
 
   final begin
