@@ -375,10 +375,11 @@ What is still open:
   renamed copies of burst_bank and vamos_engine that only engine 3 of a copy of the top
   instantiates, runs the bench's nine runs at eight seeds on the RTL and on that copy, and
   compares every top output at both edges of both clocks. The engines' job_ready is traced
-  as well, to show where the mutation is excited. At commit f264573 all 72 runs (44 distinct,
-  since the runs without random stalls repeat across seeds) gave equal outputs at 5,042,454
-  clock edges, and engine 3's job_ready differed in 32 of them, in the workload for 210 us of
-  its 654 us. An earlier scratch run of 31 further runs, with arrivals timed by strobes,
+  as well, to show where the mutation is excited, and so is each burst's processing time. At
+  commit 42c3b2a all 72 runs (44 distinct, since the runs without random stalls repeat
+  across seeds) gave equal outputs at 5,042,454 clock edges, engine 3's job_ready differed
+  in 32 of them, in the workload for 210 us of its 654 us, and all 469 bursts of the distinct
+  runs took 4,392 cycles. An earlier scratch run of 31 further runs, with arrivals timed by strobes,
   egress holds and slow ingress, also gave equal outputs, and all 781 bursts of those runs
   took 4,392 cycles. That copy was not kept (run records *Mutant survivors at the level
   ports* and *Burst bank mutant traced at the top's ports*).

@@ -10,11 +10,11 @@ makes that simulation part of the project. No RTL, constraint, flow or sign-off 
 ``make mutant-trace`` applies the mutation to renamed copies of burst_bank and vamos_engine,
 and only u_engine_3 of a copy of the top instantiates them. Each of the bench's nine runs
 is simulated at seeds 1 to 8 on the RTL and on that copy, and a trace module writes the top's
-outputs at both edges of core_clk and hclk whenever they change, and the four engines'
-job_ready. The outputs must be equal line for line, time included, and the RTL's run must
-pass the bench.
+outputs at both edges of core_clk and hclk whenever they change, the four engines'
+job_ready, and each burst's cycles from the start of processing to process_finish. The
+outputs must be equal line for line, time included, and the RTL's run must pass the bench.
 
-Run at commit f264573, three runs side by side at four threads each:
+Run at commit 42c3b2a, three runs side by side at four threads each:
 
 .. code-block:: text
 
@@ -23,13 +23,16 @@ Run at commit f264573, three runs side by side at four threads each:
    mutant_trace: commit_strobe seed 1: 1177 output changes equal over 60064 clock edges, job_ready differs for 60406 ns
    mutant_trace: core_reset seed 1: 800 output changes equal over 62870 clock edges, job_ready differs for 0 ns
    mutant_trace: hreset seed 1: 1052 output changes equal over 72985 clock edges, job_ready differs for 30204 ns
-   PASS mutant_trace bank_take_keeps_free in engine 3: every top output equal at every clock edge of 72 runs, 44 of them distinct (5042454 edges, 71141 output changes); job_ready differed inside in 32; 2.4 min
+   mutant_trace: 469 bursts in the distinct runs of the RTL, 4392 to 4392 cycles from start to finish
+   PASS mutant_trace bank_take_keeps_free in engine 3: every top output equal at every clock edge of 72 runs, 44 of them distinct (5042454 edges, 71141 output changes); job_ready differed inside in 32; 2.2 min
 
 Engine 3 showed job_ready with both stores taken in the workload, backpressure,
 commit_strobe and hreset runs, for a third of the workload, and the scheduler never acted on
 it. In core_reset, first_access, malformed, saturation and ahb_protocol engine 3 never held
 two jobs. The runs at 100% ingress and egress repeat across seeds, so 44 of the 72 traces
-are distinct.
+are distinct. Every one of the 469 bursts that finished in the distinct runs took 4,392
+cycles, so the argument's premise, processing times within 58 cycles of each other, held
+in all of them.
 
 The same mutation in engine 0 fails, as the argument expects, since the scheduler prefers
 the lowest free engine (``make mutant-trace-fails``, with the fail cases in CI):
@@ -46,7 +49,10 @@ the lowest free engine (``make mutant-trace-fails``, with the fail cases in CI):
      - After
    * - Simulation with the mutation in engine 3
      - nine runs and 31 scratch runs, copy not kept
-     - ``make mutant-trace``, 72 runs (44 distinct) at every clock edge, 2.4 minutes
+     - ``make mutant-trace``, 72 runs (44 distinct) at every clock edge, 2.2 minutes
+   * - Processing times measured
+     - 781 bursts at 4,392 cycles, scratch probes
+     - 469 bursts at 4,392 cycles, in the check's own trace
    * - Seen to fail
      - the mutation in engine 0 failed the workload, scratch run
      - ``make mutant-trace-fails``, in CI

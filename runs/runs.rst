@@ -215,7 +215,7 @@ file.
      - 
      - 
      - 
-   * - Mutant trace at f264573
+   * - Mutant trace at 42c3b2a
      - vamos_canceller
      - engine 3's burst bank survivor traced at the top's ports in 72 RTL runs, no layout run
      - 

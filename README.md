@@ -89,7 +89,7 @@ Open:
   argument from the scheduler's reservations and the fixed burst time says that no input
   reaches it there, and simulations of the top with the mutation agree (`make mutant-trace`:
   every top output equal to the RTL's at every clock edge of 72 bench runs at commit
-  f264573, run record *Burst bank mutant traced at the top's ports*), but no tool proved
+  42c3b2a, run record *Burst bank mutant traced at the top's ports*), but no tool proved
   it. Sign-off counts it as a survivor within its bar. The other three survivors are proved
   to change no port of their level (`make mutant-proofs`); see the verification plan,
   Mutants;
