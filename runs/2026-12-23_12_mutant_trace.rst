@@ -27,7 +27,7 @@ Run at commit 42c3b2a, three runs side by side at four threads each:
    PASS mutant_trace bank_take_keeps_free in engine 3: every top output equal at every clock edge of 72 runs, 44 of them distinct (5042454 edges, 71141 output changes); job_ready differed inside in 32; 2.2 min
 
 Engine 3 showed job_ready with both stores taken in the workload, backpressure,
-commit_strobe and hreset runs, for a third of the workload, and the scheduler never acted on
+commit_strobe and hreset runs, for a third of the workload, and no top output changed for
 it. In core_reset, first_access, malformed, saturation and ahb_protocol engine 3 never held
 two jobs. The runs at 100% ingress and egress repeat across seeds, so 44 of the 72 traces
 are distinct. Every one of the 469 bursts that finished in the distinct runs took 4,392
