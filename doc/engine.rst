@@ -35,7 +35,7 @@ Units
    * - estimator
      - Stream energies and normalizing shifts, channel taps of both users, the tap energy
        comparison, the covariance and the cross-correlation, and the write-back chain into the
-       coefficient store and the solver.
+       coefficient store.
    * - canceller
      - Loads the stronger user's taps once a burst, takes the decisions from the traceback and
        writes the residual.
@@ -132,7 +132,8 @@ Coefficient store
    * - Words
      - Contents
    * - 0 to 209
-     - R[i][j] at i(i+1)/2 + j, 32 bits
+     - R[i][j] at i(i+1)/2 + j, 32 bits, then the solver's working matrix, two 16-bit
+       entries to a word
    * - 210 to 229
      - p[i], then the weight w[i] in its place (sign-extended from 12 bits)
    * - 230 to 249
@@ -140,8 +141,9 @@ Coefficient store
    * - 250 to 255
      - not used
 
-The same words, with snoop_valid, go to the solver as they are written, so the solver never
-reads the store. The equalizer reads the weights from word 210.
+The solver owns both ports from its start to its done, reads R and p once and factors in
+place (see *Solver*, Working matrix in the store). The equalizer reads the weights from word
+210.
 
 Estimator
 ---------

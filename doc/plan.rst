@@ -78,6 +78,14 @@ hierarchy, at the RTL of the covariance-window change, gives these counts:
      - 60,989
      - 58,333 without buffers and tie cells
 
+Release 1.1 recovers most of the solver. Its row registers held a second copy of the
+covariance, which the coefficient store already holds, so the solver now works in the store
+(see *Solver*). The expected counts by unit are the ones above with the solver at about
+7,000 cells (reciprocal square root 1,285, 21 row registers of 23 bits with their
+multiplexers about 2,000, controller, entry pipeline and address counters about 3,700), which
+gives about 43,000 an engine. Release 1.1 holds the engine to 48,000 cells at most and the
+die to 11.8 mm2, with the power on the workload no higher than release 1.0's 262.4 mW.
+
 The flat synthesis that the flow uses gives a similar total, listed with each run in the run
 records.
 
@@ -93,10 +101,11 @@ array:
    from the 16-symbol training core. The user with more tap energy is the stronger one.
 2. The 20 x 20 covariance of the stronger user's observation vectors (two antennas, I and Q,
    five taps) over the 26 training positions 61 to 86, and its cross-correlation with the
-   training sequence over the same positions. Both go through the write-back chain into the coefficient store and
-   into the solver's row registers at the same time.
+   training sequence over the same positions. Both go through the write-back chain into the
+   coefficient store.
 3. The solver: right-looking Cholesky with forward substitution as a 21st column and one
-   reciprocal square root unit, then back substitution. It gives 20 weights.
+   reciprocal square root unit, then back substitution, in place in the coefficient store.
+   It gives 20 weights.
 4. The equalizer: the 20-tap filter on the lanes, then the four-state Viterbi detector at
    one add-compare-select step per cycle, traceback and 6-bit soft outputs.
 5. The canceller regenerates the stronger user's decisions through its channel taps and
@@ -135,9 +144,9 @@ ports as the longest busy run of any engine.
      - 250
      - 238
    * - stronger user: solver
-     - 615
-     - 589
-     - 553
+     - 1,247
+     - 1,247
+     - 1,247
    * - stronger user: equalizer and soft output
      - 702
      - 625
@@ -151,13 +160,13 @@ ports as the longest busy run of any engine.
      - 78
      - 82
    * - weaker user: covariance, solver, equalizer (as above)
-     - 1,967
-     - 1,798
-     - 1,626
+     - 2,599
+     - 2,456
+     - 2,320
    * - burst
-     - 4,392
-     - 4,044
-     - 3,696
+     - 5,656
+     - 5,360
+     - 5,084
    * - budget
      - 6,200
      - 5,600
@@ -166,9 +175,15 @@ ports as the longest busy run of any engine.
 The covariance is built from 74 lag correlations over the window with edge corrections for
 the other 136 entries. That form was the plan's reserve, taken when the covariance still ran
 over 48 positions and the direct form left the burst over budget. Over the 26 training
-positions the direct form would fit too (about 4,850 cycles at 7 lanes), but the lag form is
-still about 230 cycles a user shorter and is kept. The engine uses seven lanes (see *Run
-records*, first synthesis), where the workload measures 4,392 cycles against 6,200.
+positions the lag form is still about 230 cycles a user shorter and is kept.
+
+The solver works in the coefficient store (see *Solver*), whose one read and one write port
+bound it to two entries a cycle at any lane count, so its 1,247 cycles do not shrink with
+more lanes. The burst then fits the budget at 7 lanes (5,656 against 6,200) and 8 lanes
+(5,360 against 5,600), but no longer at 9 lanes (5,224 against 5,133) or 10 (5,084 against
+4,800). The engine uses seven lanes. The solver with lane registers took 615 cycles at 7
+lanes, and the burst 4,392, but it cost about 15,800 cells an engine in row registers and
+their multiplexers.
 
 Engine budgets
 --------------

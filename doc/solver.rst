@@ -2,25 +2,27 @@ Solver
 ======
 
 The solver turns the covariance R and the training cross-correlation p of one user into the
-20 weights of the widely linear MMSE filter. It takes R and p from the write-back chain as
-the estimator writes them, so nothing is read back from the coefficient store, and keeps
-them in lane-local row registers: row i of the 21-row augmented matrix lives in lane
-i mod LANES, with p as row 20. A right-looking Cholesky factorization runs on the engine's
-MAC lanes with one reciprocal square root per column. Because p is carried as an extra row,
-the same column steps that factor R also perform the forward substitution. The back
-substitution then takes partial sums on the lanes and finishes each weight in the
-controller, and the weights leave block-normalized on a 12-bit weight stream.
+20 weights of the widely linear MMSE filter. It works in place in the coefficient store,
+where the estimator has written R and p, two 16-bit entries to a word once the first column
+step has passed over them. A right-looking Cholesky factorization runs on four of the
+engine's MAC lanes with one reciprocal square root per column. Because p is carried as an
+extra row, the same column steps that factor R also perform the forward substitution. The
+back substitution then reads the factor back column by column, takes partial sums on the
+lanes and finishes each weight in the controller, and the weights leave block-normalized on a
+12-bit weight stream.
 
-The module is ``solver`` in ``rtl/solver.sv``, with ``solver_lane`` (one per lane),
-``rsqrt_unit`` and the generated seed table ``rsqrt_seed`` below it. The bit-accurate model
-is ``solve()`` in ``model/solver.py``, the seed table is written by
-``model/make_rsqrt_table.py``, and the model's tests are in ``model/test_solver.py``.
+The module is ``solver`` in ``rtl/solver.sv``, with ``rsqrt_unit`` and the generated seed
+table ``rsqrt_seed`` below it. The bit-accurate model is ``solve()`` in ``model/solver.py``,
+the seed table is written by ``model/make_rsqrt_table.py``, and the model's tests are in
+``model/test_solver.py``. ``model/solver_schedule.py`` runs the same arithmetic cycle by
+cycle on a model of the store, with the RTL's micro-ops and latencies, and its weights equal
+``solve()`` for every case the tests draw.
 
 Ports
 -----
 
-Every output leaves a register, except the lane operands, which each lane drives from its
-own registers through one operand multiplexer.
+Every output leaves a register, except the lane operands, which are driven from the entry,
+factor and weight registers through one multiplexer each.
 
 .. list-table::
    :header-rows: 1
@@ -37,23 +39,28 @@ own registers through one operand multiplexer.
      - Test enable of every clock gate.
    * - start
      - in
-     - Starts one solve. Taken only while the solver is idle, after the last snoop word.
+     - Starts one solve. Taken only while the solver is idle. R and p must be in the store
+       from the cycle before, the last word written as late as that cycle.
    * - done
      - out
      - One-cycle pulse in the cycle after the last weight.
    * - shift_a[4:0], shift_b[4:0]
      - in
-     - The estimator's shifts for R and p. They are applied as each snoop word arrives, so
-       they must hold from the first snoop word of a solve to the cycle after the last.
-   * - snoop_valid, snoop_index[7:0], snoop_data[31:0]
+     - The estimator's shifts for R and p, taken with start.
+   * - store_read, store_read_address[7:0]
+     - out
+     - Read port of the coefficient store. All zero while the solver is idle.
+   * - store_read_data[31:0]
      - in
-     - One word of the write-back chain. Index 0 to 209 is R[i][j] at i(i+1)/2 + j with
-       j <= i, index 210 + i is p[i], and any other index is ignored. Words may come in any
-       order, with any gaps, and a repeated index overwrites. All 230 must arrive before
-       start, the last one as late as the cycle before it, and none while the solver runs.
+     - The word read, in the wrapper's output register two cycles after the read.
+   * - store_write, store_write_address[7:0], store_write_data[31:0]
+     - out
+     - Write port of the coefficient store, for the working matrix. All zero while the
+       solver is idle.
    * - operand_a, operand_b [LANES-1:0][11:0], operand_valid, accumulate_clear [LANES-1:0]
      - out
-     - MAC lane operands. All zero while the solver is idle.
+     - MAC lane operands. Only lanes 0 to 3 are used, and all are zero while the solver is
+       idle.
    * - product [LANES-1:0][23:0]
      - in
      - Lane products, registered a times b in cycle n+1. Read only in cycles after the
@@ -65,7 +72,7 @@ own registers through one operand multiplexer.
    * - weight_valid, weight_index[4:0], weight[11:0]
      - out
      - The weights, one per cycle for 20 consecutive cycles, index 0 to 19 in order, with
-       no backpressure.
+       no backpressure. The engine writes them into the store at words 210 to 229.
 
 Arithmetic
 ----------
@@ -149,10 +156,9 @@ M, and
    W_k = \mathrm{sat}_{23}\big(\mathrm{round}(M\,r_k,\ 22 - h_k - t)\big)
 
 Each weight therefore has the root's 11-bit precision, whatever its size. The controller's
-own multiplier, the one in the reciprocal root unit, forms L[k+1][k] W_(k+1), the product
-M r_k and, in the factor, the square of L[k+1][k] for the next pivot, because each of these
-sits on a loop from one column or step to the next, where a round trip through a lane would
-cost three cycles. Since b^T A^-1 b is
+own multiplier, the one in the reciprocal root unit, forms L[k+1][k] W_(k+1) and the product
+M r_k, because each of these sits on the loop from one weight to the next, where a round trip
+through a lane would cost three cycles. Since b^T A^-1 b is
 at most 2^14 and the loading keeps the smallest eigenvalue at 16 or more, \|w\| stays below 32
 and W never saturates on a covariance. The lanes multiply a 12-bit L by the two halves of W,
 W >> 11 and W & 2047, so each term takes two multiplies.
@@ -192,20 +198,38 @@ In the last group the matrix is near singular, so weights that differ along its 
 directions filter equally well; they are judged by the energy lost. Against the unloaded
 solution at 12 dB the loading costs less than 0.1 dB.
 
-Lanes and row registers
------------------------
+Working matrix in the store
+---------------------------
 
-Lane l owns rows l, l + LANES and l + 2 LANES (up to row 20) in slots 0, 1 and 2. A row i below
-20 has i + 1 entries (columns 0 to i), and row 20 has 20, so the 8 lanes hold 230 entries of 16
-bits between them, 20 to 38 each. Each entry is a register behind its own clock gate, so a
-write needs no multiplexer in front of the register. Each lane also keeps, for each own
-row, the row's factor entry of the current column (12 bits, for its own updates and the
-factor bus) and its weight (23 bits), each group behind one clock gate. The one read port of
-a lane is a multiplexer over its own entries only.
+The estimator writes R[i][j] (i < 20) at word i(i+1)/2 + j and p[j] at word 210 + j, one
+32-bit value a word. The solver reads these raw words once, in its first column step, turns
+each into its 16-bit loaded entry and writes the entries back two to a word. From then on
+the working matrix is packed by column. Word w of column j holds rows j + 2w (bits 15:0) and
+j + 2w + 1 (bits 31:16), so column j takes ceil((21 - j) / 2) words and the whole matrix 121.
+The word sits at the raw place of entry (j + w, j), which is
 
-The controller sends one micro-op a cycle to every lane. A micro-op names a column, a
-limit and a count n, and each lane takes its n-th own row at or below the limit, so lanes
-skip the rows that have already left the trailing matrix. A lane's pipeline is:
+.. math::
+
+   a(j, w) = \frac{(j + w)(j + w + 1)}{2} + j
+
+Every packed word of column j therefore lands on a raw word of the same column, at a row no
+further down than the two it holds. The first step reads each column from the top, so a
+raw word has always been read before a packed word replaces it. All packed words lie in
+words 0 to 209. Words 210 to 229 are free once p has been read, and the weights are written
+there at the end. Words 230 to 249, the channel taps of both users, are never touched.
+
+Moving down a column, the next word is j + w + 1 further on, and the first word of column
+j + 1 lies j + 2 after that of column j, so the addresses come from two adders.
+
+A column in the store reads as follows after the factorization. Word 0 holds {h, r} of the
+column and L[j+1][j], the words after it hold L[i][j] for i up to 19, and the last word
+holds y_j in row 20 (bits 15:0 when 21 - j is odd, with zero above it).
+
+Pipeline
+--------
+
+Every micro-op reads one word and runs through the same six stages. Cycle numbers count
+from the read.
 
 .. list-table::
    :header-rows: 1
@@ -213,161 +237,164 @@ skip the rows that have already left the trailing matrix. A lane's pipeline is:
 
    * - Cycle
      - Work
-   * - 1
-     - Decode the row, read the entry into a register.
+   * - 0
+     - The read is issued with its address.
    * - 2
-     - Drive the MAC operands.
+     - The word is in the store wrapper's output register.
    * - 3
-     - Product: form the update or the two-part scaled factor.
+     - The entry register takes each 16-bit half, or in the first step the raw word shifted
+       by shift_a (shift_b for row 20), loaded on the diagonal and saturated. The lane
+       operands are driven from the entry, factor, root and weight registers.
    * - 4
-     - Write the entry back and the row's factor register.
+     - The products are in the lanes. A scale adds its two partial products and the rounding
+       constant, an update subtracts its rounded product from the old entry, and both
+       results are registered.
+   * - 5
+     - Shift and saturation. The write data register, the factor register of the row and the
+       pivot register load at the end of this cycle.
+   * - 6
+     - The write is presented, so the word can be read again from cycle 7.
 
-A micro-op therefore writes its entry three cycles after reading it, and the schedule below
-never reads an entry in those three cycles.
+Each word carries two entries, element 0 in bits 15:0 and element 1 in bits 31:16. Element e
+uses lane 2e and lane 2e + 1. A scale multiplies A >> 4 on lane 2e and A & 15 on lane 2e + 1
+by the root. An update multiplies the row's factor by the column's factor on lane 2e. A back
+substitution term multiplies L by W >> 11 on lane 2e and by W & 2047 on lane 2e + 1. Lanes 4
+to 6 stay idle. In the first step a raw word carries one entry, so one element works in each
+cycle, and the write of a packed word waits for its second entry, or for the column's last
+entry when that one is alone.
 
-Broadcasts cross the lane row through a register in the controller and a second one beside
-each pair of lanes: the reciprocal root of the column, the factor bus carrying L[j][k] to
-every lane, and each new weight. The controller reads lanes through multiplexers of their
-read registers.
+The factors of the current column are kept in 21 row registers of 12 bits, one for each row,
+because every update needs two of them. The same registers hold the weights, 23 bits each,
+during the back substitution.
 
 Schedule
 --------
 
+The schedule depends on nothing but the matrix size, so every solve takes the same cycles.
+Reads issue in a fixed order, one a cycle, with waits where a value is not yet ready. The
+model checks that no word is read while a write to it is in flight, and that no cycle reads
+and writes the same word.
+
 Factor columns
 ~~~~~~~~~~~~~~
 
-A column starts when its root is in the lanes' pair registers. Cycle numbers are micro-op
-cycles from the start of column k.
+Step 0 reads the raw (0, 0) entry first, for the first pivot. Step k then runs:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Cycle
-     - Micro-op
-   * - 0 to 2n-1
-     - Scale: the high and low halves of each own row below the pivot, n =
-       ceil((20 - k) / LANES). The first also writes {h, r} into the diagonal.
-   * - from max(2n, 6)
-     - Updates, column j = k + 1 to 19 in order, ceil((21 - j) / LANES) micro-ops each, with
-       L[j][k] on the factor bus. Row k + 1's factor is in its register at cycle 6, and every
-       later row's before its column comes up.
-   * - same + 4
-     - The first update's diagonal entry (the old pivot) and L[k+1][k] squared on the
-       controller's multiplier give the next pivot.
-   * - same + 8
-     - The next column may start: the reciprocal root takes its normalize, seed, two
-       multiply and two correction cycles, and the first scale micro-op of the next column
-       uses the root two cycles after it is issued.
+     - Micro-ops
+   * - from s + 3
+     - Scale, column k from row k, once the root of pivot k has started in cycle s. The
+       first word also writes {h, r} into the diagonal.
+   * - from the first scale + 4
+     - Updates, column j = k + 1 to 19 in order, each from row j down, with L[j][k] as
+       the second factor. Row i's factor is in its register three cycles after its scale
+       read, and the first update waits at least four cycles after the first scale so that
+       each update finds both factors.
+   * - first update + 6
+     - The first update is the diagonal of column k + 1, so its result, loaded at cycle 5,
+       is the next pivot, and the reciprocal root starts.
 
-A column so takes max(2n, 6) plus the larger of its update micro-ops and 8 cycles. At 8
-lanes, columns 0 to 11 are bound by their updates and columns 12 to 18 by the 14-cycle
-pivot loop. Column 19 has no updates, and the back substitution starts six cycles into it.
+Step 0 reads 230 raw words, one entry each. Step k > 0 reads ceil((21 - k) / 2) words for its
+scale and the words of the columns it updates. Steps 0 to 14 are bound by their reads, and
+steps 15 to 18 by the loop from the first update through the root to the next scale, which
+takes 13 cycles. After column 19 the back substitution waits until its last word is written.
 
 Back substitution
 ~~~~~~~~~~~~~~~~~
 
-Window m (m = 22 down to 2) starts once W_m is in the lanes, or at once for m = 22 and 21. Its
-first two micro-ops take the term L[m][m-2] W_m on one lane, complete the sum for column m - 2,
-read that column's root and L[m-1][m-2] for the controller, and load the negated right side
-2^16 y_(m-3) into the sum for column m - 3. Two passes follow, the high halves of W and then
-the low halves, that add the terms of the known rows m to 19 to the sum for column m - 3,
-ceil((20 - m) / LANES) micro-ops each. The lanes sum each pass in their MAC accumulators, and
-two cycles after a pass's last multiply the controller adds every lane's accumulator into one
-of two carry-save sums, one for each column parity. A window may follow the one before it in
-the next cycle.
+Column k (k = 19 down to 0) is read from its last word up to word 0. Each term L[i][k] W_i
+with i >= k + 2 takes its two multiplies in the lanes, and y_k goes in on lane 2e as y_k
+times -32, so that the column's sum in the lanes is
 
-Step k in the controller takes six cycles from W_(k+1): L[k+1][k] W_(k+1) in two multiplies,
-T_k from the carry-save sum, the 12-bit mantissa, the product with the root, and the rounded
-and saturated W_k. The sum for column k is ready just in time when window k + 2 started in the
-cycle after W_(k+2). A window of more than six micro-ops (two passes of two or more at 8 lanes)
-delays the windows behind it, so the later steps wait a cycle or two.
+.. math::
+
+   S_k = \sum_{i=k+2}^{19} L[i][k]\,W_i - 2^{16}\,y_k
+
+with the high lanes weighted by 2^11. The first word of a column clears the accumulators.
+A word is read only when the weights of its rows will be in their registers by cycle 3, so
+word 1, which needs W_(k+2), comes last but one. Word 0 is read last and gives {h, r} and
+L[k+1][k] to the controller. Five cycles after it the accumulators hold the column's sum,
+which the controller adds into one register.
+
+Step k in the controller takes six cycles, as before: L[k+1][k] W_(k+1) in two multiplies,
+T_k = -S_k - L[k+1][k] W_(k+1), the 12-bit mantissa, the product with the root, and the
+rounded and saturated W_k. It starts when W_(k+1) is known and the sum is in its register.
+The root, its shift and L[k+1][k] are copied into the step's own registers as it starts,
+because the next column's word 0 may arrive before the step ends.
 
 Weight stream
 ~~~~~~~~~~~~~
 
-Two cycles after W_0 the 20 weights are read from their lanes in index order, shifted and
-sent, and done follows the last one.
+Two cycles after W_0 the 20 weights are read from their registers in index order, shifted
+and sent, and done follows the last one. The engine writes each weight into the store at
+word 210 + index.
+
+Port use
+--------
+
+The solver owns both ports of the coefficient store from start to done. The engine starts
+it in the cycle after the estimator's hand-over, and the estimator's last write-back word is
+written as late as the cycle before start, so it is in the store before the first read.
+Nothing else reads or writes the store during a solve: the canceller has taken the taps in
+the first phase, and the equalizer starts only after done. In the weaker user's pass the
+estimator writes the new R and p over the packed matrix and the stronger user's weights,
+which the equalizer has read by then, and the second solve runs the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Phase of a solve
+     - Read port
+     - Write port
+     - Cycles
+   * - step 0
+     - 231 raw reads
+     - 120 packed words
+     - 240
+   * - steps 1 to 19
+     - 805 packed reads
+     - 805 packed words
+     - 836
+   * - back substitution
+     - 120 packed reads
+     -
+     - 148
+   * - weight stream
+     -
+     - 20 weights
+     - 23
 
 Cycle counts
 ~~~~~~~~~~~~
 
-From start to done, measured on the RTL with all snoop words already loaded, for every
-case. The budget in the architecture is 400 and 120 cycles.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 21 21 21 21
-
-   * - LANES
-     - Factor and forward
-     - Back substitution
-     - Weights and done
-     - Total
-   * - 7
-     - 455
-     - 136
-     - 24
-     - 615
-   * - 8
-     - 432
-     - 132
-     - 24
-     - 588
-   * - 9
-     - 413
-     - 130
-     - 24
-     - 567
-   * - 10
-     - 399
-     - 130
-     - 24
-     - 553
-
-Each figure holds for every case: the schedule depends on LANES only. Against the
-architecture's 520 cycles for a solve, the solver is 95 cycles over at 7 lanes, 68 at 8 and 33
-at 10, which the burst budgets absorb (5,869 against 6,200 at 7 lanes, 5,299 against 5,600 at 8
-and 4,504 against 4,800 at 10, with both users' solves counted).
+From start to done, for every case and every lane count, as the model runs it
+(``python3 model/solver_schedule.py``): 1,076 cycles for the factorization with forward
+substitution, 148 for the back substitution and 23 for the weights and done, 1,247 in all.
+That is 632 cycles more than the lane-register solver at 7 lanes. The architecture counts
+about 520 cycles for a solve, and the burst's budget absorbs the difference (see the plan,
+section *Cycle budget*).
 
 Timing
 ------
 
-One 12x12 multiply sits in each multiply stage, the lanes' in the MAC array and the
-controller's in the reciprocal root unit. Every other stage is at most one 40-bit add, the
-carry-save merge of the lane accumulators, or a read multiplexer and a small adder. The
-longest paths are the scale's combination of its two partial products with the rounding
-constant (a 29-bit three-input add) and the new weight's rounding, saturation and compare
-with the largest weight so far.
+The store's read data reaches the lanes through two registers. The wrapper's output register
+sits at the macro's pins, because the macro's clock-to-output takes about 5.3 ns of the period
+at the slow corner. The entry register then takes the word after at most a 32-bit shift, the
+diagonal loading and a saturation, so the operand path from the entry register to the
+multipliers starts at a register beside the lanes. Each multiply stage holds one 12x12
+multiply, and the stage after it at most a 29-bit three-input add. The write data leaves a
+register, so the store's write pins see no logic.
 
 Size
 ----
 
-A synthesis of the solver alone for the slow corner, with the MAC array outside it, meets
-7.14 ns by the synthesis tool's estimate of the layout, with 0.04 to 0.06 ns to spare.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 40
-
-   * - LANES
-     - Cells
-     - Registers
-     - Clock gates
-   * - 7
-     - 23,434
-     - 6,145
-     - 270
-   * - 8
-     - 24,271
-     - 6,271
-     - 270
-   * - 10
-     - 26,065
-     - 6,535
-     - 270
-
-Of the 24,271 cells at 8 lanes, the lanes take about 15,000, two thirds of them their row
-registers (3,680 bits) and read multiplexers, and the controller about 9,300, of which the
-reciprocal root unit with its multiplier is about 1,600. This is more than the engine's
-estimate allows for the solver, as the architecture counted only the row registers.
+Without the 3,680 bits of row registers and their read multiplexers, the solver is the
+controller, the reciprocal root unit, 21 row registers of 23 bits, the entry, product and
+write data registers of two elements and the address counters. We expect about 7,000 cells
+against 25,228 with the lane registers, and about 43,000 for the engine. The count by unit
+from a synthesis that keeps the hierarchy is in the plan, section *Levels*.

@@ -1,6 +1,8 @@
 # Cycle-level schedule of one paired burst, phase by phase, as the engine's RTL runs it.
 import sys
 
+import solver_schedule
+
 BASE_ENTRIES = 74
 CROSS_ENTRIES = 20
 DERIVED_LEVELS = [58, 42, 26, 10]
@@ -9,8 +11,9 @@ ENERGY_ENTRIES = 4
 SYMBOLS = 156
 COVARIANCE_POSITIONS = 26
 
-# Solver and equalizer from start to done, measured in the engine with soft_ready held at 1
-SOLVER_CYCLES = {7: 615, 8: 589, 9: 567, 10: 553}
+# The solver's schedule is the same at every lane count. The equalizer's is measured from
+# start to done in the engine with soft_ready held at 1.
+SOLVER_CYCLES = solver_schedule.cycles()
 EQUALIZER_CYCLES = {7: 700, 8: 623, 9: 583, 10: 547}
 
 
@@ -89,11 +92,11 @@ def estimate_weak(lanes):
 def burst_schedule(lanes):
     phases = []
     phases += [("stronger: " + name, cycles) for name, cycles in estimate_strong(lanes)]
-    phases.append(("stronger: solver", SOLVER_CYCLES[lanes]))
+    phases.append(("stronger: solver", SOLVER_CYCLES))
     phases.append(("stronger: equalizer", EQUALIZER_CYCLES[lanes] + 2))
     phases.append(("cancellation", 1 + SYMBOLS + 4 + 1))
     phases += [("weaker: " + name, cycles) for name, cycles in estimate_weak(lanes)]
-    phases.append(("weaker: solver", SOLVER_CYCLES[lanes]))
+    phases.append(("weaker: solver", SOLVER_CYCLES))
     phases.append(("weaker: equalizer", EQUALIZER_CYCLES[lanes] + 2))
     return phases
 

@@ -5,6 +5,7 @@ import numpy as np
 import pytest
 
 import solver
+import solver_schedule
 
 SYMBOLS = 156
 STREAMS = 4
@@ -189,3 +190,47 @@ def test_identity_gives_right_side():
     cross = [(i - 10) * 300 for i in range(solver.SIZE)]
     weights = np.array(solver.solve(covariance, cross, 0, 0), float)
     assert correlation(weights, np.array(cross, float)) > 0.9999
+
+
+def test_schedule_model_matches_solve():
+    rng = np.random.default_rng(11)
+    for trial in range(12):
+        samples, training = paired_burst(rng, [5, 12, 20, 40][trial % 4], correlated=trial % 3 == 0)
+        covariance, cross, shift_a, shift_b = solver_inputs(samples, training)
+        model = solver_schedule.SolverModel(covariance, cross, shift_a, shift_b, taps=list(range(20)))
+        assert model.run() == solver.solve(covariance, cross, shift_a, shift_b)
+        assert model.hazards() == []
+        assert all(model.store.words[230 + index] == index for index in range(20))
+
+
+def test_schedule_model_on_any_input():
+    rng = random.Random(7)
+    for trial in range(12):
+        covariance = [rng.randint(-2 ** 31, 2 ** 31 - 1) for _ in range(solver.TRIANGLE)]
+        cross = [rng.randint(-2 ** 31, 2 ** 31 - 1) for _ in range(solver.SIZE)]
+        shift_a, shift_b = rng.randint(0, 31), rng.randint(0, 31)
+        model = solver_schedule.SolverModel(covariance, cross, shift_a, shift_b)
+        assert model.run() == solver.solve(covariance, cross, shift_a, shift_b)
+
+
+def test_schedule_packing():
+    places = {}
+    for column in range(solver.SIZE):
+        for row in range(column, solver.SIZE + 1):
+            address = solver_schedule.packed_address(row, column)
+            assert 0 <= address < 210
+            places.setdefault(address, set()).add((row - column) // 2 + 1000 * column)
+    assert len(places) == 120
+    assert all(len(words) == 1 for words in places.values())
+
+
+def test_schedule_cycles():
+    assert solver_schedule.cycles() == 1247
+
+
+def test_schedule_hazard_seen():
+    model = solver_schedule.SolverModel([0] * solver.TRIANGLE, [0] * solver.SIZE, 0, 0)
+    model.run()
+    cycle = max(model.store.reads)
+    model.store.reads[cycle + 3] = model.store.reads[cycle]
+    assert model.hazards()
