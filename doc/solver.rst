@@ -291,9 +291,10 @@ Step 0 reads the raw (0, 0) entry first, for the first pivot. Step k then runs:
        first word also writes {h, r} into the diagonal.
    * - from the first scale + 4
      - Updates, column j = k + 1 to 19 in order, each from row j down, with L[j][k] as
-       the second factor. Row i's factor is in its register three cycles after its scale
-       read, and the first update waits at least four cycles after the first scale so that
-       each update finds both factors.
+       the second factor. Row i's factor can be read from cycle 6 of its scale micro-op,
+       and the first update waits at least four cycles after the first scale so that each
+       update finds both factors at its cycle 3. The rule has no cycle to spare when a
+       column has four scale words or fewer.
    * - first update + 6
      - The first update is the diagonal of column k + 1, so its result, loaded at cycle 5,
        is the next pivot, and the reciprocal root starts.

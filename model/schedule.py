@@ -11,9 +11,10 @@ ENERGY_ENTRIES = 4
 SYMBOLS = 156
 COVARIANCE_POSITIONS = 26
 
-# The solver's schedule is the same at every lane count. The equalizer's is measured from
-# start to done in the engine with soft_ready held at 1.
-SOLVER_CYCLES = solver_schedule.cycles()
+# The solver's schedule is the same at every lane count, and the engine adds the cycle in
+# which it passes done on as the equalizer's start. The equalizer's is measured from start
+# to done in the engine with soft_ready held at 1.
+SOLVER_CYCLES = solver_schedule.cycles() + 1
 EQUALIZER_CYCLES = {7: 700, 8: 623, 9: 583, 10: 547}
 
 

@@ -113,6 +113,9 @@ class SolverModel:
         self.factor = [Register(f"factor[{row}]") for row in range(ROWS)]
         self.weight = [Register(f"weight[{row}]") for row in range(SIZE)]
         self.root = Register("root")
+        # the controller's copies of word 0 and of the column sum, one register each
+        self.captured = Register("captured")
+        self.sum = Register("sum")
         self.events = {}
         self.issues = []
         self.cycle = 0
@@ -311,7 +314,7 @@ class SolverModel:
             for row in rows:
                 entry = half(word["value"], element(row, column))
                 if row == column:
-                    captured[column] = {"root": entry & 0xFFF, "half_shift": (entry >> 12) & 7}
+                    captured[column] = {"column": column, "root": entry & 0xFFF, "half_shift": (entry >> 12) & 7}
                 elif row == column + 1 and row < SIZE:
                     captured.setdefault(column, {})["sub"] = saturate(entry, 12)
                 elif row == RIGHT_ROW:
@@ -326,6 +329,8 @@ class SolverModel:
                 lane_sum["value"] += total
             if last:
                 sums[column] = (t + SUM_READY + 1, lane_sum["value"])
+                self.captured.load(t + OPERANDS, captured[column])
+                self.sum.load(t + SUM_READY, (column, lane_sum["value"]))
 
         self.at(t + OPERANDS, operands)
 
@@ -341,7 +346,12 @@ class SolverModel:
         begin = max(ready - 1, previous, self.cycle)
         if begin != self.cycle:
             return
-        values = captured[column]
+        # The step copies word 0's values in its first cycle and reads the sum in its
+        # second, from the one register of each.
+        values = self.captured.at(begin)
+        sum_column, register_total = self.sum.at(begin + 1)
+        assert values["column"] == column and sum_column == column, f"step {column} reads another column"
+        assert register_total == lane_total
         sub = values.get("sub", 0) if column < SIZE - 1 else 0
         next_weight = self.weight[column + 1].at(begin) if column < SIZE - 1 else 0
         residual = lane_total
