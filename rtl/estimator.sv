@@ -31,7 +31,6 @@ module estimator #(
   output logic                   coefficient_write,
   output logic [7:0]             coefficient_write_address,
   output logic [31:0]            coefficient_write_data,
-  output logic                   snoop_valid,
   output logic                   coefficient_read,
   output logic [7:0]             coefficient_read_address,
   input  logic [31:0]            coefficient_read_data,
@@ -1027,12 +1026,10 @@ module estimator #(
       coefficient_write <= 1'b0;
       coefficient_write_address <= '0;
       coefficient_write_data <= '0;
-      snoop_valid <= 1'b0;
     end else begin
       coefficient_write <= 1'b0;
       coefficient_write_address <= '0;
       coefficient_write_data <= '0;
-      snoop_valid <= 1'b0;
       if (walk_restart && walk_first == 2'd0) begin
         energy_largest <= '0;
       end
@@ -1040,7 +1037,6 @@ module estimator #(
         coefficient_write <= 1'b1;
         coefficient_write_address <= derived_index[2];
         coefficient_write_data <= derived_word[2] + coefficient_read_data;
-        snoop_valid <= 1'b1;
       end else if (word_valid) begin
         case (word_kind)
           KIND_ENERGY: begin
@@ -1061,8 +1057,7 @@ module estimator #(
             coefficient_write <= 1'b1;
             coefficient_write_address <= word_index;
             coefficient_write_data <= chain_out;
-            snoop_valid <= 1'b1;
-          end
+              end
           default: begin
             coefficient_write <= 1'b0;
           end

@@ -1,9 +1,10 @@
-// Cholesky solver for the widely linear MMSE weights.
-// The covariance and cross-correlation are taken from the write-back chain into
-// lane-local row registers. A right-looking Cholesky runs on the lanes with the right
-// side carried as a 21st row, one reciprocal square root per column. Back substitution
-// then takes partial sums on the lanes and finishes each weight here, and the block
-// normalized weights leave on the weight stream.
+// Cholesky solver for the widely linear MMSE weights, in place in the coefficient store.
+// The first column step reads the estimator's raw covariance and cross-correlation words and
+// writes them back as loaded 16-bit entries, two to a word by column. A right-looking
+// Cholesky then runs one store word a cycle through four MAC lanes, with the right side as a
+// 21st row and one reciprocal square root per column. Back substitution reads the factor back
+// column by column and finishes each weight here, and the block normalized weights leave on
+// the weight stream.
 module solver #(
   parameter int LANES = 8
 ) (
@@ -17,10 +18,13 @@ module solver #(
   input  logic [4:0]             shift_a,
   input  logic [4:0]             shift_b,
 
-  // write-back chain snoop
-  input  logic                   snoop_valid,
-  input  logic [7:0]             snoop_index,
-  input  logic [31:0]            snoop_data,
+  // coefficient store
+  output logic                   store_read,
+  output logic [7:0]             store_read_address,
+  input  logic [31:0]            store_read_data,
+  output logic                   store_write,
+  output logic [7:0]             store_write_address,
+  output logic [31:0]            store_write_data,
 
   // mac_array lanes
   output logic [LANES-1:0][11:0] operand_a,
@@ -38,22 +42,12 @@ module solver #(
 
   localparam int SIZE = 20;
   localparam int RIGHT_ROW = 20;
-  localparam int SLOTS = (SIZE + LANES) / LANES;
-  localparam int PAIRS = (LANES + 1) / 2;
+  localparam int ROWS = SIZE + 1;
   localparam int DIAGONAL_LOAD = 16;
-  localparam int FIRST_GROUP = 6;
-  localparam int CAPTURE_DELAY = 3;
-  localparam int FIRST_WINDOW = SIZE + 2;
-  localparam int LANE_SPAN = 16;
-  localparam int SLOT_SPAN = 4;
+  localparam int FACTOR_GAP = 4;
+  localparam int DRAIN_CYCLES = 5;
   localparam int PASS_BITS = 29;
-
-  localparam logic [2:0] OP_NONE = 3'd0;
-  localparam logic [2:0] OP_SCALE_HIGH = 3'd1;
-  localparam logic [2:0] OP_SCALE_LOW = 3'd2;
-  localparam logic [2:0] OP_UPDATE = 3'd3;
-  localparam logic [2:0] OP_BACK_HIGH = 3'd4;
-  localparam logic [2:0] OP_BACK_LOW = 3'd5;
+  localparam logic [7:0] CROSS_BASE = 8'd210;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -62,12 +56,22 @@ module solver #(
     OUTPUT
   } phase_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
+    PIVOT,
     WAIT_ROOT,
     SCALE,
     GAP,
-    GROUP
-  } column_t;
+    UPDATE,
+    DRAIN
+  } factor_t;
+
+  typedef enum logic [2:0] {
+    OP_NONE,
+    OP_PIVOT,
+    OP_SCALE,
+    OP_UPDATE,
+    OP_BACK
+  } op_t;
 
   typedef enum logic [2:0] {
     CRIT_HIGH,
@@ -78,127 +82,89 @@ module solver #(
     RESULT
   } step_t;
 
-  function automatic logic [3:0] lane_of(input logic [4:0] row);
-    return 4'(row % 5'(LANES));
+  // one micro-op on its way down the pipeline
+  typedef struct packed {
+    op_t        op;
+    logic       raw;
+    logic [1:0] elements;
+    logic [4:0] row;
+    logic [4:0] column;
+    logic       writes;
+    logic       single;
+    logic [7:0] write_address;
+    logic       first;
+    logic       last;
+    logic       pivot;
+  } tag_t;
+
+  function automatic logic [7:0] column_start(input logic [4:0] column);
+    return 8'((10'(column) * (10'(column) + 10'd3)) >> 1);
   endfunction
 
-  function automatic logic [1:0] slot_of(input logic [4:0] row);
-    return 2'(row / 5'(LANES));
+  // the last word of a column holds rows column + 2w and column + 2w + 1
+  function automatic logic [4:0] last_word_row(input logic [4:0] column);
+    return column + 5'((6'd21 - 6'(column) + 6'd1) >> 1) - 5'd1;
   endfunction
 
-  // the n-th own row at or below the first row is each lane's last when this holds
-  function automatic logic last_row(input logic [1:0] count, input logic [4:0] first_row, input logic [4:0] end_row);
-    return (7'(count) + 7'd1) * 7'(LANES) + 7'(first_row) > 7'(end_row);
+  function automatic logic [7:0] triangle(input logic [4:0] row);
+    return 8'((10'(row) * (10'(row) + 10'd1)) >> 1);
   endfunction
-
-  // carry-save reduction of the lane sums, three values to two per level
-  function automatic int reduce_count(input int level);
-    int count;
-    count = LANES;
-    for (int l = 0; l < level; l++) begin
-      count = 2 * (count / 3) + count % 3;
-    end
-    return count;
-  endfunction
-
-  function automatic int reduce_levels();
-    int levels;
-    levels = 0;
-    while (reduce_count(levels) > 2) begin
-      levels++;
-    end
-    return levels;
-  endfunction
-
-  localparam int REDUCE_LEVELS = reduce_levels();
 
   phase_t  phase;
-  column_t column_state;
+  factor_t factor_state;
   step_t   step_state;
 
-  // snoop pipeline
-  logic        snoop_valid_q;
-  logic [7:0]  snoop_index_q;
-  logic [31:0] snoop_data_q;
-  logic [4:0]  snoop_row;
-  logic [4:0]  snoop_column;
-  logic        decoded_valid;
-  logic [4:0]  decoded_row;
-  logic [4:0]  decoded_column;
-  logic        decoded_diagonal;
-  logic signed [31:0] decoded_value;
-  logic signed [32:0] loaded_value;
+  logic [4:0] shift_a_q;
+  logic [4:0] shift_b_q;
 
-  // lane control
-  logic [2:0]  next_op;
-  logic [1:0]  next_index;
-  logic        next_root_write;
-  logic [4:0]  next_column;
-  logic [4:0]  next_limit;
-  logic        next_capture;
-  logic        next_single;
-  logic        next_first;
-  logic        next_term_high;
-  logic        next_term_low;
-  logic        next_capture_high;
-  logic        next_capture_low;
-  logic        next_factor_select;
+  // sweep over one column
+  logic [4:0] pivot_column;
+  logic [4:0] sweep_column;
+  logic [4:0] sweep_row;
+  logic [4:0] word_row;
+  logic [7:0] read_pointer;
+  logic [7:0] word_pointer;
+  logic [2:0] gap_count;
+  logic [2:0] drain_count;
+  logic       root_ready;
+  logic       first_update;
 
-  logic [2:0]  op_q;
-  logic [1:0]  index_q;
-  logic        root_write_q;
-  logic [4:0]  column_q;
-  logic [4:0]  limit_q;
-  logic        capture_q;
-  logic        single_q;
-  logic        first_q;
+  logic       issue;
+  tag_t       issue_tag;
+  logic [7:0] issue_address;
+  logic       sweep_end;
+  logic       back_ready;
+  logic [4:0] needed_row;
 
-  logic                load_valid_q;
-  logic [3:0]          load_lane_q;
-  logic [1:0]          load_slot_q;
-  logic [4:0]          load_column_q;
-  logic signed [15:0]  load_data_q;
+  tag_t       tag_1;
+  tag_t       tag_2;
+  tag_t       tag_3;
+  tag_t       tag_4;
+  tag_t       tag_5;
 
-  // broadcasts
-  logic signed [11:0]  factor_q;
-  logic                weight_bus_valid_q;
-  logic [3:0]          weight_bus_lane_q;
-  logic [1:0]          weight_bus_slot_q;
-  logic signed [22:0]  weight_bus_q;
-  logic [PAIRS-1:0][11:0] pair_root;
-  logic [PAIRS-1:0][2:0]  pair_half_shift;
-  logic [PAIRS-1:0][11:0] pair_factor;
-  logic [PAIRS-1:0]       pair_weight_valid;
-  logic [PAIRS-1:0][3:0]  pair_weight_lane;
-  logic [PAIRS-1:0][1:0]  pair_weight_slot;
-  logic [PAIRS-1:0][22:0] pair_weight;
+  // datapath of the two elements
+  logic [1:0][15:0] entry_value;
+  logic [1:0][15:0] entry_q;
+  logic [1:0][15:0] old_q;
+  logic [1:0][16:0] difference_q;
+  logic [1:0][28:0] scaled_q;
+  logic [1:0][15:0] result;
+  logic [4:0]       scale_shift;
+  logic signed [31:0] raw_word;
+  logic [4:0]         raw_row;
+  logic signed [32:0] raw_value;
 
-  // lane results
-  logic [LANES-1:0][15:0]            lane_read;
-  logic [LANES-1:0][SLOTS-1:0][11:0] lane_factors;
-  logic [LANES-1:0][SLOTS-1:0][22:0] lane_weights;
-  logic [LANE_SPAN-1:0][15:0]                read_span;
-  logic [LANE_SPAN-1:0][SLOT_SPAN-1:0][11:0] factor_span;
-  logic [LANE_SPAN-1:0][SLOT_SPAN-1:0][22:0] weight_span;
+  // factor and weight registers by row
+  logic [ROWS-1:0][22:0] row_value;
+  logic [1:0][22:0]      element_value;
+  logic [4:0]            output_row;
+  logic [11:0]           column_factor;
+  logic [11:0]           root_q;
+  logic [2:0]            half_shift_q;
 
-  // factor control
-  logic [4:0]  pivot_column;
-  logic [4:0]  group;
-  logic [1:0]  slot_count;
-  logic        low_part;
-  logic [2:0]  column_cycles;
-  logic        root_ready;
-  logic        next_column_start;
-  logic        scale_done;
-  logic        gap_over;
-  logic [CAPTURE_DELAY-1:0] capture_delay;
-  logic [3:0]  capture_lane;
+  // reciprocal root
+  logic        pivot_start;
   logic signed [15:0] pivot_q;
-  logic signed [15:0] pivot_old;
-  logic signed [15:0] pivot_delta;
-  logic signed [16:0] pivot_difference;
-  logic        pivot_pending;
-  logic        rsqrt_start;
   logic        rsqrt_root_soon;
   logic        rsqrt_root_valid;
   logic [11:0] rsqrt_root;
@@ -207,55 +173,18 @@ module solver #(
   logic signed [11:0] multiply_b;
   logic signed [23:0] multiply_product;
 
-  // back substitution control
-  typedef enum logic [1:0] {
-    TERM,
-    PRECHARGE_HIGH,
-    PRECHARGE_LOW
-  } window_t;
-
-  logic [4:0]  window;
-  logic        window_active;
-  window_t     window_part;
-  logic [4:0]  candidate;
-  logic        window_allowed;
-  logic        window_end;
-  logic        precharge;
-  logic [4:0]  step_column;
-  logic [3:0]  term_high_delay;
-  logic [3:0]  term_low_delay;
-  logic [3:0]  capture_high_delay;
-  logic [3:0]  capture_low_delay;
-  logic [3:0]  window_parity_delay;
-  logic [3:0]  result_used_delay;
-  logic [3:0]  gather_lane_q;
-  logic [3:0]  gather_lane_qq;
-  logic [3:0]  sub_lane_q;
-  logic [3:0]  sub_lane_qq;
-  logic [1:0]  inject_delay;
-  logic [1:0]  sub_used_delay;
-  logic signed [15:0] gathered;
-  logic        accumulate;
-  logic        accumulate_parity;
-  logic        accumulate_high;
-  logic signed [PASS_BITS-1:0] reduce_level [REDUCE_LEVELS+1][LANES];
-  logic signed [PASS_BITS-1:0] pass_total;
-  logic signed [39:0] pass_value;
-  logic signed [39:0] step_save;
-  logic signed [39:0] step_carry;
-  logic signed [39:0] held_save;
-  logic signed [39:0] held_carry;
-  logic signed [39:0] merge_save;
-  logic signed [39:0] merge_carry;
-  logic [1:0][39:0] sum_save;
-  logic [1:0][39:0] sum_carry;
+  // back substitution
+  logic signed [PASS_BITS-1:0] lane_sum [4];
+  logic signed [39:0] sum_q;
+  logic        sum_capture;
   logic        sum_valid;
-  logic [11:0] gathered_root;
-  logic [2:0]  gathered_half_shift;
-  logic signed [11:0] gathered_sub;
+  logic [11:0] captured_root;
+  logic [2:0]  captured_half_shift;
+  logic signed [11:0] captured_sub;
   logic [11:0] step_root;
   logic [2:0]  step_half_shift;
   logic signed [11:0] step_sub;
+  logic [4:0]  step_column;
   logic signed [22:0] current_weight;
   logic signed [39:0] partial_q;
   logic signed [39:0] residual_q;
@@ -278,156 +207,196 @@ module solver #(
   logic signed [5:0]  output_shift;
   logic [4:0]  largest_length;
 
-  // snoop decode
-  always_comb begin
-    snoop_row = 5'd0;
-    for (int row = 1; row < SIZE; row++) begin
-      if (snoop_index_q >= 8'(row * (row + 1) / 2)) begin
-        snoop_row = 5'(row);
-      end
-    end
-    snoop_column = 5'(snoop_index_q - 8'((10'(snoop_row) * (10'(snoop_row) + 10'd1)) >> 1));
-    if (snoop_index_q >= 8'(SIZE * (SIZE + 1) / 2)) begin
-      snoop_row = 5'(RIGHT_ROW);
-      snoop_column = 5'(snoop_index_q - 8'(SIZE * (SIZE + 1) / 2));
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      snoop_valid_q <= 1'b0;
-      decoded_valid <= 1'b0;
-      load_valid_q <= 1'b0;
-    end else begin
-      snoop_valid_q <= snoop_valid;
-      decoded_valid <= snoop_valid_q && snoop_index_q < 8'(SIZE * (SIZE + 3) / 2);
-      load_valid_q <= decoded_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    snoop_index_q <= snoop_index;
-    snoop_data_q <= snoop_data;
-    decoded_row <= snoop_row;
-    decoded_column <= snoop_column;
-    decoded_diagonal <= snoop_row == snoop_column;
-    decoded_value <= $signed(snoop_data_q) >>> ((snoop_row == 5'(RIGHT_ROW)) ? shift_b : shift_a);
-  end
-
-  assign loaded_value = 33'(decoded_value) + (decoded_diagonal ? 33'(DIAGONAL_LOAD) : 33'sd0);
-
-  always_ff @(posedge clk) begin
-    load_lane_q <= lane_of(decoded_row);
-    load_slot_q <= slot_of(decoded_row);
-    load_column_q <= decoded_column;
-    load_data_q <= (loaded_value > 33'sd32767) ? 16'sd32767 :
-                   (loaded_value < -33'sd32768) ? -16'sd32768 :
-                   16'(loaded_value);
-  end
-
   // sequencer
-  assign next_column_start = column_state == GROUP && last_row(slot_count, group, 5'(SIZE)) && group == 5'(SIZE - 1);
-  assign scale_done = (column_state == SCALE && low_part && last_row(slot_count, pivot_column + 5'd1, 5'(SIZE))) ||
-                      column_state == GAP;
-  assign gap_over = column_cycles >= 3'(FIRST_GROUP - 1);
+  // Step 0 reads the raw words one entry at a time. Later steps and the back substitution
+  // read packed words, two rows each, and the back substitution goes up each column.
+  assign sweep_end = (phase == BACK) ? (word_row == sweep_column) :
+                     (issue_tag.raw ? (sweep_row == 5'(RIGHT_ROW)) : (sweep_row >= 5'(RIGHT_ROW - 1)));
+
+  assign needed_row = sweep_row;
+  assign back_ready = (word_row == sweep_column) || (needed_row > 5'(SIZE - 1)) ||
+                      (step_column < needed_row) ||
+                      (step_column == needed_row &&
+                       (step_state == NORMALIZE || step_state == MULTIPLY || step_state == RESULT));
+
+  always_comb begin
+    issue = 1'b0;
+    issue_tag = '0;
+    issue_address = word_pointer;
+    issue_tag.raw = pivot_column == 5'd0 && phase == FACTOR;
+    issue_tag.row = sweep_row;
+    issue_tag.column = sweep_column;
+    issue_tag.write_address = word_pointer;
+    if (issue_tag.raw) begin
+      // a raw entry keeps the row of its word's element 0
+      issue_address = read_pointer;
+      issue_tag.row = sweep_row - 5'(sweep_row[0] ^ sweep_column[0]);
+      issue_tag.elements = (sweep_row[0] ^ sweep_column[0]) ? 2'b10 : 2'b01;
+      issue_tag.writes = sweep_row[0] ^ sweep_column[0] || sweep_row == 5'(RIGHT_ROW);
+      issue_tag.single = !(sweep_row[0] ^ sweep_column[0]);
+    end else begin
+      issue_tag.elements = (sweep_row == 5'(RIGHT_ROW)) ? 2'b01 : 2'b11;
+      issue_tag.writes = 1'b1;
+      issue_tag.single = sweep_row == 5'(RIGHT_ROW);
+    end
+    case (phase)
+      FACTOR: begin
+        case (factor_state)
+          PIVOT: begin
+            issue = 1'b1;
+            issue_tag.op = OP_PIVOT;
+            issue_tag.elements = 2'b01;
+            issue_tag.writes = 1'b0;
+          end
+          WAIT_ROOT, SCALE: begin
+            issue = factor_state == SCALE || root_ready;
+            issue_tag.op = OP_SCALE;
+          end
+          GAP, UPDATE: begin
+            issue = factor_state == UPDATE || gap_count >= 3'(FACTOR_GAP);
+            issue_tag.op = OP_UPDATE;
+            issue_tag.pivot = first_update;
+          end
+          default: begin
+          end
+        endcase
+      end
+      BACK: begin
+        issue = back_ready && sweep_column != 5'd31;
+        issue_tag.op = OP_BACK;
+        issue_tag.row = word_row == sweep_column ? sweep_column : sweep_row;
+        issue_tag.elements = (issue_tag.row == 5'(RIGHT_ROW)) ? 2'b01 : 2'b11;
+        issue_tag.writes = 1'b0;
+        issue_tag.first = word_row == last_word_row(sweep_column);
+        issue_tag.last = word_row == sweep_column;
+      end
+      default: begin
+      end
+    endcase
+    if (!issue) begin
+      issue_tag = '0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
-      column_state <= WAIT_ROOT;
+      factor_state <= PIVOT;
       pivot_column <= '0;
-      group <= '0;
-      slot_count <= '0;
-      low_part <= 1'b0;
-      column_cycles <= '0;
-      window <= '0;
-      window_active <= 1'b0;
-      window_part <= TERM;
+      sweep_column <= '0;
+      sweep_row <= '0;
+      word_row <= '0;
+      read_pointer <= '0;
+      word_pointer <= '0;
+      gap_count <= '0;
+      drain_count <= '0;
+      first_update <= 1'b0;
       output_count <= '0;
     end else begin
+      if (gap_count != 3'(FACTOR_GAP)) begin
+        gap_count <= gap_count + 3'd1;
+      end
       case (phase)
         IDLE: begin
           if (start) begin
             phase <= FACTOR;
-            column_state <= WAIT_ROOT;
+            factor_state <= PIVOT;
             pivot_column <= '0;
-            slot_count <= '0;
-            low_part <= 1'b0;
+            sweep_column <= '0;
+            sweep_row <= '0;
+            word_row <= '0;
+            read_pointer <= '0;
+            word_pointer <= '0;
           end
         end
 
         FACTOR: begin
-          column_cycles <= (column_cycles == 3'(FIRST_GROUP)) ? column_cycles : column_cycles + 3'd1;
-          case (column_state)
-            WAIT_ROOT: begin
-              if (root_ready) begin
-                column_state <= SCALE;
-                column_cycles <= '0;
+          if (issue) begin
+            case (factor_state)
+              PIVOT: begin
+                factor_state <= WAIT_ROOT;
               end
+              WAIT_ROOT, SCALE, GAP, UPDATE: begin
+                if (factor_state == WAIT_ROOT) begin
+                  gap_count <= 3'd1;
+                end
+                if (factor_state == GAP || factor_state == UPDATE) begin
+                  first_update <= 1'b0;
+                end
+                if (!sweep_end) begin
+                  factor_state <= (factor_state == WAIT_ROOT) ? SCALE :
+                                  (factor_state == GAP) ? UPDATE : factor_state;
+                  if (issue_tag.raw) begin
+                    sweep_row <= sweep_row + 5'd1;
+                    read_pointer <= (sweep_row == 5'(RIGHT_ROW - 1)) ? CROSS_BASE + 8'(sweep_column) :
+                                    read_pointer + 8'(sweep_row) + 8'd1;
+                    if (sweep_row[0] ^ sweep_column[0]) begin
+                      word_pointer <= word_pointer + 8'(word_row) + 8'd1;
+                      word_row <= word_row + 5'd1;
+                    end
+                  end else begin
+                    sweep_row <= sweep_row + 5'd2;
+                    word_pointer <= word_pointer + 8'(word_row) + 8'd1;
+                    word_row <= word_row + 5'd1;
+                  end
+                end else begin
+                  // next column: the first update column, the next, or the next step
+                  if (factor_state == WAIT_ROOT || factor_state == SCALE) begin
+                    if (pivot_column == 5'(SIZE - 1)) begin
+                      factor_state <= DRAIN;
+                      drain_count <= '0;
+                    end else begin
+                      factor_state <= GAP;
+                      first_update <= 1'b1;
+                    end
+                  end else if (sweep_column == 5'(SIZE - 1)) begin
+                    factor_state <= WAIT_ROOT;
+                  end
+                  if ((factor_state == GAP || factor_state == UPDATE) && sweep_column == 5'(SIZE - 1)) begin
+                    pivot_column <= pivot_column + 5'd1;
+                    sweep_column <= pivot_column + 5'd1;
+                    sweep_row <= pivot_column + 5'd1;
+                    word_row <= pivot_column + 5'd1;
+                    word_pointer <= column_start(pivot_column + 5'd1);
+                    read_pointer <= column_start(pivot_column + 5'd1);
+                  end else begin
+                    sweep_column <= sweep_column + 5'd1;
+                    sweep_row <= sweep_column + 5'd1;
+                    word_row <= sweep_column + 5'd1;
+                    word_pointer <= column_start(sweep_column + 5'd1);
+                    read_pointer <= column_start(sweep_column + 5'd1);
+                  end
+                end
+              end
+              default: begin
+              end
+            endcase
+          end
+          if (factor_state == DRAIN) begin
+            drain_count <= drain_count + 3'd1;
+            if (drain_count == 3'(DRAIN_CYCLES)) begin
+              phase <= BACK;
+              sweep_column <= 5'(SIZE - 1);
+              word_row <= last_word_row(5'(SIZE - 1));
+              sweep_row <= 2 * last_word_row(5'(SIZE - 1)) - 5'(SIZE - 1);
+              word_pointer <= triangle(last_word_row(5'(SIZE - 1))) + 8'(SIZE - 1);
             end
-            SCALE: begin
-              low_part <= !low_part;
-              if (low_part) begin
-                slot_count <= slot_count + 2'd1;
-              end
-              if (scale_done && !gap_over) begin
-                column_state <= GAP;
-              end
-            end
-            GAP: begin
-            end
-            default: begin
-              slot_count <= slot_count + 2'd1;
-              if (last_row(slot_count, group, 5'(SIZE))) begin
-                group <= group + 5'd1;
-                slot_count <= '0;
-              end
-              if (next_column_start) begin
-                column_state <= root_ready ? SCALE : WAIT_ROOT;
-                column_cycles <= '0;
-                pivot_column <= pivot_column + 5'd1;
-              end
-            end
-          endcase
-          if (scale_done && gap_over && pivot_column == 5'(SIZE - 1)) begin
-            phase <= BACK;
-            window <= 5'(FIRST_WINDOW);
-            window_active <= 1'b1;
-            window_part <= TERM;
-            slot_count <= '0;
-            low_part <= 1'b0;
-          end else if (scale_done && gap_over) begin
-            column_state <= GROUP;
-            group <= pivot_column + 5'd1;
-            slot_count <= '0;
-            low_part <= 1'b0;
           end
         end
 
         BACK: begin
-          if (window_active && window_part == TERM) begin
-            low_part <= !low_part;
-          end
-          if (window_active && window_part != TERM) begin
-            slot_count <= slot_count + 2'd1;
-          end
-          if (window_active && window_part == TERM && low_part && precharge) begin
-            window_part <= PRECHARGE_HIGH;
-            slot_count <= '0;
-          end
-          if (window_active && window_part == PRECHARGE_HIGH && last_row(slot_count, window, 5'(SIZE - 1))) begin
-            window_part <= PRECHARGE_LOW;
-            slot_count <= '0;
-          end
-          if (window_end) begin
-            window_active <= 1'b0;
-            window <= window - 5'd1;
-          end
-          if ((!window_active || window_end) && window_allowed) begin
-            window_active <= 1'b1;
-            window_part <= TERM;
-            slot_count <= '0;
-            low_part <= 1'b0;
+          if (issue) begin
+            if (word_row != sweep_column) begin
+              word_row <= word_row - 5'd1;
+              sweep_row <= sweep_row - 5'd2;
+              word_pointer <= word_pointer - 8'(word_row);
+            end else begin
+              // the column's last read is its word 0, then the column to the left
+              sweep_column <= sweep_column - 5'd1;
+              word_row <= last_word_row(sweep_column - 5'd1);
+              sweep_row <= 2 * last_word_row(sweep_column - 5'd1) - (sweep_column - 5'd1);
+              word_pointer <= triangle(last_word_row(sweep_column - 5'd1)) + 8'(sweep_column - 5'd1);
+            end
           end
           if (step_state == RESULT && step_column == 5'd0) begin
             phase <= OUTPUT;
@@ -445,56 +414,240 @@ module solver #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (phase == IDLE && start) begin
+      shift_a_q <= shift_a;
+      shift_b_q <= shift_b;
+    end
+  end
+
   // reciprocal root hand-off
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       root_ready <= 1'b0;
-      pivot_pending <= 1'b0;
-      capture_delay <= '0;
-    end else begin
-      capture_delay <= {capture_delay[CAPTURE_DELAY-2:0], capture_q};
-      if (rsqrt_root_soon) begin
-        root_ready <= 1'b1;
-      end else if (phase == FACTOR && (column_state == WAIT_ROOT || next_column_start)) begin
-        root_ready <= 1'b0;
-      end
-      if (phase == IDLE && start) begin
-        pivot_pending <= 1'b1;
-      end else if (rsqrt_start) begin
-        pivot_pending <= 1'b0;
-      end
+    end else if (rsqrt_root_soon) begin
+      root_ready <= 1'b1;
+    end else if (phase == FACTOR && factor_state == WAIT_ROOT && issue) begin
+      root_ready <= 1'b0;
     end
   end
-
-  // The pivot of the next column is its old diagonal entry, read by the first update
-  // micro-op, less the square of the entry beside it, which is on the factor bus.
-  assign pivot_difference = 17'(pivot_old) - 17'(pivot_delta);
 
   always_ff @(posedge clk) begin
-    if (next_capture) begin
-      capture_lane <= lane_of(group);
-    end
-    if (capture_delay[0]) begin
-      pivot_old <= $signed(read_span[capture_lane]);
-      pivot_delta <= 16'((multiply_product + 24'sd128) >>> 8);
-    end
-    if (load_valid_q && load_lane_q == 4'd0 && load_slot_q == 2'd0 && load_column_q == 5'd0) begin
-      pivot_q <= load_data_q;
-    end else if (capture_delay[1]) begin
-      pivot_q <= (pivot_difference > 17'sd32767) ? 16'sd32767 :
-                 (pivot_difference < -17'sd32768) ? -16'sd32768 :
-                 16'(pivot_difference);
+    if (rsqrt_root_valid) begin
+      root_q <= rsqrt_root;
+      half_shift_q <= rsqrt_half_shift;
     end
   end
 
-  assign rsqrt_start = capture_delay[2] ||
-                       (pivot_pending && phase != IDLE && !snoop_valid_q && !decoded_valid && !load_valid_q);
+  // store read
+  // The read leaves the sweep registers directly, so that its word is in the wrapper's
+  // register two cycles after the issue.
+  assign store_read = issue;
+  assign store_read_address = issue ? issue_address : 8'd0;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_1 <= '0;
+      tag_2 <= '0;
+      tag_3 <= '0;
+      tag_4 <= '0;
+      tag_5 <= '0;
+    end else begin
+      tag_1 <= issue_tag;
+      tag_2 <= tag_1;
+      tag_3 <= tag_2;
+      tag_4 <= tag_3;
+      tag_5 <= tag_4;
+    end
+  end
+
+  // entry
+  // A raw word is shifted and loaded as it arrives, and lands in its element's half.
+  assign raw_word = $signed(store_read_data);
+  assign raw_row = tag_2.row + 5'(tag_2.elements[1]);
+  assign raw_value = 33'(raw_word >>> ((raw_row == 5'(RIGHT_ROW)) ? shift_b_q : shift_a_q)) +
+                     ((raw_row == tag_2.column) ? 33'(DIAGONAL_LOAD) : 33'sd0);
+
+  always_comb begin
+    entry_value = store_read_data;
+    if (tag_2.raw) begin
+      for (int element = 0; element < 2; element++) begin
+        entry_value[element] = (raw_value > 33'sd32767) ? 16'sd32767 :
+                               (raw_value < -33'sd32768) ? -16'sd32768 :
+                               16'(raw_value);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_2.op != OP_NONE) begin
+      entry_q <= entry_value;
+    end
+    old_q <= entry_q;
+  end
+
+  // lane operands
+  // Element e takes lanes 2e and 2e + 1. Lanes 4 and up stay idle.
+  assign element_value[0] = row_value[(phase == OUTPUT) ? output_row : tag_3.row];
+  assign element_value[1] = row_value[tag_3.row + 5'd1];
+  assign output_row = output_count - 5'd2;
+
+  always_comb begin
+    operand_a = '0;
+    operand_b = '0;
+    operand_valid = '0;
+    accumulate_clear = '0;
+    for (int element = 0; element < 2; element++) begin
+      logic [4:0] row;
+      logic signed [15:0] entry;
+      logic signed [22:0] row_weight;
+      row = tag_3.row + 5'(element);
+      entry = $signed(entry_q[element]);
+      row_weight = $signed(element_value[element]);
+      case (tag_3.op)
+        OP_SCALE: begin
+          if (tag_3.elements[element] && row != tag_3.column) begin
+            operand_a[2*element] = 12'(entry >>> 4);
+            operand_b[2*element] = root_q;
+            operand_a[2*element+1] = {8'd0, entry[3:0]};
+            operand_b[2*element+1] = root_q;
+            operand_valid[2*element] = 1'b1;
+            operand_valid[2*element+1] = 1'b1;
+          end
+        end
+        OP_UPDATE: begin
+          if (tag_3.elements[element]) begin
+            operand_a[2*element] = element_value[element][11:0];
+            operand_b[2*element] = column_factor;
+            operand_valid[2*element] = 1'b1;
+          end
+        end
+        OP_BACK: begin
+          operand_valid[2*element] = 1'b1;
+          operand_valid[2*element+1] = 1'b1;
+          accumulate_clear[2*element] = tag_3.first;
+          accumulate_clear[2*element+1] = tag_3.first;
+          if (row == 5'(RIGHT_ROW)) begin
+            operand_a[2*element] = entry[11:0];
+            operand_b[2*element] = -12'sd32;
+          end else if (row < 5'(RIGHT_ROW) && row >= tag_3.column + 5'd2) begin
+            operand_a[2*element] = entry[11:0];
+            operand_b[2*element] = 12'(row_weight >>> 11);
+            operand_a[2*element+1] = entry[11:0];
+            operand_b[2*element+1] = {1'b0, row_weight[10:0]};
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // The column's factor waits in a register, one cycle ahead of its updates' operands.
+  always_ff @(posedge clk) begin
+    column_factor <= row_value[tag_2.column][11:0];
+  end
+
+  // products
+  assign scale_shift = 5'd14 - 5'(half_shift_q);
+
+  always_ff @(posedge clk) begin
+    for (int element = 0; element < 2; element++) begin
+      difference_q[element] <= 17'($signed(old_q[element])) -
+                               ((tag_4.op == OP_PIVOT) ? 17'sd0 :
+                                17'(($signed(product[2*element]) + 24'sd128) >>> 8));
+      scaled_q[element] <= (29'($signed(product[2*element])) <<< 4) + 29'($signed(product[2*element+1])) +
+                           (29'sd1 <<< (scale_shift - 5'd1));
+    end
+  end
+
+  // results
+  always_comb begin
+    for (int element = 0; element < 2; element++) begin
+      logic signed [28:0] shifted;
+      shifted = $signed(scaled_q[element]) >>> scale_shift;
+      if (tag_5.op == OP_SCALE && tag_5.row + 5'(element) == tag_5.column) begin
+        result[element] = {1'b0, half_shift_q, root_q};
+      end else if (tag_5.op == OP_SCALE) begin
+        result[element] = (shifted > 29'sd2047) ? 16'sd2047 :
+                          (shifted < -29'sd2048) ? -16'sd2048 :
+                          16'(12'(shifted));
+        result[element] = 16'($signed(result[element][11:0]));
+      end else begin
+        result[element] = ($signed(difference_q[element]) > 17'sd32767) ? 16'sd32767 :
+                          ($signed(difference_q[element]) < -17'sd32768) ? -16'sd32768 :
+                          16'(difference_q[element]);
+      end
+    end
+  end
+
+  // store write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_write <= 1'b0;
+      store_write_address <= '0;
+      store_write_data <= '0;
+      pivot_start <= 1'b0;
+    end else begin
+      store_write <= tag_5.writes;
+      store_write_address <= tag_5.writes ? tag_5.write_address : 8'd0;
+      if (tag_5.elements[0] && tag_5.op != OP_PIVOT) begin
+        store_write_data[15:0] <= result[0];
+      end
+      if (tag_5.elements[1]) begin
+        store_write_data[31:16] <= result[1];
+      end else if (tag_5.single) begin
+        store_write_data[31:16] <= '0;
+      end
+      if (!tag_5.writes && !(tag_5.elements[0] && tag_5.raw && tag_5.op != OP_PIVOT)) begin
+        store_write_data <= '0;
+      end
+      pivot_start <= tag_5.op == OP_PIVOT || (tag_5.pivot && tag_5.op == OP_UPDATE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_5.op == OP_PIVOT || (tag_5.pivot && tag_5.op == OP_UPDATE)) begin
+      pivot_q <= $signed(result[0]);
+    end
+  end
+
+  // factor and weight registers
+  // Row i takes the scaled factor of the current column, and in the back substitution W_i.
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    logic        load_element_0;
+    logic        load_element_1;
+    logic        load_weight;
+    logic        row_clock;
+    logic [22:0] stored;
+
+    assign load_element_0 = tag_5.op == OP_SCALE && tag_5.elements[0] && tag_5.row == 5'(row) &&
+                            tag_5.column != 5'(row);
+    assign load_element_1 = tag_5.op == OP_SCALE && tag_5.elements[1] && tag_5.row + 5'd1 == 5'(row);
+    assign load_weight = step_state == RESULT && step_column == 5'(row) && phase == BACK;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load_element_0 || load_element_1 || load_weight),
+      .test_enable (scan_en),
+      .gated_clk   (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      stored <= load_weight ? weight_value :
+                load_element_1 ? 23'($signed(result[1][11:0])) :
+                23'($signed(result[0][11:0]));
+    end
+
+    assign row_value[row] = stored;
+  end
+
+  // controller multiplier, shared with the reciprocal root
   always_comb begin
     multiply_a = '0;
     multiply_b = '0;
     if (phase == BACK && step_state == CRIT_HIGH) begin
-      multiply_a = gathered_sub;
+      multiply_a = captured_sub;
       multiply_b = 12'(current_weight >>> 11);
     end else if (phase == BACK && step_state == CRIT_LOW) begin
       multiply_a = step_sub;
@@ -502,9 +655,6 @@ module solver #(
     end else if (phase == BACK && step_state == MULTIPLY) begin
       multiply_a = mantissa_q;
       multiply_b = $signed(step_root);
-    end else if (capture_q) begin
-      multiply_a = factor_q;
-      multiply_b = factor_q;
     end
   end
 
@@ -513,7 +663,7 @@ module solver #(
   ) u_rsqrt (
     .clk         (clk),
     .rst_n       (rst_n),
-    .start       (rsqrt_start),
+    .start       (pivot_start),
     .pivot       (pivot_q),
     .root_soon   (rsqrt_root_soon),
     .root_valid  (rsqrt_root_valid),
@@ -524,254 +674,35 @@ module solver #(
     .product     (multiply_product)
   );
 
-  // back substitution windows
-  // Window m runs once the weight of row m is known. Its first pair of micro-ops takes
-  // row m's term of the sum for column m - 2, which is then complete, reads that column's
-  // root and subdiagonal entry, and starts the sum for column m - 3 from its right side.
-  // The passes after it add every other known row's term to the sum for column m - 3,
-  // high halves first, each pass summed in the MAC accumulators.
-  assign precharge = window >= 5'd3 && window < 5'(SIZE);
-  assign window_end = window_active &&
-                      ((window_part == TERM && low_part && !precharge) ||
-                       (window_part == PRECHARGE_LOW && last_row(slot_count, window, 5'(SIZE - 1))));
-  assign candidate = window_active ? window - 5'd1 : window;
-  assign window_allowed = phase == BACK && candidate >= 5'd2 &&
-                          (candidate > 5'(SIZE) ||
-                           (candidate == 5'(SIZE) && (step_column < 5'(SIZE - 1) || step_state != CRIT_HIGH)) ||
-                           (candidate < 5'(SIZE) && step_column < candidate) ||
-                           (candidate < 5'(SIZE) && step_column == candidate && step_state == RESULT));
-
-  // micro-op issue
-  always_comb begin
-    next_op = OP_NONE;
-    next_index = slot_count;
-    next_root_write = 1'b0;
-    next_column = pivot_column;
-    next_limit = pivot_column + 5'd1;
-    next_capture = 1'b0;
-    next_single = 1'b0;
-    next_first = 1'b0;
-    next_term_high = 1'b0;
-    next_term_low = 1'b0;
-    next_capture_high = 1'b0;
-    next_capture_low = 1'b0;
-    next_factor_select = 1'b0;
-    if (phase == FACTOR && column_state == SCALE) begin
-      next_op = low_part ? OP_SCALE_LOW : OP_SCALE_HIGH;
-      next_root_write = !low_part && slot_count == 2'd0;
-    end else if (phase == FACTOR && column_state == GROUP) begin
-      next_op = OP_UPDATE;
-      next_column = group;
-      next_limit = group;
-      next_capture = group == pivot_column + 5'd1 && slot_count == 2'd0;
-      next_factor_select = 1'b1;
-    end else if (phase == BACK && window_active && window_part == TERM) begin
-      next_op = low_part ? OP_BACK_LOW : OP_BACK_HIGH;
-      next_column = low_part ? window - 5'd3 : window - 5'd2;
-      next_limit = window;
-      next_single = 1'b1;
-      next_first = 1'b1;
-      next_term_high = !low_part;
-      next_term_low = low_part;
-    end else if (phase == BACK && window_active) begin
-      next_op = (window_part == PRECHARGE_LOW) ? OP_BACK_LOW : OP_BACK_HIGH;
-      next_column = window - 5'd3;
-      next_limit = window;
-      next_first = slot_count == 2'd0;
-      next_capture_high = window_part == PRECHARGE_HIGH && last_row(slot_count, window, 5'(SIZE - 1));
-      next_capture_low = window_part == PRECHARGE_LOW && last_row(slot_count, window, 5'(SIZE - 1));
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      op_q <= OP_NONE;
-      capture_q <= 1'b0;
-      first_q <= 1'b0;
-      term_high_delay <= '0;
-      term_low_delay <= '0;
-      capture_high_delay <= '0;
-      capture_low_delay <= '0;
-    end else begin
-      op_q <= next_op;
-      capture_q <= next_capture;
-      first_q <= next_first;
-      term_high_delay <= {term_high_delay[2:0], next_term_high};
-      term_low_delay <= {term_low_delay[2:0], next_term_low};
-      capture_high_delay <= {capture_high_delay[2:0], next_capture_high};
-      capture_low_delay <= {capture_low_delay[2:0], next_capture_low};
-    end
-  end
-
+  // column sum
+  // Word 0 of a column is read last. It gives the root, its shift and L[k+1][k], and five
+  // cycles later the lanes hold the column's sum, high lanes weighted by 2^11.
   always_ff @(posedge clk) begin
-    index_q <= next_index;
-    root_write_q <= next_root_write;
-    column_q <= next_column;
-    limit_q <= next_limit;
-    single_q <= next_single;
-    if (next_factor_select) begin
-      factor_q <= $signed(factor_span[lane_of(group)][slot_of(group)]);
-    end
-    window_parity_delay <= {window_parity_delay[2:0], window[0]};
-    result_used_delay <= {result_used_delay[2:0], window <= 5'(SIZE + 1)};
-    inject_delay <= {inject_delay[0], window >= 5'd3};
-    sub_used_delay <= {sub_used_delay[0], window <= 5'(SIZE)};
-    gather_lane_q <= next_term_high ? lane_of(window - 5'd2) : lane_of(5'(RIGHT_ROW));
-    gather_lane_qq <= gather_lane_q;
-    sub_lane_q <= lane_of(window - 5'd1);
-    sub_lane_qq <= sub_lane_q;
-  end
-
-  // broadcast registers beside each pair of lanes
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      weight_bus_valid_q <= 1'b0;
-      pair_weight_valid <= '0;
-    end else begin
-      weight_bus_valid_q <= step_state == RESULT;
-      for (int pair = 0; pair < PAIRS; pair++) begin
-        pair_weight_valid[pair] <= weight_bus_valid_q;
-      end
+    if (tag_3.op == OP_BACK && tag_3.last) begin
+      captured_root <= entry_q[0][11:0];
+      captured_half_shift <= entry_q[0][14:12];
+      captured_sub <= (tag_3.column < 5'(SIZE - 1)) ? 12'(entry_q[1]) : 12'sd0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    weight_bus_lane_q <= lane_of(step_column);
-    weight_bus_slot_q <= slot_of(step_column);
-    weight_bus_q <= weight_value;
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      if (rsqrt_root_valid) begin
-        pair_root[pair] <= rsqrt_root;
-        pair_half_shift[pair] <= rsqrt_half_shift;
-      end
-      pair_factor[pair] <= factor_q;
-      pair_weight_lane[pair] <= weight_bus_lane_q;
-      pair_weight_slot[pair] <= weight_bus_slot_q;
-      pair_weight[pair] <= weight_bus_q;
-    end
-  end
-
-  // lanes
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    solver_lane #(
-      .LANES (LANES),
-      .LANE  (lane),
-      .SLOTS (SLOTS)
-    ) u_lane (
-      .clk              (clk),
-      .scan_en          (scan_en),
-      .op               (op_q),
-      .index            (index_q),
-      .column           (column_q),
-      .limit            (limit_q),
-      .root_write       (root_write_q),
-      .single           (single_q),
-      .first            (first_q),
-      .load_valid       (load_valid_q),
-      .load_lane        (load_lane_q),
-      .load_slot        (load_slot_q),
-      .load_column      (load_column_q),
-      .load_data        (load_data_q),
-      .root             (pair_root[lane / 2]),
-      .half_shift       (pair_half_shift[lane / 2]),
-      .factor           (pair_factor[lane / 2]),
-      .weight_valid     (pair_weight_valid[lane / 2]),
-      .weight_lane      (pair_weight_lane[lane / 2]),
-      .weight_slot      (pair_weight_slot[lane / 2]),
-      .weight           (pair_weight[lane / 2]),
-      .operand_a        (operand_a[lane]),
-      .operand_b        (operand_b[lane]),
-      .operand_valid    (operand_valid[lane]),
-      .accumulate_clear (accumulate_clear[lane]),
-      .product          (product[lane]),
-      .read_data        (lane_read[lane]),
-      .factors          (lane_factors[lane]),
-      .weights          (lane_weights[lane])
-    );
-  end
-
-  // lane outputs, with zero beyond the last lane and slot
-  always_comb begin
-    read_span = '0;
-    factor_span = '0;
-    weight_span = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      read_span[lane] = lane_read[lane];
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        factor_span[lane][slot] = lane_factors[lane][slot];
-        weight_span[lane][slot] = lane_weights[lane][slot];
-      end
-    end
-  end
-
-  // root, subdiagonal entry and right side of the next columns
-  assign gathered = $signed(read_span[gather_lane_qq]);
-
-  always_ff @(posedge clk) begin
-    if (term_high_delay[1]) begin
-      gathered_root <= gathered[11:0];
-      gathered_half_shift <= gathered[14:12];
-      gathered_sub <= sub_used_delay[1] ? 12'(read_span[sub_lane_qq]) : 12'sd0;
-    end
-  end
-
-  // Back substitution sums, one for each column parity, kept in carry-save form. They
-  // start from the negated right side and take the lanes' accumulators after every pass,
-  // the term of window m as two passes of one lane.
-  assign accumulate = term_high_delay[3] || term_low_delay[3] || capture_high_delay[3] || capture_low_delay[3];
-  assign accumulate_parity = (capture_high_delay[3] || capture_low_delay[3]) ? !window_parity_delay[3] :
-                             window_parity_delay[3];
-  assign accumulate_high = term_high_delay[3] || capture_high_delay[3];
+  assign sum_capture = tag_5.op == OP_BACK && tag_5.last;
 
   always_comb begin
-    for (int level = 0; level <= REDUCE_LEVELS; level++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        reduce_level[level][lane] = (level == 0) ? PASS_BITS'($signed(accumulator[lane])) : '0;
-      end
-    end
-    for (int level = 1; level <= REDUCE_LEVELS; level++) begin
-      for (int triple = 0; triple < reduce_count(level - 1) / 3; triple++) begin
-        reduce_level[level][2*triple] = reduce_level[level-1][3*triple] ^
-                                        reduce_level[level-1][3*triple+1] ^
-                                        reduce_level[level-1][3*triple+2];
-        reduce_level[level][2*triple+1] = ((reduce_level[level-1][3*triple] &
-                                            reduce_level[level-1][3*triple+1]) |
-                                           (reduce_level[level-1][3*triple] &
-                                            reduce_level[level-1][3*triple+2]) |
-                                           (reduce_level[level-1][3*triple+1] &
-                                            reduce_level[level-1][3*triple+2])) <<< 1;
-      end
-      for (int rest = 0; rest < reduce_count(level - 1) % 3; rest++) begin
-        reduce_level[level][2*(reduce_count(level-1)/3)+rest] = reduce_level[level-1][3*(reduce_count(level-1)/3)+rest];
-      end
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_sum[lane] = PASS_BITS'($signed(accumulator[lane]));
     end
   end
 
-  // A pass sums at most three products of 2^22 in each lane, so it fits PASS_BITS.
-  assign pass_total = reduce_level[REDUCE_LEVELS][0] + reduce_level[REDUCE_LEVELS][1];
-  assign pass_value = accumulate_high ? (40'(pass_total) <<< 11) : 40'(pass_total);
-  assign step_save = $signed(sum_save[step_column[0]]);
-  assign step_carry = $signed(sum_carry[step_column[0]]);
-  assign held_save = $signed(sum_save[accumulate_parity]);
-  assign held_carry = $signed(sum_carry[accumulate_parity]);
-  assign merge_save = held_save ^ held_carry ^ pass_value;
-  assign merge_carry = ((held_save & held_carry) | (held_save & pass_value) | (held_carry & pass_value)) <<< 1;
-
   always_ff @(posedge clk) begin
-    if (accumulate) begin
-      sum_save[accumulate_parity] <= merge_save;
-      sum_carry[accumulate_parity] <= merge_carry;
-    end
-    if (term_low_delay[1] && inject_delay[1]) begin
-      sum_save[!window_parity_delay[1]] <= -(40'(gathered) <<< 16);
-      sum_carry[!window_parity_delay[1]] <= '0;
+    if (sum_capture) begin
+      sum_q <= ((40'(lane_sum[0]) + 40'(lane_sum[2])) <<< 11) + 40'(lane_sum[1]) + 40'(lane_sum[3]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
-    end else if (term_low_delay[3] && result_used_delay[3]) begin
+    end else if (sum_capture) begin
       sum_valid <= 1'b1;
     end else if (step_state == CRIT_LOW) begin
       sum_valid <= 1'b0;
@@ -788,7 +719,7 @@ module solver #(
       step_column <= 5'(SIZE - 1);
     end else begin
       case (step_state)
-        CRIT_HIGH: step_state <= sum_valid ? CRIT_LOW : CRIT_HIGH;
+        CRIT_HIGH: step_state <= (sum_valid || sum_capture) ? CRIT_LOW : CRIT_HIGH;
         CRIT_LOW: step_state <= RESIDUAL;
         RESIDUAL: step_state <= NORMALIZE;
         NORMALIZE: step_state <= MULTIPLY;
@@ -823,13 +754,13 @@ module solver #(
   assign weight_magnitude = weight_value[22] ? 23'(-weight_value) : 23'(weight_value);
 
   always_ff @(posedge clk) begin
-    if (step_state == CRIT_HIGH && sum_valid) begin
-      step_root <= gathered_root;
-      step_half_shift <= gathered_half_shift;
-      step_sub <= gathered_sub;
+    if (step_state == CRIT_HIGH) begin
+      step_root <= captured_root;
+      step_half_shift <= captured_half_shift;
+      step_sub <= captured_sub;
     end
     if (step_state == CRIT_LOW) begin
-      partial_q <= -(step_save + step_carry) - (40'(multiply_product) <<< 11);
+      partial_q <= -sum_q - (40'(multiply_product) <<< 11);
     end
     if (step_state == RESIDUAL) begin
       residual_q <= partial_q - 40'(multiply_product);
@@ -862,8 +793,8 @@ module solver #(
 
   always_ff @(posedge clk) begin
     output_shift <= 6'(largest_length) - 6'sd11;
-    output_select_index <= output_count - 5'd2;
-    output_select <= $signed(weight_span[lane_of(output_count - 5'd2)][slot_of(output_count - 5'd2)]);
+    output_select_index <= output_row;
+    output_select <= $signed(element_value[0]);
     weight_index <= output_select_index;
     weight <= (output_shift >= 6'sd0) ? 12'(output_select >>> output_shift) : 12'(output_select <<< (-output_shift));
   end

@@ -171,7 +171,6 @@ module vamos_engine #(
   logic        estimator_coefficient_write;
   logic [7:0]  estimator_coefficient_write_address;
   logic [31:0] estimator_coefficient_write_data;
-  logic        snoop_valid;
   logic        estimator_coefficient_read;
   logic [7:0]  estimator_coefficient_read_address;
   logic [31:0] coefficient_read_data;
@@ -199,7 +198,6 @@ module vamos_engine #(
     .coefficient_write         (estimator_coefficient_write),
     .coefficient_write_address (estimator_coefficient_write_address),
     .coefficient_write_data    (estimator_coefficient_write_data),
-    .snoop_valid               (snoop_valid),
     .coefficient_read          (estimator_coefficient_read),
     .coefficient_read_address  (estimator_coefficient_read_address),
     .coefficient_read_data     (coefficient_read_data),
@@ -217,6 +215,11 @@ module vamos_engine #(
   logic        weight_valid;
   logic [4:0]  weight_index;
   logic [11:0] weight;
+  logic        solver_read;
+  logic [7:0]  solver_read_address;
+  logic        solver_write;
+  logic [7:0]  solver_write_address;
+  logic [31:0] solver_write_data;
 
   solver #(
     .LANES (LANES)
@@ -228,9 +231,12 @@ module vamos_engine #(
     .done             (solver_done),
     .shift_a          (shift_a),
     .shift_b          (shift_b),
-    .snoop_valid      (snoop_valid),
-    .snoop_index      (estimator_coefficient_write_address),
-    .snoop_data       (estimator_coefficient_write_data),
+    .store_read          (solver_read),
+    .store_read_address  (solver_read_address),
+    .store_read_data     (coefficient_read_data),
+    .store_write         (solver_write),
+    .store_write_address (solver_write_address),
+    .store_write_data    (solver_write_data),
     .operand_a        (solver_operand_a),
     .operand_b        (solver_operand_b),
     .operand_valid    (solver_operand_valid),
@@ -413,12 +419,15 @@ module vamos_engine #(
   logic        coefficient_read;
   logic [7:0]  coefficient_read_address;
 
-  assign coefficient_write = estimator_coefficient_write || weight_valid;
-  assign coefficient_write_address = weight_valid ? WEIGHT_BASE + 8'(weight_index) : estimator_coefficient_write_address;
-  assign coefficient_write_data = weight_valid ? {{20{weight[11]}}, weight} : estimator_coefficient_write_data;
-  assign coefficient_read = estimator_coefficient_read || canceller_coefficient_read || equalizer_weight_read;
+  assign coefficient_write = estimator_coefficient_write || solver_write || weight_valid;
+  assign coefficient_write_address = weight_valid ? WEIGHT_BASE + 8'(weight_index) :
+                                     estimator_coefficient_write_address | solver_write_address;
+  assign coefficient_write_data = weight_valid ? {{20{weight[11]}}, weight} :
+                                  estimator_coefficient_write_data | solver_write_data;
+  assign coefficient_read = estimator_coefficient_read || canceller_coefficient_read || equalizer_weight_read ||
+                            solver_read;
   assign coefficient_read_address = estimator_coefficient_read_address | canceller_coefficient_read_address
-                                    | equalizer_weight_address;
+                                    | equalizer_weight_address | solver_read_address;
 
   dual_256x32 u_coefficient_store (
     .clk           (core_clk),

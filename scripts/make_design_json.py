@@ -6,7 +6,7 @@ import pathlib
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 ENGINE_MODULES = ["vamos_engine", "engine_control", "mac_array", "burst_bank", "estimator",
-                  "canceller", "solver", "solver_lane", "rsqrt_unit", "rsqrt_seed",
+                  "canceller", "solver", "rsqrt_unit", "rsqrt_seed",
                   "equalizer", "viterbi", "traceback"]
 ENGINE_SHARED = ["vamos_pkg", "clock_gate", "store_256x48", "dual_256x32"]
 
