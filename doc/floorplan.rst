@@ -46,16 +46,24 @@ Utilization at start is the area of the cells and macros of the synthesized netl
 the core area, and the specification sets it at 53%. The core area is therefore the netlist
 area divided by 0.53. Until the RTL freeze the floorplan script summed the netlist on every
 run, so the outline followed the netlist. Since the freeze the outline is fixed in the
-script, and the script still prints the utilization that the netlist gives.
+script, and the script still prints the utilization that the netlist gives. With
+``ENGINE_OUTLINE=derive`` in the environment or on the make command line, the script derives
+the outline from the netlist again and prints the derived die and core. This is how the
+outline of a new netlist is found before it is frozen in the script, as for release 1.1,
+whose engine is smaller.
 
 The shape comes from the top. With engines of width W and height H, the north row needs
-20 um of edge margin, two engines, the 25 um channel between them and another 25 um before
+10 um of edge margin, two engines, the 10 um channel between them and another 10 um before
 the keep-out, which takes the east sixth of the die. That gives a die width of at least
-1.2 (2 W + 70). The west side needs two engines, two edge margins and a band of at least
-160 um, and at 1.5:1 that gives a die width of at least 1.5 (2 H + 200). Neither side wastes
-area when the two are equal, which is W = 1.25 H + 90. The script solves this with the core
+1.2 (2 W + 30). The west side needs two engines, two edge margins and a band of at least
+160 um, and at 1.5:1 that gives a die width of at least 1.5 (2 H + 180). Neither side wastes
+area when the two are equal, which is W = 1.25 H + 97.5. The script solves this with the core
 area for H, rounds the core to whole rows (3.78 um) and sites (0.48 um), and adds a margin of
 eight sites and one row around the core to keep the rails inside the outline.
+
+Release 1.0 had 20 um edge margins and 25 um for the channel and for the gap, which gave
+W = 1.25 H + 90, and the outlines in the table below were derived that way. *Area without
+cells* gives the reason for the change.
 
 .. list-table::
    :header-rows: 1
@@ -83,12 +91,47 @@ eight sites and one row around the core to keep the rails inside the outline.
 
 The first synthesis of the full RTL gave about twice the plan's cell area (see *Run
 records*, first synthesis), so the engine and the die are larger than the first outline.
-The last row is the frozen floorplan. Its engine core runs from (3.84, 3.78) to
-(1,827.84, 1,391.04) um.
+The last row is the frozen floorplan of release 1.0. Its engine core runs from (3.84, 3.78)
+to (1,827.84, 1,391.04) um.
+
+Release 1.1 expects 700,000 to 820,000 um2 of cells. Over that range the derivation gives
+the outlines below. They are computed from the rule, not from a netlist, and the frozen 1.1
+outline will come from the new synthesis. Every die in the range is below the release's goal
+of 11,800,000 um2, and each is 200,000 to 230,000 um2 smaller than the 1.0 margins would give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells (um2)
+     - Macros (um2)
+     - Core (um)
+     - Outline (um)
+     - Die (um)
+   * - 700,000
+     - 308,817
+     - 1,593.60 x 1,194.48
+     - 1,601.28 x 1,202.04
+     - 3,879.36 x 2,586.24
+   * - 760,000
+     - 308,817
+     - 1,636.32 x 1,232.28
+     - 1,644.00 x 1,239.84
+     - 3,990.24 x 2,660.16
+   * - 820,000
+     - 308,817
+     - 1,681.92 x 1,266.30
+     - 1,689.60 x 1,273.86
+     - 4,092.48 x 2,728.32
+
 The macros are three RM_IHPSG13_1P_256x48 (596.48 x 118.78 um) and one RM_IHPSG13_2P_256x32
 (702.83 x 136.97 um). They need at least 1,233 um of core width for the two burst stores and
 their channel, and 902 um of core height for a burst store, the coefficient store and two
-channels. The script stops with a message if the outline at 53% cannot hold them.
+channels. The script stops with a message if the outline cannot hold them. The smallest
+outline that holds them is 1,240.80 x 910.98 um, a core of 2,569 sites by 239 rows. On the
+line W = 1.25 H + 97.5 it is 1,240.80 x 914.76 um, which at 53% takes a netlist of about
+593,000 um2, or 284,000 um2 of cells, far below the 1.1 engine. Note that placement shifts
+the burst row by 0.42 um onto the pin grid, so at exactly this width the row ends 0.26 um
+past the core's east edge, and one more site is the practical limit.
 
 Engine macros
 -------------
@@ -127,6 +170,14 @@ in a halo, and two halos make the 40 um channels. The channels carry wires only.
 equalizer and the soft-decision output are left to the placer in the northern part, next to
 the pins.
 
+In release 1.1 the solver keeps its working matrix in the coefficient store. It reads and
+writes the store on every cycle of a solve and feeds the MAC lanes from the read port, while
+the estimator still writes the covariance into the store and the equalizer reads its weights
+from it. Every one of these accesses goes between the store and the lanes, so the lane row
+along the store's pins still suits the schedule, and the placement is kept. The store's data pins of both ports are spread over its whole 703 um
+edge, with the address and control pins near the middle, so the whole lane row is close to
+both ports.
+
 Engine pins
 -----------
 
@@ -138,10 +189,14 @@ which run the full height of the engine.
 Top outline
 -----------
 
-The die width is the larger of 1.2 (2 W + 70) and 1.5 (2 H + 200) for the engine's outline,
-rounded up to 1.44 um, and the height is two thirds of it. For the frozen engine that is a
-die of 4,485.60 x 2,990.40 um with its core from (3.84, 3.78) to (4,481.76, 2,986.62) um,
-and the script now holds these numbers. The engines stand 20 um from the die edges.
+The die width is the larger of 1.2 (2 W + 30) and 1.5 (2 H + 180) for the engine's outline,
+rounded up to 1.44 um, and the height is two thirds of it. The script reads the engine's
+outline from its LEF on every run and prints both terms, so the die follows the engine's
+frozen outline, and an engine whose shape sets the die from one side alone shows at once.
+The engines stand 10 um from the die edges. Release 1.0, with 20 um edge margins and 25 um
+for the channel and for the gap, had a die of 4,485.60 x 2,990.40 um with its core from
+(3.84, 3.78) to (4,481.76, 2,986.62) um. *Area without cells* gives the reason for the
+change.
 
 .. list-table::
    :header-rows: 1
@@ -151,23 +206,26 @@ and the script now holds these numbers. The engines stand 20 um from the die edg
      - Orientation
      - Interface edge
    * - u_engine_0
-     - (20, 20)
+     - (10, 10)
      - R0
      - north
    * - u_engine_1
-     - (20, H - 20 - engine height)
+     - (10, H - 10 - engine height)
      - MX
      - south
    * - u_engine_2
-     - (45 + engine width, H - 20 - engine height)
+     - (20 + engine width, H - 10 - engine height)
      - MX
      - south
    * - u_engine_3
-     - (W - 20 - engine width, 20)
+     - (W - 10 - engine width, 10)
      - R0
      - north
 
-u_engine_1 and u_engine_2 are 25 um apart. The keep-out is the north-east corner from
+Each position is rounded down to the placement grid (0.48 um across, 0.42 um up), except the
+north row's, which is rounded up so that the band keeps its full height.
+
+u_engine_1 and u_engine_2 are 10 um apart. The keep-out is the north-east corner from
 x = 5 W / 6 and y = 3 H / 4. It holds a hard placement blockage and routing blockages on
 Metal1 to Metal5, and its rows are removed so that no rail is drawn there. TopMetal1 and
 TopMetal2 may cross it. The south pocket between u_engine_0 and u_engine_3 holds both reorder
@@ -189,6 +247,125 @@ the east one R270, so both face the pocket's centre, where the reorder logic is 
    * - AHB-Lite, slot_strobe, clocks, resets, scan
      - south
      - the south pocket, less 20 um at each end
+
+Area without cells
+------------------
+
+Most of the top holds no cells. The table gives the regions of the routed 1.0 top, from the
+final database of its sign-off run, with the area of the top's own cells in each (fill cells
+left out) and of the reorder macros. The south pocket's free area includes the macros'
+halos, 70,384 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (1.0)
+     - Area (um2)
+     - Cells (um2)
+     - Macros (um2)
+     - No cells (um2)
+   * - band, 4,485.60 x 160.86 um
+     - 721,554
+     - 205,250
+     - 0
+     - 516,304
+   * - south pocket, 782.40 x 1,414.56 um
+     - 1,106,752
+     - 319,316
+     - 192,533
+     - 594,903
+   * - east pocket, 777.60 x 667.38 um
+     - 518,955
+     - 2,328
+     - 0
+     - 516,627
+   * - keep-out, 747.60 x 747.60 um
+     - 558,906
+     - 0
+     - 0
+     - 558,906
+   * - edge margins, engine channel and gap before the keep-out
+     - 288,116
+     - 0
+     - 0
+     - 288,116
+   * - all
+     - 3,194,283
+     - 526,894
+     - 192,533
+     - 2,474,856
+
+The band stays at 160 um. In the routed 1.0 top, 473 nets cross it at the west edge of
+u_engine_3 on Metal3 and Metal5, 224 and 250 of the 383 tracks that each layer has there,
+and 178 of the 223 hot spots that global routing reported lie within 170 um of it. They are
+the reorder buffer's path to the egress pins, the tables and the scheduler feeding
+u_engine_3, and the logic that placement spread from the south pocket into the band. A
+narrower band would put them on fewer tracks. The engine's port budgets also assume this
+band (see *vamos_canceller plan*, Engine budgets).
+
+The pockets come from the keep-out. The north row must end short of it and so loses the
+east sixth of the die, while the south row does not. The south pocket is therefore about
+0.4 W wide, and the east pocket fills the column below the keep-out. At a 1.5:1 outline both
+shrink only with the die.
+
+The edge margins, the channel between u_engine_1 and u_engine_2 and the gap before the
+keep-out carry no wire at all in the routed 1.0 top, so they are cut from 20, 25 and 25 um
+to 10 um each. We keep 10 um rather than none so that the engines' edge shapes stay clear
+of each other and of the die edge whatever the placement grid rounds to.
+
+The next table compares the two rules for the 1.0 engine and for an engine of
+1,600 x 1,220 um, a size in the range expected for release 1.1. The first row is the routed
+1.0 top. The rows at 10 um were measured on floorplans of the new script, with a LEF of that
+size standing in for the engine, and the third row is computed by the 1.0 rule. The area
+without cells takes the 1.0 top's cells and macros, whose RTL the release keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine (um)
+     - Edge, channel, gap (um)
+     - Die (um)
+     - Band (um2)
+     - Pockets (um2)
+     - Keep-out (um2)
+     - Margins (um2)
+     - No cells (um2)
+   * - 1,831.68 x 1,394.82
+     - 20, 25, 25
+     - 4,485.60 x 2,990.40
+     - 721,554
+     - 1,625,707
+     - 558,906
+     - 288,116
+     - 2,474,856
+   * - 1,831.68 x 1,394.82
+     - 10, 10, 10
+     - 4,455.36 x 2,970.24
+     - 718,560
+     - 1,595,922
+     - 551,395
+     - 148,155
+     - 2,294,606
+   * - 1,600 x 1,220
+     - 20, 25, 25
+     - 3,960.00 x 2,640.00
+     - 634,075
+     - 1,307,833
+     - 435,600
+     - 268,892
+     - 1,926,973
+   * - 1,600 x 1,220
+     - 10, 10, 10
+     - 3,931.20 x 2,620.80
+     - 634,417
+     - 1,283,161
+     - 429,287
+     - 148,024
+     - 1,775,462
+
+An engine of 1,600 x 1,220 um is not on either rule's line, so its die is set by the west
+side and gains only from the margins. An engine derived by the new rule also balances the
+two sides again, which gives the larger saving of the outline table above.
 
 Power grid
 ----------

@@ -36,6 +36,14 @@ endef
 
 # engine
 engine-floorplan: $(ENGINE_DIR)/grid.odb
+
+# the engine's outline derived from its netlist, printed for the freeze in the floorplan script
+ENGINE_OUTLINE_DIR ?= $(ENGINE_DIR)/outline
+
+.PHONY: engine-outline
+engine-outline: $(ENGINE_NETLIST)
+	$(call run_stage,$(ENGINE_ENV) RESULTS_DIR=$(ENGINE_OUTLINE_DIR) ENGINE_OUTLINE=derive,flow/engine/floorplan.tcl,$(ENGINE_OUTLINE_DIR)/logs/floorplan.log)
+	@grep "^engine outline" $(ENGINE_OUTLINE_DIR)/logs/floorplan.log
 engine-place: $(ENGINE_DIR)/placed.odb
 engine-views: $(ENGINE_VIEWS) $(ENGINE_DIR)/vamos_engine_typ.lib $(ENGINE_DIR)/vamos_engine_fast.lib
 

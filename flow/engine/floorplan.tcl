@@ -8,19 +8,43 @@ read_sdc $::env(SDC)
 # outline
 # The outline is frozen with the RTL. It was sized for 53% utilization at start, in the
 # shape that gives the top a 1.5:1 die (floorplan document, Engine outline). A margin of
-# eight sites and one row keeps the rails inside it.
-set width 1831.68
-set height 1394.82
+# eight sites and one row keeps the rails inside it. With ENGINE_OUTLINE=derive the
+# outline follows the netlist instead, so that a new netlist's outline can be found and
+# then frozen here.
 set margin_x 3.84
 set margin_y 3.78
 set site_width 0.48
-set core_width [expr {$width - 2 * $margin_x}]
-set core_height [expr {$height - 2 * $margin_y}]
+set row_height 3.78
 
 set netlist_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set netlist_area [expr {$netlist_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+set outline [split_env ENGINE_OUTLINE]
+if {$outline eq "derive"} {
+  # The top's die width is the larger of 1.2 (2 W + 30) across its north row and
+  # 1.5 (2 H + 180) down its west side, and neither wastes area when W = 1.25 H + 97.5.
+  set target_utilization 0.53
+  set core_area [expr {$netlist_area / $target_utilization}]
+  set shape_offset [expr {97.5 + 2.5 * $margin_y - 2.0 * $margin_x}]
+  set rows [expr {round((-$shape_offset + sqrt($shape_offset ** 2 + 5.0 * $core_area)) / 2.5 / $row_height)}]
+  set core_height [expr {$rows * $row_height}]
+  set sites [expr {round($core_area / $core_height / $site_width)}]
+  set core_width [expr {$sites * $site_width}]
+  set width [expr {$core_width + 2 * $margin_x}]
+  set height [expr {$core_height + 2 * $margin_y}]
+  puts [format "engine outline derived: die 0 0 %.2f %.2f, core %.2f %.2f %.2f %.2f, %d sites by %d rows" \
+    $width $height $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}] $sites $rows]
+} elseif {$outline eq ""} {
+  # derived from the netlist of the solver in the coefficient store (1,002,427 um2)
+  set width 1596.00
+  set height 1198.26
+  set core_width [expr {$width - 2 * $margin_x}]
+  set core_height [expr {$height - 2 * $margin_y}]
+} else {
+  error "ENGINE_OUTLINE is '$outline', expected derive or nothing"
 }
 
 initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] \

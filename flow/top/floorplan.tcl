@@ -6,18 +6,24 @@ link_design vamos_canceller
 read_sdc $::env(SDC)
 
 # outline
-# The outline is frozen with the RTL. The die is 1.5:1. Across the north row it holds an edge
-# margin, two engines, the 25 um channel between them and another 25 um short of the
-# keep-out, which takes the east sixth: W >= 1.2 (2 Ew + 70). Down the west side it holds two
-# engines, two edge margins and the band of at least 160 um between the rows:
-# W >= 1.5 (2 Eh + 200). The engine's frozen outline gives the width.
+# The die is 1.5:1 and follows the engine's outline. Across the north row it holds an edge
+# margin, two engines, the channel between them and a gap short of the keep-out, which
+# takes the east sixth: W >= 1.2 (2 Ew + 30). Down the west side it holds two engines, two
+# edge margins and the band between the rows: W >= 1.5 (2 Eh + 180). The margins, the
+# channel and the gap carry no wires and take 10 um each, while the band carries the buses
+# and keeps 160 um (floorplan document, Area without cells).
 set engine_master [[ord::get_db] findMaster vamos_engine]
 set engine_width [microns [$engine_master getWidth]]
 set engine_height [microns [$engine_master getHeight]]
-set edge 20.0
-set channel 25.0
-set width 4485.60
-set height 2990.40
+set edge 10.0
+set channel 10.0
+set keepout_gap 10.0
+set minimum_band 160.0
+
+set north_row [expr {1.2 * (2 * $engine_width + $edge + $channel + $keepout_gap)}]
+set west_side [expr {1.5 * (2 * $engine_height + 2 * $edge + $minimum_band)}]
+set width [expr {ceil(max($north_row, $west_side) / 1.44 - 1e-6) * 1.44}]
+set height [expr {$width / 1.5}]
 set margin_x 3.84
 set margin_y 3.78
 
@@ -25,29 +31,34 @@ initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] \
   -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
 make_kit_tracks
 
-puts [format "top outline %.2f x %.2f um from engines of %.2f x %.2f um" \
-  $width $height $engine_width $engine_height]
+puts [format "top outline %.2f x %.2f um from engines of %.2f x %.2f um, north row %.2f um, west side %.2f um" \
+  $width $height $engine_width $engine_height $north_row $west_side]
 
 # engines
 # The south row faces north and the north row is mirrored to face south, so that every
 # engine's pins meet the band between the rows. The keep-out pushes u_engine_3 to the
 # east edge, which opens the south pocket.
-set north_y [expr {$height - $edge - $engine_height}]
+set west_x [snap $edge 0.48]
+set east_x [snap [expr {$width - $edge - $engine_width}] 0.48]
+set south_y [snap $edge 0.42]
+# The north row is rounded up, so that the band keeps its full height.
+set north_y [snap [expr {$height - $edge - $engine_height + 0.42}] 0.42]
 set engine_places [list \
-  u_engine_0 $edge $edge R0 \
-  u_engine_1 $edge $north_y MX \
-  u_engine_2 [expr {$edge + $engine_width + $channel}] $north_y MX \
-  u_engine_3 [expr {$width - $edge - $engine_width}] $edge R0]
+  u_engine_0 $west_x $south_y R0 \
+  u_engine_1 $west_x $north_y MX \
+  u_engine_2 [snap [expr {$edge + $engine_width + $channel}] 0.48] $north_y MX \
+  u_engine_3 $east_x $south_y R0]
 foreach {name x y orientation} $engine_places {
   set inst [find_macro $name]
-  place_macro -macro_name [$inst getName] -orientation $orientation \
-    -location [list [snap $x 0.48] [snap $y 0.42]]
+  place_macro -macro_name [$inst getName] -orientation $orientation -location [list $x $y]
 }
 
-set band_south [expr {$edge + $engine_height}]
+set band_south [expr {$south_y + $engine_height}]
 set band_north $north_y
-set pocket_west [expr {$edge + $engine_width}]
-set pocket_east [expr {$width - $edge - $engine_width}]
+set pocket_west [expr {$west_x + $engine_width}]
+set pocket_east $east_x
+puts [format "band %.2f um, south pocket %.2f um wide" \
+  [expr {$band_north - $band_south}] [expr {$pocket_east - $pocket_west}]]
 
 # keep-out
 # The process monitor takes the north-east corner: no cells, no rows and no wires below
