@@ -25,6 +25,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/handoff_checks.mk
+include scripts/power_corners.mk
 
 .PHONY: all model-test lock bench-engine bench-top early-engine early-top \
 	floorplan-check-engine equiv-engine-placed ci signoff signoff-engine signoff-top clean
@@ -77,7 +78,7 @@ ci:
 SIGNOFF_STEPS ?= engine-final engine-gds top-final top-gds power-sources-check power-sources-fails \
 	signoff-engine signoff-top \
 	floorplan-check scan-shift xstate-check flat-timing check-power sky130-slack netlist-identity \
-	handoff handoff-check sky130-reference
+	handoff handoff-check power-corners sky130-reference unit-benches
 SIGNOFF_RECORD ?=
 
 signoff:

@@ -128,13 +128,99 @@ same current enters on VDD and leaves on VSS.
      - 262.41
      - 218.7
 
-These are averages over the workload. Peak current, and power at the slow and fast corners,
-were not computed.
+These are averages over the workload. *Power at each corner* below adds the slow and fast
+corners.
 
 Both ends of every strap must be fed, because sign-off's figure for the top assumes it.
 Fed at one end only, a strap drops about four times as much along its length, by a hand
 estimate (I L r / 2 against I L r / 8 for an evenly loaded strap), which would exceed the
 top's 1%.
+
+Power at each corner
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-corners`` computes the power of both levels at all three corners in the router.
+It takes the activity of sign-off's power run, each level's final netlist with sign-off's
+extraction of the corner, and the kit's cell and memory libraries of the corner, where the
+memories' fast corner is fast_1p32V_m55C. The whole block counts its own cells and reorder
+memories, and each engine with the engine's power at the same corner. Its macros are the
+reorder memories and the four engines. The currents are P / V at each corner's supply, and
+the same current enters on VDD and leaves on VSS. The figures come from the signed-off
+build of release 1.0 at commit 98c9b6d and will be renewed on the 1.1 build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Level
+     - Total (mW)
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Macros (mW)
+     - Current per rail (mA)
+   * - slow_1p08V_125C, 1.08 V
+     - engine
+     - 37.60
+     - 26.62
+     - 10.90
+     - 0.073
+     - 2.96
+     - 34.8
+   * -
+     - whole block
+     - 162.00
+     - 114.91
+     - 46.77
+     - 0.324
+     - 150.87
+     - 150.0
+   * - typ_1p20V_25C, 1.20 V
+     - engine
+     - 45.99
+     - 32.78
+     - 13.19
+     - 0.016
+     - 3.45
+     - 38.3
+   * -
+     - whole block
+     - 198.33
+     - 141.68
+     - 56.58
+     - 0.073
+     - 184.47
+     - 165.3
+   * - fast_1p32V_m40C, 1.32 V
+     - engine
+     - 56.40
+     - 40.64
+     - 15.72
+     - 0.037
+     - 4.53
+     - 42.7
+   * -
+     - whole block
+     - 243.18
+     - 175.55
+     - 67.47
+     - 0.162
+     - 226.29
+     - 184.2
+
+At the typical corner the switching power, the leakage and the memories' power equal
+sign-off's to 0.1 uW. The internal power is 14.85 mW lower in each engine and 4.66 mW lower
+in the top's own cells, so the whole block comes to 198.33 mW where sign-off gives 262.41 mW.
+Nearly all of the difference lies in the clock pins of the scan flops. The kit gives these
+pins internal power for each state and also one entry without a state. Sign-off's power run
+adds that entry at the pin's full activity to the others, while the router takes it only
+for the states that no other entry covers. With that entry removed from a copy of the cell
+library, the router and the tool of sign-off's power run both give the engine 26.9 mW of
+internal power.
+
+The peak current, the dynamic drop, glitch power, which an activity without cell delays
+leaves out, power in scan shift, and the grid's drop and current density at the slow and
+fast corners are still not computed.
 
 Antennas
 --------
@@ -411,10 +497,11 @@ Integration should note the following:
   inside the block. Only ``scan_en`` has arcs to registers of both clocks.
 - The three SPEF files hold one extraction, because the kit's extraction rules hold a
   single RC model.
-- The SDC files source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``)
-  for ``at_mean_arrival``, which picks the register nearest the mean clock arrival as the
-  reference of the port budgets. A chip flow without them needs those reference pins
-  written out.
+- The SDC files source nothing. The project's own constraints take the reference of each
+  port budget from the sign-off command's ``at_mean_arrival``, which picks the register
+  nearest the mean clock arrival. The hand-off SDC files are written back from the routed
+  level with every such reference pin written out, so a chip flow reads them without any
+  procedure of ours.
 
 ``make handoff-check`` runs all 16 checks. ``make handoff-check-fails`` damages a copy of
 one of the top's views in each case of ``tests/cases/handoff_faults/cases.txt`` and

@@ -12,7 +12,7 @@ BENCH_FILES := $(sort $(wildcard tb/*.sv))
 checks: xstate-check flat-timing sky130-slack netlist-identity check-power mutant-proofs \
 	mutant-proofs-visible-fails unit-benches mutant-trace antenna-strict
 checks-fail-cases: xstate-check-fails flat-timing-fails sky130-slack-fails netlist-identity-fails check-power-fails \
-	mutant-proofs-fails unit-benches-fails mutant-trace-fails antenna-strict-fails
+	mutant-proofs-fails unit-benches-fails mutant-trace-fails antenna-strict-fails power-corners-fails
 
 # four-state run of the RTL from power-up through the workload's first bursts
 XSTATE = scripts/xstate_check --simulator "$(SIM)" --rtl $(IHP_FILES) --bench $(BENCH_FILES) \
@@ -195,18 +195,18 @@ define mutant_fails
 		|| { echo "mutant proof did not fail on $(1) as expected"; tail -n 5 $(MUTANT_DIR)/$(1).log; exit 1; }
 endef
 
-# Lane 2 reads the entry after the one it addresses, so the solver's operands change. A guard
-# that claims ingress never writes the store in process, even while the engine waits for it to
-# fill, must fail its invariant.
+# The solver's element 1 takes the factor two rows down instead of one, so its operands
+# change. A guard that claims ingress never writes the store in process, even while the engine
+# waits for it to fill, must fail its invariant.
 mutant-proofs-fails:
 	@mkdir -p $(MUTANT_DIR)
-	@if $(MUTANT_PROOF) --case tests/cases/mutants/lane2_read_next --out $(MUTANT_DIR)/lane2_read_next \
-		> $(MUTANT_DIR)/lane2_read_next.log 2>&1; then \
+	@if $(MUTANT_PROOF) --case tests/cases/mutants/solver_element_next --out $(MUTANT_DIR)/solver_element_next \
+		> $(MUTANT_DIR)/solver_element_next.log 2>&1; then \
 		echo "mutant proof passed a fault that changes the solver's operands"; exit 1; \
 	fi
-	@grep -E "^FAIL mutant_proof lane2_read_next: [0-9]+ of [0-9]+ paired bits not proved equal; at the ports: .*operand_a" \
-		$(MUTANT_DIR)/lane2_read_next.log \
-		|| { echo "the proof did not fail on the solver's operands"; tail -n 5 $(MUTANT_DIR)/lane2_read_next.log; exit 1; }
+	@grep -E "^FAIL mutant_proof solver_element_next: [0-9]+ of [0-9]+ paired bits not proved equal; at the ports: .*operand_a" \
+		$(MUTANT_DIR)/solver_element_next.log \
+		|| { echo "the proof did not fail on the solver's operands"; tail -n 5 $(MUTANT_DIR)/solver_element_next.log; exit 1; }
 	$(call mutant_fails,burst_store_0_ingress_never,invariant ingress of the RTL fails in cycle [0-9]+ from zeros)
 
 # Burst store 0 that never reads must fail the step through the true guard. Its step takes
@@ -248,7 +248,7 @@ power-sources-fails: $(TOP_DIR)/final.odb
 # Unit benches at a module's own ports: the one-port store wrapper with each kit's macro model,
 # and the burst bank (see the verification plan, Mutants). Each runs three seeds.
 UNIT_BENCH = scripts/unit_bench --simulator "$(SIM)"
-UNIT_BENCHES := store_ihp store_sky130 burst_bank
+UNIT_BENCHES := store_ihp store_sky130 burst_bank solver
 UNIT_DIR := $(CHECKS_DIR)/units
 
 .PHONY: unit-benches unit-benches-fails
@@ -270,10 +270,12 @@ define unit_fails
 endef
 
 # The store's read enable stuck at 1, and the burst bank's take that no longer marks its store
-# taken: the two mutants that the top's bench does not catch.
+# taken: the two mutants that the top's bench does not catch. The solver's first update one
+# cycle early, against the model's weights.
 unit-benches-fails:
 	$(call unit_fails,store_ihp,store_read_always,read_data [0-9a-f]+. expected [0-9a-f]+)
 	$(call unit_fails,burst_bank,bank_take_keeps_free,job_ready while no store is free)
+	$(call unit_fails,solver,solver_factor_gap,burst_5db: weight [0-9]+ is [0-9a-f]+. the model gives)
 
 # The burst bank's take that no longer marks its store taken, in engine 3 alone, against the
 # RTL: every top output at every clock edge of the bench's runs, eight seeds each (see the

@@ -128,7 +128,9 @@ module solver_tb;
 
   task automatic fail(input string message);
     errors++;
-    $display("ERROR solver_tb at %0t: %s", $time, message);
+    if (errors <= 8) begin
+      $display("solver: at %0t %s", $time, message);
+    end
   endtask
 
   // idle outputs
@@ -243,6 +245,7 @@ module solver_tb;
       $display("UNIT PASS solver: %0d cases, weights, cycles and store words equal the model", cases_run);
     end else begin
       $display("UNIT FAIL solver: %0d errors in %0d cases", errors, cases_run);
+      $error("solver: %0d errors", errors);
     end
     $finish;
   end
