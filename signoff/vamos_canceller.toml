@@ -74,3 +74,13 @@ scheme = "qualified"
 from = ["u_counters.snapshot_*"]
 to = ["u_ahb_slave.hrdata"]
 reason = "snapshot words hold still from the core's capture until the next request; hclk reads them only behind the synchronized acknowledge"
+
+# Release 1.1: the die follows the smaller engine, and the workload's power at the typical
+# corner stays at or below release 1.0's 262.4 mW.
+[[goal]]
+figure = "die_area_um2"
+max = 11800000
+
+[[goal]]
+figure = "power_mw"
+max = 262.4

@@ -61,3 +61,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains are stitched after global placement"
+
+# Release 1.1 recovers the solver's area: the engine is held to 48,000 cells at synthesis.
+[[goal]]
+figure = "synth_cells"
+max = 48000
