@@ -82,6 +82,12 @@ foreach box [optional_env SYNTH_BLACKBOXES] {
 }
 read_rtl {*}$rtl_options {*}$::env(SYNTH_FILES)
 
+# A count by unit keeps every module's border.
+set keep_units [expr {[optional_env SYNTH_KEEP_HIERARCHY] ne ""}]
+if {$keep_units} {
+  set_keep_hierarchy -all
+}
+
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # The wrappers' clock gates stay as written, also where an enable is constant.
@@ -100,6 +106,9 @@ synthesize -stages $out/stages
 # results
 report_results > $out/reports/results.txt
 report_cell_usage -flat > $out/reports/cells.txt
+if {$keep_units} {
+  report_cell_usage > $out/reports/cells_by_module.txt
+}
 report_estimate -path_count 4 > $out/reports/estimate.txt
 report_checks -path_count 20 -digits 3 > $out/reports/paths.txt
 report_check_types > $out/reports/electrical.txt

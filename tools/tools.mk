@@ -51,7 +51,18 @@ define synthesize
 	@grep -h "FLOW-040" $(5)/synth.log
 endef
 
-.PHONY: synth synth-engine synth-top synth-sky130 equiv-engine equiv-top
+.PHONY: synth synth-engine synth-top synth-sky130 equiv-engine equiv-top synth-engine-units
+
+# The engine with every module kept, for its count by unit; the flow never reads this netlist.
+SYNTH_UNITS_DIR ?= build/vamos_engine_units
+
+synth-engine-units:
+	@SYNTH_KEEP_HIERARCHY=1 $(MAKE) --no-print-directory synth-units-run
+	@grep -B1 -A3 "cells$$" $(SYNTH_UNITS_DIR)/reports/cells_by_module.txt | grep -E "^===|cells$$"
+
+.PHONY: synth-units-run
+synth-units-run:
+	$(call synthesize,ihp,vamos_engine,$(IHP_FILES),constraints/vamos_engine.func.sdc,$(SYNTH_UNITS_DIR),$(SYNTH_UNITS_DIR)/synth.v)
 
 synth: synth-engine synth-top
 synth-engine: $(SYNTH_ENGINE_DIR)/synth.v
