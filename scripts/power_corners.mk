@@ -52,13 +52,13 @@ power-corners:
 
 # A block of two kit cells placed twice in a top, in the forms of the real inputs. It must
 # pass as it is and fail once the block's activity file is missing.
-POWER_CASE := tests/cases/power_corners
-$(foreach level,sample_block sample_top,$(eval POWER_NETLIST_$(level) := $(POWER_CASE)/$(level).v) \
-	$(eval POWER_ACTIVITY_$(level) := $(POWER_CASE)/$(level)_activity.tcl) \
-	$(eval POWER_SDC_$(level) := $(POWER_CASE)/$(level).sdc) \
-	$(eval power_spef_$(level) = $(POWER_CASE)/$(level).spef))
+POWER_CORNERS_CASE := tests/cases/power_corners
+$(foreach level,sample_block sample_top,$(eval POWER_NETLIST_$(level) := $(POWER_CORNERS_CASE)/$(level).v) \
+	$(eval POWER_ACTIVITY_$(level) := $(POWER_CORNERS_CASE)/$(level)_activity.tcl) \
+	$(eval POWER_SDC_$(level) := $(POWER_CORNERS_CASE)/$(level).sdc) \
+	$(eval power_spef_$(level) = $(POWER_CORNERS_CASE)/$(level).spef))
 power_libs_sample_block = $(call kit_libs,$(1))
-power_libs_sample_top = $(call kit_libs,$(1)) $(POWER_CASE)/sample_block.lib
+power_libs_sample_top = $(call kit_libs,$(1)) $(POWER_CORNERS_CASE)/sample_block.lib
 
 power-corners-fails:
 	@mkdir -p $(POWER_CASE_OUT)
@@ -66,10 +66,10 @@ power-corners-fails:
 		|| { echo "the power summary failed on the good case"; tail -n 5 $(POWER_CASE_OUT)/good.log; exit 1; }
 	@grep "^PASS power_corners" $(POWER_CASE_OUT)/good.log
 	@if ( $(call power_sessions,$(POWER_CASE_OUT)/missing_activity,sample_block,sample_top,,\
-		sample_block=$(POWER_CASE)/missing_activity.tcl) ) > $(POWER_CASE_OUT)/missing_activity.log 2>&1; then \
+		sample_block=$(POWER_CORNERS_CASE)/missing_activity.tcl) ) > $(POWER_CASE_OUT)/missing_activity.log 2>&1; then \
 		echo "the power summary passed without the block's activity"; exit 1; \
 	fi
-	@grep -E "^FAIL power_corners: sample_block at (slow|typ|fast): no $(POWER_CASE)/missing_activity.tcl$$" \
+	@grep -E "^FAIL power_corners: sample_block at (slow|typ|fast): no $(POWER_CORNERS_CASE)/missing_activity.tcl$$" \
 		$(POWER_CASE_OUT)/missing_activity.log \
 		|| { echo "the power summary did not fail on the missing activity"; tail -n 5 $(POWER_CASE_OUT)/missing_activity.log; exit 1; }
 	@grep "^FAIL power_corners: 3 sessions did not finish" $(POWER_CASE_OUT)/missing_activity.log
