@@ -22,8 +22,16 @@ set minimum_band 160.0
 
 set north_row [expr {1.2 * (2 * $engine_width + $edge + $channel + $keepout_gap)}]
 set west_side [expr {1.5 * (2 * $engine_height + 2 * $edge + $minimum_band)}]
-set width [expr {ceil(max($north_row, $west_side) / 1.44 - 1e-6) * 1.44}]
-set height [expr {$width / 1.5}]
+set needed [expr {ceil(max($north_row, $west_side) / 1.44 - 1e-6) * 1.44}]
+
+# The die is frozen at the size that the engine of the coefficient-store solver needs, and
+# an engine that no longer fits stops the run.
+set width 3866.40
+set height 2577.60
+if {$needed > $width + 1e-6} {
+  error [format "engines of %.2f x %.2f um need a die %.2f um wide, more than the frozen %.2f um" \
+    $engine_width $engine_height $needed $width]
+}
 set margin_x 3.84
 set margin_y 3.78
 
