@@ -2,7 +2,8 @@
 
 Each case file holds, one hexadecimal word a line: the 230 words of R and p as the estimator
 writes them, shift_a, shift_b, the 20 weights that solve() gives (12 bits each), and the
-solver's cycles from start to done.
+solver's cycles from start to done. ports.hex holds the store ports of every cycle of a
+solve, which are the same for every case.
 """
 
 import random
@@ -33,8 +34,25 @@ def cases():
     yield "zero_cross", (covariance, [0] * solver.SIZE, shift_a, shift_b)
 
 
+def port_trace():
+    """The solver's store ports in every cycle from start to done: bit 17 write, bits 7:0 its
+    word, bit 16 read, bits 15:8 its word. The weight stream's writes are the engine's."""
+    model = solver_schedule.SolverModel([0] * solver.TRIANGLE, [0] * solver.SIZE, 0, 0)
+    model.run()
+    lines = []
+    for cycle in range(model.done_cycle + 1):
+        word = 0
+        if cycle in model.store.reads:
+            word |= (1 << 16) | (model.store.reads[cycle] << 8)
+        if cycle in model.store.writes and cycle < model.stream_start:
+            word |= (1 << 17) | model.store.writes[cycle]
+        lines.append(f"{word:05x}\n")
+    return "".join(lines)
+
+
 def main():
     OUT.mkdir(parents=True, exist_ok=True)
+    (OUT / "ports.hex").write_text(port_trace())
     cycles = solver_schedule.cycles()
     for name, (covariance, cross, shift_a, shift_b) in cases():
         weights = solver.solve(covariance, cross, shift_a, shift_b)

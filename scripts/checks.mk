@@ -271,11 +271,13 @@ endef
 
 # The store's read enable stuck at 1, and the burst bank's take that no longer marks its store
 # taken: the two mutants that the top's bench does not catch. The solver's first update one
-# cycle early, against the model's weights.
+# cycle early, against the model's weights, and its back substitution reading on past column
+# 0, against the model's store ports.
 unit-benches-fails:
 	$(call unit_fails,store_ihp,store_read_always,read_data [0-9a-f]+. expected [0-9a-f]+)
 	$(call unit_fails,burst_bank,bank_take_keeps_free,job_ready while no store is free)
 	$(call unit_fails,solver,solver_factor_gap,burst_5db: weight [0-9]+ is [0-9a-f]+. the model gives)
+	$(call unit_fails,solver,solver_back_stop,burst_5db: cycle [0-9]+: store ports read 1)
 
 # The burst bank's take that no longer marks its store taken, in engine 3 alone, against the
 # RTL: every top output at every clock edge of the bench's runs, eight seeds each (see the

@@ -2,9 +2,10 @@
 
 // solver at its own ports, with the MAC array and the coefficient store as the engine has
 // them, against the bit-accurate model's weights and schedule (tests/cases/solver). Each case
-// loads R, p and a tap pattern into the store, starts one solve and checks the weight stream,
-// the cycles from start to done, the weights in words 210 to 229, and that words 230 to 249
-// are untouched. While idle the solver must drive zeros on the store and the lanes.
+// loads R, p and a tap pattern into the store, starts one solve and checks the store ports in
+// every cycle against the model's schedule, the weight stream, the cycles from start to done,
+// the weights in words 210 to 229, and that words 230 to 249 are untouched. While idle the
+// solver must drive zeros on the store and the lanes.
 module solver_tb;
 
   localparam real PERIOD_NS = 7.142;
@@ -54,6 +55,7 @@ module solver_tb;
   logic [31:0] store_read_data;
 
   logic [31:0] vectors [CASE_WORDS];
+  logic [17:0] port_trace [TIMEOUT];
   logic        dut_busy = 1'b0;
   string       case_folder = "tests/cases/solver";
   int          errors = 0;
@@ -185,9 +187,17 @@ module solver_tb;
     shift_b = 5'h1f ^ shift_b;
 
     // solve and weight stream
+    // The store ports must follow the model's schedule in every cycle.
     cycles = 1;
     received = 0;
     while (!done && cycles < TIMEOUT) begin
+      if ({solver_write, 1'b0, solver_read, solver_read_address, solver_write_address} !==
+          {port_trace[cycles][17], 1'b0, port_trace[cycles][16:0]}) begin
+        fail($sformatf("%s: cycle %0d: store ports read %0b %0d write %0b %0d, the schedule has read %0b %0d write %0b %0d",
+                       name, cycles, solver_read, solver_read_address, solver_write, solver_write_address,
+                       port_trace[cycles][16], port_trace[cycles][15:8], port_trace[cycles][17],
+                       port_trace[cycles][7:0]));
+      end
       if (weight_valid) begin
         if (weight_index != 5'(received)) begin
           fail($sformatf("%s: weight index %0d where %0d is due", name, weight_index, received));
@@ -235,6 +245,10 @@ module solver_tb;
 
   initial begin
     void'($value$plusargs("cases=%s", case_folder));
+    for (int index = 0; index < TIMEOUT; index++) begin
+      port_trace[index] = '0;
+    end
+    $readmemh({case_folder, "/ports.hex"}, port_trace);
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
@@ -242,7 +256,7 @@ module solver_tb;
       run_case(CASES[index]);
     end
     if (errors == 0 && cases_run == $size(CASES)) begin
-      $display("UNIT PASS solver: %0d cases, weights, cycles and store words equal the model", cases_run);
+      $display("UNIT PASS solver: %0d cases, store ports, weights, cycles and store words equal the model", cases_run);
     end else begin
       $display("UNIT FAIL solver: %0d errors in %0d cases", errors, cases_run);
       $error("solver: %0d errors", errors);
