@@ -248,7 +248,7 @@ power-sources-fails: $(TOP_DIR)/final.odb
 # Unit benches at a module's own ports: the one-port store wrapper with each kit's macro model,
 # and the burst bank (see the verification plan, Mutants). Each runs three seeds.
 UNIT_BENCH = scripts/unit_bench --simulator "$(SIM)"
-UNIT_BENCHES := store_ihp store_sky130 burst_bank solver
+UNIT_BENCHES := store_ihp store_sky130 burst_bank solver equalizer
 UNIT_DIR := $(CHECKS_DIR)/units
 
 .PHONY: unit-benches unit-benches-fails
@@ -271,13 +271,15 @@ endef
 
 # The store's read enable stuck at 1, and the burst bank's take that no longer marks its store
 # taken: the two mutants that the top's bench does not catch. The solver's first update one
-# cycle early, against the model's weights, and its back substitution reading on past column
-# 0, against the model's store ports.
+# cycle early and its back substitution reading on past column 0, both against the model's
+# store ports. The equalizer's sample read enable stuck at 1, which the
+# top's bench does not catch either.
 unit-benches-fails:
 	$(call unit_fails,store_ihp,store_read_always,read_data [0-9a-f]+. expected [0-9a-f]+)
 	$(call unit_fails,burst_bank,bank_take_keeps_free,job_ready while no store is free)
-	$(call unit_fails,solver,solver_factor_gap,burst_5db: weight [0-9]+ is [0-9a-f]+. the model gives)
+	$(call unit_fails,solver,solver_factor_gap,burst_5db: cycle [0-9]+: store ports read 1 [0-9]+ write 1 [0-9]+. the schedule has read 0 0)
 	$(call unit_fails,solver,solver_back_stop,burst_5db: cycle [0-9]+: store ports read 1)
+	$(call unit_fails,equalizer,sample_read_always,sample read of word [0-9]+ while idle)
 
 # The burst bank's take that no longer marks its store taken, in engine 3 alone, against the
 # RTL: every top output at every clock edge of the bench's runs, eight seeds each (see the
