@@ -279,7 +279,10 @@ Phase schedule
 solver's and equalizer's cycle counts as measured in the engine. Before the covariance
 window moved to the training positions it agreed with the RTL's status_busy to the cycle at
 7, 8, 9 and 10 lanes with soft_ready held at 1. Since then it has been compared at 7 lanes
-only, where the workload's longest burst equals it (4,392 cycles). At 8 lanes:
+only, where the workload's longest burst equals it (5,658 cycles with the solver in the
+coefficient store, 4,392 before). The solver's count comes from its cycle-level model and
+holds at every lane count, and the engine adds one cycle to each solve for passing done on
+as the equalizer's start. At 8 lanes:
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +297,7 @@ only, where the workload's longest burst equals it (4,392 cycles). At 8 lanes:
    * - stronger user: edge corrections and hand-over
      - 250
    * - stronger user: solver
-     - 589
+     - 1,248
    * - stronger user: equalizer
      - 625
    * - cancellation
@@ -304,9 +307,9 @@ only, where the workload's longest burst equals it (4,392 cycles). At 8 lanes:
    * - weaker user: covariance
      - 584
    * - weaker user: solver and equalizer
-     - 1,214
+     - 1,873
    * - burst
-     - 4,044
+     - 5,362
 
 .. list-table::
    :header-rows: 1
@@ -315,16 +318,16 @@ only, where the workload's longest burst equals it (4,392 cycles). At 8 lanes:
      - Burst cycles
      - Budget
    * - 7
-     - 4,392
+     - 5,658
      - 6,200
    * - 8
-     - 4,044
+     - 5,362
      - 5,600
    * - 9
-     - 3,864
+     - 5,226 (over)
      - 5,133
    * - 10
-     - 3,696
+     - 5,086 (over)
      - 4,800
 
 Verification

@@ -49,8 +49,8 @@ run, so the outline followed the netlist. Since the freeze the outline is fixed 
 script, and the script still prints the utilization that the netlist gives. With
 ``ENGINE_OUTLINE=derive`` in the environment or on the make command line, the script derives
 the outline from the netlist again and prints the derived die and core. This is how the
-outline of a new netlist is found before it is frozen in the script, as for release 1.1,
-whose engine is smaller.
+outline of a new netlist is found before it is frozen in the script, and how the smaller
+engine of release 1.1 got its outline.
 
 The shape comes from the top. With engines of width W and height H, the north row needs
 10 um of edge margin, two engines, the 10 um channel between them and another 10 um before
@@ -62,7 +62,7 @@ area for H, rounds the core to whole rows (3.78 um) and sites (0.48 um), and add
 eight sites and one row around the core to keep the rails inside the outline.
 
 Release 1.0 had 20 um edge margins and 25 um for the channel and for the gap, which gave
-W = 1.25 H + 90, and the outlines in the table below were derived that way. *Area without
+W = 1.25 H + 90, and the first three outlines below were derived that way. *Area without
 cells* gives the reason for the change.
 
 .. list-table::
@@ -74,54 +74,84 @@ cells* gives the reason for the change.
      - Outline (um)
      - Die (um)
    * - 400,000 (the plan's estimate)
-     - 308,817
+     - 308,816
      - 1,340.16 x 997.92
      - 1,347.84 x 1,005.48
      - 3,319.20 x 2,212.80
    * - 530,000 (with the solver's row registers)
-     - 308,817
+     - 308,816
      - 1,453.92 x 1,088.64
      - 1,461.60 x 1,096.20
      - 3,592.80 x 2,395.20
    * - 1,032,295 (first synthesis at seven lanes, commit 8e09f01)
-     - 308,817
+     - 308,816
      - 1,824.00 x 1,387.26
      - 1,831.68 x 1,394.82
      - 4,485.60 x 2,990.40
+   * - 693,611 (release 1.1, solver in the coefficient store)
+     - 308,816
+     - 1,588.32 x 1,190.70
+     - 1,596.00 x 1,198.26
+     - 3,866.40 x 2,577.60
 
 The first synthesis of the full RTL gave about twice the plan's cell area (see *Run
-records*, first synthesis), so the engine and the die are larger than the first outline.
-The last row is the frozen floorplan of release 1.0. Its engine core runs from (3.84, 3.78)
-to (1,827.84, 1,391.04) um.
+records*, first synthesis), so the engine and the die of release 1.0 are larger than the
+first outline. The third row is the frozen floorplan of release 1.0. Its engine core runs
+from (3.84, 3.78) to (1,827.84, 1,391.04) um.
 
-Release 1.1 expects 700,000 to 820,000 um2 of cells. Over that range the derivation gives
-the outlines below. They are computed from the rule, not from a netlist, and the frozen 1.1
-outline will come from the new synthesis. Every die in the range is below the release's goal
-of 11,800,000 um2, and each is 200,000 to 230,000 um2 smaller than the 1.0 margins would give.
+The last row is the frozen floorplan of release 1.1. The script derived it with
+``ENGINE_OUTLINE=derive`` from the synthesized 1.1 netlist, 1,002,427 um2 with the macros,
+which it holds at 53.0%, and the outline was then fixed in the script. The engine core runs
+from (3.84, 3.78) to (1,592.16, 1,194.48) um, 3,309 sites by 315 rows. The plan expected
+700,000 to 820,000 um2 of cells for release 1.1, and the netlist came in just below that
+range. The die of 9,966,033 um2 is under the release's goal of 11,800,000 um2. With the 1.0
+margins the same netlist would have given an engine of 1,591.20 x 1,202.04 um and a die of
+3,906.72 x 2,604.48 um, 208,941 um2 more (computed by the rule, not built).
+
+The table below gives both levels as built, from the final databases of the signed-off 1.0
+build at commit 98c9b6d and of the 1.1 build at commit a4002af. Cells are the standard
+cells without fill and decap cells. The top's macros are its two reorder memories, and the
+four engines (10.22 mm2 in 1.0 and 7.65 mm2 in 1.1) are left out of its cells and macros.
+Utilization is cells and macros over the core, which is the extent of the rows.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cells (um2)
+   * - Level
+     - Die (um2)
+     - Core (um2)
+     - Cells (um2)
      - Macros (um2)
-     - Core (um)
-     - Outline (um)
-     - Die (um)
-   * - 700,000
-     - 308,817
-     - 1,593.60 x 1,194.48
-     - 1,601.28 x 1,202.04
-     - 3,879.36 x 2,586.24
-   * - 760,000
-     - 308,817
-     - 1,636.32 x 1,232.28
-     - 1,644.00 x 1,239.84
-     - 3,990.24 x 2,660.16
-   * - 820,000
-     - 308,817
-     - 1,681.92 x 1,266.30
-     - 1,689.60 x 1,273.86
-     - 4,092.48 x 2,728.32
+     - Utilization
+   * - engine, 1.0
+     - 2,554,864
+     - 2,530,362
+     - 1,284,102
+     - 308,816
+     - 63.0%
+   * - engine, 1.1
+     - 1,912,423
+     - 1,891,213
+     - 833,573
+     - 308,816
+     - 60.4%
+   * - top, 1.0
+     - 13,413,738
+     - 13,355,038
+     - 526,894
+     - 192,533
+     -
+   * - top, 1.1
+     - 9,966,033
+     - 9,903,868
+     - 536,315
+     - 192,533
+     -
+
+The engine's utilization at start is 53.0% in both releases. After detailed placement,
+before the clock tree, it is 61.4% in 1.0 and 59.2% in 1.1, and the clock tree and the
+repairs after it add the rest. The top's utilization is left blank because most of its core
+is the engines.
 
 The macros are three RM_IHPSG13_1P_256x48 (596.48 x 118.78 um) and one RM_IHPSG13_2P_256x32
 (702.83 x 136.97 um). They need at least 1,233 um of core width for the two burst stores and
@@ -191,11 +221,14 @@ Top outline
 
 The die width is the larger of 1.2 (2 W + 30) and 1.5 (2 H + 180) for the engine's outline,
 rounded up to 1.44 um, and the height is two thirds of it. The script reads the engine's
-outline from its LEF on every run and prints both terms, so the die follows the engine's
-frozen outline, and an engine whose shape sets the die from one side alone shows at once.
-The engines stand 10 um from the die edges. Release 1.0, with 20 um edge margins and 25 um
-for the channel and for the gap, had a die of 4,485.60 x 2,990.40 um with its core from
-(3.84, 3.78) to (4,481.76, 2,986.62) um. *Area without cells* gives the reason for the
+outline from its LEF on every run and prints both terms, and an engine whose shape sets the
+die from one side alone shows at once. The die is frozen in the script at the size below,
+and an engine that needs a wider die stops the run.
+The engines stand 10 um from the die edges. For the 1.1 engine the north row needs
+3,866.40 um and the west side 3,864.78 um, so the die is 3,866.40 x 2,577.60 um, and its
+rows run from (3.84, 3.78) to (3,862.56, 2,570.40) um. Release 1.0, with 20 um edge margins
+and 25 um for the channel and for the gap, had a die of 4,485.60 x 2,990.40 um with its rows
+from (3.84, 3.78) to (4,481.76, 2,986.20) um. *Area without cells* gives the reason for the
 change.
 
 .. list-table::
@@ -203,22 +236,27 @@ change.
 
    * - Engine
      - Lower left
+     - Lower left in 1.1 (um)
      - Orientation
      - Interface edge
    * - u_engine_0
      - (10, 10)
+     - (9.60, 9.66)
      - R0
      - north
    * - u_engine_1
      - (10, H - 10 - engine height)
+     - (9.60, 1,369.62)
      - MX
      - south
    * - u_engine_2
      - (20 + engine width, H - 10 - engine height)
+     - (1,615.68, 1,369.62)
      - MX
      - south
    * - u_engine_3
      - (W - 10 - engine width, 10)
+     - (2,260.32, 9.66)
      - R0
      - north
 
@@ -226,7 +264,8 @@ Each position is rounded down to the placement grid (0.48 um across, 0.42 um up)
 north row's, which is rounded up so that the band keeps its full height.
 
 u_engine_1 and u_engine_2 are 10 um apart. The keep-out is the north-east corner from
-x = 5 W / 6 and y = 3 H / 4. It holds a hard placement blockage and routing blockages on
+x = 5 W / 6 and y = 3 H / 4, which in 1.1 is a square of 644.40 um from (3,222.00,
+1,933.20) um. It holds a hard placement blockage and routing blockages on
 Metal1 to Metal5, and its rows are removed so that no rail is drawn there. TopMetal1 and
 TopMetal2 may cross it. The south pocket between u_engine_0 and u_engine_3 holds both reorder
 macros at its north end, 40 um from the engines and the band. The west one is turned R90 and
@@ -238,62 +277,88 @@ the east one R270, so both face the pocket's centre, where the reorder logic is 
    * - Pins
      - Edge
      - Span
+     - Pin centres in 1.1 (um)
    * - ingress_*
      - west
      - the band, less 5 um at each end (58 pins at two tracks each)
+     - y 1,215.48 to 1,335.18
    * - egress_*
      - east
      - between the band and the keep-out, less 20 um at each end
+     - y 1,389.78 to 1,459.08
    * - AHB-Lite, slot_strobe, clocks, resets, scan
      - south
      - the south pocket, less 20 um at each end
+     - x 1,626.72 to 2,238.72
 
 Area without cells
 ------------------
 
-Most of the top holds no cells. The table gives the regions of the routed 1.0 top, from the
-final database of its sign-off run, with the area of the top's own cells in each (fill cells
-left out) and of the reorder macros. The south pocket's free area includes the macros'
-halos, 70,384 um2.
+Most of the top holds no cells. The table gives the regions of the routed top in both
+releases, measured the same way on the final database of each build. The 1.0 figures come
+from its signed-off build at commit 98c9b6d, and the 1.1 figures from the build of commit
+a4002af. Each region's area is given with the area of the top's own cells in it, fill and
+decap cells left out. The south pocket also holds both reorder macros, 192,533 um2 in both
+releases, which the columns without cells leave out, and its free area includes the
+macros' halos, 70,384 um2.
 
 .. list-table::
    :header-rows: 1
 
-   * - Region (1.0)
-     - Area (um2)
-     - Cells (um2)
-     - Macros (um2)
-     - No cells (um2)
-   * - band, 4,485.60 x 160.86 um
+   * - Region
+     - Area, 1.0 (um2)
+     - Area, 1.1 (um2)
+     - Cells, 1.0 (um2)
+     - Cells, 1.1 (um2)
+     - No cells, 1.0 (um2)
+     - No cells, 1.1 (um2)
+   * - band, 4,485.60 x 160.86 um in 1.0, 3,866.40 x 161.70 um in 1.1
      - 721,554
+     - 625,197
      - 205,250
-     - 0
+     - 250,438
      - 516,304
-   * - south pocket, 782.40 x 1,414.56 um
+     - 374,759
+   * - south pocket, 782.40 x 1,414.56 um in 1.0, 654.72 x 1,207.92 um in 1.1
      - 1,106,752
+     - 790,849
      - 319,316
-     - 192,533
+     - 249,563
      - 594,903
-   * - east pocket, 777.60 x 667.38 um
+     - 348,753
+   * - east pocket, 777.60 x 667.38 um in 1.0, 654.72 x 563.58 um in 1.1
      - 518,955
+     - 368,987
      - 2,328
-     - 0
+     - 36,314
      - 516,627
-   * - keep-out, 747.60 x 747.60 um
+     - 332,673
+   * - keep-out, 747.60 x 747.60 um in 1.0, 644.40 x 644.40 um in 1.1
      - 558,906
+     - 415,251
      - 0
      - 0
      - 558,906
+     - 415,251
    * - edge margins, engine channel and gap before the keep-out
      - 288,116
+     - 116,057
      - 0
      - 0
      - 288,116
+     - 116,057
    * - all
      - 3,194,283
+     - 2,316,341
      - 526,894
-     - 192,533
+     - 536,315
      - 2,474,856
+     - 1,587,493
+
+The area without cells falls by 887,363 um2 (36%) while the die falls by 3,447,705 um2
+(26%). The margins, the channel and the gap give 172,059 um2 of it, and the rest follows
+the smaller engine. The top's own cells grow by 9,421 um2, and more of them sit in the band
+and the east pocket, since the south pocket is smaller.
 
 The band stays at 160 um. In the routed 1.0 top, 473 nets cross it at the west edge of
 u_engine_3 on Metal3 and Metal5, 224 and 250 of the 383 tracks that each layer has there,
@@ -301,7 +366,13 @@ and 178 of the 223 hot spots that global routing reported lie within 170 um of i
 the reorder buffer's path to the egress pins, the tables and the scheduler feeding
 u_engine_3, and the logic that placement spread from the south pocket into the band. A
 narrower band would put them on fewer tracks. The engine's port budgets also assume this
-band (see *vamos_canceller plan*, Engine budgets).
+band (see *vamos_canceller plan*, Engine budgets). In the routed 1.1 top the band is
+161.70 um tall, since the north row is rounded up to the placement grid. 470 nets cross it
+at the west edge of u_engine_3, on 235 and 234 of the 385 tracks of Metal3 and Metal5, and
+897 of the 911 hot spots in the congestion report of global routing lie within 170 um of it.
+The router's log notes that these markers come from a global route before its last repair,
+which ends with no overflow. Even so, the band is more crowded in 1.1 than in 1.0, and
+nothing argues for a narrower one.
 
 The pockets come from the keep-out. The north row must end short of it and so loses the
 east sixth of the die, while the south row does not. The south pocket is therefore about
@@ -311,13 +382,18 @@ shrink only with the die.
 The edge margins, the channel between u_engine_1 and u_engine_2 and the gap before the
 keep-out carry no wire at all in the routed 1.0 top, so they are cut from 20, 25 and 25 um
 to 10 um each. We keep 10 um rather than none so that the engines' edge shapes stay clear
-of each other and of the die edge whatever the placement grid rounds to.
+of each other and of the die edge whatever the placement grid rounds to. In the routed 1.1
+top no cell lies in them, and six nets of the top's own logic pass through them on Metal4 to
+TopMetal1, four along the south edge of u_engine_3 and two through the channel, north of
+u_engine_2 and through the gap.
 
 The next table compares the two rules for the 1.0 engine and for an engine of
-1,600 x 1,220 um, a size in the range expected for release 1.1. The first row is the routed
-1.0 top. The rows at 10 um were measured on floorplans of the new script, with a LEF of that
-size standing in for the engine, and the third row is computed by the 1.0 rule. The area
-without cells takes the 1.0 top's cells and macros, whose RTL the release keeps.
+1,600 x 1,220 um, a size in the range expected for release 1.1, and ends with the routed 1.1
+top. The first row is the routed 1.0 top and the last row the routed 1.1 top, each with its
+own cells and macros. The other rows at 10 um were measured on floorplans of the new script,
+with a LEF of that size standing in for the engine, and the third row is computed by the
+1.0 rule. Their area without cells takes the 1.0 top's cells and macros, whose RTL the
+release keeps.
 
 .. list-table::
    :header-rows: 1
@@ -362,10 +438,19 @@ without cells takes the 1.0 top's cells and macros, whose RTL the release keeps.
      - 429,287
      - 148,024
      - 1,775,462
+   * - 1,596.00 x 1,198.26 (1.1)
+     - 10, 10, 10
+     - 3,866.40 x 2,577.60
+     - 625,197
+     - 1,159,836
+     - 415,251
+     - 116,057
+     - 1,587,493
 
 An engine of 1,600 x 1,220 um is not on either rule's line, so its die is set by the west
-side and gains only from the margins. An engine derived by the new rule also balances the
-two sides again, which gives the larger saving of the outline table above.
+side and gains only from the margins. The 1.1 engine was derived by the new rule, which
+balances the two sides again (its north row needs 3,866.40 um and its west side 3,864.78 um),
+and this gives the larger saving of the outline table above.
 
 Power grid
 ----------

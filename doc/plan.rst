@@ -80,14 +80,56 @@ hierarchy, at the RTL of the covariance-window change, gives these counts:
 
 Release 1.1 recovers most of the solver. Its row registers held a second copy of the
 covariance, which the coefficient store already holds, so the solver now works in the store
-(see *Solver*). The expected counts by unit are the ones above with the solver at about
-7,000 cells (reciprocal square root 1,285, 21 row registers of 23 bits with their
-multiplexers about 2,000, controller, entry pipeline and address counters about 3,700), which
-gives about 43,000 an engine. Release 1.1 holds the engine to 48,000 cells at most and the
-die to 11.8 mm2, with the power on the workload no higher than release 1.0's 262.4 mW.
+(see *Solver*). The plan expected about 7,000 cells for the new solver. A synthesis of the
+1.1 engine that keeps every module (``make synth-engine-units``) gives these counts, each
+module's own cells, with every instance counted:
 
-The flat synthesis that the flow uses gives a similar total, listed with each run in the run
-records.
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 1.0
+     - 1.1
+     - Contents in 1.1
+   * - solver
+     - 25,228
+     - 11,557
+     - 10,236 in the controller, the row registers and the two-element pipeline, 1,321
+       in the reciprocal square root
+   * - estimator
+     - 11,316
+     - 11,287
+     - as in 1.0, less the write-back's snoop flag
+   * - equalizer
+     - 11,206
+     - 11,468
+     - filter control and soft output 6,909, Viterbi detector 3,187, traceback 1,372
+   * - mac_array
+     - 8,137
+     - 8,492
+     -
+   * - canceller
+     - 2,865
+     - 2,902
+     -
+   * - burst_bank, engine_control, memory and clock gate wrappers
+     - 1,047
+     - 1,057
+     -
+   * - vamos_engine itself
+     - 2,990
+     - 1,247
+     - port registers and the logic between the units
+   * - total
+     - 60,989
+     - 48,010
+     -
+
+The 1.0 rows add up to 62,789, not to the total of 60,989 that its synthesis reported, so one
+of its rows was misread then. The solver came out about 4,500 cells above the plan's
+expectation. The flat synthesis that the flow uses gives 47,087 cells for the 1.1 engine,
+under release 1.1's goal of 48,000, and each run record lists the flat total of its run. The
+specification's ceiling of 120,000 stays as it was.
 
 Engine
 ------
@@ -144,9 +186,9 @@ ports as the longest busy run of any engine.
      - 250
      - 238
    * - stronger user: solver
-     - 1,247
-     - 1,247
-     - 1,247
+     - 1,248
+     - 1,248
+     - 1,248
    * - stronger user: equalizer and soft output
      - 702
      - 625
@@ -160,13 +202,13 @@ ports as the longest busy run of any engine.
      - 78
      - 82
    * - weaker user: covariance, solver, equalizer (as above)
-     - 2,599
-     - 2,456
-     - 2,320
+     - 2,600
+     - 2,457
+     - 2,321
    * - burst
-     - 5,656
-     - 5,360
-     - 5,084
+     - 5,658
+     - 5,362
+     - 5,086
    * - budget
      - 6,200
      - 5,600
@@ -178,10 +220,11 @@ over 48 positions and the direct form left the burst over budget. Over the 26 tr
 positions the lag form is still about 230 cycles a user shorter and is kept.
 
 The solver works in the coefficient store (see *Solver*), whose one read and one write port
-bound it to two entries a cycle at any lane count, so its 1,247 cycles do not shrink with
-more lanes. The burst then fits the budget at 7 lanes (5,656 against 6,200) and 8 lanes
-(5,360 against 5,600), but no longer at 9 lanes (5,224 against 5,133) or 10 (5,084 against
-4,800). The engine uses seven lanes. The solver with lane registers took 615 cycles at 7
+bound it to two entries a cycle at any lane count, so its 1,247 cycles from start to done
+(1,248 in the engine, with the cycle that passes done on) do not shrink with more lanes. The
+burst then fits the budget at 7 lanes (5,658 against 6,200) and 8 lanes (5,362 against
+5,600), but no longer at 9 lanes (5,226 against 5,133) or 10 (5,086 against 4,800). The
+workload measures 5,658 cycles at 7 lanes. The engine uses seven lanes. The solver with lane registers took 615 cycles at 7
 lanes, and the burst 4,392, but it cost about 15,800 cells an engine in row registers and
 their multiplexers.
 
@@ -342,37 +385,60 @@ collision cases are in *Interface*.
 Floorplan
 ---------
 
-The floorplan's derivation from the first synthesis is in *Floorplan*. In short, the top is
-a 1.5:1 rectangle with the engines in two rows around a 160 um band, the keep-out for the
-chip's process monitor in the north-east corner (a sixth of the width by a quarter of the
-height, with no cells and no routing below TopMetal1), ingress pins on the west edge, egress
-on the east edge and the AHB-Lite, strobe, clock, reset and scan pins on the south edge. The
-engine starts at 53% utilization, and the channels between engines are at most 25 um.
+The floorplan's derivation from the synthesized netlist is in *Floorplan and power grid*. In
+short, the top is a 1.5:1 rectangle with the engines in two rows around a 160 um band, the
+keep-out for the chip's process monitor in the north-east corner (a sixth of the width by a
+quarter of the height, with no cells and no routing below TopMetal1), ingress pins on the
+west edge, egress on the east edge and the AHB-Lite, strobe, clock, reset and scan pins on
+the south edge. The engine starts at 53% utilization, and the channels between engines are
+at most 25 um. Since release 1.1 the engines stand 10 um from the die edges, 10 um from
+each other in the north row and 10 um short of the keep-out, which is 644.40 um square.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit dc880e7, after the first whole sign-off runs of both levels.
-The frozen floorplan uses these outlines.
+The RTL was frozen at commit dc880e7, after the first whole sign-off runs of both levels,
+and the floorplan of release 1.0 used the first two outlines of the table. Release 1.1 froze
+both outlines again from its own netlist and uses the last two. The cores are the extent of
+the rows in the final databases of the signed-off 1.0 build and of the 1.1 build.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Release
      - Die (um)
      - Core (um)
    * - vamos_engine
+     - 1.0
      - 0 0 1,831.68 1,394.82
      - 3.84 3.78 1,827.84 1,391.04
    * - vamos_canceller
+     - 1.0
      - 0 0 4,485.60 2,990.40
-     - 3.84 3.78 4,481.76 2,986.62
+     - 3.84 3.78 4,481.76 2,986.20
+   * - vamos_engine
+     - 1.1
+     - 0 0 1,596.00 1,198.26
+     - 3.84 3.78 1,592.16 1,194.48
+   * - vamos_canceller
+     - 1.1
+     - 0 0 3,866.40 2,577.60
+     - 3.84 3.78 3,862.56 2,570.40
 
-From here on an RTL change needs a reason from a sign-off report, a review finding or a
-failing test, and the run record that gives it. One such change has been made since: the
-covariance window moved to the training positions at commit 5c1acb9 (see *Design review*,
-review of the covariance-window change, and the run record of that change). It changed two
-constants in the estimator and kept both outlines.
+Since the freeze an RTL change needs a reason from a sign-off report, a review finding or a
+failing test, and the run record that gives it. The covariance window moved to the
+training positions at commit 5c1acb9 (see *Design review*, review of the covariance-window
+change, and the run record of that change). It changed two constants in the estimator and
+kept both outlines.
+
+Release 1.1 changed the solver's architecture to recover engine area. The solver works in
+the coefficient store instead of the lanes' row registers, and its schedule was reviewed on
+its own before the RTL was written (see *Design review*, Review of the area recovery). The
+smaller netlist gave the engine a new outline at 53%, which was frozen in the engine's
+floorplan script, and the top's die follows from the engine's abstract. The engine is
+1,596.00 x 1,198.26 um instead of 1,831.68 x 1,394.82 um, and the die 9.97 mm2 instead of
+13.41 mm2.
 
 Power
 -----

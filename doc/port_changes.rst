@@ -13,8 +13,8 @@ reference. The constraint rows compare ``constraints/vamos_canceller.sky130.sdc`
 command with the top's ``func`` and ``shift`` files, and then list the engine's files, which
 exist only on IHP. Comments and blank lines are left out, and one row covers the commands
 that are the same in both files. Macro and clock-gate counts are from the synthesized
-netlists of the ``make signoff`` run at commit e79ea4d (run record *All-ones start, second
-whole engine run and the RTL freeze*, section *make signoff*).
+netlists of the ``make signoff`` run at commit 6c057e0 (run record *Area recovery and
+release 1.1*).
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +63,9 @@ whole engine run and the RTL freeze*, section *make signoff*).
      - Each is its kit's latch-based clock gate with a test enable, and both have the pins
        CLK, GATE, SCE and GCLK, so only the cell name changes. scan_en drives the test
        enable, which opens every gate in shift. Synthesis keeps the wrapper's gates and
-       infers none, so both netlists hold 1,306 gates (278 in each engine and 194 at the top
-       on IHP).
+       infers none, so both netlists hold 310 gates (29 in each engine and 194 at the top on
+       IHP). Release 1.0 held 1,306, with 278 in each engine, before the solver's lane row
+       registers went with their gates.
    * - Scan flops
      - None.
      - Every register is swapped for its scan twin after the floorplan, and the chains are
@@ -206,7 +207,8 @@ whole engine run and the RTL freeze*, section *make signoff*).
      - sg13g2_buf_8 on core_clk and sg13g2_buf_4 on the other inputs, 30 fF on every port,
        5% derates, in both modes.
      - The top drives every engine input from a buffer or register slice in the band, and
-       each port sees up to 160 um of band wire and one slice register.
+       each port sees at most the band's height of wire (161.70 um in release 1.1) and one
+       slice register.
    * - Engine: job and sample inputs, job_ready, soft and status outputs
      - None.
      - ``-max 2.0``
@@ -234,3 +236,57 @@ whole engine run and the RTL freeze*, section *make signoff*).
      - None.
      - ``-max 18.0`` on every input and output
      - The tester's 16 ns at the top's pins and 2 ns from there to the farthest engine.
+
+Release 1.1
+-----------
+
+Release 1.1 changed no macro, clock cell or constraint. The constraint files are those of
+release 1.0 (commit 98c9b6d), and both kits keep the same memories and clock-gate cells. The
+solver now works in place in the coefficient store, so its lane row registers and their
+clock gates are gone from the one RTL, in the sky130 reference as in the IHP part. The
+smaller engine gave smaller outlines, and the figures below are from the ``make signoff``
+runs at 98c9b6d and 6c057e0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - engine outline (um)
+     - 1,831.68 x 1,394.82
+     - 1,596.00 x 1,198.26
+   * - top outline (um)
+     - 4,485.60 x 2,990.40 (13.41 mm2)
+     - 3,866.40 x 2,577.60 (9.97 mm2)
+   * - keep-out, from its lower-left corner to the outline (um)
+     - (3,738.0, 2,242.8), 747.6 square
+     - (3,222.0, 1,933.2), 644.4 square
+   * - west pins, ingress (y, um)
+     - 1,421.28 to 1,540.98
+     - 1,215.48 to 1,335.18
+   * - east pins, egress (y, um)
+     - 1,595.58 to 1,664.88
+     - 1,389.78 to 1,459.08
+   * - south pins (x, um)
+     - 1,873.92 to 2,613.12
+     - 1,626.72 to 2,238.72
+   * - TopMetal2 supply straps, VDD and VSS
+     - 49 and 50
+     - 42 and 43
+   * - power on the workload, typical corner (mW)
+     - 262.4, 60.8 in each engine
+     - 215.3, 49.1 in each engine
+   * - current per rail, typical corner (mA)
+     - 218.7
+     - 179.4
+   * - clock gates, sky130 and IHP netlists
+     - 1,306
+     - 310
+   * - sky130 reference setup slack at 85 MHz (ns)
+     - +1.359
+     - +1.439
+
+Every pin kept its edge and layer and moved with the smaller die. The ports themselves did
+not change.

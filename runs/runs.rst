@@ -224,3 +224,30 @@ file.
      - 
      - 
      - 
+   * - Synthesis with the solver in the coefficient store at 95352ca
+     - vamos_engine
+     - synthesis
+     - +0.07 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 1,002,138
+   * - make signoff at 6c057e0 (release 1.1)
+     - vamos_engine
+     - GDS, SIGNOFF PASS
+     - +0.205
+     - 0.000
+     - +0.052
+     - 0
+     - 0
+     - 1,142,390
+   * - make signoff at 6c057e0 (release 1.1)
+     - vamos_canceller
+     - GDS, SIGNOFF PASS
+     - +0.904
+     - 0.000
+     - +0.111
+     - 0
+     - 0
+     - 8,378,540
