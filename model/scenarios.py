@@ -576,6 +576,45 @@ def commit_strobe():
     return scenario
 
 
+def spare_bank():
+    """A commit copied into the spare bank while the slot before still reads the active one."""
+    scenario = Scenario("spare_bank", 10)
+    scenario.op(OP_LIMIT, 60000)
+    version_0 = base_tables(scenario.rng)
+    version_1 = shifted_tables(version_0, 3)
+    bring_up(scenario, version_0)
+
+    # Slot 1 has 16 bursts and its first ones fill the reservations under an egress hold, so
+    # the later ones are looked up only after strobe 2 has copied version 1 into the spare
+    # bank. They must still see version 0 in every entry that they read.
+    scenario.op(OP_EGRESS, 0)
+    scenario.slot_mark()
+    for carrier in range(16):
+        scenario.burst(carrier, version_0)
+    scenario.op(OP_WAIT_INGRESS, 6 * BURST_WORDS + 1)
+    scenario.op(OP_WAIT, 300)
+    scenario.tables(version_1)
+    scenario.commit()
+    scenario.op(OP_WAIT, 40)
+    taken = scenario.strobe()
+    assert taken
+    scenario.op(OP_WAIT_COMMIT)
+    scenario.status(COMMIT_PENDING | COPY_BUSY, 0)
+    scenario.op(OP_EGRESS, 70)
+
+    # slot 2 switches to version 1
+    scenario.slot_mark()
+    for carrier in (14, 30):
+        scenario.burst(carrier, version_1)
+    scenario.drain()
+    scenario.counters()
+    expected = [0] * 16 + [1] * 2
+    versions = (version_0, version_1)
+    used = [[v.pairing for v in versions].index(b.tables.pairing) for b in scenario.model.bursts]
+    assert used == expected, used
+    return scenario
+
+
 def malformed():
     """Short, long, orphan, bad-carrier, unpaired and mismatched bursts."""
     scenario = Scenario("malformed", 7)
@@ -730,6 +769,7 @@ SCENARIOS = {
     "first_access": first_access,
     "hreset": hreset,
     "commit_strobe": commit_strobe,
+    "spare_bank": spare_bank,
     "malformed": malformed,
     "saturation": saturation,
     "ahb_protocol": ahb_protocol,
