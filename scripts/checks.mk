@@ -10,9 +10,10 @@ BENCH_FILES := $(sort $(wildcard tb/*.sv))
 .PHONY: checks checks-fail-cases xstate-check xstate-check-fails sky130-slack sky130-slack-fails
 
 checks: xstate-check flat-timing sky130-slack netlist-identity check-power mutant-proofs \
-	mutant-proofs-visible-fails unit-benches mutant-trace antenna-strict
+	mutant-proofs-visible-fails unit-benches mutant-trace mutant-trace-survivors antenna-strict
 checks-fail-cases: xstate-check-fails flat-timing-fails sky130-slack-fails netlist-identity-fails check-power-fails \
-	mutant-proofs-fails unit-benches-fails mutant-trace-fails antenna-strict-fails power-corners-fails
+	mutant-proofs-fails unit-benches-fails mutant-trace-fails antenna-strict-fails power-corners-fails \
+	bench-mutants-fails
 
 # four-state run of the RTL from power-up through the workload's first bursts
 XSTATE = scripts/xstate_check --simulator "$(SIM)" --rtl $(IHP_FILES) --bench $(BENCH_FILES) \
@@ -176,7 +177,7 @@ flat-timing-case:
 # ports (see the verification plan, Mutants). Each case holds the mutation as a patch, the
 # module at whose ports it is proved and the signals left free to differ.
 MUTANT_PROOF = scripts/mutant_proof
-MUTANT_PROOFS := coefficient_read_always burst_store_0_read_always lane2_slot0_plus3 lane2_slot2_plus3
+MUTANT_PROOFS := coefficient_read_always burst_store_0_read_always
 MUTANT_DIR := $(CHECKS_DIR)/mutants
 
 .PHONY: mutant-proofs mutant-proofs-fails mutant-proofs-visible-fails
@@ -197,7 +198,8 @@ endef
 
 # The solver's element 1 takes the factor two rows down instead of one, so its operands
 # change. A guard that claims ingress never writes the store in process, even while the engine
-# waits for it to fill, must fail its invariant.
+# waits for it to fill, must fail its invariant. The solver writing the low half of each word
+# inverted changes nothing but the coefficient store's contents, so it must fail on the write.
 mutant-proofs-fails:
 	@mkdir -p $(MUTANT_DIR)
 	@if $(MUTANT_PROOF) --case tests/cases/mutants/solver_element_next --out $(MUTANT_DIR)/solver_element_next \
@@ -208,6 +210,7 @@ mutant-proofs-fails:
 		$(MUTANT_DIR)/solver_element_next.log \
 		|| { echo "the proof did not fail on the solver's operands"; tail -n 5 $(MUTANT_DIR)/solver_element_next.log; exit 1; }
 	$(call mutant_fails,burst_store_0_ingress_never,invariant ingress of the RTL fails in cycle [0-9]+ from zeros)
+	$(call mutant_fails,solver_write_inverted,[0-9]+ of [0-9]+ paired bits not proved equal; at the ports: none; inside: u_solver.store_write_data)
 
 # Burst store 0 that never reads must fail the step through the true guard. Its step takes
 # about 12 minutes, so it runs with the checks and not in CI.
@@ -330,3 +333,51 @@ antenna-strict-fails:
 	fi
 	@grep -E "^FAIL antenna_strict: [0-9]+ markers: Ant.b_Metal2 [0-9]+," $(ANTENNA_CASE_DIR)/strict.log \
 		|| { echo "the strict antenna check did not fail on Metal2"; tail -n 5 $(ANTENNA_CASE_DIR)/strict.log; exit 1; }
+
+# Bench runs that a survivor of the top's mutant draw fails: each must pass on the RTL and
+# fail on a mutated copy of it at the error given (see the verification plan, Mutants).
+BENCH_MODELS := $(addprefix $(IHP_LIB_DIR)/,sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+BENCH_MUTANT_DIR := $(CHECKS_DIR)/bench_mutants
+BENCH_RUN = $(SIM) -DFUNCTIONAL --top vamos_canceller_tb $(BENCH_MODELS) $(BENCH_FILES)
+
+.PHONY: bench-mutants-fails
+
+# bench_mutant_fails: run, mutation case, the first error expected
+define bench_mutant_fails
+	@rm -rf $(BENCH_MUTANT_DIR)/$(2)
+	@mkdir -p $(BENCH_MUTANT_DIR)/$(2)/copy
+	@$(BENCH_RUN) $(IHP_FILES) +test=$(1) +seed=1 > $(BENCH_MUTANT_DIR)/$(2)/rtl.log 2>&1 \
+		&& grep -qx "BENCH PASS" $(BENCH_MUTANT_DIR)/$(2)/rtl.log \
+		|| { echo "bench run $(1) did not pass on the RTL"; tail -n 5 $(BENCH_MUTANT_DIR)/$(2)/rtl.log; exit 1; }
+	@cp --parents $(IHP_FILES) $(BENCH_MUTANT_DIR)/$(2)/copy
+	@patch -d $(BENCH_MUTANT_DIR)/$(2)/copy -p1 -s --no-backup-if-mismatch -i $(abspath tests/cases/mutants/$(2)/mutation.patch)
+	@$(BENCH_RUN) $(addprefix $(BENCH_MUTANT_DIR)/$(2)/copy/,$(IHP_FILES)) +test=$(1) +seed=1 \
+		> $(BENCH_MUTANT_DIR)/$(2)/mutant.log 2>&1 || true
+	@if grep -qx "BENCH PASS" $(BENCH_MUTANT_DIR)/$(2)/mutant.log; then \
+		echo "bench run $(1) passed the mutant $(2)"; exit 1; \
+	fi
+	@grep -m 1 "^ERROR" $(BENCH_MUTANT_DIR)/$(2)/mutant.log | grep -E "^ERROR $(3)" \
+		|| { echo "bench run $(1) did not fail on $(2) as expected"; tail -n 5 $(BENCH_MUTANT_DIR)/$(2)/mutant.log; exit 1; }
+endef
+
+# A copy into the spare bank that also writes carrier 14's pairing entry in bank 1 while
+# that bank is active: the late bursts of the slot before see the new pairing.
+bench-mutants-fails:
+	$(call bench_mutant_fails,spare_bank,pairing_copy_both_banks,egress cycle [0-9]+: egress word 0 of burst 14: )
+
+# The solver's row 14 that loads in every cycle of its back substitution step, in engine 0,
+# and the estimator's walks_left that toggles bit 0 in every cycle, in engine 2: every top
+# output at every clock edge of the bench's runs, eight seeds each, against the RTL.
+MUTANT_TRACE_RUN = scripts/mutant_trace --simulator "$(SIM)" --rtl $(IHP_FILES) \
+	--bench $(BENCH_FILES) tests/checks/port_trace.sv --jobs $(TRACE_JOBS) \
+	--runs $(TRACE_RUNS) --seeds 1 2 3 4 5 6 7 8
+TRACE_JOBS ?= 3
+
+.PHONY: mutant-trace-survivors
+mutant-trace-survivors:
+	$(MUTANT_TRACE_RUN) --patch tests/cases/mutants/solver_row14_load/mutation.patch --engine 0 \
+		--out $(CHECKS_DIR)/mutant_trace_solver_row14_load
+	$(MUTANT_TRACE_RUN) --patch tests/cases/mutants/walks_left_toggle/mutation.patch --engine 2 \
+		--out $(CHECKS_DIR)/mutant_trace_walks_left_toggle

@@ -239,6 +239,8 @@ def add_guard(name):
             wire.port_output = False
         module.wire(port(guard["module"] + "." + invariant["output"])).port_output = True
         module.fixup_ports()
+        # the memory ports kept for the pairing, outside every invariant's cone
+        run("setattr -unset keep w:*")
         run("opt_clean")
         run("dffunmap")
         run("techmap")

@@ -1,6 +1,37 @@
 // Memories and the gating cell as the mutant proofs see them. A read returns a free value
 // (proof_read_value), which the proof gives both designs alike, so no memory contents are
 // modelled. A read in a write cycle passes the written word through, as the kit's model does.
+
+// What the proof pairs of one memory port. Nothing reads these signals, so without keep
+// synthesis would drop the write path and the addresses before the pairing. A read in a write
+// cycle returns the word at the write's address, so read_address is that of the other reads.
+module proof_port #(
+  parameter int WIDTH = 32
+) (
+  input logic             MEN,
+  input logic             WEN,
+  input logic             REN,
+  input logic [7:0]       ADDR,
+  input logic [WIDTH-1:0] DIN,
+  input logic [WIDTH-1:0] BM
+);
+
+  (* keep *) logic             write_enable;
+  (* keep *) logic [7:0]       write_address;
+  (* keep *) logic [WIDTH-1:0] write_mask;
+  (* keep *) logic [WIDTH-1:0] write_data;
+  (* keep *) logic             read_enable;
+  (* keep *) logic [7:0]       read_address;
+
+  assign write_enable = MEN && WEN;
+  assign write_address = write_enable ? ADDR : '0;
+  assign write_mask = write_enable ? BM : '0;
+  assign write_data = write_enable ? DIN & BM : '0;
+  assign read_enable = MEN && REN;
+  assign read_address = (read_enable && !WEN) ? ADDR : '0;
+
+endmodule
+
 module RM_IHPSG13_1P_256x48_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
@@ -22,6 +53,8 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
 );
 
   (* keep *) logic [47:0] proof_read_value;
+
+  proof_port #(.WIDTH(48)) port_a (.MEN(A_MEN), .WEN(A_WEN), .REN(A_REN), .ADDR(A_ADDR), .DIN(A_DIN), .BM(A_BM));
 
   always_ff @(posedge A_CLK) begin
     if (A_MEN && A_WEN && A_REN) begin
@@ -72,6 +105,9 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
   (* keep *) logic [31:0] proof_read_value_a;
   (* keep *) logic [31:0] proof_read_value_b;
+
+  proof_port #(.WIDTH(32)) port_a (.MEN(A_MEN), .WEN(A_WEN), .REN(A_REN), .ADDR(A_ADDR), .DIN(A_DIN), .BM(A_BM));
+  proof_port #(.WIDTH(32)) port_b (.MEN(B_MEN), .WEN(B_WEN), .REN(B_REN), .ADDR(B_ADDR), .DIN(B_DIN), .BM(B_BM));
 
   always_ff @(posedge A_CLK) begin
     if (A_MEN && A_WEN && A_REN) begin
