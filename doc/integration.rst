@@ -803,10 +803,11 @@ Known misses and weaknesses
   removal margin is +0.096 ns and will move once a clock tree is built.
 * Sign-off's mutant check passes at both levels within its bars, but mutants survive. The
   engine's draw caught 26 of 30 and its control draw 18 of 20, the top's draw 30 of 30 and
-  its control draw 16 of 20, so ten survive in all (four in release 1.0). Several are
-  argued or simulated rather than proved to change no port of their level, and the mutant
-  proofs were found to compare no memory address or write (run record *Area recovery and
-  release 1.1*). The verification plan, Mutants, gives what each survivor got.
+  its control draw 17 of 20 in the run at f98e06e, so nine survive in all (four in release
+  1.0). Five are argued and simulated rather than proved to change no port of their level.
+  The mutant proofs of release 1.0 compared no memory address or write, and they were made
+  to before they were run again for 1.1 (run record *Area recovery and release 1.1*). The
+  verification plan, Mutants, gives what each survivor got.
 * Sign-off's crossing check is structural. Data stability and pulse widths across the
   crossings are left to the testbench, and shift mode was not searched for crossings.
 * Equivalence compares the netlists with the RTL with scan_en at 0 only. The chains are

@@ -85,8 +85,8 @@ Runs
 ----
 
 The numbers in the last column are those of the design review. The cycle counts are those
-of the RTL at seven MAC lanes, whose burst takes about 6,300 cycles. All nine runs take
-about 250,000 core cycles and 33 s in Verilator.
+of the RTL at seven MAC lanes, whose burst takes 5,658 cycles with the solver in the
+coefficient store (4,392 in release 1.0). The workload alone takes 94,364 core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +185,13 @@ about 250,000 core cycles and 33 s in Verilator.
        shows the pairing the commit took.
      - 8,000
      - 9
+   * - ``spare_bank``
+     - Egress held so that 7 of slot 1's 16 bursts (carriers 9 to 15) are looked up after
+       strobe 2 has copied table version 1 into the spare bank. They must still use version
+       0, and slot 2 (carriers 14 and 30) uses version 1. Added in release 1.1 for a
+       survivor of the top's mutant draw (see Mutants).
+     - 35,000
+     - 7
 
 Not covered
 -----------
@@ -203,14 +210,23 @@ enough to need no normalizing shift, and every burst was louder. The saturation 
 with such a burst, and the mutant fails it on the weaker user's first soft values.
 
 After the covariance change the draws were made again in the whole runs of ``make
-signoff`` at commits cef1011 and 98c9b6d, with the same result. The engine's caught 28 of 30
-and the top's 29 of 30, both above the bar of 26, and four mutants survive, two in each
-draw. Sign-off draws them
-against the top's bench alone, so a survivor stays a survivor there whatever else is done.
+signoff`` at commits cef1011 and 98c9b6d, with the same result: the engine's caught 28 of 30
+and the top's 29 of 30, and four mutants survived, two in each draw.
+
+Release 1.1 changed the solver's text, so both draws were made again, in the whole runs of
+``make signoff`` at commit 6c057e0. The engine's draw caught 26 of its 30 mutants, at the
+bar of 26, and 18 of the 20 of its control class. The top's caught all 30 and 16 of its 20
+control mutants. Ten mutants survived, six in the engine's draw and four in the top's, and
+five of them lie in RTL that release 1.1 did not change, drawn now because the draw changed
+with the text. The bench run ``spare_bank`` was then added to sign-off's runs, and in the
+run at f98e06e the top's draw caught 17 of its 20 control mutants, the pairing copy among
+them, so nine survive. Sign-off draws them against the top's bench alone, so a survivor stays a
+survivor there whatever else is done.
 
 A survivor gets a better test where some input shows it at a module's ports. Where no input
-can, we prove that the mutant changes no port in any cycle. The table gives the outcome of
-each.
+can, we prove that the mutant changes no port in any cycle, and where the proof does not
+close we give the argument and a simulation that supports it. The table gives the outcome
+of each.
 
 .. list-table::
    :header-rows: 1
@@ -224,31 +240,73 @@ each.
        canceller_coefficient_read`` in vamos_engine)
      - engine
      - proved to change no port of the engine
-     - ``coefficient_read_always`` in ``make mutant-proofs``: 38,070 paired bits equal at
-       the engine's ports and inside, 14 signals left free, 237 s
+     - ``coefficient_read_always`` in ``make mutant-proofs``: 18,014 paired bits equal at
+       the engine's ports and inside, 20 signals left free, 101 s
    * - The single-port store's read enable stuck at 1 (``~write_enable`` in store_256x48, in
        burst store 0)
      - engine
      - better test at the store's ports; proved to change no port of the engine
      - ``store_ihp`` in ``make unit-benches`` fails on it (``make unit-benches-fails``);
-       ``burst_store_0_read_always`` in ``make mutant-proofs``: 37,719 paired bits equal at
-       the engine's ports and inside, 21 signals left free, 38 invariants and a guard proved
-       in both designs, 1,563 s
-   * - The constant of ``row_of(s) + 2 >= limit`` made 3 in lane 2 of the solver (engine 0)
+       ``burst_store_0_read_always`` in ``make mutant-proofs``: 17,790 paired bits equal at
+       the engine's ports and inside, 23 signals left free, five groups of invariants and a
+       guard proved in both designs, 1,063 s
+   * - ``sweep_column != 31`` in the solver's back substitution issue with bit 0 stuck at 0
+     - engine
+     - better test at the solver's ports
+     - ``solver`` in ``make unit-benches`` fails on it at the first read the schedule does not
+       have (``solver_back_stop`` in ``make unit-benches-fails``)
+   * - The equalizer's sample read enable stuck at 1 (``sample_read_enable``)
+     - engine
+     - better test at the equalizer's ports; at the engine's ports argued to change nothing,
+       not proved
+     - ``equalizer`` in ``make unit-benches`` fails on it (``sample_read_always`` in ``make
+       unit-benches-fails``); the proof leaves the units' sample registers unproved (674 of
+       14,996 paired bits, 434 s)
+   * - The load of the solver's row register 20 in the back substitution
+       (``step_state == RESULT && step_column == 5'(row)`` stuck at 1 in
+       ``g_row[20].load_weight``)
+     - engine
+     - argued to change no port of the engine, not proved; the solver's weight port differs
+       while weight_valid is 0
+     - ``solver_row20_load`` at the solver's ports fails (48 of 2,616 paired bits, weight at
+       the ports), a listed miss; the solver unit bench on both designs differs in 70 of
+       12,636 cycles, all at weight with weight_valid at 0
+   * - The estimator's write walker keeps its tap field through a reset (``word_tap`` never
+       reset)
+     - engine
+     - argued to change no port of the estimator, not proved
+     - the argument below; the proof leaves ``word_kind`` unproved (3 of 16,124 paired bits,
+       97 s), and the four-state check passes it
+   * - ``copy_bank`` stuck at 1 in the write enable of carrier 14's pairing entry in bank 1
+       (u_tables)
      - top
-     - proved to change no port of the solver
-     - ``lane2_slot0_plus3`` and ``lane2_slot2_plus3`` in ``make mutant-proofs``: 25,579 and
-       25,071 paired bits equal at the solver's ports and inside, 121 and 139 s
+     - better test at the top's ports
+     - the bench run ``spare_bank``, added to sign-off's bench runs, fails on it at carrier
+       14's first soft word (``make bench-mutants-fails``), and sign-off's draw at f98e06e
+       catches it
    * - ``job_take`` stuck at 0 in the store-free update of engine 3's burst bank
      - top
      - better test at the burst bank's ports; at the top's ports argued to change nothing,
        not proved
      - ``burst_bank`` in ``make unit-benches`` fails on it (``make unit-benches-fails``); the
-       argument under *What is still open*, and ``make mutant-trace``: every top output equal
-       to the RTL's at every clock edge of 72 runs
+       argument below, and ``make mutant-trace``: every top output equal to the RTL's at every
+       clock edge of 72 runs
+   * - The load of row register 14 of engine 0's solver in every cycle of its step
+       (``step_state == RESULT`` stuck at 1 in ``g_row[14].load_weight``)
+     - top
+     - argued to change no port of the engine, not proved
+     - the solver unit bench's ports equal to the RTL's in every cycle; ``make
+       mutant-trace-survivors`` in engine 0 over 72 runs; a proof at the solver's ports fails
+       in the step (105 of 2,639 paired bits, 96 s)
+   * - Bit 0 of ``walks_left``'s next value inverted in every cycle, in engine 2's estimator
+     - top
+     - argued to change no port of the engine, not proved
+     - ``make mutant-trace-survivors`` in engine 2 over 72 runs, with engine 2's lane
+       configurations equal at every edge; a proof at the engine's ports fails in the step
+       (120 of 18,259 paired bits, 145 s)
 
-The figures of the proofs are from a run at commit 81a162a, whose RTL is that of cef1011
-(run record *Mutant survivors at the level ports*).
+The proof and trace figures are from runs at commits between 6c057e0 and f98e06e, whose RTL
+is that of 6c057e0.
 
 Proofs
 ~~~~~~
@@ -268,13 +326,24 @@ that sign-off's own proofs of mutants take.
 The proof sees the design as follows. Each memory is replaced by a model
 (``tests/checks/proof_models.sv``) whose read returns a free value that both designs share.
 It keeps the hold of the output register between reads and the write-through of a read in a
-write cycle, and nothing of the contents, so the result holds for any contents. A flop
+write cycle, and nothing of the contents, so the result holds for any contents. Each model
+also keeps what its ports do, as signals that the proof pairs like any other: for every port
+the write enable and, under it, the address, the bit mask and the masked data, then the read
+enable and the address of each read that is not a write. Nothing in the design reads these
+signals, so the model marks them to be kept. Until release 1.1 synthesis removed them before
+the pairing, so the earlier proofs lost the address logic and the whole write path of every
+store, and showed equal read data only for equal store contents. A solver that writes the
+low half of each word inverted passed such a proof and now fails at the solver's write
+register (``make mutant-proofs-fails``). A case with a read enable stuck at 1 leaves that
+enable free and keeps the read address paired. The coefficient store's users drive address
+0 whenever they do not read, so its extra reads are all of word 0, and burst store 0 reads
+in addition only in its write cycles, at the written address. A flop
 behind a clock gate becomes an enable flop with the gate's enable, which is what the
 latch-based gating cell does for it. An asynchronous reset loads at the clock edge and holds
 the register's output at its reset value while asserted. scan_en is held at 0, as sign-off
-holds it. A fault that makes lane 2 read the entry after the one it addresses fails the
+holds it. A fault that makes the solver's element 1 take the factor two rows down fails the
 proof at the solver's operand outputs (``make mutant-proofs-fails``), which CI runs with the
-other faulty cases. The four proofs take about 34 minutes in all, one thread each, 26 of
+other faulty cases. The two proofs take about 19 minutes in all, one thread each, 18 of
 them for burst store 0. The flow's equivalence check compares each memory at its pins, which
 a read-enable mutant changes by its nature, so these proofs use the open tools with the
 memory model.
@@ -314,19 +383,19 @@ while the engine waits for it to fill, fails its invariant in cycle 4 (``make
 mutant-proofs-fails``, in CI), and burst store 0 that never reads fails the step with the
 true guard (``make mutant-proofs-visible-fails``, about 12 minutes, with ``make checks``).
 
-For the solver constant, sign-off names one of the three comparisons, so both that make the
-constant one larger (rows 2 and 16 of lane 2) were proved, with lane 2's row choice, read
-pipeline and the lanes' read buses left free. With row 16 the lane reads another row in the
-single back substitution micro-ops of limit 19, where it issues nothing and the solver takes
-read data only from the lanes of rows 17, 18 and 20. With row 2 it reads the same row either
-way and only the flag that blocks its issue changes.
+The proofs of the other survivors do not close. The step sees six cycles, while the solver
+reads row 14 or 20 and the estimator reads its staged configurations many cycles after they
+were loaded, and the tool has no way to state that the two designs then hold the same value.
+Where the differing value is blanked by a guard, the guard must hold in each design alone,
+which such a relation between the two is not.
 
 Unit benches
 ~~~~~~~~~~~~
 
-``make unit-benches`` runs two benches of single modules, written from the plan and the
-engine document, three seeds each, in a few seconds. Neither is part of sign-off's draw,
-which takes only benches of the level's top.
+``make unit-benches`` runs five benches of single modules, written from the plan, the
+engine document, the solver document and the equalizer document, three seeds each, in a few
+seconds. None is part
+of sign-off's draw, which takes only benches of the level's top.
 
 * ``store_contract_tb`` drives the one-port store wrapper with the kit's macro model, once
   with the IHP wrapper and once with the sky130 one. It writes every address, then makes
@@ -343,6 +412,27 @@ which takes only benches of the level's top.
   address and word), that stores go to processing in fill order with their own job's
   fields, and that a sample word without a job sets status_overflow. With the mutant, a take
   no longer marks its store taken, and the bench fails on job_ready while no store is free.
+* ``solver_tb`` runs the solver with the MAC array and the coefficient store's wrapper on
+  the kit's macro model, as the engine joins them. Eight cases from the model
+  (``python3 model/solver_cases.py`` writes them into ``tests/cases/solver``) cover bursts at
+  5 to 40 dB, correlated channels, a weak antenna, inputs that are not covariances and a zero
+  cross-correlation. Each case loads R, p and a tap pattern, starts one solve and compares
+  the store's read and write ports in every cycle with the model's schedule, the 20 weights
+  with ``solve()``, the 1,247 cycles from start to done, the weights written into words 210
+  to 229, and the untouched taps. While idle the solver must drive zeros on the store and the
+  lanes. The bench fails on a first update one cycle early (wrong weights) and on a back
+  substitution that reads on past column 0 (a read the schedule does not have).
+* ``equalizer_tb`` runs two copies of the equalizer, each with its own MAC lanes, on the
+  same six jobs, one of them cut short by a reset, with soft_ready held at 1, toggled at
+  random or held low for long stretches. One copy reads from stores that hold their output
+  between reads, the other from stores whose read data are random except in the second cycle
+  after a read, and every output of the two copies must agree in every cycle. The first copy
+  is also held to the equalizer document (*Ports* and *Schedule*): each job's word reads
+  follow the block schedule, weights are read only from their 20 addresses, each trellis word
+  is written once and read only after its write, decisions run from 155 down to 0 and soft
+  words from 28 down to 0, held while soft_ready is low, and nothing is read, driven or
+  output while the equalizer is idle. With the sample read enable stuck at 1, the bench
+  fails on a sample read while idle.
 
 What is still open:
 
@@ -366,7 +456,8 @@ What is still open:
   given a job, so a lower engine whose single reservation is that new job could make the
   difference. When engine 3 took its second job, that engine held two reservations, and the
   later of its jobs could start only then or after, while engine 3's first job had already
-  started. Every burst takes 4,392 cycles from its start to process_finish, so engine 3's
+  started. Every burst takes the same time from its start to process_finish (5,658 cycles in
+  release 1.1, 4,392 in 1.0), so engine 3's
   first job finishes before that later job, whose reservation is freed more than 58 cycles
   after its own finish. By then engine 3 holds one job at most.
 
@@ -376,13 +467,53 @@ What is still open:
   instantiates, runs the bench's nine runs at eight seeds on the RTL and on that copy, and
   compares every top output at both edges of both clocks. The engines' job_ready is traced
   as well, to show where the mutation is excited, and so is each burst's processing time. At
-  commit 42c3b2a all 72 runs (44 distinct, since the runs without random stalls repeat
-  across seeds) gave equal outputs at 5,042,454 clock edges, engine 3's job_ready differed
-  in 32 of them, in the workload for 210 us of its 654 us, and all 469 bursts of the distinct
-  runs took 4,392 cycles. An earlier scratch run of 31 further runs, with arrivals timed by strobes,
-  egress holds and slow ingress, also gave equal outputs, and all 781 bursts of those runs
-  took 4,392 cycles. That copy was not kept (run records *Mutant survivors at the level
-  ports* and *Burst bank mutant traced at the top's ports*).
+  commit e51d9ba, whose RTL is that of 6c057e0, all 72 runs (44 distinct, since the runs
+  without random stalls repeat across seeds) gave equal outputs at 5,801,798 clock edges,
+  engine 3's job_ready differed in 32 of them, in the workload for 274 us of its 672 us, and
+  all 469 bursts of the distinct runs took 5,658 cycles. In release 1.0, at commit 42c3b2a,
+  the same check gave equal outputs at 5,042,454 edges with bursts of 4,392 cycles, and an
+  earlier scratch run of 31 further runs of 1.0 with arrivals timed by strobes, egress holds
+  and slow ingress also gave equal outputs. That copy was not kept and was not repeated on
+  1.1 (run records *Mutant survivors at the level ports* and *Burst bank mutant traced at the
+  top's ports*).
+
+* The solver's row registers 20 and 14 (two survivors). Row 20 holds the right side's
+  factor during the factorization and never a weight. With the first mutant it loads
+  weight_value in every cycle of the back substitution and keeps that value until the raw
+  scale of column 0 rewrites it in the next solve. With the second, row 14 loads in every
+  cycle of step 14 and holds other values for five cycles before the right one in RESULT.
+  The updates read row 20 only after their own column's scale has written it, and in those
+  five cycles the only read of row 14 is element 1 of column 13's word 0, whose value comes
+  from the store word, so the lanes, the store writes and the weights on the stream stay the
+  same. The element multiplexer feeds the weight output register in every cycle, though, so
+  the solver's weight port differs while weight_valid is 0, which the engine ignores. A core
+  reset inside step 14's five cycles would carry row 14's difference into the next solve,
+  where it could show only on that port while weight_valid is 0; that case was not
+  simulated. The solver unit bench run on both designs agrees at every port but weight, and
+  ``make mutant-trace-survivors`` gave equal top outputs and coefficient-store writes at every
+  edge of 72 runs with row 14's mutant in engine 0.
+* The estimator's tap field of the write walker without reset. The field is read only while
+  the walker is in the tap or cross-correlation kind. A reset leaves the walker idle, an idle
+  walker stays idle until the next restart, and a restart loads the whole walker with a tap
+  of 0, so a stale tap is replaced before it is read. The four-state check passes it, since
+  the field is unknown only until the first job restarts the walker (879 core_clk edges from
+  power-up in engine 0) and no control output depends on it then. The proof's step may start
+  with both walkers in the tap kind and different taps, which no run reaches, but excluding
+  that state takes a fact about both designs together.
+* The equalizer's sample read enable stuck at 1 at the engine's ports. The job's burst store
+  then reads in every cycle outside the weaker user's pass and the residual store in every
+  cycle of it, at the address the units drive, 0 while none reads. Contents and writes are
+  unchanged, and each unit takes read data only two cycles after its own read. Closing the
+  proof would take burst store 0's guard for both burst stores and the residual store, and
+  the proof blanks one signal only.
+* ``walks_left`` with bit 0 of its next value inverted, in engine 2. It is read only at a
+  batch's configuration load, to decide whether another walk starts. From each scan's start
+  the two designs agree in even cycles, and in the workload every engine made 1,064 loads,
+  all on even cycles but the last load of each pass's derived scan, where the mutant walks
+  the configuration once more for 7 cycles. That walk changes only the walker and its staged
+  configurations, and the next pass restarts the walker and stages 7 new configurations
+  before its first load. ``make mutant-trace-survivors`` gave equal top outputs and equal
+  lane configurations of engine 2 at every edge of 72 runs.
 
 Checks seen to fail
 -------------------
@@ -394,9 +525,14 @@ answered with no wait state and on one lost egress word, and ``backpressure`` fa
 egress_data that moved while egress_ready was 0. With vectors written from a model that
 counts one slot where the specification counts two, or that switches banks at the strobe
 instead of at the stream's slot, ``commit_strobe`` failed on the first burst that took the
-wrong tables. The unit benches failed on the two mutants that the top's bench misses, as
-above. The mutant proof failed on a lane that reads the next entry, on a guard whose ingress
-fact leaves out the idle engine and on burst store 0 that never reads. The trace comparison
+wrong tables. The unit benches failed on the mutants that the top's bench misses, as above,
+and the solver's on a first update one cycle early. ``spare_bank`` failed on the pairing
+copy into both banks (``make bench-mutants-fails``). The mutant proof failed on a solver
+element that takes the factor two rows down, on a solver that writes half of each word
+inverted, on a guard whose ingress fact leaves out the idle engine and on burst store 0 that
+never reads. The model's schedule check failed on a read three cycles after the last read
+of the same word (``test_schedule_hazard_seen``), and the power corners on a missing
+activity file (``make power-corners-fails``). The trace comparison
 failed on the burst bank's mutant placed in engine 0, which the scheduler prefers, at the
 first ingress_ready that differs in the workload (``make mutant-trace-fails``). With the sign-off
 mutants, the snapshot runs ``first_access``, ``hreset``, ``saturation`` and ``ahb_protocol``

@@ -38,10 +38,33 @@ passed.
 levels (``SIGNOFF PASS vamos_canceller: 31 passed``, with the record and the four goals) and
 wrote the hand-off views.
 
+make signoff at f98e06e
+-----------------------
+
+The mutants of the new draws then got their tests (verification plan, Mutants): a solver
+unit bench that follows the model's store ports cycle by cycle, an equalizer unit bench, the
+bench run ``spare_bank`` added to sign-off's runs, and memory models in the mutant proofs
+that pair every write and address. ``make signoff SIGNOFF_RECORD=--record`` ran again from a
+clean checkout of commit f98e06e with an empty build folder, from 13:30 to 14:06, and
+``make release`` followed on that build.
+
+.. code-block:: text
+
+   PASS signoff-engine (1194 s)
+   PASS signoff-top (609 s)
+   PASS unit-benches: PASS unit_bench equalizer: 3 seeds
+   20 passed, 0 failed
+   make release rc=0
+
+Every figure of sign-off's record came out as in the run at 6c057e0, since the layout is
+the same. The top's draw now catches 17 of its 20 control mutants, the pairing copy into
+both banks among them, and coverage rose to 99.3% of lines in the engine and 99.5% in the
+top with the new run. Release 1.1 is this run's commit.
+
 Before and after
 ----------------
 
-Release 1.0's figures are from its ``make signoff`` at 98c9b6d, release 1.1's from the run
+Release 1.0's figures are from its ``make signoff`` at 98c9b6d, release 1.1's from the runs
 above. Power is sign-off's, on the workload at the typical corner.
 
 .. list-table::
@@ -114,7 +137,7 @@ above. Power is sign-off's, on the workload at the typical corner.
      - 1, 1, 2
    * - mutants caught: engine, top (of 30), control classes (%)
      - 28, 29; 100, 95
-     - 26, 30; 90, 80
+     - 26, 30; 90, 85
      - 26 and the bars
    * - sky130 reference: setup, recovery, removal (ns)
      - +1.359, +5.971, +0.096

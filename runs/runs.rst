@@ -233,7 +233,7 @@ file.
      - 
      - 
      - 1,002,138
-   * - make signoff at 6c057e0 (release 1.1)
+   * - make signoff at 6c057e0 and f98e06e (release 1.1)
      - vamos_engine
      - GDS, SIGNOFF PASS
      - +0.205
@@ -242,7 +242,7 @@ file.
      - 0
      - 0
      - 1,142,390
-   * - make signoff at 6c057e0 (release 1.1)
+   * - make signoff at 6c057e0 and f98e06e (release 1.1)
      - vamos_canceller
      - GDS, SIGNOFF PASS
      - +0.904

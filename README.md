@@ -11,90 +11,107 @@ same sources with the sky130 wrappers give the sky130 reference netlist.
 
 ![Routed top: four engines, the band between the rows, the reorder SRAMs in the south pocket and the keep-out in the north-east corner](doc/images/vamos_canceller_final.png)
 
-**Release 1.0, at commit 98c9b6d. Signed off.** One `make signoff` run from a clean
-checkout at commit 98c9b6d built both levels from the RTL to GDS, gave SIGNOFF PASS at
-vamos_engine and vamos_canceller and passed every project check, 18 steps of 18
-(runs/verdicts.txt). `make release` then passed sign-off's release bars at both levels on
-that build and wrote the hand-off views. The commits after 98c9b6d add tests, checks and
-documents and change no RTL, constraint, flow or sign-off file.
+**Release 1.1, at commit f98e06e. Signed off.** One `make signoff` run from a clean checkout
+at commit f98e06e with an empty build folder built both levels from the RTL to GDS, gave
+SIGNOFF PASS at vamos_engine and vamos_canceller and passed every project check, 20 steps
+of 20 (runs/verdicts.txt). `make release` then passed sign-off's release bars at both levels
+on that build and wrote the hand-off views. Release 1.1 recovers the engine's area: the
+solver factors in place in the coefficient store instead of lane row registers, so the engine
+and the die are smaller, with the same function bit for bit and the same targets (run record
+*Area recovery and release 1.1*). An earlier run at 6c057e0, before the last tests were
+added, gave the same verdicts and figures. The commits after f98e06e change only documents
+and run records.
+
+Release 1.0, at commit 98c9b6d, was signed off the same way. It is rebuilt from its own
+commit, `git checkout 98c9b6d` and then `make signoff` with an empty build folder, and its
+figures are in the table beside 1.1's.
 
 ## Targets and results
 
-Figures are from the `make signoff` run at commit 98c9b6d (runs/verdicts.txt and
-runs/signoff.csv, record *make signoff at 98c9b6d and release 1.0*) unless a row names
-another run. runs/signoff.csv came out of that run unchanged from the earlier run at commit
-cef1011, which built the same layout, and the release runs on the same build at 98c9b6d
-gave the same figures (sign-off's record check compares them with runs/signoff.csv).
+Figures are from the `make signoff` run at commit f98e06e (runs/verdicts.txt and
+runs/signoff.csv) unless a row names another run, and release 1.0's from its run at 98c9b6d.
 
-| Target | Specification | Measured | |
-|---|---|---|---|
-| core_clk at slow_1p08V_125C | 7.142 ns | sign-off setup slack +0.582 ns (engine), +0.978 ns (top) | met |
-| Hold (50 ps, slow and fast) | no negative slack | sign-off +0.077 ns (engine), +0.058 ns (top) | met |
-| DRC and LVS | clean, no waiver | engine: DRC with the kit's extra rules and LVS pass; top: DRC with the rule set of a release and LVS pass | met |
-| Burst time at 7 lanes | at most 6,200 cycles | 4,392 (bench workload, sign-off's bench check) | met |
-| MAC lanes | 7 to 10 | 7 | chosen |
-| Engine cells | 60,000 estimated (corrected from 18,000), at most 120,000 | 60,848 synthesized, 58,326 without buffers and ties | met |
-| Top cells | 11,000 estimated, at most 22,000 | 15,947 synthesized | met |
-| Engine utilization at start | 53% | 53.01% (project's floorplan check) | met |
-| Outline | 1.5:1, frozen outlines as die-area goals | 4,485.60 x 2,990.40 um; engine 1,831.68 x 1,394.82 um | met |
-| Channel between engines | at most 25 um | 24.96 um | met |
-| Keep-out | no cells, no routing below TopMetal1 | clean | met |
-| Bench runs, coverage, mutants | all pass, 90% lines and branches, mutant bars | 9 of 9; lines 99.4% (engine), 99.6% (top); mutants 28 of 30 (engine), 29 of 30 (top) | met |
-| Gate simulation | every run from random and all-ones starts | passes at both levels | met |
-| Flat timing, top with four engines | no negative slack | setup +0.368 ns, hold +0.040 ns at fast (project's flat check) | met |
-| Static IR drop, sign-off | 1% per level | engine 0.020% (VDD), 0.022% (VSS) fed at its pins; top 0.193% (VDD), 0.170% (VSS) fed at the strap ends | met |
-| Static IR drop, stacked, and current density | 2% in all; the LEF's DC limits | 0.213% (VDD), 0.193% (VSS); worst grid segment at 16.1% of its limit (project's power check) | met |
-| sky130 reference at 85 MHz, ss_100C_1v60 | no negative setup slack | setup +1.359 ns (core_clk), +3.453 ns (hclk); recovery +5.971 ns, removal +0.096 ns, with buffer trees | met |
-| Identical soft-decision streams | sky130 and IHP netlists | 3,248 words equal | met |
-| Recovery at 25 dB SNR, partner 4 dB below | bounds of the specification: 0.5% and 2% | 0.00% (stronger), 0.99% (weaker), model | met |
+| Target | Specification | Release 1.1 | Release 1.0 | |
+|---|---|---|---|---|
+| core_clk at slow_1p08V_125C | 7.142 ns | setup slack +0.205 ns (engine), +0.904 ns (top) | +0.582, +0.978 ns | met |
+| Hold (50 ps, slow and fast) | no negative slack | +0.052 ns (engine), +0.111 ns (top) | +0.077, +0.058 ns | met |
+| DRC and LVS | clean, no waiver | engine: DRC with the kit's extra rules and LVS pass; top: DRC with the rule set of a release and LVS pass | the same | met |
+| Burst time at 7 lanes | at most 6,200 cycles | 5,658 (bench workload, sign-off's bench check) | 4,392 | met |
+| MAC lanes | 7 to 10 | 7; 9 and 10 would now miss their budgets | 7 | chosen |
+| Engine cells | at most 120,000; release goal at most 48,000 | 47,083 synthesized, 44,642 without buffers and ties | 60,848 | met |
+| Top cells | 11,000 estimated, at most 22,000 | 15,947 synthesized | 15,947 | met |
+| Engine utilization at start | 53% | 53.0% (project's floorplan check) | 53.01% | met |
+| Outline | 1.5:1; release goal at most 11,800,000 um2 | 3,866.40 x 2,577.60 um (9,966,033 um2); engine 1,596.00 x 1,198.26 um | 4,485.60 x 2,990.40 um; engine 1,831.68 x 1,394.82 um | met |
+| Channel between engines | at most 25 um | 10.08 um | 24.96 um | met |
+| Keep-out | no cells, no routing below TopMetal1 | clean | clean | met |
+| Bench runs, coverage, mutants | all pass, 90% lines and branches, mutant bars | 10 of 10; lines 99.3% (engine), 99.5% (top); mutants 26 of 30 (engine), 30 of 30 (top) | 9 of 9; 99.4%, 99.6%; 28, 29 of 30 | met |
+| Gate simulation | every run from random and all-ones starts | passes at both levels | passes | met |
+| Flat timing, top with four engines | no negative slack | setup +0.019 ns at slow, hold +0.041 ns at fast (project's flat check) | +0.368, +0.040 ns | met |
+| Static IR drop, sign-off | 1% per level | engine 0.021%, top 0.153% | 0.022%, 0.193% | met |
+| Static IR drop, stacked, and current density | 2% in all; the LEF's DC limits | 0.172% (VDD), 0.165% (VSS); worst grid segment at 16.3% of its limit (project's power check) | 0.213%, 0.193%; 16.1% | met |
+| Power on the workload, typical | release goal at most 262.4 mW | 215.3 mW block, 49.1 mW an engine (sign-off) | 262.4, 60.8 mW | met |
+| sky130 reference at 85 MHz, ss_100C_1v60 | no negative setup slack | setup +1.439 ns; recovery +5.971 ns, removal +0.096 ns, with buffer trees | +1.359, +5.971, +0.096 ns | met |
+| Identical soft-decision streams | sky130 and IHP netlists | 3,248 words equal | the same | met |
+| Recovery at 25 dB SNR, partner 4 dB below | 0.5% and 2% | 0.00% (stronger), 0.99% (weaker), model | the same | met |
 
 The engine's planned size was corrected from the first synthesis at seven lanes: 18,000
-cells were planned and about 60,000 came out, so the estimate is 60,000 and sign-off's
-ceiling twice that. With four engines and the top the whole design is about 256,000 cells,
-against the 83,000 of the first plan. Nothing was padded or cut. A synthesis that keeps the
-hierarchy gives the count by unit (the specification, section *Levels*):
+cells were planned and about 60,000 came out, so the specification's ceiling is 120,000.
+Release 1.1 brings the engine to 47,083 cells, and the whole design to about 193,000 cells
+against the 83,000 of the first plan and the 248,000 of release 1.0. Nothing was padded or
+cut. A synthesis that keeps the hierarchy (`make synth-engine-units`) gives the count by unit
+(the specification, section *Levels*):
 
-| Unit | Cells | Contents |
-|---|---|---|
-| solver | 25,228 | lanes' row registers and read multiplexers 15,769, controller 8,174, reciprocal square root 1,285 |
-| estimator | 11,316 | lane configuration walkers, sample window, edge register, write-back |
-| equalizer | 11,206 | filter control and soft output 6,746, Viterbi detector 3,121, traceback 1,339 |
-| mac_array | 8,137 | seven 12 x 12 multipliers with 32-bit accumulators |
-| canceller | 2,865 | taps, decisions, cancellation pipeline |
-| burst_bank, engine_control, memory wrappers | 1,047 | |
-| vamos_engine itself | 2,990 | port registers and glue |
-| total | 60,989 | 58,333 without buffers and tie cells |
+| Unit | 1.0 | 1.1 | Contents in 1.1 |
+|---|---|---|---|
+| solver | 25,228 | 11,557 | controller, 21 row registers, the two-element pipeline on the store, reciprocal square root 1,321 |
+| estimator | 11,316 | 11,287 | lane configuration walkers, sample window, edge register, write-back |
+| equalizer | 11,206 | 11,468 | filter control and soft output 6,909, Viterbi detector 3,187, traceback 1,372 |
+| mac_array | 8,137 | 8,492 | seven 12 x 12 multipliers with 32-bit accumulators |
+| canceller | 2,865 | 2,902 | taps, decisions, cancellation pipeline |
+| burst_bank, engine_control, memory and clock gate wrappers | 1,047 | 1,057 | |
+| vamos_engine itself | 2,990 | 1,247 | port registers and glue |
+| total | 60,989 | 48,010 | 47,083 in the flow's flat synthesis |
 
-The engine holds 4 SRAMs and the die 18. Power on the sustained workload at the typical
-corner is 262.4 mW for the whole block and 60.8 mW an engine.
+The engine holds 4 SRAMs and the die 18. Power on the sustained workload at the slow, typical
+and fast corners, and each rail's current, are in the integration notes (`make
+power-corners`).
 
 ![Routed engine: burst stores along the south edge, the residual store on the west, the coefficient store on the east](doc/images/vamos_engine_final.png)
 
 ## Status
 
-Closed at this commit: the specification (doc/plan.rst and doc/interface.rst), the model,
-the RTL of both levels with the covariance over the training positions, the top-level
-testbench, the unit benches and the mutant proofs, constraints by level and mode, synthesis
-of both kits, floorplan, power grid, scan, placement, clock tree, routing and GDS of both
-levels, whole sign-off runs of both levels and the release runs, the project's own checks,
-the buffered sky130 reference, the hand-off views and their checks, the port change table
-(doc/port_changes.rst) and the integration notes (doc/integration.rst). signoff/pending is
-empty. A stricter antenna check of the top's merged GDS, which counts a diode only from the
-layer that joins it (`make antenna-strict`), found no marker on the signed-off layout.
+Closed at this commit: the specification (doc/plan.rst and doc/interface.rst) with the
+solver in the coefficient store and its review, the model with the solver's cycle-level
+schedule, the RTL of both levels, the locked top-level testbench, the unit benches, constraints by
+level and mode, synthesis of both kits, floorplan with the outlines frozen again, power grid,
+scan, placement, clock tree, routing and GDS of both levels, whole sign-off runs of both
+levels and the release runs, the project's own checks, the buffered sky130 reference, the
+hand-off views and their checks, power and rail currents at three corners, the port change
+table (doc/port_changes.rst) and the integration notes (doc/integration.rst). signoff/pending
+is empty.
 
 Open:
 
-- one mutant of the top's draw, `job_take` stuck at 0 in engine 3's burst bank, is caught
-  by a unit bench at the burst bank's ports but not shown either way at the top's ports. An
-  argument from the scheduler's reservations and the fixed burst time says that no input
-  reaches it there, and simulations of the top with the mutation agree (`make mutant-trace`:
-  every top output equal to the RTL's at every clock edge of 72 bench runs at commit
-  42c3b2a, run record *Burst bank mutant traced at the top's ports*), but no tool proved
-  it. Sign-off counts it as a survivor within its bar. The other three survivors are proved
-  to change no port of their level (`make mutant-proofs`); see the verification plan,
-  Mutants;
-- the known weaknesses listed in the integration notes, among them typical-only power, thin
-  hold margins (+0.040 ns flat at fast) and an estimated sky130 timing without layout.
+- mutants: the 1.1 draws left nine survivors, all within sign-off's bars (engine 26 of 30,
+  top 30 of 30). Two have better tests at a module's ports, a tenth is now caught by the
+  new `spare_bank` run in sign-off's own draw, the two store
+  read enables are proved to change no port of the engine (`make mutant-proofs`, now with
+  every memory write and address compared), and five are argued and simulated but not
+  proved: `job_take` in engine 3's burst bank (`make mutant-trace`), the solver's row
+  registers 20 and 14, whose only difference is the solver's weight port while weight_valid
+  is 0 (`make mutant-trace-survivors`), the estimator's write walker tap without reset, and
+  `walks_left` toggling in engine 2. The equalizer's sample read enable stuck at 1 is caught
+  at its own ports but not proved at the engine's. See the verification plan, Mutants;
+- thin timing margins: flat setup +0.019 ns at slow in func on an estimator register inside
+  the engine (sign-off's own engine run gives +0.205 ns), flat hold +0.041 ns at fast;
+- the solver in the store takes 1,247 cycles at any lane count, so 9 and 10 lanes would no
+  longer meet their burst budgets; the engine uses 7;
+- peak current and dynamic drop are not computed, and the corner powers of `make
+  power-corners` read the kit's clock-pin power lower than sign-off does at typical
+  (165.6 against 215.3 mW);
+- the stricter antenna check of the merged GDS (`make antenna-strict`) was run on release
+  1.0's layout only, and the sky130 timing is estimated without layout; the other known
+  weaknesses are listed in the integration notes.
 
 ## Using it
 
@@ -107,16 +124,19 @@ cases of the project's own checks, and the unit benches.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI steps, with a pass and fail count |
-| `make signoff` | both levels to GDS, the whole sign-off run of each, the project's own checks, the hand-off views and the sky130 reference; verdicts in runs/verdicts.txt (`SIGNOFF_RECORD=--record` renews runs/signoff.csv) |
+| `make signoff` | both levels to GDS, the whole sign-off run of each, the project's own checks, the hand-off views, power at three corners, the sky130 reference and the unit benches; verdicts in runs/verdicts.txt (`SIGNOFF_RECORD=--record` renews runs/signoff.csv) |
 | `make release` | sign-off's release bars at both levels, then the hand-off views |
 | `make handoff handoff-check` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode of both levels into build/handoff, and their read-back checks |
 | `make sky130-reference` | the buffered sky130 netlist with its timing report and the identity run, into build/handoff/sky130 |
 | `make engine-final engine-gds top-final top-gds` | both levels through clock tree, routing, finish and GDS |
 | `make floorplan-check scan-shift` | floorplan targets and the shift simulation through every chain |
 | `make checks` | the project's own checks (four-state, flat timing, power grid, sky130 slack, netlist identity, mutant proofs, unit benches, mutant trace, strict antennas) |
-| `make unit-benches mutant-proofs mutant-trace` | the unit benches of the store wrapper and the burst bank, the proofs that three surviving mutants change no port of their level, and the fourth compared with the RTL at the top's ports |
+| `make unit-benches mutant-proofs mutant-trace` | the unit benches of the store wrapper, the burst bank, the solver and the equalizer, the proofs that surviving mutants change no port of their level, and the burst bank's survivor compared with the RTL at the top's ports |
+| `make power-corners` | power and rail currents of both levels at the slow, typical and fast corners on the workload's activity |
+| `make engine-outline synth-engine-units` | the engine's outline derived from its netlist, and its count by unit with the hierarchy kept |
 | `make layout-pictures` | pictures of both levels, placed and routed, into doc/images |
 | `python3 model/scenarios.py` | regenerates the bench vectors in tests/cases |
+| `python3 model/solver_schedule.py`, `python3 model/solver_cases.py` | the solver's cycle-level schedule on the store, and the solver unit bench's cases in tests/cases/solver |
 | `python3 model/recovery.py` | the bit error rates of both users for both covariance windows |
 
 A stage is redone when the content of one of its sources changes, which stamps under
