@@ -11,6 +11,12 @@ set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set memory_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 
+# Capacitance by corner
+# Sign-off times the slow corner with maximum RC and the fast one with minimum RC, which
+# for these one-model rules are the nominal capacitance times 1.12 and 0.88. The flow's
+# estimates and extractions scale it alike.
+array set cap_factor {slow 1.12 typ 1.0 fast 0.88}
+
 # cell and memory Liberty names by corner
 array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 array set memory_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
@@ -32,6 +38,7 @@ proc memory_lef {master} {
 # Hardened blocks come in through BLOCK_LEFS and BLOCK_LIBS, their slow views.
 proc read_views {corner} {
   global kit_dir tech_lef cell_lef memory_masters cell_corner memory_corner
+  define_corners $corner
   read_lef $tech_lef
   read_lef $cell_lef
   foreach master $memory_masters {
@@ -78,9 +85,96 @@ proc make_kit_tracks {} {
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
+# Per-cut resistance of each via layer, in ohms, as the technology LEF states it
+proc lef_cut_resistances {} {
+  global tech_lef
+  set in [open $tech_lef]
+  set text [read $in]
+  close $in
+  set found [dict create]
+  set layer ""
+  set cut 0
+  foreach line [split $text \n] {
+    set line [regsub {#.*} $line ""]
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set found $layer $ohms
+    } elseif {$layer ne "" && [regexp "^\\s*END\\s+$layer\\s*\$" $line]} {
+      set layer ""
+      set cut 0
+    }
+  }
+  foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+    if {![dict exists $found $via]} {
+      error "no cut resistance for $via in $tech_lef"
+    }
+  }
+  return $found
+}
+
+# The platform's wire values give each via a tenth of the LEF's resistance, and write it
+# into the database's cut layers, from which extraction also reads it. Estimates take the
+# LEF's values here instead, and extraction sets them again (extract_with_lef_cuts).
 proc set_wire_values {} {
-  global platform_dir
+  global platform_dir cap_factor
   source $platform_dir/setRC.tcl
+  dict for {layer ohms} [lef_cut_resistances] {
+    if {$layer ne "Cont"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+
+  # each defined corner's capacitance
+  set in [open $platform_dir/setRC.tcl]
+  set lines [split [read $in] \n]
+  close $in
+  set scaled 0
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    if {![info exists cap_factor($corner)] || $cap_factor($corner) == 1.0} {
+      continue
+    }
+    foreach line $lines {
+      if {[regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*-capacitance\s+)(\S+)(.*)$} $line -> command head value tail]} {
+        {*}$command {*}$head [expr {$value * $cap_factor($corner)}] {*}$tail -corner $corner
+        incr scaled
+      }
+    }
+  }
+  return $scaled
+}
+
+# A nominal SPEF copied for one corner, with its capacitance unit scaled
+proc write_corner_spef {nominal corner path} {
+  global cap_factor
+  set in [open $nominal]
+  set text [read $in]
+  close $in
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $cap_factor($corner) PF" text]} {
+    error "no capacitance unit of 1 PF in $nominal"
+  }
+  set out [open $path w]
+  puts -nonewline $out $text
+  close $out
+}
+
+# extraction with the technology LEF's resistance on every cut, as sign-off extracts
+proc extract_with_lef_cuts {rules} {
+  set tech [ord::get_db_tech]
+  set saved [dict create]
+  dict for {layer ohms} [lef_cut_resistances] {
+    set cut [$tech findLayer $layer]
+    dict set saved $layer [$cut getResistance]
+    $cut setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $rules
+  dict for {layer value} $saved {
+    [$tech findLayer $layer] setResistance $value
+  }
 }
 
 # supply connections of cells and memories

@@ -5,6 +5,11 @@ source [file dirname [info script]]/common.tcl
 set corners {slow fast}
 set rc_rules $platform_dir/rcx_patterns.rules
 
+# Setup repair aims past the project's goal of +0.10 ns at slow, since sign-off's
+# extraction differs a little from the flow's wires.
+set setup_margin 0.15
+set setup_goal 0.10
+
 # Hardened blocks come in through BLOCK_VIEWS, the stems of their timing views, which
 # end in _slow.lib, _typ.lib and _fast.lib.
 proc read_corner_views {} {
@@ -68,9 +73,9 @@ proc ui_time {seconds} {
   return [format %.3f [sta::time_sta_ui $seconds]]
 }
 
-# Setup met, and hold with at least the given slack in hand.
-proc timing_met {hold_floor} {
-  if {[sta::worst_slack_cmd max] < 0
+# Setup with at least the given slack, and hold with at least the given slack in hand.
+proc timing_met {setup_floor hold_floor} {
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_floor
       || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_floor} {
     return 0
   }
@@ -237,17 +242,18 @@ proc place_fill {} {
   check_placement
 }
 
-# Parasitics come from extraction with the platform's rules, which hold one model, so
-# every corner reads the same SPEF.
+# Parasitics come from extraction with the platform's rules, which hold one model. Each
+# corner reads it with its own capacitance scale.
 proc read_extracted {name {for_corners {}}} {
   global results_dir rc_rules corners
   if {$for_corners eq {}} {
     set for_corners $corners
   }
-  extract_parasitics -ext_model_file $rc_rules
+  extract_with_lef_cuts $rc_rules
   write_spef $results_dir/$name.spef
   foreach corner $for_corners {
-    read_spef -corner $corner $results_dir/$name.spef
+    write_corner_spef $results_dir/$name.spef $corner $results_dir/${name}_$corner.spef
+    read_spef -corner $corner $results_dir/${name}_$corner.spef
   }
 }
 
@@ -337,17 +343,18 @@ proc repair_routed {setup_margin hold_margin} {
   return [dict size $touched]
 }
 
-# One extraction serves every corner, since the platform's rules hold one model. Its SPEF
-# is written once for each corner that sign-off and the block's views name.
+# One extraction, written once for each corner that sign-off and the block's views name,
+# with that corner's capacitance scale
 proc write_parasitics {name} {
   global results_dir rc_rules
   set folder $results_dir/parasitics
   file mkdir $folder
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef $folder/${name}_slow.spef
-  foreach corner {typ fast} {
-    file copy -force $folder/${name}_slow.spef $folder/${name}_$corner.spef
+  extract_with_lef_cuts $rc_rules
+  write_spef $folder/${name}_nominal.spef
+  foreach corner {slow typ fast} {
+    write_corner_spef $folder/${name}_nominal.spef $corner $folder/${name}_$corner.spef
   }
+  file delete $folder/${name}_nominal.spef
 }
 
 # Parasitics for an ECO: sign-off's SPEF of each corner where ECO_SPEF_DIR holds one, named

@@ -30,7 +30,7 @@ check_macro_clocks core_clk $tree_skew
 # The memories want about 0.1 ns of hold margin at the fast corner, and their slow
 # corner's hold time of up to 0.95 ns on the inputs comes first.
 repair_design
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement

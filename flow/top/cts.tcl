@@ -28,7 +28,7 @@ check_macro_clocks core_clk 0.3
 # timing repair
 # The memories want about 0.1 ns of hold margin at the fast corner.
 repair_design
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement

@@ -12,9 +12,9 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 read_eco_parasitics
 report_stage eco_start
 
-# On sign-off's own parasitics the repair needs little margin, and a wider one would
-# pad many ends that already pass.
-repair_routed 0.02 0.05
+# On sign-off's own parasitics setup is repaired to the goal with a little to spare, and
+# hold needs little margin, since a wider one would pad many ends that already pass.
+repair_routed [expr {$setup_goal + 0.02}] 0.05
 set drc_count [count_markers $reports_dir/repair_drc.rpt]
 set antenna_count [check_antennas -report_file $reports_dir/antenna.rpt]
 check_placement

@@ -15,7 +15,7 @@ lassign [route_globally {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}] full_ove
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 file delete $reports_dir/congestion.rpt
@@ -93,11 +93,11 @@ save_stage routed
 
 # extracted timing
 # Hold on extracted wires can read up to 0.1 ns below what the global routes gave. Where
-# setup fails or hold keeps less than half its margin, one round of repair on the
+# setup is short of the goal or hold keeps less than half its margin, one round of repair on the
 # extracted wires follows.
 read_extracted routed
-if {![timing_met 0.05]} {
-  repair_routed 0.05 0.1
+if {![timing_met $setup_goal 0.05]} {
+  repair_routed $setup_margin 0.1
   file copy -force $reports_dir/repair_drc.rpt $reports_dir/route_drc.rpt
   save_stage routed
   read_extracted routed
