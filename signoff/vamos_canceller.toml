@@ -25,15 +25,36 @@ output_ns = [0.0, 0.5]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "vamos_engine"
 lef = "build/vamos_engine/vamos_engine.lef"
 gds = "build/vamos_engine/final.gds"
 lib = { slow = "build/vamos_engine/vamos_engine_slow.lib", typical = "build/vamos_engine/vamos_engine_typ.lib", fast = "build/vamos_engine/vamos_engine_fast.lib" }
+
+# Kit revision
+# Every step times, powers and signs off with the kit's own standard-cell and memory
+# Liberty (libs.ref, cell revision 0.1.4), the views that synthesis and the flow read and
+# whose GDS is streamed, in place of the flow platform's copies.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 # The kit's extra rules run on one core each and take hours on the 13.4 mm2 die with four
 # engines flattened in, so the top runs the rule set of a release. The engine's own run
@@ -84,3 +105,8 @@ max = 11800000
 [[goal]]
 figure = "power_mw"
 max = 262.4
+
+# Release 1.2 holds setup to at least 0.10 ns at slow on the kit's Liberty.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
