@@ -149,8 +149,11 @@ endef
 
 .PHONY: flat-timing flat-timing-fails
 
+# Release 1.2 holds flat setup in func at slow to at least 0.10 ns.
+FLAT_SETUP_GOAL ?= 0.10
+
 flat-timing:
-	$(call flat_sessions,$(FLAT_RUN),$(FLAT_DIR),vamos_engine vamos_canceller flat)
+	$(call flat_sessions,FLAT_SETUP_GOAL=$(FLAT_SETUP_GOAL) $(FLAT_RUN),$(FLAT_DIR),vamos_engine vamos_canceller flat)
 
 # A top register drives an engine input whose register is clocked through six buffers,
 # while the engine's constraints count on 0.8 ns of hold from the top. The engine alone
@@ -168,6 +171,11 @@ flat-timing-fails:
 	@grep -E "^func +fast +hold +-0\.[0-9]+ +0\.[0-9]+ " $(FLAT_CASE_DIR)/check.log \
 		|| { echo "the engine alone did not pass, or flat did not fail, on hold"; tail -n 20 $(FLAT_CASE_DIR)/check.log; exit 1; }
 	@grep "^FAIL flat_timing: flat hold" $(FLAT_CASE_DIR)/check.log
+	@if FLAT_SCOPE=report FLAT_SETUP_GOAL=5.0 $(FLAT_CASE_RUN) > $(FLAT_CASE_DIR)/goal.log 2>&1; then \
+		echo "flat timing passed 4.387 ns of setup against a goal of 5 ns"; exit 1; \
+	fi
+	@grep -E "^FAIL flat_timing: .*flat setup 4\.387 ns in func at slow, below the goal of 5\.0 ns" $(FLAT_CASE_DIR)/goal.log \
+		|| { echo "the flat check did not fail on the setup goal"; tail -n 3 $(FLAT_CASE_DIR)/goal.log; exit 1; }
 
 .PHONY: flat-timing-case
 flat-timing-case:

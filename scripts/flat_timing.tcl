@@ -224,6 +224,11 @@ proc figure {found key field} {
 
 proc write_report {} {
   global out stage judged
+  # the release's setup goal in func at slow, none by default
+  set setup_goal 0.0
+  if {[info exists ::env(FLAT_SETUP_GOAL)] && $::env(FLAT_SETUP_GOAL) ne ""} {
+    set setup_goal $::env(FLAT_SETUP_GOAL)
+  }
   set found [read_results]
   set notes [dict create \
     placed "placed databases with wires estimated from the placement and ideal clocks, so every figure is an estimate" \
@@ -256,6 +261,8 @@ proc write_report {} {
             lappend failures "no flat $check figure for $mode at $corner"
           } elseif {$flat < 0} {
             lappend failures "flat $check $flat ns in $mode at $corner"
+          } elseif {$check eq "setup" && $mode eq "func" && $corner eq "slow" && $flat < $setup_goal} {
+            lappend failures "flat setup $flat ns in func at slow, below the goal of $setup_goal ns"
           }
         }
         lappend lines [format "%-6s %-6s %-6s %9s %12s %15s %8s %8s" $mode $corner $check $flat $engine $top $gap \
@@ -294,7 +301,7 @@ proc write_report {} {
     puts "FAIL flat_timing: [join $failures {; }] ($stage)"
     exit 1
   }
-  puts "PASS flat_timing: flat setup at slow and hold at slow and fast are met in func and shift ($stage)"
+  puts "PASS flat_timing: flat setup at slow and hold at slow and fast are met in func and shift, setup in func at slow at least $setup_goal ns ($stage)"
 }
 
 switch $scope {
