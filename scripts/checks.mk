@@ -13,7 +13,7 @@ checks: xstate-check flat-timing sky130-slack netlist-identity check-power mutan
 	mutant-proofs-visible-fails unit-benches mutant-trace mutant-trace-survivors antenna-strict
 checks-fail-cases: xstate-check-fails flat-timing-fails sky130-slack-fails netlist-identity-fails check-power-fails \
 	mutant-proofs-fails unit-benches-fails mutant-trace-fails antenna-strict-fails power-corners-fails \
-	bench-mutants-fails
+	bench-mutants-fails worst-endpoints-fails
 
 # four-state run of the RTL from power-up through the workload's first bursts
 XSTATE = scripts/xstate_check --simulator "$(SIM)" --rtl $(IHP_FILES) --bench $(BENCH_FILES) \
@@ -389,3 +389,22 @@ mutant-trace-survivors:
 		--out $(CHECKS_DIR)/mutant_trace_solver_row14_load
 	$(MUTANT_TRACE_RUN) --patch tests/cases/mutants/walks_left_toggle/mutation.patch --engine 2 \
 		--out $(CHECKS_DIR)/mutant_trace_walks_left_toggle
+
+# The ten worst setup and hold endpoints of each level's sign-off run, for the run records
+WORST_OUT := $(CHECKS_DIR)/worst_endpoints.rst
+
+.PHONY: worst-endpoints worst-endpoints-fails
+
+worst-endpoints:
+	@mkdir -p $(CHECKS_DIR)
+	@{ $(PYTHON) scripts/worst_endpoints.py $(SIGNOFF_RUNS)/vamos_engine --title vamos_engine && echo && \
+		$(PYTHON) scripts/worst_endpoints.py $(SIGNOFF_RUNS)/vamos_canceller --title vamos_canceller; } > $(WORST_OUT)
+	@echo "worst endpoints in $(WORST_OUT)"
+
+# a hold slack that reads as a word
+worst-endpoints-fails:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(PYTHON) scripts/worst_endpoints.py tests/cases/worst_endpoints/run --title case > $(CHECKS_DIR)/worst_endpoints_case.log 2>&1; then \
+		echo "the endpoint table passed an unparsed slack"; exit 1; \
+	fi
+	@grep "^FAIL worst_endpoints: .*slack 'fast' is not a number" $(CHECKS_DIR)/worst_endpoints_case.log
