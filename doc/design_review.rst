@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice before its RTL was written, each time by readers who had only
-the requirements and the plan. They worked concrete cases through it and reported faults
+the requirements and the plan, and each later change of the design's function or
+architecture was reviewed on its own before its RTL changed. They worked concrete cases through it and reported faults
 that they could show. The table keeps each fault, the change it caused and the test or run
 that covers it. Run names are those of the top-level testbench (see the verification plan)
 or of the flow.
@@ -201,3 +202,126 @@ text. The RTL already did what the corrected text says, and none needed a change
      - The text now describes the RTL's ENDS_HIGH: a derived batch starts with the end
        the window holds and swaps after that end's steps.
      - bench runs at 7 lanes; other lane counts were not run after the change
+
+Review of the area recovery
+---------------------------
+
+Release 1.1 took the solver's working matrix out of the lanes' row registers. The solver now
+factors in place in the coefficient store, two 16-bit entries to a word, through one
+pipeline of two elements on four MAC lanes (see *Solver*). The changed sections of the plan
+and of *Solver*, and the cycle-level model of the store's ports, which gives 1,247 cycles a
+solve, came first. One reader who had no part in them reviewed them before the RTL was
+written and found the six faults below, all in the text. The fixes of findings 21 and 26
+also changed the model. Each failing case is worked on the model as it now stands, with
+cycles counted from start, and each fix is given as the documents, the model and the RTL now
+have it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - Column 19 is a single word (word 209), and the back substitution starts with it. Its
+       scale is read in cycle 1,069 and written in 1,075. Read at once, in cycle 1,070, the
+       word still holds the last pivot and the unscaled right side instead of {h, r} and
+       y_19, and the model's weights then differ in all 12 bursts of its test. Step 19
+       begins in cycle 1,081, and column 18's word 0 reaches the one capture register in
+       1,082, so a step that took the root, its shift and L[k+1][k] in its second cycle
+       would use column 18's. The model kept these values and the sums by column, so it
+       could not show this.
+     - high (text)
+     - The back substitution waits until column 19's word is written and reads it in cycle
+       1,076 (*Solver*, Factor columns, and the RTL's DRAIN state). The step copies word 0's
+       values in its first cycle and reads the sum, which column 18 replaces from cycle
+       1,084, in its second (*Solver*, Back substitution). The model now has one capture
+       register and one sum register, as the RTL has, and checks in every step that both
+       hold the step's own column.
+     - ``test_schedule_model_matches_solve`` (weights equal to ``solve()``, no store
+       hazard, the check in every step) and ``test_schedule_model_on_any_input``. The
+       solver unit bench (``solver`` in ``make unit-benches``) compares the store ports with
+       the model's in every cycle and the weights of eight cases.
+   * - 22
+     - The text had row i's factor in its register three cycles after its scale read, but
+       the register loads at the end of cycle 5 and can be read from cycle 6. By the text a
+       first update three cycles after the first scale would do. In step 15 the scales are
+       read in cycles 1,017 to 1,019, and an update of column 16 issued in cycle 1,020 takes
+       its operands in 1,023, a cycle before row 17's new factor is there, so it uses step
+       14's. With that gap steps 15 to 18 take six stale factors, and the model's weights
+       differ in all 12 bursts of its test.
+     - high (text)
+     - *Solver*, Factor columns, now says that a factor can be read from cycle 6 of its
+       scale and that the first update waits four cycles after the first scale, with no
+       cycle to spare in a column of four scale words or fewer (steps 13 to 18). The model
+       and the RTL hold that gap at four cycles (FACTOR_GAP).
+     - ``test_schedule_model_matches_solve``. The solver unit bench, whose fault case
+       ``solver_factor_gap`` (a gap of three) fails it in cycle 1,020 of ``burst_5db`` on a
+       store read that the schedule does not have (``make unit-benches-fails``).
+   * - 23
+     - Column j of the packed matrix takes ceil((21 - j) / 2) words, 11 for column 0 down
+       to one for column 19, so the matrix takes 120 words. Step 0 writes them and the back
+       substitution reads them back. With 121 words the back substitution reads once more
+       after word 0 of column 0. That read changes no weight, so only the store ports show
+       it.
+     - low (text)
+     - *Solver*, Port use, counts 120 packed words written in step 0 and 120 packed reads
+       in the back substitution, and the RTL ends the back substitution after column 0.
+       The sentence in *Solver*, Working matrix in the store, still gives 121 words and is
+       wrong.
+     - ``test_schedule_packing`` (120 distinct words, all in 0 to 209). The solver unit
+       bench, whose fault case ``solver_back_stop`` fails it in cycle 1,213 of
+       ``burst_5db`` on a read after column 0 (``make unit-benches-fails``).
+   * - 24
+     - The plan expected about 43,000 cells in the 1.1 engine, from the 1.0 count by unit
+       with the solver at about 7,000. The seven rows of that count add up to 62,789, not
+       to its total of 60,989. From the total the engine comes to about 42,800 cells and
+       from the rows to about 44,600, so the margin below the goal of 48,000 was either
+       about 5,200 or about 3,400 cells.
+     - medium (text)
+     - The plan, *Levels*, states that the 1.0 rows add up to 62,789 and that one of them
+       was misread, without naming it. It gives the 1.1 count by unit from a synthesis that
+       keeps every module, whose rows add up to its total of 48,010.
+     - Sign-off's goal of 48,000 cells at synthesis in the engine's configuration, met with
+       47,083 in the ``make signoff`` runs of release 1.1 (run record *Area recovery and
+       release 1.1*). Nothing checks that a count by unit adds up.
+   * - 25
+     - Each memory port of the engine is the OR of its users (*Engine arithmetic*, Units),
+       so the store's write pins take the estimator's and the solver's write ports
+       together, with the weight stream multiplexed in. A solver write port that kept its
+       last address and data after a solve would OR them into every estimator write. Its
+       last write is word 209 (cycle 1,075), so the weaker user's R[0][0], written at word
+       0, would land in word 209.
+     - high (text)
+     - The write port leaves the solver's own registers in cycle 6 of each micro-op
+       (*Solver*, Pipeline and Timing), and they hold zero in every cycle without a write.
+       The one exception is the low half that step 0 keeps in the data register for its
+       pair, while the solver owns both ports (*Solver*, Port use). *Solver*, Ports,
+       requires zeros on both store ports and the lanes while the solver is idle.
+     - The solver unit bench compares the write enable and address with the model's in
+       every cycle of a solve, where a cycle without a write has address 0, and checks
+       zeros on every store and lane output while idle. No fault case in the repository
+       exercises either check. Every bench run compares the weaker user's soft values with
+       the model.
+   * - 26
+     - The weights reach the store only through the engine's write port, one a cycle from
+       the weight stream (words 210 to 229), and the equalizer reads them in every filter
+       cycle from its start (*Equalizer*, Filter blocks). So done must follow the write of
+       weight 19, and the equalizer can start only after done. In the model weight 19 is
+       written in cycle 1,246 and done rises in 1,247, and the engine passes done on as the
+       equalizer's start one cycle later. The burst table counted 1,247 cycles a solve and
+       gave 5,656 cycles at 7 lanes, two fewer than the engine takes.
+     - low (text)
+     - *Solver*, Ports and Weight stream, give done as a pulse in the cycle after the last
+       weight. The burst schedule counts 1,248 cycles a solve in the engine, which makes
+       5,658 cycles a burst at 7 lanes and 5,362 at 8 (the plan, *Cycle budget*, and
+       *Engine arithmetic*, Phase schedule).
+     - The solver unit bench checks 20 weights on the stream, 1,247 cycles from start to
+       done and the weights in words 210 to 229 after done. The workload measured 5,658
+       cycles a burst in the ``make signoff`` runs of release 1.1, and ``make
+       mutant-trace`` at e51d9ba gave 5,658 for all 469 bursts of its runs. No test
+       compares the model's burst count with the RTL's, and
+       ``test_schedule_within_budget`` would pass without the added cycle.

@@ -205,7 +205,7 @@ The estimator writes R[i][j] (i < 20) at word i(i+1)/2 + j and p[j] at word 210 
 32-bit value a word. The solver reads these raw words once, in its first column step, turns
 each into its 16-bit loaded entry and writes the entries back two to a word. From then on
 the working matrix is packed by column. Word w of column j holds rows j + 2w (bits 15:0) and
-j + 2w + 1 (bits 31:16), so column j takes ceil((21 - j) / 2) words and the whole matrix 121.
+j + 2w + 1 (bits 31:16), so column j takes ceil((21 - j) / 2) words and the whole matrix 120.
 The word sits at the raw place of entry (j + w, j), which is
 
 .. math::
