@@ -13,7 +13,7 @@ checks: xstate-check flat-timing sky130-slack netlist-identity check-power mutan
 	mutant-proofs-visible-fails unit-benches mutant-trace mutant-trace-survivors antenna-strict
 checks-fail-cases: xstate-check-fails flat-timing-fails sky130-slack-fails netlist-identity-fails check-power-fails \
 	mutant-proofs-fails unit-benches-fails mutant-trace-fails antenna-strict-fails power-corners-fails \
-	bench-mutants-fails worst-endpoints-fails
+	bench-mutants-fails worst-endpoints-fails kit-views-fails
 
 # four-state run of the RTL from power-up through the workload's first bursts
 XSTATE = scripts/xstate_check --simulator "$(SIM)" --rtl $(IHP_FILES) --bench $(BENCH_FILES) \
@@ -408,3 +408,16 @@ worst-endpoints-fails:
 		echo "the endpoint table passed an unparsed slack"; exit 1; \
 	fi
 	@grep "^FAIL worst_endpoints: .*slack 'fast' is not a number" $(CHECKS_DIR)/worst_endpoints_case.log
+
+# Differences between the kit's views and the flow platform's copies (document Kit views).
+# The comparison reads the build's final DEFs for the cells in use.
+.PHONY: kit-views-fails
+
+# an inverter whose rise table holds a row one value short
+kit-views-fails:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(PYTHON) scripts/compare_kit_views.py --build build --sections cells \
+		--kit-cell-lib slow_1p08V_125C=tests/cases/kit_views/damaged_slow.lib > $(CHECKS_DIR)/kit_views_case.log 2>&1; then \
+		echo "the view comparison passed a damaged Liberty table"; exit 1; \
+	fi
+	@grep "^FAIL compare_kit_views: .*damaged_slow.lib line 27: .* row 2 holds 2 values, index_2 has 3" $(CHECKS_DIR)/kit_views_case.log
