@@ -26,6 +26,7 @@ include flow/handoff.mk
 include scripts/checks.mk
 include scripts/handoff_checks.mk
 include scripts/power_corners.mk
+include scripts/signoff_power.mk
 
 .PHONY: all model-test lock bench-engine bench-top early-engine early-top \
 	floorplan-check-engine equiv-engine-placed ci signoff signoff-engine signoff-top clean
@@ -76,9 +77,9 @@ ci:
 # checks last. Every step runs whatever the one before gave, and the verdicts go to
 # runs/verdicts.txt. SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SIGNOFF_STEPS ?= engine-final engine-gds top-final top-gds power-sources-check power-sources-fails \
-	signoff-engine signoff-top \
+	signoff-engine signoff-top signoff-power signoff-power-check \
 	floorplan-check scan-shift xstate-check flat-timing check-power sky130-slack netlist-identity \
-	handoff handoff-check power-corners sky130-reference unit-benches
+	handoff handoff-check sky130-reference unit-benches
 SIGNOFF_RECORD ?=
 
 signoff:

@@ -13,7 +13,7 @@ checks: xstate-check flat-timing sky130-slack netlist-identity check-power mutan
 	mutant-proofs-visible-fails unit-benches mutant-trace mutant-trace-survivors antenna-strict
 checks-fail-cases: xstate-check-fails flat-timing-fails sky130-slack-fails netlist-identity-fails check-power-fails \
 	mutant-proofs-fails unit-benches-fails mutant-trace-fails antenna-strict-fails power-corners-fails \
-	bench-mutants-fails worst-endpoints-fails kit-views-fails
+	bench-mutants-fails worst-endpoints-fails kit-views-fails signoff-power-fails
 
 # four-state run of the RTL from power-up through the workload's first bursts
 XSTATE = scripts/xstate_check --simulator "$(SIM)" --rtl $(IHP_FILES) --bench $(BENCH_FILES) \

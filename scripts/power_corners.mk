@@ -1,7 +1,11 @@
-# Power and supply currents of both levels at the slow, typical and fast corners, on the
-# workload's activity from sign-off's power run, which gives the typical corner alone. Each
-# level's final netlist is read with sign-off's extraction of the corner. The top counts its
-# own cells and memories, and each engine with the engine's own power at that corner.
+# Power and supply currents of both levels at the slow, typical and fast corners in the
+# router, on the activity of sign-off's typical power run. Each level's final netlist is read
+# with sign-off's extraction of the corner. The top counts its own cells and memories, and
+# each engine with the engine's own power at that corner. Since release 1.2 the corner figures
+# come from sign-off's own runs (signoff_power.mk), and this comparison is not a step of make
+# signoff: on the kit's Liberty its typical switching power no longer equals sign-off's,
+# because the router takes each pin's nominal capacitance where sign-off takes the top of the
+# pin's capacitance range (document Kit views).
 
 POWER_BUILD ?= build
 POWER_OUT ?= $(POWER_BUILD)/checks/power_corners
