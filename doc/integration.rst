@@ -4,20 +4,40 @@ Integration notes
 vamos_canceller is a hard block of 3,866.40 x 2,577.60 um (9.97 mm2) in IHP SG13G2. It
 separates the two users of VAMOS pairs for 48 carriers, with four copies of the hardened
 engine and 18 SRAM macros inside. Its core runs at 140 MHz, its AHB-Lite slave at 70 MHz, and
-it is fed on TopMetal2. Both levels of release 1.1 pass sign-off (see the README for the run
-and commit).
+it is fed on TopMetal2. Both levels of release 1.2 pass sign-off on the kit's own Liberty
+(see the README for the run and commit, and *Kit revision* below).
 
-The figures below come from the sign-off runs of ``make signoff`` at commit 6c057e0 (run
-record *Area recovery and release 1.1*) and from the layout that they judged. The outline,
+The figures below come from the sign-off runs of the ``make signoff`` run of release 1.2 (run
+record *Kit revision and release 1.2*) and from the layout that they judged. The outline,
 the engines' places, the pin positions, the keep-out and the scan chain lengths are read from
-that layout. Release 1.1 changed the engine's area and the outlines, not the function or the
-ports. Release 1.0 (commit 98c9b6d) had a die of 4,485.60 x 2,990.40 um (13.41 mm2), and its
-figures are given beside 1.1's only where the change matters to the chip. A figure from
-anywhere else names its source.
+that layout. Release 1.2 changed the views that sign-off times and powers with and the
+flow's repair, not the function, the ports or the outlines. Release 1.1 (commit f98e06e) was
+signed off on the flow platform's copy of the cell Liberty, and its figures are given beside
+1.2's where they changed. Release 1.0 (commit 98c9b6d) had a die of 4,485.60 x 2,990.40 um
+(13.41 mm2). A figure from anywhere else names its source.
 
 .. image:: images/vamos_canceller_final.png
    :alt: Routed block with the four engines, the band between the rows, the south pocket
          and the keep-out in the north-east corner
+
+Kit revision
+------------
+
+The block is signed off with the kit's own views in ``$PDK_ROOT/ihp-sg13g2/libs.ref``:
+standard-cell Liberty revision 0.1.4 (sg13g2_stdcell_slow_1p08V_125C, typ_1p20V_25C and
+fast_1p32V_m40C) and the memories' Liberty of the same kit (slow_1p08V_125C,
+typ_1p20V_25C and fast_1p32V_m55C). The chip must time the block with these files. The open
+flow platform carries an older copy of the cell Liberty (revision 0.1.3), whose input pin
+capacitances are single values where 0.1.4 gives ranges. On the same layout it reads the
+engine's worst setup path 0.19 ns better than the kit's revision does. The GDS streams the
+kit's cell and memory layouts. The layout was made with the platform's technology and cell
+LEF, which differ from the kit's in five rules and in the bus-bit characters, and none of
+those binds this layout (document *Kit views*, which lists every step and the views it reads).
+
+The hand-off SPEF of each corner carries the corner's RC as sign-off times it: the slow
+file's capacitance is the nominal extraction times 1.12 (``*C_UNIT 1.12 PF``), the fast
+file's times 0.88, and the typical file is nominal. Via resistances are the technology
+LEF's.
 
 Outline and pins
 ----------------
@@ -64,13 +84,13 @@ engines.
      - 1,596.00 x 1,198.26
      - 1.91
      - 47,083
-     - 53,153
+     - 55,826
      - 4
    * - vamos_canceller, own cells
      - 3,866.40 x 2,577.60
      - 9.97
      - 15,947
-     - 24,108
+     - 24,014
      - 2, and 16 in the engines
 
 In release 1.0 the engine was 1,831.68 x 1,394.82 um (2.55 mm2) with 60,848 cells at
@@ -147,26 +167,27 @@ drop in the chip's grid up to the strap ends is not in these figures.
      - Worst drop, VSS
    * - engine
      - 1% (12 mV)
-     - 0.019% (0.23 mV)
-     - 0.021% (0.25 mV)
+     - 0.020% (0.24 mV)
+     - 0.024% (0.29 mV)
    * - top, fed at the strap ends
      - 1% (12 mV)
-     - 0.153% (1.84 mV)
-     - 0.144% (1.73 mV)
+     - 0.157% (1.88 mV)
+     - 0.148% (1.77 mV)
    * - both added, project's power check
      - 2% (24 mV)
-     - 0.172%
-     - 0.165%
+     - 0.177%
+     - 0.171%
 
-The worst drop at the top lies at u_engine_2 on both rails. In release 1.0 the added drop
-was 0.213% on VDD and 0.193% on VSS. The project's power check also found every grid
-segment within 16.3% of its DC current limit in the technology LEF (16.1% in 1.0), at a
-Metal1 rail of the top's VDD.
+These are at the typical corner, as sign-off analyses the drop. The worst drop at the top
+lies at u_engine_2 on both rails. In release 1.1 the added drop was 0.172% on VDD and 0.165%
+on VSS. The project's power check also found every grid segment within 15.8% of its DC
+current limit in the technology LEF (16.3% in 1.1). At the fast corner, where the power is
+highest, the drop and current are in *Power at each corner*.
 
 Sign-off's power check ran the sustained workload (one slot of all 48 carriers, then eight
 carriers of the next, 674,237 ns) in functional mode at the typical corner (typ_1p20V_25C),
-with activity from a simulation without cell delays. The currents are P / V at 1.20 V. The
-same current enters on VDD and leaves on VSS.
+with activity from a simulation without cell delays, in the whole sign-off run of each
+level. The currents are P / V at 1.20 V. The same current enters on VDD and leaves on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -175,22 +196,23 @@ same current enters on VDD and leaves on VSS.
      - Power (mW)
      - Current per rail (mA)
    * - each engine
-     - 49.09
-     - 40.9
+     - 50.20
+     - 41.8
    * - four engines
-     - 196.35
-     - 163.6
+     - 200.81
+     - 167.3
    * - top's own cells and reorder memories (the difference)
-     - 18.93
-     - 15.8
+     - 19.14
+     - 16.0
    * - whole block
-     - 215.29
-     - 179.4
+     - 219.95
+     - 183.3
 
-These are averages over the workload. Release 1.0 drew 262.41 mW (218.7 mA), 60.84 mW in
-each engine. Most of the saving is the clock and register power of the solver's lane row
-registers, which release 1.1 removed. *Power at each corner* below adds the slow and fast
-corners.
+These are averages over the workload. Release 1.1 drew 215.29 mW on the platform's Liberty,
+49.09 mW in each engine, and release 1.0 262.41 mW. Of the 4.66 mW that release 1.2 adds,
+2.0 mW is the switching power of the kit's larger pin capacitances on the 1.1 layout, and
+the rest the cells that the engine's repair added for its setup margin. *Power at each
+corner* below gives the slow and fast corners.
 
 Both ends of every strap must be fed, because sign-off's figure for the top assumes it.
 Fed at one end only, a strap drops about four times as much along its length, by a hand
@@ -200,14 +222,13 @@ top's 1%.
 Power at each corner
 ~~~~~~~~~~~~~~~~~~~~
 
-``make power-corners`` computes the power of both levels at all three corners in the router.
-It takes the activity of sign-off's power run, each level's final netlist with sign-off's
-extraction of the corner, and the kit's cell and memory libraries of the corner, where the
-memories' fast corner is fast_1p32V_m55C. The whole block counts its own cells and reorder
-memories, and each engine with the engine's power at the same corner. Its macros are the
-reorder memories and the four engines. The currents are P / V at each corner's supply, and
-the same current enters on VDD and leaves on VSS. The figures come from the
-``make signoff`` run at commit 6c057e0.
+``make signoff-power`` runs sign-off's own power and drop checks at each corner, in a
+configuration variant of each level with ``[power] corner`` set, on the same workload and
+the kit's Liberty of the corner. The memories' fast corner is fast_1p32V_m55C. The whole
+block counts its own cells and reorder memories, and each engine with the engine's power
+at the same corner, taken from the engine's run at that corner. The currents are P / V at
+each corner's supply, and the same current enters on VDD and leaves on VSS. The drop is
+sign-off's, at each level alone and fed at its own pins or strap ends.
 
 .. list-table::
    :header-rows: 1
@@ -218,71 +239,85 @@ the same current enters on VDD and leaves on VSS. The figures come from the
      - Internal (mW)
      - Switching (mW)
      - Leakage (mW)
-     - Macros (mW)
+     - Memories and engines (mW)
      - Current per rail (mA)
+     - Drop, VDD and VSS (mV)
    * - slow_1p08V_125C, 1.08 V
      - engine
-     - 30.94
-     - 22.68
-     - 8.22
-     - 0.049
-     - 5.03
-     - 28.6
+     - 40.94
+     - 32.16
+     - 8.72
+     - 0.051
+     - 5.04
+     - 37.9
+     - 0.23, 0.27
    * -
      - whole block
-     - 135.41
-     - 99.16
-     - 36.02
-     - 0.228
-     - 124.24
-     - 125.4
+     - 179.12
+     - 12.10
+     - 3.24
+     - 0.032
+     - 164.23
+     - 165.9
+     - 1.70, 1.60
    * - typ_1p20V_25C, 1.20 V
      - engine
-     - 37.79
-     - 27.83
-     - 9.95
+     - 50.20
+     - 39.55
+     - 10.64
      - 0.011
      - 5.93
-     - 31.5
+     - 41.8
+     - 0.24, 0.29
    * -
      - whole block
-     - 165.61
-     - 121.91
-     - 43.65
-     - 0.051
-     - 151.69
-     - 138.0
+     - 219.95
+     - 15.18
+     - 3.95
+     - 0.007
+     - 201.33
+     - 183.3
+     - 1.88, 1.77
    * - fast_1p32V_m40C, 1.32 V
      - engine
-     - 46.62
-     - 34.70
-     - 11.89
-     - 0.025
+     - 61.78
+     - 48.90
+     - 12.85
+     - 0.026
      - 7.71
-     - 35.3
+     - 46.8
+     - 0.26, 0.31
    * -
      - whole block
-     - 204.12
-     - 151.87
-     - 52.14
-     - 0.115
-     - 187.15
-     - 154.6
+     - 270.47
+     - 18.59
+     - 4.76
+     - 0.015
+     - 247.78
+     - 204.9
+     - 2.10, 1.98
 
-At the typical corner the switching power, the leakage and the memories' power equal
-sign-off's to 0.1 uW. The internal power is 11.30 mW lower in each engine and 4.49 mW lower
-in the top's own cells, so the whole block comes to 165.61 mW where sign-off gives 215.29 mW,
-and the engine 37.79 mW where sign-off gives 49.09 mW. In release 1.0 nearly all of the
-difference lay in the clock pins of the scan flops. The kit gives these pins internal power
-for each state and also one entry without a state. Sign-off's power run adds that entry at
-the pin's full activity to the others, while the router takes it only for the states that no
-other entry covers. With that entry removed from a copy of the cell library, the router and
-the tool of sign-off's power run both gave the 1.0 engine 26.9 mW of internal power. That
-comparison was not repeated on the 1.1 build. The sign-off figure is the one to budget with.
+The whole block's internal, switching and leakage power are those of the top's own cells
+and reorder memories, and its memories and engines column holds the four engines. The fast
+corner draws the most. ``make signoff-power-check`` runs the project's stacked drop and
+current-density check there as well as at typical: the added drop is 0.179% on VDD and
+0.173% on VSS at fast (0.177% and 0.171% at typical), and the worst grid segment carries
+17.6% of its DC limit (15.8% at typical). The release's power goal of 262.4 mW is set at the
+typical corner. At the fast corner the block draws 270.47 mW.
+
+Release 1.1 gave the slow and fast corners from the router (``make power-corners``), 23%
+below sign-off at typical. The difference lies in the flip-flops' clock pins. The kit gives
+these pins seven internal power tables with a state condition and one without. Sign-off's
+power check adds the table without a condition at every clock edge, while the router takes
+it only for the states that no other table covers. With the clock pins' share set apart, the
+two tools agree on switching power, leakage and the memories. On the kit's 0.1.4 Liberty
+they also differ in switching power by 4.6%, because sign-off takes the pins' capacitance
+ranges and the router their nominal value. The sign-off figure is the one to budget with.
+Which reading of the clock-pin table matches the cell has not been settled by a circuit
+simulation.
 
 The peak current, the dynamic drop, glitch power, which an activity without cell delays
-leaves out, power in scan shift, and the grid's drop and current density at the slow and
-fast corners are still not computed.
+leaves out, and power in scan shift are still not computed.
 
 Antennas
 --------
@@ -294,10 +329,10 @@ only a higher metal joins it to the gate. The top therefore puts an sg13g2_anten
 each engine input pin and beside each gate that an engine output drives, before detailed
 routing. ``make antenna-strict`` runs the kit's antenna rules on the top's merged GDS with a
 diode counted only from the layer that joins it to the gate, and every net held to the limit
-without a diode. On the layout of release 1.0 (the ``make signoff`` run at commit 98c9b6d)
-it found no marker in any of the 31 rules, in 35 minutes on two threads. It has not been
-run on the 1.1 layout, where sign-off's own antenna check found no net over a rule at either
-level. A chip that routes its own wires to the block's pins can run the same check on its
+without a diode. On the top's merged GDS of release 1.2 it found no marker in any of the 31
+rules, in 26 minutes on four threads. That GDS was built from the release's commit in the
+working build and has the same SHA-256 as the one of the release's ``make signoff`` run. On
+release 1.0's layout it also found none. It was not run on the 1.1 layout. A chip that routes its own wires to the block's pins can run the same check on its
 merged GDS.
 
 Clocks
@@ -385,21 +420,22 @@ and shift uses the same tree.
      - fast_1p32V_m40C (ns)
    * - core_clk at the top
      - 4,021
-     - 2.082, spread 0.326
-     - 1.338, spread 0.213
-     - 0.911, spread 0.143
+     - 2.009, spread 0.180
+     - 1.293, spread 0.105
+     - 0.882, spread 0.060
    * - hclk at the top
      - 1,762
-     - 0.937, spread 0.128
-     - 0.588, spread 0.083
-     - 0.382, spread 0.055
+     - 0.878, spread 0.076
+     - 0.556, spread 0.051
+     - 0.371, spread 0.034
    * - core_clk inside an engine, from its own pin
      - 6,326
-     - 1.312, spread 0.169
-     - 0.839, spread 0.133
-     - 0.565, spread 0.109
+     - 1.293, spread 0.167
+     - 0.825, spread 0.121
+     - 0.558, spread 0.096
 
-In release 1.0 the top's core_clk arrived at 2.464 ns at the slow corner. The worst clock
+In release 1.1 the top's core_clk arrived at 2.082 ns at the slow corner, and in release 1.0
+at 2.464 ns. The worst clock
 slew at the typical corner is 80.8 ps at the top and 60.2 ps in the engine, against
 sign-off's 150 ps.
 
@@ -421,44 +457,47 @@ The table gives the worst slack in ns. Setup includes recovery, and hold include
      - Top hold
    * - func
      - slow_1p08V_125C
-     - +0.205
-     - +0.252
-     - +0.903
-     - +0.330
+     - +0.239
+     - +0.404
+     - +0.943
+     - +0.342
    * -
      - typ_1p20V_25C
-     - +2.154
-     - +0.150
-     - +2.140
-     - +0.190
+     - +1.993
+     - +0.235
+     - +2.086
+     - +0.221
    * -
      - fast_1p32V_m40C
-     - +2.799
-     - +0.052
-     - +2.472
-     - +0.111
+     - +2.676
+     - +0.127
+     - +2.432
+     - +0.124
    * - shift
      - slow_1p08V_125C
-     - +17.905
-     - +0.252
-     - +1.913
-     - +0.330
+     - +17.113
+     - +0.404
+     - +1.356
+     - +0.342
    * -
      - typ_1p20V_25C
-     - +19.027
-     - +0.150
-     - +3.979
-     - +0.190
+     - +18.547
+     - +0.235
+     - +3.622
+     - +0.221
    * -
      - fast_1p32V_m40C
-     - +19.672
-     - +0.052
-     - +5.153
-     - +0.111
+     - +19.378
+     - +0.127
+     - +4.926
+     - +0.124
 
-Release 1.0 had +0.582 ns setup and +0.077 ns hold in the engine, and +0.978 ns and
-+0.058 ns at the top. The engine's worst setup path now runs in the estimator, from
-``u_estimator.delay_offset`` to ``u_estimator.operand_a[30]``.
+Release 1.1, timed on the platform's Liberty, had +0.205 ns setup and +0.052 ns hold in the
+engine and +0.903 ns and +0.111 ns at the top. On the kit's Liberty the same 1.1 layout gave
++0.019 ns and +0.041 ns in the engine. The engine's worst setup path runs in the estimator,
+from ``u_estimator.delay_offset`` to ``u_estimator.operand_a``, and release 1.2 repaired it
+to +0.239 ns (run record *Kit revision and release 1.2*). Release 1.0 had +0.582 ns and
++0.077 ns in the engine.
 
 The project's flat check times the top's netlist with the four engine netlists linked in,
 from the same netlists and extraction, at the slow and fast corners.
@@ -472,27 +511,26 @@ from the same netlists and extraction, at the slow and fast corners.
      - Flat hold (ns)
    * - func
      - slow_1p08V_125C
-     - +0.019
-     - +0.229
+     - +0.239
+     - +0.342
    * -
      - fast_1p32V_m40C
-     - +2.385, not judged
-     - +0.041
+     - +2.428, not judged
+     - +0.124
    * - shift
      - slow_1p08V_125C
-     - +1.814
-     - +0.229
+     - +1.355
+     - +0.342
    * -
      - fast_1p32V_m40C
-     - +5.074, not judged
-     - +0.041
+     - +4.926, not judged
+     - +0.124
 
-The worst flat setup path is the engine's own path above, inside the engines, and the same
-check gives +0.019 ns on the engine netlist alone. The flat check reads the kit's cell
-library and sign-off reads the flow's copy, whose slow tables differ. That explained a gap
-of the same kind during release 1.0 (run record *All-ones start, second whole engine run and
-the RTL freeze*). The flat check of release 1.0 gave +0.368 ns setup at slow and +0.040 ns
-hold at fast.
+The worst flat setup path is the engine's own path above, inside the engines. The flat check
+holds setup in func at slow to the release's goal of 0.10 ns. It reads the kit's Liberty,
+and since release 1.2 sign-off does too, so the two agree. Release 1.1's flat check gave
++0.019 ns, on the engine alone as well, where sign-off's engine run on the platform's
+Liberty gave +0.205 ns.
 
 Sign-off's figures at the ports are in the next table.
 
@@ -505,20 +543,20 @@ Sign-off's figures at the ports are in the next table.
      - vamos_engine
      - Limit
    * - port skew, func, slow
-     - 0.105 ns on core_clk (166 port registers), 0.077 ns on hclk (914)
-     - 0.074 ns (2,114)
+     - 0.095 ns on core_clk (166 port registers), 0.041 ns on hclk (916)
+     - 0.068 ns (2,115)
      - 0.5 ns
    * - port skew, shift, slow
-     - 0.110 ns on core_clk (642), 0.077 ns on hclk (914)
-     - 0.074 ns (2,114)
+     - 0.115 ns on core_clk (644), 0.041 ns on hclk (916)
+     - 0.068 ns (2,115)
      - 1.2 ns
    * - output setup, func, slow
-     - +2.200 ns (ingress_ready)
-     - +2.059 ns (soft_reservation[1])
+     - +2.465 ns (ingress_ready)
+     - +1.240 ns (soft_data[24])
      - 0
    * - output hold, func, fast
-     - +0.205 ns (hreadyout)
-     - +0.154 ns (soft_data[19])
+     - +0.205 ns (scan_out[8])
+     - +0.289 ns (soft_data[12])
      - 0
 
 Slew, capacitance and fanout are within the kit's limits at every corner in both modes.
@@ -715,7 +753,10 @@ Integration should note the following:
 - The model leaves out the block's exceptions between ``hclk`` and ``core_clk``, which lie
   inside the block. Only ``scan_en`` has arcs to registers of both clocks.
 - The three SPEF files hold one extraction, because the kit's extraction rules hold a
-  single RC model.
+  single RC model. The slow file scales its capacitance by 1.12 and the fast one by 0.88,
+  as sign-off takes maximum and minimum RC. The files are the flow's extraction, which
+  reads the engine's worst setup path about 0.06 ns worse than sign-off's own (0.176 ns
+  against 0.239 ns at slow).
 - The SDC files source nothing. The project's own constraints take the reference of each
   port budget from the sign-off command's ``at_mean_arrival``, which picks the register
   nearest the mean clock arrival. The hand-off SDC files are written back from the routed
@@ -729,7 +770,7 @@ off its edge, an obstruction in the keep-out, a missing TopMetal1 obstruction, a
 moved by 0.1 ns, the slow model used at the fast corner, two swapped pins in the netlist, a
 net without parasitics and a misspelt port in the SDC. Every case failed as expected.
 
-Both targets passed in the ``make signoff`` run at commit 6c057e0, on its routed databases:
+Both targets passed in the ``make signoff`` run of release 1.2, on its routed databases:
 
 .. list-table::
    :header-rows: 1
@@ -743,20 +784,20 @@ Both targets passed in the ``make signoff`` run at commit 6c057e0, on its routed
        shapes, keep-out open from (3,222.00, 1,933.20) um
      - 1,596.00 x 1,198.26 um, 167 pins north, 282 TopMetal1 supply shapes
    * - timing, slow
-     - 385 port checks, largest difference 5.3 ps
-     - 332 port checks, largest difference 2.9 ps
+     - 385 port checks, largest difference 4.2 ps
+     - 332 port checks, largest difference 4.9 ps
    * - timing, typ
-     - 385 port checks, largest 4.4 ps
-     - 332 port checks, largest 3.0 ps
+     - 385 port checks, largest 3.5 ps
+     - 332 port checks, largest 4.0 ps
    * - timing, fast
-     - 385 port checks, largest 3.9 ps
-     - 332 port checks, largest 2.3 ps
+     - 385 port checks, largest 2.4 ps
+     - 332 port checks, largest 0.9 ps
    * - netlist
-     - 24,114 cells, 89,147 connected pins
-     - 53,157 cells, 192,926 connected pins
+     - 24,020 cells, 88,962 connected pins
+     - 55,830 cells, 198,339 connected pins
    * - SDC, slow SPEF
-     - func setup slack 0.901 ns, shift 1.969 ns, hold 0.301 ns
-     - func setup slack 0.292 ns, shift 17.916 ns, hold 0.166 ns
+     - func setup slack 0.910 ns, shift 1.304 ns, hold 0.347 ns
+     - func setup slack 0.176 ns, shift 17.208 ns, hold 0.407 ns
 
 Some things were not checked. No chip-level route reached the abstract's pins. The models
 were compared with ideal input slews and the SDC's output loads only, so their tables at
@@ -778,32 +819,39 @@ Known misses and weaknesses
   lane count, so 9 and 10 lanes no longer fit their budgets (5,226 cycles against 5,133 and
   5,086 against 4,800, from the cycle-level model). The RTL was run and compared with the
   model at seven lanes only.
-* Setup is thin in the flat check: +0.019 ns at the slow corner in func, on the estimator's
-  operand register inside the engine, where sign-off's own engine run gives +0.205 ns.
-* Hold margins are thin: +0.052 ns in the engine and +0.111 ns at the top in sign-off, and
-  +0.041 ns in the project's flat timing of the top with its four engines at the fast
-  corner.
-* Sign-off's power is at the typical corner only. The slow and fast corners come from the
-  router, whose internal power is lower (*Power at each corner*). The activity comes from a
-  simulation without cell delays, so glitch power is left out. Peak current, the dynamic
-  drop and power in scan shift were not computed.
+* Setup margin is +0.239 ns in the engine and in the flat check at slow, on the estimator's
+  operand selection, against the release's goal of 0.10 ns. Release 1.1 had +0.019 ns there
+  on the kit's Liberty, which its record misread as a hierarchy effect.
+* Hold margins are +0.127 ns in the engine and +0.124 ns at the top at the fast corner.
+* The flip-flops' clock-pin power is read differently by sign-off and by the router, 11 mW an
+  engine apart at typical, and no circuit simulation settles which is right. The block's
+  power at the fast corner, 270.47 mW, is above the 262.4 mW that the release's goal allows
+  at typical. The activity comes from a simulation without cell delays, so glitch power is
+  left out. Peak current, the dynamic drop and power in scan shift were not computed.
+* ``make power-corners``, the router's power at each corner, fails its own comparison with
+  sign-off at typical on the kit's Liberty (switching power 4.6% lower) and is no longer a
+  step of ``make signoff``.
 * The kit's extraction rules are nominal only. Sign-off takes the maximum and minimum RC as
-  1.12 and 0.88 times the nominal capacitance.
+  1.12 and 0.88 times the nominal capacitance, and the flow and the hand-off SPEF do the
+  same.
+* The layout uses the flow platform's technology LEF, not the kit's, for the TopVia1 rule.
+  The differing rules are listed in *Kit views* and do not bind this layout. Sign-off's DRC
+  checks the streamed geometry with the kit's deck.
 * The engine's DRC in the ``make signoff`` run ran the kit's extra rules (862 rules). The
   top's ran without them (``extra_rules = false``, as they take hours on one core at this
   size), and so did both levels' DRC in the release runs, which sign-off limits to the
   release rule set of 590 rules above 10,000 cells. Density was not checked at either
   level. The top's DRC and LVS take each engine as checked in its own run and the kit's
   memories as black boxes.
-* The strict antenna check at the engines' edges was run on the 1.0 layout only
-  (*Antennas*).
+* The strict antenna check at the engines' edges was run on the 1.0 and 1.2 layouts, not
+  on 1.1's (*Antennas*).
 * The sky130 reference gets buffer trees on its unplaced netlist and no layout of its own.
   Its timing at 85 MHz (ss_100C_1v60) uses ideal clocks and the Liberty's wire load, and its
   memory has a typical-only model with a 10% derate, so its slacks are estimates. Its hclk
   removal margin is +0.096 ns and will move once a clock tree is built.
 * Sign-off's mutant check passes at both levels within its bars, but mutants survive. The
   engine's draw caught 26 of 30 and its control draw 18 of 20, the top's draw 30 of 30 and
-  its control draw 17 of 20 in the run at f98e06e, so nine survive in all (four in release
+  its control draw 17 of 20 in the run at f98e06e (release 1.1), so nine survive in all (four in release
   1.0). Five are argued and simulated rather than proved to change no port of their level.
   The mutant proofs of release 1.0 compared no memory address or write, and they were made
   to before they were run again for 1.1 (run record *Area recovery and release 1.1*). The

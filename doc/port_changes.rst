@@ -290,3 +290,57 @@ runs at 98c9b6d and 6c057e0.
 
 Every pin kept its edge and layer and moved with the smaller die. The ports themselves did
 not change.
+
+Release 1.2
+-----------
+
+Release 1.2 changed no port, pin, macro, clock cell or constraint file. It changed the views
+that sign-off reads and the flow's wires and repair targets, and the rows below give each
+change and its reason (run record *Kit revision and release 1.2*, document *Kit views*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 26 24
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+     - Reason
+   * - cell Liberty in sign-off
+     - the flow platform's copy, revision 0.1.3
+     - the kit's, revision 0.1.4, at all three corners
+     - one revision from synthesis to sign-off, the one whose GDS is streamed
+   * - 256x48 memory Liberty in sign-off
+     - the flow platform's copy
+     - the kit's
+     - the same; the files differ only in how one limit is written
+   * - via resistance in the flow's estimates and extraction
+     - the platform's wire values, a tenth of the technology LEF's
+     - the technology LEF's (Via1 to Via4 20 ohm, TopVia1 4, TopVia2 2.2)
+     - as sign-off extracts
+   * - capacitance at slow and fast in the flow and the hand-off SPEF
+     - nominal at every corner
+     - nominal times 1.12 at slow and 0.88 at fast
+     - sign-off's maximum and minimum RC
+   * - setup repair target
+     - 0.05 ns
+     - 0.15 ns, and 0.10 ns after routing
+     - the release's goal of 0.10 ns at slow
+   * - power at slow and fast
+     - the router
+     - sign-off's own power check at each corner
+     - one power figure by one tool at every corner
+   * - setup slack at slow, engine and top
+     - +0.205 and +0.903 ns (0.1.3), +0.019 and +0.885 ns (0.1.4)
+     - +0.239 and +0.943 ns
+     -
+   * - power on the workload, typical corner
+     - 215.3 mW, 49.1 mW in each engine
+     - 220.0 mW, 50.2 mW in each engine
+     -
+   * - current per rail, typical corner
+     - 179.4 mA
+     - 183.3 mA
+     -
+
+The outlines, the pin positions, the keep-out and the supply straps are release 1.1's.
