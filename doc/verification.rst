@@ -532,7 +532,11 @@ element that takes the factor two rows down, on a solver that writes half of eac
 inverted, on a guard whose ingress fact leaves out the idle engine and on burst store 0 that
 never reads. The model's schedule check failed on a read three cycles after the last read
 of the same word (``test_schedule_hazard_seen``), and the power corners on a missing
-activity file (``make power-corners-fails``). The trace comparison
+activity file (``make power-corners-fails``). Since release 1.2 the flat check also failed
+on a flat setup of 4.387 ns against a goal of 5 ns (``make flat-timing-fails``), the summary
+of sign-off's corner power on a damaged, an incomplete, a failed and a missing report
+(``make signoff-power-fails``), and the view comparison and the endpoint tables on a damaged
+Liberty table and an unparsed slack (``make kit-views-fails worst-endpoints-fails``). The trace comparison
 failed on the burst bank's mutant placed in engine 0, which the scheduler prefers, at the
 first ingress_ready that differs in the workload (``make mutant-trace-fails``). With the sign-off
 mutants, the snapshot runs ``first_access``, ``hreset``, ``saturation`` and ``ahb_protocol``
