@@ -251,3 +251,39 @@ file.
      - 0
      - 0
      - 8,378,540
+   * - Release 1.1 timed on the kit's Liberty at f98e06e's layout
+     - vamos_engine
+     - GDS, sign-off's timing check
+     - +0.019
+     - 0.000
+     - +0.041
+     - 0
+     - 0
+     - 1,142,390
+   * - Release 1.1 timed on the kit's Liberty at f98e06e's layout
+     - vamos_canceller
+     - GDS, sign-off's timing check
+     - +0.885
+     - 0.000
+     - +0.087
+     - 0
+     - 0
+     - 8,378,540
+   * - make signoff at 8cc7b14 (release 1.2, kit's Liberty)
+     - vamos_engine
+     - GDS, SIGNOFF PASS
+     - +0.239
+     - 0.000
+     - +0.127
+     - 0
+     - 0
+     - 1,169,176
+   * - make signoff at 8cc7b14 (release 1.2, kit's Liberty)
+     - vamos_canceller
+     - GDS, SIGNOFF PASS
+     - +0.943
+     - 0.000
+     - +0.124
+     - 0
+     - 0
+     - 8,375,740

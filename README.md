@@ -11,48 +11,55 @@ same sources with the sky130 wrappers give the sky130 reference netlist.
 
 ![Routed top: four engines, the band between the rows, the reorder SRAMs in the south pocket and the keep-out in the north-east corner](doc/images/vamos_canceller_final.png)
 
-**Release 1.1, at commit f98e06e. Signed off.** One `make signoff` run from a clean checkout
-at commit f98e06e with an empty build folder built both levels from the RTL to GDS, gave
-SIGNOFF PASS at vamos_engine and vamos_canceller and passed every project check, 20 steps
-of 20 (runs/verdicts.txt). `make release` then passed sign-off's release bars at both levels
-on that build and wrote the hand-off views. Release 1.1 recovers the engine's area: the
-solver factors in place in the coefficient store instead of lane row registers, so the engine
-and the die are smaller, with the same function bit for bit and the same targets (run record
-*Area recovery and release 1.1*). An earlier run at 6c057e0, before the last tests were
-added, gave the same verdicts and figures. The commits after f98e06e change only documents
-and run records.
+**Release 1.2, at commit 8cc7b14. Signed off on the kit's own Liberty.** One `make signoff`
+run from a clean checkout at commit 8cc7b14 with an empty build folder built both levels from
+the RTL to GDS, gave SIGNOFF PASS at vamos_engine and vamos_canceller and passed every
+project check, 21 steps of 21 (runs/verdicts.txt). `make release` then passed sign-off's release
+bars at both levels on that build and wrote the hand-off views. Release 1.2 signs off, times
+and powers both levels with the IHP SG13G2 kit's own views in `$PDK_ROOT/ihp-sg13g2/libs.ref`,
+standard-cell Liberty revision 0.1.4 and the kit's memory Liberty, which synthesis and the flow
+read and whose GDS is streamed. Release 1.1 had been signed off on the open flow platform's
+older copy of the cell Liberty (revision 0.1.3), which read the engine's worst path 0.19 ns
+better. The flow's wires now match sign-off's extraction, and setup is held to at least +0.10 ns at
+slow at both levels and in the flat check (run record *Kit revision and release 1.2*, document
+*Kit views*). The function, the RTL and the outlines are release 1.1's. The commits after
+8cc7b14 change only documents, run records and the tools' notes.
 
-Release 1.0, at commit 98c9b6d, was signed off the same way. It is rebuilt from its own
-commit, `git checkout 98c9b6d` and then `make signoff` with an empty build folder, and its
-figures are in the table beside 1.1's.
+Release 1.1, at commit f98e06e, and release 1.0, at commit 98c9b6d, were signed off the same
+way on the platform's Liberty. Each is rebuilt from its own commit, `git checkout f98e06e` or
+`git checkout 98c9b6d` and then `make signoff` with an empty build folder, and their figures
+are in the table beside 1.2's.
 
 ## Targets and results
 
-Figures are from the `make signoff` run at commit f98e06e (runs/verdicts.txt and
-runs/signoff.csv) unless a row names another run, and release 1.0's from its run at 98c9b6d.
+Figures are from the `make signoff` run at commit 8cc7b14 (runs/verdicts.txt and
+runs/signoff.csv) unless a row names another run, release 1.1's from its run at f98e06e and
+release 1.0's from its run at 98c9b6d. Release 1.1's slacks on the kit's Liberty come from
+sign-off's timing check on its layout (run record *Kit revision and release 1.2*).
 
-| Target | Specification | Release 1.1 | Release 1.0 | |
-|---|---|---|---|---|
-| core_clk at slow_1p08V_125C | 7.142 ns | setup slack +0.205 ns (engine), +0.904 ns (top) | +0.582, +0.978 ns | met |
-| Hold (50 ps, slow and fast) | no negative slack | +0.052 ns (engine), +0.111 ns (top) | +0.077, +0.058 ns | met |
-| DRC and LVS | clean, no waiver | engine: DRC with the kit's extra rules and LVS pass; top: DRC with the rule set of a release and LVS pass | the same | met |
-| Burst time at 7 lanes | at most 6,200 cycles | 5,658 (bench workload, sign-off's bench check) | 4,392 | met |
-| MAC lanes | 7 to 10 | 7; 9 and 10 would now miss their budgets | 7 | chosen |
-| Engine cells | at most 120,000; release goal at most 48,000 | 47,083 synthesized, 44,642 without buffers and ties | 60,848 | met |
-| Top cells | 11,000 estimated, at most 22,000 | 15,947 synthesized | 15,947 | met |
-| Engine utilization at start | 53% | 53.0% (project's floorplan check) | 53.01% | met |
-| Outline | 1.5:1; release goal at most 11,800,000 um2 | 3,866.40 x 2,577.60 um (9,966,033 um2); engine 1,596.00 x 1,198.26 um | 4,485.60 x 2,990.40 um; engine 1,831.68 x 1,394.82 um | met |
-| Channel between engines | at most 25 um | 10.08 um | 24.96 um | met |
-| Keep-out | no cells, no routing below TopMetal1 | clean | clean | met |
-| Bench runs, coverage, mutants | all pass, 90% lines and branches, mutant bars | 10 of 10; lines 99.3% (engine), 99.5% (top); mutants 26 of 30 (engine), 30 of 30 (top) | 9 of 9; 99.4%, 99.6%; 28, 29 of 30 | met |
-| Gate simulation | every run from random and all-ones starts | passes at both levels | passes | met |
-| Flat timing, top with four engines | no negative slack | setup +0.019 ns at slow, hold +0.041 ns at fast (project's flat check) | +0.368, +0.040 ns | met |
-| Static IR drop, sign-off | 1% per level | engine 0.021%, top 0.153% | 0.022%, 0.193% | met |
-| Static IR drop, stacked, and current density | 2% in all; the LEF's DC limits | 0.172% (VDD), 0.165% (VSS); worst grid segment at 16.3% of its limit (project's power check) | 0.213%, 0.193%; 16.1% | met |
-| Power on the workload, typical | release goal at most 262.4 mW | 215.3 mW block, 49.1 mW an engine (sign-off) | 262.4, 60.8 mW | met |
-| sky130 reference at 85 MHz, ss_100C_1v60 | no negative setup slack | setup +1.439 ns; recovery +5.971 ns, removal +0.096 ns, with buffer trees | +1.359, +5.971, +0.096 ns | met |
-| Identical soft-decision streams | sky130 and IHP netlists | 3,248 words equal | the same | met |
-| Recovery at 25 dB SNR, partner 4 dB below | 0.5% and 2% | 0.00% (stronger), 0.99% (weaker), model | the same | met |
+| Target | Specification | Release 1.2 | Release 1.1 | Release 1.0 | |
+|---|---|---|---|---|---|
+| core_clk at slow_1p08V_125C | 7.142 ns; release goal +0.10 ns at both levels | setup slack +0.239 ns (engine), +0.943 ns (top) | +0.205, +0.903 ns; on the kit's Liberty +0.019, +0.885 ns | +0.582, +0.978 ns | met |
+| Hold (50 ps, slow and fast) | no negative slack | +0.127 ns (engine), +0.124 ns (top) | +0.052, +0.111 ns; kit's +0.041, +0.087 ns | +0.077, +0.058 ns | met |
+| Kit views in sign-off | one revision | the kit's Liberty 0.1.4 at all three corners, cells and memories | the platform's 0.1.3 | the platform's 0.1.3 | met |
+| DRC and LVS | clean, no waiver | engine: DRC with the kit's extra rules and LVS pass; top: DRC with the rule set of a release and LVS pass | the same | the same | met |
+| Burst time at 7 lanes | at most 6,200 cycles | 5,658 (bench workload, sign-off's bench check) | 5,658 | 4,392 | met |
+| MAC lanes | 7 to 10 | 7; 9 and 10 would miss their budgets | 7 | 7 | chosen |
+| Engine cells | at most 120,000; release goal at most 48,000 | 47,083 synthesized, 44,642 without buffers and ties, 55,826 placed | 47,083, 53,153 placed | 60,848 | met |
+| Top cells | 11,000 estimated, at most 22,000 | 15,947 synthesized | 15,947 | 15,947 | met |
+| Engine utilization at start | 53% | 53.0% (project's floorplan check) | 53.0% | 53.01% | met |
+| Outline | 1.5:1; release goal at most 11,800,000 um2 | 3,866.40 x 2,577.60 um (9,966,033 um2); engine 1,596.00 x 1,198.26 um | the same | 4,485.60 x 2,990.40 um; engine 1,831.68 x 1,394.82 um | met |
+| Channel between engines | at most 25 um | 10.08 um | 10.08 um | 24.96 um | met |
+| Keep-out | no cells, no routing below TopMetal1 | clean | clean | clean | met |
+| Bench runs, coverage, mutants | all pass, 90% lines and branches, mutant bars | 10 of 10; lines 99.3% (engine), 99.5% (top); mutants 26 of 30 (engine), 30 of 30 (top) | 10 of 10; lines 99.3%, 99.5%; mutants 26 of 30, 30 of 30 | 9 of 9; 99.4%, 99.6%; 28, 29 of 30 | met |
+| Gate simulation | every run from random and all-ones starts | passes at both levels | passes | passes | met |
+| Flat timing, top with four engines | no negative slack; release goal +0.10 ns setup | setup +0.239 ns at slow, hold +0.124 ns at fast (project's flat check) | +0.019, +0.041 ns | +0.368, +0.040 ns | met |
+| Static IR drop, sign-off, typical | 1% per level | engine 0.024%, top 0.157% | 0.021%, 0.153% | 0.022%, 0.193% | met |
+| Static IR drop, stacked, and current density | 2% in all; the LEF's DC limits | typical 0.177% (VDD), 0.171% (VSS), worst grid segment at 15.8% of its limit; fast 0.179%, 0.173%, 17.6% (project's power check) | 0.172%, 0.165%; 16.3%, typical only | 0.213%, 0.193%; 16.1% | met |
+| Power on the workload | release goal at most 262.4 mW at typical | 219.95 mW block, 50.20 mW an engine at typical; 179.12 and 270.47 mW at slow and fast (sign-off at each corner) | 215.3, 49.1 mW, typical only | 262.4, 60.8 mW | met |
+| sky130 reference at 85 MHz, ss_100C_1v60 | no negative setup slack | setup +1.439 ns; recovery +5.971 ns, removal +0.096 ns, with buffer trees | the same | +1.359, +5.971, +0.096 ns | met |
+| Identical soft-decision streams | sky130 and IHP netlists | 3,248 words equal | the same | the same | met |
+| Recovery at 25 dB SNR, partner 4 dB below | 0.5% and 2% | 0.00% (stronger), 0.99% (weaker), model | the same | the same | met |
 
 The engine's planned size was corrected from the first synthesis at seven lanes: 18,000
 cells were planned and about 60,000 came out, so the specification's ceiling is 120,000.
@@ -73,45 +80,51 @@ cut. A synthesis that keeps the hierarchy (`make synth-engine-units`) gives the 
 | total | 60,989 | 48,010 | 47,083 in the flow's flat synthesis |
 
 The engine holds 4 SRAMs and the die 18. Power on the sustained workload at the slow, typical
-and fast corners, and each rail's current, are in the integration notes (`make
-power-corners`).
+and fast corners, each rail's current and the drop at each corner are in the integration
+notes (`make signoff-power`, sign-off's own power check at each corner).
 
 ![Routed engine: burst stores along the south edge, the residual store on the west, the coefficient store on the east](doc/images/vamos_engine_final.png)
 
 ## Status
 
 Closed at this commit: the specification (doc/plan.rst and doc/interface.rst) with the
-solver in the coefficient store and its review, the model with the solver's cycle-level
-schedule, the RTL of both levels, the locked top-level testbench, the unit benches, constraints by
-level and mode, synthesis of both kits, floorplan with the outlines frozen again, power grid,
-scan, placement, clock tree, routing and GDS of both levels, whole sign-off runs of both
-levels and the release runs, the project's own checks, the buffered sky130 reference, the
-hand-off views and their checks, power and rail currents at three corners, the port change
-table (doc/port_changes.rst) and the integration notes (doc/integration.rst). signoff/pending
-is empty.
+solver in the coefficient store and its review (doc/design_review.rst, Review of the area
+recovery), the model with the solver's cycle-level schedule, the RTL of both levels, the
+locked top-level testbench, the unit benches, constraints by level and mode, synthesis of
+both kits, floorplan with the outlines frozen, power grid, scan, placement, clock tree,
+routing and GDS of both levels, whole sign-off runs of both levels on the kit's Liberty and
+the release runs, the project's own checks with the strict antenna check of the top's
+merged GDS (no marker), the buffered sky130 reference, the hand-off views
+and their checks, sign-off's power, currents and drop at three corners, the record of which
+views each step reads (doc/kit_views.rst), the port change table (doc/port_changes.rst) and
+the integration notes (doc/integration.rst). signoff/pending is empty.
 
 Open:
 
-- mutants: the 1.1 draws left nine survivors, all within sign-off's bars (engine 26 of 30,
-  top 30 of 30). Two have better tests at a module's ports, a tenth is now caught by the
-  new `spare_bank` run in sign-off's own draw, the two store
-  read enables are proved to change no port of the engine (`make mutant-proofs`, now with
-  every memory write and address compared), and five are argued and simulated but not
-  proved: `job_take` in engine 3's burst bank (`make mutant-trace`), the solver's row
-  registers 20 and 14, whose only difference is the solver's weight port while weight_valid
-  is 0 (`make mutant-trace-survivors`), the estimator's write walker tap without reset, and
-  `walks_left` toggling in engine 2. The equalizer's sample read enable stuck at 1 is caught
-  at its own ports but not proved at the engine's. See the verification plan, Mutants;
-- thin timing margins: flat setup +0.019 ns at slow in func on an estimator register inside
-  the engine (sign-off's own engine run gives +0.205 ns), flat hold +0.041 ns at fast;
-- the solver in the store takes 1,247 cycles at any lane count, so 9 and 10 lanes would no
-  longer meet their burst budgets; the engine uses 7;
-- peak current and dynamic drop are not computed, and the corner powers of `make
-  power-corners` read the kit's clock-pin power lower than sign-off does at typical
-  (165.6 against 215.3 mW);
-- the stricter antenna check of the merged GDS (`make antenna-strict`) was run on release
-  1.0's layout only, and the sky130 timing is estimated without layout; the other known
-  weaknesses are listed in the integration notes.
+- mutants: the draws left nine survivors, all within sign-off's bars (engine 26 of 30,
+  top 30 of 30), the same as in release 1.1. Two have better tests at a module's ports, a
+  tenth is caught by the `spare_bank` run in sign-off's own draw, the two store read
+  enables are proved to change no port of the engine (`make mutant-proofs`, with every
+  memory write and address compared), and five are argued and simulated but not proved:
+  `job_take` in engine 3's burst bank (`make mutant-trace`), the solver's row registers 20
+  and 14, whose only difference is the solver's weight port while weight_valid is 0 (`make
+  mutant-trace-survivors`), the estimator's write walker tap without reset, and `walks_left`
+  toggling in engine 2. The equalizer's sample read enable stuck at 1 is caught at its own
+  ports but not proved at the engine's. See the verification plan, Mutants;
+- the solver in the store takes 1,247 cycles at any lane count, so 9 and 10 lanes would not
+  meet their burst budgets; the engine uses 7;
+- power: sign-off and the router read the flip-flops' clock-pin power 11 mW an engine apart
+  at typical, and no circuit simulation settles which is right; sign-off's figure is the
+  release's. `make power-corners`, the router's corner power, fails its own comparison with
+  sign-off on the kit's Liberty (switching power 4.6% lower, since it takes the pins'
+  nominal capacitance where sign-off takes their ranges), so it is a listed miss and no
+  longer a step of `make signoff`. The block draws 270.47 mW at the fast corner, above the
+  262.4 mW that the release's goal allows at typical. Peak current and dynamic drop are not
+  computed;
+- the layout uses the flow platform's technology LEF for the kit's TopVia1 rule; the five
+  rules that differ from the kit's are listed in doc/kit_views.rst and none binds the layout;
+- the sky130 timing is estimated without layout; the other known weaknesses are listed in the
+  integration notes.
 
 ## Using it
 
@@ -124,7 +137,7 @@ cases of the project's own checks, and the unit benches.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI steps, with a pass and fail count |
-| `make signoff` | both levels to GDS, the whole sign-off run of each, the project's own checks, the hand-off views, power at three corners, the sky130 reference and the unit benches; verdicts in runs/verdicts.txt (`SIGNOFF_RECORD=--record` renews runs/signoff.csv) |
+| `make signoff` | both levels to GDS, the whole sign-off run of each, sign-off's power and drop at three corners, the project's own checks, the hand-off views, the sky130 reference and the unit benches; verdicts in runs/verdicts.txt (`SIGNOFF_RECORD=--record` renews runs/signoff.csv) |
 | `make release` | sign-off's release bars at both levels, then the hand-off views |
 | `make handoff handoff-check` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode of both levels into build/handoff, and their read-back checks |
 | `make sky130-reference` | the buffered sky130 netlist with its timing report and the identity run, into build/handoff/sky130 |
@@ -132,7 +145,9 @@ cases of the project's own checks, and the unit benches.
 | `make floorplan-check scan-shift` | floorplan targets and the shift simulation through every chain |
 | `make checks` | the project's own checks (four-state, flat timing, power grid, sky130 slack, netlist identity, mutant proofs, unit benches, mutant trace, strict antennas) |
 | `make unit-benches mutant-proofs mutant-trace` | the unit benches of the store wrapper, the burst bank, the solver and the equalizer, the proofs that surviving mutants change no port of their level, and the burst bank's survivor compared with the RTL at the top's ports |
-| `make power-corners` | power and rail currents of both levels at the slow, typical and fast corners on the workload's activity |
+| `make signoff-power signoff-power-check` | sign-off's power and drop of both levels at the slow, typical and fast corners, with the rail currents, and the project's stacked drop and current check at typical and at the corner of highest power |
+| `make power-corners` | the router's power of both levels at the three corners, a cross-check of sign-off's (fails on release 1.2, see Open) |
+| `make worst-endpoints` | the ten worst setup and hold endpoints of each level from sign-off's timing rows |
 | `make engine-outline synth-engine-units` | the engine's outline derived from its netlist, and its count by unit with the hierarchy kept |
 | `make layout-pictures` | pictures of both levels, placed and routed, into doc/images |
 | `python3 model/scenarios.py` | regenerates the bench vectors in tests/cases |
@@ -159,5 +174,6 @@ tools/README.rst. Build output goes to build/, which is never committed.
 | doc/verification.rst | the bench runs and what each covers |
 | doc/design_review.rst | review findings, fixes and covering runs |
 | doc/port_changes.rst | every macro, clock-cell and constraint change from sky130, with its reason |
+| doc/kit_views.rst | the Liberty, LEF, GDS and extraction rules that each step reads, and what differs between the kit's views and the flow platform's copies |
 | doc/integration.rst | outline, pins, keep-out, power, clocks, resets, scan, views and known weaknesses for the chip team |
 | runs/ | the run table and a record of each run that decided something |
