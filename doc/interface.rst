@@ -323,8 +323,8 @@ core-side values read through a snapshot (see *Counters and snapshot*).
    * - 0x000
      - ID
      - RO
-     - 0x5641_4D01
-     - Block identification and version 1.
+     - 0x5641_4D02
+     - Block identification and version 2.
    * - 0x004
      - CAPABILITY
      - RO
@@ -387,6 +387,12 @@ core-side values read through a snapshot (see *Counters and snapshot*).
      - core_rst_n: 0
      - [15:0] longest run of status_busy of any engine, in core_clk cycles. Saturates at
        65,535.
+   * - 0x060
+     - ENGINE_STATUS
+     - RO
+     - core_rst_n: 0
+     - [3:0] bit n is engine n's status_overflow: the engine took a sample word with no job
+       open. [31:4] read 0.
    * - 0x100 + 4n
      - TRAINING[n], n = 0 to 15
      - RW
@@ -399,6 +405,13 @@ core-side values read through a snapshot (see *Counters and snapshot*).
      - [8:0] pairing entry of carrier n of the shadow.
 
 All counters wrap except BURST_CYCLES_MAX. Every address not in the table gets ERROR.
+
+ENGINE_STATUS is read through the snapshot like the counters, with the same ERROR rules. The
+scheduler sends an engine sample words only while a job is open in it, so in normal
+operation the register reads 0. A bit that reads 1 means that the engine dropped a word of
+some burst. The flag is sticky in the engine and only the core reset clears it, so after a
+core reset and a new snapshot the register reads 0. Release 1.2 and earlier answer 0x060
+with ERROR and read ID as 0x5641_4D01.
 
 .. list-table:: STATUS fields
    :header-rows: 1
@@ -467,9 +480,9 @@ The STATUS fields named here are taken as they stand at the address phase's edge
      - ERROR when
    * - any
      - hsize is not 2, haddr[1:0] is not 0, or the address is not in the map
-   * - write to ID, CAPABILITY or a counter
+   * - write to ID, CAPABILITY, a counter or ENGINE_STATUS
      - always
-   * - read of a counter
+   * - read of a counter or ENGINE_STATUS
      - snapshot_valid is 0
    * - write to TRAINING or PAIRING
      - commit_pending is 1, copy_busy is 1, or a CONTROL_COMMIT write is in its data
@@ -491,10 +504,12 @@ a snapshot. A CONTROL_SNAPSHOT write clears snapshot_valid and sets snapshot_pen
 request crosses to core_clk, the core copies every counter at one core_clk edge into the
 snapshot registers, and when the acknowledge is seen in hclk snapshot_valid is set and
 snapshot_pending cleared. The snapshot then stays still until the next request, so the
-counter registers always return the values of one instant. The snapshot registers are not
-reset by either reset. A CONTROL_SNAPSHOT write while a snapshot is pending is answered OKAY
+counter registers always return the values of one instant. ENGINE_STATUS is taken at the
+same core_clk edge. The snapshot registers are not reset by either reset. A CONTROL_SNAPSHOT write while a snapshot is pending is answered OKAY
 and adds no request. The event inputs are registered once before they count, so an event
-within a cycle of the capture may fall on either side of it.
+within a cycle of the capture may fall on either side of it. The overflow flags leave a
+register in each engine and are taken as they stand, so a flag that an engine sets at the
+capture edge itself is seen in the next snapshot.
 
 Where requests meet
 -------------------
@@ -550,8 +565,13 @@ Where requests meet
        stays readable. A pending snapshot is answered after the core leaves reset, with the
        counts since the reset.
    * - snapshot and hresetn
-     - snapshot_valid and snapshot_pending clear, and counter reads get ERROR until the next
-       snapshot arrives. A new request waits until the old acknowledge is seen low.
+     - snapshot_valid and snapshot_pending clear, and counter and ENGINE_STATUS reads get
+       ERROR until the next snapshot arrives. A new request waits until the old acknowledge
+       is seen low.
+   * - ENGINE_STATUS and core_rst_n
+     - The engines' flags clear with the core, but the snapshot keeps the flags it took, so
+       the register reads them until the next snapshot. A snapshot taken after the core
+       reset reads 0 for every engine that has not dropped a word since.
    * - core_reset set and cleared at one edge
      - It stays set.
 
@@ -599,7 +619,7 @@ tables_ready at 0. A shadow write, CONTROL_COMMIT or CONTROL_SNAPSHOT whose addr
 falls on the first or the second edge at which hresetn is 1 therefore gets ERROR. From the
 third edge they follow the normal rules, so shadow writes and commits wait while a copy that
 the reset cut drains in the core. After an ERROR at the first edge the next address phase
-is the third edge. Counter reads get ERROR until a new snapshot arrives.
+is the third edge. Counter and ENGINE_STATUS reads get ERROR until a new snapshot arrives.
 
 Both resets
 ~~~~~~~~~~~
@@ -749,7 +769,7 @@ rst_n, d and q and a parameter RESET_VALUE (default 0).
      - u_counters (core_clk, synchronized here)
    * - snapshot_accepted[31:0], snapshot_completed[31:0], snapshot_padded[15:0],
        snapshot_bad_carrier[15:0], snapshot_unpaired[15:0], snapshot_dropped[15:0],
-       snapshot_mismatched[15:0], snapshot_burst_cycles[15:0]
+       snapshot_mismatched[15:0], snapshot_burst_cycles[15:0], snapshot_overflow[3:0]
      - in
      - u_counters (core_clk, held while snapshot_valid is 1)
 
@@ -831,10 +851,13 @@ rst_n, d and q and a parameter RESET_VALUE (default 0).
    * - status_busy[3:0]
      - in
      - engines 0 to 3
+   * - status_overflow[3:0]
+     - in
+     - engines 0 to 3
    * - snapshot_request
      - in
      - u_ahb_slave (hclk, synchronized here)
-   * - snapshot_acknowledge and the eight snapshot values
+   * - snapshot_acknowledge, the eight snapshot values and snapshot_overflow[3:0]
      - out
      - u_ahb_slave
 
