@@ -325,3 +325,112 @@ have it.
        mutant-trace`` at e51d9ba gave 5,658 for all 469 bursts of its runs. No test
        compares the model's burst count with the RTL's, and
        ``test_schedule_within_budget`` would pass without the added cycle.
+
+Review of the overflow register
+-------------------------------
+
+Release 1.3 adds ENGINE_STATUS at 0x060 and ID version 2 as a functional ECO on the routed
+top (the plan, *Release 1.3 ECO*). The interface text came first. One reader who had no part
+in it was given the requirements and the changed sections of the interface, and not the RTL,
+and found the nine faults below. Eight were in the text. Finding 29 was a hazard of the
+snapshot handshake that release 1.2's counters already had, and its fix changed the RTL
+patch. The fixes are given as the interface and the patch now have them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - Nothing at the ports can set a flag, since the scheduler only sends words into an
+       open job and a core reset clears the scheduler and the engines at one edge. Every
+       test written from the ports reads 0x060 as 0, so flags tied to 0, swapped bits or
+       the busy levels in place of the flags would pass them all.
+     - high
+     - The interface says that no traffic sets a flag and that a 1 shows a fault inside
+       the block. The verification plan says how a testbench sets one, by forcing the
+       engine instance's sample_valid for one cycle while it has no job open.
+     - The force check (``make eco-status-rtl`` and ``eco-status-netlist``) sets each
+       engine's flag in turn and reads exactly that bit, on the patched RTL and on the
+       ECO's netlist. ``make eco-mutants`` shows 13 mutants that only this check kills.
+   * - 28
+     - The reset column gave ENGINE_STATUS as 0 under core_rst_n, while the snapshot keeps
+       what it took. After a flag is set and a snapshot taken, a read during or just after
+       a core reset returns 0x2 by one rule and 0x0 by the other. The counters had the
+       same conflict.
+     - medium (text)
+     - The register map says that for the counters and ENGINE_STATUS the reset column
+       gives the core-side value, which the register shows after the next snapshot.
+     - The force check reads the held flag during the core reset and in the first hclk
+       cycle after it, then 0 after a new snapshot. The engine_status bench run does the
+       same with the counters.
+   * - 29
+     - A core reset one to three cycles after a capture clears the acknowledge. If hclk
+       saw it, snapshot_valid rises with the values from before the reset, which the text
+       did not allow. The core then samples the request again about 43 ns after the
+       capture while the slave lowers it about 43 ns after, so release 1.2's handshake
+       could capture a second time with snapshot_valid at 1, and the snapshot changed
+       under the bus.
+     - medium
+     - The core takes a request and raises its acknowledge only while its tables are
+       ready, which after a core reset is over 64 cycles after the slave has lowered an
+       answered request. The interface states both outcomes near the reset and that the
+       snapshot never changes while snapshot_valid is 1.
+     - The force check's reset cases and the handshake mutants of ``make eco-mutants``.
+       No simulation reproduces the metastable case itself.
+   * - 30
+     - A read of 0x060 or a counter in the data phase of a CONTROL_SNAPSHOT write gets OKAY
+       from the address phase's state, and the text gave no value for it.
+     - medium (text)
+     - The interface gives the outcome: OKAY and 0, because snapshot_valid has fallen
+       when hrdata loads, so no moving value reaches hrdata.
+     - The force check makes that read after every engine's flag and expects OKAY and 0.
+   * - 31
+     - The text did not say what a stray word does in the engine, so a test could not
+       state the soft words after one.
+     - medium (text)
+     - The interface says that the engine discards the word and that nothing else in it
+       changes, as the burst bank's RTL has it.
+     - The burst bank unit bench (``make unit-benches``) checks that the stray word is
+       never written. No test compares the egress after a stray word with the model.
+   * - 32
+     - The text did not say what software does on a 1. It cannot clear a flag, tell a
+       second stray word from the first or link it to a burst.
+     - medium (text)
+     - The interface says that software reports the engine and the system clears the
+       flags with core_rst_n, and that two snapshots bound when a flag was set and, by
+       BURSTS_ACCEPTED, the bursts given out meanwhile.
+     - Text only.
+   * - 33
+     - "No job open" was defined only in the engine document, so a test from the interface
+       could not say whether a word in the cycle of the take sets the flag.
+     - low (text)
+     - The engine port table defines it: neither in the cycle of a take nor between a
+       take and its 156th word.
+     - The burst bank unit bench sends a word in the cycle of each take and expects no
+       flag. No test sends a 157th word.
+   * - 34
+     - ID's version field was not defined, so software could only compare the whole word.
+     - low (text)
+     - The register map gives [31:8] as 0x56414D and [7:0] as the version, and says that
+       version 2 and later have ENGINE_STATUS.
+     - The engine_status and ahb_protocol bench runs read ID, also in the first cycle
+       after each reset.
+   * - 35
+     - CONTROL_SNAPSHOT and snapshot_valid spoke only of the counters, and the counters'
+       port table put the flags among the event inputs that are registered before they
+       count.
+     - low (text)
+     - The register map names ENGINE_STATUS there, and the port table gives the flags as
+       levels taken unregistered at the capture edge.
+     - Text only.
+
+The reader also weighed a synchronized live view beside the snapshot and a clear by
+software, and neither was taken. The flags are sticky, so the next snapshot shows all that a
+live view would, and the snapshot ties them to the counters of the same instant. A clear
+would need a new input on the hardened engines, and one made only in the top would hide a
+second stray word.

@@ -308,8 +308,10 @@ Register map
 ~~~~~~~~~~~~
 
 Every register is 32 bits wide. Fields not listed read 0 and ignore writes. "hresetn"
-under reset means that the field takes that value while hresetn is asserted. Counters are
-core-side values read through a snapshot (see *Counters and snapshot*).
+under reset means that the field takes that value while hresetn is asserted. Counters and
+ENGINE_STATUS are core-side values read through a snapshot (see *Counters and snapshot*).
+For them the reset column gives the core-side value, which the register shows only after
+the next snapshot. Until then it keeps the snapshot it holds.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +326,8 @@ core-side values read through a snapshot (see *Counters and snapshot*).
      - ID
      - RO
      - 0x5641_4D02
-     - Block identification and version 2.
+     - [31:8] block identification 0x56414D, [7:0] version (2). Version 2 and later have
+       ENGINE_STATUS.
    * - 0x004
      - CAPABILITY
      - RO
@@ -340,7 +343,7 @@ core-side values read through a snapshot (see *Counters and snapshot*).
      - CONTROL_SNAPSHOT
      - WO
      - reads 0
-     - A write of any value requests a snapshot of the counters.
+     - A write of any value requests a snapshot of the counters and ENGINE_STATUS.
    * - 0x010
      - STATUS
      - RO, W1C
@@ -407,10 +410,17 @@ core-side values read through a snapshot (see *Counters and snapshot*).
 All counters wrap except BURST_CYCLES_MAX. Every address not in the table gets ERROR.
 
 ENGINE_STATUS is read through the snapshot like the counters, with the same ERROR rules. The
-scheduler sends an engine sample words only while a job is open in it, so in normal
-operation the register reads 0. A bit that reads 1 means that the engine dropped a word of
-some burst. The flag is sticky in the engine and only the core reset clears it, so after a
-core reset and a new snapshot the register reads 0. Release 1.2 and earlier answer 0x060
+scheduler sends an engine sample words only while a job is open in it, so no traffic at the
+ports sets a flag, and a bit that reads 1 shows a fault inside the block. The engine
+discards such a word and nothing else in it changes, so later jobs and their soft words are
+the same as without it. The flag is sticky in the engine and only the core reset clears it.
+After a core reset a new snapshot reads 0 for every engine that has not taken a stray word
+since.
+
+Software cannot clear a flag. It reports the engine, and the system clears the flags with
+core_rst_n, which drops the bursts in flight. A flag that reads 0 in one snapshot and 1 in
+the next was set between their capture edges, and the two snapshots' BURSTS_ACCEPTED bound
+the bursts that were given to engines in that time. Release 1.2 and earlier answer 0x060
 with ERROR and read ID as 0x5641_4D01.
 
 .. list-table:: STATUS fields
@@ -461,7 +471,7 @@ with ERROR and read ID as 0x5641_4D01.
      - snapshot_valid
      - RO
      - 0
-     - The counter registers hold a snapshot.
+     - The counter registers and ENGINE_STATUS hold a snapshot.
 
 Note that core_reset reads 1 after power-up, because the core leaves its own reset with
 tables_ready at 0. Before it writes the shadow or commits again, software waits for
@@ -507,9 +517,11 @@ snapshot_pending cleared. The snapshot then stays still until the next request, 
 counter registers always return the values of one instant. ENGINE_STATUS is taken at the
 same core_clk edge. The snapshot registers are not reset by either reset. A CONTROL_SNAPSHOT write while a snapshot is pending is answered OKAY
 and adds no request. The event inputs are registered once before they count, so an event
-within a cycle of the capture may fall on either side of it. The overflow flags leave a
-register in each engine and are taken as they stand, so a flag that an engine sets at the
-capture edge itself is seen in the next snapshot.
+within a cycle of the capture may fall on either side of it. The overflow flags are levels
+that leave a register in each engine, and are taken unregistered. A flag set at the edge
+before the capture is in that snapshot, and one set at the capture edge or later is in the
+next. The core takes a request only while its tables are ready, so after a core reset a
+request waits for tables_ready.
 
 Where requests meet
 -------------------
@@ -562,8 +574,15 @@ Where requests meet
        is 1. A STATUS bit that changes at the edge that loads hrdata reads its old value.
    * - snapshot and core_rst_n
      - CONTROL_SNAPSHOT gets ERROR while tables_ready is 0. A snapshot already taken
-       stays readable. A pending snapshot is answered after the core leaves reset, with the
-       counts since the reset.
+       stays readable. A request that the core captured before its reset is answered with
+       the values from before the reset. One not yet captured is answered once the core's
+       tables are ready again, with the values since the reset. A capture less than two
+       hclk cycles before the core's reset may be answered either way. The snapshot never
+       changes between the edge at which snapshot_valid rises and the next CONTROL_SNAPSHOT
+       write.
+   * - counter or ENGINE_STATUS read right after CONTROL_SNAPSHOT
+     - A read whose address phase falls in the data phase of a CONTROL_SNAPSHOT write gets
+       OKAY and returns 0, because snapshot_valid has fallen at the edge that loads hrdata.
    * - snapshot and hresetn
      - snapshot_valid and snapshot_pending clear, and counter and ENGINE_STATUS reads get
        ERROR until the next snapshot arrives. A new request waits until the old acknowledge
@@ -690,7 +709,8 @@ leaves a register, and soft_ready also enables the soft output register directly
        taken, and 0 for at least one cycle between jobs
    * - status_overflow
      - out
-     - a sample word arrived with no job open, sticky until rst_n
+     - a sample word arrived with no job open, that is neither in the cycle of a take nor
+       between a take and its 156th word. Sticky until rst_n.
    * - scan_en, scan_in[3:0], scan_out[3:0]
      - in, in, out
      - scan. scan_out is 0 in RTL.
@@ -853,7 +873,10 @@ rst_n, d and q and a parameter RESET_VALUE (default 0).
      - engines 0 to 3
    * - status_overflow[3:0]
      - in
-     - engines 0 to 3
+     - engines 0 to 3, levels taken unregistered at the capture edge
+   * - tables_ready
+     - in
+     - u_tables. A snapshot request is taken only while it is 1.
    * - snapshot_request
      - in
      - u_ahb_slave (hclk, synchronized here)

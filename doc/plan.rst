@@ -458,3 +458,52 @@ clock domain. scan_en also enables every clock gate and holds the synchronized r
 raw reset ports. No chain starts or ends on a synchronizer's first stage, and the memories
 are not scanned. Flops are swapped after the floorplan and the chains are stitched by
 location after global placement.
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 adds ENGINE_STATUS at 0x060 and reads ID as version 2 (see *Register map* in the
+interface). It also makes the core take a snapshot request only while its tables are ready,
+which the review of the register found necessary (see *Design review*, Review of the overflow
+register). The change is a functional ECO on the routed top of release 1.2. rtl/, tb/ and
+the flow scripts of both levels stay as they are, so make still builds the 1.2 databases,
+and the RTL and bench changes are patches in eco/ that make applies to a copy under build/.
+The engines are not rebuilt.
+
+The ECO stage writes the new logic gate by gate from the patched RTL, in front of the D pins
+of the registers whose next state changes, so no start cell is removed. Sign-off proves the
+result equal to the patched RTL resynthesized. The plan is the table below, 65 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Group
+     - Cells
+     - What it does
+   * - flag registers, tie cells
+     - 8
+     - u_counters.snapshot_overflow[3:0], scan flops on the snapshot clock gate's tree
+   * - flag buffers, diodes
+     - 8
+     - a buf_4 and a diode beside each engine's status_overflow pin
+   * - snapshot handshake
+     - 3
+     - the capture enable and the acknowledge wait for u_tables.tables_ready
+   * - data phase decode
+     - 19
+     - access_index at 0x018 and the indices at which the 1.2 decode reads ID
+   * - hrdata next state
+     - 16
+     - bits 3:0 take the flags at 0x018, ID's set bits clear there, bits 1:0 of ID change
+   * - address phase
+     - 11
+     - a word read of 0x060 with a snapshot held gets OKAY and a read phase
+
+Each new cell is placed at the mean of the pins it connects to, and takes the nearest run of
+abutting filler cells that it fits in. Only those fillers are removed, and their remaining
+sites are filled again. The buffers and diodes sit at the engine pins, and each flag
+register on a leaf of the snapshot clock gate's tree that had room under the fanout limit
+of 8, beside that leaf's registers. The new registers join the scan chain of a register on
+the same leaf, straight after it, so the shift simulation runs through them. About 130 nets
+change their pins, and only those lose their wires before the router's incremental passes.
