@@ -371,17 +371,22 @@ patch. The fixes are given as the interface and the patch now have them.
    * - 29
      - A core reset one to three cycles after a capture clears the acknowledge. If hclk
        saw it, snapshot_valid rises with the values from before the reset, which the text
-       did not allow. The core then samples the request again about 43 ns after the
-       capture while the slave lowers it about 43 ns after, so release 1.2's handshake
-       could capture a second time with snapshot_valid at 1, and the snapshot changed
-       under the bus.
+       did not allow. By the reader's count the core samples the request again about
+       43 ns after the capture while the slave lowers it about 43 ns after, so release
+       1.2's handshake could capture a second time with snapshot_valid at 1 and change the
+       snapshot under the bus. With the bench's clocks and a four-edge reset no sweep point
+       shows that second capture, since the request falls about 7 ns before the core
+       samples it, so it rests on a synchronizer that resolves a cycle late.
      - medium
      - The core takes a request and raises its acknowledge only while its tables are
        ready, which after a core reset is over 64 cycles after the slave has lowered an
        answered request. The interface states both outcomes near the reset and that the
        snapshot never changes while snapshot_valid is 1.
-     - The force check's reset cases and the handshake mutants of ``make eco-mutants``.
-       No simulation reproduces the metastable case itself.
+     - The force check sweeps the core reset over 41 points after a snapshot request and
+       holds every OKAY read of a point to one value and to the rule, and leaves a request
+       pending across a reset, which release 1.2's handshake fails (``make
+       eco-status-fails``). 12 of the 14 handshake mutants are killed, and two are argued
+       and listed. No simulation reproduces the late synchronizer itself.
    * - 30
      - A read of 0x060 or a counter in the data phase of a CONTROL_SNAPSHOT write gets OKAY
        from the address phase's state, and the text gave no value for it.

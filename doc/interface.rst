@@ -576,7 +576,8 @@ Where requests meet
      - CONTROL_SNAPSHOT gets ERROR while tables_ready is 0. A snapshot already taken
        stays readable. A request that the core captured before its reset is answered with
        the values from before the reset. One not yet captured is answered once the core's
-       tables are ready again, with the values since the reset. A capture less than two
+       tables are ready again, with the values since the reset, which can be two hclk
+       cycles before STATUS.tables_ready reads 1. A capture less than two
        hclk cycles before the core's reset may be answered either way. The snapshot never
        changes between the edge at which snapshot_valid rises and the next CONTROL_SNAPSHOT
        write.

@@ -6,7 +6,7 @@ import os
 import numpy as np
 
 import bursts
-from top import BURST_EGRESS_WORDS, BURST_WORDS, CARRIERS, COUNTERS, TopModel, Tables
+from top import BURST_EGRESS_WORDS, BURST_WORDS, CARRIERS, COUNTERS, ENGINES, TopModel, Tables
 
 COMMAND = "python3 model/scenarios.py"
 
@@ -38,6 +38,14 @@ OP_WAIT_READY = 0x17
 OP_LIMIT = 0x18
 OP_POLL = 0x19
 OP_CHECK_EGRESS = 0x1A
+# from release 1.3 on
+OP_ENGINE_STATUS = 0x1B
+
+# ENGINE_STATUS steps of OP_ENGINE_STATUS
+ENGINE_STATUS_RULES = 0
+ENGINE_STATUS_HRESET = 1
+ENGINE_STATUS_CORE_RESET = 2
+ENGINE_STATUS_SNAPSHOT = 3
 
 # ingress entry kinds
 ENTRY_WORD = 0x0
@@ -60,6 +68,7 @@ ADDRESS_CAPABILITY = 0x004
 ADDRESS_COMMIT = 0x008
 ADDRESS_SNAPSHOT = 0x00C
 ADDRESS_STATUS = 0x010
+ADDRESS_ENGINE_STATUS = 0x060
 ADDRESS_TRAINING = 0x100
 ADDRESS_PAIRING = 0x200
 
@@ -184,6 +193,21 @@ class Scenario:
         self.op(OP_HRESET, (okay_from << 40) | (sweep << 32) | (assert_permille << 16)
                 | cycles)
         self.model.hreset(copy_ended)
+
+    def engine_status(self, step=ENGINE_STATUS_SNAPSHOT):
+        """The ERROR rules, or a snapshot after which ENGINE_STATUS must read 0."""
+        self.op(OP_ENGINE_STATUS, step)
+
+    def engine_status_hreset(self, id_first):
+        """hresetn alone, with ENGINE_STATUS or ID read in the first address phase."""
+        self.op(OP_ENGINE_STATUS, (int(id_first) << 8) | ENGINE_STATUS_HRESET)
+        self.model.hreset()
+
+    def engine_status_core_reset(self, id_first, held):
+        """core_rst_n alone, with a first-cycle read that gets OKAY while a snapshot is held."""
+        self.op(OP_ENGINE_STATUS, (int(held) << 9) | (int(id_first) << 8) | ENGINE_STATUS_CORE_RESET)
+        self.model.core_reset()
+        self.ingress_entries.append(ENTRY_EPOCH << 60)
 
     # ingress
 
@@ -762,6 +786,76 @@ def ahb_protocol():
     return scenario
 
 
+def engine_status():
+    """ENGINE_STATUS under its ERROR rules, beside traffic, and after each reset alone.
+
+    No input at the ports can make an engine take a word with no job open, so the register
+    reads 0 in every snapshot, also one taken while all four engines run.
+    """
+    scenario = Scenario("engine_status", 11)
+    scenario.op(OP_LIMIT, 30000)
+    tables = base_tables(scenario.rng, unpaired=(9,))
+    scenario.op(OP_WAIT_READY)
+    scenario.engine_status(ENGINE_STATUS_RULES)
+    bring_up(scenario, tables)
+
+    # two bursts for each engine, between orphan, surplus, mismatched, dropped and short ones
+    scenario.slot_mark()
+    scenario.orphans(3)
+    scenario.burst(0, tables)
+    scenario.burst(1, tables, surplus=4)
+    scenario.burst(50, tables)
+    scenario.burst(2, tables, mismatch=(7, 100))
+    scenario.burst(9, tables)
+    scenario.burst(3, tables, length=90)
+    for carrier in (4, 5, 6, 7):
+        scenario.burst(carrier, tables)
+    words = sum(1 for entry in scenario.ingress_entries if entry >> 60 == ENTRY_WORD)
+    scenario.op(OP_WAIT_INGRESS, words)
+    scenario.engine_status()
+    scenario.drain()
+    scenario.counters()
+    scenario.read(ADDRESS_ENGINE_STATUS, 0)
+
+    # core_rst_n alone with the snapshot held, once with each register first
+    scenario.engine_status_core_reset(id_first=False, held=True)
+    scenario.engine_status()
+    scenario.engine_status_core_reset(id_first=True, held=True)
+    scenario.engine_status()
+
+    # hresetn alone, where the second leaves no snapshot for the core reset after it
+    scenario.engine_status_hreset(id_first=False)
+    scenario.engine_status()
+    scenario.engine_status_hreset(id_first=True)
+    scenario.engine_status_core_reset(id_first=False, held=False)
+    scenario.engine_status()
+    scenario.counters()
+    scenario.read(ADDRESS_ENGINE_STATUS, 0)
+    assert len(scenario.model.bursts) == 8
+    return scenario
+
+
+# core resets of the overflow force check: one for each engine, one after the flags placed at
+# a capture edge, two with a request left pending and one for each point of its sweep
+ENGINE_OVERFLOW_RESETS = ENGINES + 1 + 2 + 41
+
+
+def engine_overflow():
+    """No traffic, and an epoch for each core reset of the overflow force check.
+
+    The check (tests/checks/engine_overflow_force.sv) forces stray sample words into the
+    engines and drives the bus and the resets itself while the sequencer waits, so this run
+    is not one of the bench's own.
+    """
+    scenario = Scenario("engine_overflow", 12)
+    scenario.op(OP_LIMIT, 100000)
+    scenario.op(OP_WAIT, 95000)
+    for _ in range(ENGINE_OVERFLOW_RESETS):
+        scenario.model.core_reset()
+        scenario.ingress_entries.append(ENTRY_EPOCH << 60)
+    return scenario
+
+
 SCENARIOS = {
     "workload": workload,
     "backpressure": backpressure,
@@ -773,6 +867,8 @@ SCENARIOS = {
     "malformed": malformed,
     "saturation": saturation,
     "ahb_protocol": ahb_protocol,
+    "engine_status": engine_status,
+    "engine_overflow": engine_overflow,
 }
 
 
