@@ -17,6 +17,7 @@ set level_dirs [dict create \
   vamos_canceller [env_or TOP_DIR build/vamos_canceller]]
 set sdc_dir [env_or FLAT_SDC_DIR constraints]
 set signoff_dir [env_or SIGNOFF_DIR build/signoff]
+set signoff_runs [dict create vamos_engine vamos_engine vamos_canceller [env_or FLAT_TOP_RUN vamos_canceller]]
 set port_reference [env_or FLAT_PORT_REFERENCE top]
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set memory_masters [env_or FLAT_MEMORIES {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}]
@@ -45,7 +46,7 @@ proc netlist_of {level} {
   global stage signoff_dir out
   switch $stage {
     signoff {
-      return [need $signoff_dir/$level/layout/final.v]
+      return [need $signoff_dir/[dict get $::signoff_runs $level]/layout/final.v]
     }
     final {
       return [need [dict get $::level_dirs $level]/final.v]
@@ -61,7 +62,7 @@ proc parasitics_of {level corner} {
   global stage signoff_dir out cell_corner
   switch $stage {
     signoff {
-      return [need $signoff_dir/$level/parasitics/$cell_corner($corner).spef]
+      return [need $signoff_dir/[dict get $::signoff_runs $level]/parasitics/$cell_corner($corner).spef]
     }
     final {
       return [need [dict get $::level_dirs $level]/parasitics/final_$corner.spef]

@@ -1,13 +1,14 @@
 # Power and drop of both levels at each corner, from sign-off's runs of the variants
 # signoff/NAME.power_CORNER.toml. Use make -j 2 at most. Each top run waits for the engine's
-# run at its corner.
+# run at its corner. The top is the one that the release ships.
 
 SIGNOFF_RUNS ?= build/signoff
 SIGNOFF_POWER_THREADS ?= 4
 SIGNOFF_POWER_CORNERS := slow typ fast
+SIGNOFF_POWER_TOP ?= vamos_canceller_eco
 SIGNOFF_POWER_CSV := $(SIGNOFF_RUNS)/power_corners.csv
 SIGNOFF_POWER_CHECKED := $(SIGNOFF_RUNS)/power_check_corners.txt
-SIGNOFF_POWER_SUMMARY = $(PYTHON) scripts/signoff_power.py summary --block vamos_engine --top vamos_canceller \
+SIGNOFF_POWER_SUMMARY = $(PYTHON) scripts/signoff_power.py summary --block vamos_engine --top $(SIGNOFF_POWER_TOP) \
 	--copies 4 $(foreach corner,$(SIGNOFF_POWER_CORNERS),--corner $(corner) $(call corner_name,$(corner)))
 
 .PHONY: signoff-power signoff-power-summary signoff-power-check signoff-power-fails \
@@ -29,7 +30,7 @@ $(foreach corner,$(SIGNOFF_POWER_CORNERS),signoff-power-engine-$(corner)): signo
 		--corner $(call corner_name,$*) --macro vamos_engine --out $(SIGNOFF_RUNS)/power_$*_vamos_engine.macro.toml
 
 $(foreach corner,$(SIGNOFF_POWER_CORNERS),signoff-power-top-$(corner)): signoff-power-top-%: signoff-power-engine-%
-	$(call power_run,vamos_canceller,$*)
+	$(call power_run,$(SIGNOFF_POWER_TOP),$*)
 
 # The summary alone reads the runs that are there.
 SIGNOFF_POWER_TABLE = $(SIGNOFF_POWER_SUMMARY) --runs $(SIGNOFF_RUNS) --out $(SIGNOFF_POWER_CSV) --typical typ \
@@ -52,7 +53,7 @@ signoff-power-check:
 		log=$(SIGNOFF_RUNS)/power_check_$$corner.log; \
 		$(PYTHON) scripts/check_power.py --supply $$volts --share 1.0 --total 2.0 \
 			--level vamos_engine $(SIGNOFF_RUNS)/power_$${corner}_vamos_engine $(ENGINE_DIR)/final.def \
-			--level vamos_canceller $(SIGNOFF_RUNS)/power_$${corner}_vamos_canceller $(TOP_DIR)/final.def \
+			--level vamos_canceller $(SIGNOFF_RUNS)/power_$${corner}_$(SIGNOFF_POWER_TOP) $(SHIPPED_TOP_DIR)/final.def \
 			--macro-lef $(POWER_LEFS) $(ENGINE_DIR)/vamos_engine.lef \
 			--stack vamos_canceller vamos_engine 'u_engine_*' > $$log 2>&1 || failed=1; \
 		grep -E "^(FIGURE|PASS|FAIL) " $$log | sed "s/^/$$corner: /"; \
