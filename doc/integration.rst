@@ -4,11 +4,14 @@ Integration notes
 vamos_canceller is a hard block of 3,866.40 x 2,577.60 um (9.97 mm2) in IHP SG13G2. It
 separates the two users of VAMOS pairs for 48 carriers, with four copies of the hardened
 engine and 18 SRAM macros inside. Its core runs at 140 MHz, its AHB-Lite slave at 70 MHz, and
-it is fed on TopMetal2. Both levels of release 1.2 pass sign-off on the kit's own Liberty
-(see the README for the run and commit, and *Kit revision* below).
+it is fed on TopMetal2. Release 1.3 adds the register ENGINE_STATUS as a functional ECO on
+release 1.2's routed top (*Release 1.3* below). The engine, release 1.2's top and the ECO's
+top pass sign-off on the kit's own Liberty, and the hand-off views are the ECO's (see the
+README for the run and commit).
 
-The figures below come from the sign-off runs of the ``make signoff`` run of release 1.2 (run
-record *Kit revision and release 1.2*) and from the layout that they judged. The outline,
+Unless a section names release 1.3, the figures below come from the sign-off runs of the
+``make signoff`` run of release 1.2 (run record *Kit revision and release 1.2*) and from the
+layout that they judged, and *Release 1.3* gives what the ECO changed. The outline,
 the engines' places, the pin positions, the keep-out and the scan chain lengths are read from
 that layout. Release 1.2 changed the views that sign-off times and powers with and the
 flow's repair, not the function, the ports or the outlines. Release 1.1 (commit f98e06e) was
@@ -16,7 +19,7 @@ signed off on the flow platform's copy of the cell Liberty, and its figures are 
 1.2's where they changed. Release 1.0 (commit 98c9b6d) had a die of 4,485.60 x 2,990.40 um
 (13.41 mm2). A figure from anywhere else names its source.
 
-.. image:: images/vamos_canceller_final.png
+.. image:: images/vamos_canceller_eco_final.png
    :alt: Routed block with the four engines, the band between the rows, the south pocket
          and the keep-out in the north-east corner
 
@@ -38,6 +41,29 @@ The hand-off SPEF of each corner carries the corner's RC as sign-off times it: t
 file's capacitance is the nominal extraction times 1.12 (``*C_UNIT 1.12 PF``), the fast
 file's times 0.88, and the typical file is nominal. Via resistances are the technology
 LEF's.
+
+Release 1.3
+-----------
+
+ENGINE_STATUS at 0x060 shows each engine's sticky overflow flag through the counter
+snapshot, and ID reads 0x5641_4D02 (interface, *Register map*). In normal operation the
+register reads 0. A 1 means that an engine took a sample word with no job open, which only
+a fault inside the block can cause, and only core_rst_n clears it. The core now takes a
+snapshot request only while its tables are ready, so a request pending at a core reset is
+answered after the recovery copy. The ports, pins, outline, abstract LEF and engine views
+are release 1.2's, and the LEF is byte for byte the same. The top's GDS, netlist, Liberty,
+SPEF and SDC must be renewed (*Port changes*, Release 1.3).
+
+The ECO added 65 cells to the top by its own record and by sign-off's placed count (61 by
+sign-off's frozen check, which leaves some cells out of that figure). It removed 112
+fillers and placed 104 new ones in the rest of their sites, moved no cell and rerouted the
+129 nets whose pins changed (167 by sign-off's count, which includes neighbours' wires).
+The new paths have at least 3.8 ns of setup slack at slow in the flow's timing. Sign-off
+reads the top at +0.944 ns of setup and +0.124 ns of hold (release 1.2: +0.943 and +0.124)
+and its power at typical as 219.96 mW (219.95). The four flag registers are scan flops in chain 1, which grows to
+3,670 bits, and they are clocked from four leaves of the snapshot clock gate's tree that had
+room under the fanout limit of 8 (no tree cell changed). Each engine's status_overflow pin
+drives a buffer beside it with a diode, like every other gate that an engine drives.
 
 Outline and pins
 ----------------
@@ -674,7 +700,8 @@ so that the top's netlist and parasitics can be read down to the engines' cells.
 ``build/handoff/SHA256SUMS`` lists every file's checksum. Nothing in the folder is kept in
 the repository.
 
-Every view comes from the routed database of its level. The timing models are written one
+Every view comes from the routed database of its level, and the top's from the ECO's
+database of release 1.3. The timing models are written one
 corner per session, from the extracted parasitics and from the functional SDC without its
 ``set_driving_cell`` lines, because the chip drives the ports with its own cells. As in the
 engine's views, ``scan_en`` is left free there, so the models also hold the shift arcs.
@@ -865,3 +892,10 @@ Known misses and weaknesses
 * The testbench does not run the slot numbers through their wrap at 256.
 * The timing models' setup and hold arcs include the block's 5% derate, but their delay
   arcs do not.
+* ENGINE_STATUS can only be seen at 1 by forcing an engine's sample_valid, which sign-off's
+  bench may not do. 13 of the 67 mutants of the ECO's lines are caught only by the
+  project's force check, and three are argued and listed, not proved. The second capture of
+  release 1.2's snapshot handshake, which the ECO removes, was not reproduced in simulation,
+  as it needs a synchronizer that resolves a cycle late.
+* rtl/ and tb/ hold release 1.2's sources. Release 1.3's are the patched copy that ``make
+  eco-source`` writes, and the sky130 reference is synthesized from that copy.

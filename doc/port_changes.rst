@@ -344,3 +344,49 @@ change and its reason (run record *Kit revision and release 1.2*, document *Kit 
      -
 
 The outlines, the pin positions, the keep-out and the supply straps are release 1.1's.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the register ENGINE_STATUS and changes no port, pin or outline. It is a
+functional ECO on release 1.2's routed top, and the engines are release 1.2's, view for
+view (plan, *Release 1.3 ECO*, and run record *ENGINE_STATUS ECO and release 1.3*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 26 24
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+     - Reason
+   * - 0x060
+     - unmapped, every access gets ERROR
+     - ENGINE_STATUS, RO, [3:0] the engines' overflow flags through the snapshot
+     - software must see that an engine lost a sample word
+   * - ID
+     - 0x5641_4D01
+     - 0x5641_4D02, [7:0] the version
+     - tells software that ENGINE_STATUS is there
+   * - snapshot request after a core reset
+     - taken as soon as the core leaves reset
+     - taken once the core's tables are ready
+     - a request answered just before a core reset could be captured again
+   * - top cells placed, sign-off's count
+     - 24,014
+     - 24,079, 65 more; sign-off's frozen check counts 61 of them as added, fillers apart
+     - the ECO's logic
+   * - pins, outline, LEF abstract
+     - as in release 1.1
+     - unchanged; the abstract LEF is byte for byte release 1.2's
+     - the ECO moves no pin and no start cell
+   * - engine views
+     - release 1.2's build
+     - the same files
+     - the engines were not rebuilt
+
+A chip team that holds release 1.2 keeps the LEF and every engine view, and renews the top's
+GDS, netlist, Liberty of all three corners, SPEF of all three corners and SDC of both modes
+(``make handoff``), since the new cells and rerouted nets change the top's timing inside.
+Software that reads ID finds version 2, and the snapshot's new rule only delays the answer
+to a request that a core reset cut.

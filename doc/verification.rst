@@ -192,6 +192,16 @@ coefficient store (4,392 in release 1.0). The workload alone takes 94,364 core c
        survivor of the top's mutant draw (see Mutants).
      - 35,000
      - 7
+   * - ``engine_status``
+     - Release 1.3 only, in the bench of eco/engine_status_tb.patch. ENGINE_STATUS before
+       any snapshot, after hresetn and while a snapshot is pending (ERROR), after a
+       snapshot (0), writes and wrong sizes at 0x060 (ERROR, nothing changes), the eight
+       unmapped words one address bit away, a snapshot while all four engines run, core
+       resets with the held snapshot read during and right after them, hresetn with
+       ENGINE_STATUS or ID in the first address phase, and a core reset with no snapshot
+       held.
+     - 14,617
+     - 28, 30, 34
 
 Not covered
 -----------
@@ -515,6 +525,49 @@ What is still open:
   before its first load. ``make mutant-trace-survivors`` gave equal top outputs and equal
   lane configurations of engine 2 at every edge of 72 runs.
 
+Release 1.3
+-----------
+
+Release 1.3's bench is the locked bench with eco/engine_status_tb.patch applied to a copy
+(``make eco-source``). It reads ID as version 2, keeps 16 unmapped addresses in
+``ahb_protocol`` with 0x064 in place of 0x060, and adds the ``engine_status`` run above.
+All 11 runs pass on the patched RTL and netlists in sign-off's run of vamos_canceller-eco.
+
+No traffic at the ports sets an engine's flag, because the scheduler sends sample words only
+to an open job. So the bench can only see ENGINE_STATUS at 0, and a check of our own sets
+the flags. ``scripts/engine_status_check force`` runs the patched bench's quiet run
+``engine_overflow`` with ``tests/checks/engine_overflow_force.sv`` beside it. That module
+forces the engine instance's input port ``vamos_canceller_tb.dut.u_engine_N.sample_valid``
+high for one core_clk edge while engine N has no job open, a name that the RTL and the
+netlists both have, and it fails if any engine is offered a job or ingress offers a word
+meanwhile. For each engine in turn it checks from the AHB port that a snapshot reads 0
+before the stray word and exactly 1 << N after it, that writes of 0 and of all ones get
+ERROR and clear nothing, that the flag stays through a second snapshot and an hresetn,
+that a read in the data phase of a snapshot request gets OKAY and 0, and that through a
+core reset and in the first hclk cycle after it the held snapshot reads 1 << N and the next
+snapshot 0. It also sets a flag one edge before the capture edge (in that snapshot) and at
+the capture edge (only in the next), leaves a request pending across a core reset (answered
+with the values since the reset, not sooner than the 64-cycle copy), and sweeps the core
+reset's fall over 0 to 40 core_clk edges after a snapshot request, with every OKAY read of a
+point equal and following the rule of *Where requests meet* (on the RTL, points 0 and 1 read
+the values since the reset, 2 to 6 fall in the window that may go either way, and 7 to 40
+read the values from before it). It runs on the patched RTL (``make eco-status-rtl``, 8 s)
+and on the ECO's routed netlist with the engine's (``make eco-status-netlist``, 43 s).
+
+``make eco-mutants`` applies each of 67 mutations of the lines that the RTL patch adds
+(tests/cases/engine_status_mutants) and runs the ``engine_status`` and ``ahb_protocol``
+runs and the force check on each. 64 are caught. 13 of them are caught only by the force
+check, so a draw of sign-off's that picks one of them leaves a survivor there. Three are
+listed with reasons, argued and not proved: the address compare without bit 3, whose alias
+is BURSTS_ACCEPTED with the same ERROR rules, the acknowledge without its hold term, and the
+capture without the tables_ready term, which adds captures only while snapshot_valid is 0
+after a core reset. No sweep point reached the second capture of release 1.2's handshake
+either, which needs a synchronizer that resolves a cycle late.
+
+Not covered in release 1.3: two engines flagged at once, an hresetn that cuts a read of
+0x060, a 157th sample word into an open job, and the egress after a stray word compared with
+the model.
+
 Checks seen to fail
 -------------------
 
@@ -542,4 +595,8 @@ first ingress_ready that differs in the workload (``make mutant-trace-fails``). 
 mutants, the snapshot runs ``first_access``, ``hreset``, ``saturation`` and ``ahb_protocol``
 read BURST_CYCLES_MAX as 0 when engine 0's busy runs were left out of it, and ``core_reset``
 failed on the first soft values of engine 2's silent burst when its equalizer's first
-capture after the reset took a block that was not valid.
+capture after the reset took a block that was not valid. In release 1.3 the force check failed
+on the flags of engines 1 and 2 swapped, on release 1.2 (ERROR at 0x060) and on release
+1.2's handshake (a pending request answered before the tables were back), and the mutant
+check failed on a run that never reads ENGINE_STATUS and on a listed survivor that is
+caught (``make eco-status-fails eco-mutants-fails``).
