@@ -287,3 +287,21 @@ file.
      - 0
      - 0
      - 8,375,740
+   * - ENGINE_STATUS ECO on 1.2's final top, working build (release 1.3)
+     - vamos_canceller-eco
+     - ECO stage, routed
+     - +0.911 (flow)
+     - 0.000
+     - +0.124 (flow)
+     - 588 at the adjusted capacity, as in 1.2's route
+     - 0
+     - 8,376,582
+   * - make signoff at 44ad14e (release 1.3)
+     - vamos_canceller-eco
+     - GDS, SIGNOFF PASS
+     - +0.944
+     - 0.000
+     - +0.124
+     - as above
+     - 0
+     - 8,376,582

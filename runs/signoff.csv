@@ -15,6 +15,22 @@ vamos_canceller,setup_slack_ns,0.942733
 vamos_canceller,synth_cells,15947
 vamos_canceller,timed_endpoints,25900
 vamos_canceller,wire_length_um,2.11844e+06
+vamos_canceller-eco,bench_burst_cycles,5658
+vamos_canceller-eco,bench_mac_lanes,7
+vamos_canceller-eco,burst_cycles_over_budget,-542
+vamos_canceller-eco,cell_area_um2,534357
+vamos_canceller-eco,core_area_um2,7.43884e+06
+vamos_canceller-eco,die_area_um2,9.96603e+06
+vamos_canceller-eco,excepted_endpoints,318
+vamos_canceller-eco,exceptions,12
+vamos_canceller-eco,hold_slack_ns,0.123832
+vamos_canceller-eco,max_delays_ns,7.142
+vamos_canceller-eco,period_ns,7.142
+vamos_canceller-eco,power_mw,219.956
+vamos_canceller-eco,setup_slack_ns,0.944073
+vamos_canceller-eco,synth_cells,15936
+vamos_canceller-eco,timed_endpoints,25916
+vamos_canceller-eco,wire_length_um,2.13132e+06
 vamos_engine,bench_burst_cycles,5658
 vamos_engine,bench_mac_lanes,7
 vamos_engine,cell_area_um2,860359
