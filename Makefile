@@ -20,24 +20,16 @@ $(STAMP_DIR)/%.sha256: % FORCE
 .PHONY: FORCE
 FORCE:
 
-# Release 1.3 ships the top with its ECO (flow/eco.mk), from the patched copy of the sources.
-ECO_DIR := build/vamos_canceller_eco
-ECO_SOURCE := $(ECO_DIR)/src
-SHIPPED_TOP_DIR := $(ECO_DIR)
-SHIPPED_TOP_RUN := vamos_canceller-eco
-SKY130_SYNTH_FILES = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(SKY130_FILES))
-
 include tools/tools.mk
 include flow/flow.mk
-include flow/eco.mk
 include flow/handoff.mk
 include scripts/checks.mk
-include scripts/eco_checks.mk
+include scripts/status_checks.mk
 include scripts/handoff_checks.mk
 include scripts/power_corners.mk
 include scripts/signoff_power.mk
 
-.PHONY: all model-test lock bench-engine bench-top bench-eco early-engine early-top \
+.PHONY: all model-test lock bench-engine bench-top early-engine early-top \
 	floorplan-check-engine equiv-engine-placed ci signoff signoff-engine signoff-top clean
 
 all: engine-place top-place
@@ -56,10 +48,6 @@ bench-engine:
 bench-top:
 	$(SIGNOFF) run signoff/vamos_canceller.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench_top
 
-# release 1.3's top on the patched copy of the sources
-bench-eco: eco-source
-	$(SIGNOFF) run signoff/vamos_canceller_eco.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/bench_eco
-
 # constraints and taps before routing
 early-engine: $(ENGINE_DIR)/placed.def
 	$(SIGNOFF) run signoff/vamos_engine.toml -j $(SIGNOFF_THREADS) --early $(ENGINE_DIR)/placed.def --out build/signoff/early_engine
@@ -77,23 +65,22 @@ equiv-engine-placed: $(ENGINE_DIR)/placed.v
 	$(MAKE) --no-print-directory equiv-engine ENGINE_NETLIST_TO_PROVE=$(ENGINE_DIR)/placed.v
 
 # CI: each step is a make target, counted by the step runner
-CI_STEPS ?= model-test lock bench-top bench-eco bench-engine engine-place floorplan-check-engine \
+CI_STEPS ?= model-test lock bench-top bench-engine engine-place floorplan-check-engine \
 	floorplan-check-fails scan-shift-engine scan-shift-fails equiv-engine-placed \
-	early-engine early-top unit-benches eco-status-rtl checks-fail-cases
+	early-engine early-top unit-benches status-rtl checks-fail-cases
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
 # Sign-off of every level
-# The engine, release 1.2's top and the ECO's top are built to GDS, and the engine's whole
-# sign-off run comes before the tops', which need its verdict. The project's own checks
-# follow on the ECO's top, which release 1.3 ships, with the hand-off views and their checks
-# last. Every step runs whatever the one before gave, and the verdicts go to
+# Both levels are built to GDS, and the engine's whole sign-off run comes before the top's,
+# which needs its verdict. The project's own checks follow, with the hand-off views and
+# their checks last. Every step runs whatever the one before gave, and the verdicts go to
 # runs/verdicts.txt. SIGNOFF_RECORD=--record renews runs/signoff.csv.
-SIGNOFF_STEPS ?= engine-final engine-gds top-final top-gds eco-top eco-top-gds power-sources-check \
-	power-sources-fails signoff-engine signoff-top signoff-eco signoff-power signoff-power-check \
-	floorplan-check floorplan-check-eco scan-shift scan-shift-eco xstate-check flat-timing check-power \
-	sky130-slack netlist-identity eco-status-rtl eco-status-netlist eco-mutants \
+SIGNOFF_STEPS ?= engine-final engine-gds top-final top-gds power-sources-check \
+	power-sources-fails signoff-engine signoff-top signoff-power signoff-power-check \
+	floorplan-check scan-shift xstate-check flat-timing check-power \
+	sky130-slack netlist-identity status-rtl status-netlist status-mutants \
 	handoff handoff-check sky130-reference unit-benches
 SIGNOFF_RECORD ?=
 
@@ -109,10 +96,10 @@ define whole_signoff
 endef
 
 # Release: the release bars at every level, the engine first, on the same build as make
-# signoff, then the hand-off views, whose top is the ECO's.
-.PHONY: release release-engine release-top release-eco
+# signoff, then the hand-off views.
+.PHONY: release release-engine release-top
 
-release: release-top release-eco handoff
+release: release-top handoff
 
 release-engine: engine-final engine-gds
 	@mkdir -p build/signoff
@@ -125,19 +112,11 @@ release-top: release-engine top-final top-gds
 		grep -E "^(PASS|FAIL|OPEN|SIGNOFF) " build/signoff/release_vamos_canceller.log
 	@tail -n 1 build/signoff/release_vamos_canceller.log | grep -q "^SIGNOFF PASS"
 
-release-eco: release-engine eco-top eco-top-gds eco-synth
-	$(SIGNOFF) run signoff/vamos_canceller_eco.toml --release -j $(SIGNOFF_THREADS) > build/signoff/release_vamos_canceller_eco.log 2>&1; \
-		grep -E "^(PASS|FAIL|OPEN|SIGNOFF) " build/signoff/release_vamos_canceller_eco.log
-	@tail -n 1 build/signoff/release_vamos_canceller_eco.log | grep -q "^SIGNOFF PASS"
-
 signoff-engine: engine-final engine-gds
 	$(call whole_signoff,vamos_engine)
 
 signoff-top: top-final top-gds
 	$(call whole_signoff,vamos_canceller)
-
-signoff-eco: eco-top eco-top-gds eco-synth
-	$(call whole_signoff,vamos_canceller_eco)
 
 clean:
 	rm -rf build/*

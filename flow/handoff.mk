@@ -23,7 +23,7 @@ $(2)/parasitics/final_$(corner).spef: $(2)/final.odb
 endef
 
 $(eval $(call handoff_views,vamos_engine,$(ENGINE_DIR)))
-$(eval $(call handoff_views,vamos_canceller,$(SHIPPED_TOP_DIR)))
+$(eval $(call handoff_views,vamos_canceller,$(TOP_DIR)))
 HANDOFF_FILES := $(HANDOFF_FILES_vamos_engine) $(HANDOFF_FILES_vamos_canceller)
 
 $(filter-out %.sdc,$(HANDOFF_FILES)):
@@ -32,9 +32,9 @@ $(filter-out %.sdc,$(HANDOFF_FILES)):
 
 # Each mode's SDC is written back from the routed level with every budget resolved.
 HANDOFF_SDC_ENV_vamos_engine = $(ENGINE_ENV)
-HANDOFF_SDC_ENV_vamos_canceller = $(TOP_STAGE_ENV) RESULTS_DIR=$(SHIPPED_TOP_DIR)
+HANDOFF_SDC_ENV_vamos_canceller = $(TOP_STAGE_ENV) RESULTS_DIR=$(TOP_DIR)
 HANDOFF_SDC_FINAL_vamos_engine = $(ENGINE_DIR)/final.odb
-HANDOFF_SDC_FINAL_vamos_canceller = $(SHIPPED_TOP_DIR)/final.odb $(ENGINE_VIEW_LIBS)
+HANDOFF_SDC_FINAL_vamos_canceller = $(TOP_DIR)/final.odb $(ENGINE_VIEW_LIBS)
 
 define handoff_sdc
 $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: $(call content,flow/handoff_sdc.tcl constraints/$(1).$(2).sdc) $(HANDOFF_SDC_FINAL_$(1))

@@ -43,10 +43,11 @@ module ahb_slave #(
   input  logic [15:0] snapshot_unpaired,
   input  logic [15:0] snapshot_dropped,
   input  logic [15:0] snapshot_mismatched,
-  input  logic [15:0] snapshot_burst_cycles
+  input  logic [15:0] snapshot_burst_cycles,
+  input  logic [3:0]  snapshot_overflow
 );
 
-  localparam logic [31:0] IDENTIFICATION = 32'h5641_4D01;
+  localparam logic [31:0] IDENTIFICATION = 32'h5641_4D02;
   localparam logic [7:0] ENGINES = 8'd4;
   localparam logic [7:0] CARRIERS = 8'd48;
 
@@ -56,6 +57,7 @@ module ahb_slave #(
   localparam logic [9:0] INDEX_COMMIT = 10'h002;
   localparam logic [9:0] INDEX_SNAPSHOT = 10'h003;
   localparam logic [9:0] INDEX_STATUS = 10'h004;
+  localparam logic [9:0] INDEX_ENGINE_STATUS = 10'h018;
 
   typedef enum logic [1:0] {
     COPY_IDLE,
@@ -78,6 +80,7 @@ module ahb_slave #(
   logic [9:0]  address_index;
   logic        address_control;
   logic        address_counter;
+  logic        address_engine_status;
   logic        address_training;
   logic        address_pairing;
   logic        address_mapped;
@@ -99,6 +102,7 @@ module ahb_slave #(
   logic [31:0] read_value;
   logic [31:0] counter_value;
   logic [31:0] status_value;
+  logic [31:0] engine_status_value;
 
   copy_state_t copy_state;
   logic        commit_pending;
@@ -144,18 +148,19 @@ module ahb_slave #(
   assign address_index = haddr[11:2];
   assign address_control = (address_index <= INDEX_STATUS);
   assign address_counter = (haddr[11:5] == 7'b0000_010);
+  assign address_engine_status = (address_index == INDEX_ENGINE_STATUS);
   assign address_training = (haddr[11:6] == 6'b0001_00);
   assign address_pairing = (haddr[11:8] == 4'h2) & (haddr[7:6] != 2'b11);
-  assign address_mapped = address_control | address_counter | address_training | address_pairing;
+  assign address_mapped = address_control | address_counter | address_engine_status | address_training | address_pairing;
 
   assign shadow_locked = commit_pending | handshake_busy | commit_write;
   assign commit_locked = (copy_state != COPY_IDLE) | commit_write | handshake_busy | ~core_ready_now;
 
-  assign read_error = address_counter & ~snapshot_valid;
+  assign read_error = (address_counter | address_engine_status) & ~snapshot_valid;
 
   always_comb begin
     write_error = 1'b0;
-    if (address_counter) begin
+    if (address_counter | address_engine_status) begin
       write_error = 1'b1;
     end
     if ((address_index == INDEX_ID) | (address_index == INDEX_CAPABILITY)) begin
@@ -354,6 +359,8 @@ module ahb_slave #(
     end
   end
 
+  assign engine_status_value = snapshot_valid ? {28'd0, snapshot_overflow} : 32'd0;
+
   assign status_value = {25'd0, snapshot_valid, snapshot_pending, core_reset, core_ready_now, committed_valid, handshake_busy, commit_pending};
 
   always_comb begin
@@ -362,6 +369,8 @@ module ahb_slave #(
       read_value[25:0] = shadow_read_data;
     end else if (access_index[9:3] == 7'd2) begin
       read_value = counter_value;
+    end else if (access_index == INDEX_ENGINE_STATUS) begin
+      read_value = engine_status_value;
     end else begin
       case (access_index[2:0])
         3'd0: read_value = IDENTIFICATION;

@@ -1,6 +1,7 @@
-// Burst and error counters on core_clk, with the longest busy run of any engine. On a
-// snapshot request from hclk every value is copied at one edge into snapshot registers,
-// which then stand still for the bus to read until the next request.
+// Burst and error counters on core_clk, with the longest busy run of any engine and the
+// engines' overflow flags. On a snapshot request from hclk every value is copied at one
+// edge into snapshot registers, which then stand still for the bus to read until the next
+// request.
 module counters (
   input  logic        core_clk,
   input  logic        rst_n,
@@ -14,6 +15,8 @@ module counters (
   input  logic        word_dropped,
   input  logic        word_mismatched,
   input  logic [3:0]  status_busy,
+  input  logic [3:0]  status_overflow,
+  input  logic        tables_ready,
 
   input  logic        snapshot_request,
   output logic        snapshot_acknowledge,
@@ -24,7 +27,8 @@ module counters (
   output logic [15:0] snapshot_unpaired,
   output logic [15:0] snapshot_dropped,
   output logic [15:0] snapshot_mismatched,
-  output logic [15:0] snapshot_burst_cycles
+  output logic [15:0] snapshot_burst_cycles,
+  output logic [3:0]  snapshot_overflow
 );
 
   localparam int ENGINES = 4;
@@ -113,15 +117,18 @@ module counters (
     .q     (request_seen)
   );
 
+  // A request is taken only once the tables are ready after a core reset. A request that
+  // the bus side saw answered just before the reset is then low again, so it can't be
+  // captured a second time while the bus reads the snapshot.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_acknowledge <= 1'b0;
     end else begin
-      snapshot_acknowledge <= request_seen;
+      snapshot_acknowledge <= request_seen & (snapshot_acknowledge | tables_ready);
     end
   end
 
-  assign capture = request_seen & ~snapshot_acknowledge;
+  assign capture = request_seen & ~snapshot_acknowledge & tables_ready;
 
   clock_gate u_capture_gate (
     .clk         (core_clk),
@@ -131,6 +138,7 @@ module counters (
   );
 
   // The snapshot is not reset, so a core reset never changes what the bus may be reading.
+  // The overflow flags leave a register in each engine, so they are taken as they arrive.
   always_ff @(posedge capture_clk) begin
     snapshot_accepted <= count_accepted;
     snapshot_completed <= count_completed;
@@ -140,6 +148,7 @@ module counters (
     snapshot_dropped <= count_dropped;
     snapshot_mismatched <= count_mismatched;
     snapshot_burst_cycles <= longest_run;
+    snapshot_overflow <= status_overflow;
   end
 
 endmodule

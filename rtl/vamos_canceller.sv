@@ -93,6 +93,7 @@ module vamos_canceller (
   logic [15:0] snapshot_dropped;
   logic [15:0] snapshot_mismatched;
   logic [15:0] snapshot_burst_cycles;
+  logic [3:0]  snapshot_overflow;
 
   // engine ports
   logic [ENGINES-1:0]       job_valid;
@@ -373,7 +374,8 @@ module vamos_canceller (
     .snapshot_unpaired     (snapshot_unpaired),
     .snapshot_dropped      (snapshot_dropped),
     .snapshot_mismatched   (snapshot_mismatched),
-    .snapshot_burst_cycles (snapshot_burst_cycles)
+    .snapshot_burst_cycles (snapshot_burst_cycles),
+    .snapshot_overflow     (snapshot_overflow)
   );
 
   counters u_counters (
@@ -388,6 +390,8 @@ module vamos_canceller (
     .word_mismatched       (word_mismatched),
     .burst_unpaired        (burst_unpaired),
     .status_busy           (status_busy),
+    .status_overflow       (status_overflow),
+    .tables_ready          (tables_ready),
     .snapshot_request      (snapshot_request),
     .snapshot_acknowledge  (snapshot_acknowledge),
     .snapshot_accepted     (snapshot_accepted),
@@ -397,7 +401,8 @@ module vamos_canceller (
     .snapshot_unpaired     (snapshot_unpaired),
     .snapshot_dropped      (snapshot_dropped),
     .snapshot_mismatched   (snapshot_mismatched),
-    .snapshot_burst_cycles (snapshot_burst_cycles)
+    .snapshot_burst_cycles (snapshot_burst_cycles),
+    .snapshot_overflow     (snapshot_overflow)
   );
 
 endmodule

@@ -13,14 +13,14 @@ checks: xstate-check flat-timing sky130-slack netlist-identity check-power mutan
 	mutant-proofs-visible-fails unit-benches mutant-trace mutant-trace-survivors antenna-strict
 checks-fail-cases: xstate-check-fails flat-timing-fails sky130-slack-fails netlist-identity-fails check-power-fails \
 	mutant-proofs-fails unit-benches-fails mutant-trace-fails antenna-strict-fails power-corners-fails \
-	bench-mutants-fails worst-endpoints-fails kit-views-fails signoff-power-fails eco-status-fails eco-mutants-fails
+	bench-mutants-fails worst-endpoints-fails kit-views-fails signoff-power-fails status-fails status-mutants-fails
 
 # four-state run of the shipped RTL from power-up through the workload's first bursts
 XSTATE_RUN = scripts/xstate_check --simulator "$(SIM)" --monitor tests/checks/xstate_monitor.sv \
 	--test workload --from-edge 8 --after-release $(XSTATE_AFTER)
-XSTATE = $(XSTATE_RUN) --rtl $(ECO_IHP_FILES) --bench $(ECO_BENCH_FILES)
+XSTATE = $(XSTATE_RUN) --rtl $(IHP_FILES) --bench $(BENCH_FILES)
 
-xstate-check: $(ECO_SOURCE_STAMP)
+xstate-check:
 	$(XSTATE) --out $(CHECKS_DIR)/xstate
 
 # The egress output register loses its reset in a copy of release 1.2's RTL, whose paths the
@@ -58,20 +58,19 @@ sky130-slack-fails:
 # soft-decision streams of the IHP netlists and the buffered sky130 reference over the
 # workload, word for word
 IDENTITY = scripts/netlist_identity
-IDENTITY_RUN = $(IDENTITY) run --simulator "$(SIM)" --bench $(ECO_BENCH_FILES) \
+IDENTITY_RUN = $(IDENTITY) run --simulator "$(SIM)" --bench $(BENCH_FILES) \
 	--monitor tests/checks/egress_capture.sv --test workload
 IDENTITY_DIR := $(CHECKS_DIR)/identity
 
 .PHONY: netlist-identity netlist-identity-fails
 
-# The IHP side is the ECO's top resynthesized from the patched RTL, which sign-off proves
-# equal to the ECO's layout, with the engine's netlist.
-$(IDENTITY_DIR)/ihp/egress_stream.txt: $(call content,$(ECO_DIR)/synth.v $(SYNTH_ENGINE_DIR)/synth.v \
-		tests/checks/egress_capture.sv $(ECO_BENCH_FILES) tests/cases/workload.program.hex)
-	$(IDENTITY_RUN) --kit ihp --netlist $(ECO_DIR)/synth.v $(SYNTH_ENGINE_DIR)/synth.v --out $(dir $@)
+# The IHP side is the synthesized pair of levels, which sign-off proves equal to the layouts.
+$(IDENTITY_DIR)/ihp/egress_stream.txt: $(call content,$(TOP_DIR)/synth.v $(SYNTH_ENGINE_DIR)/synth.v \
+		tests/checks/egress_capture.sv $(BENCH_FILES) tests/cases/workload.program.hex)
+	$(IDENTITY_RUN) --kit ihp --netlist $(TOP_DIR)/synth.v $(SYNTH_ENGINE_DIR)/synth.v --out $(dir $@)
 
 $(IDENTITY_DIR)/sky130/egress_stream.txt: $(call content,$(SKY130_REFERENCE) \
-		tests/checks/egress_capture.sv $(ECO_BENCH_FILES) tests/cases/workload.program.hex)
+		tests/checks/egress_capture.sv $(BENCH_FILES) tests/cases/workload.program.hex)
 	$(IDENTITY_RUN) --kit sky130 --netlist $(SKY130_REFERENCE) --out $(dir $@)
 
 netlist-identity: $(IDENTITY_DIR)/ihp/egress_stream.txt $(IDENTITY_DIR)/sky130/egress_stream.txt
@@ -102,7 +101,7 @@ CHECK_POWER = $(PYTHON) scripts/check_power.py --supply 1.20 --share 1.0 --total
 
 check-power:
 	$(CHECK_POWER) --level vamos_engine $(SIGNOFF_RUNS)/vamos_engine $(ENGINE_DIR)/final.def \
-		--level vamos_canceller $(SIGNOFF_RUNS)/$(SHIPPED_TOP_RUN) $(SHIPPED_TOP_DIR)/final.def \
+		--level vamos_canceller $(SIGNOFF_RUNS)/vamos_canceller $(TOP_DIR)/final.def \
 		--macro-lef $(POWER_LEFS) $(ENGINE_DIR)/vamos_engine.lef \
 		--stack vamos_canceller vamos_engine 'u_engine_*'
 
@@ -130,9 +129,9 @@ check-power-fails:
 # level timed alone. It reads the sign-off runs where they hold parasitics, else the flow's
 # finish stage, else the placed databases with estimated wires, and the report says which.
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
-FLAT_STAGE ?= $(if $(wildcard $(SIGNOFF_RUNS)/$(SHIPPED_TOP_RUN)/parasitics/*.spef),signoff,$(if $(wildcard $(SHIPPED_TOP_DIR)/final.v),final,placed))
-FLAT_RUN = FLAT_STAGE=$(FLAT_STAGE) FLAT_OUT=$(FLAT_DIR) ENGINE_DIR=$(ENGINE_DIR) TOP_DIR=$(SHIPPED_TOP_DIR) SIGNOFF_DIR=$(SIGNOFF_RUNS) \
-	FLAT_TOP_RUN=$(SHIPPED_TOP_RUN) $(PNR) scripts/flat_timing.tcl
+FLAT_STAGE ?= $(if $(wildcard $(SIGNOFF_RUNS)/vamos_canceller/parasitics/*.spef),signoff,$(if $(wildcard $(TOP_DIR)/final.v),final,placed))
+FLAT_RUN = FLAT_STAGE=$(FLAT_STAGE) FLAT_OUT=$(FLAT_DIR) ENGINE_DIR=$(ENGINE_DIR) TOP_DIR=$(TOP_DIR) SIGNOFF_DIR=$(SIGNOFF_RUNS) \
+	FLAT_TOP_RUN=vamos_canceller $(PNR) scripts/flat_timing.tcl
 
 # flat_sessions: runner, folder, scopes
 define flat_sessions
@@ -328,7 +327,7 @@ ANTENNA_CASE_DIR := $(CHECKS_DIR)/antenna_late_diode
 
 .PHONY: antenna-strict antenna-strict-fails
 
-antenna-strict: $(SHIPPED_TOP_DIR)/final.gds
+antenna-strict: $(TOP_DIR)/final.gds
 	$(ANTENNA_STRICT) --gds $< --top vamos_canceller --out $(CHECKS_DIR)/antenna_strict
 
 # An inverter on a 200 um Metal2 wire whose diode only Metal3 joins: the kit's rules pass

@@ -34,7 +34,7 @@ HANDOFF_GDS_ARGS_vamos_canceller := --keepout --may-cross TopMetal1 TopVia2 TopM
 handoff_block_libs_vamos_engine =
 handoff_block_libs_vamos_canceller = $(HANDOFF_DIR)/vamos_engine/vamos_engine_$(call corner_name,$(1)).lib
 HANDOFF_RESULTS_vamos_engine := $(ENGINE_DIR)
-HANDOFF_RESULTS_vamos_canceller := $(SHIPPED_TOP_DIR)
+HANDOFF_RESULTS_vamos_canceller := $(TOP_DIR)
 
 # hand-off file of a level: level, suffix
 handoff_file = $(HANDOFF_DIR)/$(1)/$(1)$(2)

@@ -5,7 +5,7 @@
 SIGNOFF_RUNS ?= build/signoff
 SIGNOFF_POWER_THREADS ?= 4
 SIGNOFF_POWER_CORNERS := slow typ fast
-SIGNOFF_POWER_TOP ?= vamos_canceller_eco
+SIGNOFF_POWER_TOP ?= vamos_canceller
 SIGNOFF_POWER_CSV := $(SIGNOFF_RUNS)/power_corners.csv
 SIGNOFF_POWER_CHECKED := $(SIGNOFF_RUNS)/power_check_corners.txt
 SIGNOFF_POWER_SUMMARY = $(PYTHON) scripts/signoff_power.py summary --block vamos_engine --top $(SIGNOFF_POWER_TOP) \
@@ -53,7 +53,7 @@ signoff-power-check:
 		log=$(SIGNOFF_RUNS)/power_check_$$corner.log; \
 		$(PYTHON) scripts/check_power.py --supply $$volts --share 1.0 --total 2.0 \
 			--level vamos_engine $(SIGNOFF_RUNS)/power_$${corner}_vamos_engine $(ENGINE_DIR)/final.def \
-			--level vamos_canceller $(SIGNOFF_RUNS)/power_$${corner}_$(SIGNOFF_POWER_TOP) $(SHIPPED_TOP_DIR)/final.def \
+			--level vamos_canceller $(SIGNOFF_RUNS)/power_$${corner}_$(SIGNOFF_POWER_TOP) $(TOP_DIR)/final.def \
 			--macro-lef $(POWER_LEFS) $(ENGINE_DIR)/vamos_engine.lef \
 			--stack vamos_canceller vamos_engine 'u_engine_*' > $$log 2>&1 || failed=1; \
 		grep -E "^(FIGURE|PASS|FAIL) " $$log | sed "s/^/$$corner: /"; \
