@@ -75,11 +75,9 @@ $(SYNTH_ENGINE_DIR)/synth.v: $(call content,tools/synth.tcl constraints/vamos_en
 $(SYNTH_TOP_DIR)/synth.v: $(call content,tools/synth.tcl constraints/vamos_canceller.func.sdc $(IHP_FILES)) $(TOP_BLOCK_LIBS)
 	$(call synthesize,ihp,vamos_canceller,$(IHP_FILES),constraints/vamos_canceller.func.sdc,$(SYNTH_TOP_DIR)/synth,$@,vamos_engine,$(TOP_BLOCK_LIBS))
 
-# the sky130 reference netlist, flat, at 85 MHz, from the sources that the release ships
-SKY130_SYNTH_FILES ?= $(SKY130_FILES)
-
-$(SYNTH_SKY130_DIR)/synth.v: $(call content,tools/synth.tcl constraints/vamos_canceller.sky130.sdc $(SKY130_SYNTH_FILES))
-	$(call synthesize,sky130,vamos_canceller,$(SKY130_SYNTH_FILES),constraints/vamos_canceller.sky130.sdc,$(SYNTH_SKY130_DIR)/synth,$@,,)
+# the sky130 reference netlist, flat, at 85 MHz
+$(SYNTH_SKY130_DIR)/synth.v: $(call content,tools/synth.tcl constraints/vamos_canceller.sky130.sdc $(SKY130_FILES))
+	$(call synthesize,sky130,vamos_canceller,$(SKY130_FILES),constraints/vamos_canceller.sky130.sdc,$(SYNTH_SKY130_DIR)/synth,$@,,)
 	@grep slack $(SYNTH_SKY130_DIR)/synth/reports/results.txt
 
 # Equivalence of a netlist with the RTL. NETLIST names the last netlist of the flow (the
