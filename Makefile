@@ -28,6 +28,7 @@ include scripts/status_checks.mk
 include scripts/handoff_checks.mk
 include scripts/power_corners.mk
 include scripts/signoff_power.mk
+include scripts/power_units.mk
 
 .PHONY: all model-test lock bench-engine bench-top early-engine early-top \
 	floorplan-check-engine equiv-engine-placed ci signoff signoff-engine signoff-top clean
@@ -78,7 +79,7 @@ ci:
 # their checks last. Every step runs whatever the one before gave, and the verdicts go to
 # runs/verdicts.txt. SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SIGNOFF_STEPS ?= engine-final engine-gds top-final top-gds power-sources-check \
-	power-sources-fails signoff-engine signoff-top signoff-power signoff-power-check \
+	power-sources-fails signoff-engine signoff-top signoff-power signoff-power-check power-units memory-access \
 	floorplan-check scan-shift xstate-check flat-timing check-power \
 	sky130-slack netlist-identity status-rtl status-netlist status-mutants \
 	handoff handoff-check sky130-reference unit-benches
