@@ -459,51 +459,189 @@ raw reset ports. No chain starts or ends on a synchronizer's first stage, and th
 are not scanned. Flops are swapped after the floorplan and the chains are stitched by
 location after global placement.
 
-Release 1.3 ECO
----------------
+Clock gating
+------------
 
-Release 1.3 adds ENGINE_STATUS at 0x060 and reads ID as version 2 (see *Register map* in the
-interface). It also makes the core take a snapshot request only while its tables are ready,
-which the review of the register found necessary (see *Design review*, Review of the overflow
-register). The change is a functional ECO on the routed top of release 1.2. rtl/, tb/ and
-the flow scripts of both levels stay as they are, so make still builds the 1.2 databases,
-and the RTL and bench changes are patches in eco/ that make applies to a copy under build/.
-The engines are not rebuilt.
-
-The ECO stage writes the new logic gate by gate from the patched RTL, in front of the D pins
-of the registers whose next state changes, so no start cell is removed. Sign-off proves the
-result equal to the patched RTL resynthesized. The plan is the table below, 65 cells.
+Most of an engine's power is its clock. Sign-off's power check of release 1.3 on the
+sustained workload gives an engine 50.20 mW at typ_1p20V_25C, and its instance table splits
+it as below (``make power-units`` groups the table by the RTL's hierarchy and by cell kind).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 48
 
-   * - Group
-     - Cells
-     - What it does
-   * - flag registers, tie cells
-     - 8
-     - u_counters.snapshot_overflow[3:0], scan flops on the snapshot clock gate's tree
-   * - flag buffers, diodes
-     - 8
-     - a buf_4 and a diode beside each engine's status_overflow pin
-   * - snapshot handshake
-     - 3
-     - the capture enable and the acknowledge wait for u_tables.tables_ready
-   * - data phase decode
-     - 19
-     - access_index at 0x018 and the indices at which the 1.2 decode reads ID
-   * - hrdata next state
-     - 16
-     - bits 3:0 take the flags at 0x018, ID's set bits clear there, bits 1:0 of ID change
-   * - address phase
-     - 11
-     - a word read of 0x060 with a snapshot held gets OKAY and a read phase
+   * - Unit
+     - Flops
+     - Flops on the free clock
+     - Flop power (mW)
+   * - equalizer with Viterbi detector and traceback
+     - 1,789
+     - 1,789
+     - 9.74
+   * - solver with the reciprocal square root
+     - 1,310
+     - 827
+     - 5.60
+   * - estimator
+     - 1,415
+     - 697
+     - 4.83
+   * - MAC array
+     - 630
+     - 630
+     - 4.08
+   * - canceller
+     - 746
+     - 350
+     - 2.04
+   * - burst bank, store wrappers, phase sequencer
+     - 436
+     - 314
+     - 1.80
+   * - engine
+     - 6,326
+     - 4,607
+     - 28.09
 
-Each new cell is placed at the mean of the pins it connects to, and takes the nearest run of
-abutting filler cells that it fits in. Only those fillers are removed, and their remaining
-sites are filled again. The buffers and diodes sit at the engine pins, and each flag
-register on a leaf of the snapshot clock gate's tree that had room under the fanout limit
-of 8, beside that leaf's registers. The new registers join the scan chain of a register on
-the same leaf, straight after it, so the shift simulation runs through them. About 130 nets
-change their pins, and only those lose their wires before the router's incremental passes.
+The other 22.11 mW are the clock tree (10.65 mW, of which its 658 sg13g2_buf_4 buffers draw
+8.15 mW), the memories (5.93 mW), the other logic (5.47 mW) and the 29 clock gates of release
+1.3 (0.06 mW). The top's own cells draw 19.15 mW, so the four engines are 200.8 of the block's
+219.96 mW. A flop on the free clock costs about 5.5 uW at 140 MHz whatever its data do (the
+phase sequencer's 13 flops draw 0.074 mW), and a flop behind a closed gate costs almost
+nothing.
+
+Each unit works only in its own phases of the burst (see *Cycle budget*), so release 1.4 puts
+every register that runs on the free clock behind a gate that is open only in the unit's
+phases. The phase sequencer keeps one enable register for each unit. It rises on the edge at
+which the sequencer enters the unit's phase, which is also the edge that raises the unit's
+start pulse, and falls four cycles after the phase ends. An enable is a register of the
+sequencer with no logic after it, so its path to the gate is only wire. Reset sets every
+enable, so the gates are open while rst_n is low and the units see clock edges then. The MAC
+array's lanes are gated by their own load enables instead, which are open about half the
+burst. Every gate is the clock_gate wrapper, so the sky130 reference maps it to its own gating
+cell, and scan_en opens every gate, as it does the existing ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 8 20 14
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Open cycles a burst
+   * - u_equalizer.u_clock_gate
+     - every register of the equalizer, Viterbi detector and traceback
+     - 1,789
+     - equalizer_clock_enable
+     - 1,412 (2 x (702 + 4))
+   * - u_solver.u_clock_gate
+     - every solver register but its 21 rows, with the reciprocal square root
+     - 827
+     - solver_clock_enable
+     - 2,504 (2 x (1,248 + 4))
+   * - u_estimator.u_clock_gate
+     - every estimator register but its lane configurations and windows
+     - 697
+     - estimator_clock_enable
+     - 1,604 (870 + 726 + 8)
+   * - u_canceller.u_clock_gate
+     - the cancellation pipeline
+     - 333
+     - canceller_clock_enable
+     - 166
+   * - u_canceller.u_tap_read_gate
+     - the tap read-back (count, read port, arrival)
+     - 17
+     - canceller_clock_enable or the tap load and the tap read's own registers
+     - 190
+   * - u_mac_array.g_lane[L].u_product_gate, seven
+     - lane L's product
+     - 24 each
+     - operand_valid[L]
+     - 2,192 to 4,134
+   * - u_mac_array.g_lane[L].u_accumulator_gate, seven
+     - lane L's accumulator
+     - 32 each
+     - product_valid[L], a register of the array
+     - as the lane's product
+   * - u_mac_array.u_chain_gate
+     - the write-back chain
+     - 224
+     - capture or shift
+     - 608
+
+The open cycles come from the model's schedule at seven lanes (``python3 model/schedule.py``)
+and agree with counts on the workload. The canceller's taps are loaded while the estimator
+runs, so its tap read-back needs the tap load in its enable. The registers that stay on the
+free clock are the sequencer, the burst bank's job registers, the MAC array's two valid
+flags a lane, and the store wrappers' output registers, and the gates of release 1.3 stay on
+the free clock too, so no flop sits behind two gates.
+
+A gate that closes one cycle early leaves a done pulse standing, and one that opens a cycle
+late misses the start pulse, so the bench fails in both cases. A gate that stays open changes
+nothing at the ports, so the bench cannot see it. An assertion on the free clock therefore
+ties each enable to the phase sequencer's state, and each unit asserts that the release 1.3
+gates inside it are closed while its own gate is closed.
+
+The estimate below takes 5.5 uW for each flop on the free clock and scales it by the share of
+cycles that its gate is closed. Below a gate the tree's last levels stop too, which we count
+as three quarters of the tree's 1.68 uW a sink.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Closed share
+     - Flops saved (mW)
+     - Tree saved (mW)
+   * - equalizer
+     - 75%
+     - 7.4
+     - 1.7
+   * - solver
+     - 56%
+     - 2.5
+     - 0.6
+   * - estimator
+     - 72%
+     - 2.8
+     - 0.6
+   * - canceller
+     - 97%
+     - 1.9
+     - 0.4
+   * - MAC array lanes and chain
+     - 50% and 89%
+     - 2.2
+     - 0.5
+   * - engine
+     -
+     - 16.7
+     - 3.5
+
+With 0.3 mW for the 20 new gates and their buffers, the estimate is 30.3 mW an engine at
+typical against the goal of 40.0 mW, and 4 x 30.3 + 19.15 = 140 mW for the block against
+180.0 mW. At fast_1p32V_m40C the engine scales as in release 1.3 (61.78 mW for 50.20) to
+37.3 mW, and the block with the top's own 23.37 mW to about 173 mW against 262.4 mW. Setup at the gates' enable pins is
+taken against the gate's own clock pin, which is earlier than its registers' clock by the
+tree below the gate, so the flow places each gate beside its registers and builds the tree
+below it to the insertion delay of the free branches.
+
+The memories were checked for accesses without use on the workload (``make memory-access``).
+With these wrappers an enabled macro always reads or writes, so no macro is enabled idle.
+The equalizer's weight reads in the cycles of its filter phase in which no block is loaded
+are taken by nobody, 28 of the coefficient store's 6,062 accesses a burst, and its tail read
+and first preload read fetch the same sample word, 24 reads a pass. Together they are under
+0.03 mW, so the RTL keeps them.
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 added ENGINE_STATUS at 0x060 and reads ID as version 2 (see *Register map* in the
+interface). It also made the core take a snapshot request only while its tables are ready,
+which the review of the register found necessary (see *Design review*, Review of the overflow
+register). It was built as a functional ECO on the routed top of release 1.2, with the RTL and
+bench changes as patches that make applied to a copy, and 65 cells written gate by gate into
+1.2's final database (run record *ENGINE_STATUS ECO and release 1.3*). Release 1.4 takes the
+change into rtl/ and tb/ and rebuilds both levels, so the ECO stage is gone from this tree,
+and release 1.3 is rebuilt from its own commit.
