@@ -7,6 +7,7 @@ module canceller (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        clock_enable,
 
   // channel taps of the stronger user
   input  logic        tap_load,
@@ -32,12 +33,35 @@ module canceller (
 
   localparam logic [7:0] TAP_BASE = 8'd230;
 
-  // tap read-back
+  // unit clocks
+  // The cancellation runs on a clock that engine_control opens from the cycle of start to four
+  // cycles after done. The tap read-back runs during the estimate, so its own clock also opens
+  // from tap_load until the last tap word has arrived.
+  logic       unit_clock;
+  logic       tap_read_clock;
+  logic       tap_read_enable;
   logic [4:0] tap_count;
   logic       tap_reading;
   logic [1:0] tap_arrival;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign tap_read_enable = clock_enable || tap_load || tap_reading || coefficient_read || tap_arrival != 0;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clock)
+  );
+
+  clock_gate u_tap_read_gate (
+    .clk         (clk),
+    .enable      (tap_read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tap_read_clock)
+  );
+
+  // tap read-back
+  always_ff @(posedge tap_read_clock or negedge rst_n) begin
     if (!rst_n) begin
       tap_count <= '0;
       tap_reading <= 1'b0;
@@ -102,7 +126,7 @@ module canceller (
   logic [7:0] issue_symbol;
   logic       issue_read;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       symbol <= '0;
@@ -139,7 +163,7 @@ module canceller (
   logic [3:0][13:0] early_sum;
   logic [3:0][13:0] late_sum;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       window_valid <= '0;
     end else begin
@@ -147,7 +171,7 @@ module canceller (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     for (int tap = 0; tap < 5; tap++) begin
       window_bits[tap] <= decisions[155 - tap];
       window_present[tap] <= issue_symbol >= 8'(tap);
@@ -170,7 +194,7 @@ module canceller (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     early_sum <= early_sum_next;
     late_sum <= late_sum_next;
   end
@@ -181,7 +205,7 @@ module canceller (
   logic [7:0]       sample_symbol;
   logic [47:0]      sample_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
     end else begin
@@ -189,7 +213,7 @@ module canceller (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     for (int stream = 0; stream < 4; stream++) begin
       regenerated[stream] <= 15'($signed(early_sum[stream])) + 15'($signed(late_sum[stream]));
     end
@@ -214,7 +238,7 @@ module canceller (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       residual_write <= 1'b0;
       residual_address <= '0;
@@ -232,7 +256,7 @@ module canceller (
   logic [3:0]      read_history;
   logic [3:0][7:0] address_history;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_history <= '0;
       address_history <= '0;
@@ -256,6 +280,13 @@ module canceller (
     if (reset_seen && rst_n) begin
       assert (residual_write == read_history[3]);
       assert (!residual_write || residual_address == address_history[3]);
+    end
+  end
+
+  // The decision gate must not shift on the cancellation's side while the unit clock stops.
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && !clock_enable) begin
+      assert (!issue_read);
     end
   end
 

@@ -8,6 +8,8 @@ module equalizer #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   clock_enable,
 
   // job control
   input  logic                   start,
@@ -146,6 +148,18 @@ module equalizer #(
   logic [47:0]                forward_data;
   logic                       trace_enable;
   logic [7:0]                 trace_address;
+  logic                       gated_clock;
+
+  // unit clock gate
+  // Every register of the unit, viterbi and traceback included, runs on this clock.
+  // engine_control opens it from the cycle of start to four cycles after done, and by done
+  // every register has reached the value that it keeps while idle, so it simply holds it.
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clock)
+  );
 
   // block sequence: training core first, then every block from symbol 0
   always_comb begin
@@ -161,7 +175,7 @@ module equalizer #(
   end
 
   // job control
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
       mode <= IDLE;
       phase <= '0;
@@ -231,7 +245,7 @@ module equalizer #(
                          (phase <= 5'd15) && (!current_valid || (phase[1:0] != 2'd0));
   assign preload_address = next_base + 8'(preload_count);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
       sample_read_enable <= 1'b0;
       sample_read_address <= '0;
@@ -263,7 +277,7 @@ module equalizer #(
   // sample window: lane l sees word base+l+tap
   assign tail_zero = (current_base + 8'(LANES) + 8'(tap)) > 8'(LAST_SYMBOL);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock) begin
     if (preload_tag_valid[2]) begin
       preload[preload_tag_index[2]] <= preload_tag_zero[2] ? 48'd0 : sample_read_data;
     end
@@ -278,7 +292,7 @@ module equalizer #(
   end
 
   // weight reads, three steps ahead
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
       weight_read_enable <= 1'b0;
       weight_read_address <= '0;
@@ -292,7 +306,7 @@ module equalizer #(
   end
 
   // lane operands, one weight for every lane
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
       operand_a <= '0;
       weight_operand <= '0;
@@ -318,7 +332,7 @@ module equalizer #(
   assign accumulate_clear = {LANES{multiply_first}};
 
   // accumulator capture two steps into the next block
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
       capture_pending <= 1'b0;
       capture_training <= 1'b0;
@@ -345,7 +359,7 @@ module equalizer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock) begin
     if (capture_pending && (phase == 5'(CAPTURE_PHASE))) begin
       for (int lane = 0; lane < LANES; lane++) begin
         chain[lane] <= accumulator[lane][27:0];
@@ -366,7 +380,7 @@ module equalizer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock) begin
     if (start && (mode == IDLE)) begin
       level_sum <= '0;
     end else if ((chain_count != 4'd0) && chain_training &&
@@ -412,7 +426,7 @@ module equalizer #(
   assign level_limited = (quantized > 13'sd1023) ? 11'(LEVEL_LIMIT) :
                          (quantized < -13'sd1023) ? -11'(LEVEL_LIMIT) : quantized[10:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
       setup_step <= '0;
     end else if (start && (mode == IDLE)) begin
@@ -426,7 +440,7 @@ module equalizer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock) begin
     if (setup_step == 3'd1) begin
       level_shift <= shift_estimate;
     end
@@ -447,7 +461,7 @@ module equalizer #(
   assign divisor = (first_level_magnitude < 10'(RECIPROCAL_FLOOR)) ? 10'(RECIPROCAL_FLOOR) : first_level_magnitude;
   assign trial = {remainder, 1'b0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
       divide_count <= '0;
     end else if (setup_step == 3'd5) begin
@@ -457,7 +471,7 @@ module equalizer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock) begin
     if (setup_step == 3'd5) begin
       remainder <= 10'(RECIPROCAL_START);
       scale <= '0;
@@ -473,7 +487,7 @@ module equalizer #(
   end
 
   // equalized samples
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clock or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
       sample_index <= '0;
@@ -486,7 +500,7 @@ module equalizer #(
   end
 
   viterbi u_viterbi (
-    .clk                (clk),
+    .clk                (gated_clock),
     .rst_n              (rst_n),
     .clear              (start && (mode == IDLE)),
     .sample_valid       (sample_valid),
@@ -501,7 +515,7 @@ module equalizer #(
   );
 
   traceback u_traceback (
-    .clk               (clk),
+    .clk               (gated_clock),
     .rst_n             (rst_n),
     .start             (forward_done),
     .final_state       (final_state),

@@ -10,6 +10,7 @@ module estimator #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
+  input  logic                   clock_enable,
 
   // job control
   input  logic                   start,
@@ -97,6 +98,20 @@ module estimator #(
     logic [1:0] range;
     logic [2:0] level;
   } lane_config_t;
+
+  // unit clock
+  // Every register here but the lane configurations and the windows runs on this clock, which
+  // engine_control opens from the cycle of start to four cycles after done. The gates of those
+  // groups stay on clk, since their enables come from registers here that are idle before this
+  // gate closes.
+  logic unit_clock;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clock)
+  );
 
   state_t state;
   scan_t  scan;
@@ -295,7 +310,7 @@ module estimator #(
   logic       word_valid;
   walker_t    write_walker;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       config_walker <= WALKER_IDLE;
       write_walker <= WALKER_IDLE;
@@ -399,7 +414,7 @@ module estimator #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       next_level <= '0;
     end else if (walk_restart) begin
@@ -475,7 +490,7 @@ module estimator #(
 
   assign at_end = direction_down ? (position == scan_low) : (position == scan_high);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       scan <= SCAN_ENERGY_TAPS;
@@ -691,7 +706,7 @@ module estimator #(
   assign sample_address = {1'b0, issue_address};
 
   // read latency
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       delay_shift_up <= '0;
       delay_shift_down <= '0;
@@ -710,7 +725,7 @@ module estimator #(
   end
 
   // step fields, used only with delay_mac
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     delay_edge <= {delay_edge[1:0], issue_edge};
     delay_mode <= {delay_mode[1:0], issue_mode};
     delay_offset <= {delay_offset[1:0], issue_offset};
@@ -773,7 +788,7 @@ module estimator #(
   assign flag_position = delay_position[1];
   assign training_index = 5'(flag_position - 7'd61);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       in_taps <= 1'b0;
       in_training <= 1'b0;
@@ -832,7 +847,7 @@ module estimator #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       operand_a <= '0;
       operand_b <= '0;
@@ -863,7 +878,7 @@ module estimator #(
   assign power_read = (state == POWER_READ);
   assign power_address = TAP_BASE + 8'(power_count);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       power_valid <= '0;
       power_first <= '0;
@@ -879,7 +894,7 @@ module estimator #(
 
   logic [3:0] power_tail;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       power_tail <= '0;
       strong_user <= 1'b0;
@@ -903,7 +918,7 @@ module estimator #(
   logic [LANES-1:0] drain_valid;
   logic [4:0]       drain_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       capture_delay <= '0;
       batch_active <= '0;
@@ -920,7 +935,7 @@ module estimator #(
   // The last operand of a batch is in the operand register one cycle after this stage and its
   // sum in the accumulator two cycles after that, in the one cycle before the next batch's
   // first product replaces it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       capture <= 1'b0;
     end else begin
@@ -928,7 +943,7 @@ module estimator #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       drain_valid <= '0;
       drain_count <= '0;
@@ -969,6 +984,14 @@ module estimator #(
     end
   end
 
+  // A group gate left open while the unit clock stops would load its group on every edge.
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && !clock_enable) begin
+      assert (walk_count == 0 && !config_load);
+      assert (!(delay_shift_up[1] || delay_shift_down[1] || delay_swap[1] || edge_load));
+    end
+  end
+
   assign shift = (drain_count != 0) && !capture;
   assign word_valid = (drain_count != 0) && drain_valid[LANES-1];
   assign drain_busy = (drain_count != 0) || capture || (capture_delay != 0) || (delay_mac != 0) || issue_mac
@@ -982,7 +1005,7 @@ module estimator #(
                            + 8'(walker_column(write_walker) - 5'(write_walker.level));
 
   // A derived word waits for its base entry, read from the store three cycles before the sum.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       derived_valid <= '0;
       derived_index <= '0;
@@ -1019,7 +1042,7 @@ module estimator #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       energy_largest <= '0;
       tap_low <= '0;
@@ -1083,7 +1106,7 @@ module estimator #(
     return length;
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       energy_scaled <= '0;
       energy_length <= '0;

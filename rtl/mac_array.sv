@@ -8,6 +8,7 @@ module mac_array #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic [LANES-1:0][11:0] operand_a,
   input  logic [LANES-1:0][11:0] operand_b,
   input  logic [LANES-1:0]       operand_valid,
@@ -22,6 +23,7 @@ module mac_array #(
   logic [LANES-1:0]       product_valid;
   logic [LANES-1:0]       product_clear;
   logic [LANES-1:0][31:0] chain;
+  logic                   chain_clock;
 
   // multiply stage
   always_ff @(posedge clk or negedge rst_n) begin
@@ -34,34 +36,59 @@ module mac_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (operand_valid[lane]) begin
-        product[lane] <= $signed(operand_a[lane]) * $signed(operand_b[lane]);
-      end
-    end
-  end
+  // A lane's product loads only with its operands and its accumulator only with its product
+  // (a clear always comes with a valid product), so each has a gate on that enable.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic        product_clock;
+    logic        accumulator_clock;
+    logic [23:0] lane_product;
+    logic [31:0] lane_accumulator;
 
-  // accumulate stage
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      accumulator <= '0;
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (product_clear[lane]) begin
-          accumulator[lane] <= 32'($signed(product[lane]));
-        end else if (product_valid[lane]) begin
-          accumulator[lane] <= accumulator[lane] + 32'($signed(product[lane]));
-        end
+    clock_gate u_product_gate (
+      .clk         (clk),
+      .enable      (operand_valid[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (product_clock)
+    );
+
+    always_ff @(posedge product_clock) begin
+      lane_product <= $signed(operand_a[lane]) * $signed(operand_b[lane]);
+    end
+
+    // accumulate stage
+    clock_gate u_accumulator_gate (
+      .clk         (clk),
+      .enable      (product_valid[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (accumulator_clock)
+    );
+
+    always_ff @(posedge accumulator_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_accumulator <= '0;
+      end else if (product_clear[lane]) begin
+        lane_accumulator <= 32'($signed(lane_product));
+      end else begin
+        lane_accumulator <= lane_accumulator + 32'($signed(lane_product));
       end
     end
+
+    assign product[lane] = lane_product;
+    assign accumulator[lane] = lane_accumulator;
   end
 
   // write-back chain
-  always_ff @(posedge clk) begin
+  clock_gate u_chain_gate (
+    .clk         (clk),
+    .enable      (capture || shift),
+    .test_enable (scan_en),
+    .gated_clk   (chain_clock)
+  );
+
+  always_ff @(posedge chain_clock) begin
     if (capture) begin
       chain <= accumulator;
-    end else if (shift) begin
+    end else begin
       chain[0] <= '0;
       for (int lane = 1; lane < LANES; lane++) begin
         chain[lane] <= chain[lane - 1];

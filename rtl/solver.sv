@@ -11,6 +11,7 @@ module solver #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
+  input  logic                   clock_enable,
 
   // job control
   input  logic                   start,
@@ -207,6 +208,19 @@ module solver #(
   logic signed [5:0]  output_shift;
   logic [4:0]  largest_length;
 
+  // unit clock
+  // Every register of the solver but the row registers runs on this clock, which engine_control
+  // opens from the cycle of start to four cycles after done. The row gates stay on clk, since
+  // their enables come from registers here that are idle before this gate closes.
+  logic unit_clock;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clock)
+  );
+
   // sequencer
   // Step 0 reads the raw words one entry at a time. Later steps and the back substitution
   // read packed words, two rows each, and the back substitution goes up each column.
@@ -278,7 +292,7 @@ module solver #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
       factor_state <= PIVOT;
@@ -414,7 +428,7 @@ module solver #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (phase == IDLE && start) begin
       shift_a_q <= shift_a;
       shift_b_q <= shift_b;
@@ -422,7 +436,7 @@ module solver #(
   end
 
   // reciprocal root hand-off
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       root_ready <= 1'b0;
     end else if (rsqrt_root_soon) begin
@@ -432,7 +446,7 @@ module solver #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (rsqrt_root_valid) begin
       root_q <= rsqrt_root;
       half_shift_q <= rsqrt_half_shift;
@@ -445,7 +459,7 @@ module solver #(
   assign store_read = issue;
   assign store_read_address = issue ? issue_address : 8'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       tag_1 <= '0;
       tag_2 <= '0;
@@ -479,7 +493,7 @@ module solver #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (tag_2.op != OP_NONE) begin
       entry_q <= entry_value;
     end
@@ -544,14 +558,14 @@ module solver #(
   end
 
   // The column's factor waits in a register, one cycle ahead of its updates' operands.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     column_factor <= row_value[tag_2.column][11:0];
   end
 
   // products
   assign scale_shift = 5'd14 - 5'(half_shift_q);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     for (int element = 0; element < 2; element++) begin
       difference_q[element] <= 17'($signed(old_q[element])) -
                                ((tag_4.op == OP_PIVOT) ? 17'sd0 :
@@ -582,7 +596,7 @@ module solver #(
   end
 
   // store write
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       store_write <= 1'b0;
       store_write_address <= '0;
@@ -606,7 +620,7 @@ module solver #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (tag_5.op == OP_PIVOT || (tag_5.pivot && tag_5.op == OP_UPDATE)) begin
       pivot_q <= $signed(result[0]);
     end
@@ -661,7 +675,7 @@ module solver #(
   rsqrt_unit #(
     .PIVOT_FLOOR (DIAGONAL_LOAD)
   ) u_rsqrt (
-    .clk         (clk),
+    .clk         (unit_clock),
     .rst_n       (rst_n),
     .start       (pivot_start),
     .pivot       (pivot_q),
@@ -677,7 +691,7 @@ module solver #(
   // column sum
   // Word 0 of a column is read last. It gives the root, its shift and L[k+1][k], and five
   // cycles later the lanes hold the column's sum, high lanes weighted by 2^11.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (tag_3.op == OP_BACK && tag_3.last) begin
       captured_root <= entry_q[0][11:0];
       captured_half_shift <= entry_q[0][14:12];
@@ -693,13 +707,13 @@ module solver #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (sum_capture) begin
       sum_q <= ((40'(lane_sum[0]) + 40'(lane_sum[2])) <<< 11) + 40'(lane_sum[1]) + 40'(lane_sum[3]);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else if (sum_capture) begin
@@ -710,7 +724,7 @@ module solver #(
   end
 
   // weight of one step
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       step_state <= CRIT_HIGH;
       step_column <= '0;
@@ -753,7 +767,7 @@ module solver #(
                         23'(weight_left);
   assign weight_magnitude = weight_value[22] ? 23'(-weight_value) : 23'(weight_value);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (step_state == CRIT_HIGH) begin
       step_root <= captured_root;
       step_half_shift <= captured_half_shift;
@@ -781,6 +795,23 @@ module solver #(
     end
   end
 
+  // Checks count only once reset has been seen low, because the state before it is
+  // undefined. Only the assertion reads this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A row gate left open while the unit clock stops would load its row on every edge.
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && !clock_enable) begin
+      assert (tag_5.op == OP_NONE && phase == IDLE);
+    end
+  end
+
   // weight stream
   always_comb begin
     largest_length = '0;
@@ -791,7 +822,7 @@ module solver #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     output_shift <= 6'(largest_length) - 6'sd11;
     output_select_index <= output_row;
     output_select <= $signed(element_value[0]);
@@ -799,7 +830,7 @@ module solver #(
     weight <= (output_shift >= 6'sd0) ? 12'(output_select >>> output_shift) : 12'(output_select <<< (-output_shift));
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
       output_select_valid <= 1'b0;
       weight_valid <= 1'b0;

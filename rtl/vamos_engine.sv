@@ -93,6 +93,10 @@ module vamos_engine #(
   logic [25:0] equalizer_sequence;
   logic        equalizer_done;
   logic        weak_phase;
+  logic        estimator_clock_enable;
+  logic        solver_clock_enable;
+  logic        equalizer_clock_enable;
+  logic        canceller_clock_enable;
 
   engine_control u_engine_control (
     .clk                    (core_clk),
@@ -115,6 +119,10 @@ module vamos_engine #(
     .equalizer_user         (equalizer_user),
     .equalizer_sequence     (equalizer_sequence),
     .equalizer_done         (equalizer_done),
+    .estimator_clock_enable (estimator_clock_enable),
+    .solver_clock_enable    (solver_clock_enable),
+    .equalizer_clock_enable (equalizer_clock_enable),
+    .canceller_clock_enable (canceller_clock_enable),
     .weak_phase             (weak_phase),
     .status_busy            (status_busy)
   );
@@ -143,6 +151,7 @@ module vamos_engine #(
   ) u_mac_array (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .operand_a        (estimator_operand_a | solver_operand_a | equalizer_operand_a),
     .operand_b        (estimator_operand_b | solver_operand_b | equalizer_operand_b),
     .operand_valid    (estimator_operand_valid | solver_operand_valid | equalizer_operand_valid),
@@ -183,6 +192,7 @@ module vamos_engine #(
     .clk                       (core_clk),
     .rst_n                     (rst_n),
     .scan_en                   (scan_en),
+    .clock_enable              (estimator_clock_enable),
     .start                     (estimator_start),
     .weak_pass                 (estimator_weak),
     .sequence_0                (process_sequence_0),
@@ -227,6 +237,7 @@ module vamos_engine #(
     .clk              (core_clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
+    .clock_enable     (solver_clock_enable),
     .start            (solver_start),
     .done             (solver_done),
     .shift_a          (shift_a),
@@ -270,6 +281,8 @@ module vamos_engine #(
   ) u_equalizer (
     .clk                  (core_clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .clock_enable         (equalizer_clock_enable),
     .start                (equalizer_start),
     .user                 (equalizer_user),
     .training_sequence    (equalizer_sequence),
@@ -314,6 +327,7 @@ module vamos_engine #(
     .clk                      (core_clk),
     .rst_n                    (rst_n),
     .scan_en                  (scan_en),
+    .clock_enable             (canceller_clock_enable),
     .tap_load                 (canceller_tap_load),
     .strong_user              (estimator_strong),
     .coefficient_read         (canceller_coefficient_read),

@@ -7,6 +7,8 @@
 // taken in cycle n+2. The first copy is also held to the schedule: a job reads the words of
 // the training blocks and then of the symbol blocks, words base to base + LANES + 3 of each
 // block up to word 155, each as often as the blocks name it, and no word outside a job.
+// The first copy's clock gate opens only in the window that engine_control gives it, while
+// the second copy's stays open, so the comparison also shows that the gate changes nothing.
 module equalizer_tb;
 
   localparam real PERIOD_NS = 7.142;
@@ -18,6 +20,7 @@ module equalizer_tb;
   localparam int  CORE_LAST = 81;
   localparam int  SOFT_WORDS = 29;
   localparam int  JOB_LIMIT = 20000;
+  localparam int  GATE_TAIL = 4;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -26,6 +29,7 @@ module equalizer_tb;
   logic [25:0] training_sequence = '0;
   logic [7:0]  weight_base = '0;
   logic        soft_ready = 1'b1;
+  logic        gate_window;
 
   logic [47:0] sample_words [256];
   logic [31:0] weight_words [256];
@@ -58,12 +62,17 @@ module equalizer_tb;
     logic [23:0]            soft_data;
     logic [4:0]             soft_word;
     logic                   soft_user;
+    logic                   clock_enable;
+
+    assign clock_enable = (copy == 0) ? gate_window : 1'b1;
 
     equalizer #(
       .LANES (LANES)
     ) u_equalizer (
       .clk                  (clk),
       .rst_n                (rst_n),
+      .scan_en              (1'b0),
+      .clock_enable         (clock_enable),
       .start                (start),
       .user                 (user),
       .training_sequence    (training_sequence),
@@ -100,6 +109,7 @@ module equalizer_tb;
     ) u_mac_array (
       .clk              (clk),
       .rst_n            (rst_n),
+      .scan_en          (1'b0),
       .operand_a        (operand_a),
       .operand_b        (operand_b),
       .operand_valid    (operand_valid),
@@ -198,6 +208,22 @@ module equalizer_tb;
   int          stalled = 0;
   logic        soft_held = 1'b0;
   logic [28:0] soft_before = '0;
+
+  // clock enable as engine_control drives it: open while in reset, from the cycle of start
+  // through the cycle of done, and for four cycles after done or reset
+  int gate_tail = GATE_TAIL;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_tail <= GATE_TAIL;
+    end else if (running && g_copy[0].done) begin
+      gate_tail <= GATE_TAIL;
+    end else if (gate_tail != 0) begin
+      gate_tail <= gate_tail - 1;
+    end
+  end
+
+  assign gate_window = !rst_n || start || running || (gate_tail != 0);
 
   task automatic clear_job();
     for (int word = 0; word < 256; word++) begin

@@ -17,6 +17,7 @@ module solver_tb;
   localparam int  TAP_WORDS = 20;
   localparam int  WEIGHT_BASE = 210;
   localparam int  TIMEOUT = 4000;
+  localparam int  ENABLE_TAIL = 4;
 
   localparam string CASES [8] = '{"burst_5db", "burst_12db", "burst_20db", "burst_40db",
                                   "any_input_0", "any_input_1", "any_input_2", "zero_cross"};
@@ -57,11 +58,31 @@ module solver_tb;
   logic [31:0] vectors [CASE_WORDS];
   logic [17:0] port_trace [TIMEOUT];
   logic        dut_busy = 1'b0;
+  logic        clock_enable;
+  logic        solve_open = 1'b0;
+  int          enable_tail = 0;
   string       case_folder = "tests/cases/solver";
   int          errors = 0;
   int          cases_run = 0;
 
   always #(PERIOD_NS / 2.0) clk = !clk;
+
+  // clock enable as engine_control drives it
+  // It is open while rst_n is low and from the cycle of start through four cycles after done.
+  always @(posedge clk) begin
+    if (start) begin
+      solve_open <= 1'b1;
+    end else if (done) begin
+      solve_open <= 1'b0;
+    end
+    if (!rst_n || done) begin
+      enable_tail <= ENABLE_TAIL;
+    end else if (enable_tail != 0) begin
+      enable_tail <= enable_tail - 1;
+    end
+  end
+
+  assign clock_enable = !rst_n || start || solve_open || enable_tail != 0;
 
   solver #(
     .LANES (LANES)
@@ -69,6 +90,7 @@ module solver_tb;
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (1'b0),
+    .clock_enable        (clock_enable),
     .start               (start),
     .done                (done),
     .shift_a             (shift_a),
@@ -95,6 +117,7 @@ module solver_tb;
   ) u_lanes (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .operand_a        (operand_a),
     .operand_b        (operand_b),
     .operand_valid    (operand_valid),
