@@ -15,10 +15,11 @@ SIGNOFF_POWER_SUMMARY = $(PYTHON) scripts/signoff_power.py summary --block vamos
 	$(foreach corner,$(SIGNOFF_POWER_CORNERS),signoff-power-engine-$(corner) signoff-power-top-$(corner))
 
 # power_run: level, corner
-# A run that fails still leaves its report, which the summary judges.
+# A run that fails still leaves its report, which the summary judges. The bench and placement
+# give the figures that the locked goals bound, so that each variant's power goal is judged.
 define power_run
 	@mkdir -p $(SIGNOFF_RUNS)
-	@$(SIGNOFF) run signoff/$(1).power_$(2).toml -j $(SIGNOFF_POWER_THREADS) --only power,ir \
+	@$(SIGNOFF) run signoff/$(1).power_$(2).toml -j $(SIGNOFF_POWER_THREADS) --only bench,placement,power,ir,goals \
 		--out $(SIGNOFF_RUNS)/power_$(2)_$(1) > $(SIGNOFF_RUNS)/power_$(2)_$(1).log 2>&1; \
 		grep -E "^(PASS|FAIL|SIGNOFF) " $(SIGNOFF_RUNS)/power_$(2)_$(1).log | sed "s/^/$(2) $(1): /"; true
 endef

@@ -1,5 +1,5 @@
 # vamos_engine's power and drop at fast_1p32V_m40C
-include = "signoff/vamos_engine.toml"
+include = "signoff/vamos_engine.common.toml"
 name = "vamos_engine-power_fast"
 
 [power]

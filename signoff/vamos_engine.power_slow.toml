@@ -1,5 +1,5 @@
 # vamos_engine's power and drop at slow_1p08V_125C
-include = "signoff/vamos_engine.toml"
+include = "signoff/vamos_engine.common.toml"
 name = "vamos_engine-power_slow"
 
 [power]
