@@ -24,6 +24,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include scripts/clock_groups.mk
 include scripts/status_checks.mk
 include scripts/handoff_checks.mk
 include scripts/power_corners.mk
@@ -80,7 +81,7 @@ ci:
 # runs/verdicts.txt. SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SIGNOFF_STEPS ?= engine-final engine-gds top-final top-gds power-sources-check \
 	power-sources-fails signoff-engine signoff-top signoff-power signoff-power-check power-units memory-access \
-	floorplan-check scan-shift xstate-check flat-timing check-power \
+	floorplan-check clock-groups scan-shift xstate-check flat-timing check-power \
 	sky130-slack netlist-identity status-rtl status-netlist status-mutants \
 	handoff handoff-check sky130-reference unit-benches
 SIGNOFF_RECORD ?=

@@ -222,3 +222,128 @@ proc dbu {microns} {
 proc snap {value step} {
   return [expr {round(floor($value / $step + 1e-6) * $step * 1000) / 1000.0}]
 }
+
+# clock gates and the registers behind them
+set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+
+proc is_clock_gate {inst} {
+  global clock_gate_masters
+  return [expr {[lsearch -exact $clock_gate_masters [[$inst getMaster] getName]] >= 0}]
+}
+
+# clock tree cells: a buffer or an inverter by Liberty
+proc is_repeater {inst} {
+  global repeater_masters
+  set master [[$inst getMaster] getName]
+  if {![info exists repeater_masters($master)]} {
+    set cell [lindex [get_lib_cells -quiet $master] 0]
+    set repeater_masters($master) [expr {$cell ne ""
+      && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+  }
+  return $repeater_masters($master)
+}
+
+proc clock_gate_pin {gate role} {
+  foreach iterm [$gate getITerms] {
+    set mterm [$iterm getMTerm]
+    if {$role eq "clock" && [$mterm getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+    if {$role eq "enable" && [$mterm getName] eq "GATE"} {
+      return $iterm
+    }
+    if {$role eq "output" && [$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock gates: [$gate getName] has no $role pin"
+}
+
+# register clock pins of a clock, as a dict of database terminals
+proc register_clock_pins {clock} {
+  set pins [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set pins [sta::sta_to_db_pin $pin] 1
+  }
+  return $pins
+}
+
+# Walks a clock net through buffers and inverters to the register clock pins. A clock
+# gate ends the walk, since it starts a group of its own.
+proc walk_clock_net {net registers} {
+  set sinks {}
+  set gates {}
+  set others 0
+  set pending [list $net]
+  while {$pending ne {}} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_clock_gate $inst]} {
+        lappend gates $inst
+      } elseif {[dict exists $registers $iterm]} {
+        lappend sinks $iterm
+      } elseif {[is_repeater $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      } else {
+        incr others
+      }
+    }
+  }
+  return [list $sinks $gates $others]
+}
+
+# Groups of a clock from its source ports down: {gate parent sinks others} for each gate,
+# with the group of the ports first as ungated.
+proc clock_groups {clock registers} {
+  set block [ord::get_db_block]
+  set groups {}
+  set pending {}
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "clock gates: clock source [get_full_name $source] is no connected port"
+    }
+    lappend pending [list ungated - [$bterm getNet]]
+  }
+  while {$pending ne {}} {
+    set pending [lassign $pending entry]
+    lassign $entry gate parent net
+    lassign [walk_clock_net $net $registers] sinks gates others
+    lappend groups [list $gate $parent $sinks $others]
+    foreach child $gates {
+      set out [clock_gate_pin $child output]
+      if {[$out getNet] eq "NULL"} {
+        error "clock gates: [$child getName] drives nothing"
+      }
+      lappend pending [list $child $gate [$out getNet]]
+    }
+  }
+  return $groups
+}
+
+# centre of an instance in microns
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# centroid of the instances of some terminals, in microns
+proc sink_centroid {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [inst_centre [$iterm getInst]] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}

@@ -24,11 +24,39 @@ if {[split_env SCAN_STITCH_TCL] ne ""} {
   source $::env(SCAN_STITCH_TCL)
 }
 
+# clock gates beside their registers
+# Global placement leaves a gate between its enable logic and its registers, and the tree
+# builder hangs the gated branch from wherever the gate stands. Each gate moves to the
+# centroid of its registers before legalizing.
+set clock [get_clocks core_clk]
+set gate_moves {}
+foreach group [clock_groups $clock [register_clock_pins $clock]] {
+  lassign $group gate parent sinks
+  if {$gate eq "ungated" || $sinks eq {}} {
+    continue
+  }
+  lassign [sink_centroid $sinks] x y
+  lassign [inst_centre $gate] old_x old_y
+  set box [$gate getBBox]
+  $gate setLocation [expr {[dbu $x] - [$box getDX] / 2}] [expr {[dbu $y] - [$box getDY] / 2}]
+  lappend gate_moves [list $gate [llength $sinks] $x $y [expr {hypot($old_x - $x, $old_y - $y)}]]
+}
+
 # detailed placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
+
+set gate_report [open $reports_dir/clock_gates.rpt w]
+puts $gate_report "gate sinks centroid_x_um centroid_y_um before_um after_um"
+foreach move $gate_moves {
+  lassign $move gate sinks x y before
+  lassign [inst_centre $gate] gate_x gate_y
+  puts $gate_report [format "%s %d %.1f %.1f %.1f %.1f" [$gate getName] $sinks $x $y $before [expr {hypot($gate_x - $x, $gate_y - $y)}]]
+}
+close $gate_report
+puts "clock gates: [llength $gate_moves] moved to their registers, see $reports_dir/clock_gates.rpt"
 
 # placed timing
 estimate_parasitics -placement
