@@ -80,7 +80,7 @@ ci:
 # their checks last. Every step runs whatever the one before gave, and the verdicts go to
 # runs/verdicts.txt. SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SIGNOFF_STEPS ?= engine-final engine-gds top-final top-gds power-sources-check \
-	power-sources-fails signoff-engine signoff-top signoff-power signoff-power-check power-units memory-access \
+	power-sources-fails signoff-engine signoff-top signoff-power signoff-power-check power-units stage-power memory-access \
 	floorplan-check clock-groups scan-shift xstate-check flat-timing check-power \
 	sky130-slack netlist-identity status-rtl status-netlist status-mutants \
 	handoff handoff-check sky130-reference unit-benches

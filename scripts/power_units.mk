@@ -8,7 +8,7 @@ POWER_UNITS_TOP_RUN = $(SIGNOFF_RUNS)/power_$(POWER_UNITS_CORNER)_$(SIGNOFF_POWE
 POWER_UNITS_CASE := tests/cases/power_units
 POWER_UNITS_OUT := $(CHECKS_DIR)/power_units
 
-.PHONY: power-units power-units-fails memory-access memory-access-fails
+.PHONY: power-units power-units-fails memory-access memory-access-fails stage-power stage-power-fails
 
 # The top counts each engine at the engine's own run at the same corner.
 power-units:
@@ -71,3 +71,33 @@ memory-access-fails:
 		echo "the memory check passed a run without bursts"; exit 1; fi
 	@grep -m 1 -E "^MEMORY FAIL engine 1 burst_store_0: no burst seen$$" $(MEMORY_ACCESS_OUT)/no_burst/sim.log \
 		|| { echo "the memory check did not fail on the run without bursts"; exit 1; }
+
+# The router's power of the engine after placement and after the tree, on the activity of
+# sign-off's typical power run, to judge a change before routing
+STAGE_POWER_ACTIVITY ?= $(SIGNOFF_RUNS)/power_typ_vamos_engine/activity/activity.tcl
+STAGE_POWER_OUT := $(CHECKS_DIR)/stage_power
+STAGE_POWER = THREADS=$(FLOW_THREADS) RESULTS_DIR=$(STAGE_POWER_OUT) STAGE_SDC=$(ENGINE_DIR)/flow.sdc \
+	$(PNR) scripts/stage_power.tcl
+
+# stage_power_run: stage, activity
+define stage_power_run
+	@mkdir -p $(STAGE_POWER_OUT)
+	@STAGE=$(1) STAGE_DB=$(ENGINE_DIR)/$(1).odb STAGE_ACTIVITY=$(2) STAGE_REPORT=$(STAGE_POWER_OUT)/$(1).txt \
+		$(STAGE_POWER) > $(STAGE_POWER_OUT)/$(1).log 2>&1; status=$$?; \
+	grep -E "^(stage power|FAIL stage_power)" $(STAGE_POWER_OUT)/$(1).log || tail -n 5 $(STAGE_POWER_OUT)/$(1).log; \
+	[ $$status -eq 0 ] && grep -q "^stage power: $(1) " $(STAGE_POWER_OUT)/$(1).log
+endef
+
+stage-power: $(ENGINE_DIR)/placed.odb $(ENGINE_DIR)/cts.odb
+	$(call stage_power_run,placed,$(STAGE_POWER_ACTIVITY))
+	$(call stage_power_run,cts,$(STAGE_POWER_ACTIVITY))
+
+# An activity file of the wrong level names too few pins.
+stage-power-fails: $(ENGINE_DIR)/placed.odb
+	@mkdir -p $(STAGE_POWER_OUT)
+	@if STAGE=placed STAGE_DB=$(ENGINE_DIR)/placed.odb STAGE_ACTIVITY=$(POWER_CORNERS_CASE)/sample_block_activity.tcl \
+		STAGE_REPORT=$(STAGE_POWER_OUT)/foreign.txt $(STAGE_POWER) > $(STAGE_POWER_OUT)/foreign.log 2>&1; then \
+		echo "stage power passed a foreign activity"; exit 1; \
+	fi
+	@grep -E "^FAIL stage_power: the activity names [0-9]+ of [0-9]+ pins$$" $(STAGE_POWER_OUT)/foreign.log \
+		|| { echo "stage power did not fail on the foreign activity"; tail -n 5 $(STAGE_POWER_OUT)/foreign.log; exit 1; }
