@@ -30,6 +30,7 @@ include scripts/handoff_checks.mk
 include scripts/power_corners.mk
 include scripts/signoff_power.mk
 include scripts/power_units.mk
+include scripts/gated_edges.mk
 
 .PHONY: all model-test lock bench-engine bench-top early-engine early-top \
 	floorplan-check-engine equiv-engine-placed ci signoff signoff-engine signoff-top clean
@@ -69,7 +70,7 @@ equiv-engine-placed: $(ENGINE_DIR)/placed.v
 # CI: each step is a make target, counted by the step runner
 CI_STEPS ?= model-test lock bench-top bench-engine engine-place floorplan-check-engine \
 	floorplan-check-fails scan-shift-engine scan-shift-fails equiv-engine-placed \
-	early-engine early-top unit-benches status-rtl checks-fail-cases
+	early-engine early-top unit-benches status-rtl gated-edges checks-fail-cases
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -80,7 +81,7 @@ ci:
 # their checks last. Every step runs whatever the one before gave, and the verdicts go to
 # runs/verdicts.txt. SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SIGNOFF_STEPS ?= engine-final engine-gds top-final top-gds power-sources-check \
-	power-sources-fails signoff-engine signoff-top signoff-power signoff-power-check power-units stage-power memory-access \
+	power-sources-fails signoff-engine signoff-top signoff-power signoff-power-check power-units stage-power memory-access gated-edges \
 	floorplan-check clock-groups scan-shift xstate-check flat-timing check-power \
 	sky130-slack netlist-identity status-rtl status-netlist status-mutants \
 	handoff handoff-check sky130-reference unit-benches

@@ -14,7 +14,8 @@ checks: xstate-check flat-timing sky130-slack netlist-identity check-power mutan
 checks-fail-cases: xstate-check-fails flat-timing-fails sky130-slack-fails netlist-identity-fails check-power-fails \
 	mutant-proofs-fails unit-benches-fails mutant-trace-fails antenna-strict-fails power-corners-fails \
 	bench-mutants-fails worst-endpoints-fails kit-views-fails signoff-power-fails status-fails status-mutants-fails \
-	power-units-fails memory-access-fails clock-groups-fails stage-power-fails
+	power-units-fails memory-access-fails clock-groups-fails stage-power-fails \
+	gated-edges-fails
 
 # four-state run of the shipped RTL from power-up through the workload's first bursts
 XSTATE_RUN = scripts/xstate_check --simulator "$(SIM)" --monitor tests/checks/xstate_monitor.sv \
