@@ -354,9 +354,9 @@ patch. The fixes are given as the interface and the patch now have them.
      - The interface says that no traffic sets a flag and that a 1 shows a fault inside
        the block. The verification plan says how a testbench sets one, by forcing the
        engine instance's sample_valid for one cycle while it has no job open.
-     - The force check (``make eco-status-rtl`` and ``eco-status-netlist``) sets each
-       engine's flag in turn and reads exactly that bit, on the patched RTL and on the
-       ECO's netlist. ``make eco-mutants`` shows 13 mutants that only this check kills.
+     - The force check (``make status-rtl`` and ``status-netlist``) sets each engine's
+       flag in turn and reads exactly that bit, on the RTL and on the top's netlist.
+       ``make status-mutants`` shows 13 mutants that only this check kills.
    * - 28
      - The reset column gave ENGINE_STATUS as 0 under core_rst_n, while the snapshot keeps
        what it took. After a flag is set and a snapshot taken, a read during or just after
@@ -385,7 +385,7 @@ patch. The fixes are given as the interface and the patch now have them.
      - The force check sweeps the core reset over 41 points after a snapshot request and
        holds every OKAY read of a point to one value and to the rule, and leaves a request
        pending across a reset, which release 1.2's handshake fails (``make
-       eco-status-fails``). 12 of the 14 handshake mutants are killed, and two are argued
+       status-fails``). 12 of the 14 handshake mutants are killed, and two are argued
        and listed. No simulation reproduces the late synchronizer itself.
    * - 30
      - A read of 0x060 or a counter in the data phase of a CONTROL_SNAPSHOT write gets OKAY
@@ -439,3 +439,69 @@ software, and neither was taken. The flags are sticky, so the next snapshot show
 live view would, and the snapshot ties them to the counters of the same instant. A clear
 would need a new input on the hardened engines, and one made only in the top would hide a
 second stray word.
+
+Review of the power recovery
+----------------------------
+
+Release 1.4 gates the clocks of the engine's idle units (the plan, *Clock gating*). One
+reader who had no part in the plan was given the requirements, that section and the RTL that
+implements it, worked the phase hand-overs, resets, restarts, scan, the gates' timing at slow
+and fast, the sky130 gate and the estimate through it, and planted faults in copies of the
+RTL to test what the benches see. Four findings came out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 36
+     - A gate held open below the sequencer's enable register passed every bench run: the
+       equalizer gate's enable pin tied to 1, the solver's clock_enable port tied to 1 in
+       the engine, the seven product gates, the chain gate and the tap read gate each tied
+       open. The sequencer's assertions see only its own registers, and the units' own
+       assertions are qualified by the enable that the fault holds at 1. With the
+       equalizer's gate open the engine would still meet its 40 mW goal by the plan's
+       figures (39.4 mW), so no check of the release would have failed.
+     - medium
+     - A monitor beside the bench watches every gated clock net of the four engines and
+       fails on an edge in a cycle that its enable's source does not allow, with the unit
+       tail held to exactly four cycles, and on an allowed unit cycle without an edge. It
+       counts each gate's edges per burst against the plan's table.
+     - ``make gated-edges`` on the workload, core_reset and backpressure runs, and
+       ``make gated-edges-fails`` with each planted fault.
+   * - 37
+     - The estimate's tree column added up to 3.8 mW, while the engine row gave 3.5, and the
+       sequencer's 20 new flops were left out, so the plan gave 30.3 mW an engine, 140 mW for
+       the block at typical and 173 mW at fast.
+     - medium (text)
+     - The plan now gives 3.8 mW, 0.1 mW for the new flops, 30.1 mW an engine, 140 mW and
+       171 mW, and says that the estimate leaves out the engines' idle time.
+     - ``make power-units`` on sign-off's power runs gives the measured figures by unit.
+   * - 38
+     - The bench passed with a tail of two cycles and with none, and the sequencer's
+       assertion reads the same parameter as the enables, so the plan's claim that a gate
+       closing one cycle early fails the bench was not true of the tail.
+     - low
+     - The plan names the edge that must pass, the one at which the sequencer leaves the
+       phase, and calls the four cycles after it margin. The edge monitor holds the tail to
+       a literal four.
+     - ``make gated-edges-fails`` with the tail set to two.
+   * - 39
+     - Hold at fast from job_valid to the enable pin of the burst bank's job gate was 7 ps
+       on the first gated layout. The gate is release 1.3's, and the figure met its check.
+     - low
+     - None for this release.
+     - Sign-off's hold check at fast_1p32V_m40C.
+
+The reader found sound the six phase hand-overs (the enable and the start pulse rise on the
+same edge, and every done pulse clears at the edge that leaves the phase), the soft output
+under back-pressure (done waits for word 0 to be taken), a restart of the estimator for the
+weaker user and the canceller's tap load while its gate is closed, a core reset in mid-burst
+(every gated register with a reset is reset asynchronously, and the enables are set by
+reset), scan shift and capture, the gates' setup and hold at slow and fast (at least 3.2 ns
+and 0.29 ns on the first layout), the sky130 gate and the sky130 reference's slack at 85 MHz
+(+1.139 ns), and the rest of the estimate.

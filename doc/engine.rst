@@ -31,7 +31,8 @@ Units
        its own job registers (carrier, both sequences, reservation) behind a clock gate.
    * - engine_control
      - Starts the estimator, solver, equalizer and canceller in turn, steers their memory
-       ports and drives status_busy.
+       ports and drives status_busy. It also keeps each unit's clock enable, which opens the
+       unit's gate in its phase and for four cycles after.
    * - estimator
      - Stream energies and normalizing shifts, channel taps of both users, the tap energy
        comparison, the covariance and the cross-correlation, and the write-back chain into the
@@ -40,10 +41,15 @@ Units
      - Loads the stronger user's taps once a burst, takes the decisions from the traceback and
        writes the residual.
    * - mac_array
-     - LANES lanes of 12x12 multiply and 32-bit accumulate, and the write-back chain.
+     - LANES lanes of 12x12 multiply and 32-bit accumulate, and the write-back chain. Each
+       lane's product and accumulator sit behind gates that open with their load enables, and
+       the chain behind one that opens on capture and shift.
 
 Every unit drives zeros on its lane and memory outputs while it is idle, so the lane inputs
-and each memory port are the OR of their users. A memory's read data reaches another memory
+and each memory port are the OR of their users. The estimator, solver, equalizer and
+canceller run their registers from a gated clock that engine_control opens only in their
+own phases (plan, *Clock gating*), and a gated register holds its value while its gate is
+closed, so outputs that other units read after a phase keep their last value. A memory's read data reaches another memory
 only through at least one register.
 
 Arithmetic

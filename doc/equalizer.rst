@@ -32,6 +32,11 @@ out to every lane.
    * - clk, rst_n
      - in
      - core_clk and the engine's reset, active low.
+   * - scan_en, clock_enable
+     - in
+     - The gate in front of every equalizer, detector and traceback register. clock_enable
+       must be 1 from the cycle of start until the cycle after done, and scan_en opens the
+       gate in shift.
    * - start
      - in
      - Starts one user. Taken only while the equalizer is idle.

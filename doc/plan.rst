@@ -570,18 +570,22 @@ cell, and scan_en opens every gate, as it does the existing ones.
      - capture or shift
      - 608
 
-The open cycles come from the model's schedule at seven lanes (``python3 model/schedule.py``)
-and agree with counts on the workload. The canceller's taps are loaded while the estimator
+The open cycles come from the model's schedule at seven lanes (``python3 model/schedule.py``),
+and every burst of the workload gives exactly these edge counts (``make gated-edges``). The canceller's taps are loaded while the estimator
 runs, so its tap read-back needs the tap load in its enable. The registers that stay on the
 free clock are the sequencer, the burst bank's job registers, the MAC array's two valid
 flags a lane, and the store wrappers' output registers, and the gates of release 1.3 stay on
 the free clock too, so no flop sits behind two gates.
 
-A gate that closes one cycle early leaves a done pulse standing, and one that opens a cycle
-late misses the start pulse, so the bench fails in both cases. A gate that stays open changes
-nothing at the ports, so the bench cannot see it. An assertion on the free clock therefore
-ties each enable to the phase sequencer's state, and each unit asserts that the release 1.3
-gates inside it are closed while its own gate is closed.
+A unit needs the edge at which the sequencer leaves its phase, which clears its done pulse
+and takes its last write. A gate that closed before that edge would leave the done pulse
+standing, and one that opened a cycle late would miss the start pulse, so the bench fails in
+both cases. The four cycles after that edge are margin, which the bench cannot see, and a
+gate that stays open changes nothing at the ports either. So assertions on the free clock
+hold each enable register to the sequencer's state, each unit asserts that the release 1.3
+gates inside it are closed while its own gate is closed, and a monitor beside the bench
+checks every gated clock's edges against the cycles that its enable's source allows, with
+the tail of exactly four cycles (see *Review of the power recovery* in the design review).
 
 The estimate below takes 5.5 uW for each flop on the free clock and scales it by the share of
 cycles that its gate is closed. Below a gate the tree's last levels stop too, which we count
@@ -617,12 +621,15 @@ as three quarters of the tree's 1.68 uW a sink.
    * - engine
      -
      - 16.7
-     - 3.5
+     - 3.8
 
-With 0.3 mW for the 20 new gates and their buffers, the estimate is 30.3 mW an engine at
-typical against the goal of 40.0 mW, and 4 x 30.3 + 19.15 = 140 mW for the block against
-180.0 mW. At fast_1p32V_m40C the engine scales as in release 1.3 (61.78 mW for 50.20) to
-37.3 mW, and the block with the top's own 23.37 mW to about 173 mW against 262.4 mW. Setup at the gates' enable pins is
+With 0.3 mW for the 20 new gates and their buffers and 0.1 mW for the sequencer's 20 new
+flops, the estimate is 30.1 mW an engine at typical against the goal of 40.0 mW, and
+4 x 30.1 + 19.15 = 140 mW for the block against 180.0 mW. At fast_1p32V_m40C the engine
+scales as in release 1.3 (61.78 mW for 50.20) to 37.0 mW, and the block with the top's own
+23.37 mW to about 171 mW against 262.4 mW. The closed shares count a burst of 5,658 cycles
+with no idle time, while the workload leaves each engine idle about 16% of the time, so the
+estimate is on the safe side. Setup at the gates' enable pins is
 taken against the gate's own clock pin, which is earlier than its registers' clock by the
 tree below the gate, so the flow places each gate beside its registers and builds the tree
 below it to the insertion delay of the free branches.

@@ -37,6 +37,10 @@ factor and weight registers through one multiplexer each.
    * - scan_en
      - in
      - Test enable of every clock gate.
+   * - clock_enable
+     - in
+     - Opens the gate of every solver register but the rows. It must be 1 in the cycle of
+       start and until the cycle after done.
    * - start
      - in
      - Starts one solve. Taken only while the solver is idle. R and p must be in the store
