@@ -31,6 +31,7 @@ include scripts/power_corners.mk
 include scripts/signoff_power.mk
 include scripts/power_units.mk
 include scripts/gated_edges.mk
+include scripts/clock_gate_checks.mk
 
 .PHONY: all model-test lock bench-engine bench-top early-engine early-top \
 	floorplan-check-engine equiv-engine-placed ci signoff signoff-engine signoff-top clean
@@ -83,7 +84,7 @@ ci:
 SIGNOFF_STEPS ?= engine-final engine-gds top-final top-gds power-sources-check \
 	power-sources-fails signoff-engine signoff-top signoff-power signoff-power-check power-units stage-power memory-access gated-edges \
 	floorplan-check clock-groups scan-shift xstate-check flat-timing check-power \
-	sky130-slack netlist-identity status-rtl status-netlist status-mutants \
+	sky130-slack netlist-identity status-rtl status-netlist status-mutants clock-gate-mutants \
 	handoff handoff-check sky130-reference unit-benches
 SIGNOFF_RECORD ?=
 

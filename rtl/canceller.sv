@@ -283,6 +283,28 @@ module canceller (
     end
   end
 
+  // unit gate check
+  // A gate left open changes nothing at the ports, so the registers that follow their inputs
+  // on every open edge must hold after a cycle whose enable was 0. The copies run on the free
+  // clock, and a cycle after rst_n was low is left out, since the reset also clears registers.
+  // The tap read-back needs no such check, because with its enable at 0 each of its registers
+  // already loads its own value.
+  logic        reset_before;
+  logic        unit_enable_before;
+  logic [4:0]  window_bits_before;
+  logic [47:0] sample_word_before;
+
+  always @(posedge clk) begin
+    reset_before <= !rst_n;
+    unit_enable_before <= clock_enable;
+    window_bits_before <= window_bits;
+    sample_word_before <= sample_word;
+    if (reset_seen && rst_n && !reset_before && !unit_enable_before) begin
+      assert (window_bits === window_bits_before);
+      assert (sample_word === sample_word_before);
+    end
+  end
+
   // The decision gate must not shift on the cancellation's side while the unit clock stops.
   always @(posedge clk) begin
     if (reset_seen && rst_n && !clock_enable) begin

@@ -36,6 +36,18 @@ module mac_array #(
     end
   end
 
+  // Checks count only once reset has been seen low, because the state before it is
+  // undefined. Only the assertions read these flags, so synthesis drops them.
+  logic reset_seen = 1'b0;
+  logic reset_before;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    reset_before <= !rst_n;
+  end
+
   // A lane's product loads only with its operands and its accumulator only with its product
   // (a clear always comes with a valid product), so each has a gate on that enable.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -75,9 +87,33 @@ module mac_array #(
 
     assign product[lane] = lane_product;
     assign accumulator[lane] = lane_accumulator;
+
+    // A gate left open changes nothing at the ports, so each register must hold after a
+    // cycle whose enable was 0. The copies run on the free clock.
+    logic        product_enable_before;
+    logic        accumulator_enable_before;
+    logic [23:0] product_before;
+    logic [31:0] accumulator_before;
+
+    always @(posedge clk) begin
+      product_enable_before <= operand_valid[lane];
+      accumulator_enable_before <= product_valid[lane];
+      product_before <= lane_product;
+      accumulator_before <= lane_accumulator;
+      if (reset_seen && rst_n && !reset_before) begin
+        if (!product_enable_before) begin
+          assert (lane_product === product_before);
+        end
+        if (!accumulator_enable_before) begin
+          assert (lane_accumulator === accumulator_before);
+        end
+      end
+    end
   end
 
   // write-back chain
+  // Every drain shifts the chain LANES times after its capture, so it holds zeros whenever
+  // capture and shift are 0, and a hold check could not see its gate left open.
   clock_gate u_chain_gate (
     .clk         (clk),
     .enable      (capture || shift),

@@ -10,12 +10,13 @@ BENCH_FILES := $(sort $(wildcard tb/*.sv))
 .PHONY: checks checks-fail-cases xstate-check xstate-check-fails sky130-slack sky130-slack-fails
 
 checks: xstate-check flat-timing sky130-slack netlist-identity check-power mutant-proofs \
-	mutant-proofs-visible-fails unit-benches mutant-trace mutant-trace-survivors antenna-strict
+	mutant-proofs-visible-fails unit-benches mutant-trace mutant-trace-survivors antenna-strict \
+	clock-gate-mutants
 checks-fail-cases: xstate-check-fails flat-timing-fails sky130-slack-fails netlist-identity-fails check-power-fails \
 	mutant-proofs-fails unit-benches-fails mutant-trace-fails antenna-strict-fails power-corners-fails \
 	bench-mutants-fails worst-endpoints-fails kit-views-fails signoff-power-fails status-fails status-mutants-fails \
 	power-units-fails memory-access-fails clock-groups-fails stage-power-fails \
-	gated-edges-fails
+	gated-edges-fails clock-gate-mutants-fails
 
 # four-state run of the shipped RTL from power-up through the workload's first bursts
 XSTATE_RUN = scripts/xstate_check --simulator "$(SIM)" --monitor tests/checks/xstate_monitor.sv \
@@ -288,13 +289,14 @@ endef
 # taken: the two mutants that the top's bench does not catch. The solver's first update one
 # cycle early and its back substitution reading on past column 0, both against the model's
 # store ports. The equalizer's sample read enable stuck at 1, which the
-# top's bench does not catch either.
+# top's bench does not catch either. The equalizer's clock gate with its enable tied to 0.
 unit-benches-fails:
 	$(call unit_fails,store_ihp,store_read_always,read_data [0-9a-f]+. expected [0-9a-f]+)
 	$(call unit_fails,burst_bank,bank_take_keeps_free,job_ready while no store is free)
 	$(call unit_fails,solver,solver_factor_gap,burst_5db: cycle [0-9]+: store ports read 1 [0-9]+ write 1 [0-9]+. the schedule has read 0 0)
 	$(call unit_fails,solver,solver_back_stop,burst_5db: cycle [0-9]+: store ports read 1)
 	$(call unit_fails,equalizer,sample_read_always,sample read of word [0-9]+ while idle)
+	$(call unit_fails,equalizer,equalizer_gate_closed,trellis port not zero while idle)
 
 # The burst bank's take that no longer marks its store taken, in engine 3 alone, against the
 # RTL: every top output at every clock edge of the bench's runs, eight seeds each (see the
@@ -393,6 +395,8 @@ mutant-trace-survivors:
 		--out $(CHECKS_DIR)/mutant_trace_solver_row14_load
 	$(MUTANT_TRACE_RUN) --patch tests/cases/mutants/walks_left_toggle/mutation.patch --engine 2 \
 		--out $(CHECKS_DIR)/mutant_trace_walks_left_toggle
+	$(MUTANT_TRACE_RUN) --patch tests/cases/mutants/estimator_mode_swap/mutation.patch --engine 0 \
+		--out $(CHECKS_DIR)/mutant_trace_estimator_mode_swap
 
 # The ten worst setup and hold endpoints of each level's sign-off run, for the run records
 WORST_OUT := $(CHECKS_DIR)/worst_endpoints.rst

@@ -22,8 +22,8 @@ endef
 # gated_edges_pass: folder
 # The simulator's exit status alone does not judge the edges, so the log must hold both verdicts.
 define gated_edges_pass
-	@grep -E "^(FIGURE|BENCH|EDGES (PASS|FAIL)|exit)" $(1)/sim.log
-	@grep -q "^exit 0$$" $(1)/sim.log && grep -q "^BENCH PASS$$" $(1)/sim.log && grep -q "^EDGES PASS$$" $(1)/sim.log \
+	@grep -E "^(FIGURE|BENCH|PASS gated_clock_edges|EDGES FAIL|exit)" $(1)/sim.log
+	@grep -q "^exit 0$$" $(1)/sim.log && grep -q "^BENCH PASS$$" $(1)/sim.log && grep -q "^PASS gated_clock_edges: " $(1)/sim.log \
 		&& ! grep -qE "^EDGES (ERROR|FAIL)" $(1)/sim.log \
 		|| { echo "gated edges: $(1) fails"; grep -m 20 -E "^EDGES (ERROR|FAIL)" $(1)/sim.log; exit 1; }
 endef
@@ -31,7 +31,7 @@ endef
 # gated_edges_caught: folder, case
 # A fault run must end with the check's own verdict and give every message of its case.
 define gated_edges_caught
-	@if grep -q "^EDGES PASS$$" $(1)/sim.log; then echo "gated edges: the check passed $(2)"; exit 1; fi
+	@if grep -q "^PASS gated_clock_edges: " $(1)/sim.log; then echo "gated edges: the check passed $(2)"; exit 1; fi
 	@grep -qE "^EDGES FAIL: [0-9]+ faults$$" $(1)/sim.log || { echo "gated edges: no verdict on $(2)"; tail -n 5 $(1)/sim.log; exit 1; }
 	@while read -r message; do \
 		grep -m 1 -E "$$message" $(1)/sim.log || { echo "gated edges: $(2) did not give $$message"; exit 1; }; \

@@ -193,12 +193,21 @@ build(job["gate"], "gate")
 
 def add_guard(name):
     """The guard reads flattened signals by name. Its take term blanks the store data that a
-    unit takes without a read two cycles before, which its invariants show never happens."""
+    unit takes without a read two cycles before, which its invariants show never happens.
+    Each signal that it opens is held at ones while its term is 1, and the guard reads the
+    value from before the hold as the signal's name with _driven added (the signal itself
+    where the case does not open it)."""
     guard = job["guard"]
     run("design -reset")
     run("design -copy-from " + name + " -as " + name + " " + name)
     run("read_slang --top " + guard["module"] + " " + guard["file"])
     module = design.module(port(name))
+    opened = []
+    for entry in guard.get("opens", []):
+        wire, driven = detach(module, entry["signal"])
+        before = module.addWire(port(entry["signal"] + "_driven"), wire.width)
+        module.connect(ys.SigSpec(before), driven)
+        opened.append(entry)
     monitor = design.module(port(guard["module"]))
     cell = module.addCell(port("u_" + guard["module"]), port(guard["module"]))
     outputs = []
@@ -206,6 +215,9 @@ def add_guard(name):
         pin = wire.name.str()[1:]
         if wire.port_input:
             signal = module.wire(port(pin.replace("__", ".")))
+            # an enable that the case does not hold is its own value before the hold
+            if signal is None and pin.endswith("_driven"):
+                signal = module.wire(port(pin.replace("__", ".")[:-len("_driven")]))
             if signal is None or signal.width != wire.width:
                 fail(f"the guard reads {pin.replace('__', '.')}, which the design lacks or has at another width")
             cell.setPort(port(pin), ys.SigSpec(signal))
@@ -213,16 +225,27 @@ def add_guard(name):
             signal = module.addWire(port(guard["module"] + "." + pin), wire.width)
             cell.setPort(port(pin), ys.SigSpec(signal))
             outputs.append(pin)
-    for needed in [guard["term"]] + [invariant["output"] for invariant in guard["invariants"]]:
+    needed_outputs = [guard.get("term")] + [entry["term"] for entry in guard.get("opens", [])]
+    if "gates" not in guard:
+        needed_outputs = needed_outputs[1:]
+    for needed in needed_outputs + [invariant["output"] for invariant in guard["invariants"]]:
         if needed not in outputs:
             fail(f"the guard has no output {needed}")
     run("hierarchy -top " + name)
     run("proc")
     run("flatten")
     module = design.module(port(name))
-    gated, driven = detach(module, guard["gates"])
-    term = ys.SigSpec(module.wire(port(guard["module"] + "." + guard["term"])))
-    module.addMux(ys.IdString("$guard_blank"), driven, ys.SigSpec(ys.Const(0, gated.width)), term, ys.SigSpec(gated))
+    if "gates" in guard:
+        gated, driven = detach(module, guard["gates"])
+        term = ys.SigSpec(module.wire(port(guard["module"] + "." + guard["term"])))
+        module.addMux(ys.IdString("$guard_blank"), driven, ys.SigSpec(ys.Const(0, gated.width)), term,
+                      ys.SigSpec(gated))
+    for index, entry in enumerate(opened):
+        wire = module.wire(port(entry["signal"]))
+        before = ys.SigSpec(module.wire(port(entry["signal"] + "_driven")))
+        hold = ys.SigSpec(module.wire(port(guard["module"] + "." + entry["term"])))
+        ones = ys.SigSpec(ys.Const((1 << wire.width) - 1, wire.width))
+        module.addMux(ys.IdString(f"$guard_open_{index}"), before, ones, hold, ys.SigSpec(wire))
     run("check -assert")
     run("design -stash " + name)
 

@@ -276,7 +276,7 @@ module gated_clock_edges;
     end
 
     if (faults == 0) begin
-      $display("EDGES PASS");
+      $display("PASS gated_clock_edges: %0d complete bursts", bursts);
     end else begin
       $display("EDGES FAIL: %0d faults", faults);
     end

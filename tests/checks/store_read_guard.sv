@@ -1,6 +1,7 @@
-// Takes of burst store 0 against its reads, and the control invariants behind them. Each
-// input is named after the flattened signal that it reads, with every dot written as a
-// double underscore.
+// Takes of burst store 0 against its reads, the unit gates held open while their reads are in
+// flight, and the control invariants behind them. Each input is named after the flattened
+// signal that it reads, with every dot written as a double underscore, and an enable read as
+// NAME_driven is its value before the hold.
 module store_read_guard (
   input  logic       core_clk,
 
@@ -24,6 +25,8 @@ module store_read_guard (
   // canceller
   input  logic       u_canceller__issue_read,
   input  logic [1:0] u_canceller__window_valid,
+  input  logic       u_canceller__running,
+  input  logic       u_canceller__sample_valid,
 
   // equalizer filter
   input  logic [1:0] u_equalizer__mode,
@@ -56,6 +59,27 @@ module store_read_guard (
   input  logic       u_equalizer__u_viterbi__forward_done,
   input  logic       u_equalizer__u_viterbi__trellis_enable,
 
+  // unit gates, before the guard holds them open
+  input  logic       u_equalizer__clock_enable_driven,
+  input  logic       u_estimator__clock_enable_driven,
+  input  logic       u_solver__clock_enable_driven,
+  input  logic       u_canceller__tap_read_enable_driven,
+  input  logic       u_canceller__clock_enable_driven,
+
+  // reads of the coefficient store
+  input  logic [3:0]  u_estimator__state,
+  input  logic        u_estimator__drain_busy,
+  input  logic [2:0]  u_estimator__power_valid,
+  input  logic        u_estimator__derived_read,
+  input  logic [1:0]  u_solver__phase,
+  input  logic [28:0] u_solver__tag_1,
+  input  logic [28:0] u_solver__tag_2,
+  input  logic [28:0] u_solver__tag_3,
+  input  logic [28:0] u_solver__tag_4,
+  input  logic [28:0] u_solver__tag_5,
+  input  logic [7:0]  equalizer_weight_address,
+  input  logic [7:0]  canceller_coefficient_read_address,
+
   // traceback
   input  logic       u_equalizer__u_traceback__active,
   input  logic       u_equalizer__u_traceback__opening,
@@ -63,10 +87,24 @@ module store_read_guard (
   input  logic [7:0] u_equalizer__u_traceback__issue_step,
   input  logic [7:0] u_equalizer__u_traceback__arrival_step,
   input  logic [2:0] u_equalizer__u_traceback__read_valid,
+  input  logic [2:0] u_equalizer__u_traceback__read_soft,
+  input  logic       u_equalizer__u_traceback__product_valid,
   input  logic       u_equalizer__u_traceback__trellis_enable,
   input  logic       u_equalizer__u_traceback__steps_finished,
 
   output logic       take_guard,
+  output logic       equalizer_gate_hold,
+  output logic       equalizer_gate_violation,
+  output logic       canceller_gate_hold,
+  output logic       canceller_gate_violation,
+  output logic       estimator_hold,
+  output logic       solver_hold,
+  output logic       equalizer_weight_hold,
+  output logic       tap_read_hold,
+  output logic       estimator_gate_violation,
+  output logic       solver_gate_violation,
+  output logic       equalizer_weight_violation,
+  output logic       tap_read_gate_violation,
   output logic       ingress_violation,
   output logic       estimator_violation,
   output logic       canceller_violation,
@@ -230,11 +268,49 @@ module store_read_guard (
   assign equalizer_violation = (engine_broken != '0) || (filter_broken != '0) || (block_broken != '0) ||
                                (forward_broken != '0) || (trace_broken != '0);
 
+  // The step sees six cycles, and a gated register of the traceback can hold for longer, so
+  // the guard holds the equalizer's gate open while the unit or its read and soft pipeline is
+  // busy. engine_control already keeps it open then, which its own invariant shows, so the
+  // hold changes nothing.
+  logic gate_violation;
+
+  assign equalizer_gate_hold = (mode != MODE_IDLE) || (u_equalizer__u_traceback__read_valid != 3'd0) ||
+                               (u_equalizer__u_traceback__read_soft != 3'd0) ||
+                               u_equalizer__u_traceback__product_valid;
+  assign gate_violation = equalizer_gate_hold && !u_equalizer__clock_enable_driven;
+
+  // Proved alone, this fact was still open after eight minutes of the model checker, and with
+  // the equalizer's facts beside it the proof takes seconds.
+  assign equalizer_gate_violation = gate_violation || equalizer_violation;
+
+  // The same for the canceller, whose sample word waits behind its gate.
+  assign canceller_gate_hold = u_canceller__running || u_canceller__issue_read || (u_canceller__window_valid != 2'd0) ||
+                               u_canceller__sample_valid;
+  assign canceller_gate_violation = (canceller_gate_hold && !u_canceller__clock_enable_driven) || canceller_violation;
+
+  // The coefficient store's proof holds every unit gate open while the unit has a read or a
+  // take of that store in flight. Its read enables are left out, because the mutant drives the
+  // store's read enable at 1 and synthesis then removes them from its design. The op field
+  // leads each solver tag.
+  assign estimator_hold = (u_estimator__state != 4'd0) || u_estimator__drain_busy || (u_estimator__power_valid != 3'd0) ||
+                          u_estimator__derived_read;
+  assign solver_hold = (u_solver__phase != 2'd0) || (u_solver__tag_1[28:26] != 3'd0) || (u_solver__tag_2[28:26] != 3'd0) ||
+                       (u_solver__tag_3[28:26] != 3'd0) || (u_solver__tag_4[28:26] != 3'd0) ||
+                       (u_solver__tag_5[28:26] != 3'd0);
+  assign equalizer_weight_hold = equalizer_gate_hold || (equalizer_weight_address != 8'd0);
+  assign tap_read_hold = canceller_coefficient_read_address != 8'd0;
+
+  assign estimator_gate_violation = estimator_hold && !u_estimator__clock_enable_driven;
+  assign solver_gate_violation = solver_hold && !u_solver__clock_enable_driven;
+  assign equalizer_weight_violation = (equalizer_weight_hold && !u_equalizer__clock_enable_driven) || equalizer_violation;
+  assign tap_read_gate_violation = tap_read_hold && !u_canceller__tap_read_enable_driven;
+
   // the guard, on the runs that keep every invariant above
   logic invariant_broken;
   logic invariant_broken_before;
 
-  assign invariant_broken = ingress_violation || estimator_violation || canceller_violation || equalizer_violation;
+  assign invariant_broken = ingress_violation || estimator_violation || canceller_violation || equalizer_violation ||
+                            gate_violation || canceller_gate_violation;
 
   always_ff @(posedge core_clk) begin
     invariant_broken_before <= invariant_broken_before || invariant_broken;
