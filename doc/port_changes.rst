@@ -390,3 +390,49 @@ GDS, netlist, Liberty of all three corners, SPEF of all three corners and SDC of
 (``make handoff``), since the new cells and rerouted nets change the top's timing inside.
 Software that reads ID finds version 2, and the snapshot's new rule only delays the answer
 to a request that a core reset cut.
+
+Release 1.4
+-----------
+
+Release 1.4 gates the clocks of the engines' idle units and rebuilds both levels from the
+RTL, which now holds release 1.3's ENGINE_STATUS. No port, pin, outline, register or
+function changes, and the burst still takes 5,658 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 26 24
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+     - Reason
+   * - clock gates in each engine
+     - 29
+     - 49: one a unit for the equalizer, solver, estimator and canceller, the canceller's
+       tap read-back, and 15 in the MAC array
+     - the idle units' registers drew most of the engine's power
+   * - engine cells, synthesized
+     - 47,083
+     - 45,433, as the MAC array's gates replace the load-enable logic of its lanes
+     - the same function with gated registers
+   * - engine utilization at start
+     - 53.0%
+     - 52.25% of the same core, below the target's tolerance of 0.5 points
+     - the outline is kept as frozen
+   * - power at typ_1p20V_25C, sign-off
+     - engine 50.20 mW, block 219.96 mW
+     - engine 26.76 mW, block 126.98 mW
+     - clock gating
+   * - clock gates in the sky130 reference
+     - 310
+     - 390, the same wrapper on sky130_fd_sc_hd__sdlclkp_1
+     - one RTL for both kits
+   * - views
+     - release 1.3's build
+     - every view rebuilt
+     - both levels are laid out again
+
+A chip team that holds release 1.3 renews every view (``make handoff``): GDS, LEF, Liberty of
+all three corners, netlists, SPEF of all three corners and SDC of both modes, of the engine
+and the top. The LEF's pins and outline are release 1.3's, and the Liberty's timing and power
+are new. Software sees no change.

@@ -528,14 +528,14 @@ What is still open:
 Release 1.3
 -----------
 
-Release 1.3's bench is the locked bench with eco/engine_status_tb.patch applied to a copy
-(``make eco-source``). It reads ID as version 2, keeps 16 unmapped addresses in
-``ahb_protocol`` with 0x064 in place of 0x060, and adds the ``engine_status`` run above.
-All 11 runs pass on the patched RTL and netlists in sign-off's run of vamos_canceller-eco.
+Release 1.3's bench reads ID as version 2, keeps 16 unmapped addresses in ``ahb_protocol``
+with 0x064 in place of 0x060, and adds the ``engine_status`` run above. Release 1.3 applied it
+as a patch to a copy of the sources, and since release 1.4 it is the locked bench in tb/
+itself. All 11 runs pass on the RTL and both levels' netlists.
 
 No traffic at the ports sets an engine's flag, because the scheduler sends sample words only
 to an open job. So the bench can only see ENGINE_STATUS at 0, and a check of our own sets
-the flags. ``scripts/engine_status_check force`` runs the patched bench's quiet run
+the flags. ``scripts/engine_status_check force`` runs the bench's quiet run
 ``engine_overflow`` with ``tests/checks/engine_overflow_force.sv`` beside it. That module
 forces the engine instance's input port ``vamos_canceller_tb.dut.u_engine_N.sample_valid``
 high for one core_clk edge while engine N has no job open, a name that the RTL and the
@@ -551,10 +551,10 @@ with the values since the reset, not sooner than the 64-cycle copy), and sweeps 
 reset's fall over 0 to 40 core_clk edges after a snapshot request, with every OKAY read of a
 point equal and following the rule of *Where requests meet* (on the RTL, points 0 and 1 read
 the values since the reset, 2 to 6 fall in the window that may go either way, and 7 to 40
-read the values from before it). It runs on the patched RTL (``make eco-status-rtl``, 8 s)
-and on the ECO's routed netlist with the engine's (``make eco-status-netlist``, 43 s).
+read the values from before it). It runs on the RTL (``make status-rtl``, 8 s) and on the
+top's routed netlist with the engine's (``make status-netlist``, 43 s).
 
-``make eco-mutants`` applies each of 67 mutations of the lines that the RTL patch adds
+``make status-mutants`` applies each of 67 mutations of the lines that release 1.3's patch added
 (tests/cases/engine_status_mutants) and runs the ``engine_status`` and ``ahb_protocol``
 runs and the force check on each. 64 are caught. 13 of them are caught only by the force
 check, so a draw of sign-off's that picks one of them leaves a survivor there. Three are
@@ -567,6 +567,71 @@ either, which needs a synchronizer that resolves a cycle late.
 Not covered in release 1.3: two engines flagged at once, an hresetn that cuts a read of
 0x060, a 157th sample word into an open job, and the egress after a stray word compared with
 the model.
+
+Release 1.4
+-----------
+
+Release 1.4 gates the clocks of the engine's idle units (plan, *Clock gating*). A gate that
+opens late or closes before its unit's last edge breaks the function, and the bench fails
+with it: each unit's enable tied to 0 fails every run of the locked bench, and the
+equalizer's gate held closed fails its unit bench on the first job (``equalizer_gate_closed``
+in ``make unit-benches-fails``). A gate that stays open changes no port, so the bench cannot
+see it, and three kinds of check do.
+
+- The phase sequencer asserts on the free clock that each of its four enable registers
+  follows the state, with the tail of four cycles and the reset rule of the plan. The
+  solver, estimator and canceller assert that their release 1.3 gates are closed while their
+  own is, and the MAC array and the canceller that a gated register holds after a cycle in
+  which its gate's enable was 0. These assertions run in every bench run on the RTL.
+- ``make gated-edges`` runs a monitor beside the bench (tests/checks/gated_clock_edges.sv)
+  on the workload, core_reset and backpressure runs. It watches the 80 gated clocks of the
+  four engines and fails on an edge in a cycle that the gate's source does not allow (the
+  sequencer's state in that cycle or the four before it, reset, the lanes' load enables,
+  capture or shift, the tap load), and on an allowed cycle of a unit gate without an edge.
+  On the workload it counts every gate's edges in each of the 56 bursts, and every burst
+  gives the plan's table exactly (equalizer 1,412, solver 2,504, estimator 1,604, canceller
+  166, tap read-back 190, chain 608, lanes 2,192 to 4,134). ``make gated-edges-fails``
+  plants each gate held open that nothing else sees, a tail of two cycles, a gate held
+  closed, a wrong table and runs without bursts, and each fails with its own message.
+- ``make clock-gate-mutants`` applies each of 94 mutations of the lines that release 1.4
+  added (tests/cases/clock_gate_mutants: every enable register, history and tail, each
+  gate's enable and test enable, the engine's connections, the tap read terms, the lanes'
+  enables) and runs the workload, core_reset and backpressure runs with the monitor beside
+  them. 84 are caught, 20 of them by the bench alone, and ten are listed with reasons: the
+  test enable tied to 0 on each of the eight kinds of gate, which matters only with scan_en
+  at 1 and so is left to the scan shift simulation of the netlists' chains, and two terms of
+  the tap read enable that are redundant, argued and not proved. ``make
+  clock-gate-mutants-fails`` shows that the chain gate held open survives without the
+  monitor and that a listed survivor that the runs kill fails the check.
+
+The monitor and the assertions run on the RTL only. Sign-off mutates the RTL as it reads it,
+without assertions, and runs its own bench, so a gate held open is a survivor in its draws.
+In the top's draw of release 1.4, survivors 4 (the solver enable's history fed with the
+inverse of its state compare, in engine 1) and 17 (the test enable of a product gate
+inverted) are of that kind, and the draw still catches 28 of 30.
+
+The mutant proofs see the gates too. A gated register of the traceback or the canceller can
+hold for longer than the proof's step of six cycles, so the proofs of the store read enables
+failed inside the equalizer after the gating. A case may now hold a unit's gate open while
+its work is in flight, and a group of invariants proves in each design alone, from zeros,
+that the sequencer has that gate open then, so the held designs run as the originals. With
+it both proofs close again, ``coefficient_read_always`` with 18,927 paired bits in 187 s
+and ``burst_store_0_read_always`` with 18,502 bits and seven groups of invariants in
+1,390 s.
+
+Sign-off's draws changed with the RTL's text. The top's caught 28 of 30 and 18 of its 20
+control mutants. The engine's control draw caught all 20, and its main draw 25 of 30, one
+short of the bar of 26, which signoff/pending lists. Survivors 3, 6, 12 and 27 are release
+1.3's and stand in the table above (the solver's row 20 load, the coefficient store's and a
+burst store's read enables, and the back substitution's stop). Survivor 28 is new: bit 0 of
+``u_estimator.delay_mode`` inverted after its first stage. It turns each plain step into an
+entering step, which selects the same operand, and swaps the two steps of each leaving
+product, the inverted observation and the correction of 1, which the lane adds into one sum,
+so the covariance entries are the same. ``estimator_mode_swap`` in ``make
+mutant-trace-survivors`` gives every top output equal to the RTL's at every edge of 72 runs,
+and no proof was made. Sign-off's own proof of each survivor stops at its limit of 20 s of
+CPU, so none is replaced, although two of them change only a memory's pins and reads that no
+output uses, the kind that its rules set aside.
 
 Checks seen to fail
 -------------------
@@ -596,7 +661,13 @@ mutants, the snapshot runs ``first_access``, ``hreset``, ``saturation`` and ``ah
 read BURST_CYCLES_MAX as 0 when engine 0's busy runs were left out of it, and ``core_reset``
 failed on the first soft values of engine 2's silent burst when its equalizer's first
 capture after the reset took a block that was not valid. In release 1.3 the force check failed
-on the flags of engines 1 and 2 swapped, on release 1.2 (ERROR at 0x060) and on release
-1.2's handshake (a pending request answered before the tables were back), and the mutant
-check failed on a run that never reads ENGINE_STATUS and on a listed survivor that is
-caught (``make eco-status-fails eco-mutants-fails``).
+on the flags of engines 1 and 2 swapped, on release 1.2 (ERROR at 0x060, and since release
+1.4, with the locked bench, its ID) and on release 1.2's handshake (a pending request
+answered before the tables were back), and the mutant check failed on a run that never
+reads ENGINE_STATUS and on a listed survivor that is caught (``make status-fails
+status-mutants-fails``). In release 1.4 the power tables failed on damaged instance
+tables, the memory count and the edge monitor on runs without bursts, the edge monitor on
+every gate held open or closed and on a short tail, the stage power on another level's
+activity, and the group report on a late group and a late enable (``make power-units-fails
+memory-access-fails gated-edges-fails stage-power-fails clock-groups-fails
+clock-gate-mutants-fails``).
