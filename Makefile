@@ -61,8 +61,8 @@ early-top: $(TOP_DIR)/synth.v
 
 # the placed engine held to the floorplan targets, at the floorplan and after placement
 floorplan-check-engine: $(ENGINE_DIR)/placed.odb
-	$(CHECK_ENV) LEVEL=engine STAGE=start DEF=$(ENGINE_DIR)/floorplan.def $(FLOORPLAN_CHECK)
-	$(CHECK_ENV) LEVEL=engine STAGE=placed DEF=$(ENGINE_DIR)/placed.def $(FLOORPLAN_CHECK)
+	$(CHECK_ENV) LEVEL=engine STAGE=start DEF=$(ENGINE_DIR)/floorplan.def PENDING=signoff/pending $(FLOORPLAN_CHECK)
+	$(CHECK_ENV) LEVEL=engine STAGE=placed DEF=$(ENGINE_DIR)/placed.def PENDING=signoff/pending $(FLOORPLAN_CHECK)
 
 # the last netlist of the CI flow, the placed engine with its chains, against the RTL
 equiv-engine-placed: $(ENGINE_DIR)/placed.v
@@ -83,7 +83,7 @@ ci:
 # runs/verdicts.txt. SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SIGNOFF_STEPS ?= engine-final engine-gds top-final top-gds power-sources-check \
 	power-sources-fails signoff-engine signoff-top signoff-power signoff-power-check power-units stage-power memory-access gated-edges \
-	floorplan-check clock-groups scan-shift xstate-check flat-timing check-power \
+	floorplan-check pin-table-fails clock-groups scan-shift xstate-check flat-timing check-power \
 	sky130-slack netlist-identity status-rtl status-netlist status-mutants clock-gate-mutants \
 	handoff handoff-check sky130-reference unit-benches
 SIGNOFF_RECORD ?=

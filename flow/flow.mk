@@ -68,7 +68,7 @@ $(ENGINE_DIR)/vamos_engine.lef: $(ENGINE_DIR)/vamos_engine_slow.lib
 top-floorplan: $(TOP_DIR)/grid.odb
 top-place: $(TOP_DIR)/placed.odb
 
-$(TOP_DIR)/floorplan.odb: $(call content,flow/top/floorplan.tcl $(FLOW_COMMON) $(TOP_NETLIST) $(TOP_SDC)) $(ENGINE_VIEWS)
+$(TOP_DIR)/floorplan.odb: $(call content,flow/top/floorplan.tcl flow/top/pins.txt $(FLOW_COMMON) $(TOP_NETLIST) $(TOP_SDC)) $(ENGINE_VIEWS)
 	$(call run_stage,$(TOP_ENV),$(call source_of,$<),$(TOP_DIR)/logs/floorplan.log)
 
 $(TOP_DIR)/scan.odb: $(call content,flow/scan.tcl) $(TOP_DIR)/floorplan.odb
@@ -84,15 +84,18 @@ $(TOP_DIR)/placed.odb: $(call content,flow/top/place.tcl) $(TOP_DIR)/grid.odb
 CHECK_ENV = QT_QPA_PLATFORM=offscreen
 FLOORPLAN_CHECK = $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 FAULT_CASE := tests/cases/floorplan_faults/engine.def
+FAULT_PENDING := tests/cases/floorplan_faults/pending
 
 floorplan-check: $(ENGINE_DIR)/placed.odb $(TOP_DIR)/placed.odb
-	$(CHECK_ENV) LEVEL=engine STAGE=start DEF=$(ENGINE_DIR)/floorplan.def $(FLOORPLAN_CHECK)
-	$(CHECK_ENV) LEVEL=engine STAGE=placed DEF=$(ENGINE_DIR)/placed.def $(FLOORPLAN_CHECK)
-	$(CHECK_ENV) LEVEL=top STAGE=placed DEF=$(TOP_DIR)/placed.def \
+	$(CHECK_ENV) LEVEL=engine STAGE=start DEF=$(ENGINE_DIR)/floorplan.def PENDING=signoff/pending $(FLOORPLAN_CHECK)
+	$(CHECK_ENV) LEVEL=engine STAGE=placed DEF=$(ENGINE_DIR)/placed.def PENDING=signoff/pending $(FLOORPLAN_CHECK)
+	$(CHECK_ENV) LEVEL=top STAGE=placed DEF=$(TOP_DIR)/placed.def PENDING=signoff/pending \
 		BLOCK_LEFS=$(ENGINE_DIR)/vamos_engine.lef $(FLOORPLAN_CHECK)
 
 # The engine case holds a turned burst store, a cell in a halo, a narrow macro channel,
-# a pin on the west edge and a core at 23% utilization. Each run must fail.
+# a pin on the west edge and a core at 23% utilization. Each run must fail. With a pending
+# list that names its utilization and a routing limit that it meets, the first is reported
+# open and the second fails.
 floorplan-check-fails:
 	@mkdir -p build/flow
 	@for stage in start placed; do \
@@ -102,6 +105,37 @@ floorplan-check-fails:
 		fi; \
 		grep -E "^FAIL" build/flow/floorplan_faults_$$stage.log || { echo "the check did not run"; exit 1; }; \
 	done
+	@$(CHECK_ENV) LEVEL=engine STAGE=start DEF=$(FAULT_CASE) PENDING=$(FAULT_PENDING) $(FLOORPLAN_CHECK) \
+		> build/flow/floorplan_faults_listed_start.log 2>&1 \
+		|| { echo "the check failed a listed utilization"; exit 1; }
+	@grep -E "^OPEN utilization: 23\.[0-9]+% of the core .*\(listed in signoff/pending\)$$" build/flow/floorplan_faults_listed_start.log \
+		|| { echo "the check did not report the listed utilization as open"; exit 1; }
+	@if $(CHECK_ENV) LEVEL=engine STAGE=placed DEF=$(FAULT_CASE) PENDING=$(FAULT_PENDING) $(FLOORPLAN_CHECK) \
+		> build/flow/floorplan_faults_listed_placed.log 2>&1; then \
+		echo "the check passed a listed row under which nothing fails"; exit 1; \
+	fi
+	@grep -E "^FAIL routing_layers: .*, but signoff/pending still lists floorplan-routing_layers$$" \
+		build/flow/floorplan_faults_listed_placed.log \
+		|| { echo "the check did not fail on the stale row"; exit 1; }
+
+# The top's pin table without one pin must stop the floorplan, and the table's generator
+# must refuse a DEF without pins.
+PIN_CASE := tests/cases/top_pins
+PIN_FAULT_DIR := build/flow/pin_faults
+
+.PHONY: pin-table-fails
+pin-table-fails: $(TOP_NETLIST) $(ENGINE_VIEWS)
+	@mkdir -p $(PIN_FAULT_DIR)
+	@if $(TOP_ENV) RESULTS_DIR=$(PIN_FAULT_DIR) TOP_PIN_TABLE=$(PIN_CASE)/without_core_clk.txt \
+		$(PNR) flow/top/floorplan.tcl > $(PIN_FAULT_DIR)/floorplan.log 2>&1; then \
+		echo "the top's floorplan took a pin table without core_clk"; exit 1; \
+	fi
+	@grep -E "pins.txt leaves out core_clk" $(PIN_FAULT_DIR)/floorplan.log \
+		|| { echo "the floorplan did not stop on the missing pin"; tail -n 5 $(PIN_FAULT_DIR)/floorplan.log; exit 1; }
+	@if $(PYTHON) scripts/pin_table.py $(PIN_CASE)/no_pins.def --source case > $(PIN_FAULT_DIR)/table.log 2>&1; then \
+		echo "the pin table took a DEF without pins"; exit 1; \
+	fi
+	@grep -E "^FAIL pin_table: $(PIN_CASE)/no_pins.def has no UNITS or PINS section$$" $(PIN_FAULT_DIR)/table.log
 
 # pictures of both levels, placed and routed, kept in doc/images in 64 colours
 layout-pictures: $(ENGINE_DIR)/placed.odb $(TOP_DIR)/placed.odb $(ENGINE_DIR)/final.odb $(TOP_DIR)/final.odb

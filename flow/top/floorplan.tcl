@@ -146,10 +146,49 @@ foreach bterm [$block getBTerms] {
 # The 58 ingress pins need 116 um at two tracks apiece, so they take the whole band but
 # for a few microns at each engine corner.
 set pin_margin 5.0
-set_io_pin_constraint -pin_names $west_pins -region left:[expr {$band_south + $pin_margin}]-[expr {$band_north - $pin_margin}]
-set_io_pin_constraint -pin_names $east_pins \
-  -region right:[expr {$band_north + $halo}]-[expr {[lindex $keepout 1] - $halo}]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$pocket_west + $halo}]-[expr {$pocket_east - $halo}]
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2
+set spans [dict create \
+  left [list [expr {$band_south + $pin_margin}] [expr {$band_north - $pin_margin}]] \
+  right [list [expr {$band_north + $halo}] [expr {[lindex $keepout 1] - $halo}]] \
+  bottom [list [expr {$pocket_west + $halo}] [expr {$pocket_east - $halo}]]]
+
+# Every pin stays where release 1.2 placed it and release 1.3 kept it, so that a chip built
+# on that abstract keeps its routes. pins.txt gives each pin's layer, centre and size, and
+# each must still lie on its side's span.
+set die_width [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]]}]
+set pin_sides [dict create]
+foreach name $west_pins { dict set pin_sides $name left }
+foreach name $east_pins { dict set pin_sides $name right }
+foreach name $south_pins { dict set pin_sides $name bottom }
+set pin_table [file join [file dirname [info script]] pins.txt]
+if {[info exists ::env(TOP_PIN_TABLE)]} {
+  set pin_table $::env(TOP_PIN_TABLE)
+}
+set pin_file [open $pin_table]
+set placed_pins 0
+while {[gets $pin_file line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign $line name layer x y width height
+  if {![dict exists $pin_sides $name]} {
+    error "pins.txt names $name, which is no signal port of the top"
+  }
+  set side [dict get $pin_sides $name]
+  lassign [dict get $spans $side] low high
+  set along [expr {$side eq "bottom" ? $x : $y}]
+  set edge [expr {$side eq "bottom" ? $y : ($side eq "left" ? $x : $die_width - $x)}]
+  if {$along < $low || $along > $high || $edge > 1.0} {
+    error "pin $name at ($x, $y) is not on its span of the $side edge"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+    -force_to_die_boundary
+  dict unset pin_sides $name
+  incr placed_pins
+}
+close $pin_file
+if {[dict size $pin_sides] > 0} {
+  error "pins.txt leaves out [join [dict keys $pin_sides] {, }]"
+}
+puts "pins: $placed_pins placed as in pins.txt"
 
 save_stage floorplan
