@@ -26,10 +26,33 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set scale [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
+set opened 0
+
+# listed misses
+# With PENDING set, an item whose row floorplan-NAME stands in that list is reported open and
+# does not fail the check, and a listed item that passes fails it, since its row must go.
+set listed {}
+if {[info exists ::env(PENDING)]} {
+  set pending [open $::env(PENDING)]
+  while {[gets $pending line] >= 0} {
+    if {[regexp {^floorplan-(\S+)\s} $line -> item]} {
+      lappend listed $item
+    }
+  }
+  close $pending
+}
 
 proc report_item {name passed detail} {
-  global failures
-  if {$passed} {
+  global failures listed
+  if {$name in $listed} {
+    if {$passed} {
+      puts "FAIL $name: $detail, but signoff/pending still lists floorplan-$name"
+      incr failures
+    } else {
+      puts "OPEN $name: $detail (listed in signoff/pending)"
+      incr ::opened
+    }
+  } elseif {$passed} {
     puts "PASS $name: $detail"
   } else {
     puts "FAIL $name: $detail"
@@ -355,4 +378,8 @@ if {$failures > 0} {
   puts "floorplan check: $failures failed"
   exit 1
 }
-puts "floorplan check: all passed"
+if {$opened > 0} {
+  puts "floorplan check: all passed but $opened listed in signoff/pending"
+} else {
+  puts "floorplan check: all passed"
+}

@@ -76,14 +76,13 @@ memory-access-fails:
 # sign-off's typical power run, to judge a change before routing
 STAGE_POWER_ACTIVITY ?= $(SIGNOFF_RUNS)/power_typ_vamos_engine/activity/activity.tcl
 STAGE_POWER_OUT := $(CHECKS_DIR)/stage_power
-STAGE_POWER = THREADS=$(FLOW_THREADS) RESULTS_DIR=$(STAGE_POWER_OUT) STAGE_SDC=$(ENGINE_DIR)/flow.sdc \
-	$(PNR) scripts/stage_power.tcl
+STAGE_POWER = THREADS=$(FLOW_THREADS) RESULTS_DIR=$(STAGE_POWER_OUT) $(PNR) scripts/stage_power.tcl
 
 # stage_power_run: stage, activity
 define stage_power_run
 	@mkdir -p $(STAGE_POWER_OUT)
-	@STAGE=$(1) STAGE_DB=$(ENGINE_DIR)/$(1).odb STAGE_ACTIVITY=$(2) STAGE_REPORT=$(STAGE_POWER_OUT)/$(1).txt \
-		$(STAGE_POWER) > $(STAGE_POWER_OUT)/$(1).log 2>&1; status=$$?; \
+	@STAGE=$(1) STAGE_DB=$(ENGINE_DIR)/$(1).odb STAGE_SDC=$(ENGINE_DIR)/flow.sdc STAGE_ACTIVITY=$(2) \
+		STAGE_REPORT=$(STAGE_POWER_OUT)/$(1).txt $(STAGE_POWER) > $(STAGE_POWER_OUT)/$(1).log 2>&1; status=$$?; \
 	grep -E "^(stage power|FAIL stage_power)" $(STAGE_POWER_OUT)/$(1).log || tail -n 5 $(STAGE_POWER_OUT)/$(1).log; \
 	[ $$status -eq 0 ] && grep -q "^stage power: $(1) " $(STAGE_POWER_OUT)/$(1).log
 endef
@@ -92,10 +91,12 @@ stage-power: $(ENGINE_DIR)/placed.odb $(ENGINE_DIR)/cts.odb
 	$(call stage_power_run,placed,$(STAGE_POWER_ACTIVITY))
 	$(call stage_power_run,cts,$(STAGE_POWER_ACTIVITY))
 
-# An activity file of the wrong level names too few pins.
+# An activity file of the wrong level names too few pins. The placed engine of CI has no
+# flow SDC yet, so this case reads the engine's own.
 stage-power-fails: $(ENGINE_DIR)/placed.odb
 	@mkdir -p $(STAGE_POWER_OUT)
-	@if STAGE=placed STAGE_DB=$(ENGINE_DIR)/placed.odb STAGE_ACTIVITY=$(POWER_CORNERS_CASE)/sample_block_activity.tcl \
+	@if STAGE=placed STAGE_DB=$(ENGINE_DIR)/placed.odb STAGE_SDC=$(ENGINE_SDC) \
+		STAGE_ACTIVITY=$(POWER_CORNERS_CASE)/sample_block_activity.tcl \
 		STAGE_REPORT=$(STAGE_POWER_OUT)/foreign.txt $(STAGE_POWER) > $(STAGE_POWER_OUT)/foreign.log 2>&1; then \
 		echo "stage power passed a foreign activity"; exit 1; \
 	fi
