@@ -967,11 +967,13 @@ module estimator #(
   logic        derived_read;
   logic [7:0]  derived_address;
 
-  // Checks count only once reset has been seen low, because the state before it is
-  // undefined. Only the assertions read this flag, so synthesis drops it.
+  // Checks count only once the unit's own clock has seen reset low, because the state
+  // before it is undefined. A reset that is low from the start with the gate closed reaches
+  // the gated registers in simulation only on such an edge. Only the assertions read this
+  // flag, so synthesis drops it.
   logic reset_seen = 1'b0;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clock) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end

@@ -795,11 +795,13 @@ module solver #(
     end
   end
 
-  // Checks count only once reset has been seen low, because the state before it is
-  // undefined. Only the assertion reads this flag, so synthesis drops it.
+  // Checks count only once the unit's own clock has seen reset low, because the state
+  // before it is undefined. A reset that is low from the start with the gate closed reaches
+  // the gated registers in simulation only on such an edge. Only the assertion reads this
+  // flag, so synthesis drops it.
   logic reset_seen = 1'b0;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clock) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
