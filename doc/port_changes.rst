@@ -413,7 +413,7 @@ function changes, and the burst still takes 5,658 cycles.
      - the idle units' registers drew most of the engine's power
    * - engine cells, synthesized
      - 47,083
-     - 45,433, as the MAC array's gates replace the load-enable logic of its lanes
+     - 45,429, as the MAC array's gates replace the load-enable logic of its lanes
      - the same function with gated registers
    * - engine utilization at start
      - 53.0%
@@ -421,7 +421,7 @@ function changes, and the burst still takes 5,658 cycles.
      - the outline is kept as frozen
    * - power at typ_1p20V_25C, sign-off
      - engine 50.20 mW, block 219.96 mW
-     - engine 26.76 mW, block 126.98 mW
+     - engine 26.76 mW, block 127.04 mW
      - clock gating
    * - clock gates in the sky130 reference
      - 310
@@ -434,5 +434,7 @@ function changes, and the burst still takes 5,658 cycles.
 
 A chip team that holds release 1.3 renews every view (``make handoff``): GDS, LEF, Liberty of
 all three corners, netlists, SPEF of all three corners and SDC of both modes, of the engine
-and the top. The LEF's pins and outline are release 1.3's, and the Liberty's timing and power
-are new. Software sees no change.
+and the top. The top's LEF keeps release 1.3's outline and every pin where 1.3 had it, since
+the floorplan places the pins from a table written from that layout, while the engine's own
+pins moved within their spans inside the block. The Liberty's timing and power are new.
+Software sees no change.

@@ -604,6 +604,12 @@ see it, and three kinds of check do.
   clock-gate-mutants-fails`` shows that the chain gate held open survives without the
   monitor and that a listed survivor that the runs kill fails the check.
 
+The units' assertions count only once their own gated clock has seen reset low. Sign-off's
+gate simulation of the top, which runs the engines from their RTL, once started with the
+engine's reset low from time 0 and the estimator's enable at 0, so the gated registers took
+no reset in simulation and release 1.3's drain check fired on their undefined state. Armed
+from the unit's clock, the checks wait for the state that they judge to be defined.
+
 The monitor and the assertions run on the RTL only. Sign-off mutates the RTL as it reads it,
 without assertions, and runs its own bench, so a gate held open is a survivor in its draws.
 In the top's draw of release 1.4, survivors 4 (the solver enable's history fed with the

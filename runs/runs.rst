@@ -305,3 +305,57 @@ file.
      - as above
      - 0
      - 8,376,582
+   * - First gated engine at 3a07310, working build (release 1.4)
+     - vamos_engine
+     - routed, flow's figures
+     - +0.204 (flow)
+     - 0.000
+     - +0.125 (flow)
+     - 0 (1,102 at the adjusted capacity)
+     - 0
+     - 
+   * - make signoff at 0ce6d0d, gates placed (release 1.4)
+     - vamos_engine
+     - GDS, SIGNOFF FAIL (mutants 25 of 30)
+     - +0.211
+     - 0.000
+     - +0.052
+     - 0 (1,050 at the adjusted capacity)
+     - 0
+     - 1,157,421
+   * - make signoff at 0ce6d0d (release 1.4)
+     - vamos_canceller
+     - GDS, SIGNOFF FAIL (levels)
+     - +0.920
+     - 0.000
+     - +0.126
+     - 0 (810 at the adjusted capacity)
+     - 0
+     - 8,385,146
+   * - make signoff at 172ac8f, top pins as in 1.3 (release 1.4)
+     - vamos_canceller
+     - GDS, SIGNOFF FAIL (gate simulation from a random start, an assertion)
+     - +0.847
+     - 0.000
+     - +0.116
+     - 0 (165 at the adjusted capacity)
+     - 0
+     - 8,381,619
+   * - make signoff at 8f70cac (release 1.4)
+     - vamos_engine
+     - GDS, SIGNOFF OPEN (mutants 25 of 30, pending)
+     - +0.211
+     - 0.000
+     - +0.052
+     - 0 (1,050 at the adjusted capacity)
+     - 0
+     - 1,157,421
+   * - make signoff at 8f70cac (release 1.4)
+     - vamos_canceller
+     - GDS, SIGNOFF OPEN (levels, pending)
+     - +0.847
+     - 0.000
+     - +0.116
+     - as above
+     - 0
+     - 8,381,619
