@@ -32,6 +32,7 @@ include scripts/signoff_power.mk
 include scripts/power_units.mk
 include scripts/gated_edges.mk
 include scripts/clock_gate_checks.mk
+include scripts/schedule_monitors.mk
 
 .PHONY: all model-test lock bench-engine bench-top early-engine early-top \
 	floorplan-check-engine equiv-engine-placed ci signoff signoff-engine signoff-top clean
@@ -71,7 +72,7 @@ equiv-engine-placed: $(ENGINE_DIR)/placed.v
 # CI: each step is a make target, counted by the step runner
 CI_STEPS ?= model-test lock bench-top bench-engine engine-place floorplan-check-engine \
 	floorplan-check-fails scan-shift-engine scan-shift-fails equiv-engine-placed \
-	early-engine early-top unit-benches status-rtl gated-edges checks-fail-cases
+	early-engine early-top unit-benches status-rtl gated-edges schedule-monitors checks-fail-cases
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -84,7 +85,7 @@ ci:
 SIGNOFF_STEPS ?= engine-final engine-gds top-final top-gds power-sources-check \
 	power-sources-fails signoff-engine signoff-top signoff-power signoff-power-check power-units stage-power memory-access gated-edges \
 	floorplan-check pin-table-fails clock-groups scan-shift xstate-check flat-timing check-power \
-	sky130-slack netlist-identity status-rtl status-netlist status-mutants clock-gate-mutants \
+	sky130-slack netlist-identity status-rtl status-netlist status-mutants clock-gate-mutants schedule-monitors-netlist \
 	handoff handoff-check sky130-reference unit-benches
 SIGNOFF_RECORD ?=
 

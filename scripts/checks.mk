@@ -16,7 +16,7 @@ checks-fail-cases: xstate-check-fails flat-timing-fails sky130-slack-fails netli
 	mutant-proofs-fails unit-benches-fails mutant-trace-fails antenna-strict-fails power-corners-fails \
 	bench-mutants-fails worst-endpoints-fails kit-views-fails signoff-power-fails status-fails status-mutants-fails \
 	power-units-fails memory-access-fails clock-groups-fails stage-power-fails \
-	gated-edges-fails clock-gate-mutants-fails
+	gated-edges-fails clock-gate-mutants-fails schedule-monitors-fails
 
 # four-state run of the shipped RTL from power-up through the workload's first bursts
 XSTATE_RUN = scripts/xstate_check --simulator "$(SIM)" --monitor tests/checks/xstate_monitor.sv \
