@@ -108,6 +108,39 @@ range. The die of 9,966,033 um2 is under the release's goal of 11,800,000 um2. W
 margins the same netlist would have given an engine of 1,591.20 x 1,202.04 um and a die of
 3,906.72 x 2,604.48 um, 208,941 um2 more (computed by the rule, not built).
 
+Release 1.4's clock gating took the engine from 47,083 to 45,429 cells by sign-off's count,
+so its netlist of 988,157 um2 with the macros filled only 52.25% of the 1.1 outline. The top's
+die stays frozen, so ``ENGINE_OUTLINE=derive`` now keeps the shape of the 1.1 outline
+(1,596.00 x 1,198.26 um, 1.332:1) and solves the core area at 53% for the height, rounded to
+whole rows and sites, with the same margins. It gives 3,283 sites by 313 rows, a core from
+(3.84, 3.78) to (1,579.68, 1,186.92) um and an outline of 1,583.52 x 1,190.70 um, which is
+frozen in the script. ``make floorplan-check`` reports 53.00% at start, and the burst stores,
+the turned stores, their 40 um channels and 20 um halos and the north pins all pass on the
+placed engine. The figures come from ``make engine-outline`` and ``make floorplan-check`` on
+the tree of commit b45adf7 with this outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells (um2)
+     - Macros (um2)
+     - Core (um)
+     - Outline (um)
+     - Utilization at start
+   * - release 1.4, 1.1 outline
+     - 679,341
+     - 308,816
+     - 1,588.32 x 1,190.70
+     - 1,596.00 x 1,198.26
+     - 52.25%
+   * - release 1.4, derived outline
+     - 679,341
+     - 308,816
+     - 1,575.84 x 1,183.14
+     - 1,583.52 x 1,190.70
+     - 53.00%
+
 The table below gives both levels as built, from the final databases of the signed-off 1.0
 build at commit 98c9b6d and of the 1.1 build at commit a4002af. Cells are the standard
 cells without fill and decap cells. The top's macros are its two reorder memories, and the
@@ -451,6 +484,101 @@ An engine of 1,600 x 1,220 um is not on either rule's line, so its die is set by
 side and gains only from the margins. The 1.1 engine was derived by the new rule, which
 balances the two sides again (its north row needs 3,866.40 um and its west side 3,864.78 um),
 and this gives the larger saving of the outline table above.
+
+Area freed by the 1.4 outline
+-----------------------------
+
+Each engine is 12.48 um narrower and 7.56 um lower than in 1.1, so the frozen die has
+107,703 um2 more outside the engines. We built the top three ways on the new engine, each
+through routing with ``flow/top`` (global route markers are the congestion report's, nets are
+counted where the band passes the west edge of u_engine_3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Band (um)
+     - Nets, Metal3 and Metal5 tracks
+     - Cells in band, east pocket (um2)
+     - Markers
+     - Setup slack (ns)
+   * - release 1.4 as routed
+     - 161.70
+     - 361, 163 and 199 of 385
+     - 240,159, 29,872
+     - 165
+     - +0.819
+   * - band takes the height, north row at the die edge
+     - 176.82
+     - 523, 269 and 259 of 421
+     - 245,445, 10,059
+     - 1,035
+     - +0.672
+   * - band kept, channel 25 um
+     - 161.70
+     - 426, 204 and 225 of 385
+     - 228,524, 23,074
+     - 747
+     - +0.460
+   * - band kept, channel 10 um (chosen)
+     - 161.70
+     - 406, 182 and 226 of 385
+     - 226,170, 29,252
+     - 121
+     - +0.806
+
+The taller band did not relieve its crossing nets. The placer filled it at the same density
+and drew the egress stage of the reorder buffer out of the east pocket into it, so more nets
+crossed it. The marker counts move by hundreds with small changes (the 25 um channel, which
+no routed wire crossed, gave 747), so we rest the choice on the cells and the crossing nets.
+The band therefore keeps 161.70 um, the north row stands that far above the south row, and
+the channel between u_engine_1 and u_engine_2 stays 10.08 um. The engines' lower-left corners
+are (9.60, 9.66), (9.60, 1,362.06), (1,603.20, 1,362.06) and (2,272.80, 9.66) um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - 1.4 (um2)
+     - 1.4 outline (um2)
+     - Cells (um2)
+     - No cells (um2)
+   * - band, 3,866.40 x 161.70 um
+     - 625,197
+     - 625,197
+     - 226,170
+     - 399,027
+   * - south pocket, 679.68 x 1,200.36 um
+     - 790,849
+     - 815,861
+     - 284,494
+     - 338,834
+   * - east pocket, 679.68 x 571.14 um
+     - 368,987
+     - 388,192
+     - 29,252
+     - 358,940
+   * - keep-out
+     - 415,251
+     - 415,251
+     - 0
+     - 415,251
+   * - edge margins, channel and gap before the keep-out
+     - 116,057
+     - 179,543
+     - 0
+     - 179,543
+   * - all
+     - 2,316,341
+     - 2,424,044
+     - 539,916
+     - 1,691,595
+
+The south pocket gains 25,012 um2 of width, where the 1.4 top had all its vertical hot spots,
+and the east pocket 19,205 um2 of width and height. The rest, 63,486 um2, lies in a 25 um
+strip north of the north row and a 35 um gap beside the keep-out, which carry no logic. The
+south pocket's area includes both reorder macros (192,533 um2). Figures are from
+``make engine-final top-final`` on the tree of commit b45adf7 with this outline.
 
 Power grid
 ----------

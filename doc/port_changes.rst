@@ -438,3 +438,30 @@ and the top. The top's LEF keeps release 1.3's outline and every pin where 1.3 h
 the floorplan places the pins from a table written from that layout, while the engine's own
 pins moved within their spans inside the block. The Liberty's timing and power are new.
 Software sees no change.
+
+Engine outline at 53%
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 26 24
+
+   * - Item
+     - Release 1.4
+     - This change
+     - Reason
+   * - engine outline and abstract
+     - 1,596.00 x 1,198.26 um, 52.25% at start
+     - 1,583.52 x 1,190.70 um, 53.00% at start, pins moved inside the block
+     - the specification's 53% for the gated netlist
+   * - top outline, pins, keep-out
+     - 3,866.40 x 2,577.60 um, 202 pins from pins.txt
+     - unchanged
+     - chip integration keeps its abstract
+   * - top views
+     - release 1.4's build
+     - new GDS, netlist, Liberty, SPEF and SDC
+     - the engines move and the top is laid out again
+
+A chip team keeps the top's LEF and renews every other view of both levels.
+

@@ -6,8 +6,7 @@ link_design vamos_engine
 read_sdc $::env(SDC)
 
 # outline
-# The outline is frozen with the RTL. It was sized for 53% utilization at start, in the
-# shape that gives the top a 1.5:1 die (floorplan document, Engine outline). A margin of
+# The outline is frozen with the RTL and sized for 53% utilization at start. A margin of
 # eight sites and one row keeps the rails inside it. With ENGINE_OUTLINE=derive the
 # outline follows the netlist instead, so that a new netlist's outline can be found and
 # then frozen here.
@@ -24,23 +23,31 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 set outline [split_env ENGINE_OUTLINE]
 if {$outline eq "derive"} {
-  # The top's die width is the larger of 1.2 (2 W + 30) across its north row and
-  # 1.5 (2 H + 180) down its west side, and neither wastes area when W = 1.25 H + 97.5.
+  # The top's die stays frozen, so the outline keeps the shape of release 1.1's
+  # (1,596.00 x 1,198.26 um), for which that die was sized, and shrinks or grows evenly.
   set target_utilization 0.53
+  set aspect [expr {1596.00 / 1198.26}]
   set core_area [expr {$netlist_area / $target_utilization}]
-  set shape_offset [expr {97.5 + 2.5 * $margin_y - 2.0 * $margin_x}]
-  set rows [expr {round((-$shape_offset + sqrt($shape_offset ** 2 + 5.0 * $core_area)) / 2.5 / $row_height)}]
+
+  # die height h from (aspect h - 2 margin_x) (h - 2 margin_y) = core area
+  set linear [expr {2.0 * $margin_x + 2.0 * $aspect * $margin_y}]
+  set constant [expr {4.0 * $margin_x * $margin_y - $core_area}]
+  set shape_height [expr {($linear + sqrt($linear ** 2 - 4.0 * $aspect * $constant)) / (2.0 * $aspect)}]
+
+  set rows [expr {round(($shape_height - 2 * $margin_y) / $row_height)}]
   set core_height [expr {$rows * $row_height}]
   set sites [expr {round($core_area / $core_height / $site_width)}]
   set core_width [expr {$sites * $site_width}]
   set width [expr {$core_width + 2 * $margin_x}]
   set height [expr {$core_height + 2 * $margin_y}]
-  puts [format "engine outline derived: die 0 0 %.2f %.2f, core %.2f %.2f %.2f %.2f, %d sites by %d rows" \
-    $width $height $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}] $sites $rows]
+  puts [format "engine outline derived: die 0 0 %.2f %.2f, core %.2f %.2f %.2f %.2f, %d sites by %d rows, %.4f:1" \
+    $width $height $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}] $sites $rows \
+    [expr {$width / $height}]]
 } elseif {$outline eq ""} {
-  # derived from the netlist of the solver in the coefficient store (1,002,427 um2)
-  set width 1596.00
-  set height 1198.26
+  # derived from release 1.4's gated netlist (988,157 um2 with the macros), in release
+  # 1.1's shape
+  set width 1583.52
+  set height 1190.70
   set core_width [expr {$width - 2 * $margin_x}]
   set core_height [expr {$height - 2 * $margin_y}]
 } else {
@@ -51,7 +58,7 @@ initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] \
   -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
 make_kit_tracks
 
-puts [format "engine outline %.2f x %.2f um, netlist area %.0f um2, utilization %.1f%%" \
+puts [format "engine outline %.2f x %.2f um, netlist area %.0f um2, utilization %.2f%%" \
   $width $height $netlist_area [expr {100.0 * $netlist_area / ($core_width * $core_height)}]]
 
 # macros

@@ -49,12 +49,19 @@ puts [format "top outline %.2f x %.2f um from engines of %.2f x %.2f um, north r
 set west_x [snap $edge 0.48]
 set east_x [snap [expr {$width - $edge - $engine_width}] 0.48]
 set south_y [snap $edge 0.42]
-# The north row is rounded up, so that the band keeps its full height.
-set north_y [snap [expr {$height - $edge - $engine_height + 0.42}] 0.42]
+
+# An engine smaller than the die was frozen for leaves room. The band keeps release 1.4's
+# height, because the placer fills a taller band with the east pocket's logic at the same
+# density. The east pocket and the north edge take the height left over, the south and
+# east pockets the width, and the channel and the gap keep 10 um, which no routed wire of
+# the top crossed (floorplan document, Area without cells).
+set band_height 161.70
+set north_y [snap [expr {$south_y + $engine_height + $band_height}] 0.42]
+set second_x [snap [expr {$edge + $engine_width + $channel}] 0.48]
 set engine_places [list \
   u_engine_0 $west_x $south_y R0 \
   u_engine_1 $west_x $north_y MX \
-  u_engine_2 [snap [expr {$edge + $engine_width + $channel}] 0.48] $north_y MX \
+  u_engine_2 $second_x $north_y MX \
   u_engine_3 $east_x $south_y R0]
 foreach {name x y orientation} $engine_places {
   set inst [find_macro $name]
@@ -65,8 +72,9 @@ set band_south [expr {$south_y + $engine_height}]
 set band_north $north_y
 set pocket_west [expr {$west_x + $engine_width}]
 set pocket_east $east_x
-puts [format "band %.2f um, south pocket %.2f um wide" \
-  [expr {$band_north - $band_south}] [expr {$pocket_east - $pocket_west}]]
+puts [format "band %.2f um, south pocket %.2f um wide, channel %.2f um, east pocket %.2f um wide" \
+  [expr {$band_north - $band_south}] [expr {$pocket_east - $pocket_west}] \
+  [expr {$second_x - $west_x - $engine_width}] [expr {$width - $second_x - $engine_width}]]
 
 # keep-out
 # The process monitor takes the north-east corner: no cells, no rows and no wires below
