@@ -425,6 +425,10 @@ the rows in the final databases of the signed-off 1.0 build and of the 1.1 build
      - 1.1
      - 0 0 3,866.40 2,577.60
      - 3.84 3.78 3,862.56 2,570.40
+   * - vamos_engine
+     - 1.4
+     - 0 0 1,583.52 1,190.70
+     - 3.84 3.78 1,579.68 1,186.92
 
 Since the freeze an RTL change needs a reason from a sign-off report, a review finding or a
 failing test, and the run record that gives it. The covariance window moved to the
@@ -439,6 +443,11 @@ smaller netlist gave the engine a new outline at 53%, which was frozen in the en
 floorplan script, and the top's die follows from the engine's abstract. The engine is
 1,596.00 x 1,198.26 um instead of 1,831.68 x 1,394.82 um, and the die 9.97 mm2 instead of
 13.41 mm2.
+
+Release 1.4's clock gating took the load-enable logic out of the MAC array, and the engine
+fell to 45,429 cells, 52.25% of the 1.1 core. Its outline was derived again at 53% from that
+netlist in the same shape and frozen, while the top keeps its die, pins and band (floorplan
+document, Engine outline).
 
 Power
 -----
@@ -640,6 +649,46 @@ The equalizer's weight reads in the cycles of its filter phase in which no block
 are taken by nobody, 28 of the coefficient store's 6,062 accesses a burst, and its tail read
 and first preload read fetch the same sample word, 24 reads a pass. Together they are under
 0.03 mW, so the RTL keeps them.
+
+Memory accesses
+---------------
+
+Every burst gives each memory of an engine the same accesses. The schedule monitors count
+them from status_busy's rise to eight cycles after its fall on every run of the bench, and
+``make memory-access`` gives the same counts on the workload. The burst store that the burst processes takes its
+reads and the equalizer's writes; the other takes the next job's samples, 156 writes each,
+and no read. No memory of an engine is accessed outside a burst except by those sample
+writes, and no single-port store reads in a write cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Port
+     - Reads a burst
+     - Writes a burst
+   * - burst store being processed
+     - A
+     - 1,091
+     - 156
+   * - burst store taking the next job
+     - A
+     - 0
+     - 156 a job
+   * - residual store
+     - A
+     - 840
+     - 312
+   * - coefficient store
+     - A (write)
+     - 0
+     - 2,370
+   * - coefficient store
+     - B (read)
+     - 3,692
+     - 0
+
+tests/cases/memory_access/schedule.txt holds these counts for the monitors.
 
 Release 1.3 ECO
 ---------------

@@ -639,6 +639,76 @@ and no proof was made. Sign-off's own proof of each survivor stops at its limit 
 CPU, so none is replaced, although two of them change only a memory's pins and reads that no
 output uses, the kind that its rules set aside.
 
+Schedule monitors
+-----------------
+
+Sign-off's survivors 6 and 12 of the engine's draw change only when and how often a memory
+is read, and its survivors 4 and 17 of the top's draw hold a gate open. A bench that sees
+every memory access and every gated edge catches all four, but sign-off's bench may not
+reach inside the design: with the monitors below bound into it, its design check
+``bench/inside`` failed on each of the four ``bind`` statements. The monitors therefore stand
+beside the bench, in the project's own runs, and sign-off's draw of the engine is unchanged.
+Run again at this tree with the same seed, it caught 25 of 30 once more, with the same
+survivors 3, 6, 12, 27 and 28, and signoff/pending keeps the row with this reason.
+
+The monitors are bound by module name, so they stand wherever the RTL, a netlist or a
+mutant keeps the macros and the gate cells (tests/checks/monitor_bindings.sv). One monitor
+sits on each memory macro and one on each sg13g2_slgcp_1, and each finds its engine and
+its memory or gate from its own instance path. The engine's monitor, bound to vamos_engine,
+opens a burst when status_busy rises and closes it eight cycles after it falls. It fails at
+once on a read of any memory, or a write of the residual or coefficient store, outside every
+burst, on a read of a single-port store in a write cycle, on a read of a two-port store's
+write port, on a gated edge outside every burst or the five cycles after reset, and on an
+unknown enable. At each burst's close it compares the counts with the access table (plan,
+*Memory accesses*, tests/cases/memory_access/schedule.txt) and, when soft_ready stayed high,
+the edges with the edge table of *Clock gating*. A missing table, macro or gate fails the
+run. The monitors judge the 20 gates of each engine that release 1.4 added, and not the
+older gates of the solver's rows, the burst bank and the tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - Run
+     - Target
+     - Result
+   * - RTL, the 11 runs of sign-off's bench
+     - ``make schedule-monitors`` (CI)
+     - every run passes; 138 bursts judged, each with the tables' counts
+   * - the engine's synthesized netlist, 11 runs
+     - ``make schedule-monitors-netlist``
+     - every run passes, with the same bursts
+   * - the engine's final netlist, 11 runs, and again from a random start
+     - ``make schedule-monitors-netlist``
+     - every run passes, with the same bursts
+   * - engine survivor 6, the coefficient store's read enable stuck at 1
+     - ``make schedule-monitors-fails``
+     - fails: ``coefficient_store: read outside every burst``
+   * - engine survivor 12, burst store 0's read enable stuck at 1
+     - ``make schedule-monitors-fails``
+     - fails: ``u_burst_store_0.u_macro ... read in a write cycle``
+   * - the equalizer's gate held open
+     - ``make schedule-monitors-fails``
+     - fails: ``equalizer: gated edge outside every burst``
+   * - top survivor 4, the solver enable's history fed with the inverse of its compare
+     - ``make schedule-monitors-fails``
+     - fails: ``solver: gated edge outside every burst``
+   * - top survivor 17, a product gate's test enable inverted
+     - ``make schedule-monitors-fails``
+     - fails: ``product_0: gated edge outside every burst``
+   * - a run outside the project's root
+     - ``make schedule-monitors-fails``
+     - fails: ``no access table``
+
+The netlist runs used the engine's synthesized and final netlists of the clean ``make
+signoff`` build at 8f70cac, with the kit's cell models, in which the gate cells stand as
+instances. Sign-off's own gate simulation writes kit cells as logic, so the gate monitor
+would find no cell there. The fault cases use the first_access run, since each fault shows
+in the first cycles after reset. Survivors 3, 27 and 28 of the engine's draw were not run
+with the monitors; they stand in the table above and in *Release 1.4*. The engine's mutant
+row stays open, since no run that sign-off makes can see a change that lies only in a
+macro's pins.
+
 Checks seen to fail
 -------------------
 
