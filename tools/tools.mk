@@ -9,6 +9,9 @@ SIM = poppy sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
 # Gate-level shift runs leave the cells' timing blocks out, and the bench that
 # scripts/scan_shift_sim writes is the top.
 SIM_SHIFT = $(SIM) -nospecify --top scan_shift_tb
+# The same run from a random register state in the engine (seed 1), so a chain that fails
+# there fails on defined values and not on unknowns alone.
+SIM_SHIFT_RANDOM = $(SIM_SHIFT) --two-state=random:1 --two-state-module vamos_engine
 EQUIV = eqcheck
 
 # Parameters of the top, as NAME=VALUE words; the lane count lives in the RTL's package.
