@@ -207,7 +207,8 @@ Not covered
 -----------
 
 The slot numbers are not run through their wrap at 256, which would take about 128 bursts.
-Scan and the shift mode are left to the scan shift simulation.
+Scan and the shift mode are left to the scan shift simulation, which also catches every clock
+gate's test enable tied to 0 (see Release 1.4).
 
 Mutants
 -------
@@ -597,12 +598,95 @@ see it, and three kinds of check do.
   added (tests/cases/clock_gate_mutants: every enable register, history and tail, each
   gate's enable and test enable, the engine's connections, the tap read terms, the lanes'
   enables) and runs the workload, core_reset and backpressure runs with the monitor beside
-  them. 84 are caught, 20 of them by the bench alone, and ten are listed with reasons: the
-  test enable tied to 0 on each of the eight kinds of gate, which matters only with scan_en
-  at 1 and so is left to the scan shift simulation of the netlists' chains, and two terms of
-  the tap read enable that are redundant, argued and not proved. ``make
+  them. 84 are caught there, 20 of them by the bench alone. A test enable tied to 0 matters
+  only with scan_en at 1, which no bench run sets, so those eight mutants also run the scan
+  shift simulation of the placed engine, as below. 92 of the 94 are caught, and two terms of
+  the tap read enable that are redundant are listed, argued and not proved. ``make
   clock-gate-mutants-fails`` shows that the chain gate held open survives without the
-  monitor and that a listed survivor that the runs kill fails the check.
+  monitor, that a listed survivor that a bench run or the shift run kills fails the check,
+  and that test enable mutants with cells that match no gate, a count that the netlist
+  does not have or another gate's cell stop it before any run.
+
+Each test enable mutant names its gate cells in the placed engine netlist, and the check
+ties their SCE pins to 1'b0 in a copy. Synthesis keeps each clock_gate wrapper's cell as
+u_NAME.u_cell with SCE on the wrapper's test_enable net, so the copy is the netlist of the
+mutated line. The check traces every SCE pin back to scan_en through the buffers and
+inverter pairs of its tree before it ties it, and stops if the count of matched cells
+differs from the list (7 for the product and accumulator gates, which sit in the lane
+loop, and 1 for the others). The copy runs twice. The first run is scan-shift-engine's own,
+from unknown registers. The second starts from a random register state (seed 1), shifts
+the fill through every chain before the pattern, and fills chain 0 with ones. A mutant is
+caught when either run fails, and a failing chain that holds no register behind the tied
+cells stops the check.
+
+.. list-table:: Test enable mutants in the shift simulation
+   :header-rows: 1
+
+   * - mutant
+     - cells
+     - gated registers
+     - on chains
+     - first run, bits wrong of 31
+     - second run, bits wrong of 31
+   * - estimator_gate_test_closed
+     - 1
+     - 697
+     - 0, 1, 2
+     - 31 on 0, 1 and 2
+     - 9, 22 and 9 on 0, 1 and 2
+   * - solver_gate_test_closed
+     - 1
+     - 827
+     - 1, 2
+     - 31 on 2 (chain 1 passes)
+     - 22 and 22 on 1 and 2
+   * - equalizer_gate_test_closed
+     - 1
+     - 1,789
+     - 0, 1, 2, 3
+     - 31 on every chain
+     - 22, 9, 9 and 9 on 0 to 3
+   * - canceller_gate_test_closed
+     - 1
+     - 333
+     - 0, 3
+     - 31 on 0 and 3
+     - 22 and 22 on 0 and 3
+   * - tap_read_gate_test_closed
+     - 1
+     - 17
+     - 2
+     - none, every chain passes
+     - 9 on 2
+   * - product_gate_test_closed
+     - 7
+     - 168
+     - 0, 1, 2
+     - 31 on 0, 1 and 2
+     - 9, 22 and 9 on 0, 1 and 2
+   * - accumulator_gate_test_closed
+     - 7
+     - 224
+     - 0, 1, 2
+     - 31 on 0, 1 and 2
+     - 9, 22 and 9 on 0, 1 and 2
+   * - chain_gate_test_closed
+     - 1
+     - 224
+     - 0, 1
+     - 31 on 0 and 1
+     - 9 and 9 on 0 and 1
+
+In the first run a failing chain gets every pattern bit wrong. Printed for the estimator's
+gate, those bits read unknown, because the registers behind the closed gate keep their
+unknown start. The second run fails on defined values, so no mutant is caught on unknowns
+alone. The tap read gate is caught by the second run only. Its enable ORs the
+canceller's unit enable, and that register is set in reset, so the netlist holds its
+inverse and a chain of zeros reads as an open unit. In the first run the tap read gate is
+therefore open whenever its pattern passes. Chain 0 holds that register, and with chain 0
+filled with ones the gate follows its own terms, which are registers of chain 2, and it
+drops pattern bits. The first run's chain 1 also passes for the solver's gate, which was
+not traced further.
 
 The units' assertions count only once their own gated clock has seen reset low. Sign-off's
 gate simulation of the top, which runs the engines from their RTL, once started with the
@@ -746,4 +830,6 @@ tables, the memory count and the edge monitor on runs without bursts, the edge m
 every gate held open or closed and on a short tail, the stage power on another level's
 activity, and the group report on a late group and a late enable (``make power-units-fails
 memory-access-fails gated-edges-fails stage-power-fails clock-groups-fails
-clock-gate-mutants-fails``).
+clock-gate-mutants-fails``). The test enable mutants' check failed on cells that match no gate,
+on a count of lanes that the netlist does not have and on a cell of another gate, and on a survivor listed for a mutant that the shift
+run kills (``make clock-gate-mutants-fails``).

@@ -158,8 +158,8 @@ layout-pictures: $(ENGINE_DIR)/placed.odb $(TOP_DIR)/placed.odb $(ENGINE_DIR)/fi
 # shift simulation runs on the netlist written from each placed database, the top's with
 # the engine's netlist and chain list.
 SCAN_SHIFT = scripts/scan_shift_sim --simulator "$(SIM_SHIFT)"
-ENGINE_SHIFT_ARGS = --top vamos_engine --netlist $(ENGINE_DIR)/placed.v \
-	--chains $(ENGINE_DIR)/scan_chains.txt --clock core_clk --high scan_en --high rst_n
+ENGINE_SHIFT_PORTS = --top vamos_engine --clock core_clk --high scan_en --high rst_n
+ENGINE_SHIFT_ARGS = $(ENGINE_SHIFT_PORTS) --netlist $(ENGINE_DIR)/placed.v --chains $(ENGINE_DIR)/scan_chains.txt
 TOP_SHIFT_ARGS = --top vamos_canceller --netlist $(TOP_DIR)/placed.v --netlist $(ENGINE_DIR)/placed.v \
 	--chains $(TOP_DIR)/scan_chains.txt --partition-chains vamos_engine=$(ENGINE_DIR)/scan_chains.txt \
 	--clock core_clk --clock hclk --high scan_en --high core_rst_n --high hresetn

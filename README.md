@@ -126,8 +126,9 @@ Open:
   logic; the outline is kept, and nothing is added to fill it;
 - a gate held open changes no port, so sign-off's draws cannot see it: the top's draw
   leaves two such survivors, and only the project's RTL assertions, edge monitor and gate
-  mutants catch them. Ten of the 94 gate mutants are listed, eight test enables left to the
-  scan shift simulation and two redundant tap read terms argued, not proved;
+  mutants catch them. 92 of the 94 gate mutants are caught, the eight test enables tied to 0
+  by the scan shift simulation of the placed engine, and two redundant tap read terms are
+  listed, argued and not proved;
 - the solver's row gates put their groups up to 116 ps after the ungated registers' mean
   arrival, within the tree's skew bound of 150 ps, and the engine's hold at fast is +0.052 ns
   (1.3: +0.127 ns);
