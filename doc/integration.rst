@@ -8,14 +8,18 @@ and it is fed on TopMetal2. Release 1.4 gates the clocks of the engines' idle un
 rebuilds both levels from the RTL, which now holds release 1.3's ENGINE_STATUS (*Release
 1.4* below). Both levels pass sign-off on the kit's own Liberty apart from what the README
 lists as open. The engine's main mutant draw catches 25 of 30 against the 26 that it needs,
-because sign-off's proofs stop at their time limit, so the engine's run is OPEN and the
-top's check of its levels is open with it. The engine also starts at 52.25% utilization of
-its frozen core, below the tolerance of the 53% target. The hand-off views are release 1.4's
-(see the README for the run and commit).
+because two of its survivors change only the memories' pins, which no run of sign-off can
+see and its proofs do not settle in their time limit, so the engine's run is OPEN and the
+top's check of its levels is open with it. The engine's outline was derived again at 53%
+utilization from the gated netlist at commit cef735a (1,583.52 x 1,190.70 um), with the top's
+die, pins and band unchanged. The hand-off views are those of the ``make signoff`` run at
+cef735a (see the README for the run and commit).
 
 Unless a row or section names another run, the figures below come from the ``make
-signoff`` run of release 1.4 (run record *Power recovery and release 1.4*) and from the
-layout that it judged. Release 1.3's figures, given beside them where the comparison
+signoff`` run of release 1.4 at 8f70cac (run record *Power recovery and release 1.4*) and
+from the layout that it judged. The run at cef735a rebuilt both levels with the new engine
+outline; its figures stand in the README and in the run record *Release 1.4 closure*, and
+where this document gives the outline or the utilization it gives cef735a's. Release 1.3's figures, given beside them where the comparison
 matters, come from release 1.3's own ``make signoff`` run, whose top is the ECO's. The
 outline, the engines' places, the pin positions, the keep-out and the scan chain lengths are
 read from the layout. Release 1.2 moved sign-off to the kit's own Liberty and changed the
@@ -175,7 +179,7 @@ logic of its 392 lane register bits and of those enables' buffers.
      - 53,328
    * - utilization at start (project's floorplan check)
      - 53.0%
-     - 52.25%
+     - 53.00% (cef735a; 52.25% at 8f70cac)
    * - utilization after routing (sign-off)
      - 61.8%
      - 61.2%
@@ -279,7 +283,7 @@ Outline and pins
 ----------------
 
 The outline is a 1.5:1 rectangle with its origin at the lower-left corner and its core from
-(3.84, 3.78) to (3,862.56, 2,570.40) um. The engines, 1,596.00 x 1,198.26 um each, stand in
+(3.84, 3.78) to (3,862.56, 2,570.40) um. The engines, 1,583.52 x 1,190.70 um each, stand in
 two rows around a band 161.70 um tall. The top's rows fill only the band, the south pocket
 and the column east of u_engine_2 below the keep-out, so none lies above y = 1,931.58 um.
 Ingress enters the band from the west, egress leaves from the east, and everything else
@@ -295,13 +299,13 @@ comes up from the south into the pocket between u_engine_0 and u_engine_3.
      - (9.60, 9.66)
      - R0
    * - u_engine_1
-     - (9.60, 1,369.62)
+     - (9.60, 1,362.06)
      - MX
    * - u_engine_2
-     - (1,615.68, 1,369.62)
+     - (1,603.20, 1,362.06)
      - MX
    * - u_engine_3
-     - (2,260.32, 9.66)
+     - (2,272.80, 9.66)
      - R0
 
 The next table gives the size of each level, with the top's own cells counted apart from the
@@ -317,16 +321,16 @@ engines.
      - Placed cells with signal pins
      - SRAM macros
    * - vamos_engine
-     - 1,596.00 x 1,198.26
-     - 1.91
+     - 1,583.52 x 1,190.70
+     - 1.89
      - 45,429
-     - 53,328
+     - 53,795
      - 4
    * - vamos_canceller, own cells
      - 3,866.40 x 2,577.60
      - 9.97
      - 15,936
-     - 24,027
+     - 24,547
      - 2, and 16 in the engines
 
 Both counts are sign-off's. The engine held 47,083 and 55,826 cells in release 1.3 (*Release
@@ -1057,7 +1061,7 @@ Both targets passed on the routed databases of release 1.4's ``make signoff`` ru
    * - abstract
      - 3,866.40 x 2,577.60 um, 58 pins west, 34 east, 110 south, 255 TopMetal2 supply
        shapes, keep-out open from (3,222.00, 1,933.20) um
-     - 1,596.00 x 1,198.26 um, 167 pins north, 282 TopMetal1 supply shapes
+     - 1,583.52 x 1,190.70 um (cef735a), 167 pins north, 282 TopMetal1 supply shapes at 8f70cac
    * - timing, slow
      - 385 port checks, largest difference 8.7 ps
      - 332 port checks, largest difference 6.1 ps
@@ -1089,9 +1093,9 @@ Known misses and weaknesses
   first plan stated. The engine's estimate was corrected to 60,000 cells from its first
   synthesis, and sign-off's size limit follows it. Release 1.1 took the engine from 60,848
   cells at synthesis to 47,083, and release 1.4 to 45,429, against the goal of 48,000.
-* The engine starts at 52.25% utilization of its frozen core, 0.25 points under the
-  tolerance of the 53% target. signoff/pending lists it, the project's floorplan check
-  reports it open, and the README gives it as open. No logic is added to fill the core.
+* The engine started at 52.25% utilization of the 1.1 core after the gating removed logic.
+  Its outline was derived again at 53% and frozen at cef735a, and the floorplan check passes
+  at 53.00%. No logic was added or cut.
 * A burst takes 5,658 cycles at seven lanes (4,392 in release 1.0), against the budget of
   6,200. The solver now works in the coefficient store and takes 1,247 cycles a solve at any
   lane count, so 9 and 10 lanes no longer fit their budgets (5,226 cycles against 5,133 and

@@ -359,3 +359,21 @@ file.
      - as above
      - 0
      - 8,381,619
+   * - make signoff at cef735a, engine outline at 53% (release 1.4)
+     - vamos_engine
+     - GDS, SIGNOFF OPEN (mutants 25 of 30, pending)
+     - +0.206
+     - 0.000
+     - +0.118
+     - 0 (1,591 at the adjusted capacity)
+     - 0
+     - 1,168,918
+   * - make signoff at cef735a, engine outline at 53% (release 1.4)
+     - vamos_canceller
+     - GDS, SIGNOFF OPEN (levels, pending)
+     - +0.815
+     - 0.000
+     - +0.111
+     - 0 (121 at the adjusted capacity)
+     - 0
+     - 8,275,442

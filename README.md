@@ -11,23 +11,27 @@ same sources with the sky130 wrappers give the sky130 reference netlist.
 
 ![Routed top: four engines, the band between the rows, the reorder SRAMs in the south pocket and the keep-out in the north-east corner](doc/images/vamos_canceller_final.png)
 
-**Release 1.4, at commit 8f70cac. Not signed off: two listed misses.** Release 1.4 gates
+**Release 1.4, at commit cef735a. Not signed off: one listed miss.** Release 1.4 gates
 the clocks of the engines' idle units and rebuilds both levels from the RTL, which now holds
 release 1.3's ENGINE_STATUS. Each engine's phase sequencer opens a unit's gate only in the
 unit's phases and four cycles after (plan, *Clock gating*), and the MAC array gates its lanes
-by their load enables. An engine draws 26.76 mW at typical instead of 50.20 mW, and the block
-127.04 mW instead of 219.96 mW, with the same ports, pins, outlines, function and burst time
-(run record *Power recovery and release 1.4*). One `make signoff` run from a clean checkout
-at commit 8f70cac with an empty build folder built both levels to GDS and ran every check.
-The top passes every sign-off check but levels, and the engine every check but its main
-mutant draw, which catches 25 of 30 mutants against the bar of 26. Sign-off's own proofs of
-three survivors, which the project's proofs and traces show change no port, stop at its CPU
-limit, so the row stands in signoff/pending as a fault of the command, and the engine's run
-is SIGNOFF OPEN, the top's with it. The engine also starts at 52.25% of its frozen core
-against the 53% target, since the MAC array's gates took the place of load-enable logic, and
-the outline is kept. `make release` therefore stops at the engine's release bars. The views
-are written by `make signoff` and are all new (doc/port_changes.rst, Release 1.4). The
-commits after 8f70cac change only documents, run records and the layout pictures.
+by their load enables. An engine draws 28.15 mW at typical instead of 50.20 mW, and the block
+132.60 mW instead of 219.96 mW, with the same ports, pins, die, function and burst time (run
+records *Power recovery and release 1.4* and *Release 1.4 closure*). The engine's outline
+was derived again at 53% utilization from the gated netlist, 1,583.52 x 1,190.70 um, and the
+top keeps its die, pins and band. One `make signoff` run from a clean checkout at commit
+cef735a with an empty build folder built both levels to GDS and ran every check. The top
+passes every sign-off check but levels, and the engine every check but its main mutant draw,
+which catches 25 of 30 mutants against the bar of 26. Two of its survivors change only the
+memories' pins: the project's schedule monitors, bound to the macros and gate cells, catch
+both, but sign-off's bench may not bind into the design (its design check fails on a bind)
+and its own analysis of such mutants stops at its time limit, so the row stands in
+signoff/pending as a limit of the command, and the engine's run is SIGNOFF OPEN, the top's
+with it. `make release` therefore stops at the engine's release bars. The views are written
+by `make signoff` and are all new (doc/port_changes.rst, Release 1.4). The commits after
+cef735a change checks, documents and run records, and no design, constraint or layout file;
+the clock gate mutants' new shift runs (commit 8b80a9d) and the netlist runs of the schedule
+monitors ran on the builds named in the verification plan.
 
 Release 1.3, at commit 44ad14e, release 1.2, at commit 8cc7b14, release 1.1, at commit
 f98e06e, and release 1.0, at commit 98c9b6d, were signed off. Each is rebuilt from its own
@@ -39,37 +43,37 @@ the flow platform's older copy.
 
 ## Targets and results
 
-Release 1.4's figures are from the `make signoff` run at commit 8f70cac (runs/verdicts.txt
+Release 1.4's figures are from the `make signoff` run at commit cef735a (runs/verdicts.txt
 and runs/signoff.csv) and release 1.3's from its run at 44ad14e, unless a row names another
 run. The figures of earlier releases are in their own commits' READMEs and run records.
 
 | Target | Specification | Release 1.4 | Release 1.3 | |
 |---|---|---|---|---|
-| core_clk at slow_1p08V_125C | 7.142 ns; release goal +0.10 ns at both levels | setup slack +0.211 ns (engine), +0.847 ns (top) | +0.239 ns (engine), +0.944 ns (ECO top) | met |
-| Hold (50 ps, slow and fast) | no negative slack | +0.052 ns (engine), +0.116 ns (top) | +0.127, +0.124 ns | met |
-| Power on the workload, typical | release goals 40.0 mW an engine, 180.0 mW the block | 26.76 mW an engine, 127.04 mW the block | 50.20 mW, 219.96 mW | met |
-| Power at slow and fast | release goal 262.4 mW at fast | 105.17 and 156.86 mW | 179.12 and 270.47 mW | met |
+| core_clk at slow_1p08V_125C | 7.142 ns; release goal +0.10 ns at both levels | setup slack +0.206 ns (engine), +0.815 ns (top) | +0.239 ns (engine), +0.944 ns (ECO top) | met |
+| Hold (50 ps, slow and fast) | no negative slack | +0.118 ns (engine), +0.111 ns (top) | +0.127, +0.124 ns | met |
+| Power on the workload, typical | release goals 40.0 mW an engine, 180.0 mW the block | 28.15 mW an engine, 132.60 mW the block | 50.20 mW, 219.96 mW | met |
+| Power at slow and fast | release goal 262.4 mW at fast | 109.69 and 163.70 mW | 179.12 and 270.47 mW | met |
 | Kit views in sign-off | one revision | the kit's Liberty 0.1.4 at all three corners | the same | met |
 | DRC and LVS | clean, no waiver | engine: DRC with the kit's extra rules and LVS pass; top: DRC with the rule set of a release and LVS pass | the same on 1.2's engine and the ECO top | met |
 | Burst time at 7 lanes | at most 6,200 cycles | 5,658 | 5,658 | met |
 | MAC lanes | 7 to 10 | 7 | 7 | chosen |
 | Engine cells | at most 120,000; release goal at most 48,000 | 45,429 synthesized (sign-off's count, without the memories) | 47,083 | met |
 | Top cells | 11,000 estimated, at most 22,000 | 15,936 synthesized | 15,936 | met |
-| Engine utilization at start | 53% | 52.25% of the frozen core (project's floorplan check) | 53.0% | missed, listed |
-| Outline | 1.5:1; release goal at most 11,800,000 um2 | 3,866.40 x 2,577.60 um (9,966,033 um2); engine 1,596.00 x 1,198.26 um, both as frozen | the same | met |
+| Engine utilization at start | 53% | 53.00% of the core derived again from the gated netlist (project's floorplan check) | 53.0% | met |
+| Outline | 1.5:1; release goal at most 11,800,000 um2 | 3,866.40 x 2,577.60 um (9,966,033 um2), as frozen; engine 1,583.52 x 1,190.70 um | the same die; engine 1,596.00 x 1,198.26 um | met |
 | Channel between engines | at most 25 um | 10.08 um | 10.08 um | met |
 | Keep-out | no cells, no routing below TopMetal1 | clean | clean | met |
 | Bench runs, coverage | all pass, 90% lines and branches | 11 of 11 on the RTL and both levels' netlists; lines 99.3% (engine), 99.5% (top) | 11 of 11; 99.5% (top) | met |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; engine 25 of 30 and 20 of 20 | top 30 of 30 and 18 of 20; engine 26 of 30 (1.2's) | engine missed, listed as a fault of the command |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 18 of 20; engine 25 of 30 and 20 of 20 | top 30 of 30 and 18 of 20; engine 26 of 30 (1.2's) | engine missed, listed as a limit of the command |
 | Gate simulation | every run from random and all-ones starts | passes at both levels | passes | met |
-| Flat timing, top with four engines | no negative slack; release goal +0.10 ns setup | setup +0.211 ns at slow, hold +0.052 ns at fast | +0.239, +0.124 ns | met |
-| Static IR drop, sign-off, typical | 1% per level | engine 0.025%, top 0.105% | engine 0.024%, top 0.157% | met |
-| Static IR drop, stacked, and current density | 2% in all; the LEF's DC limits | typical 0.111% (VDD), 0.101% (VSS), worst grid segment at 14.9% of its limit; fast 0.113%, 0.103%, 16.7% | typical 0.177%, 0.171%, 15.8%; fast 0.179%, 0.173%, 17.6% | met |
+| Flat timing, top with four engines | no negative slack; release goal +0.10 ns setup | setup +0.205 ns at slow, hold +0.103 ns at fast | +0.239, +0.124 ns | met |
+| Static IR drop, sign-off, typical | 1% per level | engine 0.019%, top 0.098% | engine 0.024%, top 0.157% | met |
+| Static IR drop, stacked, and current density | 2% in all; the LEF's DC limits | typical 0.107% (VDD), 0.099% (VSS), worst grid segment at 13.4% of its limit; fast 0.109%, 0.101%, 15.1% | typical 0.177%, 0.171%, 15.8%; fast 0.179%, 0.173%, 17.6% | met |
 | sky130 reference at 85 MHz, ss_100C_1v60 | no negative setup slack | setup +1.139 ns; removal +0.096 ns | +1.104 ns; +0.096 ns | met |
 | Identical soft-decision streams | sky130 and IHP netlists | equal over the workload | 3,248 words equal | met |
 | Recovery at 25 dB SNR, partner 4 dB below | 0.5% and 2% | the same RTL arithmetic | 0.00% (stronger), 0.99% (weaker), model | met |
 | ENGINE_STATUS at 0x060, ID version 2 | the register reads each engine's flag through the snapshot | every engine's flag alone, on the RTL and the top's netlist (project's force check) | the same on the ECO's netlist | met |
-| Clock gates | every gate open only in its unit's phases, checked | 80 gated clocks give the plan's edge counts in every burst of the workload, and no edge outside their enables' cycles (project's edge monitor) | | met |
+| Clock gates | every gate open only in its unit's phases, checked | 80 gated clocks give the plan's edge counts in every burst of the workload (project's edge monitor), and in every complete burst of the 11 bench runs on the RTL and the engine's netlists, with every memory access as the access table says (project's schedule monitors) | | met |
 
 The engine's planned size was corrected from the first synthesis at seven lanes: 18,000
 cells were planned and about 60,000 came out, so the specification's ceiling is 120,000.
@@ -97,41 +101,48 @@ check at each corner), and power by unit in the run record (`make power-units`).
 
 ## Status
 
-Closed at this commit: release 1.4's clock gating, with its plan (doc/plan.rst, Clock
-gating) reviewed before sign-off (doc/design_review.rst, Review of the power recovery); the
-power goals in sign-off's configurations at both levels and corners, all met; release 1.3's
-ENGINE_STATUS in rtl/ and tb/, with the ECO stage and its configuration retired and the
-force check on the RTL and the top's netlist; the gate checks (the sequencer's and the
-units' assertions, the gated edge monitor with its counts a burst, 94 mutants of the new
-lines), the gate placement beside its registers and the clock groups report, the router's
-power after placement and after the tree, the power tables by unit and the memory access
-count; the specification, model, RTL of both levels, the locked testbench and unit benches,
-constraints, synthesis of both kits, floorplan with the outlines frozen, power grid, scan,
-placement, clock tree, routing and GDS of both levels, whole sign-off runs of both levels on
-the kit's Liberty, the project's own checks, the hand-off views and their checks, sign-off's
-power, currents and drop at three corners, and the integration notes.
+Closed at this commit: the engine's outline derived again at 53% from the gated netlist and
+frozen, with the top's die, pins, keep-out and band kept (doc/floorplan.rst); the schedule
+monitors, which judge every engine's memory accesses and gated edges per burst against the
+plan's access table (plan, *Memory accesses*) and edge table on the RTL and on the engine's
+netlists, with sign-off's engine survivors 6 and 12 and the top's 4 and 17 among their fault
+cases; the eight clock gate test-enable mutants caught by the scan shift simulation;
+release 1.4's clock gating, with its plan (doc/plan.rst, Clock gating) reviewed before
+sign-off (doc/design_review.rst, Review of the power recovery); the power goals in sign-off's
+configurations at both levels and corners, all met; release 1.3's ENGINE_STATUS in rtl/ and
+tb/, with the ECO stage retired and the force check on the RTL and the top's netlist; the
+gate checks (assertions, the gated edge monitor, 94 mutants of the new lines), the gate
+placement beside its registers and the clock groups report, the router's power after
+placement and after the tree, the power tables by unit and the memory access count; the
+specification, model, RTL of both levels, the locked testbench and unit benches,
+constraints, synthesis of both kits, floorplan, power grid, scan, placement, clock tree,
+routing and GDS of both levels, whole sign-off runs of both levels on the kit's Liberty, the
+project's own checks, the hand-off views and their checks, sign-off's power, currents and
+drop at three corners, and the integration notes.
 
 Open:
 
-- sign-off's engine mutant draw catches 25 of 30 against 26 (signoff/pending, a fault of the
-  command): survivors 6 and 12, the coefficient store's and a burst store's read enables
-  stuck at 1, change only the memories' pins and reads that no output uses and are proved to
-  change no port of the engine (`make mutant-proofs`), and survivor 28, new in this draw, the
-  estimator's mode bit swapped, leaves every top output equal over 72 runs (`make
-  mutant-trace-survivors`) and is argued, not proved. Sign-off's proof of each stops at its
-  20 s CPU limit, so the engine's whole run is SIGNOFF OPEN, the top's levels check with it,
-  and `make release` stops;
-- the engine starts at 52.25% of its frozen core, 0.25 points under the 53% target's
-  tolerance (signoff/pending, `floorplan-utilization`), because the gates removed load-enable
-  logic; the outline is kept, and nothing is added to fill it;
-- a gate held open changes no port, so sign-off's draws cannot see it: the top's draw
-  leaves two such survivors, and only the project's RTL assertions, edge monitor and gate
-  mutants catch them. 92 of the 94 gate mutants are caught, the eight test enables tied to 0
-  by the scan shift simulation of the placed engine, and two redundant tap read terms are
-  listed, argued and not proved;
-- the solver's row gates put their groups up to 116 ps after the ungated registers' mean
-  arrival, within the tree's skew bound of 150 ps, and the engine's hold at fast is +0.052 ns
-  (1.3: +0.127 ns);
+- sign-off's engine mutant draw catches 25 of 30 against 26 (signoff/pending, a limit of the
+  command), again with the same draw at this tree. Survivors 6 and 12, the coefficient
+  store's and burst store 0's read enables stuck at 1, change only the memories' pins. The
+  project's schedule monitors catch both (`make schedule-monitors-fails`) and `make
+  mutant-proofs` shows that neither changes a port, but sign-off's bench may not bind a
+  monitor into the design (its design check `bench/inside` failed on each bind) and its own
+  analysis of such mutants stops at its 20 s CPU limit, so no run of sign-off sees them.
+  Survivor 28, the estimator's mode bit swapped, leaves every top output equal over 72 runs
+  (`make mutant-trace-survivors`) and is argued, not proved. The engine's whole run is
+  SIGNOFF OPEN, the top's levels check with it, and `make release` stops;
+- the schedule monitors stand beside sign-off's bench, not in it, and sign-off's gate
+  simulation writes kit cells as logic, so in its runs a gate held open is seen by no check;
+  the project runs the monitors on the RTL, on the engine's synthesized and final netlists
+  and from a random start, and the top's draw still leaves two such survivors. 92 of the 94
+  gate mutants are caught, the eight test enables tied to 0 by the scan shift simulation of
+  the placed engine, the tap read gate's only from a random register state with chain 0
+  filled with ones, and two redundant tap read terms are listed, argued and not proved;
+- the denser engine draws 1.39 mW more than the run at 8f70cac (28.15 against 26.76 mW at
+  typical), 1.35 mW of it in its clock tree, and the cause was not traced;
+- the clock groups report puts the largest gated group 52 ps after the ungated registers'
+  mean arrival (116 ps at 8f70cac), within the tree's skew bound of 150 ps;
 - the mutant survivors of release 1.3 stand (see the verification plan, Mutants), and the
   second capture of release 1.2's snapshot handshake was not reproduced in simulation;
 - the solver in the store takes 1,247 cycles at any lane count, so 9 and 10 lanes would not
@@ -153,8 +164,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it us
 the model's tests, sign-off's lock, design, bench, coverage and mutants checks at both levels,
 the engine from synthesis to placement with its floorplan and scan checks, equivalence of the
 placed engine with the RTL, sign-off's early checks of both levels, the unit benches, the
-force check of ENGINE_STATUS on the RTL, the gated edge monitor, and the faulty-input cases
-of the project's own checks.
+force check of ENGINE_STATUS on the RTL, the gated edge monitor, the schedule monitors on the
+RTL, and the faulty-input cases of the project's own checks.
 
 | Command | What it does |
 |---|---|
@@ -163,6 +174,7 @@ of the project's own checks.
 | `make release` | sign-off's release bars at every level, then the hand-off views |
 | `make status-rtl status-netlist status-mutants` | ENGINE_STATUS with stray words forced into each engine, on the RTL and on the top's netlist, and the mutants of release 1.3's lines |
 | `make gated-edges clock-gate-mutants` | every gated clock's edges against its enable's source, with the counts a burst, and the mutants of release 1.4's enable and gate lines |
+| `make schedule-monitors schedule-monitors-netlist` | every engine's memory accesses and gated edges per burst against the access and edge tables, on the RTL and with the engine's synthesized and final netlists; `schedule-monitors-fails` gives the fault cases |
 | `make clock-groups stage-power` | clock arrival by gated group with the gates' enable timing, and the router's power of the engine after placement and after the tree |
 | `make power-units memory-access` | power by unit and cell class from sign-off's instance tables, and every memory's accesses on the workload |
 | `make handoff handoff-check` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode of both levels into build/handoff, and their read-back checks |
