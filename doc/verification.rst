@@ -785,8 +785,8 @@ older gates of the solver's rows, the burst bank and the tables.
      - fails: ``no access table``
 
 The netlist runs used the engine's synthesized and final netlists of the clean ``make
-signoff`` build at 8f70cac, with the kit's cell models, in which the gate cells stand as
-instances. Sign-off's own gate simulation writes kit cells as logic, so the gate monitor
+signoff`` build at 8f70cac, and again those of the ``make signoff`` run at cef735a, with the
+kit's cell models, in which the gate cells stand as instances. Both passed all 33 runs. Sign-off's own gate simulation writes kit cells as logic, so the gate monitor
 would find no cell there. The fault cases use the first_access run, since each fault shows
 in the first cycles after reset. Survivors 3, 27 and 28 of the engine's draw were not run
 with the monitors; they stand in the table above and in *Release 1.4*. The engine's mutant

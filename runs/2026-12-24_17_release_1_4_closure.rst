@@ -179,3 +179,9 @@ release 1.4's run at 8f70cac.
 
 The denser engine's clock tree draws 1.35 mW more and its wires are 4% longer; the cause
 was not traced. Every power goal still holds.
+
+The run passed 30 of its 32 steps (runs/verdicts.txt); the two others are the whole
+sign-off runs, OPEN as above. Its ``make schedule-monitors-netlist`` passed all 33 runs on
+the new netlists in 1,556 s. ``make clock-gate-mutants`` at commit 8b80a9d, on the placed
+engine of a CI trial of that commit, killed 92 of 94 mutants in 5.4 minutes, and a CI trial
+of that commit from a clean clone passed 17 of 17 steps.

@@ -2,19 +2,19 @@ name,figure,value
 vamos_canceller,bench_burst_cycles,5658
 vamos_canceller,bench_mac_lanes,7
 vamos_canceller,burst_cycles_over_budget,-542
-vamos_canceller,cell_area_um2,540236
-vamos_canceller,core_area_um2,7.43884e+06
+vamos_canceller,cell_area_um2,540920
+vamos_canceller,core_area_um2,9.90387e+06
 vamos_canceller,die_area_um2,9.96603e+06
 vamos_canceller,excepted_endpoints,318
 vamos_canceller,exceptions,12
-vamos_canceller,hold_slack_ns,0.116268
+vamos_canceller,hold_slack_ns,0.111144
 vamos_canceller,max_delays_ns,7.142
 vamos_canceller,period_ns,7.142
-vamos_canceller,power_mw,127.037
-vamos_canceller,setup_slack_ns,0.847241
+vamos_canceller,power_mw,132.602
+vamos_canceller,setup_slack_ns,0.814827
 vamos_canceller,synth_cells,15936
 vamos_canceller,timed_endpoints,25916
-vamos_canceller,wire_length_um,2.16732e+06
+vamos_canceller,wire_length_um,2.08965e+06
 vamos_canceller-eco,bench_burst_cycles,5658
 vamos_canceller-eco,bench_mac_lanes,7
 vamos_canceller-eco,burst_cycles_over_budget,-542
@@ -33,15 +33,15 @@ vamos_canceller-eco,timed_endpoints,25916
 vamos_canceller-eco,wire_length_um,2.13132e+06
 vamos_engine,bench_burst_cycles,5658
 vamos_engine,bench_mac_lanes,7
-vamos_engine,cell_area_um2,848604
-vamos_engine,core_area_um2,1.89121e+06
-vamos_engine,die_area_um2,1.91242e+06
+vamos_engine,cell_area_um2,860102
+vamos_engine,core_area_um2,1.86444e+06
+vamos_engine,die_area_um2,1.8855e+06
 vamos_engine,excepted_endpoints,0
 vamos_engine,exceptions,2
-vamos_engine,hold_slack_ns,0.051927
+vamos_engine,hold_slack_ns,0.117895
 vamos_engine,period_ns,7.142
-vamos_engine,power_mw,26.7628
-vamos_engine,setup_slack_ns,0.210831
+vamos_engine,power_mw,28.1506
+vamos_engine,setup_slack_ns,0.206476
 vamos_engine,synth_cells,45429
 vamos_engine,timed_endpoints,29944
-vamos_engine,wire_length_um,2.77108e+06
+vamos_engine,wire_length_um,2.88323e+06

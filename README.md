@@ -20,7 +20,8 @@ by their load enables. An engine draws 28.15 mW at typical instead of 50.20 mW, 
 records *Power recovery and release 1.4* and *Release 1.4 closure*). The engine's outline
 was derived again at 53% utilization from the gated netlist, 1,583.52 x 1,190.70 um, and the
 top keeps its die, pins and band. One `make signoff` run from a clean checkout at commit
-cef735a with an empty build folder built both levels to GDS and ran every check. The top
+cef735a with an empty build folder built both levels to GDS and ran every check, 30 of its
+32 steps passing and the two whole sign-off runs OPEN (runs/verdicts.txt). The top
 passes every sign-off check but levels, and the engine every check but its main mutant draw,
 which catches 25 of 30 mutants against the bar of 26. Two of its survivors change only the
 memories' pins: the project's schedule monitors, bound to the macros and gate cells, catch
