@@ -49,6 +49,12 @@ set_input_delay {*}$hclk_outside -min 0.0 $hclk_inputs
 set_output_delay {*}$hclk_outside -max 16.0 $hclk_outputs
 set_output_delay {*}$hclk_outside -min 0.0 $hclk_outputs
 
+# core reset
+# The tester keeps core_rst_n inactive in this mode, as the comment on scan_en says. It
+# also clears the bus side's core-running flag on hclk, a path that would otherwise be
+# timed against the crossings' one-period bound from the tester's 16 ns budget.
+set_case_analysis 1 [get_ports core_rst_n]
+
 # hclk and core_clk crossings
 # The functional crossings stay in the netlist in this mode. Their handshakes go through
 # synchronizers and their words stay still while a handshake crosses, so each crossing is

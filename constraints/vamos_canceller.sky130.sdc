@@ -81,9 +81,10 @@ set_output_delay {*}$hclk_outside -max 7.142 [get_ports {scan_out[8]}]
 set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[8]}]
 
 # core reset
-# core_rst_n is asynchronous and only the reset synchronizer's first stage samples it, so
-# its wire to that stage is bounded to one period and has no hold check. The input delay
-# of 0 only gives the bound a start.
+# core_rst_n is asynchronous. The reset synchronizer's first stage samples it, and it clears
+# the bus side's two-stage core-running flag directly, so each of its wires is bounded to one
+# core_clk period and has no hold or removal check. The input delay of 0 only gives the
+# bound a start.
 set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
 set_max_delay 11.765 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

@@ -8,6 +8,7 @@ module ahb_slave #(
 ) (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        core_rst_n,
 
   input  logic        hsel,
   input  logic [11:0] haddr,
@@ -69,6 +70,9 @@ module ahb_slave #(
   logic        acknowledge_seen;
   logic        copy_busy_seen;
   logic        tables_ready_seen;
+  logic        core_running;
+  logic        core_reset_draining;
+  logic        core_in_reset;
   logic        core_ready;
   logic        core_ready_now;
   logic        recovery_start;
@@ -141,6 +145,29 @@ module ahb_slave #(
     .d     (snapshot_acknowledge),
     .q     (snapshot_acknowledge_seen)
   );
+
+  // core reset as hclk sees it
+  // core_rst_n clears core_running at once, so core-side requests get ERROR from the moment
+  // the reset is asserted. The core's tables_ready falls only a few edges later and takes
+  // two more here, so after a short pulse the flag is held until tables_ready_seen is 0.
+  synchronizer u_core_reset_sync (
+    .clk   (hclk),
+    .rst_n (core_rst_n),
+    .d     (1'b1),
+    .q     (core_running)
+  );
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      core_reset_draining <= 1'b0;
+    end else if (!core_running) begin
+      core_reset_draining <= 1'b1;
+    end else if (!tables_ready_seen) begin
+      core_reset_draining <= 1'b0;
+    end
+  end
+
+  assign core_in_reset = ~core_running | core_reset_draining;
 
   // address phase decode from the pins
   assign transfer = hsel & htrans[1] & hready;
@@ -294,7 +321,7 @@ module ahb_slave #(
   assign handshake_busy = copy_busy_seen | acknowledge_seen | (copy_state == COPY_RELEASE);
 
   // core ready once its recovery handshake has ended
-  assign core_ready_now = tables_ready_seen & (core_ready | (~acknowledge_seen & ~copy_busy_seen & ((copy_state == COPY_IDLE) | (copy_state == COPY_RELEASE))));
+  assign core_ready_now = tables_ready_seen & ~core_in_reset & (core_ready | (~acknowledge_seen & ~copy_busy_seen & ((copy_state == COPY_IDLE) | (copy_state == COPY_RELEASE))));
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin

@@ -343,6 +343,7 @@ module vamos_canceller (
   ahb_slave #(.LANES(vamos_pkg::LANES)) u_ahb_slave (
     .hclk                  (hclk),
     .hresetn               (hresetn),
+    .core_rst_n            (core_rst_n),
     .hsel                  (hsel),
     .haddr                 (haddr),
     .htrans                (htrans),

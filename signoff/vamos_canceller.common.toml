@@ -82,8 +82,8 @@ reason = "four-phase request and acknowledge levels of the commit, recovery and 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_reset_sync.stage_1"]
-reason = "the raw core reset is sampled as data by the reset synchronizer"
+to = ["u_reset_sync.stage_1", "u_ahb_slave.u_core_reset_sync.stage_1", "u_ahb_slave.u_core_reset_sync.q"]
+reason = "the raw core reset is sampled as data by the reset synchronizer, and clears the bus side's two-stage core-running flag, which is released through both stages"
 
 [[crossing]]
 scheme = "qualified"
