@@ -9,7 +9,8 @@ module scheduler (
 
   input  logic             start_valid,
   input  logic [5:0]       start_carrier,
-  input  logic             start_parity,
+  input  logic             start_begins,
+  input  logic             start_stamp,
   output logic             start_accept,
   output logic             start_drop,
   output logic             accept_allowed,
@@ -18,7 +19,8 @@ module scheduler (
 
   output logic             lookup_request,
   output logic [5:0]       lookup_carrier,
-  output logic             lookup_parity,
+  output logic             lookup_begins,
+  output logic             lookup_stamp,
   input  logic             lookup_done,
   input  logic             lookup_valid,
   input  logic [25:0]      lookup_sequence_0,
@@ -36,7 +38,8 @@ module scheduler (
   output logic [3:0][47:0] engine_sample_data,
 
   output logic             burst_accepted,
-  output logic             burst_unpaired
+  output logic             burst_unpaired,
+  output logic             burst_waiting
 );
 
   localparam int ENGINES = 4;
@@ -103,6 +106,7 @@ module scheduler (
   end
 
   assign issue = (state == ASSIGN) & (|engine_free) & (outstanding != 4'(RESERVATIONS));
+  assign burst_waiting = (state == ASSIGN) & ~issue;
 
   // burst sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -157,7 +161,8 @@ module scheduler (
   always_ff @(posedge clk) begin
     if ((state == WAIT) & start_valid) begin
       lookup_carrier <= start_carrier;
-      lookup_parity <= start_parity;
+      lookup_begins <= start_begins;
+      lookup_stamp <= start_stamp;
     end
   end
 

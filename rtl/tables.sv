@@ -1,8 +1,8 @@
 // Training and pairing tables. Software writes the shadow copy on hclk; a commit or a
 // recovery copies one image, an entry a cycle, into one of two active banks on core_clk,
-// and a commit then fills the committed image on hclk. A commit taken at strobe k waits in
-// the spare bank until the stream's slot number reaches k, so one slot sees one version,
-// and the lookup port gives each burst its pairing and both training sequences.
+// and a commit then fills the committed image on hclk. A commit waits in the spare bank
+// until the first burst that begins a slot after the strobe that took it, so one slot sees
+// one version, and the lookup port gives each burst its pairing and both training sequences.
 module tables (
   input  logic        hclk,
   input  logic        shadow_write,
@@ -23,9 +23,12 @@ module tables (
   output logic        tables_ready,
 
   input  logic        strobe,
+  input  logic        strobe_toggle,
+  input  logic        release_burst,
   input  logic        lookup_request,
   input  logic [5:0]  lookup_carrier,
-  input  logic        lookup_parity,
+  input  logic        lookup_begins,
+  input  logic        lookup_stamp,
   output logic        lookup_done,
   output logic        lookup_valid,
   output logic [25:0] lookup_sequence_0,
@@ -64,7 +67,7 @@ module tables (
   logic                     request_seen;
   logic                     strobe_previous;
   logic                     strobe_event;
-  logic [7:0]               strobe_count;
+  logic                     release_strobe;
 
   copy_state_t              copy_state;
   logic                     start_recovery;
@@ -81,17 +84,13 @@ module tables (
   logic                     current_bank;
   logic                     commit_copying;
   logic                     commit_armed;
-  logic [7:0]               commit_target;
+  logic                     commit_toggle;
+  logic                     commit_strobe_passed;
+  logic                     commit_reached;
 
   lookup_state_t            lookup_state;
-  logic                     stream_started;
-  logic [7:0]               stream_slot;
-  logic [7:0]               slot_distance;
-  logic                     slot_reached;
   logic                     bank_free_to_use;
   logic                     bank_switch;
-  logic                     previous_parity;
-  logic [5:0]               previous_carrier;
   logic [5:0]               carrier;
   logic                     lookup_bank;
   logic [PAIRING_BITS-1:0]  pairing_selected;
@@ -179,16 +178,23 @@ module tables (
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       strobe_previous <= 1'b0;
-      strobe_count <= 8'd0;
     end else begin
       strobe_previous <= strobe;
-      if (strobe_event) begin
-        strobe_count <= strobe_count + 8'd1;
-      end
     end
   end
 
   assign strobe_event = strobe & ~strobe_previous;
+
+  // first strobe after the core reset
+  // A burst after that strobe may still belong to the slot that the reset cut, so it takes
+  // a commit only once a first word has shown where the stream is.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_strobe <= 1'b0;
+    end else if (strobe_event) begin
+      release_strobe <= 1'b1;
+    end
+  end
 
   // copy source
   // The images are hclk registers that stand still while the request is high, and
@@ -216,7 +222,8 @@ module tables (
 
   // copy control
   assign start_recovery = (copy_state == COPY_IDLE) & ~tables_ready & request_seen & copy_recovery;
-  assign start_commit = (copy_state == COPY_IDLE) & tables_ready & request_seen & ~copy_recovery & strobe_event & ~commit_armed;
+  assign start_commit = (copy_state == COPY_IDLE) & tables_ready & request_seen & ~copy_recovery & strobe_event & ~commit_armed
+                      & (release_strobe | release_burst);
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -233,7 +240,8 @@ module tables (
       current_bank <= 1'b0;
       commit_copying <= 1'b0;
       commit_armed <= 1'b0;
-      commit_target <= 8'd0;
+      commit_toggle <= 1'b0;
+      commit_strobe_passed <= 1'b0;
     end else begin
       copy_write <= (copy_state == COPY_RUN);
       copy_write_index <= copy_index;
@@ -254,7 +262,8 @@ module tables (
             copy_bank <= ~current_bank;
             copy_busy <= 1'b1;
             commit_copying <= 1'b1;
-            commit_target <= strobe_count + 8'd1;
+            commit_toggle <= ~strobe_toggle;
+            commit_strobe_passed <= 1'b0;
           end
         end
         COPY_RUN: begin
@@ -290,9 +299,14 @@ module tables (
         end
       endcase
 
+      if (strobe_event & (commit_copying | commit_armed)) begin
+        commit_strobe_passed <= 1'b1;
+      end
+
       if (bank_switch) begin
         current_bank <= ~current_bank;
         commit_armed <= 1'b0;
+        commit_strobe_passed <= 1'b0;
       end
     end
   end
@@ -336,21 +350,18 @@ module tables (
     end
   end
 
-  // stream slot and bank choice
-  // A burst waits while the copy for its slot runs, and never decides in a strobe cycle,
-  // because that strobe may take a commit for the burst's own slot.
-  assign slot_distance = stream_slot - commit_target;
-  assign slot_reached = ~slot_distance[7];
-  assign bank_free_to_use = tables_ready & ~strobe_event & ~(commit_copying & slot_reached);
-  assign bank_switch = (lookup_state == LOOKUP_BANK) & bank_free_to_use & commit_armed & slot_reached;
+  // bank choice
+  // Only a burst that begins a slot may switch banks, and only if its first word came after
+  // the strobe that took the commit: its stamp is the strobe toggle at the pins, and any
+  // later strobe makes every such burst late enough. A burst never decides in a strobe
+  // cycle, so a commit taken at that strobe is seen.
+  assign commit_reached = lookup_begins & ((lookup_stamp == commit_toggle) | commit_strobe_passed);
+  assign bank_free_to_use = tables_ready & ~strobe_event & ~(commit_copying & commit_reached);
+  assign bank_switch = (lookup_state == LOOKUP_BANK) & bank_free_to_use & commit_armed & commit_reached;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_state <= LOOKUP_IDLE;
-      stream_started <= 1'b0;
-      stream_slot <= 8'd0;
-      previous_parity <= 1'b0;
-      previous_carrier <= 6'd0;
       lookup_bank <= 1'b0;
       lookup_done <= 1'b0;
       lookup_valid <= 1'b0;
@@ -361,16 +372,6 @@ module tables (
         LOOKUP_IDLE: begin
           if (lookup_request) begin
             lookup_state <= LOOKUP_BANK;
-            stream_started <= 1'b1;
-            previous_parity <= lookup_parity;
-            previous_carrier <= lookup_carrier;
-            if (!stream_started) begin
-              stream_slot <= strobe_count;
-            end else if (lookup_parity != previous_parity) begin
-              stream_slot <= stream_slot + 8'd1;
-            end else if (lookup_carrier <= previous_carrier) begin
-              stream_slot <= stream_slot + 8'd2;
-            end
           end
         end
         LOOKUP_BANK: begin

@@ -40,21 +40,26 @@ module vamos_canceller (
   logic rst_early_n;
   logic rst_n;
   logic strobe;
+  logic strobe_toggle;
+  logic release_burst;
 
   // ingress port to scheduler
   logic        start_valid;
   logic [5:0]  start_carrier;
-  logic        start_parity;
+  logic        start_begins;
+  logic        start_stamp;
   logic        start_accept;
   logic        start_drop;
   logic        accept_allowed;
+  logic        burst_waiting;
   logic        sample_valid;
   logic [47:0] sample_data;
 
   // table lookup
   logic        lookup_request;
   logic [5:0]  lookup_carrier;
-  logic        lookup_parity;
+  logic        lookup_begins;
+  logic        lookup_stamp;
   logic        lookup_done;
   logic        lookup_valid;
   logic [25:0] lookup_sequence_0;
@@ -135,11 +140,16 @@ module vamos_canceller (
     .ingress_data    (ingress_data),
     .ingress_tag     (ingress_tag),
     .ingress_ready   (ingress_ready),
+    .strobe          (strobe),
+    .burst_waiting   (burst_waiting),
+    .strobe_toggle   (strobe_toggle),
+    .release_burst   (release_burst),
     .accept_allowed  (accept_allowed),
     .tables_ready    (tables_ready),
     .start_valid     (start_valid),
     .start_carrier   (start_carrier),
-    .start_parity    (start_parity),
+    .start_begins    (start_begins),
+    .start_stamp     (start_stamp),
     .start_accept    (start_accept),
     .start_drop      (start_drop),
     .sample_valid    (sample_valid),
@@ -155,7 +165,8 @@ module vamos_canceller (
     .rst_n               (rst_n),
     .start_valid         (start_valid),
     .start_carrier       (start_carrier),
-    .start_parity        (start_parity),
+    .start_begins        (start_begins),
+    .start_stamp         (start_stamp),
     .start_accept        (start_accept),
     .start_drop          (start_drop),
     .accept_allowed      (accept_allowed),
@@ -163,7 +174,8 @@ module vamos_canceller (
     .sample_data         (sample_data),
     .lookup_request      (lookup_request),
     .lookup_carrier      (lookup_carrier),
-    .lookup_parity       (lookup_parity),
+    .lookup_begins       (lookup_begins),
+    .lookup_stamp        (lookup_stamp),
     .lookup_done         (lookup_done),
     .lookup_valid        (lookup_valid),
     .lookup_sequence_0   (lookup_sequence_0),
@@ -178,7 +190,8 @@ module vamos_canceller (
     .engine_sample_valid (engine_sample_valid),
     .engine_sample_data  (engine_sample_data),
     .burst_accepted      (burst_accepted),
-    .burst_unpaired      (burst_unpaired)
+    .burst_unpaired      (burst_unpaired),
+    .burst_waiting       (burst_waiting)
   );
 
   // Chains 0 to 7 each pass through two engine chains: top chain 2e + j enters the engine's
@@ -331,9 +344,12 @@ module vamos_canceller (
     .copy_busy          (copy_busy),
     .tables_ready       (tables_ready),
     .strobe             (strobe),
+    .strobe_toggle      (strobe_toggle),
+    .release_burst      (release_burst),
     .lookup_request     (lookup_request),
     .lookup_carrier     (lookup_carrier),
-    .lookup_parity      (lookup_parity),
+    .lookup_begins      (lookup_begins),
+    .lookup_stamp       (lookup_stamp),
     .lookup_done        (lookup_done),
     .lookup_valid       (lookup_valid),
     .lookup_sequence_0  (lookup_sequence_0),
