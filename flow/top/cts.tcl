@@ -10,6 +10,12 @@ set_wire_values
 buffer_ports -inputs -outputs
 detailed_placement
 
+# Repair may later remove such a buffer to speed up a path, which leaves the port on logic
+# again, so the port nets are kept as they are from here on.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set_dont_touch [get_nets [get_full_name $port]]
+}
+
 # clock trees
 # Leaves drive eight sinks at most, Liberty's fanout limit. The engines' clock pins are
 # sinks whose timing views state the tree inside them, so the tree reaches them early by
