@@ -153,9 +153,9 @@ coefficient store (4,392 in release 1.0). The workload alone takes 94,364 core c
      - A commit across strobes under a long egress hold. Slot 1 is held back at ingress
        while strobe 2 takes version 1 and strobe 3 finds the spare bank still waiting, so
        version 2 stays pending. Slots 1 to 3 must use versions 0, 1 and 1 however late they
-       are scheduled. Strobe 4 takes version 2. Slot 5 is empty, and slot 6 starts below
-       slot 4's last carrier with the same parity, so the stream must count two slots and
-       use version 3.
+       are scheduled. Strobe 4 takes version 2 while slot 3's first word is still held at
+       the pins behind slot 2, so slot 3 must stay on version 1. Slot 5 is empty, and slot 6
+       begins below slot 4's last carrier with the same parity and must use version 3.
      - 33,000
      - 7, 13
    * - ``malformed``
@@ -202,6 +202,35 @@ coefficient store (4,392 in release 1.0). The workload alone takes 94,364 core c
        held.
      - 14,617
      - 28, 30, 34
+   * - ``core_pulse``
+     - 300 pulses of core_rst_n alone, each held exactly four core_clk cycles, with no
+       traffic and another table version in the shadow. The pulses start 0.02 to 0.98 of a
+       cycle after the first or the second core_clk edge that follows an hclk edge, so the
+       release walks across the hclk period. In the first or the second address phase after
+       the release comes CONTROL_COMMIT, CONTROL_SNAPSHOT or a STATUS read, and the other two
+       follow back to back. Both writes must get ERROR, and STATUS must show tables_ready and
+       commit_pending at 0. After each recovery STATUS must show committed_valid as before,
+       tables_ready and core_reset at 1 and commit_pending at 0. The slot after the pulses
+       must run on the image committed before them.
+     - 57,000
+     - 4, 8
+   * - ``slot_reset``
+     - Three times: slot A's first bursts, a core reset of 12 cycles, slot A's last bursts
+       and slot B's first bursts after the recovery, a commit taken at slot C's strobe,
+       slot B's last bursts after the copy and then slot C. Slot B's strobe falls inside the
+       reset in the first case and after it in the second, and in the third the commit is
+       written before it, which must leave the commit pending at that first strobe after
+       the release. Slots A and B must stay on the old tables and slot C use the new ones.
+     - 152,000
+     - 41, 42
+   * - ``slot_pause``
+     - Slot P after three empty slots and after 150, each with a commit taken at slot Q's
+       strobe, slot P's late bursts after the copy and then slot Q: P on the old tables and
+       Q on the new. Last, a slot after one empty slot with the parity of the slot before
+       and a first carrier above its last, and a commit taken at its own strobe, which must
+       apply to it by the two-strobe rule.
+     - 104,000
+     - 41
 
 Not covered
 -----------

@@ -5,6 +5,7 @@ import bursts
 import engine
 import recovery
 import schedule
+import top
 
 DATA_SYMBOLS = list(range(3, 61)) + list(range(87, 145))
 
@@ -147,3 +148,160 @@ def test_recovery_bounds():
 def test_first_plan_window_misses_recovery_bounds():
     # The bounds must reject the 48-position window that biased the weights.
     assert not within_bounds(recovery.FIRST_PLAN_WINDOW)
+
+
+# slot rules of the top model
+
+def silent_engine(samples, sequence_0, sequence_1):
+    return [0] * top.SOFT_VALUES, [0] * top.SOFT_VALUES
+
+
+def version(code):
+    return top.Tables(list(range(top.TRAINING_ENTRIES)), [(1, code, 8 + code)] * top.CARRIERS)
+
+
+def committed_model():
+    """Version 0 committed after power-up, at the second strobe since no burst came first."""
+    model = top.TopModel(engine=silent_engine)
+    model.write_shadow(version(0))
+    model.commit()
+    assert not model.strobe()
+    assert model.strobe()
+    return model
+
+
+def commit(model, code):
+    model.write_shadow(version(code))
+    model.commit()
+
+
+def first_words(model, parity, carriers):
+    for carrier in carriers:
+        model.ingress(0, 0x80 | (parity << 6) | carrier)
+
+
+def versions_used(model):
+    return [burst.tables.pairing[burst.carrier][1] for burst in model.bursts]
+
+
+def test_late_bursts_keep_their_slot_bank():
+    model = committed_model()
+    first_words(model, 0, [0, 1])
+    commit(model, 1)
+    assert model.strobe()
+    first_words(model, 0, [2, 3])
+    first_words(model, 1, [5, 6])
+    assert versions_used(model) == [0, 0, 0, 0, 1, 1]
+
+
+def test_carrier_not_above_begins_a_slot():
+    model = committed_model()
+    first_words(model, 0, [4, 5])
+    commit(model, 1)
+    assert model.strobe()
+    first_words(model, 0, [5, 6])
+    assert versions_used(model) == [0, 0, 1, 1]
+
+
+def test_second_strobe_begins_a_slot():
+    model = committed_model()
+    first_words(model, 1, [0])
+    assert not model.strobe()
+    first_words(model, 0, [3])
+    commit(model, 1)
+    assert model.strobe()
+    first_words(model, 0, [7])
+    assert not model.strobe()
+    commit(model, 2)
+    assert not model.strobe()
+    first_words(model, 0, [8])
+    assert model.strobe()
+    assert not model.strobe()
+    first_words(model, 0, [9])
+    assert versions_used(model) == [0, 0, 0, 1, 2]
+
+
+def test_no_second_strobe_rule_for_the_first_slot_after_core_reset():
+    model = committed_model()
+    model.core_reset()
+    first_words(model, 0, [3])
+    assert not model.strobe()
+    commit(model, 1)
+    assert model.strobe()
+    first_words(model, 0, [7])
+    first_words(model, 1, [0])
+    assert versions_used(model) == [0, 0, 1]
+
+
+def test_empty_slots_leave_the_late_bursts_alone():
+    model = committed_model()
+    first_words(model, 0, [0, 5])
+    for _ in range(151):
+        assert not model.strobe()
+    first_words(model, 1, [0, 1])
+    commit(model, 1)
+    assert model.strobe()
+    first_words(model, 1, [2, 3])
+    first_words(model, 0, [0])
+    assert versions_used(model) == [0, 0, 0, 0, 0, 0, 1]
+
+
+def test_bad_carrier_takes_no_part():
+    model = committed_model()
+    first_words(model, 0, [3])
+    commit(model, 1)
+    assert model.strobe()
+    first_words(model, 1, [50])
+    first_words(model, 0, [5])
+    first_words(model, 1, [2])
+    assert versions_used(model) == [0, 0, 1]
+    assert model.counters["bad_carrier"] == 1
+
+
+def test_commit_waits_for_the_spare_bank():
+    model = committed_model()
+    first_words(model, 0, [3])
+    commit(model, 1)
+    assert model.strobe()
+    commit(model, 2)
+    assert not model.strobe()
+    first_words(model, 0, [1])
+    assert model.strobe()
+    first_words(model, 1, [1])
+    assert versions_used(model) == [0, 1, 2]
+
+
+def test_first_strobe_after_core_reset():
+    model = committed_model()
+    model.core_reset()
+    model.strobe(counted=False)
+    commit(model, 1)
+    assert not model.strobe()
+    assert model.strobe()
+    first_words(model, 0, [9])
+    model.core_reset()
+    first_words(model, 0, [10])
+    commit(model, 2)
+    assert model.strobe()
+    first_words(model, 0, [11])
+    first_words(model, 0, [11])
+    assert versions_used(model) == [1, 1, 1, 2]
+
+
+@pytest.mark.parametrize("strobe_in_reset", [True, False])
+def test_core_reset_between_a_slots_bursts(strobe_in_reset):
+    model = committed_model()
+    assert not model.strobe()
+    first_words(model, 1, range(10))
+    model.core_reset()
+    if strobe_in_reset:
+        model.strobe(counted=False)
+    else:
+        assert not model.strobe()
+    first_words(model, 1, range(10, 15))
+    first_words(model, 0, range(10))
+    commit(model, 1)
+    assert model.strobe()
+    first_words(model, 0, range(10, 20))
+    first_words(model, 1, range(2))
+    assert versions_used(model) == [0] * 35 + [1] * 2

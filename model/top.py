@@ -76,7 +76,6 @@ class Burst:
         self.words = []
         self.dropped = False
         self.full = False
-        self.slot = None
         self.tables = None
         self.reservation = None
         self.egress = []
@@ -85,10 +84,11 @@ class Burst:
 class TopModel:
     """What the top shows at its ports, event by event in the order the bench makes them.
 
-    Each burst takes the table version of its stream slot, so the outcome depends on the
-    order of strobes, commits and first words only where a commit is taken. A core reset
-    closes an epoch: the epoch's egress may stop at any word, and none of it may follow
-    the reset.
+    The core does not number slots. A burst that begins a slot in the stream takes the bank
+    of a commit taken at an earlier strobe, and every other burst keeps the bank of the one
+    before it, so the outcome depends on the order of strobes, commits and first words only
+    where a commit is taken. A core reset closes an epoch: the epoch's egress may stop at
+    any word, and none of it may follow the reset.
     """
 
     def __init__(self, engine=engine_model):
@@ -104,10 +104,13 @@ class TopModel:
     def _core_reset_state(self):
         self.active = self.committed.copy() if self.committed_valid else Tables()
         self.spare = None
-        self.strobes = 0
-        self.stream_slot = None
-        self.previous_parity = None
-        self.previous_carrier = None
+        self.stream_started = False
+        self.clean_start = False
+        self.stream_parity = None
+        self.stream_carrier = None
+        self.strobes_since_start = 0
+        self.release_strobes = 0
+        self.release_burst = False
         self.open_burst = None
         self.next_reservation = 0
         self.counters = dict.fromkeys(COUNTERS, 0)
@@ -134,14 +137,20 @@ class TopModel:
     # core side
 
     def strobe(self, counted=True):
-        """A slot strobe rising edge. Returns True when it takes the pending commit."""
+        """A slot strobe rising edge. Returns True when it takes the pending commit.
+
+        A strobe inside core_rst_n is not counted. The model applies the second-strobe rule
+        without regard to bursts that wait for an engine or a reservation, so a run must not
+        rely on that rule where bursts wait.
+        """
         if not counted:
             return False
-        self.strobes = (self.strobes + 1) % 256
-        if self.commit_pending and self.spare is None:
-            image = self.shadow.copy()
-            self.spare = (image, self.strobes)
-            self.committed = image.copy()
+        self.strobes_since_start = min(self.strobes_since_start + 1, 2)
+        self.release_strobes = min(self.release_strobes + 1, 2)
+        after_release = self.release_burst or self.release_strobes == 2
+        if self.commit_pending and self.spare is None and after_release:
+            self.spare = self.shadow.copy()
+            self.committed = self.spare.copy()
             self.committed_valid = True
             self.commit_pending = False
             return True
@@ -152,21 +161,22 @@ class TopModel:
         self.epochs.append([])
         self._core_reset_state()
 
-    def _stream_slot(self, parity, carrier):
-        if self.stream_slot is None:
-            self.stream_slot = self.strobes
-        elif parity != self.previous_parity:
-            self.stream_slot = (self.stream_slot + 1) % 256
-        elif carrier <= self.previous_carrier:
-            self.stream_slot = (self.stream_slot + 2) % 256
-        self.previous_parity = parity
-        self.previous_carrier = carrier
-        if self.spare is not None:
-            image, target = self.spare
-            if (self.stream_slot - target) % 256 < 128:
-                self.active = image
+    def _slot_start(self, parity, carrier):
+        """A first word in the slot rules. A burst that begins a slot takes a waiting commit."""
+        # the slot of the first burst after a reset may have begun before it
+        second_strobe = self.clean_start and self.strobes_since_start == 2
+        begins = (not self.stream_started or parity != self.stream_parity
+                  or carrier <= self.stream_carrier or second_strobe)
+        if begins:
+            if self.spare is not None:
+                self.active = self.spare
                 self.spare = None
-        return self.stream_slot
+            self.strobes_since_start = 0
+            self.clean_start = self.stream_started
+        self.stream_started = True
+        self.stream_parity = parity
+        self.stream_carrier = carrier
+        self.release_burst = True
 
     def _process(self, burst):
         missing = BURST_WORDS - len(burst.words)
@@ -200,7 +210,7 @@ class TopModel:
                 burst.dropped = True
                 self.counters["bad_carrier"] += 1
                 return
-            burst.slot = self._stream_slot(parity, carrier)
+            self._slot_start(parity, carrier)
             if not self.active.paired(carrier):
                 burst.dropped = True
                 self.counters["unpaired"] += 1
