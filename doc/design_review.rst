@@ -505,3 +505,93 @@ weaker user and the canceller's tap load while its gate is closed, a core reset 
 reset), scan shift and capture, the gates' setup and hold at slow and fast (at least 3.2 ns
 and 0.29 ns on the first layout), the sky130 gate and the sky130 reference's slack at 85 MHz
 (+1.139 ns), and the rest of the estimate.
+
+Review of the slot rules
+------------------------
+
+Release 1.5 replaces the slot numbers of *Slots and commits* (interface) with rules that find
+where each slot begins in the ingress stream, because the numbers drifted from the strobes
+after empty slots and after a core reset and then split slots. Two readers who had no part in
+the change got the requirements, the plan and the changed sections of the interface, one after
+the other, and worked cases through the text. The rules were changed after each reading. The
+text of the second reading already judged bursts at the pins and left the first burst after
+core_rst_n out of the two-strobe rule. Findings that the later text or the RTL already met
+are marked so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - Slot 6's late burst on carrier 20 after slot 7's first burst on carrier 5 begins a
+       slot by its parity and takes the commit of strobe 7.
+     - high
+     - The neighbor sends every burst of a slot before the next slot's first burst.
+     - A rule of the neighbor. The model's runs keep it.
+   * - 41
+     - With slots judged at the bank choice, a first word taken two cycles before strobe 7
+       counts after it, so a later burst of slot 8 meets the two-strobe rule and switches
+       inside slot 8.
+     - high
+     - Each first word is judged at the pins in the first cycle in which it is offered, and
+       carries the strobe toggle of its slot to the lookup.
+     - ``slot_pause``, ``commit_strobe``
+   * - 42
+     - The first burst after a core reset can be a late one. Counting two strobes from it
+       splits the next slot of the same parity.
+     - high
+     - That burst never begins a slot cleanly, so the two-strobe rule does not count from
+       it.
+     - ``slot_reset``
+   * - 43
+     - A core reset between a commit's acknowledge and its switch reloads the new tables,
+       which then serve the late bursts of the slot before.
+     - high
+     - None in this release. The committed image would have to follow the switch, which
+       keeps the shadow locked until the next slot begins. The interface states the case.
+     - Not run.
+   * - 44
+     - After hresetn committed_valid is 0, so a later core reset reloads empty tables.
+     - high
+     - None. hresetn alone is specified so, and software commits again after it.
+     - Not run.
+   * - 45
+     - A first word held at the pins by our own waits past the next strobe took the commit
+       of that strobe for its whole slot.
+     - high
+     - Judged when first offered. The core learns the current slot's parity from a slot
+       that begins after a strobe at which nothing was offered, and a slot of the other
+       parity belongs to the strobe before.
+     - ``commit_strobe``
+   * - 46
+     - A late burst waiting for an engine could read the spare bank after the next commit
+       rewrote it.
+     - high (text)
+     - Holds in the RTL, since the lookup is made at the first word, in stream order,
+       before the burst waits for an engine. The interface now says so.
+     - ``commit_strobe``
+   * - 47
+     - A recovery cut by hresetn is never asked for again.
+     - high (text)
+     - Holds in the RTL, since the request follows the synchronized levels. The interface
+       gives when it is asked for again and the bound of 77 hclk cycles.
+     - Not run in the testbench. A short simulation of the slave and the tables measured
+       42 to 73 hclk cycles.
+   * - 48
+     - The 40 ns commit window ignores step 2's deferrals, two sentences gave different
+       times for STATUS.tables_ready after core_rst_n, and a commit still waiting for its
+       strobe at a core reset had no stated outcome.
+     - low
+     - The text was corrected.
+     - ``core_pulse``, ``core_reset``
+
+The readers found sound slot starts by parity, by carrier order and by two strobes after a
+clean start, a commit waiting through empty slots with a second one behind it, late bursts
+during a copy, core resets of 4 to 100 cycles just before a strobe, during a copy and across a
+strobe that the core misses, hresetn while a commit waits or is being copied, and the commit
+window at the rated clocks.

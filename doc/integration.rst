@@ -862,8 +862,8 @@ Each clock has its own active-low reset, and either can be asserted alone.
      - Resets the bus state, STATUS, commit_pending, committed_valid, the snapshot state
        and the hclk side of both handshakes. It leaves the shadow tables, the committed
        image and the core alone, so traffic goes on. The first transfer is taken at the first
-       hclk edge with hresetn high. A shadow write, commit or snapshot request in the first
-       two edges gets ERROR.
+       hclk edge with hresetn high. A shadow write, commit or snapshot request gets ERROR in
+       the first two edges and until any copy that the reset cut has drained in the core.
      - hclk running. Release on an hclk edge within the AHB-Lite budget, since the slave
        uses hresetn directly with its recovery and removal timed.
 

@@ -212,7 +212,8 @@ offered is taken when ingress_ready is 1, and the cases below only decide where 
    * - word with tag[7] = 0 while no burst is open (after reset)
      - dropped
      - WORDS_DROPPED
-   * - continuation word whose tag[5:0] differs from the burst's carrier
+   * - continuation word whose tag[5:0] differs from the burst's carrier, in a burst given
+       to an engine
      - taken into the burst as usual
      - WORDS_MISMATCHED
 
@@ -230,44 +231,100 @@ Slots and commits
 -----------------
 
 Every burst of one slot is processed with one table version, however late it is scheduled.
-To do this the core keeps two slot numbers, both modulo 256:
+The core does not number slots. It finds where each slot begins in the ingress stream, and a
+commit changes the bank only at such a point. For this the neighbor must keep four rules in
+every slot k:
 
-* The strobe count advances at every rising edge of slot_strobe, so strobe k begins slot k.
-* The stream slot is given to each burst at its first word. If the burst's parity differs
-  from the previous burst's, the stream slot advances by one. If the parity is the same and
-  the carrier is not above the previous burst's, it advances by two. Otherwise it stays.
-  The first burst after core_rst_n takes the strobe count at that time.
+* Every burst of slot k carries k mod 2 in ingress_tag[6].
+* The bursts of slot k arrive in increasing carrier order, and all of them before the first
+  burst of slot k + 1.
+* The first word of the slot's first burst is offered at the ingress pins after strobe k and
+  before strobe k + 1, unless ingress_ready holds the neighbor back.
+* The first word of each of its other bursts is offered at least 300 core_clk cycles before
+  strobe k + 2, so a burst is at most one slot late.
 
-Two cases cannot be seen in the stream, and in both the bursts are given a slot number that
-is too low: an empty slot followed by a slot whose first carrier is above the last carrier seen,
-and two or more empty slots in a row. Stream slot and strobe count must stay within 127 of
-each other.
+Each burst is judged in the first cycle in which its first word is offered (ingress_valid 1
+with ingress_tag[7] 1 and a carrier of at most 47), however long it then waits to be taken,
+for its lookup, for the copy or for an engine. Lookups are made one at a time in stream order.
+A strobe counts before a burst if the pin register takes the strobe's rising edge two or more
+core_clk edges before the pins first offer the burst's first word, and after it otherwise.
+
+A burst begins a slot in the stream if it is the first burst after core_rst_n, if its parity
+differs from the previous burst's, if its carrier is not above the previous burst's, or if
+two strobes have passed since the previous burst's slot began cleanly and no burst has waited
+for an engine or a reservation since. A slot begins cleanly at any burst but the first after
+core_rst_n. Any other burst belongs to the previous burst's slot and uses its bank. Bursts on
+carriers above 47 take no part, while unpaired bursts do. For example, slot 6 with bursts on
+carriers 3 and 20, an empty slot 7 and slot 8 with a burst on carrier 30 give three bursts.
+If slot 6 began cleanly and nothing waited since, the third begins a slot by the last rule.
+
+A slot that begins normally belongs to the last strobe. Our own waits, when egress is held
+off, can push a slot's first burst past the next strobe. The core therefore learns the
+parity of the current slot from a slot that begins after a strobe at which ingress_valid was
+0, other than the first after core_rst_n, and flips it at every strobe. Once it is known, a
+slot that begins with the other parity belongs to the strobe before.
 
 A commit proceeds as follows.
 
 1. Software writes CONTROL_COMMIT. commit_pending is set and a request crosses to core_clk.
    From this write until the commit ends, shadow writes get ERROR.
 2. The core takes the request at the first slot_strobe rising edge at which the spare bank is
-   free, which is when no earlier commit is still waiting for its slot. The strobe count
-   after that edge, k, becomes the commit's target slot.
+   free, which is when no earlier commit is still waiting for its slot. After core_rst_n the
+   first strobe takes it only if a first word on a carrier of at most 47 has been offered
+   since the release, because a burst that comes after that strobe may still belong to the
+   slot that the reset cut. With no traffic after a core reset, the second strobe takes it.
 3. The core copies the shadow into the spare bank, one entry a cycle: training entries 0 to
    15, then pairing entries 0 to 47, 64 cycles in all. It then acknowledges.
 4. On the acknowledge the hclk side copies the whole shadow into the committed image, sets
    committed_valid and clears commit_pending, all at one hclk edge.
-5. The first burst whose stream slot is k or later (modulo 256) switches the core to the new
-   bank, and every later burst uses it. The old bank becomes the spare. A burst of slot k or
-   later that arrives while the copy is still running waits for it, holding ingress_ready
-   at 0 once the ingress buffer is full.
+5. The first burst that begins a slot belonging to that strobe or a later one switches the
+   core to the new bank, and every later burst uses it. The old bank becomes the spare. Such
+   a burst that reaches its lookup while the copy is still running waits for it, holding
+   ingress_ready at 0 once the ingress buffer is full.
 
-A CONTROL_COMMIT write whose data phase ends more than 40 ns before the strobe's rising
-edge at the slot_strobe pin is taken at that strobe, and one that ends more than 20 ns after
-it is taken at the next strobe. In between, either strobe may take it.
+Late bursts of the slot before that strobe continue their slot, so they keep the old bank
+however long the pause before them, and the next slot's first burst switches.
 
-Recovery after core_rst_n uses the same request and acknowledge. When the core leaves reset,
-tables_ready is 0 and the hclk side answers with a recovery request: the core copies the
-committed image into bank 0 in 64 cycles, or writes every entry to 0 (no valid pairing) if
-committed_valid is 0. tables_ready then rises, and ingress_ready may rise after it. A
-recovery never uses the shadow.
+The core cannot resolve the inputs below. None of them splits a slot, because the bank
+changes only where a slot begins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Input
+     - Outcome
+   * - After slot j, one or more empty slots and then a slot of slot j's parity whose first
+       carrier is above slot j's last, when slot j did not begin cleanly or a burst has
+       waited for an engine since
+     - The later slot is taken as part of slot j and uses its bank. A commit taken between
+       them applies from the slot after.
+   * - A slot's first burst pushed past the next strobe by our own waits while the parity of
+       the current slot is not yet known, which is only after core_rst_n
+     - The slot is taken to belong to the later strobe and uses the tables of a commit
+       taken there.
+   * - A burst pushed past two strobes, which needs egress held off for more than a slot
+     - A slot that begins then may be taken to belong to the wrong strobe and use the
+       tables of the commit before or after its own. A late burst that continues its slot
+       keeps its slot's bank.
+
+A core reset is the one case in which a slot's bursts can use two versions: a core reset
+between a commit's acknowledge and its switch reloads the new tables from the committed
+image, and they then serve the bursts of the slot before that come after the reset. A commit
+still waiting for its strobe when core_rst_n falls is dropped.
+
+With core_clk and hclk at their rated 140 MHz and 70 MHz, a CONTROL_COMMIT write whose data
+phase ends more than 40 ns before the strobe's rising edge at the slot_strobe pin is taken at
+that strobe, unless step 2 defers it, and one that ends more than 20 ns after it is taken at
+the next strobe. In between, either strobe may take it.
+
+Recovery after core_rst_n uses the same request and acknowledge. The hclk side sends the
+recovery request, and sets STATUS.core_reset, as soon as it sees the core's tables_ready
+fall, at the fourth or fifth hclk edge after core_rst_n falls (two edges later if a commit was
+outstanding), which can be while the core is still in reset. The core takes the request when
+it leaves reset and copies the committed image into bank 0 in 64 cycles, or writes every
+entry to 0 (no valid pairing) if committed_valid is 0. tables_ready then rises, and
+ingress_ready may rise after it. A recovery never uses the shadow.
 
 The core abandons a copy if its request falls at any time before the copy ends, and an
 abandoned copy is never used, so a commit cut by either reset is dropped whole.
@@ -302,7 +359,7 @@ served: hsize must be 2 and haddr[1:0] must be 0.
 A transfer that gets ERROR has no effect. Its response is decided from the address phase and
 from the slave's state at that edge. A read issued right after a write, in the write's data
 phase, returns the written value. hrdata holds its last read value outside the data phase of
-a read.
+a read. Outside the data phases of its own transfers the slave drives hreadyout 1 and hresp 0.
 
 Register map
 ~~~~~~~~~~~~
@@ -363,7 +420,8 @@ the next snapshot. Until then it keeps the snapshot it holds.
      - BURSTS_PADDED
      - RO
      - core_rst_n: 0
-     - [15:0] short bursts padded with zero words.
+     - [15:0] short bursts padded with zero words and processed. A dropped burst is not
+       padded and not counted.
    * - 0x04C
      - BURSTS_BAD_CARRIER
      - RO
@@ -383,13 +441,14 @@ the next snapshot. Until then it keeps the snapshot it holds.
      - WORDS_MISMATCHED
      - RO
      - core_rst_n: 0
-     - [15:0] continuation words whose carrier differs from the burst's.
+     - [15:0] continuation words whose carrier differs from the burst's, in bursts given to
+       an engine.
    * - 0x05C
      - BURST_CYCLES_MAX
      - RO
      - core_rst_n: 0
-     - [15:0] longest run of status_busy of any engine, in core_clk cycles. Saturates at
-       65,535.
+     - [15:0] longest run of status_busy of any engine since the core reset, a run still
+       under way at the capture included, in core_clk cycles. Saturates at 65,535.
    * - 0x060
      - ENGINE_STATUS
      - RO
@@ -454,14 +513,16 @@ with ERROR and read ID as 0x5641_4D01.
      - RO
      - 0
      - The core is out of reset, its tables are loaded and the recovery handshake has ended.
-       It reads 0 for two hclk cycles after hresetn and then follows the core.
+       After hresetn it reads 0 until copy_busy reads 0 (at least two hclk cycles), and then
+       follows the core. It reads 0 from the first hclk edge after core_rst_n falls.
    * - 4
      - core_reset
      - W1C
      - 0
-     - Set when the hclk side starts a recovery, which it does after every reset of the
-       core domain. Writing 1 clears it. If it is set and cleared at one edge, it stays
-       set.
+     - Set when the hclk side sends a recovery request. After core_rst_n falls it does so
+       as soon as it sees the core's tables_ready fall, at the fourth or fifth hclk edge
+       (two edges later if a commit was outstanding), even while the core is still in
+       reset. Writing 1 clears it. If it is set and cleared at one edge, it stays set.
    * - 5
      - snapshot_pending
      - RO
@@ -544,27 +605,33 @@ Where requests meet
      - CONTROL_COMMIT gets ERROR while tables_ready is 0. A commit pending when the
        core is reset is dropped: commit_pending clears, and the committed image and
        committed_valid keep their values. If its acknowledge is seen at the same edge as
-       tables_ready falling, or earlier, the commit completes instead. Either way the
+       the core's falling tables_ready, or earlier, the commit completes instead. Either way the
        recovery that follows loads the committed image as it then stands, so the active
        tables equal the committed image.
    * - commit and hresetn
      - The hclk side forgets the commit. In the core, a copy that has not ended is
-       abandoned, and a copy that has ended still switches banks at its target slot. The
-       active tables are therefore the old version or the new one, never a mix. After
+       abandoned, and a copy that has ended still switches banks where the next slot
+       begins. The active tables are therefore the old version or the new one, never a mix.
+       After
        hresetn committed_valid is 0, and software commits again.
    * - recovery copy and commit
      - They cannot overlap. CONTROL_COMMIT gets ERROR until tables_ready is 1, and a
        commit outstanding at the core reset is dropped before the recovery request is
        raised.
    * - recovery copy and hresetn
-     - The recovery is abandoned and asked for again. Because hresetn cleared
+     - The recovery is abandoned. It is asked for again once the cut copy has drained
+       (copy_busy reads 0), and STATUS.core_reset is set again then. Because hresetn cleared
        committed_valid, the second answer is "nothing committed" and the tables come up
-       empty (every burst unpaired) until the next commit.
-   * - burst of the target slot and running copy
+       empty (every burst unpaired) until the next commit. tables_ready is 1 again within
+       77 hclk cycles of hresetn's release, with core_clk and hclk at their rated 140 MHz
+       and 70 MHz.
+   * - burst that begins a slot, and a running copy
      - The burst waits until the copy has ended, then uses the new bank.
-   * - burst and slot strobe in one cycle
-     - The burst's bank is never chosen in a cycle in which a strobe is counted. It waits
-       one cycle, so a commit taken at that strobe for the burst's own slot is seen.
+   * - first word and slot strobe
+     - A strobe counts before a burst if the pin register takes the strobe's rising edge
+       two or more core_clk edges before the pins first offer the burst's first word, and
+       after the burst otherwise, however long the burst then waits. Its bank is never
+       chosen in a cycle in which a strobe is counted.
    * - two engines offering soft words in one cycle
      - The reorder buffer writes one word a cycle and chooses among the engines in
        round-robin order. The others wait in their skid buffers and, once those are full,
@@ -609,20 +676,21 @@ same path gives the same order, so ingress_ready and egress_valid change only at
 edges and never rise before the logic behind them is out of reset.
 
 Everything in the core domain is lost or cleared: bursts in the ingress buffer, the engines
-and the reorder buffer, all reservations, the counters, the strobe count and the stream slot.
+and the reorder buffer, all reservations, the counters and the stream's last burst.
 The active tables are reloaded by the recovery described in *Slots and commits*. The AHB
-slave keeps running. STATUS.tables_ready is 0 within three hclk cycles of the core's reset,
-and STATUS.core_reset is set when the recovery request goes out. Shadow writes are served
-normally except while the recovery copy runs (copy_busy). CONTROL_COMMIT and
-CONTROL_SNAPSHOT get ERROR until tables_ready is 1 again, so in the first cycle after the
-release they get ERROR.
+slave keeps running. CONTROL_COMMIT and CONTROL_SNAPSHOT get ERROR, and STATUS.tables_ready
+reads 0, from the first hclk edge after core_rst_n falls until tables_ready is 1 again,
+however short the reset. In the first cycle after the release they therefore get ERROR. The
+recovery request goes out, and STATUS.core_reset is set, at the fourth or fifth hclk edge
+after core_rst_n falls (two edges later if a commit was outstanding), and the core takes the
+request when it leaves reset. Shadow writes are served normally except while the recovery
+copy runs (copy_busy).
 
 After the release ingress_ready stays 0 until tables_ready is 1, which takes the request's
 crossing both ways and 64 cycles of copy, so well under 200 core_clk cycles. egress_valid
 stays 0 until a new burst completes. A slot_strobe rising edge is counted from the fourth
 core_clk edge after core_rst_n rises, and one that is still high then counts as a rising
-edge. The first burst after the release is processed normally and takes the strobe count
-as its stream slot.
+edge. The first burst after the release is processed normally and begins a slot.
 
 hresetn alone
 ~~~~~~~~~~~~~
@@ -638,8 +706,9 @@ core's state through two-stage synchronizers, which start with copy_busy at 1 an
 tables_ready at 0. A shadow write, CONTROL_COMMIT or CONTROL_SNAPSHOT whose address phase
 falls on the first or the second edge at which hresetn is 1 therefore gets ERROR. From the
 third edge they follow the normal rules, so shadow writes and commits wait while a copy that
-the reset cut drains in the core. After an ERROR at the first edge the next address phase
-is the third edge. Counter and ENGINE_STATUS reads get ERROR until a new snapshot arrives.
+the reset cut drains in the core, and so do snapshot requests. After an ERROR at the first
+edge the next address phase is the third edge. Counter and ENGINE_STATUS reads get ERROR
+until a new snapshot arrives.
 
 Both resets
 ~~~~~~~~~~~

@@ -329,7 +329,7 @@ delay is 0.
    * - slot strobe
      - south
      - 3.9 ns
-     - 15 fF
+     - 30 fF
    * - AHB-Lite, hresetn
      - south
      - 7.1 ns
@@ -364,8 +364,8 @@ was reset, and AHB accesses to core-domain targets get ERROR while the core is i
 hresetn is the fabric's reset, which AHB-Lite releases on an hclk edge, so the slave uses it
 directly and its recovery and removal are timed. It resets the bus state, the control
 registers and the commit handshake, but neither the shadow tables nor the committed image.
-The core keeps running on its active tables. After hresetn, shadow writes and commits get
-ERROR until any copy that the reset cut has drained on the core side.
+The core keeps running on its active tables. After hresetn, shadow writes, commits and
+snapshot requests get ERROR until any copy that the reset cut has drained on the core side.
 
 In shift mode scan_en holds the synchronized resets at the raw reset ports, which the tester
 keeps inactive.
@@ -377,10 +377,12 @@ The training table (16 sequences of 26 bits, sets 1 and 2) and the pairing table
 of valid, user 0 sequence and user 1 sequence) exist four times: the shadow copy and the
 committed image in hclk, and two active banks in core_clk. A commit copies the shadow into
 the spare bank at a slot strobe, and only then updates the committed image. Each burst
-carries its slot's parity in ingress_tag[6], the core counts the stream's slots from it, and
-a commit taken at strobe k applies from the stream's slot k. Every burst of one slot
-therefore uses one table version however late it is scheduled. The full rules and the
-collision cases are in *Interface*.
+carries its slot's parity in ingress_tag[6]. The core finds where each slot begins in the
+ingress stream, from the parity, the carrier order and the strobes, and a commit taken at a
+strobe switches banks at the first burst that begins a slot after it. The bank never changes
+inside a slot, so every burst of one slot uses one table version however late it is
+scheduled. The neighbor's rules, the inputs that cannot be resolved and the collision cases
+are in *Interface*.
 
 Floorplan
 ---------
