@@ -18,7 +18,6 @@ module ingress_port (
   input  logic        strobe,
   input  logic        burst_waiting,
   output logic        strobe_toggle,
-  output logic        release_burst,
 
   input  logic        accept_allowed,
   input  logic        tables_ready,
@@ -81,7 +80,6 @@ module ingress_port (
   logic         current_parity;
   logic         learn;
   logic         late;
-  logic         first_offered;
   logic         begins;
   logic         strobe_previous;
   logic         strobe_event;
@@ -148,7 +146,6 @@ module ingress_port (
   assign late = begins & phase_known & ~learn & (ingress_tag[6] != current_parity);
   assign learn = begins & stream_started & idle_strobe;
   assign take_mark = offer_held ? offer_mark : {strobe_toggle ^ late, begins};
-  assign release_burst = first_offered | offer_first;
 
   always_comb begin
     start_strobes = {1'b0, strobe_event};
@@ -167,7 +164,6 @@ module ingress_port (
       idle_strobe <= 1'b0;
       phase_known <= 1'b0;
       current_parity <= 1'b0;
-      first_offered <= 1'b0;
       offer_held <= 1'b0;
       offer_mark <= 2'd0;
       offer_strobes <= 2'd0;
@@ -201,9 +197,6 @@ module ingress_port (
         if (offer_strobes != 2'd2) begin
           offer_strobes <= offer_strobes + 2'd1;
         end
-      end
-      if (offer_first) begin
-        first_offered <= 1'b1;
       end
       if (offer_first & ~ingress_ready & ~offer_held) begin
         offer_held <= 1'b1;

@@ -24,7 +24,6 @@ module tables (
 
   input  logic        strobe,
   input  logic        strobe_toggle,
-  input  logic        release_burst,
   input  logic        lookup_request,
   input  logic [5:0]  lookup_carrier,
   input  logic        lookup_begins,
@@ -67,7 +66,6 @@ module tables (
   logic                     request_seen;
   logic                     strobe_previous;
   logic                     strobe_event;
-  logic                     release_strobe;
 
   copy_state_t              copy_state;
   logic                     start_recovery;
@@ -185,16 +183,6 @@ module tables (
 
   assign strobe_event = strobe & ~strobe_previous;
 
-  // first strobe after the core reset
-  // A burst after that strobe may still belong to the slot that the reset cut, so it takes
-  // a commit only once a first word has shown where the stream is.
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      release_strobe <= 1'b0;
-    end else if (strobe_event) begin
-      release_strobe <= 1'b1;
-    end
-  end
 
   // copy source
   // The images are hclk registers that stand still while the request is high, and
@@ -222,8 +210,7 @@ module tables (
 
   // copy control
   assign start_recovery = (copy_state == COPY_IDLE) & ~tables_ready & request_seen & copy_recovery;
-  assign start_commit = (copy_state == COPY_IDLE) & tables_ready & request_seen & ~copy_recovery & strobe_event & ~commit_armed
-                      & (release_strobe | release_burst);
+  assign start_commit = (copy_state == COPY_IDLE) & tables_ready & request_seen & ~copy_recovery & strobe_event & ~commit_armed;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin

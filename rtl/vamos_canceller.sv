@@ -41,7 +41,6 @@ module vamos_canceller (
   logic rst_n;
   logic strobe;
   logic strobe_toggle;
-  logic release_burst;
 
   // ingress port to scheduler
   logic        start_valid;
@@ -143,7 +142,6 @@ module vamos_canceller (
     .strobe          (strobe),
     .burst_waiting   (burst_waiting),
     .strobe_toggle   (strobe_toggle),
-    .release_burst   (release_burst),
     .accept_allowed  (accept_allowed),
     .tables_ready    (tables_ready),
     .start_valid     (start_valid),
@@ -345,7 +343,6 @@ module vamos_canceller (
     .tables_ready       (tables_ready),
     .strobe             (strobe),
     .strobe_toggle      (strobe_toggle),
-    .release_burst      (release_burst),
     .lookup_request     (lookup_request),
     .lookup_carrier     (lookup_carrier),
     .lookup_begins      (lookup_begins),

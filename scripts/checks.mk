@@ -264,7 +264,7 @@ power-sources-fails: $(TOP_DIR)/final.odb
 # Unit benches at a module's own ports: the one-port store wrapper with each kit's macro model,
 # and the burst bank (see the verification plan, Mutants). Each runs three seeds.
 UNIT_BENCH = scripts/unit_bench --simulator "$(SIM)"
-UNIT_BENCHES := store_ihp store_sky130 burst_bank solver equalizer
+UNIT_BENCHES := store_ihp store_sky130 burst_bank solver equalizer core_pulse
 UNIT_DIR := $(CHECKS_DIR)/units
 
 .PHONY: unit-benches unit-benches-fails
@@ -290,6 +290,7 @@ endef
 # cycle early and its back substitution reading on past column 0, both against the model's
 # store ports. The equalizer's sample read enable stuck at 1, which the
 # top's bench does not catch either. The equalizer's clock gate with its enable tied to 0.
+# The bus side blind to core_rst_n until the core's tables_ready has crossed, as in release 1.4.
 unit-benches-fails:
 	$(call unit_fails,store_ihp,store_read_always,read_data [0-9a-f]+. expected [0-9a-f]+)
 	$(call unit_fails,burst_bank,bank_take_keeps_free,job_ready while no store is free)
@@ -297,6 +298,7 @@ unit-benches-fails:
 	$(call unit_fails,solver,solver_back_stop,burst_5db: cycle [0-9]+: store ports read 1)
 	$(call unit_fails,equalizer,sample_read_always,sample read of word [0-9]+ while idle)
 	$(call unit_fails,equalizer,equalizer_gate_closed,trellis port not zero while idle)
+	$(call unit_fails,core_pulse,core_reset_unseen,pulse at [0-9]+/1000 after core_clk edge [12], first hclk edge [0-9.]+ ns after the release, address phase [12]: write to 00[8c] got OKAY)
 
 # The burst bank's take that no longer marks its store taken, in engine 3 alone, against the
 # RTL: every top output at every clock edge of the bench's runs, eight seeds each (see the
