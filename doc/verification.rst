@@ -202,35 +202,19 @@ coefficient store (4,392 in release 1.0). The workload alone takes 94,364 core c
        held.
      - 14,617
      - 28, 30, 34
-   * - ``core_pulse``
-     - 300 pulses of core_rst_n alone, each held exactly four core_clk cycles, with no
-       traffic and another table version in the shadow. The pulses start 0.02 to 0.98 of a
-       cycle after the first or the second core_clk edge that follows an hclk edge, so the
-       release walks across the hclk period. In the first or the second address phase after
-       the release comes CONTROL_COMMIT, CONTROL_SNAPSHOT or a STATUS read, and the other two
-       follow back to back. Both writes must get ERROR, and STATUS must show tables_ready and
-       commit_pending at 0. After each recovery STATUS must show committed_valid as before,
-       tables_ready and core_reset at 1 and commit_pending at 0. The slot after the pulses
-       must run on the image committed before them.
-     - 57,000
-     - 4, 8
-   * - ``slot_reset``
-     - Three times: slot A's first bursts, a core reset of 12 cycles, slot A's last bursts
-       and slot B's first bursts after the recovery, a commit taken at slot C's strobe,
-       slot B's last bursts after the copy and then slot C. Slot B's strobe falls inside the
-       reset in the first case and after it in the second, and in the third the commit is
-       written before it, which must leave the commit pending at that first strobe after
-       the release. Slots A and B must stay on the old tables and slot C use the new ones.
-     - 152,000
+   * - ``slots``
+     - Twice: slot A's first bursts, a core reset of 12 cycles, slot A's last bursts and
+       slot B's first bursts after the recovery, a commit taken at slot C's strobe, slot
+       B's last bursts after the copy and then slot C. Slot B's strobe comes just before
+       the reset in the first case, which leaves the core as a strobe inside the reset
+       would, and after the release in the second. Slots A and B must stay on the old
+       tables and slot C use the new ones. Then slot P after three empty slots and after 150, each with a commit taken at slot
+       Q's strobe, slot P's late bursts after the copy and then slot Q: P on the old tables
+       and Q on the new. Last, a slot after one empty slot with the parity of the slot
+       before and a first carrier above its last, and a commit taken at its own strobe,
+       which must apply to it by the two-strobe rule.
+     - 215,000
      - 41, 42
-   * - ``slot_pause``
-     - Slot P after three empty slots and after 150, each with a commit taken at slot Q's
-       strobe, slot P's late bursts after the copy and then slot Q: P on the old tables and
-       Q on the new. Last, a slot after one empty slot with the parity of the slot before
-       and a first carrier above its last, and a commit taken at its own strobe, which must
-       apply to it by the two-strobe rule.
-     - 104,000
-     - 41
 
 Not covered
 -----------
@@ -432,9 +416,9 @@ which such a relation between the two is not.
 Unit benches
 ~~~~~~~~~~~~
 
-``make unit-benches`` runs five benches of single modules, written from the plan, the
-engine document, the solver document and the equalizer document, three seeds each, in a few
-seconds. None is part
+``make unit-benches`` runs six benches of single modules or small groups, written from the
+plan, the interface, the engine document, the solver document and the equalizer document,
+three seeds each, in a few seconds. None is part
 of sign-off's draw, which takes only benches of the level's top.
 
 * ``store_contract_tb`` drives the one-port store wrapper with the kit's macro model, once
@@ -473,6 +457,17 @@ of sign-off's draw, which takes only benches of the level's top.
   words from 28 down to 0, held while soft_ready is low, and nothing is read, driven or
   output while the equalizer is idle. With the sample read enable stuck at 1, the bench
   fails on a sample read while idle.
+* ``core_pulse_tb`` joins the AHB-Lite slave, the tables and the core reset synchronizer as
+  the top does, because the top-level bench cannot place an access at a chosen hclk edge
+  after a core reset. After one commit it gives 300 pulses of core_rst_n, each held exactly
+  four core_clk cycles. The pulses start 0.02 to 0.98 of a cycle after the first or the
+  second core_clk edge that follows an hclk edge, so the release walks across the hclk
+  period. In the first or the second address phase after the release comes CONTROL_COMMIT,
+  CONTROL_SNAPSHOT or a STATUS read, and the other two follow. Both writes must get ERROR
+  and STATUS must show tables_ready and commit_pending at 0. After each recovery STATUS must
+  show committed_valid as before, tables_ready and core_reset at 1 and commit_pending at 0.
+  With the slave blind to core_rst_n until the core's tables_ready has crossed, as in
+  release 1.4 (``core_reset_unseen``), 25 of the 300 pulses answer a write with OKAY.
 
 What is still open:
 

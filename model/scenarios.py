@@ -179,16 +179,10 @@ class Scenario:
                 high += self.model.padded_unsure
             self.op(OP_COUNTER, (index << 48) | (low << 24) | high)
 
-    def core_reset(self, assert_permille, cycles, release_permille, strobe_at=0):
-        """core_rst_n alone, and a slot strobe at its cycle strobe_at unless that is 0."""
-        assert strobe_at == 0 or strobe_at + 2 < cycles
-        self.op(OP_CORE_RESET, (strobe_at << 48) | (assert_permille << 32) | (cycles << 16)
-                | release_permille)
+    def core_reset(self, assert_permille, cycles, release_permille):
+        self.op(OP_CORE_RESET, (assert_permille << 32) | (cycles << 16) | release_permille)
         self.model.core_reset()
         self.ingress_entries.append(ENTRY_EPOCH << 60)
-        if strobe_at:
-            self.slot += 1
-            self.model.strobe(counted=False)
 
     def hreset(self, assert_permille, cycles, sweep=0, okay_from=0, copy_ended=False):
         """hresetn alone, then either the first-cycle accesses or a sweep of shadow writes.
@@ -293,26 +287,12 @@ class Scenario:
 
 
 def bring_up(scenario, tables, at=None):
-    """The first commit after power-up, which the first strobe must leave pending."""
     scenario.op(OP_WAIT_READY)
     scenario.poll(TABLES_READY, 1)
     scenario.status(COMMIT_PENDING | COMMITTED_VALID | TABLES_READY | CORE_RESET,
                     TABLES_READY | CORE_RESET)
     scenario.op(OP_CLEAR_CORE_RESET)
-    scenario.tables(tables)
-    scenario.commit()
-    scenario.op(OP_WAIT, 40)
-    taken = scenario.strobe()
-    assert not taken
-    scenario.op(OP_WAIT, 200)
-    scenario.status(COMMIT_PENDING | COPY_BUSY, COMMIT_PENDING)
-    if at is None:
-        scenario.op(OP_WAIT, 40)
-    else:
-        scenario.op(OP_WAIT_UNTIL, at)
-    taken = scenario.strobe()
-    assert taken
-    scenario.op(OP_WAIT_COMMIT)
+    scenario.commit_at_next_strobe(tables, at)
     scenario.status(COMMIT_PENDING | COPY_BUSY | COMMITTED_VALID | TABLES_READY | CORE_RESET,
                     COMMITTED_VALID | TABLES_READY)
 
@@ -806,10 +786,6 @@ def ahb_protocol():
     scenario.model.commit()
     scenario.op(OP_WAIT, 40)
     taken = scenario.strobe()
-    assert not taken
-    scenario.op(OP_WAIT, 200)
-    scenario.status(COMMIT_PENDING | COPY_BUSY, COMMIT_PENDING)
-    taken = scenario.strobe()
     assert taken
     scenario.op(OP_WAIT_COMMIT)
     scenario.slot_mark()
@@ -868,8 +844,9 @@ def engine_status():
     return scenario
 
 
-def tables_used(scenario, versions):
-    return [[v.pairing for v in versions].index(b.tables.pairing) for b in scenario.model.bursts]
+def tables_used(scenario, versions, first=0):
+    return [[v.pairing for v in versions].index(b.tables.pairing)
+            for b in scenario.model.bursts[first:]]
 
 
 def late_slot(scenario, late, old, new, slot):
@@ -898,21 +875,41 @@ def late_slot(scenario, late, old, new, slot):
     scenario.counters()
 
 
-def slot_reset():
+# core resets of the overflow force check: one for each engine, one after the flags placed at
+# a capture edge, two with a request left pending and one for each point of its sweep
+ENGINE_OVERFLOW_RESETS = ENGINES + 1 + 2 + 41
+
+
+def engine_overflow():
+    """No traffic, and an epoch for each core reset of the overflow force check.
+
+    The check (tests/checks/engine_overflow_force.sv) forces stray sample words into the
+    engines and drives the bus and the resets itself while the sequencer waits, so this run
+    is not one of the bench's own.
+    """
+    scenario = Scenario("engine_overflow", 12)
+    scenario.op(OP_LIMIT, 100000)
+    scenario.op(OP_WAIT, 95000)
+    for _ in range(ENGINE_OVERFLOW_RESETS):
+        scenario.model.core_reset()
+        scenario.ingress_entries.append(ENTRY_EPOCH << 60)
+    return scenario
+
+
+def slot_reset_cases(scenario):
     """core_rst_n between slot A's first bursts and its last ones, with a commit after it.
 
     Slot A's last bursts come after the reset, ahead of slot B, and slot B's last ones after
-    the strobe of slot C, which takes a commit. Slot B's strobe falls inside the reset in the
-    first case and after it in the second. In the third the commit is written before that
-    strobe, which must leave it pending. Slots A and B stay on the old tables in every case.
+    the strobe of slot C, which takes a commit. Slot B's strobe comes just before the reset
+    in the first case, which leaves the core as one inside the reset would, and after the
+    release in the second. Slots A and B stay on the old tables in both cases.
     """
-    scenario = Scenario("slot_reset", 13)
-    scenario.op(OP_LIMIT, 220000)
     versions = [base_tables(scenario.rng)]
-    versions += [shifted_tables(versions[0], shift) for shift in (1, 2, 3)]
+    versions += [shifted_tables(versions[0], shift) for shift in (1, 2)]
     bring_up(scenario, versions[0])
+    first = len(scenario.model.bursts)
     expected = []
-    for case in range(3):
+    for case in range(2):
         old = versions[case]
         new = versions[case + 1]
 
@@ -923,22 +920,15 @@ def slot_reset():
         for carrier in range(10):
             scenario.burst(carrier, old)
         scenario.op(OP_WAIT_INGRESS, 10 * BURST_WORDS)
-        scenario.core_reset(300, 12, 600, strobe_at=5 if case == 0 else 0)
+        if case == 0:
+            scenario.op(OP_WAIT, 300)
+            scenario.strobe()
+        scenario.core_reset(300, 12, 600)
         scenario.op(OP_WAIT_READY)
         scenario.op(OP_CLEAR_CORE_RESET)
-
-        # slot B's strobe after the release
-        if case == 2:
-            scenario.tables(new)
-            scenario.commit()
-            scenario.op(OP_WAIT, 40)
-        if case > 0:
-            taken = scenario.strobe()
-            assert not taken
+        if case == 1:
+            scenario.strobe()
             scenario.slot_mark()
-        if case == 2:
-            scenario.op(OP_WAIT, 200)
-            scenario.status(COMMIT_PENDING, COMMIT_PENDING)
         slot_b = scenario.slot
 
         # slot A's carriers 10 to 14, then slot B on carriers 0 to 9
@@ -948,12 +938,11 @@ def slot_reset():
             scenario.burst(carrier, old)
         late_slot(scenario, range(10, 20), old, new, slot_b)
         expected += [case] * 35 + [case + 1] * 4
-    used = tables_used(scenario, versions)
+    used = tables_used(scenario, versions, first)
     assert used == expected, used
-    return scenario
 
 
-def slot_pause():
+def slot_pause_cases(scenario):
     """Empty slots, which the ingress stream cannot show.
 
     A slot after three empty ones starts on carrier 0 with the parity of the slot before
@@ -962,11 +951,10 @@ def slot_pause():
     empty slot has the parity of the slot before and starts above its last carrier, and a
     commit taken at its own strobe applies to it.
     """
-    scenario = Scenario("slot_pause", 14)
-    scenario.op(OP_LIMIT, 140000)
     versions = [base_tables(scenario.rng)]
     versions += [shifted_tables(versions[0], shift) for shift in (1, 2, 3)]
-    bring_up(scenario, versions[0])
+    scenario.commit_at_next_strobe(versions[0])
+    first = len(scenario.model.bursts)
     scenario.slot_mark()
     for carrier in range(6):
         scenario.burst(carrier, versions[0])
@@ -1006,76 +994,16 @@ def slot_pause():
     scenario.drain()
     scenario.counters()
     expected += [2] * 6 + [3] * 4
-    used = tables_used(scenario, versions)
+    used = tables_used(scenario, versions, first)
     assert used == expected, used
-    return scenario
 
 
-# core resets of the overflow force check: one for each engine, one after the flags placed at
-# a capture edge, two with a request left pending and one for each point of its sweep
-ENGINE_OVERFLOW_RESETS = ENGINES + 1 + 2 + 41
-
-
-def engine_overflow():
-    """No traffic, and an epoch for each core reset of the overflow force check.
-
-    The check (tests/checks/engine_overflow_force.sv) forces stray sample words into the
-    engines and drives the bus and the resets itself while the sequencer waits, so this run
-    is not one of the bench's own.
-    """
-    scenario = Scenario("engine_overflow", 12)
-    scenario.op(OP_LIMIT, 100000)
-    scenario.op(OP_WAIT, 95000)
-    for _ in range(ENGINE_OVERFLOW_RESETS):
-        scenario.model.core_reset()
-        scenario.ingress_entries.append(ENTRY_EPOCH << 60)
-    return scenario
-
-
-OP_CORE_PULSE = 0x1C
-
-# shortest core_rst_n, and the lead target of each pulse's access list
-PULSE_CYCLES = 4
-PULSE_PERMILLES = range(20, 1000, 40)
-PULSE_LEADS = (ADDRESS_COMMIT, ADDRESS_SNAPSHOT, ADDRESS_STATUS)
-
-
-def core_pulse():
-    """core_rst_n alone for four cycles, with core-domain targets right after the release.
-
-    Each pulse is held exactly four core_clk cycles, and its edges sweep the core_clk cycle
-    and both core_clk cycles of an hclk period. CONTROL_COMMIT or CONTROL_SNAPSHOT or a
-    STATUS read comes in the first or the second address phase after the release, and the
-    other two follow. The shadow holds another table version all along, so a commit taken
-    anywhere in the sweep would show in the bursts of the slot after it.
-    """
-    scenario = Scenario("core_pulse", 13)
-    pulses = len(PULSE_PERMILLES) * 2 * 2 * len(PULSE_LEADS)
-    scenario.op(OP_LIMIT, 20000 + 400 * pulses)
-    tables = base_tables(scenario.rng)
-    edited = shifted_tables(tables, 6)
-    bring_up(scenario, tables)
-    scenario.tables(edited)
-
-    for permille in PULSE_PERMILLES:
-        for late_edges in (0, 1):
-            for address_phase in (1, 2):
-                for lead in range(len(PULSE_LEADS)):
-                    scenario.op(OP_CORE_PULSE, (lead << 32) | (address_phase << 28)
-                                | (PULSE_CYCLES << 20) | (late_edges << 16) | permille)
-                    scenario.model.core_reset()
-                    scenario.ingress_entries.append(ENTRY_EPOCH << 60)
-
-    # the next slot runs on the image committed before the pulses
-    scenario.strobe()
-    scenario.slot_mark()
-    for carrier in (0, 13, 29, 47):
-        scenario.burst(carrier, tables)
-    scenario.drain()
-    scenario.counters()
-    scenario.status(COMMIT_PENDING | COMMITTED_VALID | TABLES_READY, COMMITTED_VALID | TABLES_READY)
-    assert all(burst.tables.pairing == tables.pairing for burst in scenario.model.bursts)
-    assert all(a != b for a, b in zip(tables.pairing, edited.pairing))
+def slots():
+    """The slot rules after a core reset in mid-slot, and after empty slots."""
+    scenario = Scenario("slots", 13)
+    scenario.op(OP_LIMIT, 360000)
+    slot_reset_cases(scenario)
+    slot_pause_cases(scenario)
     return scenario
 
 
@@ -1092,9 +1020,7 @@ SCENARIOS = {
     "ahb_protocol": ahb_protocol,
     "engine_status": engine_status,
     "engine_overflow": engine_overflow,
-    "core_pulse": core_pulse,
-    "slot_reset": slot_reset,
-    "slot_pause": slot_pause,
+    "slots": slots,
 }
 
 

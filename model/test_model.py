@@ -161,11 +161,9 @@ def version(code):
 
 
 def committed_model():
-    """Version 0 committed after power-up, at the second strobe since no burst came first."""
     model = top.TopModel(engine=silent_engine)
     model.write_shadow(version(0))
     model.commit()
-    assert not model.strobe()
     assert model.strobe()
     return model
 
@@ -271,21 +269,15 @@ def test_commit_waits_for_the_spare_bank():
     assert versions_used(model) == [0, 1, 2]
 
 
-def test_first_strobe_after_core_reset():
+def test_first_burst_after_core_reset_begins_a_slot():
+    """A late burst of the slot that the reset cut takes a commit of the first strobe."""
     model = committed_model()
+    first_words(model, 0, [3])
     model.core_reset()
-    model.strobe(counted=False)
     commit(model, 1)
-    assert not model.strobe()
     assert model.strobe()
-    first_words(model, 0, [9])
-    model.core_reset()
-    first_words(model, 0, [10])
-    commit(model, 2)
-    assert model.strobe()
-    first_words(model, 0, [11])
-    first_words(model, 0, [11])
-    assert versions_used(model) == [1, 1, 1, 2]
+    first_words(model, 0, [4, 5])
+    assert versions_used(model) == [0, 1, 1]
 
 
 @pytest.mark.parametrize("strobe_in_reset", [True, False])

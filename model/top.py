@@ -109,8 +109,6 @@ class TopModel:
         self.stream_parity = None
         self.stream_carrier = None
         self.strobes_since_start = 0
-        self.release_strobes = 0
-        self.release_burst = False
         self.open_burst = None
         self.next_reservation = 0
         self.counters = dict.fromkeys(COUNTERS, 0)
@@ -146,9 +144,7 @@ class TopModel:
         if not counted:
             return False
         self.strobes_since_start = min(self.strobes_since_start + 1, 2)
-        self.release_strobes = min(self.release_strobes + 1, 2)
-        after_release = self.release_burst or self.release_strobes == 2
-        if self.commit_pending and self.spare is None and after_release:
+        if self.commit_pending and self.spare is None:
             self.spare = self.shadow.copy()
             self.committed = self.spare.copy()
             self.committed_valid = True
@@ -176,7 +172,6 @@ class TopModel:
         self.stream_started = True
         self.stream_parity = parity
         self.stream_carrier = carrier
-        self.release_burst = True
 
     def _process(self, burst):
         missing = BURST_WORDS - len(burst.words)

@@ -12,7 +12,7 @@ ENGINE_SHARED = ["vamos_pkg", "clock_gate", "store_256x48", "dual_256x32"]
 
 RUNS = ["+test=workload", "+test=backpressure +seed=1", "+test=core_reset", "+test=first_access", "+test=hreset", "+test=commit_strobe",
         "+test=malformed", "+test=saturation", "+test=ahb_protocol", "+test=spare_bank", "+test=engine_status",
-        "+test=core_pulse", "+test=slot_reset", "+test=slot_pause"]
+        "+test=slots"]
 
 MACROS = ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 TOP_MACROS = MACROS + ["vamos_engine"]
