@@ -540,14 +540,14 @@ are marked so.
      - high
      - Each first word is judged at the pins in the first cycle in which it is offered, and
        carries the strobe toggle of its slot to the lookup.
-     - ``slot_pause``, ``commit_strobe``
+     - ``slots``, ``commit_strobe``
    * - 42
      - The first burst after a core reset can be a late one. Counting two strobes from it
        splits the next slot of the same parity.
      - high
      - That burst never begins a slot cleanly, so the two-strobe rule does not count from
        it.
-     - ``slot_reset``
+     - ``slots``
    * - 43
      - A core reset between a commit's acknowledge and its switch reloads the new tables,
        which then serve the late bursts of the slot before.
@@ -588,7 +588,7 @@ are marked so.
        strobe at a core reset had no stated outcome.
      - low
      - The text was corrected.
-     - ``core_pulse``, ``core_reset``
+     - ``core_pulse_tb`` (unit bench), ``core_reset``
 
 The readers found sound slot starts by parity, by carrier order and by two strobes after a
 clean start, a commit waiting through empty slots with a second one behind it, late bursts

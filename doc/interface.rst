@@ -269,10 +269,7 @@ A commit proceeds as follows.
 1. Software writes CONTROL_COMMIT. commit_pending is set and a request crosses to core_clk.
    From this write until the commit ends, shadow writes get ERROR.
 2. The core takes the request at the first slot_strobe rising edge at which the spare bank is
-   free, which is when no earlier commit is still waiting for its slot. After core_rst_n the
-   first strobe takes it only if a first word on a carrier of at most 47 has been offered
-   since the release, because a burst that comes after that strobe may still belong to the
-   slot that the reset cut. With no traffic after a core reset, the second strobe takes it.
+   free, which is when no earlier commit is still waiting for its slot.
 3. The core copies the shadow into the spare bank, one entry a cycle: training entries 0 to
    15, then pairing entries 0 to 47, 64 cycles in all. It then acknowledges.
 4. On the acknowledge the hclk side copies the whole shadow into the committed image, sets
@@ -308,10 +305,13 @@ changes only where a slot begins.
        tables of the commit before or after its own. A late burst that continues its slot
        keeps its slot's bank.
 
-A core reset is the one case in which a slot's bursts can use two versions: a core reset
-between a commit's acknowledge and its switch reloads the new tables from the committed
-image, and they then serve the bursts of the slot before that come after the reset. A commit
-still waiting for its strobe when core_rst_n falls is dropped.
+A core reset is the one case in which a slot's bursts can use two versions, since the core
+keeps nothing of the stream through it. A core reset between a commit's acknowledge and its
+switch reloads the new tables from the committed image, and they then serve the bursts of
+the slot before that come after the reset. The first burst after core_rst_n begins a slot,
+so if it is a late burst of the slot that the reset cut, it switches to a commit that the
+first strobe after the release took. A commit still waiting for its strobe when core_rst_n
+falls is dropped.
 
 With core_clk and hclk at their rated 140 MHz and 70 MHz, a CONTROL_COMMIT write whose data
 phase ends more than 40 ns before the strobe's rising edge at the slot_strobe pin is taken at
