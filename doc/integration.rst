@@ -657,7 +657,8 @@ which the timing model carries, against the neighbors'. Every minimum delay is 0
      - 30 fF
    * - core_rst_n
      - none
-     - bounded to 7.142 ns to the reset synchronizer, no hold check
+     - bounded to 7.142 ns to the reset synchronizer and to the bus side's core-running
+       flag, no hold check
      - 30 fF
    * - scan_in, scan_out
      - core_clk (chains 0 to 7), hclk (chain 8)
@@ -852,8 +853,9 @@ Each clock has its own active-low reset, and either can be asserted alone.
      - Sampled as data by the reset synchronizer. ingress_ready and egress_valid fall at
        the third core_clk edge at which it is low, and the rest of the core follows one edge
        later. Bursts in the ingress buffer, the engines and the reorder buffer are lost, and
-       the counters and slot numbers clear. The AHB-Lite slave keeps running, and
-       CONTROL_COMMIT and CONTROL_SNAPSHOT get ERROR until the tables are back. After the
+       the counters and the stream's last burst clear. The AHB-Lite slave keeps running, and
+       CONTROL_COMMIT and CONTROL_SNAPSHOT get ERROR from the first hclk edge after
+       core_rst_n falls until the tables are back. After the
        release the core reloads the last committed tables over the hclk handshake, and
        ingress_ready stays 0 until that copy is done, well under 200 core_clk cycles.
      - core_clk running throughout. Low for at least four core_clk cycles. hclk running and
@@ -1153,7 +1155,11 @@ Known misses and weaknesses
   covered by the project's shift simulation, which runs on the placed netlists and not on
   the routed ones. There are no capture-mode constraints and no test patterns, and the
   memories have no test.
-* The testbench does not run the slot numbers through their wrap at 256.
+* The slot rules rest on the neighbor's rules in the interface (*Slots and commits*), and
+  the inputs that they cannot resolve, and the core reset outcomes stated there, remain.
+  A core reset between a commit's acknowledge and its switch, or a late burst of the slot
+  that a core reset cut after a commit that the first strobe took, can give one slot two
+  table versions.
 * The timing models' setup and hold arcs include the block's 5% derate, but their delay arcs
   do not.
 * ENGINE_STATUS can only be seen at 1 by forcing an engine's sample_valid, which sign-off's

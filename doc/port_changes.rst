@@ -144,8 +144,9 @@ release 1.1*).
    * - func: core_rst_n
      - ``set_max_delay 11.765 -ignore_clock_latency -from core_rst_n``
      - ``set_max_delay 7.142``
-     - Only the reset synchronizer's first stage samples core_rst_n, so its wire is bounded to
-       one core_clk period, without a hold check, in both kits.
+     - The reset synchronizer's first stage samples core_rst_n, and it clears the bus side's
+       two-stage core-running flag directly, so its wires are bounded to one core_clk
+       period, without a hold check, in both kits.
    * - func: hclk and core_clk crossings
      - ``set_max_delay 11.765 -ignore_clock_latency`` in both directions
      - ``set_max_delay 7.142``
@@ -183,9 +184,12 @@ release 1.1*).
      - The tester's budget at 25 MHz replaces every functional budget.
    * - shift: core_rst_n
      - ``set_max_delay`` and ``set_false_path -hold`` from core_rst_n
-     - Removed. core_rst_n is one of the 16 ns core_clk inputs.
-     - scan_en bypasses the reset synchronizer, so core_rst_n drives the reset pins directly
-       and is timed as an input.
+     - ``set_case_analysis 1``
+     - The tester keeps core_rst_n inactive in shift. core_rst_n also clears the bus side's
+       core-running flag on hclk, a crossing that the tester's 16 ns budget cannot meet
+       within the crossings' one-period bound, and sign-off wants a bound on every crossing,
+       so the mode holds the port at 1. Its paths to the core's reset pins through the
+       scan_en bypass are then not timed in shift either.
    * - shift: hclk and core_clk crossings
      - ``set_max_delay 11.765``
      - ``set_max_delay 7.142`` and the hold false paths in both directions
