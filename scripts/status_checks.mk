@@ -51,7 +51,7 @@ status-fails:
 		--out $(STATUS_HANDSHAKE_DIR)/run > $(STATUS_HANDSHAKE_DIR)/check.log 2>&1; then \
 		echo "the force check passed release 1.2's snapshot handshake"; exit 1; \
 	fi
-	@grep -E "^FAIL engine_status_check force: ERROR overflow cycle [0-9]+: written after core_rst_n fell: answered [0-9.]+ core_clk cycles after core_rst_n rose, before the tables could be ready$$" \
+	@grep -E "^FAIL engine_status_check force: ERROR overflow cycle [0-9]+: written as core_rst_n falls: answered [0-9.]+ core_clk cycles after core_rst_n rose, before the tables could be ready$$" \
 		$(STATUS_HANDSHAKE_DIR)/check.log \
 		|| { echo "the force check did not fail on the early answer"; tail -n 5 $(STATUS_HANDSHAKE_DIR)/check.log; exit 1; }
 	@rm -rf $(STATUS_RELEASE_DIR)

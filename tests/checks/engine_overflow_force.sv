@@ -404,6 +404,7 @@ module engine_overflow_force;
     logic [31:0] cycles;
     realtime written;
     int answer;
+    logic response;
     set_before(engine, 24 + engine, flag, longest, what);
     captures = 0;
     vamos_canceller_tb.u_ahb.clear();
@@ -428,6 +429,24 @@ module engine_overflow_force;
       join
     end
     checks++;
+    if (!at_once) begin
+      // the slave refuses core-side requests from the moment core_rst_n falls
+      if (vamos_canceller_tb.u_ahb.result_response[0] !== ERROR) begin
+        fail($sformatf("%s: CONTROL_SNAPSHOT got OKAY while the core was in reset", what));
+      end
+      wait_core(20);
+      @(posedge vamos_canceller_tb.core_clk);
+      #(vamos_canceller_tb.core_period * 0.7);
+      vamos_canceller_tb.core_rst_n = 1'b1;
+      poll_status(TABLES_READY, {what, ", tables_ready"});
+      vamos_canceller_tb.u_ahb.read(ADDRESS_STATUS, flags, response);
+      checks++;
+      if (flags[SNAPSHOT_PENDING] !== 1'b0) begin
+        fail($sformatf("%s: STATUS %08h, a request refused with ERROR is pending", what, flags));
+      end
+      $display("OVERFLOW pending %s: refused with ERROR, nothing pending after the recovery", what);
+      return;
+    end
     if (vamos_canceller_tb.u_ahb.result_response[0] !== OKAY) begin
       fail($sformatf("%s: CONTROL_SNAPSHOT got ERROR, so no request was left pending", what));
     end
