@@ -240,8 +240,8 @@ every slot k:
   burst of slot k + 1.
 * The first word of the slot's first burst is offered at the ingress pins after strobe k and
   before strobe k + 1, unless ingress_ready holds the neighbor back.
-* The first word of each of its other bursts is offered at least 300 core_clk cycles before
-  strobe k + 2, so a burst is at most one slot late.
+* The first word of each of its other bursts is offered before strobe k + 2, so a burst is
+  at most one slot late.
 
 Each burst is judged in the first cycle in which its first word is offered (ingress_valid 1
 with ingress_tag[7] 1 and a carrier of at most 47), however long it then waits to be taken,
@@ -258,8 +258,8 @@ carriers above 47 take no part, while unpaired bursts do. For example, slot 6 wi
 carriers 3 and 20, an empty slot 7 and slot 8 with a burst on carrier 30 give three bursts.
 If slot 6 began cleanly and nothing waited since, the third begins a slot by the last rule.
 
-A slot that begins normally belongs to the last strobe. Our own waits, when egress is held
-off, can push a slot's first burst past the next strobe. The core therefore learns the
+A slot that begins normally belongs to the last strobe. The core's own waits, when egress is
+held off, can push a slot's first burst past the next strobe. The core therefore learns the
 parity of the current slot from a slot that begins after a strobe at which ingress_valid was
 0, other than the first after core_rst_n, and flips it at every strobe. Once it is known, a
 slot that begins with the other parity belongs to the strobe before.
@@ -315,8 +315,8 @@ falls is dropped.
 
 With core_clk and hclk at their rated 140 MHz and 70 MHz, a CONTROL_COMMIT write whose data
 phase ends more than 40 ns before the strobe's rising edge at the slot_strobe pin is taken at
-that strobe, unless step 2 defers it, and one that ends more than 20 ns after it is taken at
-the next strobe. In between, either strobe may take it.
+that strobe, unless an earlier commit still holds the spare bank, and one that ends more than
+20 ns after it is taken at the next strobe. In between, either strobe may take it.
 
 Recovery after core_rst_n uses the same request and acknowledge. The hclk side sends the
 recovery request, and sets STATUS.core_reset, as soon as it sees the core's tables_ready
