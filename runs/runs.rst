@@ -377,3 +377,21 @@ file.
      - 0 (121 at the adjusted capacity)
      - 0
      - 8,275,442
+   * - make signoff at 24b0cf3, slot rules at the pins (release 1.5)
+     - vamos_engine
+     - GDS, SIGNOFF OPEN (mutants 25 of 30, pending)
+     - +0.206
+     - 0.000
+     - +0.118
+     - 0 (1,591 at the adjusted capacity)
+     - 0
+     - 1,168,918
+   * - make signoff at 24b0cf3, slot rules at the pins (release 1.5)
+     - vamos_canceller
+     - GDS, SIGNOFF OPEN (levels, pending)
+     - +0.859
+     - 0.000
+     - +0.119
+     - 0 (541 at the adjusted capacity)
+     - 0
+     - 8,275,748

@@ -2,19 +2,19 @@ name,figure,value
 vamos_canceller,bench_burst_cycles,5658
 vamos_canceller,bench_mac_lanes,7
 vamos_canceller,burst_cycles_over_budget,-542
-vamos_canceller,cell_area_um2,540920
+vamos_canceller,cell_area_um2,541226
 vamos_canceller,core_area_um2,9.90387e+06
 vamos_canceller,die_area_um2,9.96603e+06
-vamos_canceller,excepted_endpoints,318
-vamos_canceller,exceptions,12
-vamos_canceller,hold_slack_ns,0.111144
+vamos_canceller,excepted_endpoints,302
+vamos_canceller,exceptions,13
+vamos_canceller,hold_slack_ns,0.119172
 vamos_canceller,max_delays_ns,7.142
 vamos_canceller,period_ns,7.142
-vamos_canceller,power_mw,132.602
-vamos_canceller,setup_slack_ns,0.814827
-vamos_canceller,synth_cells,15936
-vamos_canceller,timed_endpoints,25916
-vamos_canceller,wire_length_um,2.08965e+06
+vamos_canceller,power_mw,132.043
+vamos_canceller,setup_slack_ns,0.858738
+vamos_canceller,synth_cells,15930
+vamos_canceller,timed_endpoints,25414
+vamos_canceller,wire_length_um,2.13001e+06
 vamos_canceller-eco,bench_burst_cycles,5658
 vamos_canceller-eco,bench_mac_lanes,7
 vamos_canceller-eco,burst_cycles_over_budget,-542
