@@ -747,6 +747,17 @@ and no proof was made. Sign-off's own proof of each survivor stops at its limit 
 CPU, so none is replaced, although two of them change only a memory's pins and reads that no
 output uses, the kind that its rules set aside.
 
+Release 1.5 changed the slave, the tables, the scheduler and the ingress port, and with them
+the top's draw. In the ``make signoff`` run of release 1.5 the top caught 27 of 30 and 18 of
+its 20 control mutants, and the engine's draw, whose RTL did not change, again 25 of 30 with
+the same survivors. The top's survivors 4 and 17 are those above, and survivor 20 is new:
+``u_core_reset_sync.stage_1`` never reset. The bus side's core-running flag then rises one
+hclk edge earlier after core_rst_n, and nothing else changes. The flag only gates
+core_ready_now together with the hold that waits for the synchronized tables_ready to fall,
+and while that hold is set, or tables_ready is 0, core_ready_now is 0 with either flag, so no
+port can show the mutant. What it removes is the second stage's guard against a release
+near an hclk edge, which no simulation models. It is argued, not proved.
+
 Schedule monitors
 -----------------
 
